@@ -272,7 +272,7 @@ address        name                access  fields
 =============  ==================  ======  =======================================================
 0x100 + 16k    ``STACK_BASE_LO``   RW      bits 31:6, address bits 31:6 of the class's host stack
 0x104 + 16k    ``STACK_BASE_HI``   RW      address bits 63:32
-0x108 + 16k    ``STACK_COUNT``     RW      addresses held in host memory, bits 3:0 read zero
+0x108 + 16k    ``STACK_COUNT``     RW      addresses held in host memory
 0x10C + 16k    ``STACK_WINDOW``    RO      addresses held on chip, 0 to 256
 0x180          ``ERROR_ADDR``      RO      slot address of the last logged error
 0x184          ``ERROR_INFO``      RO      bits 1:0 kind (1 write, 2 read, 3 misaligned),
@@ -351,14 +351,16 @@ Free stacks
 
 Each class has a stack of free slot addresses, 32 bits each, little-endian,
 with entry ``i`` at ``STACK_BASE + 4i``. ``STACK_COUNT`` is the depth held in
-host memory and must be a multiple of 16, so the top entry is at index
-``STACK_COUNT - 1``. Every address on the stack of class ``c`` must be
-aligned for ``c``. The block keeps up to 256 addresses of each class on
-chip, refills them 16 at a time from the top of the host stack and spills
-them 16 at a time back onto it, updating ``STACK_COUNT``. A host stack must
-have room for every address that software gave its class, which is the most
-it can ever hold. At reset and after a write to ``STACK_COUNT`` the class's
-window is empty, and it refills from the host.
+host memory, so the top entry is at index ``STACK_COUNT - 1``. ``STACK_BASE``
+must be 64-byte aligned, and every address on the stack of class ``c`` must
+be aligned for ``c``. The block keeps up to 256 addresses of each class on
+chip. It refills from the host line that holds the top entry, taking that
+line's entries from its first up to the top, and it spills whole windows'
+bottoms back onto the host stack up to the next line boundary, at most 16
+addresses at a time. Each refill and spill updates ``STACK_COUNT``. A host
+stack must have room for every address that software gave its class, which
+is the most it can ever hold. At reset and after a write to ``STACK_COUNT``
+the class's window is empty, and it refills from the host.
 
 Ordering and shared resources
 -----------------------------
@@ -425,7 +427,9 @@ low, ``bready`` and ``rready`` included, and the AXI4-Lite port accepts
 nothing. Every port is ready again by the eighth rising edge of ``clk`` after
 ``rst_n`` rises.
 
-``lite_rst_n`` resets only the AXI4-Lite interface. It abandons the
+``lite_clk_out`` is held low while the core is in reset and starts with the
+core, and the AXI4-Lite interface is reset with the core. ``lite_rst_n``
+alone resets only the AXI4-Lite interface. It abandons the
 transaction in progress, whose write response or read data is then not
 sent. A write is applied whole or not at all. The registers and the core
 are not affected. The AXI4-Lite port is ready again by the eighth rising edge

@@ -104,6 +104,7 @@ port                       dir    bits   meaning
 ``cfg_wdata``              in     32
 ``cfg_rvalid``             out    1      read data, two cycles after the request
 ``cfg_rdata``              out    32
+``cfg_busy``               out    1      a template write is not yet applied
 =========================  =====  =====  ====================================================
 
 ``alc_found_valid`` for status OK reaches the lane before the first beat
@@ -146,7 +147,8 @@ port                       dir    bits   meaning
 =========================  =====  =====  ====================================================
 
 It also has ``clk``, ``rst_n``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``,
-the ``cfg_*`` ports as in the lane, ``drain``, ``idle``, ``drained`` and the
+the ``cfg_*`` ports as in the lane (``cfg_busy`` while a ``STACK_COUNT``
+write is not yet applied), ``drain``, ``idle``, ``drained`` and the
 error events ``err_write``, ``err_read``, ``err_misaligned`` and
 ``err_stack_empty``, one-cycle pulses that set ``IRQ_STATUS`` in the top.
 
@@ -172,7 +174,10 @@ Configuration bus. The top turns every AXI4-Lite access into one bus
 request. Each partition answers a read of an address in its own window
 exactly two cycles after the request reaches its port, and the lane whose
 ``lane_id`` matches answers in the lane window. Field-mask reads are answered
-by lane 0.
+by lane 0. A partition raises ``cfg_busy`` from the second cycle after a
+write reaches its port until the write is applied, so the top waits four
+cycles after each write and then until every ``cfg_busy`` is low before it
+sends the write response or the next request.
 
 Memories
 --------
