@@ -1,0 +1,53 @@
+# core clock
+create_clock -name clk -period 833.3 [get_ports clk]
+set_clock_uncertainty -setup 25 [get_clocks clk]
+set_clock_uncertainty -hold 10 [get_clocks clk]
+
+# on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# the memory views are typical only, so their cells take twice the derate
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeregfile_128x64 */fakeram_256x64}]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeregfile_128x64 */fakeram_256x64}]
+
+# functional mode holds the scan enable low
+set_case_analysis 0 [get_ports scan_en]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# lane channels, west for lanes 0 and 1, east for lanes 2 and 3
+set lane_in [get_ports {lane*_alloc_valid lane*_alloc_class* lane*_lookup_valid lane*_lookup_qp* lane*_lookup_type* lane*_lookup_line* lane*_update_*}]
+set lane_out [get_ports {lane*_alloc_credit lane*_grant_* lane*_lookup_credit lane*_found_* lane*_update_credit lane*_ack_valid}]
+set_input_delay {*}$outside -max 625 $lane_in
+set_input_delay {*}$outside -min 0 $lane_in
+set_output_delay {*}$outside -max 625 $lane_out
+set_output_delay {*}$outside -min 0 $lane_out
+
+# memory ports to the top's port logic
+set memory_in [get_ports {mem*_ar_credit mem*_wr_credit mem*_b_* mem*_r_* mem*_done_*}]
+set memory_out [get_ports {mem*_ar_valid mem*_ar_addr* mem*_ar_len* mem*_ar_id* mem*_wr_valid mem*_wr_addr* mem*_wr_id* mem*_wr_data* mem*_wr_strb*}]
+set_input_delay {*}$outside -max 625 $memory_in
+set_input_delay {*}$outside -min 0 $memory_in
+set_output_delay {*}$outside -max 625 $memory_out
+set_output_delay {*}$outside -min 0 $memory_out
+
+# configuration bus, control, error events and reset
+set control_in [get_ports {cfg_valid cfg_write cfg_addr* cfg_wdata* drain rst_n}]
+set control_out [get_ports {cfg_rvalid cfg_rdata* cfg_busy idle drained err_*}]
+set_input_delay {*}$outside -max 625 $control_in
+set_input_delay {*}$outside -min 0 $control_in
+set_output_delay {*}$outside -max 625 $control_out
+set_output_delay {*}$outside -min 0 $control_out
+
+# scan ports, idle in this mode
+set scan_ports_in [get_ports {scan_en scan_in*}]
+set scan_ports_out [get_ports scan_out*]
+set_input_delay {*}$outside -max 625 $scan_ports_in
+set_input_delay {*}$outside -min 0 $scan_ports_in
+set_output_delay {*}$outside -max 625 $scan_ports_out
+set_output_delay {*}$outside -min 0 $scan_ports_out
