@@ -1,0 +1,35 @@
+BUILD_DIR ?= build
+RTL_DIR ?= rtl
+THREADS ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+export BUILD_DIR RTL_DIR THREADS FLOW_HOME
+
+LEVELS = ccc_lane ccc_alloc ccc_top
+level = $(MAKE) --no-print-directory -f flow/level.mk LEVEL=$(1)
+
+.PHONY: all synth $(addprefix synth-,$(LEVELS))
+all: synth
+
+synth: $(addprefix synth-,$(LEVELS))
+
+$(addprefix synth-,$(LEVELS)): synth-%: | $(BUILD_DIR)/
+	+$(call level,$*) synth
+
+# build/ is a link into /var/cache on the team's machines and absent elsewhere
+$(BUILD_DIR)/:
+	mkdir -p $$(readlink -f $(BUILD_DIR))
+
+.PHONY: place $(addprefix place-,$(LEVELS))
+place: $(addprefix place-,$(LEVELS))
+
+$(addprefix place-,$(LEVELS)): place-%: | $(BUILD_DIR)/
+	+$(call level,$*) place
+
+.PHONY: abstract $(addprefix abstract-,ccc_lane ccc_alloc)
+abstract: abstract-ccc_lane abstract-ccc_alloc
+
+$(addprefix abstract-,ccc_lane ccc_alloc): abstract-%: place-%
+	+$(call level,$*) abstract
+
+synth-ccc_top: abstract-ccc_lane abstract-ccc_alloc
+place-ccc_top: synth-ccc_top

@@ -1,0 +1,44 @@
+# synthesis
+TOP = ccc_lane
+RTL_FILES = $(RTL_DIR)/common/ccc_pkg.sv $(filter-out %/ccc_pkg.sv,$(wildcard $(RTL_DIR)/common/*.sv)) $(wildcard $(RTL_DIR)/lane/*.sv)
+MACROS = $(LANE_MACROS)
+PARAMETERS =
+BLACKBOXES =
+
+# floorplan
+CORE_HEIGHT = 151.2
+CORE_MARGIN = 1.08
+UTILIZATION = 0.57
+CELL_GROWTH = 1.10
+MIN_CORE_WIDTH = 0
+1_floorplan_settings = CORE_HEIGHT CORE_MARGIN UTILIZATION CELL_GROWTH MIN_CORE_WIDTH
+
+# macros
+TEMPLATE_A = u_a
+TEMPLATE_B = u_b
+LINE_ROW_Y = 16.2
+MACRO_HALO = 4.0
+MACRO_HALO_Y = 2.0
+2_macros_settings = TEMPLATE_A TEMPLATE_B LINE_ROW_Y MACRO_HALO
+
+# tapcells
+TAP_DISTANCE = 25
+4_tapcells_settings = TAP_DISTANCE MACRO_HALO MACRO_HALO_Y
+
+# power grid
+GRID_TCL = flow/grid_partition.tcl
+STRAP_PITCH = 5.4
+5_grid_settings = STRAP_PITCH
+
+# global placement
+PLACE_DENSITY = 0.65
+6_global_settings = PLACE_DENSITY
+
+# scan
+SCAN_CHAINS = 8
+SCAN_FIRST_PORT = 0
+7_scan_settings = SCAN_CHAINS SCAN_FIRST_PORT
+
+# repair
+SETUP_MARGIN = 0
+8_repair_settings = SETUP_MARGIN

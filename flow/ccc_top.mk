@@ -1,0 +1,46 @@
+# synthesis, with the partitions as hard macros from their abstracts
+TOP = ccc_top
+RTL_FILES = $(RTL_DIR)/common/ccc_pkg.sv $(filter-out %/ccc_pkg.sv,$(wildcard $(RTL_DIR)/common/*.sv)) $(wildcard $(RTL_DIR)/top/*.sv)
+MACROS = ccc_lane ccc_alloc
+LANE_LEF = $(BUILD_DIR)/ccc_lane/abstract/ccc_lane.lef
+ALLOC_LEF = $(BUILD_DIR)/ccc_alloc/abstract/ccc_alloc.lef
+MACRO_LEFS = $(LANE_LEF) $(ALLOC_LEF)
+MACRO_LIBS = $(BUILD_DIR)/ccc_lane/abstract/ccc_lane_ss.lib $(BUILD_DIR)/ccc_alloc/abstract/ccc_alloc_ss.lib
+SYNTH_INPUTS = $(MACRO_LIBS)
+PARAMETERS =
+BLACKBOXES =
+
+# floorplan
+CORE_MARGIN = 1.08
+NORTH_BAND = 4.05
+SOUTH_BAND = 20.0
+CHANNEL = 10.8
+END_MARGIN = 10.8
+1_floorplan_settings = CORE_MARGIN NORTH_BAND SOUTH_BAND CHANNEL END_MARGIN
+1_floorplan_files = $(MACRO_LEFS)
+3_pins_files = $(LANE_LEF)
+
+# tapcells
+TAP_DISTANCE = 25
+MACRO_HALO = 1.08
+MACRO_HALO_Y = 0.54
+4_tapcells_settings = TAP_DISTANCE MACRO_HALO MACRO_HALO_Y
+
+# power grid
+GRID_TCL = flow/grid_top.tcl
+STRAP_PITCH = 10.8
+MESH_PITCH = 21.6
+5_grid_settings = STRAP_PITCH MESH_PITCH
+
+# global placement
+PLACE_DENSITY = 0.60
+6_global_settings = PLACE_DENSITY
+
+# scan, the top's own chains after the partitions' forty
+SCAN_CHAINS = 4
+SCAN_FIRST_PORT = 40
+7_scan_settings = SCAN_CHAINS SCAN_FIRST_PORT
+
+# repair
+SETUP_MARGIN = 0
+8_repair_settings = SETUP_MARGIN

@@ -1,0 +1,116 @@
+include flow/platform.mk
+include tools/tools.mk
+include flow/$(LEVEL).mk
+
+L = $(BUILD_DIR)/$(LEVEL)
+SDC = constraints/$(LEVEL).func.sdc
+SHIFT_SDC = constraints/$(LEVEL).shift.sdc
+RTL_INCLUDE = $(RTL_DIR)/common
+SIGNOFF_SDC_DIR = /opt/signoff
+SYNTH_DONT_USE = $(DONT_USE)
+PNR_DONT_USE = $(filter-out SDF*,$(DONT_USE)) SDFL*
+MACRO_LIBS ?= $(call macro_libs,$(MACROS))
+MACRO_LEFS ?= $(call macro_lefs,$(MACROS))
+
+NETLIST = $(L)/synth/$(TOP).v
+CELL_REPORT = $(L)/synth/cells.txt
+PLAN_DIR = $(L)/plan
+LAYOUT = $(L)/layout
+REPORTS = $(L)/reports
+FLOW_DIR = flow
+
+export THREADS TOP RTL_FILES RTL_INCLUDE PARAMETERS BLACKBOXES SDC SHIFT_SDC SIGNOFF_SDC_DIR
+export LIBS_SS LIBS_FF LIBS_TT MACRO_LIBS TECH_LEF CELL_LEFS MACRO_LEFS MACROS
+export SYNTH_DONT_USE PNR_DONT_USE PORT_BUFFER SITE TAP_CELL TRACKS_TCL RC_TCL
+export NETLIST CELL_REPORT PLAN_DIR REPORTS FLOW_DIR
+
+stamp = python3 flow/stamp.py
+
+.PHONY: synth place FORCE
+FORCE:
+
+# synthesis
+
+synth: $(NETLIST)
+
+$(NETLIST): $(L)/synth/inputs.key
+	rm -rf $(@D)/stages
+	SYNTH_DIR=$(@D) $(call run_synth,$(@D)) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+
+$(L)/synth/inputs.key: $(SYNTH_INPUTS) FORCE
+	@$(stamp) $@ $(RTL_FILES) $(SDC) $(SYNTH_SCRIPT) $(MACRO_LIBS) $(SYNTH_INPUTS) -- \
+	  "parameters=$(PARAMETERS)" "blackboxes=$(BLACKBOXES)" "dont_use=$(SYNTH_DONT_USE)" "libs=$(LIBS_SS)"
+
+# placement, one database and DEF a stage; a stage runs again only when the
+# content of its inputs changes: the stage before, its scripts and its settings
+
+OPEN = flow/open.tcl flow/save.tcl $(SDC) $(NETLIST)
+
+1_floorplan_input = $(NETLIST)
+1_floorplan_plan = floorplan
+1_floorplan_files += $(CELL_REPORT)
+2_macros_plan = macros
+3_pins_plan = pins
+5_grid_files = $(GRID_TCL)
+7_scan_files = flow/chain_procs.tcl flow/scan.py flow/design.py
+
+define stage
+$(1)_input ?= $(LAYOUT)/$(2).odb
+$(1)_before = $(if $(2),$(LAYOUT)/$(2).def)
+
+$(LAYOUT)/$(1).odb: $(LAYOUT)/$(1).key
+	$(if $($(1)_plan),python3 flow/$($(1)_plan).py $(LEVEL) $(PLAN_DIR))
+	$(if $(filter 7_scan,$(1)),python3 flow/scan.py $(LEVEL) $(PLAN_DIR) $(LAYOUT)/6_global.def)
+	INPUT=$$($(1)_input) OUTPUT=$(LAYOUT)/$(1) \
+	  $$(call run_pnr,flow/$(1).tcl) > $(LAYOUT)/$(1).log 2>&1 || { tail -30 $(LAYOUT)/$(1).log; exit 1; }
+
+$(LAYOUT)/$(1).key: $$($(1)_before:.def=.odb) FORCE
+	@mkdir -p $(LAYOUT) $(PLAN_DIR) $(REPORTS)
+	@$(stamp) $$@ flow/$(1).tcl $(OPEN) $$($(1)_before) $$($(1)_files) \
+	  $(if $($(1)_plan),flow/$($(1)_plan).py flow/design.py) -- \
+	  $$(foreach v,$$($(1)_settings),"$$(v)=$$($$(v))") "dont_use=$(PNR_DONT_USE)"
+endef
+
+$(eval $(call stage,1_floorplan,))
+$(eval $(call stage,2_macros,1_floorplan))
+$(eval $(call stage,3_pins,2_macros))
+$(eval $(call stage,4_tapcells,3_pins))
+$(eval $(call stage,5_grid,4_tapcells))
+$(eval $(call stage,6_global,5_grid))
+$(eval $(call stage,7_scan,6_global))
+$(eval $(call stage,8_repair,7_scan))
+$(eval $(call stage,9_detail,8_repair))
+
+place: $(L)/placed.def
+
+$(L)/placed.def: $(LAYOUT)/9_detail.odb
+	cp $(LAYOUT)/9_detail.def $@
+
+export TEMPLATE_A TEMPLATE_B LINE_ROW_Y BANK_ROW_GAP STACK_ROW_Y MACRO_HALO MACRO_HALO_Y
+export CORE_HEIGHT CORE_MARGIN UTILIZATION CELL_GROWTH MIN_CORE_WIDTH NORTH_BAND SOUTH_BAND CHANNEL END_MARGIN
+export TAP_DISTANCE GRID_TCL STRAP_PITCH MESH_PITCH PLACE_DENSITY SCAN_CHAINS SCAN_FIRST_PORT SETUP_MARGIN
+export LANE_LEF ALLOC_LEF
+
+# abstract of a partition for the top: LEF and one timing view a corner, from
+# constraints without the port drivers, which the top's own cells replace
+
+ABSTRACT = $(L)/abstract
+CORNERS = ss ff tt
+ss_libs = $(LIBS_SS)
+ff_libs = $(LIBS_FF)
+tt_libs = $(LIBS_TT)
+
+.PHONY: abstract
+abstract: $(ABSTRACT)/$(TOP).lef $(foreach c,$(CORNERS),$(ABSTRACT)/$(TOP)_$(c).lib)
+
+$(ABSTRACT)/view.sdc: $(SDC)
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $(SDC) > $@
+
+$(ABSTRACT)/$(TOP).lef: $(LAYOUT)/9_detail.odb
+	@mkdir -p $(@D)
+	INPUT=$< OUTPUT=$@ $(call run_pnr,flow/abstract_lef.tcl) > $(ABSTRACT)/lef.log 2>&1 || { tail -20 $(ABSTRACT)/lef.log; exit 1; }
+
+$(ABSTRACT)/$(TOP)_%.lib: $(LAYOUT)/9_detail.odb $(ABSTRACT)/view.sdc flow/timing_view.tcl
+	INPUT=$< OUTPUT=$@ CORNER=$* CORNER_LIBS="$($*_libs)" VIEW_SDC=$(ABSTRACT)/view.sdc \
+	  $(call run_pnr,flow/timing_view.tcl) > $(ABSTRACT)/$*.log 2>&1 || { tail -20 $(ABSTRACT)/$*.log; exit 1; }

@@ -1,0 +1,132 @@
+#!/usr/bin/env python3
+"""Macro placement of a level, by master name and instance name, from its outline."""
+import os
+import re
+import sys
+
+import design
+
+# every memory macro has its pins on the west edge in R0; MY turns them east
+PINS_WEST = "R0"
+PINS_EAST = "MY"
+
+
+class Placer:
+    def __init__(self, plan):
+        self.core = plan["core"]
+        self.placed = []
+        masters = os.environ["MACROS"].split()
+        lefs = dict(zip(masters, os.environ["MACRO_LEFS"].split()))
+        self.sizes = {}
+        for master in masters:
+            macro = design.read_lef_macro(lefs[master], master)
+            self.sizes[master] = (macro.width, macro.height)
+        self.instances = design.read_instances(os.environ["NETLIST"], masters)
+
+    def select(self, master, pattern=".*"):
+        names = [name for name, m in self.instances if m == master and re.search(pattern, name)]
+        return sorted(names, key=design.natural_key)
+
+    def place(self, name, master, x, y, orient, role, ceiling=None):
+        width, height = self.sizes[master]
+        llx, lly, urx, ury = self.core
+        ceiling = ury if ceiling is None else ceiling
+        x = llx + design.snap(x - llx, design.SITE_WIDTH)
+        y = lly + design.snap(y - lly, design.ROW_HEIGHT)
+        if x + width > urx + 1e-6:
+            x -= design.SITE_WIDTH
+        if y + height > ceiling + 1e-6:
+            y -= design.ROW_HEIGHT
+        if x < llx - 1e-6 or y < lly - 1e-6 or x + width > urx + 1e-6 or y + height > ury + 1e-6:
+            raise SystemExit(f"{name} ({role}) at {x:.3f} {y:.3f} leaves the core {self.core}")
+        self.placed.append({"name": name, "master": master, "x": design.grid(x), "y": design.grid(y),
+                            "width": width, "height": height, "orient": orient, "role": role})
+
+    def column(self, names, master, x, top, orient, role):
+        width, height = self.sizes[master]
+        for name in names:
+            self.place(name, master, x, top - height, orient, role, ceiling=top)
+            top = self.placed[-1]["y"]
+
+    def pair_row(self, names, master, y, left, right, role):
+        """Pairs placed back to back, pins outward, spread evenly between left and right."""
+        width, height = self.sizes[master]
+        pairs = [names[i:i + 2] for i in range(0, len(names), 2)]
+        gap = (right - left - 2 * width * len(pairs)) / (len(pairs) + 1)
+        if gap < 2 * design.setting("MACRO_HALO"):
+            raise SystemExit(f"{role}: {len(pairs)} pairs leave {gap:.2f} um between them")
+        pitch = design.snap_up(width, design.SITE_WIDTH)
+        x = left + gap
+        for pair in pairs:
+            self.place(pair[0], master, x, y, PINS_WEST, role)
+            if len(pair) > 1:
+                self.place(pair[1], master, self.placed[-1]["x"] + pitch, y, PINS_EAST, role)
+            x += 2 * width + gap
+
+
+def lane(placer):
+    llx, lly, urx, ury = placer.core
+    template = "fakeram7_64x256"
+    line = "fakeregfile_64x64"
+    copy_a = placer.select(template, os.environ["TEMPLATE_A"])
+    copy_b = placer.select(template, os.environ["TEMPLATE_B"])
+    lines = placer.select(line)
+    if len(copy_a) != 2 or len(copy_b) != 2 or len(lines) != 8:
+        raise SystemExit(f"lane macros: copy A {copy_a}, copy B {copy_b}, {len(lines)} line macros")
+    width, height = placer.sizes[template]
+
+    # spill side west, fill side east, templates at the north end facing the lane's middle
+    placer.column(copy_a, template, llx, ury, PINS_EAST, "template A")
+    placer.column(copy_b, template, urx - width, ury, PINS_WEST, "template B")
+
+    # the in-flight buffer in one row across the lane, above the south-edge logic
+    placer.pair_row(lines, line, lly + design.setting("LINE_ROW_Y"), llx, urx, "in-flight buffer")
+
+
+def alloc(placer):
+    llx, lly, urx, ury = placer.core
+    way = "fakeregfile_128x64"
+    stack = "fakeram_256x64"
+    ways = placer.select(way)
+    stacks = placer.select(stack)
+    if len(ways) != 16 or len(stacks) != 4:
+        raise SystemExit(f"allocator macros: {len(ways)} pointer-cache ways, {len(stacks)} stack macros")
+    width, height = placer.sizes[way]
+
+    # pointer cache at the north end, banks 0 and 1 in the first row, 2 and 3 below
+    gap = design.setting("BANK_ROW_GAP")
+    placer.pair_row(ways[:8], way, ury - height, llx, urx, "pointer cache")
+    placer.pair_row(ways[8:], way, ury - 2 * height - gap, llx, urx, "pointer cache")
+
+    # free stacks above the south-edge logic, between the two memory ports
+    placer.pair_row(stacks, stack, lly + design.setting("STACK_ROW_Y"), llx, urx, "free stacks")
+
+
+def top(plan):
+    placed = []
+    for name, place in plan["partitions"].items():
+        placed.append({"name": name, "master": place["master"], "x": place["x"], "y": place["y"],
+                       "width": place["width"], "height": place["height"], "orient": place["orient"],
+                       "role": "partition"})
+    return placed
+
+
+def main():
+    level, plan_dir = sys.argv[1], sys.argv[2]
+    plan = design.read_json(f"{plan_dir}/floorplan.json")
+    if level == "ccc_top":
+        placed = top(plan)
+    else:
+        placer = Placer(plan)
+        {"ccc_lane": lane, "ccc_alloc": alloc}[level](placer)
+        placed = placer.placed
+    design.write_json(f"{plan_dir}/macros.json", placed)
+
+    with open(f"{plan_dir}/macros.tcl", "w") as out:
+        for macro in placed:
+            out.write(f"place_macro -macro_name {{{macro['name']}}} -location {{{macro['x']:.3f} {macro['y']:.3f}}}"
+                      f" -orientation {macro['orient']} -exact\n")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,2 @@
+write_db $::env(OUTPUT).odb
+write_def $::env(OUTPUT).def

@@ -1,0 +1,12 @@
+set_thread_count $::env(THREADS)
+
+# one corner a session, or the fast view takes the slow clock-to-output
+foreach lib [concat $::env(CORNER_LIBS) $::env(MACRO_LIBS)] {
+  read_liberty $lib
+}
+read_db $::env(INPUT)
+read_sdc $::env(VIEW_SDC)
+source $::env(RC_TCL)
+
+estimate_parasitics -placement
+write_timing_model -library_name $::env(TOP)_$::env(CORNER) $::env(OUTPUT)
