@@ -224,3 +224,172 @@ wrapper                function
 ``ccc_reset_sync``     reset synchronizer, two stages, output used synchronously
 ``ccc_clk_div2``       divide-by-two, bypassed by ``scan_mode``
 =====================  ===================================================================
+
+Protocol model
+--------------
+
+The spill, fill, writeback and pointer-update protocol and the pointer
+cache's bank pipeline are model-checked in Murphi. ``make model`` translates
+the two models in ``murphi/`` with Rumur, compiles them with ``-O2 -mcx16``
+and runs each on four threads with a limit of five minutes. It is not part of
+CI.
+
+========================  ============================================  =======  ===========  =====  ========
+model                     size                                          states   rules fired  time   result
+========================  ============================================  =======  ===========  =====  ========
+``spill_fill.m``          1 lane, 2 queue pairs, 3 lines, fill limit    841,663  3,814,475    43 s   no error
+                          2, 3 addresses, 2 read beats, 1 image buffer
+``pointer_pipeline.m``    1 bank, 2 sets of 1 way, 3 queue pairs, 2     53,956   445,249      3 s    no error
+                          miss entries, 1 victim buffer
+========================  ============================================  =======  ===========  =====  ========
+
+Every rule below has a constant at the top of its model. Setting the
+constant to its other value brings back the counterexample listed under
+Counterexamples, and the run then fails.
+
+Message model
+~~~~~~~~~~~~~
+
+The message model holds the context cache, one lane, the allocator and a
+memory that reorders. Writes land in any order and their responses return
+in issue order, reads sample memory when each beat is sent, and read beats
+of different IDs interleave. Data is tracked as the age of a context, which
+is the number of spills of its queue pair accepted since, so the check is
+exact and the state space stays finite. The context cache may offer a spill
+at any time, and it holds fill ready low while it has a spill to make.
+
+The model checks these properties:
+
+* Ownership. Every address is exactly one of free, quarantined, held by a
+  spill being written or updated, or held by a pointer. No address is
+  allocated or written while a pointer or an outstanding fill read refers to
+  it.
+* Data. A fill returns the newest spill of its queue pair accepted at or
+  before the fill request, with both read beats from one image, or MISS if
+  the queue pair was never spilled.
+* Order. Every pointer update is newer than the entry that it replaces.
+  Acknowledgements return in update order.
+* Deadlock. From every state a state with no spill waiting can be reached
+  without the fill port moving, and so can the empty lane.
+
+The model needed the following rules, which the RTL must keep.
+
+#. A fill request is searched, and its line is reserved on a miss, in the
+   cycle after it is accepted, before any later spill can reach a line. The
+   search must also see a spill whose last beat was accepted earlier but
+   which is still in the compressor or staging. The model takes a spill into
+   its line in the step in which it is accepted.
+#. A fill's lookup reaches the allocator ahead of the pointer update of any
+   spill accepted after that fill. A missed fill that waits in the lane for
+   a line, for room under the fill limit or for a lookup credit therefore
+   holds back the lane's pointer updates. In the allocator a lookup is
+   granted ahead of updates of its set, and no update of a queue pair is
+   granted while a lookup of that queue pair waits.
+#. A freed address is quarantined while any fill read of it is
+   outstanding. A fill read counts as outstanding from the cycle in which
+   its lookup reads the entry, also while its read address waits for the
+   port, until the allocator sees the read's last beat (``memK_done_valid``).
+#. The allocator issues no fill read with a lane and line whose previous
+   read's last beat it has not yet seen. The lookup waits. Without this
+   rule the done of the old read clears the record of the new one.
+#. A hit takes a line only while it copies the image into an image buffer,
+   and it starts only when an image buffer is free. The line counts against
+   the fill limit for that time.
+#. Addresses are granted, images written, write responses taken, updates
+   sent and acknowledgements returned in spill order. A line is freed when
+   its update is acknowledged and no copy from it is in progress.
+#. A missed fill holds its line, which is also its read ID, until the read's
+   last beat, even when the beats go to an image buffer. A MISS, TYPE or
+   ERROR answer holds the line until the fill port takes it.
+
+The message model leaves out the beats of a spill, staging and the
+compressor pipeline, types and the TYPE status, size classes and
+alignment, write and read errors and failed entries, the pointer cache and
+the pointer table (the entry is always present), the other lanes, credits,
+the second image buffer, the free stacks in host memory, drain, resets and
+template writes. The context cache spills a queue pair at most twice while
+a fill of it is outstanding, which keeps every age exact.
+
+Pipeline model
+~~~~~~~~~~~~~~
+
+The pipeline model steps one bank of the pointer cache a clock cycle at a
+time. In the grant cycle the bank arbiter picks one request and reads the
+set from the macros. In the next cycle the compare stage compares tags,
+writes the way and opens a miss entry, installs table data or moves a dirty
+victim into the victim buffer. The victim buffer is held until the
+victim's write response. Lookups and updates arrive at any cycle, table
+reads return after any delay, and the victim's write lands and responds at
+any time.
+
+The model checks these properties:
+
+* A lookup finds the entry of the newest update of its queue pair granted
+  before it.
+* An update replaces the entry of the update just before it, so the
+  address that it frees is the right one.
+* A table read returns the newest entry of its queue pair, never a stale
+  one.
+* A queue pair is held at most once in the ways and the victim buffer, and a
+  clean way equals its table entry.
+* Deadlock. From every state the bank can drain.
+
+The model needed the following rules.
+
+#. Arbitration grants lookups first, then installs, then updates.
+#. A request granted while the compare stage holds an update or install of
+   its set does not read the macros. It takes the compare stage's result
+   instead (bypass). No cycle is lost, so the fill-hit budget holds.
+#. A request of the queue pair of a lookup or update in the compare stage
+   waits one cycle, because a miss entry opened there is not yet visible. A
+   request of a queue pair with an open miss entry waits until the entry is
+   installed.
+#. A lookup or update is granted only while a miss entry is free for it
+   after the request in the compare stage has taken one.
+#. An install is granted only while the victim buffer is free. A lookup
+   that misses the ways but finds its entry in the victim buffer is answered
+   from it. A table read of an entry in the victim buffer is issued only
+   after the victim's write response.
+
+The pipeline model leaves out three of the four ways (the victim is always
+the set's one way), all but two sets, the other banks, the four lanes'
+lookup sources (one stands for them), the read-address output and its
+credits, the freeing of old addresses (covered by the message model), the
+drain walk, stack traffic and errors.
+
+Counterexamples
+~~~~~~~~~~~~~~~
+
+========================  ============================================================  ==============
+constant                  failing case                                                  test
+========================  ============================================================  ==============
+``QUARANTINE``            A fill of queue pair A misses and its read of address X is    ``test=order``
+                          issued. A newer spill of A updates the pointer and frees X,
+                          which is granted to the next spill while the read is
+                          outstanding.
+``LOOKUP_BEFORE_UPDATE``  A fill of queue pair A, never spilled, is accepted. A spill   ``test=order``
+                          of A is accepted after it, is written, and its update is
+                          applied before the fill's lookup. The fill returns that
+                          spill's context instead of MISS.
+``WAIT_READ_DONE``        The last beat of a fill read on line 2 arrives, the lane      ``test=order``
+                          reuses line 2 for the next miss, and its lookup reaches the
+                          allocator before the done of the first read. That done then
+                          clears the record of the second read.
+``HIT_PINS_LINE``         Two fill lines are held, and a hit that waits for an image    ``test=stall``
+                          buffer pins the spill line outside the limit. The context
+                          cache offers a spill and holds fill ready low. No line can
+                          be freed.
+``WRITE_BYPASS``          An update of A hits and writes its way while a lookup of A    ``test=order``
+                          is granted in the same cycle. The lookup's macro read
+                          returns the entry before the update.
+``MISS_STALL``            A lookup of A misses in the compare stage while an update of  ``test=order``
+                          A is granted. The update misses too, a second table read of
+                          A is issued, and its install puts the entry from before the
+                          update back into the way.
+``VICTIM_BYPASS``         An install evicts A's dirty entry while an update of A is     ``test=order``
+                          granted. The update misses and its table read returns before
+                          the victim's write lands, with the old entry.
+(none)                    A lookup is granted with one miss entry free while the        ``test=order``
+                          update in the compare stage takes that entry. Found while
+                          the pipeline model was written, and fixed by rule 4.
+========================  ============================================================  ==============
