@@ -33,3 +33,9 @@ $(addprefix abstract-,ccc_lane ccc_alloc): abstract-%: place-%
 
 synth-ccc_top: abstract-ccc_lane abstract-ccc_alloc
 place-ccc_top: synth-ccc_top
+
+.PHONY: check $(addprefix check-,$(LEVELS))
+check: $(addprefix check-,$(LEVELS))
+
+$(addprefix check-,$(LEVELS)): check-%: place-%
+	+$(call level,$*) check

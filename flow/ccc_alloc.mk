@@ -29,9 +29,13 @@ GRID_TCL = flow/grid_partition.tcl
 STRAP_PITCH = 5.4
 5_grid_settings = STRAP_PITCH
 
+# routing layers, which placement estimates by
+MIN_ROUTING_LAYER = M2
+MAX_ROUTING_LAYER = M5
+
 # global placement
 PLACE_DENSITY = 0.70
-6_global_settings = PLACE_DENSITY
+6_global_settings = PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 
 # scan
 SCAN_CHAINS = 8

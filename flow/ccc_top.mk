@@ -32,9 +32,13 @@ STRAP_PITCH = 10.8
 MESH_PITCH = 21.6
 5_grid_settings = STRAP_PITCH MESH_PITCH
 
+# routing layers, which placement estimates by
+MIN_ROUTING_LAYER = M2
+MAX_ROUTING_LAYER = M7
+
 # global placement
 PLACE_DENSITY = 0.60
-6_global_settings = PLACE_DENSITY
+6_global_settings = PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 
 # scan, the top's own chains after the partitions' forty
 SCAN_CHAINS = 4

@@ -114,3 +114,13 @@ $(ABSTRACT)/$(TOP).lef: $(LAYOUT)/9_detail.odb
 $(ABSTRACT)/$(TOP)_%.lib: $(LAYOUT)/9_detail.odb $(ABSTRACT)/view.sdc flow/timing_view.tcl
 	INPUT=$< OUTPUT=$@ CORNER=$* CORNER_LIBS="$($*_libs)" VIEW_SDC=$(ABSTRACT)/view.sdc \
 	  $(call run_pnr,flow/timing_view.tcl) > $(ABSTRACT)/$*.log 2>&1 || { tail -20 $(ABSTRACT)/$*.log; exit 1; }
+
+# floorplan and scan targets, held on the placed design
+
+UTILIZATION_TOLERANCE ?= 0.05
+export MIN_ROUTING_LAYER MAX_ROUTING_LAYER UTILIZATION_TOLERANCE
+
+.PHONY: check
+check: $(L)/placed.def
+	python3 flow/check_floorplan.py $(LEVEL) $(L)/placed.def > $(REPORTS)/floorplan_check.txt; \
+	  status=$$?; cat $(REPORTS)/floorplan_check.txt; exit $$status

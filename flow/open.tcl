@@ -20,3 +20,8 @@ if {$::env(INPUT) eq $::env(NETLIST)} {
 read_sdc $::env(SDC)
 source $::env(RC_TCL)
 set_dont_use $::env(PNR_DONT_USE)
+
+# routing layers, which placement and its estimates follow; tracks come with the floorplan
+if {[[ord::get_db_block] getTrackGrids] ne ""} {
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+}
