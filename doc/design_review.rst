@@ -248,7 +248,8 @@ model, and both models pass with all of them.
        the spill line outside the limit. A spill is offered with fill ready
        low, and no line can be freed.
      - serious
-     - As S2.
+     - As S2. A hit's line counts in the limit from the search until its
+       copy ends, also while the hit waits for an image buffer.
      - ``test=stall``
    * - M5
      - An update of A writes its way in the compare stage while a lookup of

@@ -292,9 +292,11 @@ The model needed the following rules, which the RTL must keep.
 #. The allocator issues no fill read with a lane and line whose previous
    read's last beat it has not yet seen. The lookup waits. Without this
    rule the done of the old read clears the record of the new one.
-#. A hit takes a line only while it copies the image into an image buffer,
-   and it starts only when an image buffer is free. The line counts against
-   the fill limit for that time.
+#. A hit's line counts against the fill limit from the search until the
+   copy into an image buffer ends. The model lets a hit start only when an
+   image buffer is free. A variant in which one hit waits for an image
+   buffer while it holds its line, counted in the same way, also passed
+   (1,568,058 states, 100 s), and without the count it deadlocks.
 #. Addresses are granted, images written, write responses taken, updates
    sent and acknowledgements returned in spill order. A line is freed when
    its update is acknowledged and no copy from it is in progress.
