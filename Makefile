@@ -39,3 +39,9 @@ check: $(addprefix check-,$(LEVELS))
 
 $(addprefix check-,$(LEVELS)): check-%: place-%
 	+$(call level,$*) check
+
+.PHONY: equivalence $(addprefix equivalence-,$(LEVELS))
+equivalence: $(addprefix equivalence-,$(LEVELS))
+
+$(addprefix equivalence-,$(LEVELS)): equivalence-%: place-%
+	+$(call level,$*) equivalence

@@ -124,3 +124,26 @@ export MIN_ROUTING_LAYER MAX_ROUTING_LAYER UTILIZATION_TOLERANCE
 check: $(L)/placed.def
 	python3 flow/check_floorplan.py $(LEVEL) $(L)/placed.def > $(REPORTS)/floorplan_check.txt; \
 	  status=$$?; cat $(REPORTS)/floorplan_check.txt; exit $$status
+
+# equivalence of the last netlist of the flow with the RTL, scan held off
+
+EQUIV_DIR = $(L)/equivalence
+EQUIV_LIBS = $(LIBS_SS) $(MACRO_LIBS)
+
+.PHONY: equivalence
+equivalence: $(EQUIV_DIR)/job.yaml $(EQUIV_DIR)/in/ref.v $(EQUIV_DIR)/in/net.v
+	rm -rf $(EQUIV_DIR)/in/stages
+	cp -r $(L)/synth/stages $(EQUIV_DIR)/in/stages
+	$(call run_equiv,$(EQUIV_DIR))
+
+$(EQUIV_DIR)/job.yaml: $(EQUIV_JOB) $(L)/synth/inputs.key
+	@mkdir -p $(@D)/in
+	@$(call write_equiv_job,$(EQUIV_LIBS),$@)
+
+$(EQUIV_DIR)/in/ref.v: $(L)/synth/inputs.key
+	@mkdir -p $(@D)
+	@$(call run_reference,$(EQUIV_LIBS),$@) > $(EQUIV_DIR)/reference.log 2>&1 || { tail -5 $(EQUIV_DIR)/reference.log; exit 1; }
+
+$(EQUIV_DIR)/in/net.v: $(LAYOUT)/9_detail.odb
+	@mkdir -p $(@D)
+	python3 flow/remove_ports.py $(LAYOUT)/9_detail.v $@ scan_out
