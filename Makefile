@@ -45,3 +45,9 @@ equivalence: $(addprefix equivalence-,$(LEVELS))
 
 $(addprefix equivalence-,$(LEVELS)): equivalence-%: place-%
 	+$(call level,$*) equivalence
+
+.PHONY: picture $(addprefix picture-,$(LEVELS))
+picture: $(addprefix picture-,$(LEVELS))
+
+$(addprefix picture-,$(LEVELS)): picture-%: place-%
+	+$(call level,$*) picture

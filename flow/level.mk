@@ -1,3 +1,5 @@
+SHELL = /bin/bash
+
 include flow/platform.mk
 include tools/tools.mk
 include flow/$(LEVEL).mk
@@ -120,10 +122,21 @@ $(ABSTRACT)/$(TOP)_%.lib: $(LAYOUT)/9_detail.odb $(ABSTRACT)/view.sdc flow/timin
 UTILIZATION_TOLERANCE ?= 0.05
 export MIN_ROUTING_LAYER MAX_ROUTING_LAYER UTILIZATION_TOLERANCE
 
+SLVT_LIMIT = 0.35
+
 .PHONY: check
 check: $(L)/placed.def
 	python3 flow/check_floorplan.py $(LEVEL) $(L)/placed.def > $(REPORTS)/floorplan_check.txt; \
 	  status=$$?; cat $(REPORTS)/floorplan_check.txt; exit $$status
+	python3 flow/vt_mix.py $(L)/placed.def $(SLVT_LIMIT) | tee $(REPORTS)/vt_mix.txt; exit $${PIPESTATUS[0]}
+
+# picture of the placed design, drawn by openroad
+
+.PHONY: picture
+picture: $(L)/placed.png
+
+$(L)/placed.png: $(L)/placed.def flow/picture.tcl
+	PICTURE_DEF=$< PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(REPORTS)/picture.log 2>&1
 
 # equivalence of the last netlist of the flow with the RTL, scan held off
 

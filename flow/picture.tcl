@@ -3,4 +3,7 @@ foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
   read_lef $lef
 }
 read_def $::env(PICTURE_DEF)
-save_image -width 2000 $::env(PICTURE)
+
+# cells and macros without the grid, which would hide them
+save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  $::env(PICTURE)
