@@ -389,7 +389,8 @@ free and allocate of one address                     a freed address returns to 
 template or mask write during traffic                applied between contexts
 stack empty                                          the allocation waits and ``STACK_EMPTY`` is set; it resumes when an
                                                      address of the class is freed or software adds to the host stack
-stack window full                                    16 addresses spill to the host stack
+stack window full                                    the window's bottom spills to the host stack, up to a
+                                                     line boundary and at most 16 addresses at a time
 write error on an image                              the entry is marked failed, later fills return ERROR, the failed
                                                      address is logged and never reused, the previous address is
                                                      freed, ``WRITE_ERROR`` is set
