@@ -23,9 +23,9 @@ set outside [at_mean_arrival clk]
 # north edge, from the context cache through the north-band buffers
 set north_in [get_ports {spill_valid spill_qp* spill_type* spill_data* fillreq_valid fillreq_qp* fillreq_type* fill_ready}]
 set north_out [get_ports {spill_ready fillreq_ready fill_valid fill_qp* fill_type* fill_status* fill_data*}]
-set_input_delay {*}$outside -max 320 $north_in
+set_input_delay {*}$outside -max 340 $north_in
 set_input_delay {*}$outside -min 0 $north_in
-set_output_delay {*}$outside -max 320 $north_out
+set_output_delay {*}$outside -max 340 $north_out
 set_output_delay {*}$outside -min 0 $north_out
 
 # memory channel to the top's port logic
