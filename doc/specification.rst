@@ -395,3 +395,41 @@ constant                  failing case                                          
                           update in the compare stage takes that entry. Found while
                           the pipeline model was written, and fixed by rule 4.
 ========================  ============================================================  ==============
+
+Timing budgets
+--------------
+
+Every path between two levels starts and ends in a register, one on each
+side, so it consists of a port path inside each level and the top's wiring
+between them. Port delays count from the mean clock arrival at the registers
+of the level that they constrain, at the slow corner, with the 5% derates and
+the 25 ps setup uncertainty of the limits.
+
+A partition's port path may use a quarter of the period (208 ps), and the
+top's wiring between two port registers gets the other half (417 ps). A
+partition's constraints therefore put 625 ps outside each of its ports. The
+longest such wire runs about 330 um, from lane 0 to the allocator.
+
+The lane's north ports are not registered in the top. Outside them lie the
+context cache's 290 ps at the top's port and the north-band buffer that drives
+the lane's pin, a BUFx4 with a few microns of wire, which takes 47 ps at the
+slow corner with its derate. That buffer is budgeted at 50 ps, so the lane's
+north ports carry 340 ps outside and leave 493 ps inside.
+
+In shift every port of every level carries 1 ns of the 5 ns period. Every
+input is driven by a BUFx4_ASAP7_75t_R and every output drives 4 fF, and 8 fF
+on the top's ``m0_`` and ``m1_`` ports. The least delay is 0 at every port.
+
+==========  ===================================  ===================  =================
+level       ports                                outside, ``func``    outside, ``shift``
+==========  ===================================  ===================  =================
+ccc_lane    ``spill_*``, ``fillreq_*``,          340 ps               1,000 ps
+            ``fill_*``
+ccc_lane    every other port                     625 ps               1,000 ps
+ccc_alloc   every port                           625 ps               1,000 ps
+ccc_top     ``cc*``                              290 ps               1,000 ps
+ccc_top     ``m0_*``, ``m1_*``                   375 ps               1,000 ps
+ccc_top     ``lite_*``                           830 ps against       1,000 ps
+                                                 ``lite_clk_out``
+ccc_top     every other port                     290 ps               1,000 ps
+==========  ===================================  ===================  =================
