@@ -1,6 +1,7 @@
 # synthesis
 TOP = ccc_alloc
-RTL_FILES = $(RTL_DIR)/common/ccc_pkg.sv $(filter-out %/ccc_pkg.sv,$(wildcard $(RTL_DIR)/common/*.sv)) $(wildcard $(RTL_DIR)/alloc/*.sv)
+RTL_SOURCES = $(wildcard $(RTL_DIR)/common/*.sv $(RTL_DIR)/alloc/*.sv)
+RTL_FILES = $(filter %_pkg.sv,$(RTL_SOURCES)) $(filter-out %_pkg.sv,$(RTL_SOURCES))
 MACROS = $(ALLOC_MACROS)
 PARAMETERS =
 BLACKBOXES =

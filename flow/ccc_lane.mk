@@ -1,6 +1,7 @@
 # synthesis
 TOP = ccc_lane
-RTL_FILES = $(RTL_DIR)/common/ccc_pkg.sv $(filter-out %/ccc_pkg.sv,$(wildcard $(RTL_DIR)/common/*.sv)) $(wildcard $(RTL_DIR)/lane/*.sv)
+RTL_SOURCES = $(wildcard $(RTL_DIR)/common/*.sv $(RTL_DIR)/lane/*.sv)
+RTL_FILES = $(filter %_pkg.sv,$(RTL_SOURCES)) $(filter-out %_pkg.sv,$(RTL_SOURCES))
 MACROS = $(LANE_MACROS)
 PARAMETERS =
 BLACKBOXES =
@@ -14,8 +15,8 @@ MIN_CORE_WIDTH = 0
 1_floorplan_settings = CORE_HEIGHT CORE_MARGIN UTILIZATION CELL_GROWTH MIN_CORE_WIDTH
 
 # macros
-TEMPLATE_A = u_a
-TEMPLATE_B = u_b
+TEMPLATE_A = ^u_spill[.]
+TEMPLATE_B = ^u_fill[.]
 LINE_ROW_Y = 16.2
 MACRO_HALO = 4.0
 MACRO_HALO_Y = 2.0

@@ -1,6 +1,7 @@
 # synthesis, with the partitions as hard macros from their abstracts
 TOP = ccc_top
-RTL_FILES = $(RTL_DIR)/common/ccc_pkg.sv $(filter-out %/ccc_pkg.sv,$(wildcard $(RTL_DIR)/common/*.sv)) $(wildcard $(RTL_DIR)/top/*.sv)
+RTL_SOURCES = $(wildcard $(RTL_DIR)/common/*.sv $(RTL_DIR)/top/*.sv)
+RTL_FILES = $(filter %_pkg.sv,$(RTL_SOURCES)) $(filter-out %_pkg.sv,$(RTL_SOURCES))
 MACROS = ccc_lane ccc_alloc
 LANE_LEF = $(BUILD_DIR)/ccc_lane/abstract/ccc_lane.lef
 ALLOC_LEF = $(BUILD_DIR)/ccc_alloc/abstract/ccc_alloc.lef
