@@ -160,3 +160,10 @@ $(EQUIV_DIR)/in/ref.v: $(L)/synth/inputs.key
 $(EQUIV_DIR)/in/net.v: $(LAYOUT)/9_detail.odb
 	@mkdir -p $(@D)
 	python3 flow/remove_ports.py $(LAYOUT)/9_detail.v $@ scan_out
+
+# a session of the router on a saved stage, for a script of one's own:
+# make -f flow/level.mk LEVEL=ccc_lane session SCRIPT=my.tcl INPUT=build/ccc_lane/layout/7_scan.odb
+
+.PHONY: session
+session:
+	INPUT=$(INPUT) OUTPUT=$(OUTPUT) $(call run_pnr,$(SCRIPT))
