@@ -1,0 +1,355 @@
+module ccc_alloc_bank
+  import ccc_alloc_pkg::*;
+#(
+  parameter logic [1:0] BANK = 2'd0
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic [26:0] image_base,
+  output logic        ready,
+
+  input  logic        grant_valid,
+  input  op_t         grant_op,
+
+  output logic        compare_valid,
+  output op_t         compare_op,
+  input  logic        miss_conflict,
+  input  entry_t      loaded_entry,
+  input  logic        loaded_error,
+
+  output logic        found_valid,
+  output logic [1:0]  found_status,
+  output logic [2:0]  found_class,
+  output logic        fill_valid,
+  output logic [57:0] fill_addr,
+  output logic [1:0]  fill_len,
+
+  output logic        update_done,
+  output logic        write_error,
+  output logic        free_valid,
+  output logic [31:0] free_slot,
+  output logic [2:0]  free_class,
+
+  output logic        victim_valid,
+  output logic [23:0] victim_qp,
+  output entry_t      victim_entry,
+
+  output logic        miss,
+  output logic        drain_dirty,
+  output logic        busy
+);
+
+  import ccc_pkg::*;
+
+  logic [ROW_BITS-1:0] grant_row;
+
+  assign grant_row = grant_op.qp[8:2];
+
+  // write register, written into the macros at the next edge
+  logic                write_valid;
+  logic [ROW_BITS-1:0] write_row;
+  logic [3:0]          write_way;
+  entry_t              write_data;
+
+  logic                next_write_valid;
+  logic [3:0]          next_write_way;
+  entry_t              next_write_data;
+
+  // the write of the cycle before, still needed by the compare
+  entry_t              older_data;
+
+  // clear every row after reset
+  logic                init_active;
+  logic [ROW_BITS-1:0] init_row;
+
+  assign ready = !init_active;
+
+  // macros, one a way
+  entry_t [3:0] stored;
+  logic   [3:0] read_enable;
+
+  for (genvar w = 0; w < WAYS; w++) begin : g_way
+    // A way is never read at the row it writes in the same cycle. The
+    // compare takes that way from the older write register instead.
+    assign read_enable[w] = grant_valid && grant_op.kind != OP_ANSWER && !(write_valid && write_way[w] && write_row == grant_row);
+
+    ccc_rf_128x64 u_way (
+      .clk   (clk),
+      .wen   (write_valid && write_way[w]),
+      .waddr (write_row),
+      .wdata (write_data),
+      .wmask ({64{1'b1}}),
+      .ren   (read_enable[w]),
+      .raddr (grant_row),
+      .rdata (stored[w])
+    );
+  end
+
+  // read stage
+  logic newer_row;
+  logic older_row;
+  logic [3:0] older_way;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      compare_valid <= 1'b0;
+    end else begin
+      compare_valid <= grant_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    compare_op <= grant_op;
+    newer_row <= compare_valid && compare_op.qp[8:2] == grant_row;
+    older_row <= write_valid && write_row == grant_row;
+    older_way <= write_way;
+  end
+
+  // bypass of the two writes that the macro read did not see
+  entry_t [3:0] ways;
+
+  always_comb begin
+    for (int w = 0; w < WAYS; w++) begin
+      if (newer_row && write_valid && write_way[w]) begin
+        ways[w] = write_data;
+      end else if (older_row && older_way[w]) begin
+        ways[w] = older_data;
+      end else begin
+        ways[w] = stored[w];
+      end
+    end
+  end
+
+  // tag compare
+  logic [3:0] hit_way;
+  logic       hit;
+  entry_t     hit_entry;
+
+  always_comb begin
+    hit_entry = '0;
+    for (int w = 0; w < WAYS; w++) begin
+      hit_way[w] = ways[w].valid && ways[w].tag == compare_op.qp[23:9];
+      if (hit_way[w]) begin
+        hit_entry = hit_entry | ways[w];
+      end
+    end
+  end
+
+  assign hit = hit_way != 4'b0000;
+
+  // victim way: the first invalid one, else round robin
+  logic [1:0] replace_way;
+  logic [3:0] invalid_way;
+  logic [3:0] victim_way;
+  entry_t     victim_way_entry;
+
+  always_comb begin
+    for (int w = 0; w < WAYS; w++) begin
+      invalid_way[w] = !ways[w].valid;
+    end
+  end
+
+  always_comb begin
+    if (invalid_way != 4'b0000) begin
+      victim_way = invalid_way & (~invalid_way + 4'd1);
+    end else begin
+      victim_way = 4'b0001 << replace_way;
+    end
+  end
+
+  always_comb begin
+    victim_way_entry = '0;
+    for (int w = 0; w < WAYS; w++) begin
+      if (victim_way[w]) begin
+        victim_way_entry = victim_way_entry | ways[w];
+      end
+    end
+  end
+
+  // first dirty way for the drain walk
+  logic [3:0] dirty_way;
+  logic [3:0] drain_way;
+  entry_t     drain_entry;
+
+  always_comb begin
+    for (int w = 0; w < WAYS; w++) begin
+      dirty_way[w] = ways[w].valid && ways[w].dirty;
+    end
+  end
+
+  assign drain_way = dirty_way & (~dirty_way + 4'd1);
+
+  always_comb begin
+    drain_entry = '0;
+    for (int w = 0; w < WAYS; w++) begin
+      if (drain_way[w]) begin
+        drain_entry = drain_entry | ways[w];
+      end
+    end
+  end
+
+  // operation outcome
+  logic is_lookup;
+  logic is_update;
+  logic is_install_lookup;
+  logic is_install_update;
+  logic is_answer;
+  logic is_drain;
+  logic proceed;
+  logic installing;
+
+  assign is_lookup = compare_valid && compare_op.kind == OP_LOOKUP;
+  assign is_update = compare_valid && compare_op.kind == OP_UPDATE;
+  assign is_install_lookup = compare_valid && compare_op.kind == OP_INSTALL_LOOKUP;
+  assign is_install_update = compare_valid && compare_op.kind == OP_INSTALL_UPDATE;
+  assign is_answer = compare_valid && compare_op.kind == OP_ANSWER;
+  assign is_drain = compare_valid && compare_op.kind == OP_DRAIN;
+
+  // A request fresh from a lane that meets a pending miss of its queue pair
+  // waits behind it, hit or not, so that requests apply in grant order. An
+  // install never finds its queue pair cached, because only the oldest miss
+  // entry of a queue pair installs it.
+  assign proceed = hit && !(!compare_op.from_miss && miss_conflict);
+  assign installing = is_install_lookup || is_install_update;
+
+  // lookup answer
+  entry_t answer_entry;
+  logic   answer;
+
+  assign answer = (is_lookup && proceed) || is_install_lookup || is_answer;
+  assign answer_entry = is_install_lookup ? loaded_entry : hit_entry;
+
+  always_comb begin
+    if (is_answer) begin
+      found_status = compare_op.status;
+    end else if (answer_entry.failed) begin
+      found_status = FILL_ERROR;
+    end else if (answer_entry.ctx_type != compare_op.ctx_type) begin
+      found_status = FILL_TYPE;
+    end else begin
+      found_status = FILL_OK;
+    end
+  end
+
+  assign found_valid = answer;
+  assign found_class = answer_entry.size_class;
+  assign fill_valid = answer && !is_answer && found_status == FILL_OK;
+  assign fill_addr = {image_base, answer_entry.slot[31:1]};
+  assign fill_len = answer_entry.size_class[2:1];
+
+  // pointer update
+  logic   update_apply;
+  entry_t previous;
+  logic   previous_known;
+  entry_t new_entry;
+
+  assign update_apply = (is_update && proceed) || is_install_update;
+  assign previous = is_install_update ? loaded_entry : hit_entry;
+  assign previous_known = !is_install_update || !loaded_error;
+
+  always_comb begin
+    new_entry = '0;
+    new_entry.valid = 1'b1;
+    new_entry.dirty = 1'b1;
+    new_entry.failed = compare_op.error;
+    new_entry.tag = compare_op.qp[23:9];
+    new_entry.ctx_type = compare_op.ctx_type;
+    new_entry.size_class = compare_op.size_class;
+    new_entry.slot = compare_op.slot;
+  end
+
+  assign update_done = update_apply;
+  assign write_error = update_apply && compare_op.error;
+  assign free_valid = update_apply && previous_known && previous.valid && !previous.failed;
+  assign free_slot = previous.slot;
+  assign free_class = previous.size_class;
+
+  // installed entry
+  entry_t install_entry;
+
+  always_comb begin
+    if (compare_op.kind == OP_INSTALL_LOOKUP) begin
+      install_entry = loaded_entry;
+      install_entry.zero = '0;
+      install_entry.valid = 1'b1;
+      install_entry.dirty = 1'b0;
+      install_entry.tag = compare_op.qp[23:9];
+    end else begin
+      install_entry = new_entry;
+    end
+  end
+
+  // eviction and drain write-back
+  logic drain_any;
+
+  assign drain_any = is_drain && dirty_way != 4'b0000;
+  assign drain_dirty = drain_any;
+
+  always_comb begin
+    if (is_drain) begin
+      victim_valid = drain_any;
+      victim_entry = drain_entry;
+    end else begin
+      victim_valid = installing && victim_way_entry.valid && victim_way_entry.dirty;
+      victim_entry = victim_way_entry;
+    end
+  end
+
+  assign victim_qp = {victim_entry.tag, compare_op.qp[8:2], BANK};
+
+  assign miss = (is_lookup || is_update) && !proceed;
+
+  // next write
+  always_comb begin
+    next_write_valid = update_apply;
+    next_write_way = hit_way;
+    next_write_data = new_entry;
+    if (installing) begin
+      next_write_valid = 1'b1;
+      next_write_way = victim_way;
+      next_write_data = install_entry;
+    end else if (drain_any) begin
+      next_write_valid = 1'b1;
+      next_write_way = drain_way;
+      next_write_data = drain_entry;
+      next_write_data.dirty = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      init_active <= 1'b1;
+      init_row <= '0;
+      write_valid <= 1'b0;
+      replace_way <= 2'd0;
+    end else begin
+      if (init_active) begin
+        init_row <= init_row + 1'b1;
+        init_active <= init_row != '1;
+        write_valid <= 1'b1;
+      end else begin
+        write_valid <= next_write_valid;
+      end
+      if (installing && invalid_way == 4'b0000) begin
+        replace_way <= replace_way + 2'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (init_active) begin
+      write_row <= init_row;
+      write_way <= 4'b1111;
+      write_data <= '0;
+    end else begin
+      write_row <= compare_op.qp[8:2];
+      write_way <= next_write_way;
+      write_data <= next_write_data;
+    end
+    older_data <= write_data;
+  end
+
+  assign busy = compare_valid || write_valid;
+
+endmodule

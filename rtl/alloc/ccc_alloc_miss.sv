@@ -1,0 +1,243 @@
+module ccc_alloc_miss
+  import ccc_alloc_pkg::*;
+(
+  input  logic             clk,
+  input  logic             rst_n,
+
+  input  logic             compare_valid,
+  input  op_t              compare_op,
+  input  logic             miss,
+  output logic             conflict,
+  output entry_t           loaded_entry,
+  output logic             loaded_error,
+  input  logic             victim_hit,
+  input  entry_t           victim_data,
+
+  output logic             candidate_valid,
+  output op_t              candidate_op,
+  input  logic             candidate_grant,
+
+  output logic [3:0]       read_wanted,
+  output logic [3:0][23:0] entry_qp,
+  output logic [3:0][1:0]  entry_lane,
+  input  logic [1:0]       read_taken,
+  input  logic [1:0][1:0]  read_taken_index,
+  input  logic [1:0]       response_valid,
+  input  logic [1:0][1:0]  response_index,
+  input  entry_t [1:0]     response_data,
+  input  logic [1:0]       response_error,
+
+  output logic             miss_ok,
+  output logic             busy
+);
+
+  import ccc_pkg::*;
+
+  localparam logic [2:0] FREE = 3'd0;
+  localparam logic [2:0] WAITING = 3'd1;
+  localparam logic [2:0] REPLAY = 3'd2;
+  localparam logic [2:0] TO_READ = 3'd3;
+  localparam logic [2:0] READING = 3'd4;
+  localparam logic [2:0] LOADED = 3'd5;
+  localparam logic [2:0] ISSUED = 3'd6;
+
+  logic [2:0]  state [MISS_ENTRIES];
+  logic        is_update [MISS_ENTRIES];
+  logic [23:0] qp [MISS_ENTRIES];
+  logic [1:0]  lane [MISS_ENTRIES];
+  logic [3:0]  line [MISS_ENTRIES];
+  logic [3:0]  ctx_type [MISS_ENTRIES];
+  logic [31:0] slot [MISS_ENTRIES];
+  logic [2:0]  size_class [MISS_ENTRIES];
+  logic        error [MISS_ENTRIES];
+  logic [1:0]  seq [MISS_ENTRIES];
+  logic [3:0]  wait_on [MISS_ENTRIES];
+  entry_t      table_entry [MISS_ENTRIES];
+  logic        table_error [MISS_ENTRIES];
+
+  // active entries of the compared queue pair
+  logic [3:0] active;
+  logic [3:0] same_qp;
+
+  always_comb begin
+    for (int i = 0; i < MISS_ENTRIES; i++) begin
+      active[i] = state[i] != FREE;
+      same_qp[i] = active[i] && qp[i] == compare_op.qp;
+    end
+  end
+
+  assign conflict = same_qp != 4'b0000;
+
+  // room for the fresh request in the compare stage and one more
+  logic [2:0] free_count;
+  logic       fresh_in_compare;
+
+  always_comb begin
+    free_count = 3'd0;
+    for (int i = 0; i < MISS_ENTRIES; i++) begin
+      free_count = free_count + {2'b00, !active[i]};
+    end
+  end
+
+  assign fresh_in_compare = compare_valid && !compare_op.from_miss && (compare_op.kind == OP_LOOKUP || compare_op.kind == OP_UPDATE);
+  assign miss_ok = free_count > {2'b00, fresh_in_compare};
+
+  // outcome of the compare stage
+  logic [3:0] allocate;
+  logic [3:0] missed_again;
+  logic [3:0] finished;
+
+  always_comb begin
+    allocate = 4'b0000;
+    missed_again = 4'b0000;
+    finished = 4'b0000;
+    if (compare_valid && compare_op.from_miss) begin
+      if (miss) begin
+        missed_again[compare_op.miss_index] = 1'b1;
+      end else begin
+        finished[compare_op.miss_index] = 1'b1;
+      end
+    end else if (compare_valid && miss) begin
+      for (int i = MISS_ENTRIES - 1; i >= 0; i--) begin
+        if (!active[i]) begin
+          allocate = 4'b0000;
+          allocate[i] = 1'b1;
+        end
+      end
+    end
+  end
+
+  // candidate for the bank, lowest entry first
+  logic [3:0] ready_entry;
+  logic [3:0] pick;
+  logic [1:0] pick_index;
+
+  always_comb begin
+    for (int i = 0; i < MISS_ENTRIES; i++) begin
+      ready_entry[i] = state[i] == REPLAY || state[i] == LOADED;
+    end
+  end
+
+  assign pick = ready_entry & (~ready_entry + 4'd1);
+  assign candidate_valid = ready_entry != 4'b0000;
+
+  always_comb begin
+    pick_index = 2'd0;
+    for (int i = 0; i < MISS_ENTRIES; i++) begin
+      if (pick[i]) begin
+        pick_index = 2'(i);
+      end
+    end
+  end
+
+  always_comb begin
+    candidate_op = '0;
+    candidate_op.from_miss = 1'b1;
+    candidate_op.miss_index = pick_index;
+    candidate_op.lane = lane[pick_index];
+    candidate_op.qp = qp[pick_index];
+    candidate_op.line = line[pick_index];
+    candidate_op.ctx_type = ctx_type[pick_index];
+    candidate_op.slot = slot[pick_index];
+    candidate_op.size_class = size_class[pick_index];
+    candidate_op.error = error[pick_index];
+    candidate_op.seq = seq[pick_index];
+    if (state[pick_index] == REPLAY) begin
+      candidate_op.kind = is_update[pick_index] ? OP_UPDATE : OP_LOOKUP;
+    end else if (is_update[pick_index]) begin
+      candidate_op.kind = OP_INSTALL_UPDATE;
+    end else if (table_error[pick_index]) begin
+      candidate_op.kind = OP_ANSWER;
+      candidate_op.status = FILL_ERROR;
+    end else if (!table_entry[pick_index].valid) begin
+      candidate_op.kind = OP_ANSWER;
+      candidate_op.status = FILL_MISS;
+    end else begin
+      candidate_op.kind = OP_INSTALL_LOOKUP;
+    end
+  end
+
+  // entry state
+  for (genvar i = 0; i < MISS_ENTRIES; i++) begin : g_entry
+    logic taken;
+    logic answered;
+
+    always_comb begin
+      taken = 1'b0;
+      answered = 1'b0;
+      for (int p = 0; p < 2; p++) begin
+        if (read_taken[p] && read_taken_index[p] == 2'(i)) begin
+          taken = 1'b1;
+        end
+        if (response_valid[p] && response_index[p] == 2'(i)) begin
+          answered = 1'b1;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        state[i] <= FREE;
+        wait_on[i] <= 4'b0000;
+      end else begin
+        wait_on[i] <= wait_on[i] & ~finished;
+        if (allocate[i]) begin
+          wait_on[i] <= same_qp;
+          if (same_qp != 4'b0000) begin
+            state[i] <= WAITING;
+          end else begin
+            state[i] <= victim_hit ? LOADED : TO_READ;
+          end
+        end else if (missed_again[i]) begin
+          state[i] <= victim_hit ? LOADED : TO_READ;
+        end else if (finished[i]) begin
+          state[i] <= FREE;
+        end else if (state[i] == WAITING && wait_on[i] == 4'b0000) begin
+          state[i] <= REPLAY;
+        end else if (candidate_grant && pick[i]) begin
+          state[i] <= ISSUED;
+        end else if (state[i] == TO_READ && taken) begin
+          state[i] <= READING;
+        end else if (state[i] == READING && answered) begin
+          state[i] <= LOADED;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (allocate[i]) begin
+        is_update[i] <= compare_op.kind == OP_UPDATE;
+        qp[i] <= compare_op.qp;
+        lane[i] <= compare_op.lane;
+        line[i] <= compare_op.line;
+        ctx_type[i] <= compare_op.ctx_type;
+        slot[i] <= compare_op.slot;
+        size_class[i] <= compare_op.size_class;
+        error[i] <= compare_op.error;
+        seq[i] <= compare_op.seq;
+      end
+      if (allocate[i] || missed_again[i]) begin
+        table_entry[i] <= victim_data;
+        table_error[i] <= 1'b0;
+      end else if (state[i] == READING && answered) begin
+        for (int p = 0; p < 2; p++) begin
+          if (response_valid[p] && response_index[p] == 2'(i)) begin
+            table_entry[i] <= response_data[p];
+            table_error[i] <= response_error[p];
+          end
+        end
+      end
+    end
+
+    assign read_wanted[i] = state[i] == TO_READ;
+    assign entry_qp[i] = qp[i];
+    assign entry_lane[i] = lane[i];
+  end
+
+  // table data of the entry in the compare stage
+  assign loaded_entry = table_entry[compare_op.miss_index];
+  assign loaded_error = table_error[compare_op.miss_index];
+
+  assign busy = active != 4'b0000;
+
+endmodule

@@ -1,0 +1,285 @@
+module ccc_alloc_table
+  import ccc_alloc_pkg::*;
+(
+  input  logic              clk,
+  input  logic              rst_n,
+
+  input  logic [57:0]       table_base,
+
+  input  logic [15:0]       read_wanted,
+  input  logic [15:0][23:0] entry_qp,
+  input  logic [15:0][1:0]  entry_lane,
+  output logic [1:0]        read_taken,
+  output logic [1:0][3:0]   read_taken_index,
+
+  output logic [1:0]        read_valid,
+  output logic [1:0][57:0]  read_addr,
+  output logic [1:0][5:0]   read_tag,
+  input  logic [1:0]        read_accept,
+
+  input  logic [1:0]        r_valid,
+  input  logic [1:0][5:0]   r_tag,
+  input  logic [1:0][511:0] r_data,
+  input  logic [1:0][1:0]   r_resp,
+  output logic [1:0]        response_valid,
+  output logic [1:0][3:0]   response_index,
+  output entry_t [1:0]      response_data,
+  output logic [1:0]        response_error,
+  output logic [1:0][1:0]   response_lane,
+  output logic [1:0][23:0]  response_qp,
+
+  input  logic              victim_insert,
+  input  logic [23:0]       victim_insert_qp,
+  input  entry_t            victim_insert_entry,
+  input  logic              victim_in_compare,
+  output logic              victim_ok,
+
+  input  logic [3:0][23:0]  search_qp,
+  output logic [3:0]        search_hit,
+  output entry_t [3:0]      search_entry,
+
+  output logic [1:0]        write_valid,
+  output logic [1:0][57:0]  write_addr,
+  output logic [1:0][5:0]   write_tag,
+  output logic [1:0][511:0] write_data,
+  output logic [1:0][63:0]  write_strb,
+  input  logic [1:0]        write_accept,
+
+  input  logic [1:0]        b_valid,
+  input  logic [1:0][5:0]   b_tag,
+  input  logic [1:0][1:0]   b_resp,
+  output logic [1:0]        write_failed,
+  output logic [1:0][23:0]  write_failed_qp,
+
+  output logic              busy
+);
+
+  import ccc_pkg::*;
+
+  // table reads, one request register a port
+  // Each miss entry reads on the port of its lane.
+  logic [1:0][23:0] read_qp;
+
+  for (genvar p = 0; p < 2; p++) begin : g_read
+    logic [15:0] request;
+    logic [15:0] pick;
+    logic [3:0]  pick_index;
+    logic        load;
+
+    always_comb begin
+      pick_index = 4'd0;
+      for (int i = 0; i < 16; i++) begin
+        request[i] = read_wanted[i] && entry_lane[i][1] == 1'(p);
+        if (pick[i]) begin
+          pick_index = 4'(i);
+        end
+      end
+    end
+
+    assign load = request != 16'd0 && (!read_valid[p] || read_accept[p]);
+
+    ccc_alloc_round_robin #(.N(16)) u_turn (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .request (request),
+      .advance (load),
+      .grant   (pick)
+    );
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        read_valid[p] <= 1'b0;
+      end else if (load) begin
+        read_valid[p] <= 1'b1;
+      end else if (read_accept[p]) begin
+        read_valid[p] <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (load) begin
+        read_tag[p] <= {2'b00, pick_index};
+        read_qp[p] <= entry_qp[pick_index];
+      end
+    end
+
+    assign read_taken[p] = load;
+    assign read_taken_index[p] = pick_index;
+    assign read_addr[p] = table_base + {37'd0, read_qp[p][23:3]};
+
+    // table read data, the entry picked from its line
+    logic [3:0]  index;
+    logic [23:0] qp;
+
+    assign index = r_tag[p][3:0];
+    assign qp = entry_qp[index];
+    assign response_valid[p] = r_valid[p];
+    assign response_index[p] = index;
+    assign response_data[p] = r_data[p][64*qp[2:0] +: 64];
+    assign response_error[p] = r_resp[p] != RESP_OKAY;
+    assign response_lane[p] = entry_lane[index];
+    assign response_qp[p] = qp;
+  end
+
+  // victim buffer
+  // A newer victim of a queue pair makes older ones stale for searches, and
+  // its write waits for their responses, so the table ends with the newest.
+  logic [VICTIMS-1:0]       victim_valid;
+  logic [VICTIMS-1:0]       victim_issued;
+  logic [VICTIMS-1:0]       victim_stale;
+  logic [VICTIMS-1:0][VICTIMS-1:0] victim_wait;
+  logic [VICTIMS-1:0][23:0] victim_qp;
+  entry_t [VICTIMS-1:0]     victim_entry;
+
+  logic [VICTIMS-1:0] same_victim;
+  logic [VICTIMS-1:0] insert_at;
+
+  always_comb begin
+    insert_at = '0;
+    for (int i = VICTIMS - 1; i >= 0; i--) begin
+      same_victim[i] = victim_valid[i] && victim_qp[i] == victim_insert_qp;
+      if (!victim_valid[i]) begin
+        insert_at = '0;
+        insert_at[i] = 1'b1;
+      end
+    end
+    if (!victim_insert) begin
+      insert_at = '0;
+    end
+  end
+
+  logic [2:0] victim_free;
+
+  always_comb begin
+    victim_free = 3'd0;
+    for (int i = 0; i < VICTIMS; i++) begin
+      victim_free = victim_free + {2'b00, !victim_valid[i]};
+    end
+  end
+
+  assign victim_ok = victim_free > {2'b00, victim_in_compare};
+
+  // searches by the compare stage of each bank
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      search_hit[b] = 1'b0;
+      search_entry[b] = '0;
+      for (int i = 0; i < VICTIMS; i++) begin
+        if (victim_valid[i] && !victim_stale[i] && victim_qp[i] == search_qp[b]) begin
+          search_hit[b] = 1'b1;
+          search_entry[b] = victim_entry[i];
+        end
+      end
+    end
+  end
+
+  // write responses
+  logic [VICTIMS-1:0] released;
+  logic [1:0]         failed;
+
+  always_comb begin
+    released = '0;
+    for (int p = 0; p < 2; p++) begin
+      if (b_valid[p]) begin
+        released[b_tag[p][1:0]] = 1'b1;
+      end
+      failed[p] = b_valid[p] && b_resp[p] != RESP_OKAY;
+      write_failed_qp[p] = victim_qp[b_tag[p][1:0]];
+    end
+  end
+
+  assign write_failed = failed;
+
+  // one write request register a port, the port from queue-pair bit 3
+  logic [1:0][VICTIMS-1:0] write_pick;
+  logic [1:0]              write_load;
+  logic [1:0][23:0]        write_qp;
+  entry_t [1:0]            write_entry;
+
+  for (genvar p = 0; p < 2; p++) begin : g_write
+    logic [VICTIMS-1:0] ready;
+    logic [1:0]         pick_index;
+
+    always_comb begin
+      pick_index = 2'd0;
+      for (int i = 0; i < VICTIMS; i++) begin
+        ready[i] = victim_valid[i] && !victim_issued[i] && victim_wait[i] == '0 && victim_qp[i][3] == 1'(p);
+        if (write_pick[p][i]) begin
+          pick_index = 2'(i);
+        end
+      end
+    end
+
+    assign write_pick[p] = ready & (~ready + 1'b1);
+    assign write_load[p] = ready != '0 && (!write_valid[p] || write_accept[p]);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        write_valid[p] <= 1'b0;
+      end else if (write_load[p]) begin
+        write_valid[p] <= 1'b1;
+      end else if (write_accept[p]) begin
+        write_valid[p] <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (write_load[p]) begin
+        write_tag[p] <= {4'b0000, pick_index};
+        write_qp[p] <= victim_qp[pick_index];
+        write_entry[p] <= victim_entry[pick_index];
+      end
+    end
+
+    entry_t clean;
+
+    always_comb begin
+      clean = write_entry[p];
+      clean.dirty = 1'b0;
+    end
+
+    assign write_addr[p] = table_base + {37'd0, write_qp[p][23:3]};
+    assign write_data[p] = {8{clean}};
+    assign write_strb[p] = 64'hFF << {write_qp[p][2:0], 3'b000};
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      victim_valid <= '0;
+      victim_issued <= '0;
+      victim_stale <= '0;
+      victim_wait <= '0;
+    end else begin
+      for (int i = 0; i < VICTIMS; i++) begin
+        victim_wait[i] <= victim_wait[i] & ~released;
+        if (released[i]) begin
+          victim_valid[i] <= 1'b0;
+        end
+        if (write_load[0] && write_pick[0][i] || write_load[1] && write_pick[1][i]) begin
+          victim_issued[i] <= 1'b1;
+        end
+        if (victim_insert && same_victim[i]) begin
+          victim_stale[i] <= 1'b1;
+        end
+        if (insert_at[i]) begin
+          victim_valid[i] <= 1'b1;
+          victim_issued[i] <= 1'b0;
+          victim_stale[i] <= 1'b0;
+          victim_wait[i] <= same_victim & ~released;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < VICTIMS; i++) begin
+      if (insert_at[i]) begin
+        victim_qp[i] <= victim_insert_qp;
+        victim_entry[i] <= victim_insert_entry;
+      end
+    end
+  end
+
+  assign busy = victim_valid != '0 || read_valid != 2'b00;
+
+endmodule
