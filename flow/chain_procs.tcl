@@ -10,8 +10,14 @@ proc output_net {inst} {
   return $net
 }
 
+# a scan input that the RTL leaves unread has no net yet
 proc chain_start {port first} {
-  set net [[$::block findBTerm $port] getNet]
+  set pin [$::block findBTerm $port]
+  set net [$pin getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $::block $port]
+    $pin connect $net
+  }
   [[$::block findInst $first] findITerm SI] connect $net
 }
 
