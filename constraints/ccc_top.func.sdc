@@ -57,3 +57,9 @@ set_input_delay {*}$outside -max 290 $other_in
 set_input_delay {*}$outside -min 0 $other_in
 set_output_delay {*}$outside -max 290 $other_out
 set_output_delay {*}$outside -min 0 $other_out
+
+# The chains cross the die from the east edge to every partition and shift at
+# 5 ns. With scan_en low their inputs load no register and their outputs carry
+# nothing, so setup is timed in shift alone; hold stays.
+set_false_path -setup -from [get_ports scan_in*]
+set_false_path -setup -to [get_ports scan_out*]
