@@ -377,12 +377,22 @@ module ccc_alloc
   logic             walked;
   logic             ptrcache_busy;
 
+  // A lookup waits while the previous fill read of its line is outstanding,
+  // because the done of that read would clear the record of the new one.
+  logic [63:0] reading;
+  logic [3:0]  line_busy;
+
+  for (genvar l = 0; l < 4; l++) begin : g_line_busy
+    assign line_busy[l] = reading[{2'(l), lookup_line[l]}];
+  end
+
   ccc_alloc_ptrcache u_ptrcache (
     .clk                 (clk),
     .rst_n               (local_rst_n),
     .image_base          (image_base),
     .drain               (drain_request),
-    .lookup_valid        (lookup_valid),
+    .lookup_queued       (lookup_valid),
+    .lookup_valid        (lookup_valid & ~line_busy),
     .lookup_qp           (lookup_qp),
     .lookup_type         (lookup_type),
     .lookup_line         (lookup_line),
@@ -615,6 +625,7 @@ module ccc_alloc
     .ar_addr           (port_ar_addr),
     .done_valid        (port_done_valid),
     .done_id           (port_done_id),
+    .reading           (reading),
     .release_valid     (release_valid),
     .release_slot      (release_slot),
     .release_class     (release_class),

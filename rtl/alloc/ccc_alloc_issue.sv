@@ -4,6 +4,7 @@ module ccc_alloc_issue
   input  logic             clk,
   input  logic             rst_n,
 
+  input  logic [3:0]       lookup_queued,
   input  logic [3:0]       lookup_valid,
   input  logic [3:0][23:0] lookup_qp,
   input  logic [3:0][3:0]  lookup_type,
@@ -130,12 +131,14 @@ module ccc_alloc_issue
   assign miss_grant = miss_pick;
 
   // lane updates, one per cycle when no miss entry goes
+  // An update waits while a lookup of its lane is queued, because that
+  // lookup may be of the same queue pair and arrived first.
   logic [3:0] update_request;
   logic [3:0] update_pick;
   logic       any_update;
 
   for (genvar l = 0; l < 4; l++) begin : g_update_request
-    assign update_request[l] = update_valid[l] && !lookup_wants_bank[update_qp[l][1:0]] && miss_ok[update_qp[l][1:0]] && free_ok && !any_miss;
+    assign update_request[l] = update_valid[l] && !lookup_queued[l] && !lookup_wants_bank[update_qp[l][1:0]] && miss_ok[update_qp[l][1:0]] && free_ok && !any_miss;
   end
 
   assign any_update = update_request != 4'b0000;

@@ -7,6 +7,7 @@ module ccc_alloc_ptrcache
   input  logic [26:0]       image_base,
   input  logic              drain,
 
+  input  logic [3:0]        lookup_queued,
   input  logic [3:0]        lookup_valid,
   input  logic [3:0][23:0]  lookup_qp,
   input  logic [3:0][3:0]   lookup_type,
@@ -93,6 +94,7 @@ module ccc_alloc_ptrcache
   ccc_alloc_issue u_issue (
     .clk          (clk),
     .rst_n        (rst_n),
+    .lookup_queued (lookup_queued),
     .lookup_valid (lookup_valid & {4{ready}}),
     .lookup_qp    (lookup_qp),
     .lookup_type  (lookup_type),

@@ -9,6 +9,7 @@ module ccc_alloc_quarantine
   input  logic [1:0][57:0] ar_addr,
   input  logic [1:0]       done_valid,
   input  logic [1:0][5:0]  done_id,
+  output logic [63:0]      reading,
 
   input  logic             release_valid,
   input  logic [31:0]      release_slot,
@@ -30,7 +31,6 @@ module ccc_alloc_quarantine
   // Only the low slot bits are kept. Images are 64-byte aligned, so slot bit
   // 0 is left out, and a free that matches another image on these bits only
   // waits a little longer.
-  logic [63:0]                      reading;
   logic [63:0][MATCH_BITS-1:0]      reading_slot;
   logic [63:0]                      read_done;
   logic [1:0]                       read_start;

@@ -259,9 +259,15 @@ module ccc_alloc_tb;
   int     write_delay = 10;
   int     table_writes = 0;
 
-  // fill reads seen at the ports, by slot, for the quarantine check
+  // fill reads seen at the ports, by slot for the quarantine check and by
+  // lane and line for the reuse check
   int          reading [logic [30:0]];
   logic [30:0] reading_slot [64];
+  bit          line_reading [64];
+
+  // read-address credits can be held back to stall the fill reads
+  bit hold_ar_credit = 1'b0;
+  int ar_credit_owed [2] = '{0, 0};
 
   function automatic int earliest(ref read_t queue[$], input int now);
     int best;
@@ -288,7 +294,12 @@ module ccc_alloc_tb;
   always @(posedge clk) begin
     for (int k = 0; k < 2; k++) begin
       int pick;
-      mem_ar_credit[k] <= mem_ar_valid[k];
+      ar_credit_owed[k] += int'(mem_ar_valid[k]);
+      mem_ar_credit[k] <= 1'b0;
+      if (!hold_ar_credit && ar_credit_owed[k] > 0) begin
+        mem_ar_credit[k] <= 1'b1;
+        ar_credit_owed[k]--;
+      end
       mem_wr_credit[k] <= mem_wr_valid[k];
       mem_r_valid[k] <= 1'b0;
       mem_b_valid[k] <= 1'b0;
@@ -297,6 +308,11 @@ module ccc_alloc_tb;
       if (mem_ar_valid[k]) begin
         if (mem_ar_id[k][7:6] == ID_FILL) begin
           dones[k].push_back('{cycle + fill_delay + int'(mem_ar_len[k]), mem_ar_id[k], mem_ar_addr[k]});
+          if (line_reading[mem_ar_id[k][5:0]]) begin
+            $error("fill read on lane %0d line %0d before the done of its previous read", mem_ar_id[k][5:4], mem_ar_id[k][3:0]);
+            errors++;
+          end
+          line_reading[mem_ar_id[k][5:0]] = 1'b1;
           reading_slot[mem_ar_id[k][5:0]] = mem_ar_addr[k][30:0];
           if (reading.exists(mem_ar_addr[k][30:0])) begin
             reading[mem_ar_addr[k][30:0]] += 1;
@@ -334,6 +350,7 @@ module ccc_alloc_tb;
         mem_done_valid[k] <= 1'b1;
         mem_done_id[k] <= d.id[5:0];
         reading[reading_slot[d.id[5:0]]] -= 1;
+        line_reading[d.id[5:0]] = 1'b0;
       end
 
       pick = earliest_write(writes[k], cycle);
@@ -409,6 +426,28 @@ module ccc_alloc_tb;
     end
     return e;
   endfunction
+
+  // lookups at the allocator's port and not yet granted, by lane
+  int queued_lookup [4][$];
+
+  always @(posedge clk) begin
+    for (int l = 0; l < 4; l++) begin
+      if (dut.lookup_grant[l]) begin
+        void'(queued_lookup[l].pop_front());
+      end
+      if (dut.update_grant[l]) begin
+        foreach (queued_lookup[l][i]) begin
+          if (queued_lookup[l][i] == int'(dut.update_qp[l])) begin
+            $error("update of %h granted ahead of a lookup of it that arrived first", dut.update_qp[l]);
+            errors++;
+          end
+        end
+      end
+      if (lane_lookup_valid[l]) begin
+        queued_lookup[l].push_back(int'(lane_lookup_qp[l]));
+      end
+    end
+  end
 
   always @(posedge clk) begin
     for (int l = 0; l < 4; l++) begin
@@ -534,7 +573,8 @@ module ccc_alloc_tb;
     int start;
     start = cycle;
     while (!(idle && lookup_credits[0] == 2 && lookup_credits[1] == 2 && lookup_credits[2] == 2 && lookup_credits[3] == 2 &&
-             update_credits[0] == 4 && update_credits[1] == 4 && update_credits[2] == 4 && update_credits[3] == 4)) begin
+             update_credits[0] == 4 && update_credits[1] == 4 && update_credits[2] == 4 && update_credits[3] == 4 &&
+             dones[0].size() == 0 && dones[1].size() == 0)) begin
       @(posedge clk);
       if (cycle - start > limit) begin
         $error("no quiet state within %0d cycles", limit);
@@ -745,6 +785,33 @@ module ccc_alloc_tb;
         errors++;
       end
     end
+
+    // a line is not read again before the done of its previous read
+    fill_delay = 100;
+    send_lookup(1, 24'h010008, 4'd5, 4'd9);
+    tick(5);
+    send_lookup(1, 24'h010100, 4'd5, 4'd9);
+    tick(30);
+    if (line_reading[{2'd1, 4'd9}] && dones[0].size() != 1) begin
+      $error("second read of a line issued while the first is outstanding");
+      errors++;
+    end
+    fill_delay = 12;
+    wait_quiet(300);
+
+    // a lookup stalled for a read credit stays ahead of an update of its
+    // queue pair that arrives later
+    hold_ar_credit = 1'b1;
+    for (int i = 0; i < 4; i++) begin
+      send_lookup(i % 2, 24'h010000 + (i % 2) * 8, 4'd5, 4'(10 + i));
+    end
+    send_lookup(0, 24'h040000, 4'd5, 4'd14);
+    tick(3);
+    send_update(0, 24'h040000, new_slot(), 3'd1, 4'd5, 1'b0);
+    tick(30);
+    hold_ar_credit = 1'b0;
+    wait_quiet(300);
+    $display("ordering: done at cycle %0d", cycle);
 
     // lookups and updates meeting on one set
     for (int step = 0; step < 600; step++) begin
