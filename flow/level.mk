@@ -123,12 +123,13 @@ UTILIZATION_TOLERANCE ?= 0.05
 export MIN_ROUTING_LAYER MAX_ROUTING_LAYER UTILIZATION_TOLERANCE
 
 SLVT_LIMIT = 0.35
+CHECK_DEF = $(L)/placed.def
 
 .PHONY: check
-check: $(L)/placed.def
-	python3 flow/check_floorplan.py $(LEVEL) $(L)/placed.def > $(REPORTS)/floorplan_check.txt; \
+check: $(CHECK_DEF)
+	python3 flow/check_floorplan.py $(LEVEL) $(CHECK_DEF) > $(REPORTS)/floorplan_check.txt; \
 	  status=$$?; cat $(REPORTS)/floorplan_check.txt; exit $$status
-	python3 flow/vt_mix.py $(L)/placed.def $(SLVT_LIMIT) | tee $(REPORTS)/vt_mix.txt; exit $${PIPESTATUS[0]}
+	python3 flow/vt_mix.py $(CHECK_DEF) $(SLVT_LIMIT) | tee $(REPORTS)/vt_mix.txt; exit $${PIPESTATUS[0]}
 
 # picture of the placed design, drawn by openroad
 
