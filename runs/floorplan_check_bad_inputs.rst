@@ -1,0 +1,36 @@
+Floorplan check on bad inputs
+=============================
+
+The floorplan and scan check (``flow/check_floorplan.py``) and the threshold
+count (``flow/vt_mix.py``) were run on a placed lane and on copies of its DEF
+with one fault each, to see that they fail. The lane was placed from the RTL
+of the working tree at commit 43e5331, before the lane's RTL was committed, at
+``LANE_BYTES`` 64.
+
+======================================================  ===========================  ======
+input                                                   command                      result
+======================================================  ===========================  ======
+placed DEF as written                                   ``make check-ccc_lane``      pass
+template copy B macro turned to FN, pins to the edge    ``CHECK_DEF=bad_lane.def``   fail
+the SI connection of one flop removed from its net      ``CHECK_DEF=bad_chain.def``  fail
+placed DEF, SLVT limit lowered to 4%                    ``SLVT_LIMIT=0.04``          fail
+======================================================  ===========================  ======
+
+The check prints the lines below on the two bad DEFs.
+
+::
+
+  ccc_lane: FAIL the pins of u_fill.u_template.u_low.u_macro face the east edge of the core
+  ccc_lane: floorplan check failed
+
+  ccc_lane: FAIL chain 6 from scan_in[6] ends at None after 62 flops
+  ccc_lane: FAIL 3049 scan flops in no chain, such as ['u_copy.go_qp[1]$_DFFE_PP_', ...]
+  ccc_lane: FAIL chains are unequal: 62 to 3111 flops
+  ccc_lane: floorplan check failed
+
+and the threshold count::
+
+  FAIL SLVT 5.0% is over 4%
+
+Both exit 1, which stops make. Not tried on a bad input yet: a pin off its
+edge, a cell in a keep-out, a supply wire on a layer the plan does not allow.
