@@ -7,14 +7,17 @@ with one fault each, to see that they fail. The lane was placed from the RTL
 of the working tree at commit 43e5331, before the lane's RTL was committed, at
 ``LANE_BYTES`` 64.
 
-======================================================  ===========================  ======
-input                                                   command                      result
-======================================================  ===========================  ======
-placed DEF as written                                   ``make check-ccc_lane``      pass
-template copy B macro turned to FN, pins to the edge    ``CHECK_DEF=bad_lane.def``   fail
-the SI connection of one flop removed from its net      ``CHECK_DEF=bad_chain.def``  fail
-placed DEF, SLVT limit lowered to 4%                    ``SLVT_LIMIT=0.04``          fail
-======================================================  ===========================  ======
+======================================================  =============================  ======
+input                                                   command                        result
+======================================================  =============================  ======
+placed DEF as written                                   ``make check-ccc_lane``        pass
+template copy B macro turned to FN, pins to the edge    ``CHECK_DEF=bad_lane.def``     fail
+the SI connection of one flop removed from its net      ``CHECK_DEF=bad_chain.def``    fail
+one north pin moved onto the south edge                 ``CHECK_DEF=bad_pin.def``      fail
+one flop moved into the keep-out of template copy A     ``CHECK_DEF=bad_keepout.def``  fail
+routing layer set to M7 for the lane                    ``MAX_ROUTING_LAYER=M7``       fail
+placed DEF, SLVT limit lowered to 4%                    ``SLVT_LIMIT=0.04``            fail
+======================================================  =============================  ======
 
 The check prints the lines below on the two bad DEFs.
 
@@ -32,5 +35,12 @@ and the threshold count::
 
   FAIL SLVT 5.0% is over 4%
 
-Both exit 1, which stops make. Not tried on a bad input yet: a pin off its
-edge, a cell in a keep-out, a supply wire on a layer the plan does not allow.
+The other faults give::
+
+  ccc_lane: FAIL 1 pins off their edge or layer, such as ['spill_data[0] at 42.9 0.1']
+  ccc_lane: FAIL 1 cells in macro keep-outs, such as ['u_rdata.beats[0]$_SDFFE_PP0P_ in the
+            keep-out of u_spill.u_template.u_low.u_macro']
+  ccc_lane: FAIL the flow routes up to M7, the plan to M5
+
+Every one exits 1, which stops make. Not tried on a bad input: a supply wire
+on a layer that the plan does not allow.
