@@ -348,7 +348,6 @@ module ccc_alloc
   logic [3:0][2:0]  found_class;
   logic [3:0]       found_valid;
   logic [1:0]       fill_ok;
-  logic [1:0]       fill_grant;
   logic [1:0]       fill_in_compare;
   logic [1:0]       fill_valid;
   logic [1:0][57:0] fill_addr;
@@ -357,6 +356,7 @@ module ccc_alloc
   logic             release_ok;
   logic             update_in_compare;
   logic             release_valid;
+  logic [1:0]       release_lane;
   logic [31:0]      release_slot;
   logic [2:0]       release_class;
   logic             victim_ok;
@@ -412,7 +412,6 @@ module ccc_alloc
     .found_status        (found_status),
     .found_class         (found_class),
     .fill_ok             (fill_ok),
-    .fill_grant          (fill_grant),
     .fill_in_compare     (fill_in_compare),
     .fill_valid          (fill_valid),
     .fill_addr           (fill_addr),
@@ -421,6 +420,7 @@ module ccc_alloc
     .free_ok             (release_ok),
     .update_in_compare   (update_in_compare),
     .release_valid       (release_valid),
+    .release_lane        (release_lane),
     .release_slot        (release_slot),
     .release_class       (release_class),
     .write_error         (write_error),
@@ -627,6 +627,7 @@ module ccc_alloc
     .done_id           (port_done_id),
     .reading           (reading),
     .release_valid     (release_valid),
+    .release_lane      (release_lane),
     .release_slot      (release_slot),
     .release_class     (release_class),
     .update_in_compare (update_in_compare),
@@ -687,7 +688,6 @@ module ccc_alloc
       .clk                (clk),
       .rst_n              (local_rst_n),
       .fill_in_compare    (fill_in_compare[k]),
-      .fill_grant         (fill_grant[k]),
       .fill_ok            (fill_ok[k]),
       .fill_valid         (fill_valid[k]),
       .fill_addr          (fill_addr[k]),

@@ -221,7 +221,7 @@ module ccc_alloc_issue
     end
   end
 
-  // memory-port slot taken for the compare cycle
+  // memory port of each lookup-class grant
   always_comb begin
     port_grant = lookup_win;
     for (int b = 0; b < 4; b++) begin

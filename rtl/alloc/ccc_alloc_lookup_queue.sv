@@ -37,65 +37,64 @@ module ccc_alloc_lookup_queue (
     port_line <= lookup_line;
   end
 
-  // held lookups, oldest in entry 0
-  // The port register is a candidate in the cycle after it is loaded, so a
-  // lookup that finds the queue empty reaches the bank read without a queue
-  // stage.
-  logic [1:0]  held_valid;
+  // two held lookups in a ring
+  // The port register is the head while the ring is empty, so a lookup that
+  // finds no queue reaches the bank read without a queue stage. Its fields
+  // are copied into the ring whether it is granted or not, and the late
+  // grant moves only the pointers.
+  logic        held_valid [2];
   logic [23:0] held_qp [2];
   logic [3:0]  held_type [2];
   logic [3:0]  held_line [2];
+  logic        first;
+  logic        last;
+  logic        empty;
+
+  assign empty = !held_valid[first];
 
   always_comb begin
-    if (held_valid[0]) begin
-      head_valid = 1'b1;
-      head_qp = held_qp[0];
-      head_type = held_type[0];
-      head_line = held_line[0];
-    end else begin
+    if (empty) begin
       head_valid = port_valid;
       head_qp = port_qp;
       head_type = port_type;
       head_line = port_line;
+    end else begin
+      head_valid = 1'b1;
+      head_qp = held_qp[first];
+      head_type = held_type[first];
+      head_line = held_line[first];
     end
   end
 
   logic pop;
   logic push;
-  logic shift_in_place;
 
-  assign pop = held_valid[0] && head_grant;
-  assign push = port_valid && !(!held_valid[0] && head_grant);
-  assign shift_in_place = pop && held_valid[1];
-
-  // push goes to the first entry left empty after the pop
-  logic push_to_first;
-
-  assign push_to_first = push && (!held_valid[0] || (pop && !held_valid[1]));
+  assign pop = !empty && head_grant;
+  assign push = port_valid && !(empty && head_grant);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      held_valid <= 2'b00;
+      held_valid[0] <= 1'b0;
+      held_valid[1] <= 1'b0;
+      first <= 1'b0;
+      last <= 1'b0;
     end else begin
-      held_valid[0] <= (held_valid[0] && !pop) || shift_in_place || push_to_first;
-      held_valid[1] <= (held_valid[1] && !pop) || (push && !push_to_first);
+      if (pop) begin
+        held_valid[first] <= 1'b0;
+        first <= !first;
+      end
+      if (push) begin
+        held_valid[last] <= 1'b1;
+        last <= !last;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (shift_in_place) begin
-      held_qp[0] <= held_qp[1];
-      held_type[0] <= held_type[1];
-      held_line[0] <= held_line[1];
-    end else if (push_to_first) begin
-      held_qp[0] <= port_qp;
-      held_type[0] <= port_type;
-      held_line[0] <= port_line;
-    end
-    if (push && !push_to_first) begin
-      held_qp[1] <= port_qp;
-      held_type[1] <= port_type;
-      held_line[1] <= port_line;
+    if (port_valid) begin
+      held_qp[last] <= port_qp;
+      held_type[last] <= port_type;
+      held_line[last] <= port_line;
     end
   end
 
@@ -108,6 +107,6 @@ module ccc_alloc_lookup_queue (
     end
   end
 
-  assign busy = port_valid || held_valid[0];
+  assign busy = port_valid || !empty;
 
 endmodule

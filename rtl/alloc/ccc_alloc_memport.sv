@@ -3,7 +3,6 @@ module ccc_alloc_memport (
   input  logic         rst_n,
 
   input  logic         fill_in_compare,
-  input  logic         fill_grant,
   output logic         fill_ok,
   input  logic         fill_valid,
   input  logic [57:0]  fill_addr,
@@ -120,7 +119,8 @@ module ccc_alloc_memport (
   // A lookup granted the bank read has the next compare cycle to itself, so
   // it always finds a credit and never waits behind a table or stack read.
   // Its credit is taken in that cycle and given back a cycle later if no
-  // read left, which keeps the late hit out of the credit count.
+  // read left, which keeps the late hit out of the credit count. Table and
+  // stack reads leave one credit for a lookup granted in the same cycle.
   logic [2:0] ar_credits;
   logic       ar_refund;
   logic       read_turn;
@@ -130,7 +130,7 @@ module ccc_alloc_memport (
   logic       ar_next;
 
   assign fill_ok = ar_credits > {2'b00, fill_in_compare};
-  assign read_open = !fill_in_compare && ar_credits > {2'b00, fill_grant};
+  assign read_open = !fill_in_compare && ar_credits >= 3'd2;
   assign take_table = read_open && table_read_valid && (!stack_read_valid || !read_turn);
   assign take_stack = read_open && stack_read_valid && (!table_read_valid || read_turn);
   assign ar_next = fill_valid || take_table || take_stack;

@@ -68,9 +68,8 @@ module ccc_alloc_miss
 
   assign conflict = same_qp != 4'b0000;
 
-  // room for the fresh request in the compare stage and one more
+  // room for a fresh request granted now, after the one in the compare stage
   logic [2:0] free_count;
-  logic       fresh_in_compare;
 
   always_comb begin
     free_count = 3'd0;
@@ -79,13 +78,33 @@ module ccc_alloc_miss
     end
   end
 
-  assign fresh_in_compare = compare_valid && !compare_op.from_miss && (compare_op.kind == OP_LOOKUP || compare_op.kind == OP_UPDATE);
-  assign miss_ok = free_count > {2'b00, fresh_in_compare};
+  assign miss_ok = free_count >= 3'd2;
 
   // outcome of the compare stage
   logic [3:0] allocate;
   logic [3:0] missed_again;
   logic [3:0] finished;
+
+  // The entry that the compared request would take is known before the
+  // compare ends, and its fields are written whether or not the request
+  // misses, so the late miss only moves the entry state.
+  logic [3:0] target;
+  logic [3:0] fresh_target;
+
+  always_comb begin
+    target = 4'b0000;
+    if (compare_op.from_miss) begin
+      target[compare_op.miss_index] = 1'b1;
+    end else begin
+      for (int i = MISS_ENTRIES - 1; i >= 0; i--) begin
+        if (!active[i]) begin
+          target = 4'b0000;
+          target[i] = 1'b1;
+        end
+      end
+    end
+    fresh_target = compare_valid && !compare_op.from_miss ? target : 4'b0000;
+  end
 
   always_comb begin
     allocate = 4'b0000;
@@ -93,24 +112,23 @@ module ccc_alloc_miss
     finished = 4'b0000;
     if (compare_valid && compare_op.from_miss) begin
       if (miss) begin
-        missed_again[compare_op.miss_index] = 1'b1;
+        missed_again = target;
       end else begin
-        finished[compare_op.miss_index] = 1'b1;
+        finished = target;
       end
     end else if (compare_valid && miss) begin
-      for (int i = MISS_ENTRIES - 1; i >= 0; i--) begin
-        if (!active[i]) begin
-          allocate = 4'b0000;
-          allocate[i] = 1'b1;
-        end
-      end
+      allocate = target;
     end
   end
 
   // candidate for the bank, lowest entry first
+  // The candidate is chosen a cycle ahead, leaving out the entry granted in
+  // this cycle, so that the bank arbitration starts from flops.
   logic [3:0] ready_entry;
+  logic [3:0] available;
   logic [3:0] pick;
-  logic [1:0] pick_index;
+  logic [3:0] next_pick;
+  logic [1:0] next_index;
 
   always_comb begin
     for (int i = 0; i < MISS_ENTRIES; i++) begin
@@ -118,43 +136,59 @@ module ccc_alloc_miss
     end
   end
 
-  assign pick = ready_entry & (~ready_entry + 4'd1);
-  assign candidate_valid = ready_entry != 4'b0000;
+  assign available = ready_entry & ~(candidate_grant ? pick : 4'b0000);
+  assign next_pick = available & (~available + 4'd1);
 
   always_comb begin
-    pick_index = 2'd0;
+    next_index = 2'd0;
     for (int i = 0; i < MISS_ENTRIES; i++) begin
-      if (pick[i]) begin
-        pick_index = 2'(i);
+      if (next_pick[i]) begin
+        next_index = 2'(i);
       end
     end
   end
 
+  op_t next_candidate;
+
   always_comb begin
-    candidate_op = '0;
-    candidate_op.from_miss = 1'b1;
-    candidate_op.miss_index = pick_index;
-    candidate_op.lane = lane[pick_index];
-    candidate_op.qp = qp[pick_index];
-    candidate_op.line = line[pick_index];
-    candidate_op.ctx_type = ctx_type[pick_index];
-    candidate_op.slot = slot[pick_index];
-    candidate_op.size_class = size_class[pick_index];
-    candidate_op.error = error[pick_index];
-    candidate_op.seq = seq[pick_index];
-    if (state[pick_index] == REPLAY) begin
-      candidate_op.kind = is_update[pick_index] ? OP_UPDATE : OP_LOOKUP;
-    end else if (is_update[pick_index]) begin
-      candidate_op.kind = OP_INSTALL_UPDATE;
-    end else if (table_error[pick_index]) begin
-      candidate_op.kind = OP_ANSWER;
-      candidate_op.status = FILL_ERROR;
-    end else if (!table_entry[pick_index].valid) begin
-      candidate_op.kind = OP_ANSWER;
-      candidate_op.status = FILL_MISS;
+    next_candidate = '0;
+    next_candidate.from_miss = 1'b1;
+    next_candidate.miss_index = next_index;
+    next_candidate.lane = lane[next_index];
+    next_candidate.qp = qp[next_index];
+    next_candidate.line = line[next_index];
+    next_candidate.ctx_type = ctx_type[next_index];
+    next_candidate.slot = slot[next_index];
+    next_candidate.size_class = size_class[next_index];
+    next_candidate.error = error[next_index];
+    next_candidate.seq = seq[next_index];
+    if (state[next_index] == REPLAY) begin
+      next_candidate.kind = is_update[next_index] ? OP_UPDATE : OP_LOOKUP;
+    end else if (is_update[next_index]) begin
+      next_candidate.kind = OP_INSTALL_UPDATE;
+    end else if (table_error[next_index]) begin
+      next_candidate.kind = OP_ANSWER;
+      next_candidate.status = FILL_ERROR;
+    end else if (!table_entry[next_index].valid) begin
+      next_candidate.kind = OP_ANSWER;
+      next_candidate.status = FILL_MISS;
     end else begin
-      candidate_op.kind = OP_INSTALL_LOOKUP;
+      next_candidate.kind = OP_INSTALL_LOOKUP;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      candidate_valid <= 1'b0;
+      pick <= 4'b0000;
+    end else begin
+      candidate_valid <= available != 4'b0000;
+      pick <= next_pick;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    candidate_op <= next_candidate;
   end
 
   // entry state
@@ -205,7 +239,7 @@ module ccc_alloc_miss
     end
 
     always_ff @(posedge clk) begin
-      if (allocate[i]) begin
+      if (fresh_target[i]) begin
         is_update[i] <= compare_op.kind == OP_UPDATE;
         qp[i] <= compare_op.qp;
         lane[i] <= compare_op.lane;
@@ -216,7 +250,7 @@ module ccc_alloc_miss
         error[i] <= compare_op.error;
         seq[i] <= compare_op.seq;
       end
-      if (allocate[i] || missed_again[i]) begin
+      if (compare_valid && target[i]) begin
         table_entry[i] <= victim_data;
         table_error[i] <= 1'b0;
       end else if (state[i] == READING && answered) begin

@@ -31,7 +31,6 @@ module ccc_alloc_ptrcache
   output logic [3:0][2:0]   found_class,
 
   input  logic [1:0]        fill_ok,
-  output logic [1:0]        fill_grant,
   output logic [1:0]        fill_in_compare,
   output logic [1:0]        fill_valid,
   output logic [1:0][57:0]  fill_addr,
@@ -41,6 +40,7 @@ module ccc_alloc_ptrcache
   input  logic              free_ok,
   output logic              update_in_compare,
   output logic              release_valid,
+  output logic [1:0]        release_lane,
   output logic [31:0]       release_slot,
   output logic [2:0]        release_class,
 
@@ -78,7 +78,13 @@ module ccc_alloc_ptrcache
   logic [3:0] bank_ready;
   logic       ready;
 
-  assign ready = bank_ready == 4'b1111;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready <= 1'b0;
+    end else begin
+      ready <= bank_ready == 4'b1111;
+    end
+  end
 
   // issue
   logic [3:0]      miss_valid;
@@ -90,6 +96,7 @@ module ccc_alloc_ptrcache
   logic            drain_grant;
   logic [3:0]      bank_valid;
   op_t [3:0]       bank_op;
+  logic [1:0]      port_grant;
 
   ccc_alloc_issue u_issue (
     .clk          (clk),
@@ -120,7 +127,7 @@ module ccc_alloc_ptrcache
     .victim_ok    (victim_ok),
     .bank_valid   (bank_valid),
     .bank_op      (bank_op),
-    .port_grant   (fill_grant)
+    .port_grant   (port_grant)
   );
 
   // banks and their miss entries
@@ -238,15 +245,23 @@ module ccc_alloc_ptrcache
     end
   end
 
+  // the port of the lookup-class operation in the compare stage, from a flop
+  // for the credit check of the next grant
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_in_compare <= 2'b00;
+    end else begin
+      fill_in_compare <= port_grant;
+    end
+  end
+
   always_comb begin
-    fill_in_compare = 2'b00;
     fill_valid = 2'b00;
     fill_addr = '0;
     fill_len = '0;
     fill_id = '0;
     for (int b = 0; b < BANKS; b++) begin
       if (lookup_class[b]) begin
-        fill_in_compare[compare_op[b].lane[1]] = 1'b1;
         fill_valid[compare_op[b].lane[1]] = bank_fill[b];
         fill_addr[compare_op[b].lane[1]] = bank_fill_addr[b];
         fill_len[compare_op[b].lane[1]] = bank_fill_len[b];
@@ -294,6 +309,7 @@ module ccc_alloc_ptrcache
     update_done = 4'b0000;
     update_done_seq = 2'd0;
     release_valid = 1'b0;
+    release_lane = '0;
     release_slot = '0;
     release_class = '0;
     write_error = 1'b0;
@@ -306,6 +322,7 @@ module ccc_alloc_ptrcache
         update_done[compare_op[b].lane] = bank_done[b];
         update_done_seq = compare_op[b].seq;
         release_valid = bank_free[b];
+        release_lane = compare_op[b].lane;
         release_slot = bank_free_slot[b];
         release_class = bank_free_class[b];
         write_error = bank_write_error[b];

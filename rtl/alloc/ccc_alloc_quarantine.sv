@@ -12,6 +12,7 @@ module ccc_alloc_quarantine
   output logic [63:0]      reading,
 
   input  logic             release_valid,
+  input  logic [1:0]       release_lane,
   input  logic [31:0]      release_slot,
   input  logic [2:0]       release_class,
   input  logic             update_in_compare,
@@ -31,9 +32,9 @@ module ccc_alloc_quarantine
   // Only the low slot bits are kept. Images are 64-byte aligned, so slot bit
   // 0 is left out, and a free that matches another image on these bits only
   // waits a little longer.
-  logic [63:0][MATCH_BITS-1:0]      reading_slot;
-  logic [63:0]                      read_done;
-  logic [1:0]                       read_start;
+  logic [63:0][MATCH_BITS-1:0] reading_slot;
+  logic [63:0]                 read_done;
+  logic [1:0]                  read_start;
 
   always_comb begin
     read_done = '0;
@@ -70,6 +71,7 @@ module ccc_alloc_quarantine
 
   // freed slots in order
   logic [FREE_QUEUE-1:0]       queue_valid;
+  logic [FREE_QUEUE-1:0][1:0]  queue_lane;
   logic [FREE_QUEUE-1:0][31:0] queue_slot;
   logic [FREE_QUEUE-1:0][2:0]  queue_class;
   logic [1:0]                  queue_head;
@@ -85,26 +87,34 @@ module ccc_alloc_quarantine
 
   assign release_ok = queue_free > {2'b00, update_in_compare};
 
+  // the oldest free is compared in a check register of its own
+  // A queue pair is served by one lane only, so a free is compared with the
+  // sixteen reads of the lane whose update freed it.
   logic        head_valid;
+  logic [1:0]  head_lane;
   logic [31:0] head_slot;
-  logic [2:0]  head_class;
-  logic [63:0] head_match;
+  logic        check_valid;
+  logic [1:0]  check_lane;
+  logic [31:0] check_slot;
+  logic [2:0]  check_class;
+  logic [15:0] check_match;
+  logic [15:0] check_on;
+  logic [15:0] lane_reading;
+  logic [15:0] lane_done;
+  logic        check_load;
 
   assign head_valid = queue_valid[queue_head];
+  assign head_lane = queue_lane[queue_head];
   assign head_slot = queue_slot[queue_head];
-  assign head_class = queue_class[queue_head];
-
-  always_comb begin
-    for (int r = 0; r < 64; r++) begin
-      head_match[r] = reading[r] && reading_slot[r] == head_slot[MATCH_BITS:1];
-    end
-  end
+  assign lane_reading = reading[16*check_lane +: 16];
+  assign lane_done = read_done[16*check_lane +: 16];
 
   // frees held until their reads are done
   logic [FREE_HOLDS-1:0]        hold_valid;
+  logic [FREE_HOLDS-1:0][1:0]   hold_lane;
   logic [FREE_HOLDS-1:0][31:0]  hold_slot;
   logic [FREE_HOLDS-1:0][2:0]   hold_class;
-  logic [FREE_HOLDS-1:0][63:0]  hold_on;
+  logic [FREE_HOLDS-1:0][15:0]  hold_on;
 
   logic [FREE_HOLDS-1:0] hold_clear;
   logic [FREE_HOLDS-1:0] release_pick;
@@ -114,7 +124,6 @@ module ccc_alloc_quarantine
 
   always_comb begin
     release_index = 2'd0;
-    hold_at = '0;
     for (int h = 0; h < FREE_HOLDS; h++) begin
       hold_clear[h] = hold_valid[h] && hold_on[h] == '0;
       hold_empty[h] = !hold_valid[h];
@@ -128,25 +137,30 @@ module ccc_alloc_quarantine
     end
   end
 
+  // A read that started after the compare cannot be of the freed slot, so
+  // the stored match only loses the reads that are done since.
   logic out_open;
   logic take_hold;
-  logic take_head;
-  logic park_head;
+  logic take_check;
+  logic park_check;
 
+  assign check_on = check_match & lane_reading;
   assign out_open = !free_valid || free_ready;
   assign take_hold = out_open && hold_clear != '0;
-  assign take_head = out_open && !take_hold && head_valid && head_match == '0;
-  assign park_head = head_valid && head_match != '0 && hold_empty != '0;
+  assign take_check = out_open && !take_hold && check_valid && check_on == '0;
+  assign park_check = check_valid && check_on != '0 && hold_empty != '0;
+  assign check_load = head_valid && (!check_valid || take_check || park_check);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       queue_valid <= '0;
       queue_head <= 2'd0;
       queue_tail <= 2'd0;
+      check_valid <= 1'b0;
       hold_valid <= '0;
       free_valid <= 1'b0;
     end else begin
-      if (take_head || park_head) begin
+      if (check_load) begin
         queue_valid[queue_head] <= 1'b0;
         queue_head <= queue_head + 2'd1;
       end
@@ -154,15 +168,20 @@ module ccc_alloc_quarantine
         queue_valid[queue_tail] <= 1'b1;
         queue_tail <= queue_tail + 2'd1;
       end
+      if (check_load) begin
+        check_valid <= 1'b1;
+      end else if (take_check || park_check) begin
+        check_valid <= 1'b0;
+      end
       for (int h = 0; h < FREE_HOLDS; h++) begin
         if (take_hold && release_pick[h]) begin
           hold_valid[h] <= 1'b0;
         end
-        if (park_head && hold_at[h]) begin
+        if (park_check && hold_at[h]) begin
           hold_valid[h] <= 1'b1;
         end
       end
-      if (take_hold || take_head) begin
+      if (take_hold || take_check) begin
         free_valid <= 1'b1;
       end else if (free_ready) begin
         free_valid <= 1'b0;
@@ -172,27 +191,37 @@ module ccc_alloc_quarantine
 
   always_ff @(posedge clk) begin
     if (release_valid) begin
+      queue_lane[queue_tail] <= release_lane;
       queue_slot[queue_tail] <= release_slot;
       queue_class[queue_tail] <= release_class;
     end
+    if (check_load) begin
+      check_lane <= head_lane;
+      check_slot <= head_slot;
+      check_class <= queue_class[queue_head];
+      for (int r = 0; r < 16; r++) begin
+        check_match[r] <= reading_slot[16*head_lane + r] == head_slot[MATCH_BITS:1];
+      end
+    end
     for (int h = 0; h < FREE_HOLDS; h++) begin
-      if (park_head && hold_at[h]) begin
-        hold_slot[h] <= head_slot;
-        hold_class[h] <= head_class;
-        hold_on[h] <= head_match & ~read_done;
+      if (park_check && hold_at[h]) begin
+        hold_lane[h] <= check_lane;
+        hold_slot[h] <= check_slot;
+        hold_class[h] <= check_class;
+        hold_on[h] <= check_on & ~lane_done;
       end else begin
-        hold_on[h] <= hold_on[h] & ~read_done;
+        hold_on[h] <= hold_on[h] & ~read_done[16*hold_lane[h] +: 16];
       end
     end
     if (take_hold) begin
       free_slot <= hold_slot[release_index];
       free_class <= hold_class[release_index];
-    end else if (take_head) begin
-      free_slot <= head_slot;
-      free_class <= head_class;
+    end else if (take_check) begin
+      free_slot <= check_slot;
+      free_class <= check_class;
     end
   end
 
-  assign busy = queue_valid != '0 || hold_valid != '0 || free_valid;
+  assign busy = queue_valid != '0 || check_valid || hold_valid != '0 || free_valid;
 
 endmodule

@@ -94,6 +94,27 @@ module ccc_alloc_regs (
     end
   end
 
+  // The write error comes late in the cycle from the tag compare, so it is
+  // registered before it joins the log.
+  logic        write_error_held;
+  logic [1:0]  write_error_lane_held;
+  logic [31:0] write_error_slot_held;
+  logic [2:0]  write_error_class_held;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_error_held <= 1'b0;
+    end else begin
+      write_error_held <= write_error;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    write_error_lane_held <= write_error_lane;
+    write_error_slot_held <= write_error_slot;
+    write_error_class_held <= write_error_class;
+  end
+
   // error log, the first event of a cycle in this order
   logic [6:0]       event_valid;
   logic [6:0][1:0]  event_kind;
@@ -102,11 +123,11 @@ module ccc_alloc_regs (
   logic [6:0][2:0]  event_class;
 
   always_comb begin
-    event_valid[0] = write_error;
+    event_valid[0] = write_error_held;
     event_kind[0] = 2'd1;
-    event_lane[0] = write_error_lane;
-    event_addr[0] = write_error_slot;
-    event_class[0] = write_error_class;
+    event_lane[0] = write_error_lane_held;
+    event_addr[0] = write_error_slot_held;
+    event_class[0] = write_error_class_held;
     for (int p = 0; p < 2; p++) begin
       event_valid[1+p] = table_write_failed[p];
       event_kind[1+p] = 2'd1;
@@ -210,7 +231,7 @@ module ccc_alloc_regs (
       idle <= 1'b0;
       drained <= 1'b0;
     end else begin
-      err_write <= write_error || table_write_failed != 2'b00;
+      err_write <= write_error_held || table_write_failed != 2'b00;
       err_read <= table_read_failed != 2'b00 || stack_read_error;
       err_misaligned <= stack_misaligned;
       err_stack_empty <= stack_empty;

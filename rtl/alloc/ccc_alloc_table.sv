@@ -56,14 +56,18 @@ module ccc_alloc_table
 
   import ccc_pkg::*;
 
-  // table reads, one request register a port
-  // Each miss entry reads on the port of its lane.
-  logic [1:0][23:0] read_qp;
-
+  // table reads, two request registers a port
+  // Each miss entry reads on the port of its lane. The first register takes
+  // the picked queue pair and the second its line address, so the choice
+  // among sixteen entries and the address sum get a cycle each.
   for (genvar p = 0; p < 2; p++) begin : g_read
     logic [15:0] request;
     logic [15:0] pick;
     logic [3:0]  pick_index;
+    logic        picked;
+    logic [3:0]  picked_index;
+    logic [23:0] picked_qp;
+    logic        move;
     logic        load;
 
     always_comb begin
@@ -76,7 +80,8 @@ module ccc_alloc_table
       end
     end
 
-    assign load = request != 16'd0 && (!read_valid[p] || read_accept[p]);
+    assign move = picked && (!read_valid[p] || read_accept[p]);
+    assign load = request != 16'd0 && (!picked || move);
 
     ccc_alloc_round_robin #(.N(16)) u_turn (
       .clk     (clk),
@@ -88,24 +93,35 @@ module ccc_alloc_table
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
+        picked <= 1'b0;
         read_valid[p] <= 1'b0;
-      end else if (load) begin
-        read_valid[p] <= 1'b1;
-      end else if (read_accept[p]) begin
-        read_valid[p] <= 1'b0;
+      end else begin
+        if (load) begin
+          picked <= 1'b1;
+        end else if (move) begin
+          picked <= 1'b0;
+        end
+        if (move) begin
+          read_valid[p] <= 1'b1;
+        end else if (read_accept[p]) begin
+          read_valid[p] <= 1'b0;
+        end
       end
     end
 
     always_ff @(posedge clk) begin
       if (load) begin
-        read_tag[p] <= {2'b00, pick_index};
-        read_qp[p] <= entry_qp[pick_index];
+        picked_index <= pick_index;
+        picked_qp <= entry_qp[pick_index];
+      end
+      if (move) begin
+        read_tag[p] <= {2'b00, picked_index};
+        read_addr[p] <= table_base + {37'd0, picked_qp[23:3]};
       end
     end
 
     assign read_taken[p] = load;
     assign read_taken_index[p] = pick_index;
-    assign read_addr[p] = table_base + {37'd0, read_qp[p][23:3]};
 
     // table read data, the entry picked from its line
     logic [3:0]  index;
@@ -119,6 +135,25 @@ module ccc_alloc_table
     assign response_error[p] = r_resp[p] != RESP_OKAY;
     assign response_lane[p] = entry_lane[index];
     assign response_qp[p] = qp;
+  end
+
+  // victims enter through a staging register, which keeps the late end of
+  // the tag compare away from the buffer's many enables
+  logic        staged;
+  logic [23:0] staged_qp;
+  entry_t      staged_entry;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      staged <= 1'b0;
+    end else begin
+      staged <= victim_insert;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    staged_qp <= victim_insert_qp;
+    staged_entry <= victim_insert_entry;
   end
 
   // victim buffer
@@ -137,13 +172,13 @@ module ccc_alloc_table
   always_comb begin
     insert_at = '0;
     for (int i = VICTIMS - 1; i >= 0; i--) begin
-      same_victim[i] = victim_valid[i] && victim_qp[i] == victim_insert_qp;
+      same_victim[i] = victim_valid[i] && victim_qp[i] == staged_qp;
       if (!victim_valid[i]) begin
         insert_at = '0;
         insert_at[i] = 1'b1;
       end
     end
-    if (!victim_insert) begin
+    if (!staged) begin
       insert_at = '0;
     end
   end
@@ -157,15 +192,19 @@ module ccc_alloc_table
     end
   end
 
-  assign victim_ok = victim_free > {2'b00, victim_in_compare};
+  assign victim_ok = victim_free > {1'b0, {1'b0, victim_in_compare} + {1'b0, staged}};
 
-  // searches by the compare stage of each bank
+  // searches by the compare stage of each bank, the staged victim newest
   always_comb begin
     for (int b = 0; b < 4; b++) begin
       search_hit[b] = 1'b0;
       search_entry[b] = '0;
+      if (staged && staged_qp == search_qp[b]) begin
+        search_hit[b] = 1'b1;
+        search_entry[b] = staged_entry;
+      end
       for (int i = 0; i < VICTIMS; i++) begin
-        if (victim_valid[i] && !victim_stale[i] && victim_qp[i] == search_qp[b]) begin
+        if (victim_valid[i] && !victim_stale[i] && victim_qp[i] == search_qp[b] && !(staged && staged_qp == search_qp[b])) begin
           search_hit[b] = 1'b1;
           search_entry[b] = victim_entry[i];
         end
@@ -193,7 +232,7 @@ module ccc_alloc_table
   // one write request register a port, the port from queue-pair bit 3
   logic [1:0][VICTIMS-1:0] write_pick;
   logic [1:0]              write_load;
-  logic [1:0][23:0]        write_qp;
+  logic [1:0][2:0]         write_word;
   entry_t [1:0]            write_entry;
 
   for (genvar p = 0; p < 2; p++) begin : g_write
@@ -226,7 +265,8 @@ module ccc_alloc_table
     always_ff @(posedge clk) begin
       if (write_load[p]) begin
         write_tag[p] <= {4'b0000, pick_index};
-        write_qp[p] <= victim_qp[pick_index];
+        write_addr[p] <= table_base + {37'd0, victim_qp[pick_index][23:3]};
+        write_word[p] <= victim_qp[pick_index][2:0];
         write_entry[p] <= victim_entry[pick_index];
       end
     end
@@ -238,9 +278,8 @@ module ccc_alloc_table
       clean.dirty = 1'b0;
     end
 
-    assign write_addr[p] = table_base + {37'd0, write_qp[p][23:3]};
     assign write_data[p] = {8{clean}};
-    assign write_strb[p] = 64'hFF << {write_qp[p][2:0], 3'b000};
+    assign write_strb[p] = 64'hFF << {write_word[p], 3'b000};
   end
 
   always_ff @(posedge clk) begin
@@ -258,7 +297,7 @@ module ccc_alloc_table
         if (write_load[0] && write_pick[0][i] || write_load[1] && write_pick[1][i]) begin
           victim_issued[i] <= 1'b1;
         end
-        if (victim_insert && same_victim[i]) begin
+        if (staged && same_victim[i]) begin
           victim_stale[i] <= 1'b1;
         end
         if (insert_at[i]) begin
@@ -274,12 +313,12 @@ module ccc_alloc_table
   always_ff @(posedge clk) begin
     for (int i = 0; i < VICTIMS; i++) begin
       if (insert_at[i]) begin
-        victim_qp[i] <= victim_insert_qp;
-        victim_entry[i] <= victim_insert_entry;
+        victim_qp[i] <= staged_qp;
+        victim_entry[i] <= staged_entry;
       end
     end
   end
 
-  assign busy = victim_valid != '0 || read_valid != 2'b00;
+  assign busy = staged || victim_valid != '0 || g_read[0].picked || g_read[1].picked || read_valid != 2'b00;
 
 endmodule
