@@ -225,6 +225,255 @@ wrapper                function
 ``ccc_clk_div2``       divide-by-two, bypassed by ``scan_mode``
 =====================  ===================================================================
 
+Pointer cache
+-------------
+
+The pointer cache holds 2,048 pointer entries in four banks (``u_ptrcache``
+in ``ccc_alloc``). A bank holds the sets whose queue-pair bits 1:0 equal its
+number, and its four ``ccc_rf_128x64`` are its four ways, all read at the
+row given by queue-pair bits 8:2. An entry has the layout of the pointer
+table. The tag is queue-pair bits 23:9, and ``dirty`` is set while the entry
+differs from the table. After reset each bank writes zero to all 128 rows,
+which takes 128 cycles, and lookups and updates wait in their queues until
+then.
+
+Requests
+~~~~~~~~
+
+Each lane's lookups enter a port register and, when they cannot be granted
+at once, a ring of two held lookups. The port register is itself a
+candidate while the ring is empty. A lookup's credit returns when it is
+granted. Each lane's updates enter a queue of four, are issued in order and
+may complete out of order when one misses. An update's acknowledgement and
+its credit leave together once it and every older update of the lane have
+completed, so acknowledgements keep update order.
+
+==========  =======  ================================================
+channel     credits  returned when
+==========  =======  ================================================
+lookup      2        the lookup is granted a bank
+update      4        the update is acknowledged
+alloc       2        by the free stacks
+==========  =======  ================================================
+
+Bank pipeline
+~~~~~~~~~~~~~
+
+A bank takes at most one operation a cycle through three stages.
+
+#. Grant. The arbiter picks the operation, and its row is registered into
+   the four macros.
+#. Compare. The four ways are compared with the tag, and the outcome is
+   decided: the answer to the lane and the fill read, the new entry, a
+   victim, a miss entry, a freed slot.
+#. Write. The new entry of one way is held in the bank's write register and
+   written into its macro at the next edge.
+
+The operations are a lane's lookup or update, the replay, install or answer
+of a miss entry, and a step of the drain walk. A lookup that hits a valid
+entry of its type answers OK with the entry's class and places the read
+address ``{IMAGE_BASE, slot[31:1]}`` with length ``class[2:1]`` and ID
+``{00, lane, line}`` in the memory port's output register in the same edge
+as the answer. A failed entry answers ERROR whatever its type, and an entry of another type
+answers TYPE. An update that hits writes the new entry, valid and dirty and
+failed when the image's write had an error, into the hit way, and frees the
+previous slot when the previous entry was valid and not failed.
+
+A fill hit reaches the south edge as below, with the lookup in the lane's
+output register at edge 1.
+
+=====  ====================================================================
+edge   event
+=====  ====================================================================
+2      lookup in the allocator's port register, candidate of the arbiter
+3      bank granted, row registered into the macros
+4      tag compare, read address in ``memK_ar_*``, answer in ``laneN_found_*``
+5      the top's AR output register
+6      read address transferred
+=====  ====================================================================
+
+Four lookups of one bank in one cycle take the bank at edges 3, 4, 5 and 6,
+so the last read address is transferred at edge 9.
+
+Arbitration
+~~~~~~~~~~~
+
+Every cycle the arbiter grants in this order, each bank to one operation:
+
+#. Lookups, at most one for each memory port, of lanes 0 and 1 for ``m0``
+   and lanes 2 and 3 for ``m1``, round robin between the two lanes. When both
+   ports' lookups want one bank, the ports take turns. A lookup is a
+   candidate only while its port has a read-address credit to spare, its
+   bank has room for a miss entry and the previous fill read of its lane and
+   line is done.
+#. One miss-entry operation, round robin over the banks.
+#. One lane update, round robin over the lanes, in a cycle in which no
+   miss-entry operation is granted.
+#. The drain walk, in a cycle with neither.
+
+Lower priorities keep away from every bank and memory port that a lookup
+candidate wants, whether or not that lookup wins. A miss-entry operation
+that answers a lane needs its memory port free and a read-address credit,
+one that updates an entry needs room in the free queue, and one that may
+evict needs a free victim-buffer entry. An update waits while a lookup of
+its lane is queued, because that lookup may be of the same queue pair and
+arrived first.
+
+Hazards
+~~~~~~~
+
+Every read of a set sees every update of it granted earlier. An update's
+write lands in its macro two edges after the update's own read, so a read
+granted in the next cycle misses it, and a read granted in the cycle after
+that would read the row at the edge at which it is written. The compare
+stage therefore takes each way from the newer of two bypass registers, the
+write register and a copy of it from the cycle before, when their row and
+way match. A way is never read from its macro at the row it writes in the
+same cycle. No operation waits for a write, so the fill-hit latency is not
+affected.
+
+A lookup or update from a lane that meets an active miss entry of its
+queue pair in the compare stage does not use the ways, hit or not. It opens
+a miss entry of its own that waits for the older entries of its queue pair,
+so that requests of one queue pair apply in grant order. An install never
+finds its queue pair in the ways, because only the oldest miss entry of a
+queue pair installs it.
+
+Misses
+~~~~~~
+
+Each bank has four miss entries. A lookup or update from a lane is granted
+only while its bank has two free entries, one for the operation in the
+compare stage and one for itself. An entry that waits for an older entry of
+its queue pair replays its lookup or update when that one is gone. An entry
+that misses searches the victim buffer in the compare stage and takes the
+entry from there when it finds its queue pair. Otherwise it reads the
+pointer table: the line ``TABLE_BASE[63:6] + qp[23:3]`` on the memory port of
+its lane, with ID ``{10, 00, bank, entry}``, and entry ``qp[2:0]`` of the
+returned line.
+
+==========================  ====================================================
+table data                  outcome
+==========================  ====================================================
+lookup, valid entry         installed clean, then answered as for a hit
+lookup, invalid entry       MISS, nothing installed
+lookup, error response      ERROR, logged as a read error
+update, valid or invalid    new entry installed dirty, previous slot freed when
+                            the table entry was valid and not failed
+update, error response      new entry installed dirty, nothing freed, logged as
+                            a read error
+==========================  ====================================================
+
+An install takes the first invalid way of the set, or else the way named by
+the bank's replacement counter, which steps at each install into a full set.
+
+Victim buffer
+~~~~~~~~~~~~~
+
+A dirty entry that an install evicts, or that the drain walk meets, goes to
+the victim buffer through a staging register. The buffer holds four entries,
+each until the response of its table write. The write is one beat at the
+table line with an 8-byte strobe at entry ``qp[2:0]`` and ``dirty`` clear,
+with ID ``{10, 0000, entry}``, on memory port ``qp[3]``. A newer victim of a
+queue pair makes the older ones stale for searches, and its write waits for
+their responses, so the table ends with the newest entry. A miss that finds
+its queue pair staged or in the buffer takes that entry as its table data.
+A lookup installs it clean although the table write is still outstanding,
+and the way equals the table once that write lands. No table read is issued for an entry while it
+is in the buffer, because AXI4 orders no read after a write.
+
+Quarantine
+~~~~~~~~~~
+
+A fill read is recorded from its read address in the port's output register
+until ``memK_done_valid`` for its lane and line, with slot bits 16:1 of its
+image. Images are 64-byte aligned, so bit 0 is always zero. A slot that an
+update frees waits in a queue of four and is then compared, in a check
+register, with the records of the update's own lane, since a queue pair is
+only ever served by one lane. A free that matches no outstanding record goes
+to the stacks, and one that matches waits in one of four hold entries until
+those reads are done. A match on the low bits of another image only delays
+the free. The compare happens at least one cycle after the fill read of the
+same queue pair was recorded, because the lookup's compare stage comes before
+the update's in the bank. An update is granted only while the free queue has
+room for it after the update in the compare stage.
+
+Memory ports
+~~~~~~~~~~~~
+
+Each memory port has one read-address and one write output register, fed in
+this order.
+
+=================  ===========================================================
+output             sources
+=================  ===========================================================
+``memK_ar_*``      the lookup-class operation in the compare stage; otherwise
+                   the table reads and the stacks' refill reads, alternating,
+                   each only with two credits left
+``memK_wr_*``      victim writes and the stacks' spill writes, alternating
+=================  ===========================================================
+
+A lookup's credit is taken when it enters the compare stage and returned a
+cycle later if no read left. Stack reads, and likewise stack writes, are
+kept outstanding on one port at a time, so that their responses never reach
+the stacks in the same cycle. Read data and write responses of the table
+kind go to the miss entries and the victim buffer, those of the stack kind
+to the stacks.
+
+Error log and registers
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The allocator keeps its own copies of ``IMAGE_BASE`` and ``TABLE_BASE`` from
+the configuration writes it sees, and answers reads of 0x180 to 0x1FF other
+than 0x188. ``cfg_rvalid`` and ``cfg_rdata`` are the OR of its answer and the
+stacks' answer, both from flops, and the idle answer is zero. The error log
+takes one event a cycle in the order below and counts every event.
+
+===================================  ====  ====================  ==========  =====
+event                                kind  ``ERROR_ADDR``        lane        class
+===================================  ====  ====================  ==========  =====
+update with a write error            1     the update's slot     its lane    its class
+table write with an error response   1     the queue pair        0           0
+table read with an error response    2     the queue pair        its lane    0
+stack refill with an error response  2     from the stacks       0           from the stacks
+misaligned stack address             3     from the stacks       0           from the stacks
+===================================  ====  ====================  ==========  =====
+
+``err_write`` and ``err_read`` pulse in the cycle in which the event is
+logged, for the allocator's events and the stacks'.
+
+Drain and reset
+~~~~~~~~~~~~~~~
+
+While ``drain`` is high the drain walk steps through all 512 sets and writes
+back every dirty way, one a step, staying on a set until it holds no dirty
+way. An update applied during the walk starts the walk again when it ends,
+or at once when the walk has ended. ``drained`` is set when the walk has
+ended, nothing is in flight in the allocator, every victim write has its
+response and the stacks report drained. ``idle`` is set when no request is
+queued, in the pipeline, in a miss entry, in the victim buffer, in the free
+path or in an output register, no stack read or write is outstanding and the
+stacks are idle.
+
+``rst_n`` is registered at the partition port like every other input, so
+the allocator leaves reset one cycle after its neighbours. Every partition
+output is low from the second cycle of reset.
+
+Differences from the pipeline model
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL keeps the model's order of arbitration and its rules on miss entries
+and the victim buffer, with these differences of form, which the unit bench
+``tb/unit/ccc_alloc_tb.sv`` checks against a grant-order reference.
+
+* The compare stage bypasses two writes, because the write register lands a
+  cycle after the compare.
+* A request of a queue pair with an open miss entry is granted and waits in
+  a miss entry of its own, instead of waiting at the arbiter.
+* A miss served from the victim buffer installs the entry clean while its
+  table write is outstanding, so a queue pair can be held both in a way and
+  in the victim buffer, and the buffer holds four entries.
+
 Protocol model
 --------------
 

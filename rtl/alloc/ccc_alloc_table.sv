@@ -66,7 +66,7 @@ module ccc_alloc_table
     logic [3:0]  pick_index;
     logic        picked;
     logic [3:0]  picked_index;
-    logic [23:0] picked_qp;
+    logic [23:3] picked_qp;
     logic        move;
     logic        load;
 
@@ -112,7 +112,7 @@ module ccc_alloc_table
     always_ff @(posedge clk) begin
       if (load) begin
         picked_index <= pick_index;
-        picked_qp <= entry_qp[pick_index];
+        picked_qp <= entry_qp[pick_index][23:3];
       end
       if (move) begin
         read_tag[p] <= {2'b00, picked_index};
