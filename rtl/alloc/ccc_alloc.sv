@@ -166,7 +166,7 @@ module ccc_alloc
   // chains are stitched after placement
   assign scan_out = '0;
 
-  // The reset is registered at the port like every other input, so the
+  // the reset is registered at the port like every other input, so the
   // partition leaves reset one cycle after its neighbours.
   logic local_rst_n;
 
@@ -377,7 +377,7 @@ module ccc_alloc
   logic             walked;
   logic             ptrcache_busy;
 
-  // A lookup waits while the previous fill read of its line is outstanding,
+  // a lookup waits while the previous fill read of its line is outstanding,
   // because the done of that read would clear the record of the new one.
   logic [63:0] reading;
   logic [3:0]  line_busy;

@@ -70,7 +70,7 @@ module ccc_alloc_bank
   logic   [3:0] read_enable;
 
   for (genvar w = 0; w < WAYS; w++) begin : g_way
-    // A way is never read at the row it writes in the same cycle. The
+    // a way is never read at the row it writes in the same cycle. the
     // compare takes that way from the older write register instead.
     assign read_enable[w] = grant_valid && grant_op.kind != OP_ANSWER && !(write_valid && write_way[w] && write_row == grant_row);
 
@@ -206,8 +206,8 @@ module ccc_alloc_bank
   assign is_answer = compare_valid && compare_op.kind == OP_ANSWER;
   assign is_drain = compare_valid && compare_op.kind == OP_DRAIN;
 
-  // A request fresh from a lane that meets a pending miss of its queue pair
-  // waits behind it, hit or not, so that requests apply in grant order. An
+  // a request fresh from a lane that meets a pending miss of its queue pair
+  // waits behind it, hit or not, so that requests apply in grant order. an
   // install never finds its queue pair cached, because only the oldest miss
   // entry of a queue pair installs it.
   assign proceed = hit && !(!compare_op.from_miss && miss_conflict);

@@ -84,7 +84,7 @@ module ccc_alloc_issue
     assign lookup_grant[l] = lookup_win[l/2] && port_pick[l/2][l%2];
   end
 
-  // Lower priorities look at the lookups that could be granted rather than
+  // lower priorities look at the lookups that could be granted rather than
   // at the grants themselves, which keeps the arbitration shallow. A bank
   // or port that a lookup wants stays idle for them when that lookup loses.
   logic [3:0] lookup_wants_bank;
@@ -131,7 +131,7 @@ module ccc_alloc_issue
   assign miss_grant = miss_pick;
 
   // lane updates, one per cycle when no miss entry goes
-  // An update waits while a lookup of its lane is queued, because that
+  // an update waits while a lookup of its lane is queued, because that
   // lookup may be of the same queue pair and arrived first.
   logic [3:0] update_request;
   logic [3:0] update_pick;

@@ -38,10 +38,9 @@ module ccc_alloc_lookup_queue (
   end
 
   // two held lookups in a ring
-  // The port register is the head while the ring is empty, so a lookup that
-  // finds no queue reaches the bank read without a queue stage. Its fields
-  // are copied into the ring whether it is granted or not, and the late
-  // grant moves only the pointers.
+  // the port register is the head while the ring is empty, so an unqueued
+  // lookup reaches the bank in the next cycle. its fields are copied into
+  // the ring whether granted or not, and the late grant moves only pointers.
   logic        held_valid [2];
   logic [23:0] held_qp [2];
   logic [3:0]  held_type [2];

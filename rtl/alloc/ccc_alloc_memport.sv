@@ -116,10 +116,8 @@ module ccc_alloc_memport (
   assign stack_r_valid = r_valid_in && r_kind_in;
 
   // read addresses
-  // A lookup granted the bank read has the next compare cycle to itself, so
-  // it always finds a credit and never waits behind a table or stack read.
-  // Its credit is taken in that cycle and given back a cycle later if no
-  // read left, which keeps the late hit out of the credit count. Table and
+  // a lookup's credit is taken in its compare cycle and given back a cycle
+  // later if it missed, which keeps the late hit out of the count. table and
   // stack reads leave one credit for a lookup granted in the same cycle.
   logic [2:0] ar_credits;
   logic       ar_refund;

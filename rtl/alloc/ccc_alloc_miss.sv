@@ -85,7 +85,7 @@ module ccc_alloc_miss
   logic [3:0] missed_again;
   logic [3:0] finished;
 
-  // The entry that the compared request would take is known before the
+  // the entry that the compared request would take is known before the
   // compare ends, and its fields are written whether or not the request
   // misses, so the late miss only moves the entry state.
   logic [3:0] target;
@@ -122,7 +122,7 @@ module ccc_alloc_miss
   end
 
   // candidate for the bank, lowest entry first
-  // The candidate is chosen a cycle ahead, leaving out the entry granted in
+  // the candidate is chosen a cycle ahead, leaving out the entry granted in
   // this cycle, so that the bank arbitration starts from flops.
   logic [3:0] ready_entry;
   logic [3:0] available;

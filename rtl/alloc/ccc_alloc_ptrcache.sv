@@ -230,7 +230,7 @@ module ccc_alloc_ptrcache
   end
 
   // compare-stage results
-  // At most one lookup-class operation of a memory port, one update-class
+  // at most one lookup-class operation of a memory port, one update-class
   // operation and one victim-taking operation are in the compare stage, so
   // each result is an OR over the banks.
   logic [3:0] lookup_class;
@@ -349,7 +349,7 @@ module ccc_alloc_ptrcache
   end
 
   // drain walk over every set
-  // An update applied during the walk can leave a set behind the walk dirty,
+  // an update applied during the walk can leave a set behind the walk dirty,
   // so the walk runs again until one pass meets no such update.
   logic       walking;
   logic       walk_pending;

@@ -29,7 +29,7 @@ module ccc_alloc_quarantine
   import ccc_pkg::*;
 
   // outstanding fill reads by lane and line
-  // Only the low slot bits are kept. Images are 64-byte aligned, so slot bit
+  // only the low slot bits are kept. images are 64-byte aligned, so slot bit
   // 0 is left out, and a free that matches another image on these bits only
   // waits a little longer.
   logic [63:0][MATCH_BITS-1:0] reading_slot;
@@ -88,7 +88,7 @@ module ccc_alloc_quarantine
   assign release_ok = queue_free > {2'b00, update_in_compare};
 
   // the oldest free is compared in a check register of its own
-  // A queue pair is served by one lane only, so a free is compared with the
+  // a queue pair is served by one lane only, so a free is compared with the
   // sixteen reads of the lane whose update freed it.
   logic        head_valid;
   logic [1:0]  head_lane;
@@ -137,7 +137,7 @@ module ccc_alloc_quarantine
     end
   end
 
-  // A read that started after the compare cannot be of the freed slot, so
+  // a read that started after the compare cannot be of the freed slot, so
   // the stored match only loses the reads that are done since.
   logic out_open;
   logic take_hold;

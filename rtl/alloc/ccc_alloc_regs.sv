@@ -94,7 +94,7 @@ module ccc_alloc_regs (
     end
   end
 
-  // The write error comes late in the cycle from the tag compare, so it is
+  // the write error comes late in the cycle from the tag compare, so it is
   // registered before it joins the log.
   logic        write_error_held;
   logic [1:0]  write_error_lane_held;
@@ -216,7 +216,7 @@ module ccc_alloc_regs (
     end
   end
 
-  // Both answers come from flops in the same cycle and the idle one is zero.
+  // both answers come from flops in the same cycle and the idle one is zero.
   assign cfg_rvalid = own_rvalid || stack_rvalid;
   assign cfg_rdata = (own_rvalid ? own_rdata : 32'd0) | stack_rdata;
   assign cfg_busy = stack_busy;

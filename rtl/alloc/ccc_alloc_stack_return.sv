@@ -26,7 +26,7 @@ module ccc_alloc_stack_return (
   output logic              busy
 );
 
-  // The stacks take one response a cycle. Stack reads, and likewise stack
+  // the stacks take one response a cycle. stack reads, and likewise stack
   // writes, are kept outstanding on one port at a time, so that two ports
   // never return them in the same cycle and nothing needs a skid buffer.
   logic [1:0][2:0] read_count;

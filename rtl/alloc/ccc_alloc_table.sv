@@ -57,9 +57,7 @@ module ccc_alloc_table
   import ccc_pkg::*;
 
   // table reads, two request registers a port
-  // Each miss entry reads on the port of its lane. The first register takes
-  // the picked queue pair and the second its line address, so the choice
-  // among sixteen entries and the address sum get a cycle each.
+  // the pick among sixteen entries and the address sum get a cycle each
   for (genvar p = 0; p < 2; p++) begin : g_read
     logic [15:0] request;
     logic [15:0] pick;
@@ -157,7 +155,7 @@ module ccc_alloc_table
   end
 
   // victim buffer
-  // A newer victim of a queue pair makes older ones stale for searches, and
+  // a newer victim of a queue pair makes older ones stale for searches, and
   // its write waits for their responses, so the table ends with the newest.
   logic [VICTIMS-1:0]       victim_valid;
   logic [VICTIMS-1:0]       victim_issued;

@@ -51,7 +51,7 @@ module ccc_alloc_update_queue (
   end
 
   // entries in arrival order
-  // Updates issue in order but may complete out of order when one misses,
+  // updates issue in order but may complete out of order when one misses,
   // so each entry is held until it and every older entry are done, and the
   // acknowledgement and the credit leave together.
   logic [3:0]  entry_valid;
