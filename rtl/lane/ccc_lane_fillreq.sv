@@ -1,0 +1,175 @@
+module ccc_lane_fillreq
+  import ccc_pkg::*;
+#(
+  parameter int LANE_BYTES = 64
+) (
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic                    drain,
+
+  input  logic                    fillreq_valid,
+  output logic                    fillreq_ready,
+  input  logic [23:0]             fillreq_qp,
+  input  logic [3:0]              fillreq_type,
+
+  // search in the cycle after acceptance
+  output logic [23:0]             request_qp,
+  output logic [3:0]              request_type,
+  input  logic                    search_hit,
+  input  logic [3:0]              search_line,
+  input  logic                    fill_line_valid,
+  input  logic [3:0]              fill_line,
+  input  logic                    fill_room,
+  input  logic [LINES-1:0][3:0]   line_type,
+  input  logic [LINES-1:0][2:0]   line_class,
+  input  logic [LINES-1:0]        line_complete,
+
+  output logic                    alc_lookup_valid,
+  output logic [23:0]             alc_lookup_qp,
+  output logic [3:0]              alc_lookup_type,
+  output logic [3:0]              alc_lookup_line,
+  input  logic                    alc_lookup_credit,
+
+  // hit handed to the copy engine
+  output logic                    hit_valid,
+  output logic [3:0]              hit_line,
+  output logic [1:0]              hit_status,
+  output logic [2:0]              hit_class,
+  input  logic                    hit_accept,
+
+  output logic                    pin_valid,
+  output logic                    request_open,
+  output logic                    busy
+);
+
+  localparam int GAP = 256 / LANE_BYTES;
+  localparam int GAP_BITS = $clog2(GAP);
+
+  logic                request_valid;
+  logic                request_searched;
+  logic                request_hit;
+  logic [3:0]          request_line;
+  logic [GAP_BITS-1:0] gap;
+  logic [GAP_BITS-1:0] gap_next;
+  logic                accept;
+  logic                retire;
+  logic                request_valid_next;
+  logic                credit_q;
+  logic                lookup_available;
+  logic                miss;
+  logic                reserve;
+  logic                type_ok;
+
+  // request register
+  assign accept = fillreq_valid && fillreq_ready;
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      request_qp <= fillreq_qp;
+      request_type <= fillreq_type;
+    end
+  end
+
+  // the first search decides, so spills accepted later stay unseen
+  always_ff @(posedge clk) begin
+    if (!request_searched) begin
+      request_hit <= search_hit;
+      request_line <= search_line;
+    end
+  end
+
+  assign miss = request_searched ? !request_hit : !search_hit;
+  assign reserve = request_valid && miss && fill_line_valid && lookup_available && !alc_lookup_valid;
+  assign retire = reserve || hit_accept;
+  assign request_valid_next = accept || (request_valid && !retire);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_valid <= 1'b0;
+      request_searched <= 1'b0;
+    end else begin
+      request_valid <= request_valid_next;
+      request_searched <= request_valid;
+    end
+  end
+
+  // one request every 256/LANE_BYTES cycles
+  always_comb begin
+    if (accept) begin
+      gap_next = GAP_BITS'(GAP - 1);
+    end else if (gap != '0) begin
+      gap_next = gap - 1'b1;
+    end else begin
+      gap_next = '0;
+    end
+  end
+
+  // ready waits a cycle after a retire, which keeps the search out of its path
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      gap <= '0;
+      fillreq_ready <= 1'b0;
+    end else begin
+      gap <= gap_next;
+      fillreq_ready <= !accept && !drain && gap_next == '0 && !request_valid && fill_room;
+    end
+  end
+
+  // lookup
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit_q <= 1'b0;
+    end else begin
+      credit_q <= alc_lookup_credit;
+    end
+  end
+
+  ccc_credit #(.CREDITS(CREDITS_LOOKUP)) u_lookup_credit (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .credit    (credit_q),
+    .take      (alc_lookup_valid),
+    .available (lookup_available)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      alc_lookup_valid <= 1'b0;
+    end else begin
+      alc_lookup_valid <= reserve;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    alc_lookup_qp <= request_qp;
+    alc_lookup_type <= request_type;
+    alc_lookup_line <= fill_line;
+  end
+
+  // hit, holding its line until the copy ends. its line is looked at from the second cycle on
+  logic hit_checked;
+  logic hit_complete;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hit_checked <= 1'b0;
+    end else begin
+      hit_checked <= pin_valid && !hit_accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    type_ok <= line_type[request_line] == request_type;
+    hit_complete <= line_complete[request_line];
+    hit_class <= line_class[request_line];
+  end
+
+  assign hit_line = request_line;
+  assign hit_status = type_ok ? FILL_OK : FILL_TYPE;
+  assign pin_valid = request_valid && request_searched && request_hit;
+  assign hit_valid = pin_valid && hit_checked && (!type_ok || hit_complete);
+
+  assign request_open = request_valid && !pin_valid;
+  assign busy = request_valid;
+
+endmodule

@@ -1,0 +1,224 @@
+module ccc_lane_lines
+  import ccc_pkg::*;
+(
+  input  logic                    clk,
+  input  logic                    rst_n,
+
+  // spill path
+  output logic                    line_avail,
+  output logic [3:0]              line_id,
+  input  logic                    line_take,
+  input  logic [23:0]             take_qp,
+  input  logic [3:0]              take_type,
+  input  logic                    img_done,
+  input  logic [3:0]              img_line,
+  input  logic [2:0]              img_class,
+
+  // fill search and reservation
+  input  logic [23:0]             search_qp,
+  output logic                    search_hit,
+  output logic [3:0]              search_line,
+  output logic                    fill_line_valid,
+  output logic [3:0]              fill_line,
+  output logic                    fill_room,
+
+  // a line reserved for a miss, as sent in the lookup
+  input  logic                    reserve,
+  input  logic [3:0]              reserve_line,
+  input  logic [23:0]             reserve_qp,
+  input  logic [3:0]              reserve_type,
+
+  // release
+  input  logic                    ack_valid,
+  input  logic [3:0]              ack_line,
+  input  logic                    pin_valid,
+  input  logic [3:0]              pin_line,
+  input  logic                    copy_valid,
+  input  logic [3:0]              copy_line,
+  input  logic                    copy_hit,
+  input  logic                    request_held,
+  input  logic                    free_a_valid,
+  input  logic [3:0]              free_a_line,
+  input  logic                    free_b_valid,
+  input  logic [3:0]              free_b_line,
+
+  output logic [LINES-1:0][23:0]  line_qp,
+  output logic [LINES-1:0][3:0]   line_type,
+  output logic [LINES-1:0][2:0]   line_class,
+  output logic [LINES-1:0]        line_complete,
+  output logic                    idle
+);
+
+  logic [LINES-1:0] free;
+  logic [LINES-1:0] live;
+  logic [LINES-1:0] acked;
+  logic [4:0]       fill_count;
+
+  logic [3:0]       lowest_free;
+  logic [3:0]       highest_free;
+  logic [LINES-1:0] match;
+  logic [LINES-1:0] take_same_qp;
+  logic             take_match;
+  logic [3:0]       match_line;
+  logic [LINES-1:0] release_line;
+  logic [LINES-1:0] reserved_onehot;
+  logic             reserve_spill;
+
+  // free line for the next spill, and for the next fill after it. a miss takes its line a cycle
+  // after the search, and the spill side waits out that cycle
+  always_comb begin
+    lowest_free = '0;
+    for (int l = LINES - 1; l >= 0; l--) begin
+      if (free[l]) begin
+        lowest_free = 4'(l);
+      end
+    end
+  end
+
+  always_comb begin
+    highest_free = '0;
+    for (int l = 0; l < LINES; l++) begin
+      if (free[l]) begin
+        highest_free = 4'(l);
+      end
+    end
+  end
+
+  assign reserve_spill = !line_avail && !reserve && |free;
+  assign fill_line_valid = line_avail && !line_take && !reserve && |free;
+  assign fill_line = highest_free;
+  // a request in the register counts, whether it turns out a miss or a hit. the sum is a cycle
+  // old, which only delays a line that was just freed
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_room <= 1'b0;
+    end else begin
+      fill_room <= fill_count + 5'(copy_hit) + 5'(request_held) + 5'(reserve) < 5'(FILL_LINES_MAX);
+    end
+  end
+
+  // search, with the line being taken this cycle as the newest
+  always_comb begin
+    for (int l = 0; l < LINES; l++) begin
+      match[l] = live[l] && line_qp[l] == search_qp;
+      take_same_qp[l] = live[l] && line_qp[l] == take_qp;
+    end
+  end
+
+  always_comb begin
+    match_line = '0;
+    for (int l = 0; l < LINES; l++) begin
+      if (match[l]) begin
+        match_line = match_line | 4'(l);
+      end
+    end
+  end
+
+  assign take_match = line_take && take_qp == search_qp;
+  assign search_hit = take_match || |match;
+  assign search_line = take_match ? line_id : match_line;
+
+  // an acknowledged line is freed once no fill holds it
+  always_comb begin
+    for (int l = 0; l < LINES; l++) begin
+      release_line[l] = acked[l] && !(pin_valid && pin_line == 4'(l)) && !(copy_valid && copy_line == 4'(l));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      line_avail <= 1'b0;
+    end else if (reserve_spill) begin
+      line_avail <= 1'b1;
+    end else if (line_take) begin
+      line_avail <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reserve_spill) begin
+      line_id <= lowest_free;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free <= '1;
+      live <= '0;
+      acked <= '0;
+      line_complete <= '0;
+    end else begin
+      for (int l = 0; l < LINES; l++) begin
+        if (release_line[l]) begin
+          free[l] <= 1'b1;
+          acked[l] <= 1'b0;
+          line_complete[l] <= 1'b0;
+        end
+        if ((free_a_valid && free_a_line == 4'(l)) || (free_b_valid && free_b_line == 4'(l))) begin
+          free[l] <= 1'b1;
+        end
+        if (reserve_spill && lowest_free == 4'(l)) begin
+          free[l] <= 1'b0;
+        end
+        if (reserve && reserve_line == 4'(l)) begin
+          free[l] <= 1'b0;
+        end
+        if (line_take && take_same_qp[l]) begin
+          live[l] <= 1'b0;
+        end
+        if (ack_valid && ack_line == 4'(l)) begin
+          live[l] <= 1'b0;
+          acked[l] <= 1'b1;
+        end
+        if (line_take && line_id == 4'(l)) begin
+          live[l] <= 1'b1;
+          line_complete[l] <= 1'b0;
+        end
+        if (img_done && img_line == 4'(l)) begin
+          line_complete[l] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < LINES; l++) begin
+      if (line_take && line_id == 4'(l)) begin
+        line_qp[l] <= take_qp;
+        line_type[l] <= take_type;
+      end
+      if (reserve && reserve_line == 4'(l)) begin
+        line_qp[l] <= reserve_qp;
+        line_type[l] <= reserve_type;
+      end
+      if (img_done && img_line == 4'(l)) begin
+        line_class[l] <= img_class;
+      end
+    end
+  end
+
+  // lines held by fills
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_count <= '0;
+    end else begin
+      fill_count <= fill_count + 5'(reserve) - 5'(free_a_valid) - 5'(free_b_valid);
+    end
+  end
+
+  always_comb begin
+    reserved_onehot = '0;
+    if (line_avail) begin
+      reserved_onehot[line_id] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      idle <= 1'b0;
+    end else begin
+      idle <= &(free | reserved_onehot);
+    end
+  end
+
+endmodule
