@@ -225,6 +225,137 @@ wrapper                function
 ``ccc_clk_div2``       divide-by-two, bypassed by ``scan_mode``
 =====================  ===================================================================
 
+Lane control
+------------
+
+The lane's control units surround the compressor (``ccc_lane_spill``) and
+the decompressor (``ccc_lane_fill``). They own the in-flight buffer, the
+fill path up to the decompressor's two image buffers, the writeback of spill
+images and the configuration bus.
+
+========================  ======================================================================
+unit                      function
+========================  ======================================================================
+``ccc_lane_lines``        line states, queue-pair search, line reservation, the fill-line count
+``ccc_lane_fillreq``      fill request register, search outcome, lookup output register
+``ccc_lane_rdata``        read data into an image buffer or into its line, answers without data
+``ccc_lane_copy``         copies from a line into an image buffer, the image-buffer port
+``ccc_lane_buffer``       eight ``ccc_rf_64x64``, write and read arbitration
+``ccc_lane_writeback``    address request, AW, W, B, pointer update and acknowledgement
+``ccc_lane_config``       configuration bus, field masks, template staging, counters
+``ccc_credit``            credit counter of one channel, in ``rtl/common``
+========================  ======================================================================
+
+``rst_n`` is registered once at the lane's port before it reaches any unit,
+because the port budget leaves too little of the cycle for its fanout. The
+lane therefore enters and leaves reset one cycle after its ``rst_n`` port.
+
+Lines
+~~~~~
+
+A line is in one of the states below. One free line is always held for the
+compressor (``line_avail``, ``line_id``) before any fill may reserve one, and
+the line held does not change until the compressor takes it.
+
+==============  =====================================================================
+state           meaning
+==============  =====================================================================
+free            in the free pool
+held            the compressor's next line
+spill, live     taken by a spill, found by the search for its queue pair
+spill, older    superseded by a newer spill of its queue pair, or acknowledged
+fill            reserved by a missed fill for its read data and its answer
+==============  =====================================================================
+
+A spill line goes through the writeback whether it is live or older. It
+is freed after its update is acknowledged, once no waiting hit holds it and
+no copy reads it. A fill line is freed when its image or answer has gone to
+an image buffer.
+
+Fills hold at most 14 lines. The count takes every fill line, the line of a
+hit from its search until its copy ends, and the request in the register,
+whichever outcome it will have. ``fillreq_ready`` rises only while the count
+is below 14, so a request never waits for room after its search.
+
+Fill requests
+~~~~~~~~~~~~~
+
+A request is accepted into the request register at edge 0, searched in the
+cycle after it, and the outcome is kept for as long as the request waits,
+so spills accepted later are never seen. The search compares the queue pair
+with every live spill line and with the line that the compressor takes in
+the same cycle, which is the newest. A miss that finds a free line beyond
+the compressor's and a lookup credit leaves in the lookup output register at
+edge 1, and its line is marked reserved one cycle later. Otherwise it waits
+in the register, and while it waits the writeback holds back pointer updates
+of the same queue pair.
+
+A hit waits in the register until its line's image is complete and the copy
+engine takes it. A type mismatch is answered TYPE without waiting for the
+image. The next request is accepted no earlier than the cycle after the
+register empties and ``256/LANE_BYTES`` cycles after the last acceptance.
+While ``drain`` is high no request is accepted.
+
+A hit on a line whose write response was an error still returns the line's
+context with status OK until the update is acknowledged. Later fills find
+the failed entry in the allocator and get ERROR.
+
+Read data and copies
+~~~~~~~~~~~~~~~~~~~~
+
+Read beats are registered at the port. In the next cycle the first beat of
+a line claims a free image buffer, and the beat and the rest of its image
+are written into the buffer from the cycle after. Without a free buffer the
+first beat and every later beat of that line land in the line through the
+buffer's write port, which they take ahead of the compressor. After the
+last beat a streamed image gets its go in the next cycle, and a landed image
+waits for the copy engine.
+
+The copy engine takes one job at a time, landed images and answers without
+data first, in turn over the lines, and hits after them. A job claims a free
+image buffer, reads ``ceil(slots/2)`` words from its line and gives the go
+one cycle after the last word is written. An answer without data (MISS,
+TYPE or ERROR from the lookup, an image with a read error, a TYPE hit)
+claims a buffer and gives its go with no read. The engine neither starts a
+job nor reads a word in a cycle that has a read beat in the lane's input
+register, so read data and copies never meet on the image-buffer port. The
+read port of the buffer alternates between the write channel and the copy
+engine when both ask.
+
+Writeback
+~~~~~~~~~
+
+Images enter the writeback in the order of ``img_done``, which is spill
+order, and every later step keeps that order. An address of the image's
+class is requested against its credits, the grant's slot gives the line
+address ``{IMAGE_BASE[26:0], slot[31:1]}`` and ``ceil(slots/2)`` beats, and
+the W beats are read from the line after the AW is sent. The last beat of an
+odd slot count has ``wstrb[63:32]`` low. The write response gives the
+update's error bit, and the acknowledgements return the lines in the same
+order.
+
+Configuration
+~~~~~~~~~~~~~
+
+A request is decoded in the cycle after it reaches the lane's port, and read
+data is registered at the end of that cycle, so it is on ``cfg_rdata`` in the
+second cycle after the request. Writes are applied one cycle later, before
+the top can send its next request.
+
+===================  ==========================  =====================================================
+window               answered by                 read data
+===================  ==========================  =====================================================
+0x200 + 0x40N        lane ``N``, all 16 words    ``SPILLS``, ``FILLS``, ``FILL_HITS``, ``RAW_SPILLS``,
+                                                 zero above them
+0x1000 to 0x1FFF     lane 0                      ``FIELD_MASK_LO`` and ``_HI``, zero elsewhere
+===================  ==========================  =====================================================
+
+Every lane snoops writes of ``IMAGE_BASE``, field masks and template words.
+A ``TEMPLATE_WRITE`` of a type below 12 raises ``cfg_busy`` in the second
+cycle after the request and holds it until both template copies have
+signalled ``tmpl_wr_done``. ``FILL_HITS`` counts fills answered from a line,
+TYPE answers included. The counters count one cycle after their events.
+
 Pointer cache
 -------------
 
