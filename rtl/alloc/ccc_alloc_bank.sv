@@ -11,6 +11,10 @@ module ccc_alloc_bank
 
   input  logic        grant_valid,
   input  op_t         grant_op,
+  input  logic        grant_older,
+  input  logic        grant_newer,
+  output logic        write_pending,
+  output logic [6:0]  write_pending_row,
 
   output logic        compare_valid,
   output op_t         compare_op,
@@ -72,7 +76,7 @@ module ccc_alloc_bank
   for (genvar w = 0; w < WAYS; w++) begin : g_way
     // a way is never read at the row it writes in the same cycle. the
     // compare takes that way from the older write register instead.
-    assign read_enable[w] = grant_valid && grant_op.kind != OP_ANSWER && !(write_valid && write_way[w] && write_row == grant_row);
+    assign read_enable[w] = grant_valid && grant_op.kind != OP_ANSWER && !(grant_older && write_way[w]);
 
     ccc_rf_128x64 u_way (
       .clk   (clk),
@@ -101,8 +105,8 @@ module ccc_alloc_bank
 
   always_ff @(posedge clk) begin
     compare_op <= grant_op;
-    newer_row <= compare_valid && compare_op.qp[8:2] == grant_row;
-    older_row <= write_valid && write_row == grant_row;
+    newer_row <= grant_newer;
+    older_row <= grant_older;
     older_way <= write_way;
   end
 
@@ -349,6 +353,9 @@ module ccc_alloc_bank
     end
     older_data <= write_data;
   end
+
+  assign write_pending = write_valid;
+  assign write_pending_row = write_row;
 
   assign busy = compare_valid || write_valid;
 

@@ -33,8 +33,15 @@ module ccc_alloc_issue
   input  logic             free_ok,
   input  logic             victim_ok,
 
+  input  logic [3:0]       write_valid,
+  input  logic [3:0][6:0]  write_row,
+  input  logic [3:0]       compare_valid,
+  input  logic [3:0][6:0]  compare_row,
+
   output logic [3:0]       bank_valid,
   output op_t [3:0]        bank_op,
+  output logic [3:0]       bank_older,
+  output logic [3:0]       bank_newer,
   output logic [1:0]       port_grant
 );
 
@@ -200,23 +207,57 @@ module ccc_alloc_issue
     drain_op.qp[8:0] = drain_set;
   end
 
+  // rows that the write register and the compare stage of the target bank
+  // hold, compared for every candidate ahead of the choice
+  // The bank's bypass and read enable then need no compare after the grant.
+  function automatic logic [1:0] row_hits(logic [23:0] qp, logic [3:0] valid_w, logic [3:0][6:0] row_w, logic [3:0] valid_c, logic [3:0][6:0] row_c);
+    return {valid_c[qp[1:0]] && row_c[qp[1:0]] == qp[8:2], valid_w[qp[1:0]] && row_w[qp[1:0]] == qp[8:2]};
+  endfunction
+
+  logic [3:0][1:0] lookup_hits;
+  logic [3:0][1:0] update_hits;
+  logic [3:0][1:0] miss_hits;
+  logic [1:0][1:0] port_hits;
+  logic [1:0]      update_pick_hits;
+  logic [1:0]      drain_hits;
+
+  always_comb begin
+    for (int l = 0; l < 4; l++) begin
+      lookup_hits[l] = row_hits(lookup_qp[l], write_valid, write_row, compare_valid, compare_row);
+      update_hits[l] = row_hits(update_qp[l], write_valid, write_row, compare_valid, compare_row);
+    end
+    for (int b = 0; b < 4; b++) begin
+      miss_hits[b] = row_hits(miss_op[b].qp, write_valid, write_row, compare_valid, compare_row);
+    end
+    for (int p = 0; p < 2; p++) begin
+      port_hits[p] = lookup_hits[port_lane[p]];
+    end
+    update_pick_hits = update_hits[update_lane];
+    drain_hits = row_hits({15'd0, drain_set}, write_valid, write_row, compare_valid, compare_row);
+  end
+
   always_comb begin
     for (int b = 0; b < 4; b++) begin
       if (lookup_win[0] && port_bank[0] == 2'(b)) begin
         bank_valid[b] = 1'b1;
         bank_op[b] = lookup_op[0];
+        {bank_newer[b], bank_older[b]} = port_hits[0];
       end else if (lookup_win[1] && port_bank[1] == 2'(b)) begin
         bank_valid[b] = 1'b1;
         bank_op[b] = lookup_op[1];
+        {bank_newer[b], bank_older[b]} = port_hits[1];
       end else if (miss_pick[b]) begin
         bank_valid[b] = 1'b1;
         bank_op[b] = miss_op[b];
+        {bank_newer[b], bank_older[b]} = miss_hits[b];
       end else if (any_update && update_op.qp[1:0] == 2'(b)) begin
         bank_valid[b] = 1'b1;
         bank_op[b] = update_op;
+        {bank_newer[b], bank_older[b]} = update_pick_hits;
       end else begin
         bank_valid[b] = drain_grant && drain_set[1:0] == 2'(b);
         bank_op[b] = drain_op;
+        {bank_newer[b], bank_older[b]} = drain_hits;
       end
     end
   end

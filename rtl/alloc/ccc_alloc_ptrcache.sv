@@ -97,6 +97,13 @@ module ccc_alloc_ptrcache
   logic [3:0]      bank_valid;
   op_t [3:0]       bank_op;
   logic [1:0]      port_grant;
+  logic [3:0]      bank_older;
+  logic [3:0]      bank_newer;
+  logic [3:0]      write_pending;
+  logic [3:0][6:0] write_pending_row;
+  logic [3:0][6:0] compare_row;
+  logic [3:0]      compare_valid;
+  op_t [3:0]       compare_op;
 
   ccc_alloc_issue u_issue (
     .clk          (clk),
@@ -125,14 +132,18 @@ module ccc_alloc_ptrcache
     .miss_ok      (miss_ok),
     .free_ok      (free_ok),
     .victim_ok    (victim_ok),
+    .write_valid  (write_pending),
+    .write_row    (write_pending_row),
+    .compare_valid (compare_valid),
+    .compare_row  (compare_row),
     .bank_valid   (bank_valid),
     .bank_op      (bank_op),
+    .bank_older   (bank_older),
+    .bank_newer   (bank_newer),
     .port_grant   (port_grant)
   );
 
   // banks and their miss entries
-  logic [3:0]            compare_valid;
-  op_t [3:0]             compare_op;
   logic [3:0]            conflict;
   entry_t [3:0]          loaded_entry;
   logic [3:0]            loaded_error;
@@ -163,6 +174,10 @@ module ccc_alloc_ptrcache
       .ready         (bank_ready[b]),
       .grant_valid   (bank_valid[b]),
       .grant_op      (bank_op[b]),
+      .grant_older   (bank_older[b]),
+      .grant_newer   (bank_newer[b]),
+      .write_pending (write_pending[b]),
+      .write_pending_row (write_pending_row[b]),
       .compare_valid (compare_valid[b]),
       .compare_op    (compare_op[b]),
       .miss_conflict (conflict[b]),
@@ -227,6 +242,7 @@ module ccc_alloc_ptrcache
     );
 
     assign search_qp[b] = compare_op[b].qp;
+    assign compare_row[b] = compare_op[b].qp[8:2];
   end
 
   // compare-stage results

@@ -227,7 +227,8 @@ module ccc_alloc_table
 
   assign write_failed = failed;
 
-  // one write request register a port, the port from queue-pair bit 3
+  // two write request registers a port, the port from queue-pair bit 3
+  // as for reads, the pick and the address sum get a cycle each
   logic [1:0][VICTIMS-1:0] write_pick;
   logic [1:0]              write_load;
   logic [1:0][2:0]         write_word;
@@ -236,6 +237,9 @@ module ccc_alloc_table
   for (genvar p = 0; p < 2; p++) begin : g_write
     logic [VICTIMS-1:0] ready;
     logic [1:0]         pick_index;
+    logic               chosen;
+    logic [1:0]         chosen_index;
+    logic               move;
 
     always_comb begin
       pick_index = 2'd0;
@@ -248,24 +252,38 @@ module ccc_alloc_table
     end
 
     assign write_pick[p] = ready & (~ready + 1'b1);
-    assign write_load[p] = ready != '0 && (!write_valid[p] || write_accept[p]);
+    assign move = chosen && (!write_valid[p] || write_accept[p]);
+    assign write_load[p] = ready != '0 && (!chosen || move);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
+        chosen <= 1'b0;
         write_valid[p] <= 1'b0;
-      end else if (write_load[p]) begin
-        write_valid[p] <= 1'b1;
-      end else if (write_accept[p]) begin
-        write_valid[p] <= 1'b0;
+      end else begin
+        if (write_load[p]) begin
+          chosen <= 1'b1;
+        end else if (move) begin
+          chosen <= 1'b0;
+        end
+        if (move) begin
+          write_valid[p] <= 1'b1;
+        end else if (write_accept[p]) begin
+          write_valid[p] <= 1'b0;
+        end
       end
     end
 
+    // a victim's fields stay put until its write response, so the second
+    // register reads them by index
     always_ff @(posedge clk) begin
       if (write_load[p]) begin
-        write_tag[p] <= {4'b0000, pick_index};
-        write_addr[p] <= table_base + {37'd0, victim_qp[pick_index][23:3]};
-        write_word[p] <= victim_qp[pick_index][2:0];
-        write_entry[p] <= victim_entry[pick_index];
+        chosen_index <= pick_index;
+      end
+      if (move) begin
+        write_tag[p] <= {4'b0000, chosen_index};
+        write_addr[p] <= table_base + {37'd0, victim_qp[chosen_index][23:3]};
+        write_word[p] <= victim_qp[chosen_index][2:0];
+        write_entry[p] <= victim_entry[chosen_index];
       end
     end
 
