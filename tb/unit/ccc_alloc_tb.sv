@@ -616,7 +616,7 @@ module ccc_alloc_tb;
   endfunction
 
   // fill-hit latency at the ports
-  // A lookup on line 15 is timed from the edge that loads it into the lane's
+  // a lookup on line 15 is timed from the edge that loads it into the lane's
   // output register (edge 1) to the edge that loads its read address into
   // the allocator's output register, plus the top's register and transfer.
   int probe_start [4];
@@ -671,7 +671,7 @@ module ccc_alloc_tb;
     rst_n <= 1'b1;
     tick(140);
 
-    // configuration: pointer table and image base
+    // pointer table and image base
     cfg_access(1'b1, 14'h006, {TABLE_LINE[25:0], 6'd0}, value);
     cfg_access(1'b1, 14'h007, TABLE_LINE[57:26], value);
     cfg_access(1'b1, 14'h005, {5'd0, IMAGE_BASE}, value);
@@ -701,7 +701,7 @@ module ccc_alloc_tb;
     wait_quiet(200);
     $display("basic: done at cycle %0d", cycle);
 
-    // quarantine: a free waits for the fill read of its slot
+    // a free waits for the fill read of its slot
     fill_delay = 150;
     send_lookup(2, 24'h000302, 4'd1, 4'd0);
     wait_quiet(200);
