@@ -233,6 +233,19 @@ module ccc_alloc_tb;
     .err_stack_empty (err_stack_empty)
   );
 
+  int errors = 0;
+
+  // control outputs are known from the second cycle of reset on, which a
+  // four-state simulator checks
+  always @(posedge clk) begin
+    if (cycle > 4 && $isunknown({lane_lookup_credit, lane_found_valid, lane_update_credit, lane_ack_valid, lane_alloc_credit,
+                                lane_grant_valid, mem_ar_valid, mem_wr_valid, cfg_rvalid, cfg_busy, idle, drained,
+                                err_write, err_read, err_misaligned, err_stack_empty})) begin
+      $error("control output unknown at cycle %0d", cycle);
+      errors++;
+    end
+  end
+
   // memory model
   logic [511:0] memory [logic [57:0]];
   bit           poisoned [logic [57:0]];
@@ -394,7 +407,6 @@ module ccc_alloc_tb;
   expect_t  expected [4][16];
   logic [31:0] expected_free [$];
   logic [31:0] observed_free [$];
-  int errors = 0;
   int found_count = 0;
   int ack_count [4] = '{0, 0, 0, 0};
   int lookup_credits [4] = '{2, 2, 2, 2};
@@ -745,6 +757,17 @@ module ccc_alloc_tb;
       $error("%0d read error events, expected 1", read_errors);
       errors++;
     end
+    // an update whose table read fails still installs, and frees nothing
+    poisoned[TABLE_LINE + 58'(24'h000604 >> 3)] = 1'b1;
+    send_update(0, 24'h000604, new_slot(), 3'd2, 4'd1, 1'b0);
+    wait_quiet(200);
+    check_log(2'd2, 2'd0, 32'h000604);
+    if (read_errors != 2) begin
+      $error("%0d read error events, expected 2", read_errors);
+      errors++;
+    end
+    send_lookup(0, 24'h000604, 4'd1, 4'd7);
+    wait_quiet(200);
     poisoned.delete();
     table_error_qp.delete();
     $display("errors: done at cycle %0d", cycle);
@@ -903,8 +926,8 @@ module ccc_alloc_tb;
       errors++;
     end
 
-    if (read_answers != 5) begin
-      $error("%0d configuration reads answered, expected 5", read_answers);
+    if (read_answers != 7) begin
+      $error("%0d configuration reads answered, expected 7", read_answers);
       errors++;
     end
     $display("%0d answers, %0d frees, %0d table writes", found_count, observed_free.size(), table_writes);
