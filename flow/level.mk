@@ -87,6 +87,7 @@ place: $(L)/placed.def
 
 $(L)/placed.def: $(LAYOUT)/9_detail.odb
 	cp $(LAYOUT)/9_detail.def $@
+	python3 flow/paths.py $(REPORTS)/placed_paths.txt > $(REPORTS)/placed_paths_summary.txt
 
 export TEMPLATE_A TEMPLATE_B LINE_ROW_Y BANK_ROW_GAP STACK_ROW_Y MACRO_HALO MACRO_HALO_Y
 export CORE_HEIGHT CORE_MARGIN UTILIZATION CELL_GROWTH MIN_CORE_WIDTH NORTH_BAND SOUTH_BAND CHANNEL END_MARGIN
