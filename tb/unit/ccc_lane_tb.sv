@@ -336,6 +336,9 @@ module ccc_lane_tb;
         end
         memory[bursts[0].addr + 58'(w_beat)] = old_data;
         w_beat++;
+        if (seen.mem_w_strb != ((w_beat == bursts[0].beats && !burst_class[bursts[0].addr][0]) ? 64'h0000_0000_ffff_ffff : '1)) begin
+          fail($sformatf("strobes %h on beat %0d of a burst of class %0d", seen.mem_w_strb, w_beat - 1, burst_class[bursts[0].addr]));
+        end
         if (seen.mem_w_last != (w_beat == bursts[0].beats)) begin
           fail("wlast out of place");
         end
@@ -422,6 +425,7 @@ module ccc_lane_tb;
     end
     if (seen.alc_alloc_valid) begin
       grant_due.push_back(cycle + longint'($urandom_range(6, 1)));
+      alloc_classes.push_back(seen.alc_alloc_class);
       if (spill_order.size() == 0) begin
         fail("address request with no spill");
       end else begin
@@ -500,6 +504,7 @@ module ccc_lane_tb;
       void'(grant_due.pop_front());
       alc_grant_valid <= 1'b1;
       alc_grant_slot <= 32'(next_slot_granted * 8);
+      burst_class[{IMAGE_BASE, 31'(next_slot_granted * 4)}] = alloc_classes.pop_front();
       next_slot_granted++;
       alloc_owed++;
     end
@@ -528,6 +533,8 @@ module ccc_lane_tb;
   endtask
 
   int next_slot_granted;
+  logic [2:0] alloc_classes[$];
+  logic [2:0] burst_class [logic [57:0]];
 
   task automatic spill_step();
     version_t version;
@@ -668,12 +675,12 @@ module ccc_lane_tb;
   // configuration bus
   task automatic cfg_read(input logic [15:0] address, output logic [31:0] value, output bit answered);
     @(negedge clk);
-    cfg_valid <= 1'b1;
-    cfg_write <= 1'b0;
-    cfg_addr <= address[15:2];
+    cfg_valid = 1'b1;
+    cfg_write = 1'b0;
+    cfg_addr = address[15:2];
     for (int c = 0; c < 4; c++) begin
       @(negedge clk);
-      cfg_valid <= 1'b0;
+      cfg_valid = 1'b0;
       if (c == 1) begin
         answered = cfg_rvalid;
         value = cfg_rdata;
@@ -685,13 +692,13 @@ module ccc_lane_tb;
 
   task automatic cfg_write_word(input logic [15:0] address, input logic [31:0] value);
     @(negedge clk);
-    cfg_valid <= 1'b1;
-    cfg_write <= 1'b1;
-    cfg_addr <= address[15:2];
-    cfg_wdata <= value;
+    cfg_valid = 1'b1;
+    cfg_write = 1'b1;
+    cfg_addr = address[15:2];
+    cfg_wdata = value;
     for (int c = 0; c < 4; c++) begin
       @(negedge clk);
-      cfg_valid <= 1'b0;
+      cfg_valid = 1'b0;
       busy_seen[c] = cfg_busy;
     end
     while (cfg_busy) begin
@@ -719,10 +726,10 @@ module ccc_lane_tb;
   endtask
 
   task automatic reset_lane();
-    rst_n <= 1'b0;
+    rst_n = 1'b0;
     traffic_on = 1'b0;
     fill_hold = 1'b0;
-    cfg_valid <= 1'b0;
+    cfg_valid = 1'b0;
     repeat (4) @(negedge clk);
     bursts.delete();
     responses.delete();
@@ -749,6 +756,8 @@ module ccc_lane_tb;
     alloc_owed = 0;
     next_slot = 0;
     next_slot_granted = 0;
+    alloc_classes.delete();
+    burst_class.delete();
     lines_reading = '0;
     spill_beat = 0;
     spill_active = 1'b0;
@@ -757,7 +766,7 @@ module ccc_lane_tb;
     fills_sent = 0;
     fills_done = 0;
     fills_ok = 0;
-    rst_n <= 1'b1;
+    rst_n = 1'b1;
     repeat (2) @(negedge clk);
     setup();
   endtask
