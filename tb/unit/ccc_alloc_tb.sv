@@ -270,6 +270,19 @@ module ccc_alloc_tb;
   int     read_delay = 10;
   int     fill_delay = 12;
   int     write_delay = 10;
+  // the first table write of one watched entry is held back
+  logic [57:0] watch_line = '1;
+  logic [63:0] watch_strb = '0;
+  int          watch_writes = 0;
+  int          watch_delay = 400;
+  int          watch_victims = 0;
+  int          watch_qp = -1;
+
+  always @(posedge clk) begin
+    if (dut.victim_insert && int'(dut.victim_insert_qp) == watch_qp) begin
+      watch_victims++;
+    end
+  end
   int     table_writes = 0;
 
   // fill reads seen at the ports, by slot for the quarantine check and by
@@ -337,7 +350,11 @@ module ccc_alloc_tb;
         end
       end
       if (mem_wr_valid[k]) begin
-        writes[k].push_back('{cycle + write_delay, mem_wr_id[k], mem_wr_addr[k], mem_wr_data[k], mem_wr_strb[k]});
+        if (mem_wr_addr[k] == watch_line && mem_wr_strb[k] == watch_strb) begin
+          watch_writes++;
+        end
+        writes[k].push_back('{cycle + (mem_wr_addr[k] == watch_line && mem_wr_strb[k] == watch_strb && watch_writes == 1 ? watch_delay : write_delay),
+                              mem_wr_id[k], mem_wr_addr[k], mem_wr_data[k], mem_wr_strb[k]});
         if (mem_wr_id[k][7:6] == ID_TABLE) begin
           table_writes++;
         end
@@ -886,8 +903,65 @@ module ccc_alloc_tb;
     wait_quiet(400);
     $display("eviction: done at cycle %0d", cycle);
 
-    // drain writes every dirty entry back
+    // a queue pair evicted again while its first table write is out: the
+    // newer victim wins the search, and its write lands after the older
+    begin
+      int base;
+      int tag;
+      base = 24'h050100;
+      watch_qp = base;
+      watch_line = TABLE_LINE + 58'(base >> 3);
+      watch_strb = 64'hFF << (8 * (base % 8));
+      tag = 0;
+      send_update(0, base, new_slot(), 3'd1, 4'd9, 1'b0);
+      while (watch_victims == 0 && tag < 40) begin
+        tag++;
+        send_update(tag % 4, base + tag * 512, new_slot(), 3'd1, 4'd9, 1'b0);
+        tick(20);
+      end
+      send_lookup(0, base, 4'd9, 4'd0);
+      tick(20);
+      send_update(0, base, new_slot(), 3'd1, 4'd9, 1'b0);
+      tick(20);
+      while (watch_victims == 1 && tag < 80) begin
+        tag++;
+        send_update(tag % 4, base + tag * 512, new_slot(), 3'd1, 4'd9, 1'b0);
+        tick(3);
+      end
+      send_lookup(0, base, 4'd9, 4'd1);
+      tick(10);
+      if (watch_writes != 1) begin
+        $error("the newer victim was written before the older one's response");
+        errors++;
+      end
+      tick(watch_delay + 100);
+      send_lookup(0, base, 4'd9, 4'd2);
+      wait_quiet(1500);
+      if (watch_writes != 2) begin
+        $error("the watched entry was written %0d times, expected 2", watch_writes);
+        errors++;
+      end
+      watch_line = '1;
+      watch_qp = -1;
+    end
+    $display("second eviction: done at cycle %0d", cycle);
+
+    // drain writes every dirty entry back, and an update after it has
+    // ended starts the walk again
     drain <= 1'b1;
+    begin
+      int start;
+      start = cycle;
+      while (!drained && cycle - start < 20000) begin
+        @(posedge clk);
+      end
+      send_update(1, 24'h000201, new_slot(), 3'd3, 4'd3, 1'b0);
+      tick(5);
+      if (drained) begin
+        $error("drained stays set after an update made an entry dirty");
+        errors++;
+      end
+    end
     begin
       int start;
       start = cycle;
