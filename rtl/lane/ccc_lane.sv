@@ -237,6 +237,7 @@ module ccc_lane
   );
 
   // lines and search
+  logic [23:0]             search_qp;
   logic [23:0]             request_qp;
   logic [3:0]              request_type;
   logic                    search_hit;
@@ -283,7 +284,7 @@ module ccc_lane
     .img_done        (img_done),
     .img_line        (img_line),
     .img_class       (img_class),
-    .search_qp       (request_qp),
+    .search_qp       (search_qp),
     .search_hit      (search_hit),
     .search_line     (search_line),
     .fill_line_valid (fill_line_valid),
@@ -320,6 +321,7 @@ module ccc_lane
     .fillreq_ready     (fillreq_ready),
     .fillreq_qp        (fillreq_qp),
     .fillreq_type      (fillreq_type),
+    .search_qp         (search_qp),
     .request_qp        (request_qp),
     .request_type      (request_type),
     .search_hit        (search_hit),

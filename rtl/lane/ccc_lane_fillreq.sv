@@ -13,6 +13,7 @@ module ccc_lane_fillreq
   input  logic [3:0]              fillreq_type,
 
   // search in the cycle after acceptance
+  output logic [23:0]             search_qp,
   output logic [23:0]             request_qp,
   output logic [3:0]              request_type,
   input  logic                    search_hit,
@@ -63,8 +64,10 @@ module ccc_lane_fillreq
   // request register
   assign accept = fillreq_valid && fillreq_ready;
 
+  // the search has a copy of the queue pair of its own, for the fanout of sixteen compares
   always_ff @(posedge clk) begin
     if (accept) begin
+      search_qp <= fillreq_qp;
       request_qp <= fillreq_qp;
       request_type <= fillreq_type;
     end

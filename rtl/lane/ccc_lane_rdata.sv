@@ -114,11 +114,14 @@ module ccc_lane_rdata
   assign claim_buf = free_buf;
   assign beat_valid = r_valid;
 
+  // the landing flag has a flop of its own, because it steers the whole write port
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stage_valid <= 1'b0;
+      land_valid <= 1'b0;
     end else begin
       stage_valid <= r_valid;
+      land_valid <= r_valid && !beat_owned && !claim_valid;
     end
   end
 
@@ -144,7 +147,6 @@ module ccc_lane_rdata
   assign stream_word = stage_word;
   assign stream_data = stage_data;
   assign stream_error = stage_error;
-  assign land_valid = stage_valid && !stage_stream;
   assign land_addr = {stage_line, stage_word};
   assign land_data = stage_data;
 

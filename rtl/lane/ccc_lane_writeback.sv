@@ -264,7 +264,7 @@ module ccc_lane_writeback
   end
 
   assign update_blocked = request_open && request_qp == update_qp;
-  assign update_send = update_ptr != b_ptr && update_available && update_checked;
+  assign update_send = update_checked && update_available;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -273,7 +273,7 @@ module ccc_lane_writeback
       alc_update_valid <= 1'b0;
     end else begin
       update_qp_ready <= update_ptr != tail && !update_send;
-      update_checked <= update_qp_ready && !update_blocked && !update_send;
+      update_checked <= update_qp_ready && !update_blocked && !update_send && update_ptr != b_ptr;
       alc_update_valid <= update_send;
     end
   end
