@@ -97,6 +97,8 @@ module ccc_lane_tb;
   bit          drain_watch;
   int          drain_spills;
   int          pinned_acked;
+  longint      accept_cycle [logic [23:0]];
+  longint      lookup_edges;
 
   typedef struct {
     logic          spill_ready;
@@ -402,6 +404,9 @@ module ccc_lane_tb;
     entry_t entry;
 
     if (seen.alc_lookup_valid) begin
+      if (cycle - accept_cycle[seen.alc_lookup_qp] - 1 < lookup_edges) begin
+        lookup_edges = cycle - accept_cycle[seen.alc_lookup_qp] - 1;
+      end
       request.update = 1'b0;
       request.due = cycle + longint'($urandom_range(lookup_latency, lookup_latency / 2 + 1));
       request.qp = seen.alc_lookup_qp;
@@ -584,6 +589,7 @@ module ccc_lane_tb;
       expectation.type_code = fillreq_type;
       expectation.read_error = 1'b0;
       open_fill[fillreq_qp] = expectation;
+      accept_cycle[fillreq_qp] = cycle;
       fills_sent++;
     end
     if (!(fillreq_valid && !seen.fillreq_ready)) begin
@@ -1034,7 +1040,12 @@ module ccc_lane_tb;
 
     if (test == "all" || test == "order") begin
       begin_test("order");
+      lookup_edges = 1000;
       run_order();
+      $display("order: fewest edges from a fill request to its lookup %0d", lookup_edges);
+      if (lookup_edges != 1) begin
+        fail("a miss without a wait took more than one edge to its lookup");
+      end
       check_counters(1'b0);
     end
 
