@@ -1,11 +1,13 @@
 # core clock
 create_clock -name clk -period 833.3 [get_ports clk]
 
-# register clock, clk divided by two; the divider's gate is a kit cell so that the clock has a fixed pin
-create_generated_clock -name lite_clk -source [get_ports clk] -divide_by 2 [get_pins u_clk_div.u_gate/Y]
+# register clock, clk divided by two
+# The divider's clock gate passes every other pulse of clk, so lite_clk is high
+# for half a clk period in every two: its edges are the 1st, 2nd and 5th of clk.
+create_generated_clock -name lite_clk -source [get_ports clk] -edges {1 2 5} [get_pins u_clk_div.u_gate/GCLK]
 
 # the register clock forwarded on its port, against which the AXI4-Lite ports are timed
-create_generated_clock -name lite_clk_out -source [get_pins u_clk_div.u_gate/Y] -divide_by 1 [get_ports lite_clk_out]
+create_generated_clock -name lite_clk_out -source [get_pins u_clk_div.u_gate/GCLK] -divide_by 1 [get_ports lite_clk_out]
 
 set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]

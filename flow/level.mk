@@ -66,7 +66,7 @@ $(LAYOUT)/$(1).odb: $(LAYOUT)/$(1).key
 	INPUT=$$($(1)_input) OUTPUT=$(LAYOUT)/$(1) \
 	  $$(call run_pnr,flow/$(1).tcl) > $(LAYOUT)/$(1).log 2>&1 || { tail -30 $(LAYOUT)/$(1).log; exit 1; }
 
-$(LAYOUT)/$(1).key: $$($(1)_before:.def=.odb) FORCE
+$(LAYOUT)/$(1).key: $$($(1)_before:.def=.odb) $(NETLIST) FORCE
 	@mkdir -p $(LAYOUT) $(PLAN_DIR) $(REPORTS)
 	@$(stamp) $$@ flow/$(1).tcl $(OPEN) $$($(1)_before) $$($(1)_files) \
 	  $(if $($(1)_plan),flow/$($(1)_plan).py flow/design.py) -- \
