@@ -45,4 +45,5 @@ SCAN_FIRST_PORT = 0
 
 # repair
 SETUP_MARGIN = 0
-8_repair_settings = SETUP_MARGIN
+HELD_PORTS = scan_en
+8_repair_settings = SETUP_MARGIN HELD_PORTS

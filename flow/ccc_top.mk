@@ -48,4 +48,5 @@ SCAN_FIRST_PORT = 40
 
 # repair
 SETUP_MARGIN = 0
-8_repair_settings = SETUP_MARGIN
+HELD_PORTS = scan_en scan_mode
+8_repair_settings = SETUP_MARGIN HELD_PORTS
