@@ -605,6 +605,229 @@ and the victim buffer, with these differences of form, which the unit bench
   table write is outstanding, so a queue pair can be held both in a way and
   in the victim buffer, and the buffer holds four entries.
 
+Top level
+---------
+
+The top's own logic is placed in the south band. It holds the two memory
+ports, the register path from the AXI4-Lite port to the configuration bus,
+the clock divider and the reset synchronizers. Every port of the top toward
+a partition is driven from a register, and every partition output that the
+top uses lands in a register of the top.
+
+====================  =======================================================
+unit                  function
+====================  =======================================================
+``ccc_top_memport``   one memory port (``u_mem0``, ``u_mem1``)
+``ccc_top_queue``     queue sized to a channel's credits, each entry behind a
+                      clock gate
+``ccc_top_lite``      AXI4-Lite slave on ``lite_clk``
+``ccc_top_regs``      top registers, window decode and access sequence on
+                      ``clk``
+``ccc_top_cfgbus``    configuration bus master and read collection
+``ccc_top_reset``     reset synchronizers, partition reset registers and the
+                      divider's run signal
+``ccc_clk_div2``      divide-by-two clock gate, in ``rtl/common``
+====================  =======================================================
+
+Memory ports
+~~~~~~~~~~~~
+
+Port ``mK`` has three write sources, which are lane ``2K``, lane ``2K+1``
+and the allocator. Each source writes straight into queues sized to its
+credits, and a queue entry is the top's input register for that channel.
+
+====================  =======  =============================================
+queue                 entries  credit returned when
+====================  =======  =============================================
+lane write address    2        the address is granted
+lane write data       4        the beat is loaded into the W output register
+allocator address     2        (no credit of its own)
+allocator data        2        the beat is loaded into the W output register
+read address          3        the address is transferred on the port
+====================  =======  =============================================
+
+The allocator's one-beat write is split into an address queue and a data
+queue that are written together, so that its address can be granted while
+earlier bursts still occupy the W channel. Its credit returns with the data,
+which always leaves after the address.
+
+Write addresses are granted round robin over the two lanes and the
+allocator. A grant needs room in the four-entry write order and a free skid
+register. The granted address goes into the AW output register, or into the
+skid register while the output register is stalled. The grant, the queue
+pops and the credits therefore depend on registers only, and ``awready``
+selects between holding and loading the output stage. A lane's ID is
+{01, lane, 0000} and the allocator's is ``memK_wr_id``. ``awaddr`` is the
+line address followed by six zero bits, and ``awlen`` is the source's length
+(zero for the allocator).
+
+The W channel sends whole bursts in grant order. It takes beats from the
+source at the head of the write order until the beat that carries the
+lane's ``mem_w_last``, and every allocator beat is last. A burst's data can
+be offered before its address when the address waits in the skid register.
+Data therefore leads its address on the port by at most one burst. AXI4
+allows this, and it cannot deadlock, because the address side never waits
+for the data side.
+
+The allocator is the only read-address source. Its ``memK_ar_*`` output
+register loads the AR output register directly whenever that register is
+free or being transferred. A fill read spends one cycle in the top.
+
+=====  ==============================================================
+edge   read address of a fill hit
+=====  ==============================================================
+4      in the allocator's output register
+5      in the ``mK_ar*`` output register
+6      transferred, with ``arready`` high
+=====  ==============================================================
+
+Read addresses queue only behind a stalled ``arready``. The queue holds
+three, and with the output register it takes the allocator's four credits.
+
+Read data and write responses pass two registers. The first samples the
+south inputs, and the second holds a valid for each destination with data,
+ID and response fields shared by the port's lanes and the allocator.
+
+================  ===========================  ==============================
+ID bits 7:6       R goes to                    B goes to
+================  ===========================  ==============================
+``00``            the lane in ID bits 5:4,     dropped
+                  line ID bits 3:0, and with
+                  ``rlast`` a pulse of
+                  ``memK_done_valid``, with
+                  ``memK_done_id`` ID bits
+                  5:0
+``01``            dropped                      the lane in ID bits 5:4
+``10``, ``11``    the allocator, kind ID bit   the allocator, kind ID bit 6,
+                  6, ``memK_r_id`` ID bits     ``memK_b_id`` ID bits 5:0
+                  5:0
+================  ===========================  ==============================
+
+A lane ID of the other port's lanes is dropped as well. ``rready`` and
+``bready`` are driven from one register that is low in reset and high from
+the first cycle after it. Read data and write responses are always
+accepted. A port is idle when every queue, the write order, the output and
+skid registers and the response registers are empty, and that idle state
+takes part in ``STATUS.IDLE``.
+
+The ready inputs are the only south inputs that reach logic before a
+register. Each selects between holding and loading its channel's output
+stage and pops the queue that feeds it, through a few gates.
+
+Register path
+~~~~~~~~~~~~~
+
+The AXI4-Lite slave runs on ``lite_clk`` and handles one transaction at a
+time. It takes a write only when the address and the data are both offered,
+by raising ``awready`` and ``wready`` together for one cycle. It takes a read
+by raising ``arready`` for one cycle. When a write and a read are offered
+together, the one that did not go last goes first. ``lite_wstrb`` is not
+used, and address bits 1:0 are ignored.
+
+The accepted request crosses to ``clk`` as a level with its write flag,
+word address and data, all held in ``lite_clk`` registers until the clk side
+acknowledges it. The clk side takes the whole request into its own
+registers in one cycle, then decodes it, and holds its acknowledge, error
+flag and read data until the request falls. The bridge then sends the write
+response or the read data from its own registers. A new request is raised
+only while the clk side reports idle. The paths between the two clocks are
+timed as single-cycle ``clk`` paths and start and end in registers.
+
+==================  =========================================================
+byte address        access
+==================  =========================================================
+0x0000 to 0x00FF    the top's registers, and writes of ``IMAGE_BASE``,
+                    ``TABLE_BASE_LO`` and ``TABLE_BASE_HI`` also go on the bus
+0x0100 to 0x02FF    one bus request
+0x1000 to 0x1FFF    one bus request
+any other           SLVERR, with no bus request
+==================  =========================================================
+
+A bus request is one cycle of ``cfg_valid`` broadcast to all five
+partitions, with ``cfg_addr`` holding byte address bits 15:2. The bus master
+counts cycles from the cycle in which the request is at the partition ports.
+
+=====  ======================================================================
+cycle  event
+=====  ======================================================================
+0      ``cfg_valid``, ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` at the
+       partition ports
+2      the answering partition's ``cfg_rvalid`` and ``cfg_rdata``, and
+       ``cfg_busy`` of every partition after a write
+3      these in the top's input registers
+4      a read completes with the OR of the ``cfg_rdata`` whose
+       ``cfg_rvalid`` is high, or zero if none is. A write completes in
+       the first cycle from 4 on in which every registered ``cfg_busy`` is
+       low.
+=====  ======================================================================
+
+The write response and the next request wait for completion, so a write
+has taken effect in every partition before it is acknowledged.
+
+``IRQ_STATUS`` is set by the allocator's error pulses after one register.
+A set and a write-one-to-clear of the same bit in one cycle leave it set.
+The interrupt level is registered on ``clk`` and then on ``lite_clk``, which
+drives ``lite_irq``, because the port is timed against ``lite_clk_out``
+like every other ``lite_*`` port. ``STATUS.IDLE`` is the AND of the four
+lanes' and the allocator's registered ``idle`` and the two memory ports'
+idle states. ``STATUS.DRAINED`` is ``DRAIN`` and ``IDLE`` and the
+allocator's registered ``drained``. ``CONTROL.DRAIN`` drives ``drain`` of
+every partition from its register.
+
+Clocking and reset
+~~~~~~~~~~~~~~~~~~
+
+``lite_clk`` is ``clk`` through a clock-gate cell, ``u_clk_div.u_gate``
+(ICGx2_ASAP7_75t_R), whose enable is a flip-flop that toggles every cycle.
+The clock is high for the first half of every other ``clk`` cycle, and its
+rising edges coincide with every other rising edge of ``clk``. Because the
+gate passes ``clk`` itself, a ``lite_clk`` register samples ``clk``
+registers at a shared edge before they change, both in simulation and in
+the cells. A divider that drives the clock from a flip-flop's output would
+let simulation see the new values there. The generated clock is defined on
+``u_clk_div.u_gate/GCLK`` with edges 1, 2 and 5 of ``clk``, and
+``lite_clk_out`` is the same net. With ``scan_mode`` high the gate's SE pin
+passes every ``clk`` pulse, and every chain shifts on ``clk``.
+
+``rst_n`` is synchronized by ``ccc_reset_sync`` and then registered once for
+the top's own logic and once for each partition (``partition_rst_n``), so
+that each of these registers can be placed beside its load. The divider's
+toggle is held at zero while its run signal is low. The lite domain's
+synchronizer samples ``lite_rst_n`` ANDed with ``core_ready``, a ``clk``
+register that is low while the core is in reset and for several cycles
+after. The table counts rising edges of ``clk`` after ``rst_n`` rises.
+
+=====  ======================================================================
+edge   event
+=====  ======================================================================
+2      synchronized core reset released
+3      the top's and the partitions' reset registers released
+4      divider running, ``rready`` and ``bready`` high
+6      first rising edge of ``lite_clk``
+8      ``core_ready`` high
+12     lite domain reset released (fourth ``lite_clk`` edge)
+16     first AXI4-Lite transfer accepted (sixth ``lite_clk`` edge)
+=====  ======================================================================
+
+The lite domain therefore sees four ``lite_clk`` edges in reset after a core
+reset. After ``lite_rst_n`` alone rises, the first transfer is accepted at
+the fourth ``lite_clk`` edge.
+
+When the core reset is asserted, ``core_ready`` falls with the core's reset
+registers, and the divider keeps running for nine more cycles, so that the
+lite domain is reset before its clock stops. ``lite_clk_out`` is then low
+until the core leaves reset. From the first ``lite_clk`` edge after the
+core's reset registers fall, the AXI4-Lite port raises no ready, and a
+transfer whose ready it had raised the cycle before completes and is
+abandoned. Even a one-cycle pulse on ``rst_n`` holds ``core_ready`` low for
+several cycles, because it spans all four taps of its delay line, and the
+lite domain is reset with the core.
+
+A ``lite_rst_n`` reset alone abandons the transaction in progress. If the
+clk side has already taken the request, it completes it and the write is
+applied whole. Its acknowledge then goes unanswered. The bridge raises its
+next request only when the clk side is idle again.
+
 Protocol model
 --------------
 
