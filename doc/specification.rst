@@ -816,7 +816,8 @@ the fourth ``lite_clk`` edge.
 When the core reset is asserted, ``core_ready`` falls with the core's reset
 registers, and the divider keeps running for nine more cycles, so that the
 lite domain is reset before its clock stops. ``lite_clk_out`` is then low
-until the core leaves reset. From the first ``lite_clk`` edge after the
+until the core leaves reset. The delay line has no reset of its own, so at
+power-up the divider can run until ``rst_n`` has been low for twelve cycles. From the first ``lite_clk`` edge after the
 core's reset registers fall, the AXI4-Lite port raises no ready, and a
 transfer whose ready it had raised the cycle before completes and is
 abandoned. Even a one-cycle pulse on ``rst_n`` holds ``core_ready`` low for

@@ -387,9 +387,11 @@ module ccc_top_regs_tb;
     logic [1:0] r;
     logic [31:0] d;
 
-    // power-up core reset
+    // power-up core reset; the divider may run until rst_n has flushed the reset delay line
     repeat (20) @(posedge clk);
-    if (lite_clk !== 1'b0 || lite_edges != 0) fail("lite_clk_out not low in core reset");
+    edges = lite_edges;
+    repeat (10) @(posedge clk);
+    if (lite_clk !== 1'b0 || lite_edges != edges) fail("lite_clk_out not low in core reset");
     if (awready !== 1'b0 || wready !== 1'b0 || arready !== 1'b0 || bvalid !== 1'b0 || rvalid !== 1'b0)
       fail("AXI4-Lite outputs not low in core reset");
     @(negedge clk);
