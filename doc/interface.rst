@@ -137,7 +137,7 @@ port                  dir    bits   meaning
 ``lite_rready``       in     1
 ``lite_rdata``        out    32
 ``lite_rresp``        out    2      OKAY, or SLVERR outside the register windows
-``lite_irq``          out    1      level interrupt, on ``clk``
+``lite_irq``          out    1      level interrupt, on ``lite_clk``
 ====================  =====  =====  ==============================================
 
 Clock, reset and test
@@ -428,8 +428,9 @@ low, ``bready`` and ``rready`` included, and the AXI4-Lite port accepts
 nothing. Every port is ready again by the eighth rising edge of ``clk`` after
 ``rst_n`` rises.
 
-``lite_clk_out`` is held low while the core is in reset and starts with the
-core, and the AXI4-Lite interface is reset with the core. ``lite_rst_n``
+``lite_clk_out`` stops low a few cycles after ``rst_n`` is asserted, once
+the AXI4-Lite interface has been reset with the core, and starts again with
+the core. It is high for a quarter of its period. ``lite_rst_n``
 alone resets only the AXI4-Lite interface. It abandons the
 transaction in progress, whose write response or read data is then not
 sent. A write is applied whole or not at all. The registers and the core
