@@ -417,6 +417,7 @@ module ccc_lane
   logic [5:0]   wb_read_addr;
   logic         wb_read_grant;
   logic         copy_read_valid;
+  logic         copy_read_hold;
   logic [5:0]   copy_read_addr;
   logic         copy_read_grant;
   logic [511:0] read_data;
@@ -436,6 +437,7 @@ module ccc_lane
     .wb_read_addr    (wb_read_addr),
     .wb_read_grant   (wb_read_grant),
     .copy_read_valid (copy_read_valid),
+    .copy_read_hold  (copy_read_hold),
     .copy_read_addr  (copy_read_addr),
     .copy_read_grant (copy_read_grant),
     .read_data       (read_data)
@@ -476,6 +478,7 @@ module ccc_lane
     .line_qp            (line_qp),
     .line_type          (line_type),
     .read_valid         (copy_read_valid),
+    .read_hold          (copy_read_hold),
     .read_addr          (copy_read_addr),
     .read_grant         (copy_read_grant),
     .read_data          (read_data),

@@ -19,6 +19,7 @@ module ccc_lane_buffer (
   input  logic [5:0]   wb_read_addr,
   output logic         wb_read_grant,
   input  logic         copy_read_valid,
+  input  logic         copy_read_hold,
   input  logic [5:0]   copy_read_addr,
   output logic         copy_read_grant,
   output logic [511:0] read_data
@@ -44,16 +45,20 @@ module ccc_lane_buffer (
     end
   end
 
-  // read port, alternating when both ask
-  assign wb_read_grant = wb_read_valid && (!copy_read_valid || !wb_last);
-  assign copy_read_grant = copy_read_valid && (!wb_read_valid || wb_last);
+  // read port, alternating when both ask. a held copy keeps its turn and leaves the cycle to
+  // the write channel
+  logic copy_turn;
+
+  assign copy_turn = copy_read_valid && (!wb_read_valid || wb_last);
+  assign copy_read_grant = copy_turn && !copy_read_hold;
+  assign wb_read_grant = wb_read_valid && !copy_read_grant;
   assign read_enable = wb_read_grant || copy_read_grant;
   assign read_addr = copy_read_grant ? copy_read_addr : wb_read_addr;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       wb_last <= 1'b0;
-    end else if (wb_read_valid && copy_read_valid) begin
+    end else if (wb_read_valid && copy_read_valid && !copy_read_hold) begin
       wb_last <= wb_read_grant;
     end
   end

@@ -38,6 +38,7 @@ module ccc_lane_copy
 
   // line reads
   output logic                    read_valid,
+  output logic                    read_hold,
   output logic [5:0]              read_addr,
   input  logic                    read_grant,
   input  logic [511:0]            read_data,
@@ -134,10 +135,12 @@ module ccc_lane_copy
     end
   end
 
-  // one word a cycle, so that its data never meets a streamed beat on the buffer port. the last
-  // word waits for an empty go record, which keeps the go out of the read path
+  // one word a cycle. the buffer holds the read in a cycle with a read beat, so that its data
+  // never meets a streamed beat on the image-buffer port. the last word waits for an empty go
+  // record, which keeps the go out of the read path
   assign go_slot_free = !go_valid;
-  assign read_valid = issue_valid && issue_copy && !beat_valid && (issue_word != issue_last || go_slot_free);
+  assign read_hold = beat_valid;
+  assign read_valid = issue_valid && issue_copy && (issue_word != issue_last || go_slot_free);
   assign read_addr = {issue_line, issue_word};
   assign finish = issue_valid && (issue_copy ? (read_grant && issue_word == issue_last) : go_slot_free);
 

@@ -53,7 +53,6 @@ module ccc_lane_fillreq
   logic [GAP_BITS-1:0] gap;
   logic [GAP_BITS-1:0] gap_next;
   logic                accept;
-  logic                retire;
   logic                request_valid_next;
   logic                credit_q;
   logic                lookup_available;
@@ -82,9 +81,10 @@ module ccc_lane_fillreq
   end
 
   assign miss = request_searched ? !request_hit : !search_hit;
+  // a miss leaves the register a cycle after its lookup, which keeps the search out of the
+  // register's own path. the lookup register blocks a second lookup in that cycle
   assign reserve = request_valid && miss && fill_line_valid && lookup_available && !alc_lookup_valid;
-  assign retire = reserve || hit_accept;
-  assign request_valid_next = accept || (request_valid && !retire);
+  assign request_valid_next = accept || (request_valid && !hit_accept && !alc_lookup_valid);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -107,7 +107,7 @@ module ccc_lane_fillreq
     end
   end
 
-  // ready waits a cycle after a retire, which keeps the search out of its path
+  // ready waits a cycle after the register empties, which keeps the search out of its path
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       gap <= '0;

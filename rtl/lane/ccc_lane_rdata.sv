@@ -64,12 +64,15 @@ module ccc_lane_rdata
   logic [1:0]   found_status;
   logic [2:0]   found_class;
 
+  // beat_valid is a second copy of r_valid for the copy engine, apart from the wide fanout
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       r_valid <= 1'b0;
+      beat_valid <= 1'b0;
       found_valid <= 1'b0;
     end else begin
       r_valid <= mem_r_valid;
+      beat_valid <= mem_r_valid;
       found_valid <= alc_found_valid;
     end
   end
@@ -112,7 +115,6 @@ module ccc_lane_rdata
   assign free_buf = !ibuf_free[0];
   assign claim_valid = r_valid && beat_first && |ibuf_free;
   assign claim_buf = free_buf;
-  assign beat_valid = r_valid;
 
   // the landing flag has a flop of its own, because it steers the whole write port
   always_ff @(posedge clk) begin
@@ -137,9 +139,7 @@ module ccc_lane_rdata
   end
 
   always_ff @(posedge clk) begin
-    if (r_valid) begin
-      stage_data <= r_data;
-    end
+    stage_data <= r_data;
   end
 
   assign stream_valid = stage_valid && stage_stream;

@@ -176,8 +176,18 @@ module ccc_lane_writeback
     end
   end
 
-  // write address
-  assign aw_send = aw_ptr != grant_ptr && aw_available;
+  // write address, with the grant check registered from the pointers' next values
+  logic aw_granted;
+
+  assign aw_send = aw_granted && aw_available;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      aw_granted <= 1'b0;
+    end else begin
+      aw_granted <= aw_ptr + 5'(aw_send) != grant_ptr + 5'(grant_valid_q);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -241,14 +251,16 @@ module ccc_lane_writeback
 
   // an odd slot count leaves the upper half of the last beat unwritten
   always_ff @(posedge clk) begin
-    if (w_read_valid) begin
-      mem_w_data <= read_data;
-      mem_w_strb <= {{32{!w_read_half}}, 32'hffff_ffff};
-      mem_w_last <= w_read_last;
-    end
+    mem_w_data <= read_data;
+    mem_w_strb <= {{32{!w_read_half}}, 32'hffff_ffff};
+    mem_w_last <= w_read_last;
   end
 
-  // pointer update, held while a fill of the same queue pair waits to send its lookup
+  // pointer update, held while a fill of the same queue pair waits to send its lookup. the
+  // entry's line and then its queue pair are registered in turn, and an entry counts as pushed
+  // a cycle late, so that both registers hold the entry at update_ptr when it is checked
+  logic [4:0]  update_ptr_next;
+  logic [4:0]  tail_q;
   logic [3:0]  update_line;
   logic [23:0] update_qp;
   logic [3:0]  update_type;
@@ -256,9 +268,10 @@ module ccc_lane_writeback
   logic        update_blocked;
   logic        update_checked;
 
-  assign update_line = ring_line[update_ptr[3:0]];
+  assign update_ptr_next = update_ptr + 5'(update_send);
 
   always_ff @(posedge clk) begin
+    update_line <= ring_line[update_ptr_next[3:0]];
     update_qp <= line_qp[update_line];
     update_type <= line_type[update_line];
   end
@@ -268,11 +281,13 @@ module ccc_lane_writeback
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      tail_q <= '0;
       update_qp_ready <= 1'b0;
       update_checked <= 1'b0;
       alc_update_valid <= 1'b0;
     end else begin
-      update_qp_ready <= update_ptr != tail && !update_send;
+      tail_q <= tail;
+      update_qp_ready <= update_ptr != tail_q && !update_send;
       update_checked <= update_qp_ready && !update_blocked && !update_send && update_ptr != b_ptr;
       alc_update_valid <= update_send;
     end
