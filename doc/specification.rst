@@ -375,9 +375,9 @@ Each lane's lookups enter a port register and, when they cannot be granted
 at once, a ring of two held lookups. The port register is itself a
 candidate while the ring is empty. A lookup's credit returns when it is
 granted. Each lane's updates enter a queue of four, are issued in order and
-may complete out of order when one misses. An update's acknowledgement and
-its credit leave together once it and every older update of the lane have
-completed, so acknowledgements keep update order.
+may complete out of order when one waits behind a miss entry. An update's
+acknowledgement and its credit leave together once it and every older update
+of the lane have completed, so acknowledgements keep update order.
 
 ==========  =======  ================================================
 channel     credits  returned when
@@ -400,15 +400,19 @@ A bank takes at most one operation a cycle through three stages.
 #. Write. The new entry of one way is held in the bank's write register and
    written into its macro at the next edge.
 
-The operations are a lane's lookup or update, the replay, install or answer
-of a miss entry, and a step of the drain walk. A lookup that hits a valid
+The operations are a lane's lookup or update, the replay, install, answer
+or release of a miss entry, and a step of the drain walk. A lookup that hits a valid
 entry of its type answers OK with the entry's class and places the read
 address ``{IMAGE_BASE, slot[31:1]}`` with length ``class[2:1]`` and ID
 ``{00, lane, line}`` in the memory port's output register in the same edge
 as the answer. A failed entry answers ERROR whatever its type, and an entry of another type
-answers TYPE. An update that hits writes the new entry, valid and dirty and
-failed when the image's write had an error, into the hit way, and frees the
-previous slot when the previous entry was valid and not failed.
+answers TYPE. An update writes the new entry, valid and dirty and failed
+when the image's write had an error, into the hit way, or on a miss into a
+victim way at once, and is then complete. It frees the previous slot when
+the previous entry was valid and not failed. On a miss the previous entry is
+the newest victim of the queue pair when the victim buffer holds one, and
+otherwise the table entry, which a miss entry reads afterwards and then
+releases through the bank.
 
 A fill hit reaches the south edge as below, with the lookup in the lane's
 output register at edge 1.
@@ -439,13 +443,14 @@ Every cycle the arbiter grants in this order, each bank to one operation:
    line is done.
 #. One miss-entry operation, round robin over the banks.
 #. One lane update, round robin over the lanes, in a cycle in which no
-   miss-entry operation is granted.
+   miss-entry operation is granted, while a victim-buffer entry and room in
+   the free queue are available.
 #. The drain walk, in a cycle with neither.
 
 Lower priorities keep away from every bank and memory port that a lookup
 candidate wants, whether or not that lookup wins. A miss-entry operation
 that answers a lane needs its memory port free and a read-address credit,
-one that updates an entry needs room in the free queue, and one that may
+one that updates or releases needs room in the free queue, and one that may
 evict needs a free victim-buffer entry. An update waits while a lookup of
 its lane is queued, because that lookup may be of the same queue pair and
 arrived first.
@@ -476,12 +481,12 @@ Misses
 Each bank has four miss entries. A lookup or update from a lane is granted
 only while its bank has two free entries, one for the operation in the
 compare stage and one for itself. An entry that waits for an older entry of
-its queue pair replays its lookup or update when that one is gone. An entry
-that misses searches the victim buffer in the compare stage and takes the
-entry from there when it finds its queue pair. Otherwise it reads the
-pointer table: the line ``TABLE_BASE[63:6] + qp[23:3]`` on the memory port of
-its lane, with ID ``{10, 00, bank, entry}``, and entry ``qp[2:0]`` of the
-returned line.
+its queue pair replays its lookup or update when that one is gone or has
+installed its entry. An entry that needs table data searches the victim
+buffer in the compare stage and takes the entry from there when it finds its
+queue pair. Otherwise it reads the pointer table: the line
+``TABLE_BASE[63:6] + qp[23:3]`` on the memory port of its lane, with ID
+``{10, 00, bank, entry}``, and entry ``qp[2:0]`` of the returned line.
 
 ==========================  ====================================================
 table data                  outcome
@@ -489,10 +494,9 @@ table data                  outcome
 lookup, valid entry         installed clean, then answered as for a hit
 lookup, invalid entry       MISS, nothing installed
 lookup, error response      ERROR, logged as a read error
-update, valid or invalid    new entry installed dirty, previous slot freed when
-                            the table entry was valid and not failed
-update, error response      new entry installed dirty, nothing freed, logged as
-                            a read error
+update, valid or invalid    previous slot freed when the table entry was valid
+                            and not failed
+update, error response      nothing freed, logged as a read error
 ==========================  ====================================================
 
 An install takes the first invalid way of the set, or else the way named by
@@ -507,7 +511,10 @@ each until the response of its table write. The write is one beat at the
 table line with an 8-byte strobe at entry ``qp[2:0]`` and ``dirty`` clear,
 with ID ``{10, 0000, entry}``, on memory port ``qp[3]``. A newer victim of a
 queue pair makes the older ones stale for searches, and its write waits for
-their responses, so the table ends with the newest entry. A miss that finds
+their responses, so the table ends with the newest entry. A victim's write
+also waits while a miss entry of its queue pair reads the table to learn a
+slot to free, because that read must return the entry from before the
+update. A miss that finds
 its queue pair staged or in the buffer takes that entry as its table data.
 A lookup installs it clean although the table write is still outstanding,
 and the way equals the table once that write lands. No table read is issued for an entry while it
@@ -604,6 +611,9 @@ and the victim buffer, with these differences of form, which the unit bench
 * A miss served from the victim buffer installs the entry clean while its
   table write is outstanding, so a queue pair can be held both in a way and
   in the victim buffer, and the buffer holds four entries.
+* An update that misses installs its entry and is acknowledged without
+  waiting for the table. Only the freeing of its previous slot waits for the
+  table read, and the queue pair's next table write waits for that read.
 
 Top level
 ---------

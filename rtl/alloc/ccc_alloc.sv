@@ -370,6 +370,8 @@ module ccc_alloc
   logic [15:0]       read_wanted;
   logic [15:0][23:0] entry_qp;
   logic [15:0][1:0]  entry_lane;
+  logic [15:0]       releasing;
+  logic [15:0]       finished;
   logic [1:0]       read_taken;
   logic [1:0][3:0]  read_taken_index;
   logic [1:0][3:0]  response_index;
@@ -438,6 +440,8 @@ module ccc_alloc
     .read_wanted         (read_wanted),
     .entry_qp            (entry_qp),
     .entry_lane          (entry_lane),
+    .releasing           (releasing),
+    .finished            (finished),
     .read_taken          (read_taken),
     .read_taken_index    (read_taken_index),
     .response_valid      (response_valid),
@@ -482,6 +486,8 @@ module ccc_alloc
     .read_wanted         (read_wanted),
     .entry_qp            (entry_qp),
     .entry_lane          (entry_lane),
+    .releasing           (releasing),
+    .finished            (finished),
     .read_taken          (read_taken),
     .read_taken_index    (read_taken_index),
     .read_valid          (table_read_valid),

@@ -21,6 +21,8 @@ module ccc_alloc_bank
   input  logic        miss_conflict,
   input  entry_t      loaded_entry,
   input  logic        loaded_error,
+  input  logic        victim_found,
+  input  entry_t      victim_found_entry,
 
   output logic        found_valid,
   output logic [1:0]  found_status,
@@ -40,6 +42,7 @@ module ccc_alloc_bank
   output entry_t      victim_entry,
 
   output logic        miss,
+  output logic        free_read,
   output logic        drain_dirty,
   output logic        busy
 );
@@ -76,7 +79,7 @@ module ccc_alloc_bank
   for (genvar w = 0; w < WAYS; w++) begin : g_way
     // a way is never read at the row it writes in the same cycle. the
     // compare takes that way from the older write register instead.
-    assign read_enable[w] = grant_valid && grant_op.kind != OP_ANSWER && !(grant_older && write_way[w]);
+    assign read_enable[w] = grant_valid && reads_ways(grant_op.kind) && !(grant_older && write_way[w]);
 
     ccc_rf_128x64 u_way (
       .clk   (clk),
@@ -197,16 +200,16 @@ module ccc_alloc_bank
   logic is_lookup;
   logic is_update;
   logic is_install_lookup;
-  logic is_install_update;
+  logic is_release;
   logic is_answer;
   logic is_drain;
   logic proceed;
-  logic installing;
+  logic waits;
 
   assign is_lookup = compare_valid && compare_op.kind == OP_LOOKUP;
   assign is_update = compare_valid && compare_op.kind == OP_UPDATE;
   assign is_install_lookup = compare_valid && compare_op.kind == OP_INSTALL_LOOKUP;
-  assign is_install_update = compare_valid && compare_op.kind == OP_INSTALL_UPDATE;
+  assign is_release = compare_valid && compare_op.kind == OP_RELEASE;
   assign is_answer = compare_valid && compare_op.kind == OP_ANSWER;
   assign is_drain = compare_valid && compare_op.kind == OP_DRAIN;
 
@@ -214,8 +217,8 @@ module ccc_alloc_bank
   // waits behind it, hit or not, so that requests apply in grant order. an
   // install never finds its queue pair cached, because only the oldest miss
   // entry of a queue pair installs it.
-  assign proceed = hit && !(!compare_op.from_miss && miss_conflict);
-  assign installing = is_install_lookup || is_install_update;
+  assign waits = !compare_op.from_miss && miss_conflict;
+  assign proceed = hit && !waits;
 
   // lookup answer
   entry_t answer_entry;
@@ -243,14 +246,35 @@ module ccc_alloc_bank
   assign fill_len = answer_entry.size_class[2:1];
 
   // pointer update
+  // an update that misses installs its entry at once. the previous entry is
+  // then the newest victim of the queue pair or, failing that, the table
+  // entry, which a free-read miss entry fetches so that its slot can be
+  // freed later.
+  logic   update_hit;
+  logic   update_install;
   logic   update_apply;
+  logic   installing;
   entry_t previous;
   logic   previous_known;
   entry_t new_entry;
 
-  assign update_apply = (is_update && proceed) || is_install_update;
-  assign previous = is_install_update ? loaded_entry : hit_entry;
-  assign previous_known = !is_install_update || !loaded_error;
+  assign update_hit = is_update && proceed;
+  assign update_install = is_update && !hit && !waits;
+  assign update_apply = update_hit || update_install;
+  assign installing = is_install_lookup || update_install;
+
+  always_comb begin
+    if (is_release) begin
+      previous = loaded_entry;
+      previous_known = !loaded_error;
+    end else if (hit) begin
+      previous = hit_entry;
+      previous_known = 1'b1;
+    end else begin
+      previous = victim_found_entry;
+      previous_known = victim_found;
+    end
+  end
 
   always_comb begin
     new_entry = '0;
@@ -265,9 +289,10 @@ module ccc_alloc_bank
 
   assign update_done = update_apply;
   assign write_error = update_apply && compare_op.error;
-  assign free_valid = update_apply && previous_known && previous.valid && !previous.failed;
+  assign free_valid = (update_apply || is_release) && previous_known && previous.valid && !previous.failed;
   assign free_slot = previous.slot;
   assign free_class = previous.size_class;
+  assign free_read = update_install && !victim_found;
 
   // installed entry
   entry_t install_entry;
@@ -302,11 +327,11 @@ module ccc_alloc_bank
 
   assign victim_qp = {victim_entry.tag, compare_op.qp[8:2], BANK};
 
-  assign miss = (is_lookup || is_update) && !proceed;
+  assign miss = (is_lookup && !proceed) || (is_update && waits);
 
   // next write
   always_comb begin
-    next_write_valid = update_apply;
+    next_write_valid = update_hit;
     next_write_way = hit_way;
     next_write_data = new_entry;
     if (installing) begin

@@ -145,7 +145,7 @@ module ccc_alloc_issue
   logic       any_update;
 
   for (genvar l = 0; l < 4; l++) begin : g_update_request
-    assign update_request[l] = update_valid[l] && !lookup_queued[l] && !lookup_wants_bank[update_qp[l][1:0]] && miss_ok[update_qp[l][1:0]] && free_ok && !any_miss;
+    assign update_request[l] = update_valid[l] && !lookup_queued[l] && !lookup_wants_bank[update_qp[l][1:0]] && miss_ok[update_qp[l][1:0]] && free_ok && victim_ok && !any_miss;
   end
 
   assign any_update = update_request != 4'b0000;

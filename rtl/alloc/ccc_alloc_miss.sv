@@ -7,6 +7,7 @@ module ccc_alloc_miss
   input  logic             compare_valid,
   input  op_t              compare_op,
   input  logic             miss,
+  input  logic             free_read,
   output logic             conflict,
   output entry_t           loaded_entry,
   output logic             loaded_error,
@@ -27,6 +28,9 @@ module ccc_alloc_miss
   input  entry_t [1:0]     response_data,
   input  logic [1:0]       response_error,
 
+  output logic [3:0]       releasing,
+  output logic [3:0]       finished,
+
   output logic             miss_ok,
   output logic             busy
 );
@@ -43,6 +47,7 @@ module ccc_alloc_miss
 
   logic [2:0]  state [MISS_ENTRIES];
   logic        is_update [MISS_ENTRIES];
+  logic        release_only [MISS_ENTRIES];
   logic [23:0] qp [MISS_ENTRIES];
   logic [1:0]  lane [MISS_ENTRIES];
   logic [3:0]  line [MISS_ENTRIES];
@@ -56,13 +61,16 @@ module ccc_alloc_miss
   logic        table_error [MISS_ENTRIES];
 
   // active entries of the compared queue pair
+  // an entry that only fetches the previous entry for its free holds no
+  // change of the ways, so nothing waits for it.
   logic [3:0] active;
   logic [3:0] same_qp;
 
   always_comb begin
     for (int i = 0; i < MISS_ENTRIES; i++) begin
       active[i] = state[i] != FREE;
-      same_qp[i] = active[i] && qp[i] == compare_op.qp;
+      releasing[i] = active[i] && release_only[i];
+      same_qp[i] = active[i] && !release_only[i] && qp[i] == compare_op.qp;
     end
   end
 
@@ -83,7 +91,7 @@ module ccc_alloc_miss
   // outcome of the compare stage
   logic [3:0] allocate;
   logic [3:0] missed_again;
-  logic [3:0] finished;
+  logic [3:0] to_release;
 
   // the entry that the compared request would take is known before the
   // compare ends, and its fields are written whether or not the request
@@ -109,15 +117,20 @@ module ccc_alloc_miss
   always_comb begin
     allocate = 4'b0000;
     missed_again = 4'b0000;
+    to_release = 4'b0000;
     finished = 4'b0000;
     if (compare_valid && compare_op.from_miss) begin
       if (miss) begin
         missed_again = target;
+      end else if (free_read) begin
+        to_release = target;
       end else begin
         finished = target;
       end
     end else if (compare_valid && miss) begin
       allocate = target;
+    end else if (compare_valid && free_read) begin
+      to_release = target;
     end
   end
 
@@ -164,8 +177,8 @@ module ccc_alloc_miss
     next_candidate.seq = seq[next_index];
     if (state[next_index] == REPLAY) begin
       next_candidate.kind = is_update[next_index] ? OP_UPDATE : OP_LOOKUP;
-    end else if (is_update[next_index]) begin
-      next_candidate.kind = OP_INSTALL_UPDATE;
+    end else if (release_only[next_index]) begin
+      next_candidate.kind = OP_RELEASE;
     end else if (table_error[next_index]) begin
       next_candidate.kind = OP_ANSWER;
       next_candidate.status = FILL_ERROR;
@@ -213,8 +226,14 @@ module ccc_alloc_miss
       if (!rst_n) begin
         state[i] <= FREE;
         wait_on[i] <= 4'b0000;
+        release_only[i] <= 1'b0;
       end else begin
-        wait_on[i] <= wait_on[i] & ~finished;
+        if (allocate[i]) begin
+          release_only[i] <= 1'b0;
+        end else if (to_release[i]) begin
+          release_only[i] <= 1'b1;
+        end
+        wait_on[i] <= wait_on[i] & ~(finished | to_release);
         if (allocate[i]) begin
           wait_on[i] <= same_qp;
           if (same_qp != 4'b0000) begin
@@ -224,6 +243,8 @@ module ccc_alloc_miss
           end
         end else if (missed_again[i]) begin
           state[i] <= victim_hit ? LOADED : TO_READ;
+        end else if (to_release[i]) begin
+          state[i] <= TO_READ;
         end else if (finished[i]) begin
           state[i] <= FREE;
         end else if (state[i] == WAITING && wait_on[i] == 4'b0000) begin

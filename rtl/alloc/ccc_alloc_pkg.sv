@@ -28,7 +28,7 @@ package ccc_alloc_pkg;
   localparam logic [2:0] OP_LOOKUP = 3'd0;
   localparam logic [2:0] OP_UPDATE = 3'd1;
   localparam logic [2:0] OP_INSTALL_LOOKUP = 3'd2;
-  localparam logic [2:0] OP_INSTALL_UPDATE = 3'd3;
+  localparam logic [2:0] OP_RELEASE = 3'd3;
   localparam logic [2:0] OP_ANSWER = 3'd4;
   localparam logic [2:0] OP_DRAIN = 3'd5;
 
@@ -52,13 +52,17 @@ package ccc_alloc_pkg;
     return kind == OP_LOOKUP || kind == OP_INSTALL_LOOKUP || kind == OP_ANSWER;
   endfunction
 
-  // update-class operations free a slot and acknowledge a lane
+  // update-class operations may free a slot
   function automatic logic is_update_class(logic [2:0] kind);
-    return kind == OP_UPDATE || kind == OP_INSTALL_UPDATE;
+    return kind == OP_UPDATE || kind == OP_RELEASE;
   endfunction
 
   function automatic logic needs_victim(logic [2:0] kind);
-    return kind == OP_INSTALL_LOOKUP || kind == OP_INSTALL_UPDATE || kind == OP_DRAIN;
+    return kind == OP_INSTALL_LOOKUP || kind == OP_UPDATE || kind == OP_DRAIN;
+  endfunction
+
+  function automatic logic reads_ways(logic [2:0] kind);
+    return kind != OP_ANSWER && kind != OP_RELEASE;
   endfunction
 
 endpackage

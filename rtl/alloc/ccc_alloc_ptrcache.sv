@@ -61,6 +61,8 @@ module ccc_alloc_ptrcache
   output logic [15:0]       read_wanted,
   output logic [15:0][23:0] entry_qp,
   output logic [15:0][1:0]  entry_lane,
+  output logic [15:0]       releasing,
+  output logic [15:0]       finished,
   input  logic [1:0]        read_taken,
   input  logic [1:0][3:0]   read_taken_index,
   input  logic [1:0]        response_valid,
@@ -162,6 +164,7 @@ module ccc_alloc_ptrcache
   logic [3:0][23:0]      bank_victim_qp;
   entry_t [3:0]          bank_victim_entry;
   logic [3:0]            bank_miss;
+  logic [3:0]            bank_free_read;
   logic [3:0]            bank_drain_dirty;
   logic [3:0]            bank_busy;
   logic [3:0]            miss_busy;
@@ -183,6 +186,8 @@ module ccc_alloc_ptrcache
       .miss_conflict (conflict[b]),
       .loaded_entry  (loaded_entry[b]),
       .loaded_error  (loaded_error[b]),
+      .victim_found  (search_hit[b]),
+      .victim_found_entry (search_entry[b]),
       .found_valid   (bank_found[b]),
       .found_status  (bank_status[b]),
       .found_class   (bank_class[b]),
@@ -198,6 +203,7 @@ module ccc_alloc_ptrcache
       .victim_qp     (bank_victim_qp[b]),
       .victim_entry  (bank_victim_entry[b]),
       .miss          (bank_miss[b]),
+      .free_read     (bank_free_read[b]),
       .drain_dirty   (bank_drain_dirty[b]),
       .busy          (bank_busy[b])
     );
@@ -220,6 +226,7 @@ module ccc_alloc_ptrcache
       .compare_valid    (compare_valid[b]),
       .compare_op       (compare_op[b]),
       .miss             (bank_miss[b]),
+      .free_read        (bank_free_read[b]),
       .conflict         (conflict[b]),
       .loaded_entry     (loaded_entry[b]),
       .loaded_error     (loaded_error[b]),
@@ -237,6 +244,8 @@ module ccc_alloc_ptrcache
       .response_index   (answered_index),
       .response_data    (response_data),
       .response_error   (response_error),
+      .releasing        (releasing[4*b +: 4]),
+      .finished         (finished[4*b +: 4]),
       .miss_ok          (miss_ok[b]),
       .busy             (miss_busy[b])
     );

@@ -9,6 +9,8 @@ module ccc_alloc_table
   input  logic [15:0]       read_wanted,
   input  logic [15:0][23:0] entry_qp,
   input  logic [15:0][1:0]  entry_lane,
+  input  logic [15:0]       releasing,
+  input  logic [15:0]       finished,
   output logic [1:0]        read_taken,
   output logic [1:0][3:0]   read_taken_index,
 
@@ -157,11 +159,21 @@ module ccc_alloc_table
   // victim buffer
   // a newer victim of a queue pair makes older ones stale for searches, and
   // its write waits for their responses, so the table ends with the newest.
+  // a victim's write also waits while a miss entry reads the table entry
+  // that it replaces, to learn the slot to free.
   logic [VICTIMS-1:0]       victim_valid;
   logic [VICTIMS-1:0]       victim_issued;
   logic [VICTIMS-1:0]       victim_stale;
   logic [VICTIMS-1:0][VICTIMS-1:0] victim_wait;
   logic [VICTIMS-1:0][23:0] victim_qp;
+  logic [VICTIMS-1:0][15:0] victim_hold;
+  logic [15:0]              staged_hold;
+
+  always_comb begin
+    for (int e = 0; e < 16; e++) begin
+      staged_hold[e] = releasing[e] && !finished[e] && entry_qp[e] == staged_qp;
+    end
+  end
   entry_t [VICTIMS-1:0]     victim_entry;
 
   logic [VICTIMS-1:0] same_victim;
@@ -244,7 +256,7 @@ module ccc_alloc_table
     always_comb begin
       pick_index = 2'd0;
       for (int i = 0; i < VICTIMS; i++) begin
-        ready[i] = victim_valid[i] && !victim_issued[i] && victim_wait[i] == '0 && victim_qp[i][3] == 1'(p);
+        ready[i] = victim_valid[i] && !victim_issued[i] && victim_wait[i] == '0 && victim_hold[i] == '0 && victim_qp[i][3] == 1'(p);
         if (write_pick[p][i]) begin
           pick_index = 2'(i);
         end
@@ -331,6 +343,9 @@ module ccc_alloc_table
       if (insert_at[i]) begin
         victim_qp[i] <= staged_qp;
         victim_entry[i] <= staged_entry;
+        victim_hold[i] <= staged_hold;
+      end else begin
+        victim_hold[i] <= victim_hold[i] & ~finished;
       end
     end
   end

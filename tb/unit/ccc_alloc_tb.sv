@@ -268,6 +268,7 @@ module ccc_alloc_tb;
   read_t  dones [2][$];
   write_t writes [2][$];
   int     read_delay = 10;
+  int     slow_read_line [logic [57:0]];
   int     fill_delay = 12;
   int     write_delay = 10;
   // the first table write of one watched entry is held back
@@ -346,7 +347,7 @@ module ccc_alloc_tb;
             reading[mem_ar_addr[k][30:0]] = 1;
           end
         end else begin
-          reads[k].push_back('{cycle + read_delay, mem_ar_id[k], mem_ar_addr[k]});
+          reads[k].push_back('{cycle + (slow_read_line.exists(mem_ar_addr[k]) ? slow_read_line[mem_ar_addr[k]] : read_delay), mem_ar_id[k], mem_ar_addr[k]});
         end
       end
       if (mem_wr_valid[k]) begin
@@ -945,6 +946,52 @@ module ccc_alloc_tb;
       watch_qp = -1;
     end
     $display("second eviction: done at cycle %0d", cycle);
+
+    // an update that misses installs at once and reads the table entry it
+    // replaces in the background; the new entry's table write waits for
+    // that read, or the read could return the new entry and free its slot
+    begin
+      int qp_x;
+      int tag;
+      int acks_before;
+      logic [57:0] line_x;
+      qp_x = 24'h060200;
+      line_x = TABLE_LINE + 58'(qp_x >> 3);
+      memory[line_x] = '0;
+      memory[line_x][64 * (qp_x % 8) +: 64] = {7'd0, 32'h0000_7700, 3'd2, 4'd10, 15'(qp_x >> 9), 1'b0, 1'b0, 1'b1};
+      pointers[qp_x] = '{1'b1, 1'b0, 4'd10, 3'd2, 32'h0000_7700};
+      slow_read_line[line_x] = 300;
+      watch_qp = qp_x;
+      watch_line = line_x;
+      watch_strb = 64'hFF << (8 * (qp_x % 8));
+      watch_writes = 0;
+      watch_victims = 0;
+      watch_delay = write_delay;
+      acks_before = ack_count[2];
+      send_update(2, qp_x, new_slot(), 3'd1, 4'd10, 1'b0);
+      tick(20);
+      if (ack_count[2] == acks_before) begin
+        $error("an update that missed was not acknowledged while its table read is out");
+        errors++;
+      end
+      tag = 0;
+      while (watch_victims == 0 && tag < 40) begin
+        tag++;
+        send_update(tag % 4, qp_x + tag * 512, new_slot(), 3'd1, 4'd10, 1'b0);
+        tick(5);
+      end
+      tick(100);
+      if (watch_writes != 0) begin
+        $error("the table write of a new entry left before the read of the entry it replaces");
+        errors++;
+      end
+      wait_quiet(1500);
+      slow_read_line.delete();
+      watch_qp = -1;
+      watch_line = '1;
+      watch_delay = 400;
+    end
+    $display("update miss: done at cycle %0d", cycle);
 
     // drain writes every dirty entry back, and an update after it has
     // ended starts the walk again
