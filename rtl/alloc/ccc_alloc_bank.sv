@@ -382,6 +382,6 @@ module ccc_alloc_bank
   assign write_pending = write_valid;
   assign write_pending_row = write_row;
 
-  assign busy = compare_valid || write_valid;
+  assign busy = compare_valid || write_valid && !init_active;
 
 endmodule

@@ -430,6 +430,6 @@ module ccc_alloc_ptrcache
     end
   end
 
-  assign busy = !ready || bank_busy != 4'b0000 || miss_busy != 4'b0000;
+  assign busy = bank_busy != 4'b0000 || miss_busy != 4'b0000;
 
 endmodule
