@@ -21,16 +21,16 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # lane channels, west for lanes 0 and 1, east for lanes 2 and 3
-set lane_in [get_ports {lane*_alloc_valid lane*_alloc_class* lane*_lookup_valid lane*_lookup_qp* lane*_lookup_type* lane*_lookup_line* lane*_update_*}]
-set lane_out [get_ports {lane*_alloc_credit lane*_grant_* lane*_lookup_credit lane*_found_* lane*_update_credit lane*_ack_valid}]
+set lane_in [get_ports -filter "direction == input" lane*]
+set lane_out [get_ports -filter "direction == output" lane*]
 set_input_delay {*}$outside -max 625 $lane_in
 set_input_delay {*}$outside -min 0 $lane_in
 set_output_delay {*}$outside -max 625 $lane_out
 set_output_delay {*}$outside -min 0 $lane_out
 
 # memory ports to the top's port logic
-set memory_in [get_ports {mem*_ar_credit mem*_wr_credit mem*_b_* mem*_r_* mem*_done_*}]
-set memory_out [get_ports {mem*_ar_valid mem*_ar_addr* mem*_ar_len* mem*_ar_id* mem*_wr_valid mem*_wr_addr* mem*_wr_id* mem*_wr_data* mem*_wr_strb*}]
+set memory_in [get_ports -filter "direction == input" mem*]
+set memory_out [get_ports -filter "direction == output" mem*]
 set_input_delay {*}$outside -max 625 $memory_in
 set_input_delay {*}$outside -min 0 $memory_in
 set_output_delay {*}$outside -max 625 $memory_out

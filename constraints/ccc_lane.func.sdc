@@ -21,24 +21,24 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # north edge, from the context cache through the north-band buffers
-set north_in [get_ports {spill_valid spill_qp* spill_type* spill_data* fillreq_valid fillreq_qp* fillreq_type* fill_ready}]
-set north_out [get_ports {spill_ready fillreq_ready fill_valid fill_qp* fill_type* fill_status* fill_data*}]
+set north_in [get_ports -filter "direction == input" {spill_* fillreq_* fill_*}]
+set north_out [get_ports -filter "direction == output" {spill_* fillreq_* fill_*}]
 set_input_delay {*}$outside -max 340 $north_in
 set_input_delay {*}$outside -min 0 $north_in
 set_output_delay {*}$outside -max 340 $north_out
 set_output_delay {*}$outside -min 0 $north_out
 
 # memory channel to the top's port logic
-set memory_in [get_ports {mem_aw_credit mem_w_credit mem_b_* mem_r_*}]
-set memory_out [get_ports {mem_aw_valid mem_aw_addr* mem_aw_len* mem_w_valid mem_w_data* mem_w_strb* mem_w_last}]
+set memory_in [get_ports -filter "direction == input" mem_*]
+set memory_out [get_ports -filter "direction == output" mem_*]
 set_input_delay {*}$outside -max 625 $memory_in
 set_input_delay {*}$outside -min 0 $memory_in
 set_output_delay {*}$outside -max 625 $memory_out
 set_output_delay {*}$outside -min 0 $memory_out
 
 # allocator channel
-set allocator_in [get_ports {alc_alloc_credit alc_grant_* alc_lookup_credit alc_found_* alc_update_credit alc_ack_valid}]
-set allocator_out [get_ports {alc_alloc_valid alc_alloc_class* alc_lookup_valid alc_lookup_qp* alc_lookup_type* alc_lookup_line* alc_update_valid alc_update_qp* alc_update_slot* alc_update_class* alc_update_type* alc_update_error}]
+set allocator_in [get_ports -filter "direction == input" alc_*]
+set allocator_out [get_ports -filter "direction == output" alc_*]
 set_input_delay {*}$outside -max 625 $allocator_in
 set_input_delay {*}$outside -min 0 $allocator_in
 set_output_delay {*}$outside -max 625 $allocator_out

@@ -23,22 +23,22 @@ set_case_analysis 0 [get_ports scan_en]
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
-set_load 8 [get_ports m*_*]
+set_load 8 [get_ports {m0_* m1_*}]
 
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # north edge, context cache
-set north_in [get_ports {cc*_spill_valid cc*_spill_qp* cc*_spill_type* cc*_spill_data* cc*_fillreq_valid cc*_fillreq_qp* cc*_fillreq_type* cc*_fill_ready}]
-set north_out [get_ports {cc*_spill_ready cc*_fillreq_ready cc*_fill_valid cc*_fill_qp* cc*_fill_type* cc*_fill_status* cc*_fill_data*}]
+set north_in [get_ports -filter "direction == input" cc*]
+set north_out [get_ports -filter "direction == output" cc*]
 set_input_delay {*}$outside -max 290 $north_in
 set_input_delay {*}$outside -min 0 $north_in
 set_output_delay {*}$outside -max 290 $north_out
 set_output_delay {*}$outside -min 0 $north_out
 
 # south edge, memory ports
-set memory_in [get_ports {m*_awready m*_wready m*_bvalid m*_bid* m*_bresp* m*_arready m*_rvalid m*_rid* m*_rdata* m*_rresp* m*_rlast}]
-set memory_out [get_ports {m*_awvalid m*_awid* m*_awaddr* m*_awlen* m*_wvalid m*_wdata* m*_wstrb* m*_wlast m*_bready m*_arvalid m*_arid* m*_araddr* m*_arlen* m*_rready}]
+set memory_in [get_ports -filter "direction == input" {m0_* m1_*}]
+set memory_out [get_ports -filter "direction == output" {m0_* m1_*}]
 set_input_delay {*}$outside -max 375 $memory_in
 set_input_delay {*}$outside -min 0 $memory_in
 set_output_delay {*}$outside -max 375 $memory_out

@@ -13,7 +13,7 @@ set_case_analysis 1 [get_ports scan_mode]
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
-set_load 8 [get_ports m*_*]
+set_load 8 [get_ports {m0_* m1_*}]
 
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
