@@ -7,8 +7,10 @@ import sys
 def unit(name):
     """The RTL unit of an instance or port name (u_spill.u_packer.x -> u_spill.u_packer)."""
     parts = re.split(r"\.(?![^\[]*\])", name.split("/")[0])
+    if len(parts) == 1:
+        return parts[0] if parts[0].startswith("u_") else "(port)"
     units = [part for part in parts[:-1] if part.startswith(("u_", "g_"))]
-    return ".".join(units) if units else "(port)" if len(parts) == 1 else "(top)"
+    return ".".join(units) if units else "(top)"
 
 
 def main():
