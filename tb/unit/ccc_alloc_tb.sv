@@ -268,6 +268,7 @@ module ccc_alloc_tb;
   read_t  dones [2][$];
   write_t writes [2][$];
   int     read_delay = 10;
+  int     read_jitter = 0;
   int     slow_read_line [logic [57:0]];
   int     fill_delay = 12;
   int     write_delay = 10;
@@ -347,7 +348,7 @@ module ccc_alloc_tb;
             reading[mem_ar_addr[k][30:0]] = 1;
           end
         end else begin
-          reads[k].push_back('{cycle + (slow_read_line.exists(mem_ar_addr[k]) ? slow_read_line[mem_ar_addr[k]] : read_delay), mem_ar_id[k], mem_ar_addr[k]});
+          reads[k].push_back('{cycle + (slow_read_line.exists(mem_ar_addr[k]) ? slow_read_line[mem_ar_addr[k]] : read_delay + int'($urandom_range(0, read_jitter))), mem_ar_id[k], mem_ar_addr[k]});
         end
       end
       if (mem_wr_valid[k]) begin
@@ -873,6 +874,29 @@ module ccc_alloc_tb;
     end
     wait_quiet(400);
     $display("one set: done at cycle %0d", cycle);
+
+    // the same over three sets in every bank, with table reads of varied
+    // latency
+    read_jitter = 30;
+    for (int step = 0; step < 600; step++) begin
+      int lane;
+      int tag;
+      tag = $urandom_range(0, 23);
+      qp = 24'h070040 + (tag % 6) * 512 + (tag / 6) * 5;
+      lane = tag % 4;
+      if ($urandom_range(0, 2) == 0) begin
+        send_update(lane, qp, new_slot(), 3'($urandom_range(0, 7)), 4'($urandom_range(6, 7)), $urandom_range(0, 15) == 0);
+      end else if (lookup_credits[lane] != 0) begin
+        send_lookup(lane, qp, 4'($urandom_range(6, 7)), 4'(step % 15));
+      end
+      tick($urandom_range(0, 2));
+      if (step % 15 == 14) begin
+        wait_quiet(400);
+      end
+    end
+    wait_quiet(400);
+    read_jitter = 0;
+    $display("several sets: done at cycle %0d", cycle);
 
     // evict then miss on one entry, its table write held back
     write_delay = 300;
