@@ -615,6 +615,199 @@ and the victim buffer, with these differences of form, which the unit bench
   waiting for the table. Only the freeing of its previous slot waits for the
   table read, and the queue pair's next table write waits for that read.
 
+Free stacks
+-----------
+
+The free stacks (``u_stacks`` in ``ccc_alloc``, module ``ccc_alloc_stacks``)
+keep for each size class a window of free slot addresses in the four
+``ccc_sram_256x64``, a head of entries in flip-flops from which the lanes
+are served, and the class's registers. Between the window and the host stack
+the addresses pass through eight line registers for refills and one spill
+register for spills.
+
+==========================  ===============================================================
+unit                        function
+==========================  ===============================================================
+``ccc_alloc_stacks``        ports, registers, host operations, completions, error events
+``ccc_alloc_arbiter``       lane port registers, request queues, round robin, grants
+``ccc_alloc_class``         one class: counts, window pointers, pair register, requests
+``ccc_alloc_head``          one class's head of eight entries
+``ccc_alloc_window``        the four macros and the choice of their accesses
+``ccc_alloc_line``          one refill line register
+``ccc_alloc_spill``         the spill register, which is also the write data register
+==========================  ===============================================================
+
+Window layout
+~~~~~~~~~~~~~
+
+Stack entry ``i`` of a class, counted from the bottom of its host stack,
+has window position ``i mod 256``. Position ``p`` is half ``p mod 2`` of
+window word ``p div 2``, the lower half first, and window word ``w`` of
+class ``k`` lies in macro ``w mod 4`` at word ``32k + w div 4``. The window
+holds the positions from its bottom to its top, and its bottom is
+``STACK_COUNT`` mod 256 while no line of the class is in flight. A host
+line ``L`` therefore fills window words ``8 (L mod 16)`` to
+``8 (L mod 16) + 7``, two in each macro, and a line register's word ``j``
+always goes to macro ``j mod 4``. The window takes at most 242 entries, so
+that ``STACK_WINDOW``, which also counts the head, fetches in flight, the
+pair register and waiting push words, stays at or below 256.
+
+Head and pushes
+~~~~~~~~~~~~~~~
+
+An allocation pops the top of its class's head. A free goes into the head
+while the head and its fetches in flight hold at most three entries, and
+otherwise into the class's pair register, where the next free of the class
+joins it to form a push word. Push words wait in a queue of two shared by
+all classes, and each is written to its class's window top. A head with at
+most five entries, fetches in flight included, fetches the top word of its
+window. A waiting lane whose head is empty takes the pair register's entry
+through the head.
+
+Pushes and fetches move whole words, so the top is kept even. After a
+``STACK_COUNT`` write of an odd value the window is empty and its top odd,
+and push words of one entry, written into the high half of the top word,
+even it. A refill from an odd count lands below an empty window and leaves
+a lone entry in the low half of the top word, which is fetched before the
+next push. A refill from an odd count waits for an empty window with no
+push word of the class, and the class takes no push until it has joined.
+
+Macro accesses
+~~~~~~~~~~~~~~
+
+Each cycle the macros take at most one fetch, one push and one line word
+on each macro. A fetch is chosen among the classes a cycle ahead and
+checked again when it meets the push. A fetch and a push on the same macro
+or of the same class do not go together: a fetch for a head of at most one
+entry goes first, and otherwise the two take turns. Line words use the
+macros that neither claims, the spill register's two words first and then
+those of line registers 0 to 7. Macro inputs come from registers, and read
+data is taken a cycle after the access.
+
+=====  ==============================================================
+edge   fetch
+=====  ==============================================================
+0      class chosen
+1      checked, granted, macro inputs registered, window top moved
+2      macro read
+3      entries in the head, ready to pop
+=====  ==============================================================
+
+With an allocation of one class and a free of another every cycle, the
+demand is half a word a cycle each for fetches, pushes, refill writes and
+spill reads, two of the four macros' accesses.
+
+Refills and spills
+~~~~~~~~~~~~~~~~~~
+
+A class refills from the host line that holds its top entry, taking the
+line's entries from its first up to the top, when these all hold:
+
+* the head, fetches in flight, window and lines in flight hold fewer than
+  96 entries, or, while ``drain`` is high, an allocation of the class waits
+  and nothing of the class is on chip
+* the issue count, ``STACK_COUNT`` less the lines in flight, is not zero
+* the class's ``STACK_ERROR`` bit is clear
+* fewer than three of its lines are in flight
+* no spill of the class is in progress and none of its spill writes is
+  outstanding
+
+The last rule keeps a refill from reading a line whose spill write has no
+response yet, because while a spill write is outstanding the top entry lies
+in the last line spilled. A refill read carries the tag ``{line register,
+class}``, so responses may return in any order, and a line joins the window
+once its end meets the window bottom, at which point ``STACK_COUNT`` drops
+to the line's first entry.
+
+A class spills when its window holds 192 entries or more, or, while
+``drain`` is high, whenever its window holds any and no allocation of the
+class waits. No line of the class may be in flight, and one spill is
+gathered at a time. The spill takes entries from the window bottom onto the
+host stack from index ``STACK_COUNT`` up to the next line boundary, at most
+16 and no more than the window holds, and raises ``STACK_COUNT`` by their
+number when it starts. The write carries the tag ``{000, class}``, and a
+class has at most 15 spill writes outstanding. Reads and writes use
+memory port ``c mod 2`` for class ``c``, so classes 1, 3, 5 and 7 use
+``m1``.
+
+While ``drain`` is high the heads empty through their pair registers into
+the windows, which spill completely. ``drained`` is set when every head,
+pair register and window is empty and no line, spill, write or request is
+in flight.
+
+A ``STACK_COUNT`` write raises ``cfg_busy`` until the class has no line,
+spill, spill write, fetch or push word in flight, and then applies: the
+host and issue counts take the value, and the window, head and pair register
+are emptied. Frees of the class that arrive meanwhile are emptied with them.
+
+Errors and empty stacks
+~~~~~~~~~~~~~~~~~~~~~~~
+
+===============================  ====================================================================
+event                            outcome
+===============================  ====================================================================
+refill read error response       line dropped, the issue count set back to the line's end so that
+                                 it is read again once ``STACK_ERROR`` is cleared, later lines of the
+                                 class discarded, ``STACK_ERROR`` set, ``err_read`` with ``err_addr``
+                                 the stack index of the line's first entry
+spill write error response       ``STACK_ERROR`` set, because the host line may not hold the
+                                 addresses, and no event
+misaligned address               found when popped, dropped, ``err_misaligned`` with the slot and
+                                 class, and the lane's request served from the next entry
+stack empty                      an allocation waits with nothing of its class on chip and a host
+                                 count of zero, and ``err_stack_empty`` pulses once for each such
+                                 episode with ``err_addr`` zero. A free of the class or a
+                                 ``STACK_COUNT`` write ends the episode
+===============================  ====================================================================
+
+The error outputs take one event a cycle. A misaligned address goes first,
+a read error waits a cycle behind it, and empty reports wait behind both.
+
+Lanes
+~~~~~
+
+Each lane's requests enter its port register and a queue of two, and a
+round robin over the lanes whose class has a head entry chooses one a
+cycle. The class's head is popped in the next cycle, and the grant and the
+credit leave a cycle later from registers, so a grant follows its request
+at the port by four edges when the head holds an entry. A lane is not
+chosen again until its grant has left, which keeps its grants in request
+order.
+
+Unit bench
+~~~~~~~~~~
+
+``tb/unit/ccc_alloc_stacks_tb.sv`` drives the unit with four lane models
+that check every grant against its request's class and against the slots
+held, a free model and a host memory model. The memory model writes a spill
+into memory only when it answers, flags a refill read of a line whose write
+has no answer yet, and answers refill reads in any order. Every test ends
+with a drain, after which every slot must be on its host stack, held by a
+lane or reported misaligned. It runs in Verilator with
+``-f tb/unit/ccc_alloc_stacks_tb.f`` and in the simulator, and prints
+``PASS``.
+
+=============================  ==================================================================
+test                           result
+=============================  ==================================================================
+refill and request order       240 grants of two classes, in request order
+spill                          400 frees into a stack of 20, 27 spill writes
+migration, latency 10 and 24   1.000 allocations of class 2 and 1.000 frees of class 1 a cycle
+stack empty                    one report for each of two episodes, resumed by a free and a write
+misaligned                     every bad slot of classes 1, 4 and 7 dropped or left on the stack
+refill read error              16 grants, ``STACK_ERROR`` set, ``STACK_COUNT`` 64, all 80 after
+                               the bit is cleared
+spill then refill of one line  the refill waits for a write answered after 600 cycles
+count write during traffic     the new stack's 101 slots granted, then an empty report
+odd host counts                refill from 37, frees while refills from odd counts are in flight,
+                               frees and partial spills into an odd count while draining
+random traffic and drain       all classes, ready 70%, read latency 17 to 37 in any order
+=============================  ==================================================================
+
+Allocations of one class stay at one a cycle up to a read latency of 36
+cycles at the unit's ports, from the read handshake to the response, and
+fall to 0.86 at 44, because three lines are in flight at most.
+
 Top level
 ---------
 
