@@ -259,7 +259,8 @@ no burst is outstanding on either port and no request is in the allocator.
 ``DRAINED`` is set when ``DRAIN`` is set, ``IDLE`` is set, every dirty pointer
 entry has been written to the table and every free-stack window has been
 spilled to host memory. While ``DRAIN`` is set, the lanes accept no new
-spill or fill request, and the stacks stop refilling. Clearing ``DRAIN``
+spill or fill request, and the stacks stop refilling except for a class
+with an allocation waiting and nothing on chip. Clearing ``DRAIN``
 resumes normal operation.
 
 Allocator window, 0x0100 to 0x01FF
@@ -274,11 +275,12 @@ address        name                access  fields
 0x104 + 16k    ``STACK_BASE_HI``   RW      address bits 63:32
 0x108 + 16k    ``STACK_COUNT``     RW      addresses held in host memory
 0x10C + 16k    ``STACK_WINDOW``    RO      addresses held on chip, 0 to 256
-0x180          ``ERROR_ADDR``      RO      slot address of the last logged error
+0x180          ``ERROR_ADDR``      RO      slot address of the last logged error, or for a refill
+                                           error the stack index of the line's first entry
 0x184          ``ERROR_INFO``      RO      bits 1:0 kind (1 write, 2 read, 3 misaligned),
                                            bits 5:4 lane, bits 10:8 class minus one,
                                            bits 31:16 errors logged, saturating
-0x188          ``STACK_ERROR``     W1C     bit ``k`` set when a refill of class ``c`` had an error
+0x188          ``STACK_ERROR``     W1C     bit ``k`` set when a refill or spill of class ``c`` had an error
 =============  ==================  ======  =======================================================
 
 Lane window, 0x0200 to 0x02FF
@@ -360,7 +362,9 @@ bottoms back onto the host stack up to the next line boundary, at most 16
 addresses at a time. Each refill and spill updates ``STACK_COUNT``. A host
 stack must have room for every address that software gave its class, which
 is the most it can ever hold. At reset and after a write to ``STACK_COUNT``
-the class's window is empty, and it refills from the host.
+the class's window is empty, and it refills from the host. A write to
+``STACK_COUNT`` discards every address of the class held on chip, so
+software writes it only at setup or after a drain.
 
 Ordering and shared resources
 -----------------------------
@@ -397,9 +401,11 @@ write error on an image                              the entry is marked failed,
 read error on any beat of a fill read                the fill returns ERROR and no data
 read error on a table read                           the fill returns ERROR, the error is logged, ``READ_ERROR`` is set
 read error on a stack refill                         the line is dropped and logged, ``STACK_ERROR`` and ``READ_ERROR``
-                                                     are set, and the class does not refill until software clears
-                                                     its ``STACK_ERROR`` bit
-misaligned address on a stack                        dropped and logged, ``MISALIGNED`` is set
+                                                     are set, ``STACK_COUNT`` is left as it was, and the class reads
+                                                     the line again once software clears its ``STACK_ERROR`` bit
+write error on a stack spill                         ``STACK_ERROR`` of the class is set
+misaligned address on a stack                        dropped and logged when it is popped, ``MISALIGNED`` is set
+fill that hits a line whose image write failed       returns the context, until the allocator has recorded the failure
 read data of two fills interleaved                   each image is collected whole, in its own line where needed,
                                                      before it is expanded
 fill port held not ready                             fills that hold lines are limited to 14 lines, counting lines
