@@ -51,3 +51,5 @@ picture: $(addprefix picture-,$(LEVELS))
 
 $(addprefix picture-,$(LEVELS)): picture-%: place-%
 	+$(call level,$*) picture
+
+include tests/checks.mk
