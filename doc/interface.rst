@@ -22,9 +22,10 @@ first. A context is 256 bytes, moved in four beats of 64 bytes, and beat
 context has 64 fields and beat ``b`` holds fields ``16b`` to ``16b+15``.
 
 ``LANE_BYTES`` is the number of bytes that a lane moves through its
-compressor and decompressor in one cycle. It is 64 in this version, so a
-lane takes one context every 256/``LANE_BYTES`` = 4 cycles in each
-direction.
+compressor and decompressor in one cycle. It is 16 in this version, so a
+lane takes one context every 256/``LANE_BYTES`` = 16 cycles in each
+direction, and accepts a spill beat or offers a fill beat at most every 4
+cycles.
 
 Ports
 -----
@@ -446,14 +447,17 @@ of ``lite_clk`` after ``lite_rst_n`` rises.
 Throughput
 ----------
 
-With ``LANE_BYTES`` of 64, each lane takes a context every 4 cycles on the
-spill port and returns one every 4 cycles on the fill port. Each memory port
-moves 64 bytes a cycle on each of its read and write channels, shared by its
-two lanes and the allocator, so two lanes on one port run at full rate only
-while their images average at most two beats. A line is held for about 34
-cycles of the lane's own pipeline plus the memory latency, so full rate in
-both directions holds while the read latency plus the write-response latency
-is at most 24 cycles.
+Each lane takes a context every 256/``LANE_BYTES`` cycles on the spill port
+and returns one at the same rate on the fill port, which is 16 cycles at a
+``LANE_BYTES`` of 16. Each memory port moves 64 bytes a cycle on each of its
+read and write channels, shared by its two lanes and the allocator, so the
+port caps its two lanes only where they offer more than that, which at a
+``LANE_BYTES`` of 16 never happens. A line is held for about 34 cycles of the
+lane's own pipeline plus the memory latency, and a lane needs about (34 +
+read latency + write-response latency) times ``LANE_BYTES``/256 lines for
+each direction at full rate. Full rate in both directions therefore holds
+while the read latency plus the write-response latency is at most 200
+cycles.
 
 Measured figures
 ~~~~~~~~~~~~~~~~
@@ -466,12 +470,14 @@ figure               definition
 ``lane_rate_pct``    The four lanes spill and fill together for 4,000 cycles, with images of classes
                      1 to 3, read and write-response latency of 10 cycles, and no stall from the
                      context cache. For each lane and direction, contexts completed in the window
-                     times 4, over the window's cycles, times 100. The figure is the lowest of the
-                     eight. The same run at 30 cycles of latency is printed as
+                     times 256/``LANE_BYTES``, over the window's cycles, times 100. The figure is the
+                     lowest of the eight. The same run at 100 cycles of latency is printed as
                      ``lane_rate_slow_pct``.
 ``port_rate_pct``    Lanes 0 and 1 spill raw contexts for 2,000 cycles with lanes 2 and 3 idle. The
-                     cycles in which ``m0``'s W channel transfers a beat, over the window's cycles,
-                     times 100.
+                     beats that ``m0``'s W channel transfers in the window, over the lesser of the
+                     window's cycles and the beats that the two lanes offer at full rate (four a
+                     context, one context every 256/``LANE_BYTES`` cycles each), times 100. At a
+                     ``LANE_BYTES`` of 16 the two lanes offer one beat every two cycles.
 ``fill_hit_cycles``  The largest fill-hit latency over the fill-hit test, in clock edges, as defined
                      above.
 ===================  ================================================================================
