@@ -1,7 +1,7 @@
 module ccc_lane
   import ccc_pkg::*;
 #(
-  parameter int LANE_BYTES = 64
+  parameter int LANE_BYTES = 16
 ) (
   input  logic         clk,
   input  logic         rst_n,
