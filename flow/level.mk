@@ -36,8 +36,9 @@ FORCE:
 synth: $(NETLIST)
 
 $(NETLIST): $(L)/synth/inputs.key
-	rm -rf $(@D)/stages
-	SYNTH_DIR=$(@D) $(call run_synth,$(@D)) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	@rm -rf $(@D)/stages
+	@echo "$(LEVEL) synthesis"
+	@SYNTH_DIR=$(@D) $(call run_synth,$(@D)) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 
 $(L)/synth/inputs.key: $(SYNTH_INPUTS) FORCE
 	@$(stamp) $@ $(RTL_FILES) $(SDC) $(SYNTH_SCRIPT) $(MACRO_LIBS) $(SYNTH_INPUTS) -- \
@@ -63,7 +64,8 @@ $(1)_before = $(if $(2),$(LAYOUT)/$(2).def)
 $(LAYOUT)/$(1).odb: $(LAYOUT)/$(1).key
 	$(if $($(1)_plan),python3 flow/$($(1)_plan).py $(LEVEL) $(PLAN_DIR))
 	$(if $(filter 7_scan,$(1)),python3 flow/scan.py $(LEVEL) $(PLAN_DIR) $(LAYOUT)/6_global.def)
-	INPUT=$$($(1)_input) OUTPUT=$(LAYOUT)/$(1) \
+	@echo "$(LEVEL) $(1)"
+	@INPUT=$$($(1)_input) OUTPUT=$(LAYOUT)/$(1) \
 	  $$(call run_pnr,flow/$(1).tcl) > $(LAYOUT)/$(1).log 2>&1 || { tail -30 $(LAYOUT)/$(1).log; exit 1; }
 
 $(LAYOUT)/$(1).key: $$($(1)_before:.def=.odb) $(NETLIST) FORCE
@@ -112,10 +114,12 @@ $(ABSTRACT)/view.sdc: $(SDC)
 
 $(ABSTRACT)/$(TOP).lef: $(LAYOUT)/9_detail.odb
 	@mkdir -p $(@D)
-	INPUT=$< OUTPUT=$@ $(call run_pnr,flow/abstract_lef.tcl) > $(ABSTRACT)/lef.log 2>&1 || { tail -20 $(ABSTRACT)/lef.log; exit 1; }
+	@echo "abstract of $(LEVEL)"
+	@INPUT=$< OUTPUT=$@ $(call run_pnr,flow/abstract_lef.tcl) > $(ABSTRACT)/lef.log 2>&1 || { tail -20 $(ABSTRACT)/lef.log; exit 1; }
 
 $(ABSTRACT)/$(TOP)_%.lib: $(LAYOUT)/9_detail.odb $(ABSTRACT)/view.sdc flow/timing_view.tcl
-	INPUT=$< OUTPUT=$@ CORNER=$* CORNER_LIBS="$($*_libs)" VIEW_SDC=$(ABSTRACT)/view.sdc \
+	@echo "timing view of $(LEVEL) at $*"
+	@INPUT=$< OUTPUT=$@ CORNER=$* CORNER_LIBS="$($*_libs)" VIEW_SDC=$(ABSTRACT)/view.sdc \
 	  $(call run_pnr,flow/timing_view.tcl) > $(ABSTRACT)/$*.log 2>&1 || { tail -20 $(ABSTRACT)/$*.log; exit 1; }
 
 # floorplan and scan targets, held on the placed design

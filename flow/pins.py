@@ -49,11 +49,12 @@ TOP = {
     "east": {"layers": ["M4", "M6"], "span": [0.0, 0.3], "groups": [
         ["scan_*"],
     ]},
-    # each port's B and R channels side by side, since one register drives both readies
+    # Read addresses nearest the allocator, their only source, then each port's
+    # B and R channels side by side, since one register drives both readies.
     "south": {"layers": ["M5", "M7"], "middle": "clk", "before": [
         ["m0_aw*"], ["m0_w*"], ["m0_b*"], ["m0_r*"], ["m0_ar*"],
     ], "after": [
-        ["rst_n"], ["m1_aw*"], ["m1_w*"], ["m1_b*"], ["m1_r*"], ["m1_ar*"],
+        ["rst_n"], ["m1_ar*"], ["m1_b*"], ["m1_r*"], ["m1_w*"], ["m1_aw*"],
     ]},
 }
 
