@@ -524,7 +524,7 @@ Quarantine
 ~~~~~~~~~~
 
 A fill read is recorded from its read address in the port's output register
-until ``memK_done_valid`` for its lane and line, with slot bits 16:1 of its
+until ``memK_done_valid`` for its lane and line, with slot bits 12:1 of its
 image. Images are 64-byte aligned, so bit 0 is always zero. A slot that an
 update frees waits in a queue of four and is then compared, in a check
 register, with the records of the update's own lane, since a queue pair is

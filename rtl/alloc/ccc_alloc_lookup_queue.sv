@@ -17,83 +17,45 @@ module ccc_alloc_lookup_queue (
   output logic        busy
 );
 
-  // port register
-  logic        port_valid;
-  logic [23:0] port_qp;
-  logic [3:0]  port_type;
-  logic [3:0]  port_line;
+  // head and spare registers
+  // the port loads the head register directly whenever the head is free or
+  // leaves in this cycle, so the arbiter always starts from a flop and a
+  // lookup that finds no queue reaches the bank in the next cycle. the late
+  // grant only steers the muxes in front of the two registers.
+  logic        spare_valid;
+  logic [23:0] spare_qp;
+  logic [3:0]  spare_type;
+  logic [3:0]  spare_line;
+  logic        head_open;
+
+  assign head_open = !head_valid || head_grant;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      port_valid <= 1'b0;
+      head_valid <= 1'b0;
+      spare_valid <= 1'b0;
+    end else if (head_open) begin
+      head_valid <= spare_valid || lookup_valid;
+      spare_valid <= spare_valid && lookup_valid;
     end else begin
-      port_valid <= lookup_valid;
+      spare_valid <= spare_valid || lookup_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    port_qp <= lookup_qp;
-    port_type <= lookup_type;
-    port_line <= lookup_line;
-  end
-
-  // two held lookups in a ring
-  // the port register is the head while the ring is empty, so an unqueued
-  // lookup reaches the bank in the next cycle. its fields are copied into
-  // the ring whether granted or not, and the late grant moves only pointers.
-  logic        held_valid [2];
-  logic [23:0] held_qp [2];
-  logic [3:0]  held_type [2];
-  logic [3:0]  held_line [2];
-  logic        first;
-  logic        last;
-  logic        empty;
-
-  assign empty = !held_valid[first];
-
-  always_comb begin
-    if (empty) begin
-      head_valid = port_valid;
-      head_qp = port_qp;
-      head_type = port_type;
-      head_line = port_line;
-    end else begin
-      head_valid = 1'b1;
-      head_qp = held_qp[first];
-      head_type = held_type[first];
-      head_line = held_line[first];
+    if (head_open && spare_valid) begin
+      head_qp <= spare_qp;
+      head_type <= spare_type;
+      head_line <= spare_line;
+    end else if (head_open) begin
+      head_qp <= lookup_qp;
+      head_type <= lookup_type;
+      head_line <= lookup_line;
     end
-  end
-
-  logic pop;
-  logic push;
-
-  assign pop = !empty && head_grant;
-  assign push = port_valid && !(empty && head_grant);
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      held_valid[0] <= 1'b0;
-      held_valid[1] <= 1'b0;
-      first <= 1'b0;
-      last <= 1'b0;
-    end else begin
-      if (pop) begin
-        held_valid[first] <= 1'b0;
-        first <= !first;
-      end
-      if (push) begin
-        held_valid[last] <= 1'b1;
-        last <= !last;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (port_valid) begin
-      held_qp[last] <= port_qp;
-      held_type[last] <= port_type;
-      held_line[last] <= port_line;
+    if (lookup_valid && !(head_open && !spare_valid)) begin
+      spare_qp <= lookup_qp;
+      spare_type <= lookup_type;
+      spare_line <= lookup_line;
     end
   end
 
@@ -106,6 +68,6 @@ module ccc_alloc_lookup_queue (
     end
   end
 
-  assign busy = port_valid || !empty;
+  assign busy = head_valid || spare_valid;
 
 endmodule

@@ -10,7 +10,7 @@ package ccc_alloc_pkg;
   localparam int VICTIMS = 4;
   localparam int FREE_QUEUE = 4;
   localparam int FREE_HOLDS = 4;
-  localparam int MATCH_BITS = 16;
+  localparam int MATCH_BITS = 12;
 
   // pointer-cache entry, the same layout as the pointer table
   typedef struct packed {

@@ -85,7 +85,28 @@ module ccc_alloc_quarantine
     end
   end
 
-  assign release_ok = queue_free > {2'b00, update_in_compare};
+  // frees enter through a staging register, away from the late end of the
+  // tag compare
+  logic        staged;
+  logic [1:0]  staged_lane;
+  logic [31:0] staged_slot;
+  logic [2:0]  staged_class;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      staged <= 1'b0;
+    end else begin
+      staged <= release_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    staged_lane <= release_lane;
+    staged_slot <= release_slot;
+    staged_class <= release_class;
+  end
+
+  assign release_ok = queue_free > {1'b0, {1'b0, update_in_compare} + {1'b0, staged}};
 
   // the oldest free is compared in a check register of its own
   // a queue pair is served by one lane only, so a free is compared with the
@@ -164,7 +185,7 @@ module ccc_alloc_quarantine
         queue_valid[queue_head] <= 1'b0;
         queue_head <= queue_head + 2'd1;
       end
-      if (release_valid) begin
+      if (staged) begin
         queue_valid[queue_tail] <= 1'b1;
         queue_tail <= queue_tail + 2'd1;
       end
@@ -190,10 +211,10 @@ module ccc_alloc_quarantine
   end
 
   always_ff @(posedge clk) begin
-    if (release_valid) begin
-      queue_lane[queue_tail] <= release_lane;
-      queue_slot[queue_tail] <= release_slot;
-      queue_class[queue_tail] <= release_class;
+    if (staged) begin
+      queue_lane[queue_tail] <= staged_lane;
+      queue_slot[queue_tail] <= staged_slot;
+      queue_class[queue_tail] <= staged_class;
     end
     if (check_load) begin
       check_lane <= head_lane;
@@ -222,6 +243,6 @@ module ccc_alloc_quarantine
     end
   end
 
-  assign busy = queue_valid != '0 || check_valid || hold_valid != '0 || free_valid;
+  assign busy = staged || queue_valid != '0 || check_valid || hold_valid != '0 || free_valid;
 
 endmodule
