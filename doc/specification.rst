@@ -371,10 +371,9 @@ then.
 Requests
 ~~~~~~~~
 
-Each lane's lookups enter a port register and, when they cannot be granted
-at once, a ring of two held lookups. The port register is itself a
-candidate while the ring is empty. A lookup's credit returns when it is
-granted. Each lane's updates enter a queue of four, are issued in order and
+Each lane's lookups enter a head register at the port, or a spare register
+behind it while the head waits, and the head is the lane's candidate. A
+lookup's credit returns when it is granted. Each lane's updates enter a queue of four, are issued in order and
 may complete out of order when one waits behind a miss entry. An update's
 acknowledgement and its credit leave together once it and every older update
 of the lane have completed, so acknowledgements keep update order.
