@@ -276,8 +276,9 @@ address        name                access  fields
 0x104 + 16k    ``STACK_BASE_HI``   RW      address bits 63:32
 0x108 + 16k    ``STACK_COUNT``     RW      addresses held in host memory
 0x10C + 16k    ``STACK_WINDOW``    RO      addresses held on chip, 0 to 256
-0x180          ``ERROR_ADDR``      RO      slot address of the last logged error, or for a refill
-                                           error the stack index of the line's first entry
+0x180          ``ERROR_ADDR``      RO      slot address of the last logged error, the queue pair
+                                           for a pointer-table read or write error, or the stack
+                                           index of the line's first entry for a refill error
 0x184          ``ERROR_INFO``      RO      bits 1:0 kind (1 write, 2 read, 3 misaligned),
                                            bits 5:4 lane, bits 10:8 class minus one,
                                            bits 31:16 errors logged, saturating
