@@ -7,8 +7,7 @@ PARAMETERS =
 BLACKBOXES =
 
 # floorplan
-CORE_HEIGHT = 151.2
-CORE_MARGIN = 1.08
+include flow/strip.mk
 UTILIZATION = 0.57
 CELL_GROWTH = 1.10
 MIN_CORE_WIDTH = 0

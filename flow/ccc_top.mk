@@ -12,11 +12,7 @@ PARAMETERS =
 BLACKBOXES =
 
 # floorplan
-CORE_MARGIN = 1.08
-NORTH_BAND = 4.05
-SOUTH_BAND = 20.0
-CHANNEL = 10.8
-END_MARGIN = 10.8
+include flow/strip.mk
 1_floorplan_settings = CORE_MARGIN NORTH_BAND SOUTH_BAND CHANNEL END_MARGIN
 1_floorplan_files = $(MACRO_LEFS)
 3_pins_files = $(LANE_LEF)
