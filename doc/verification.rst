@@ -1,0 +1,149 @@
+Gouveia-CCC verification
+========================
+
+Reset and scan checks
+---------------------
+
+Two short simulations back the sign-off benches. The four-state reset check
+shows that no control output is unknown once the block is out of reset, and
+the scan shift check shows that every chain of every placed netlist shifts
+with the length and polarity that the flow reported. Both run in the
+four-state simulator from ``tests/checks.mk``, whose simulator commands are
+in ``tools/checks.mk``.
+
+=======================  ===============================================================
+target                   check
+=======================  ===============================================================
+``make xcheck``          reset check of the RTL of ``ccc_lane``, ``ccc_alloc`` and ``ccc_top``
+``make xcheck-LEVEL``    reset check of one level
+``make scan-sim``        scan shift through the chains of all three placed netlists
+``make scan-sim-LEVEL``  scan shift of one level, after ``make place-LEVEL``
+=======================  ===============================================================
+
+Logs and generated files are written to ``build/checks/``.
+
+Four-state reset check
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each level's RTL is simulated from the file list in ``designs/LEVEL.json``
+with the memory models of ``tb/macros`` and the kit's clock-gate model.
+Every register and memory starts at X, and every input of the level is
+driven to a known value for the whole run. A monitor is bound into every
+instance of ``ccc_top``, ``ccc_lane`` and ``ccc_alloc``. It is armed at the
+16th rising edge of ``clk`` at which the level's resets have been high
+(``rst_n``, and ``lite_rst_n`` at the top), stays armed to the end of the run,
+and samples its outputs 100 ps after every rising and every falling edge of
+``clk``. The high phase is sampled because ``lite_clk_out`` is ``clk``
+through a clock gate, so an unknown gate enable shows only while ``clk`` is
+high. Any X or Z on a monitored output fails the run.
+
+=============  =====================================================================================
+level          monitored outputs
+=============  =====================================================================================
+``ccc_top``    ``ccN_spill_ready``, ``ccN_fillreq_ready``, ``ccN_fill_valid``, ``mK_awvalid``,
+               ``mK_wvalid``, ``mK_wlast``, ``mK_bready``, ``mK_arvalid``, ``mK_rready``,
+               ``lite_awready``, ``lite_wready``, ``lite_bvalid``, ``lite_arready``, ``lite_rvalid``,
+               ``lite_irq`` and ``lite_clk_out`` (31)
+``ccc_lane``   ``spill_ready``, ``fillreq_ready``, ``fill_valid``, ``mem_aw_valid``, ``mem_w_valid``,
+               ``mem_w_last`` while ``mem_w_valid`` is high, ``alc_alloc_valid``,
+               ``alc_lookup_valid``, ``alc_update_valid``, ``cfg_rvalid``, ``cfg_busy``, ``idle`` (12)
+``ccc_alloc``  ``laneN_alloc_credit``, ``laneN_grant_valid``, ``laneN_lookup_credit``,
+               ``laneN_found_valid``, ``laneN_update_credit``, ``laneN_ack_valid``,
+               ``memK_ar_valid``, ``memK_wr_valid``, ``cfg_rvalid``, ``cfg_busy``, ``idle``,
+               ``drained`` and the four ``err_*`` events (36)
+=============  =====================================================================================
+
+The lane's ``mem_w_last`` is a datapath register without reset, qualified by
+``mem_w_valid``, and it is unknown until the first write beat. It is
+therefore monitored only with its valid. The top's ``mK_wlast`` is monitored
+in every cycle.
+
+The top's bench (``ccc_xcheck_top_tb``) holds both resets low for 20 cycles,
+writes the top and allocator registers, every field mask and the template of
+type 1, and then spills four contexts and sends six fill requests on every
+lane, with a drain set and cleared while they run. Two small AXI4 memories
+answer on ``m0`` and ``m1`` with each ready high in about three cycles of
+four. Table reads return empty entries and stack refills return slot
+addresses. The run ends with a ``lite_rst_n`` reset alone and then a core
+reset, each followed by register reads. The partition benches drive the
+configuration bus as the top does and answer every request at once. The
+lane's bench spills four contexts and asks for five fills, of spilled and
+unspilled queue pairs and one with the wrong type. The allocator's bench
+sends allocations, updates and lookups from all four lanes against the
+credits it holds, then drains. A bench that sees no traffic, or does not
+finish within its time limit, fails.
+
+=============  ==============  ========================  ===================
+level          cycles checked  monitors                  result
+=============  ==============  ========================  ===================
+``ccc_top``    3,350           top, 4 lanes, allocator   no unknown output
+``ccc_lane``   1,008           lane                      no unknown output
+``ccc_alloc``  1,750           allocator                 no unknown output
+=============  ==============  ========================  ===================
+
+The three runs took 2 s together.
+
+The check was seen to fail on two faulty copies of the RTL. With the reset
+of ``ccc_credit`` removed, ``fillreq_ready``, ``mem_aw_valid``,
+``alc_alloc_valid`` and ``alc_lookup_valid`` of the lane became unknown at
+the first credit spent. With the reset of the divider's toggle removed,
+``lite_clk_out`` was unknown in every high-phase sample and known in every
+low-phase one.
+
+Scan shift
+~~~~~~~~~~
+
+The check reads the netlist that the flow writes after detailed placement
+(``build/LEVEL/layout/9_detail.v``) and the flow's chain report
+(``build/LEVEL/plan/chains.json``), which lists the flops of each chain
+from ``scan_in`` to ``scan_out``. ``tests/scan/scan_chains.py`` first traces
+every ``scan_out`` bit back through buffers, inverters and the ``SI`` pins
+of the scan flops to a ``scan_in`` bit. The trace must end at the
+``scan_in`` bit of the same index and pass the report's flops in the
+report's order. An even number of inverters is accepted, because the repair
+after placement can buffer a chain net with a pair of inverters. Every flop of
+the level must be on one of its chains. At the top, the chains on
+``scan_in[39:0]`` pass through a partition instance, and port ``8n+j``
+(``n`` from 0 to 3) must reach chain ``j`` of ``u_laneN`` and port ``32+j``
+chain ``j`` of ``u_alloc``. The top's own chains are on ports 40 to 43.
+
+The netlist is then simulated with the kit's cell models, one copy of them
+for each threshold voltage, and the memory models of ``tb/macros``. At the
+top the partitions' own placed netlists are linked in, so each of the 44
+chains is shifted through the real cells of both levels. ``scan_en`` and
+``scan_mode`` are high, every other input is low, and every flop starts at
+X. A pseudo-random bit is shifted into each chain on every cycle for the
+longest chain's length plus 128 cycles. A chain of ``L`` flops passes when
+its output stays unknown for exactly ``L`` shifts and then repeats the bits
+shifted in, inverted when ``L`` is odd, since the scan flop has only an
+inverted output. A chain that is broken, too short, too long or crossed
+with another fails, whether or not the trace found it.
+
+=============  ======  =======================  ======================  =====================
+level          chains  flops on a chain         flops on own chains     result
+=============  ======  =======================  ======================  =====================
+``ccc_lane``   8       3,130 to 3,136           25,082                  every chain shifts
+``ccc_alloc``  8       2,542 to 2,544           20,350                  every chain shifts
+``ccc_top``    44      2,542 to 4,275           17,100                  every chain shifts
+=============  ======  =======================  ======================  =====================
+
+The three levels took 21 s together, after a run of the flow from synthesis
+to detailed placement at every level. The check was seen to fail on faulty
+copies of those netlists and reports.
+
+=================================================  ===========================================================
+fault                                              seen
+=================================================  ===========================================================
+``SI`` of a flop in lane chain 0 left open         output never known, trace ends at an undriven net
+flop of lane chain 1 skipped                       first bit after 3,135 of 3,136 shifts, 64 of 128 bits right
+lane chain 7 started after the end of chain 6      output never known within the run
+one flop left out of the report of lane chain 2    first bit after 3,136 of 3,135 shifts
+``scan_in[8]`` and ``scan_in[9]`` crossed at the   about half the bits of both chains wrong
+top's ``u_lane1``
+=================================================  ===========================================================
+
+The simulation has no delays, so it shows the connection of the chains and
+not their hold timing, which the shift-mode timing runs cover. It shifts
+only and does not check capture. The placed netlist comes before clock tree
+synthesis and routing, and the check must be run again on the final netlist
+by setting ``SCAN_STAGE`` to that stage's name.
