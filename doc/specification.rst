@@ -1239,3 +1239,86 @@ ccc_top     ``lite_*``                           830 ps against       1,000 ps
                                                  ``lite_clk_out``
 ccc_top     every other port                     290 ps               1,000 ps
 ==========  ===================================  ===================  =================
+
+Floorplan
+---------
+
+The die is a strip of 927 x 208 um, about 4.5:1. From west to east the
+partitions ``u_lane0``, ``u_lane1``, ``u_alloc``, ``u_lane2`` and ``u_lane3``
+stand in one row with their south edges 20 um above the die's, 10.8 um apart
+and 10.8 um from the die's ends. Lanes 2 and 3 are mirrored (MY), so that
+their allocator pins face the allocator. A north band of 4 um holds the top's
+buffers for the ``cc*`` ports, and the south band of 20 um holds the memory
+port logic (``m0`` under lanes 0 and 1, ``m1`` under lanes 2 and 3), the clock
+root at the middle, the AXI4-Lite bridge and registers at the west end and
+the scan port buffers at the east end.
+
+Outline
+~~~~~~~
+
+Utilization is the area of the placed standard cells, taps included and fill
+left out, over the core area less the macros' area. ``flow/check_floorplan.py``
+measures it on the placed design and holds it within 5 points of the target.
+A partition's core area is its macros' area plus its placed cell area over
+the target, where the placed cell area is the synthesized area with every
+flop replaced by its scan flop (0.073 um2 more each) and grown by a tenth for
+port buffers, taps and repair.
+
+===========================  =============  =============
+figure                       ``ccc_lane``   ``ccc_alloc``
+===========================  =============  =============
+synthesized cells            59,224         90,280
+flip-flops                   21,261         20,210
+synthesized cell area        10,028 um2     12,961 um2
+placed cell area, estimate   12,735 um2     15,878 um2
+utilization target           57%            63%
+macro area                   8,097 um2      7,303 um2
+core area                    30,440 um2     32,506 um2
+core, width x height         168.0 x 181.4  179.3 x 181.4
+outline with 1.08 um margin  170.2 x 183.6  181.4 x 183.6
+===========================  =============  =============
+
+All partitions share one height, so that the row is level. The height sets
+the strip's shape: with partition outlines of 158,400 um2 in all, the die's
+width is that area over the height plus 65 um of channels and ends, and its
+height is the partitions' plus 24 um of bands and margins. A ratio of 4.5
+gives a core height of 181.44 um (672 rows). The figures are those of the
+first synthesis, and the outline is fixed again at RTL freeze.
+
+Lane
+~~~~
+
+The spill path runs down the west side and the fill path up the east side.
+Template copy A (the spill unit's two ``fakeram7_64x256``) stands in a
+column against the north-west corner, mirrored so that its pins face the
+lane's middle, and copy B (the fill unit's) against the north-east corner.
+The eight ``fakeregfile_64x64`` of the in-flight buffer form one row 16 um
+above the south edge, in four pairs placed back to back with their pins
+outward and equal channels between them. The north edge carries the spill
+and fill ports between the two template columns, spill to the west. The
+south edge carries, from west to east, the memory write channel, the
+configuration bus, ``clk`` at the middle, reset and scan, the read data and
+the allocator channel at the east end.
+
+Allocator
+~~~~~~~~~
+
+The sixteen ``fakeregfile_128x64`` of the pointer cache stand in two rows at
+the north edge, banks 0 and 1 above banks 2 and 3, each row of four pairs
+back to back. The four ``fakeram_256x64`` of the free stacks form one row 16 um
+above the south edge. The lane channels enter on the west edge (lanes 0 and
+1) and the east edge (lanes 2 and 3), above each port's read data. The south
+edge carries ``mem0`` to the west, ``mem1`` to the east and ``clk`` at the
+middle.
+
+Keep-outs, grid and scan
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Rows stop 4 um short of a macro's sides and 2 um short of its ends, which
+keeps cells off its pins. Partitions route on M2 to M5 and keep power on M1,
+M2 and M5, with M5 straps 5.4 um apart running over the memories and joined
+to their M4 supply pins. The top routes on M2 to M7; its rows are joined by
+M7 straps 10.8 um apart to a mesh of M8 and M9 at 21.6 um, which meets the
+partitions' M5 straps. Every partition has 8 scan chains on its own
+``scan_in`` and ``scan_out``, and the top 4 on ``scan_in[43:40]`` and
+``scan_out[43:40]``, stitched by location after global placement.
