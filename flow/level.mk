@@ -138,11 +138,13 @@ check: $(CHECK_DEF)
 
 # picture of the placed design, drawn by openroad
 
+PICTURE_WIDTH = 1000
+
 .PHONY: picture
 picture: $(L)/placed.png
 
 $(L)/placed.png: $(L)/placed.def flow/picture.tcl
-	PICTURE_DEF=$< PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(REPORTS)/picture.log 2>&1
+	PICTURE_DEF=$< PICTURE=$@ PICTURE_WIDTH=$(PICTURE_WIDTH) QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(REPORTS)/picture.log 2>&1
 
 # equivalence of the last netlist of the flow with the RTL, scan held off
 
