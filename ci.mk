@@ -6,7 +6,7 @@ CI_CHECKS ?= lock,design,bench
 CI_LEVELS = ccc_lane ccc_alloc ccc_top
 
 .PHONY: ci ci-designs ci-bench ci-early
-ci: ci-designs ci-bench place ci-early check equivalence
+ci: ci-designs ci-bench xcheck place ci-early check scan-sim equivalence
 
 ci-designs:
 	python3 flow/write_designs.py --check
