@@ -53,3 +53,4 @@ $(addprefix picture-,$(LEVELS)): picture-%: place-%
 	+$(call level,$*) picture
 
 include tests/checks.mk
+include ci.mk
