@@ -28,3 +28,10 @@ write_equiv_job = sed -e 's|@TOP@|$(TOP)|' -e "s|@LIBS@|$(call quote_list,$(1))|
   -e 's|@TAP_CELL@|$(TAP_CELL)|' -e 's|@THREADS@|$(THREADS)|' $(EQUIV_JOB) > $(2)
 run_equiv = cd $$(realpath $(1)) && $(EQUIV) --config job.yaml > run.txt 2>&1; \
   status=$$?; tail -3 run.txt; exit $$status
+
+# the four tools must be on the path before anything runs
+.PHONY: tools-present
+tools-present:
+	@for tool in $(SYNTH) $(PNR) $(SIM) $(EQUIV); do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
