@@ -96,6 +96,7 @@ module ccc_lane_fill #(
   logic                   place_raw;
   logic                   place_status_only;
   logic [LANE_BYTES-1:0][SHIFT_BITS-1:0] place_shift;
+  logic                   place_gated_clk;
   logic [SHIFT_BITS:0]    place_count;
   logic [7:0]             place_position;
   logic [7:0]             position_end;
@@ -314,7 +315,6 @@ module ccc_lane_fill #(
       place_beat_end <= count_beat_end;
       place_raw <= count_raw;
       place_status_only <= count_status_only;
-      place_shift <= count_shift;
       place_count <= (SHIFT_BITS + 1)'(LANE_BYTES) - count_zeros;
       restore_beat <= place_beat;
       restore_chunk <= place_chunk;
@@ -323,6 +323,17 @@ module ccc_lane_fill #(
       restore_raw <= place_raw;
       restore_status_only <= place_status_only;
     end
+  end
+
+  ccc_icg u_place_gate (
+    .clk     (clk),
+    .en      (advance),
+    .test_en (scan_en),
+    .gclk    (place_gated_clk)
+  );
+
+  always_ff @(posedge place_gated_clk) begin
+    place_shift <= count_shift;
   end
 
   // running byte offset into the image
