@@ -24,8 +24,13 @@ context has 64 fields and beat ``b`` holds fields ``16b`` to ``16b+15``.
 ``LANE_BYTES`` is the number of bytes that a lane moves through its
 compressor and decompressor in one cycle. It is 16 in this version, so a
 lane takes one context every 256/``LANE_BYTES`` = 16 cycles in each
-direction, and accepts a spill beat or offers a fill beat at most every 4
-cycles.
+direction. Spill beats pass through a two-beat input buffer into a
+one-context staging register, so after an idle stretch the lane can accept
+several beats in consecutive cycles. Over any stretch of cycles it accepts at
+most eight beats more than one every 4 cycles. Data beats of a fill leave
+through an output register and a spare register, and over any stretch the
+lane offers at most four data beats more than one every 4 cycles. A one-beat
+response without data can follow the beat before it in the next cycle.
 
 Ports
 -----
@@ -431,10 +436,14 @@ registers. Software that must keep stored contexts sets ``DRAIN``, waits for
 templates and masks after the reset.
 
 While ``rst_n`` is asserted and for the cycles its synchronizer takes after
-it is released, no port accepts a transfer: every ready and valid output is
-low, ``bready`` and ``rready`` included, and the AXI4-Lite port accepts
-nothing. Every port is ready again by the eighth rising edge of ``clk`` after
-``rst_n`` rises.
+it is released, no port accepts a transfer. From the sixth rising edge of
+``clk`` after ``rst_n`` falls, every ready and valid output is low,
+``bready`` and ``rready`` included, and the AXI4-Lite port accepts nothing,
+because the reset passes through the synchronizer and two reset registers
+before it reaches the port registers. The north and south ports are ready
+again by the eighth rising edge of ``clk`` after ``rst_n`` rises. The
+AXI4-Lite port is ready again by the twentieth, because its domain is held
+in reset until ``lite_clk`` has run for two of its own cycles.
 
 ``lite_clk_out`` stops low a few cycles after ``rst_n`` is asserted, once
 the AXI4-Lite interface has been reset with the core, and starts again with

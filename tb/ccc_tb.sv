@@ -330,10 +330,10 @@ module ccc_tb;
     end
     for (int n = 0; n < 4; n++) begin
       if (fast_spill_beats[n] > 0)
-        fail($sformatf("lane %0d took %0d spill beats less than %0d edges after the one before", n, fast_spill_beats[n],
+        fail($sformatf("lane %0d took %0d spill beats beyond eight ahead of one beat every %0d edges", n, fast_spill_beats[n],
                        BEAT_CYCLES));
       if (fast_fill_beats[n] > 0)
-        fail($sformatf("lane %0d sent %0d fill beats less than %0d edges after the one before", n, fast_fill_beats[n],
+        fail($sformatf("lane %0d sent %0d data beats beyond four ahead of one every %0d edges", n, fast_fill_beats[n],
                        BEAT_CYCLES));
     end
     $display("run %s: %0d spills, %0d fills checked (%0d with data, %0d read from host memory)", test_name, totals[0],
@@ -619,10 +619,16 @@ module ccc_tb;
         if (spill_queue[n].size() > 0)
           note($sformatf("lane %0d: next spill is of %06h type %0d", n, spill_queue[n][0].qp,
                          spill_queue[n][0].context_type));
-        for (int i = 0; i < outstanding[n].size(); i++)
-          note($sformatf("lane %0d: fill of %06h type %0d accepted at edge %0d unanswered, its newest spill %0d", n,
-                         outstanding[n][i].qp, outstanding[n][i].context_type, outstanding[n][i].accepted,
-                         newest_spill(outstanding[n][i].qp, outstanding[n][i].accepted)));
+        for (int i = 0; i < outstanding[n].size(); i++) begin
+          int sid;
+          sid = newest_spill(outstanding[n][i].qp, outstanding[n][i].accepted);
+          note($sformatf("lane %0d: fill of %06h type %0d accepted at edge %0d unanswered", n, outstanding[n][i].qp,
+                         outstanding[n][i].context_type, outstanding[n][i].accepted));
+          if (sid >= 0)
+            note($sformatf("lane %0d: its newest spill has type %0d, class %0d, last beat at edge %0d, write response at %0d",
+                           n, spills[sid].context_type, spills[sid].image_class, spills[sid].accepted,
+                           spills[sid].responded));
+        end
       end
       finish_run();
     endtask
@@ -706,10 +712,11 @@ module ccc_tb;
     endtask
 
     // background traffic on the lanes in the mask until traffic_stop
-    task automatic random_traffic(logic [3:0] lanes, int pool, int spill_pct, int fill_pct, bit all_types);
+    task automatic random_traffic(logic [3:0] lanes, int pool, int spill_pct, int fill_pct, bit all_types,
+                                  int set = -1);
       logic [23:0] qps [4][$];
       for (int n = 0; n < 4; n++) begin
-        for (int i = 0; i < pool; i++) qps[n].push_back(new_qp(n));
+        for (int i = 0; i < pool; i++) qps[n].push_back(set < 0 ? new_qp(n) : new_qp_in_set(n, 9'(set)));
       end
       while (!traffic_stop) begin
         for (int n = 0; n < 4; n++) begin
@@ -1264,11 +1271,33 @@ module ccc_tb;
       if (status_count[3][STATUS_ERROR] != errors_before + 1) fail("a table read error did not return ERROR");
       expect_irq_bits(4'b0010, 4'b1111, "table read error");
       logged++;
-      expect_error_info(2'd2, -1, 0, logged, 0, 0, "table read error");
+      expect_error_info(2'd2, -1, 0, logged, 1, 32'(qp), "table read error");
       fill(3, qp, 4'd0);
       wait_quiet("fill after a table read error");
       reg_write(REG_IRQ_STATUS, 32'hF);
       expect_irq_line(0, "all cleared");
+
+      // a table write with an error, from evictions in one set
+      begin
+        logic [23:0] set_qps [$];
+        logic [31:0] address;
+        add_error(-1, KIND_TABLE, 1, 0, '1, 0, RESP_SLVERR, 1);
+        for (int i = 0; i < 6; i++) begin
+          set_qps.push_back(new_qp_in_set(i % 4, 9'h133));
+          spill(i % 4, set_qps[i], 4'(i % 4), 2);
+        end
+        wait_quiet("evictions for a table write error");
+        cycles(100);
+        if (errors_armed() != 0) fail("six spills to one four-way set wrote no table entry");
+        reg_read(REG_ERROR_INFO, value);
+        reg_read(REG_ERROR_ADDR, address);
+        logged++;
+        if (value[1:0] !== 2'd1 || int'(value[31:16]) != logged)
+          fail($sformatf("table write error: ERROR_INFO is %h, expected kind 1 and count %0d", value, logged));
+        if (!(address[23:0] inside {set_qps}) || address[31:24] != 0)
+          fail($sformatf("table write error: ERROR_ADDR is %h, not a queue pair of the set", address));
+        reg_write(REG_IRQ_STATUS, 32'hF);
+      end
 
       wait_idle("errors");
       check_counters(0);
@@ -1404,6 +1433,79 @@ module ccc_tb;
       wait_quiet("one set from every lane");
       foreach (set_qps[i]) fill(qp_lane[set_qps[i]], set_qps[i], qp_type[set_qps[i]]);
       wait_quiet("final fills of the set");
+
+      // a freed address stays out of use while a slow fill read of it is outstanding
+      for (int round = 0; round < 2; round++) begin
+        int waited;
+        qp = new_qp(0);
+        spill(0, qp, 4'd0, 5);
+        wait_quiet("context for a slow fill read");
+        wait_idle("context for a slow fill read");
+        cycles(40);
+        read_latency[0] = 160;
+        read_latency[1] = 160;
+        fill(0, qp, 4'd0);
+        for (waited = 0; reads_open[0] == 0; waited++) begin
+          if (waited > 400) hang("slow fill read");
+          cycles(1);
+        end
+        spill(0, qp, 4'd0, 5);
+        for (int i = 0; i < 8; i++) spill(1 + i % 3, new_qp(1 + i % 3), 4'(i % 4), 5);
+        wait_quiet("allocations during a slow fill read");
+        read_latency[0] = 10;
+        read_latency[1] = 10;
+      end
+
+      // a fill of a queue pair never spilled, held back in the lane by slow table reads, then a spill of it
+      read_latency[0] = 120;
+      read_latency[1] = 120;
+      for (int n = 0; n < 4; n += 2) begin
+        for (int i = 0; i < 3; i++) fill(n, new_qp(n), 4'd0);
+        qp = new_qp(n);
+        fill(n, qp, 4'd1);
+        spill(n, qp, 4'd1, 2);
+      end
+      wait_quiet("fill held back before a spill");
+      read_latency[0] = 10;
+      read_latency[1] = 10;
+
+      // fill misses back to back on one lane with fast reads, while their queue pairs are spilled again
+      read_latency[0] = 3;
+      pairs.delete();
+      for (int i = 0; i < 12; i++) begin
+        qp = new_qp(1);
+        spill(1, qp, 4'(i % 4), 1 + i % 4);
+        pairs.push_back(qp);
+      end
+      wait_quiet("contexts for back-to-back misses");
+      wait_idle("contexts for back-to-back misses");
+      cycles(40);
+      foreach (pairs[i]) begin
+        fill(1, pairs[i], qp_type[pairs[i]]);
+        if (i % 3 == 2) spill(1, pairs[i - 2], qp_type[pairs[i - 2]], 1 + i % 4);
+        spill(0, new_qp(0), 4'(i % 4), 1 + i % 4);
+      end
+      wait_quiet("back-to-back misses");
+      read_latency[0] = 10;
+
+      // every lane in one set, with table write responses held now and then
+      traffic_stop = 0;
+      fork
+        random_traffic(4'hF, 5, 50, 50, 0, 9'h05A);
+      join_none
+      for (int round = 0; round < 8; round++) begin
+        hold_table_b = round % 2 == 0;
+        read_latency[round % 2] = 4 + 20 * (round % 3);
+        cycles(150);
+      end
+      hold_table_b = 0;
+      traffic_stop = 1;
+      cycles(2);
+      wait_quiet("one set from every lane at random");
+      quiet_models();
+      reorder[0] = 1;
+      reorder[1] = 1;
+      fill_everything("fills after one set at random");
 
       wait_idle("order");
       check_counters(0);
@@ -1571,7 +1673,7 @@ module ccc_tb;
       lite_access(0, REG_VERSION, 0, result);
       if (!result.done || result.response !== RESP_OKAY || result.data !== VERSION_VALUE)
         fail($sformatf("first register read after reset gave %h, response %b", result.data, result.response));
-      if (u_lite.address_edge > first_edge + 7)
+      if (u_lite.address_edge > first_edge + 19)
         fail($sformatf("AXI4-Lite read address taken %0d edges after reset", u_lite.address_edge - first_edge + 1));
       cycles(12);
       for (int n = 0; n < 4; n++) begin
@@ -1978,6 +2080,8 @@ module ccc_tb;
     // run: stacks
     task automatic run_stacks();
       logic [23:0] pool [4][$];
+      logic [23:0] class2_qps [$];
+      logic [23:0] class4_qps [$];
       logic [23:0] qp;
       logic [23:0] waiting [$];
       logic [31:0] value;
@@ -1990,8 +2094,27 @@ module ccc_tb;
       plan_memory();
       list_size[1] = 320;
       list_size[2] = 400;
+      list_size[4] = 6;
+      misaligned_at[4] = 2;
       list_size[6] = 8;
       setup(4);
+
+      // a misaligned address on the class 4 stack is dropped when it is popped
+      for (int i = 0; i < 5; i++) begin
+        qp = new_qp(1);
+        spill(1, qp, 4'd1, 4);
+        class4_qps.push_back(qp);
+      end
+      wait_quiet("class 4 contexts");
+      qp = new_qp(2);
+      spill(2, qp, 4'd2, 4);
+      cycles(300);
+      if (unwritten[2].size() != 1) fail("a class 4 image was written with the class 4 stack empty");
+      expect_irq_bits(4'b1100, 4'b1111, "misaligned class 4 address");
+      expect_error_info(2'd3, -1, 4, 1, 1, host_word(stack_base[4] + 8), "misaligned class 4 address");
+      spill(1, class4_qps[0], 4'd1, 1);
+      wait_quiet("class 4 after a free");
+      reg_write(REG_IRQ_STATUS, 32'hF);
 
       // class migration from 1 to 2 at full spill rate
       for (int n = 0; n < 4; n++) begin
@@ -2008,7 +2131,8 @@ module ccc_tb;
         for (int i = 0; i < pool[n].size(); i++) spill(n, pool[n][i], 4'(n), 2);
       end
       wait_spills_taken("migration to class 2");
-      rate = 100.0 * (spill_count[0] + spill_count[1] + spill_count[2] + spill_count[3] - spills_before) / (edge_count - started);
+      rate = 100.0 * CONTEXT_CYCLES * (spill_count[0] + spill_count[1] + spill_count[2] + spill_count[3] - spills_before) /
+             (4 * (edge_count - started));
       $display("FIGURE migration_rate_pct %0.1f", rate);
       wait_quiet("migration to class 2");
       check_stacks("after migration");
@@ -2060,7 +2184,11 @@ module ccc_tb;
       end
       if (held == 0) fail("256 frees of class 2 spilled no stack line");
       for (int n = 0; n < 4; n++) begin
-        for (int i = 0; i < 64; i++) spill(n, new_qp(n), 4'(n), 2);
+        for (int i = 0; i < 64; i++) begin
+          qp = new_qp(n);
+          spill(n, qp, 4'(n), 2);
+          class2_qps.push_back(qp);
+        end
       end
       cycles(600);
       hold_stack_b = 0;
@@ -2068,6 +2196,17 @@ module ccc_tb;
       wait_idle("stacks");
       check_stacks("stacks");
       check_counters(0);
+
+      // a stack spill with an error sets the class's STACK_ERROR bit
+      add_error(-1, KIND_STACK, 1, 0, '1, 0, RESP_SLVERR, 1);
+      foreach (class2_qps[i]) spill(qp_lane[class2_qps[i]], class2_qps[i], qp_type[class2_qps[i]], 3);
+      wait_quiet("frees of class 2 after a stack spill error", 6000);
+      if (errors_armed() != 0) fail("256 frees of class 2 spilled no stack line");
+      reg_expect(REG_STACK_ERROR, 32'h2, "STACK_ERROR after a failed stack spill of class 2");
+      reg_write(REG_STACK_ERROR, 32'h2);
+      reg_expect(REG_STACK_ERROR, 0, "STACK_ERROR after it is cleared");
+      wait_idle("stacks after a stack spill error");
+      check_stacks("stacks after a stack spill error", 2);
     endtask
 
   endclass

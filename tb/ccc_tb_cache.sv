@@ -26,9 +26,13 @@ module ccc_tb_cache
   int beat;
   int reset_edges;
   longint unsigned spill_beat_edge;
+  // input buffer and staging: a beat costs BEAT_CYCLES of an allowance that grows one a cycle up to eight beats
+  int spill_budget = 8 * BEAT_CYCLES;
   bit spill_seen;
   longint unsigned fill_beat_edge;
   bit fill_beat_seen;
+  // output and spare registers: data beats at one every BEAT_CYCLES, up to four ahead after a stall
+  int fill_budget = 4 * BEAT_CYCLES;
   longint unsigned fill_accepted;
   bit fill_seen;
   bit fill_waiting;
@@ -64,19 +68,22 @@ module ccc_tb_cache
     bit offer_fill;
     if (!rst_n) begin
       reset_edges++;
-      if (judging && reset_edges >= 4 && (spill_ready !== 0 || fillreq_ready !== 0))
+      if (judging && reset_edges >= RESET_ENTRY_EDGES && (spill_ready !== 0 || fillreq_ready !== 0))
         fail($sformatf("lane %0d: spill_ready %b fillreq_ready %b in reset", LANE, spill_ready, fillreq_ready));
       beat = 0;
       fill_seen = 0;
       spill_seen = 0;
+      spill_budget = 8 * BEAT_CYCLES;
       offer_spill = offer_in_reset[LANE] && spill_queue[LANE].size() > 0;
       offer_fill = offer_in_reset[LANE] && fill_queue[LANE].size() > 0;
     end else begin
       reset_edges = 0;
+      spill_budget = spill_budget >= 8 * BEAT_CYCLES ? 8 * BEAT_CYCLES : spill_budget + 1;
       if (judging && $isunknown({spill_ready, fillreq_ready}))
         fail($sformatf("lane %0d: spill_ready or fillreq_ready unknown", LANE));
       if (spill_valid && spill_ready === 1) begin
-        if (judging && spill_seen && edge_count - spill_beat_edge < BEAT_CYCLES) fast_spill_beats[LANE]++;
+        if (judging && spill_budget < BEAT_CYCLES) fast_spill_beats[LANE]++;
+        spill_budget = spill_budget < BEAT_CYCLES ? 0 : spill_budget - BEAT_CYCLES;
         spill_beat_edge = edge_count;
         spill_seen = 1;
         if (beat == 0) begin
@@ -136,17 +143,22 @@ module ccc_tb_cache
   always @(posedge clk) begin
     bit ready;
     if (!rst_n) begin
-      if (judging && reset_edges >= 4 && fill_valid !== 0) fail($sformatf("lane %0d: fill_valid high in reset", LANE));
+      if (judging && reset_edges >= RESET_ENTRY_EDGES && fill_valid !== 0) fail($sformatf("lane %0d: fill_valid high in reset", LANE));
       fill_waiting = 0;
       response_beats = 0;
       fill_beat_seen = 0;
+      fill_budget = 4 * BEAT_CYCLES;
       ready = 0;
     end else begin
+      fill_budget = fill_budget >= 4 * BEAT_CYCLES ? 4 * BEAT_CYCLES : fill_budget + 1;
       if (judging && $isunknown(fill_valid)) fail($sformatf("lane %0d: fill_valid unknown", LANE));
       if (fill_waiting && (fill_valid !== 1 || {fill_qp, fill_type, fill_status, fill_data} !== fill_seen_payload))
         fail($sformatf("lane %0d: fill beat changed or dropped before fill_ready", LANE));
       if (fill_valid === 1 && fill_ready) begin
-        if (judging && fill_beat_seen && edge_count - fill_beat_edge < BEAT_CYCLES) fast_fill_beats[LANE]++;
+        if (fill_status == STATUS_OK) begin
+          if (judging && fill_budget < BEAT_CYCLES) fast_fill_beats[LANE]++;
+          fill_budget = fill_budget < BEAT_CYCLES ? 0 : fill_budget - BEAT_CYCLES;
+        end
         fill_beat_edge = edge_count;
         fill_beat_seen = 1;
         if (response_beats == 0) begin

@@ -62,10 +62,10 @@ module ccc_tb_lite
     lite_edges = 0;
   end
 
-  // the reset reaches the outputs through its synchronizer, so the first three edges of a reset are not judged
+  // a reset reaches the outputs through its synchronizer, so the first three edges of a reset are not judged
   always @(posedge clk) begin
     core_reset_edges = rst_n ? 0 : core_reset_edges + 1;
-    if (judging && core_reset_edges >= 4 && {awready, wready, bvalid, arready, rvalid} !== '0)
+    if (judging && core_reset_edges >= RESET_ENTRY_EDGES && {awready, wready, bvalid, arready, rvalid} !== '0)
       fail($sformatf("lite: ready or valid high in core reset (aw %b w %b b %b ar %b r %b)", awready, wready, bvalid,
                      arready, rvalid));
   end
@@ -83,7 +83,7 @@ module ccc_tb_lite
     lite_reset_edges = lite_rst_n ? 0 : lite_reset_edges + 1;
 
     if (judging && core_reset_edges > 16) fail("lite: lite_clk_out still running 16 edges into a core reset");
-    if (judging && lite_reset_edges >= 3 && {seen_awready, seen_wready, seen_bvalid, seen_arready, seen_rvalid} !== '0)
+    if (judging && lite_reset_edges >= 4 && {seen_awready, seen_wready, seen_bvalid, seen_arready, seen_rvalid} !== '0)
       fail($sformatf("lite: ready or valid high in lite reset (aw %b w %b b %b ar %b r %b)", seen_awready, seen_wready,
                      seen_bvalid, seen_arready, seen_rvalid));
     if (judging && lite_rst_n && rst_n) begin

@@ -287,7 +287,7 @@ module ccc_tb_memory
     if (!rst_n) begin
       since_reset = 0;
       reset_edges++;
-      if (judging && reset_edges >= 4 && (awvalid !== 0 || wvalid !== 0 || arvalid !== 0 || bready !== 0 || rready !== 0))
+      if (judging && reset_edges >= RESET_ENTRY_EDGES && (awvalid !== 0 || wvalid !== 0 || arvalid !== 0 || bready !== 0 || rready !== 0))
         fail($sformatf("%s: valid or ready output high in reset (aw %b w %b ar %b b %b r %b)", name(), awvalid, wvalid,
                        arvalid, bready, rready));
       drop_all();

@@ -4,6 +4,8 @@ package ccc_tb_pkg;
   localparam int LANE_BYTES = 16;
   localparam int CONTEXT_CYCLES = 256 / LANE_BYTES;
   localparam int BEAT_CYCLES = 64 / LANE_BYTES;
+  // rst_n reaches the port registers through the synchronizer and two reset registers
+  localparam int RESET_ENTRY_EDGES = 6;
 
   typedef logic [511:0] beat_t;
   typedef logic [2047:0] context_t;
