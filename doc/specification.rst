@@ -1240,6 +1240,29 @@ ccc_top     ``lite_*``                           830 ps against       1,000 ps
 ccc_top     every other port                     290 ps               1,000 ps
 ==========  ===================================  ===================  =================
 
+Sizes
+-----
+
+The sizes below are counted after synthesis at full size, before scan
+insertion and repair. ``LANE_BYTES`` is 16, the width in its range whose lane
+is nearest the planned 60,000 cells (79,584 cells at 64 and 65,417 at 32).
+The allocator is twice its planned 45,000 cells, mainly because the free
+stacks keep head entries, two line registers and refill and spill state for
+each of the eight classes, and the plan's figure is corrected here. It is
+neither padded nor cut.
+
+==============  ==============  ==================  =========================================
+level           planned cells   synthesized cells   macros
+==============  ==============  ==================  =========================================
+``ccc_lane``    60,000          59,179              4 ``fakeram7_64x256``, 8 ``fakeregfile_64x64``
+``ccc_alloc``   45,000          90,300              16 ``fakeregfile_128x64``, 4 ``fakeram_256x64``
+``ccc_top``     30,000          30,399 own cells
+whole           315,000         357,415             68
+==============  ==============  ==================  =========================================
+
+The counts are those of commit 123e551, recorded in the run table with the
+widths that were tried.
+
 Floorplan
 ---------
 
