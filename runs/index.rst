@@ -1,0 +1,25 @@
+Runs
+====
+
+Each row is a run that decided something. WNS, TNS and hold are at the slow
+corner for setup and the fast or slow corner for hold as the stage reports
+it, in ps. Overflow and DRC count come from the router, and area is the
+design area at the last stage reached. A dash is a figure that the stage
+does not produce.
+
+===================  =======  =========  ==================  =======  =======  =====  ========  ===  ===========  =========================
+run                  commit   level      stage reached       WNS      TNS      hold   overflow  DRC  area (um2)   record
+===================  =======  =========  ==================  =======  =======  =====  ========  ===  ===========  =========================
+first synthesis      (tree)   all        synthesis           \-       \-       \-     \-        \-   \-           First synthesis
+widths 16, 32, 64    123e551  ccc_lane   synthesis           \-       \-       \-     \-        \-   17,937 (16)  First synthesis
+floorplan check      43e5331  ccc_lane   detailed placement  \-       \-       \-     \-        \-   \-           Floorplan check on bad inputs
+first placement      (tree)   ccc_lane   detailed placement  +19      0        \-     \-        \-   \-           Placed timing
+first placement      (tree)   ccc_alloc  detailed placement  -33.6    -942     \-     \-        \-   \-           Placed timing
+first placement      (tree)   ccc_top    detailed placement  -45.2    \-       \-     \-        \-   \-           Placed timing
+second placement     123e551  ccc_lane   detailed placement  +18.80   0        +12.8  \-        \-   20,405       Placed timing
+second placement     123e551  ccc_alloc  detailed placement  -24.69   -126.1   +23.2  \-        \-   22,988       Placed timing
+second placement     123e551  ccc_top    detailed placement  +32.98   0        +29.1  \-        \-   168,078      Placed timing
+===================  =======  =========  ==================  =======  =======  =====  ========  ===  ===========  =========================
+
+A commit of "(tree)" is a working tree ahead of the commits named in its
+record, whose logs were not kept.
