@@ -63,8 +63,10 @@ module ccc_lane_lines
   logic [LINES-1:0] release_line;
   logic [LINES-1:0] reserved_onehot;
   logic             reserve_spill;
+  logic             request_open;
+  logic             single_free;
 
-  // free line for the next spill, and for the next fill after it. a miss takes its line a cycle
+  // free lines for the next spill and the next fill. a miss takes its line a cycle
   // after the search, and the spill side waits out that cycle
   always_comb begin
     lowest_free = '0;
@@ -84,8 +86,12 @@ module ccc_lane_lines
     end
   end
 
-  assign reserve_spill = !line_avail && !reserve && |free;
-  assign fill_line_valid = line_avail && !line_take && !reserve && |free;
+  // a waiting fill request gets the last free line ahead of the compressor, because the
+  // writeback holds back the updates of its queue pair and of every spill after them
+  assign request_open = request_held && !pin_valid;
+  assign single_free = lowest_free == highest_free;
+  assign reserve_spill = !line_avail && !reserve && |free && !(request_open && single_free);
+  assign fill_line_valid = !reserve && |free;
   assign fill_line = highest_free;
   // a request in the register counts, whether it turns out a miss or a hit. the sum is a cycle
   // old, which only delays a line that was just freed
