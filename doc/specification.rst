@@ -253,9 +253,16 @@ lane therefore enters and leaves reset one cycle after its ``rst_n`` port.
 Lines
 ~~~~~
 
-A line is in one of the states below. One free line is always held for the
-compressor (``line_avail``, ``line_id``) before any fill may reserve one, and
-the line held does not change until the compressor takes it.
+A line is in one of the states below. A free line is held for the
+compressor (``line_avail``, ``line_id``), and the line held does not change
+until the compressor takes it. A missed fill reserves any other free line.
+While the request register holds a request that its search has not found to
+hit, the compressor takes a new line only when another line stays free, so
+the last free line goes to the request. The writeback holds back the updates
+of a waiting miss's queue pair, and every later update with them, so the
+spill lines taken after the miss are freed only once its lookup has left. If the
+compressor took every freed line first, those lines would fill the buffer
+and the lane would deadlock.
 
 ==============  =====================================================================
 state           meaning
@@ -1110,8 +1117,10 @@ The model needed the following rules, which the RTL must keep.
    last beat, even when the beats go to an image buffer. A MISS, TYPE or
    ERROR answer holds the line until the fill port takes it.
 
-The message model leaves out the beats of a spill, staging and the
-compressor pipeline, types and the TYPE status, size classes and
+The message model reserves a missed fill's line in the step in which the
+fill is accepted, so it has no miss that waits for a line while later spills
+take lines (see Lines). It also leaves out the beats of a spill, staging and
+the compressor pipeline, types and the TYPE status, size classes and
 alignment, write and read errors and failed entries, the pointer cache and
 the pointer table (the entry is always present), the other lanes, credits,
 the second image buffer, the free stacks in host memory, drain, resets and
