@@ -46,7 +46,8 @@ Review of the plan
        line and the two sides deadlock.
      - serious
      - Fills hold at most 14 lines, and a waiting spill gets the next free
-       line ahead of a new fill.
+       line ahead of a new fill, except the last free line while a missed
+       fill request waits (B1).
      - ``test=stall``
    * - R4
      - The edge count was one short, and an update read with four lookups
@@ -284,3 +285,28 @@ model, and both models pass with all of them.
      - A lookup or update is granted only while a miss entry is free for it
        after the compare stage's request has taken one.
      - ``test=order``
+
+Found by the testbench
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 34 15
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - B1
+     - A fill of queue pair A misses and waits in the lane's request
+       register for a line. The compressor takes each freed line for new
+       spills of A, and every pointer update of A is held while the fill of
+       A waits. All 16 lines end as spill lines waiting for updates that
+       never go out. The message model did not show it, because it reserves
+       a missed fill's line in the step that accepts the fill.
+     - serious
+     - While the request register holds a request that its search has not
+       found to hit, the compressor takes a new line only if another line
+       stays free, so the waiting fill always gets one.
+     - ``test=order`` (one set from every lane at random)
