@@ -22,20 +22,21 @@ sdc = ["constraints/ccc_lane.func.sdc"]
 name = "shift"
 sdc = ["constraints/ccc_lane.shift.sdc"]
 
-# port budgets of the partition, derived in the specification (Timing budgets)
+# port budgets of the partition, derived in the specification (Timing budgets):
+# the north ports carry 340 ps outside, every other port 625 ps
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
-input_ns = [0.0, 0.625]
-output_ns = [0.0, 0.625]
+input_ns = [0.0, 0.340]
+output_ns = [0.0, 0.340]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
 [[timing.port]]
-name = ["spill_*", "fillreq_*", "fill_*"]
+name = ["mem_*", "alc_*", "cfg_*", "drain", "idle", "lane_id*", "rst_n", "scan_*"]
 modes = ["func"]
-input_ns = [0.0, 0.340]
-output_ns = [0.0, 0.340]
+input_ns = [0.0, 0.625]
+output_ns = [0.0, 0.625]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
