@@ -53,4 +53,5 @@ $(addprefix picture-,$(LEVELS)): picture-%: place-%
 	+$(call level,$*) picture
 
 include tests/checks.mk
+include murphi/model.mk
 include ci.mk
