@@ -462,12 +462,14 @@ and returns one at the same rate on the fill port, which is 16 cycles at a
 ``LANE_BYTES`` of 16. Each memory port moves 64 bytes a cycle on each of its
 read and write channels, shared by its two lanes and the allocator, so the
 port caps its two lanes only where they offer more than that, which at a
-``LANE_BYTES`` of 16 never happens. A line is held for about 34 cycles of the
-lane's own pipeline plus the memory latency, and a lane needs about (34 +
-read latency + write-response latency) times ``LANE_BYTES``/256 lines for
-each direction at full rate. Full rate in both directions therefore holds
-while the read latency plus the write-response latency is at most 200
-cycles.
+``LANE_BYTES`` of 16 never happens. A spill holds its line through the
+lane's pipeline, the allocation, the write burst, the write response and the
+pointer update's acknowledgement, and a missed fill holds its line through
+the lookup and the read. The 16 lines therefore cap the lane's rate as the
+memory latency grows. Full rate in both directions holds at a read latency
+and write-response latency of 10 cycles each. At 100 cycles each the lines
+cap the lane at about 80% of full rate in the slower direction, which the
+testbench measures as ``lane_rate_slow_pct``.
 
 Measured figures
 ~~~~~~~~~~~~~~~~
