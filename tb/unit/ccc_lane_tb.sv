@@ -1,6 +1,11 @@
 module ccc_lane_tb;
   import ccc_pkg::*;
 
+  parameter int LANE_BYTES = 16;
+
+  localparam int BEAT_CYCLES = 64 / LANE_BYTES;
+  localparam int REQUEST_CYCLES = 256 / LANE_BYTES;
+
   logic clk = 1'b0;
   logic rst_n = 1'b0;
 
@@ -71,7 +76,7 @@ module ccc_lane_tb;
   logic [31:0]  cfg_rdata;
   logic         cfg_busy;
 
-  ccc_lane #(.LANE_BYTES(64)) dut (.*, .scan_en(1'b0), .scan_in(8'h00));
+  ccc_lane #(.LANE_BYTES(LANE_BYTES)) dut (.*, .scan_en(1'b0), .scan_in(8'h00));
 
   localparam logic [26:0] IMAGE_BASE = 27'h5a5a5a5;
 
@@ -99,6 +104,13 @@ module ccc_lane_tb;
   int          pinned_acked;
   longint      accept_cycle [logic [23:0]];
   longint      lookup_edges;
+  bit          sparse_contexts;
+
+  // interface rates: allowances over the input buffer and staging, and over the output and spare registers
+  int          spill_allowance;
+  int          fill_allowance;
+  longint      last_request;
+  bit          request_seen;
 
   typedef struct {
     logic          spill_ready;
@@ -237,7 +249,7 @@ module ccc_lane_tb;
     int density;
     value = '0;
     for (int b = 0; b < 4; b++) begin
-      density = $urandom_range(3);
+      density = sparse_contexts ? 1 : $urandom_range(3);
       for (int k = 0; k < 64; k++) begin
         if ($urandom_range(99) < density * 30) begin
           value[512*b + 8*k +: 8] = 8'($urandom_range(255, 1));
@@ -273,6 +285,9 @@ module ccc_lane_tb;
       alc_found_valid <= 1'b0;
       alc_update_credit <= 1'b0;
       alc_ack_valid <= 1'b0;
+      spill_allowance = 8 * BEAT_CYCLES;
+      fill_allowance = 4 * BEAT_CYCLES;
+      request_seen = 1'b0;
     end else begin
       memory_step();
       allocator_step();
@@ -543,7 +558,12 @@ module ccc_lane_tb;
 
   task automatic spill_step();
     version_t version;
+    spill_allowance = spill_allowance >= 8 * BEAT_CYCLES ? 8 * BEAT_CYCLES : spill_allowance + 1;
     if (spill_valid && seen.spill_ready) begin
+      if (spill_allowance < BEAT_CYCLES) begin
+        fail($sformatf("spill beat beyond eight ahead of one every %0d cycles", BEAT_CYCLES));
+      end
+      spill_allowance = spill_allowance < BEAT_CYCLES ? 0 : spill_allowance - BEAT_CYCLES;
       if (drain_watch && spill_beat == 0) begin
         drain_spills++;
       end
@@ -574,7 +594,7 @@ module ccc_lane_tb;
         spill_active = 1'b1;
         spill_valid <= 1'b1;
         spill_qp <= directed_spills.size() > 0 ? directed_spills.pop_front() : qp_pool[$urandom_range(qp_pool.size() - 1)];
-        spill_type <= 4'($urandom_range(13));
+        spill_type <= 4'($urandom_range(sparse_contexts ? TYPES - 1 : 13));
         spill_data <= spill_context[511:0];
       end
     end
@@ -584,6 +604,11 @@ module ccc_lane_tb;
     expect_t expectation;
     logic [23:0] qp;
     if (fillreq_valid && seen.fillreq_ready) begin
+      if (request_seen && cycle - last_request < REQUEST_CYCLES) begin
+        fail($sformatf("fill request accepted %0d cycles after the one before", cycle - last_request));
+      end
+      last_request = cycle;
+      request_seen = 1'b1;
       expectation.valid = latest.exists(fillreq_qp);
       expectation.version = expectation.valid ? latest[fillreq_qp] : -1;
       expectation.type_code = fillreq_type;
@@ -622,6 +647,13 @@ module ccc_lane_tb;
     version_t version;
     bit ok_allowed;
     bit error_allowed;
+    fill_allowance = fill_allowance >= 4 * BEAT_CYCLES ? 4 * BEAT_CYCLES : fill_allowance + 1;
+    if (seen.fill_valid && fill_ready && seen.fill_status == FILL_OK) begin
+      if (fill_allowance < BEAT_CYCLES) begin
+        fail($sformatf("fill data beat beyond four ahead of one every %0d cycles", BEAT_CYCLES));
+      end
+      fill_allowance = fill_allowance < BEAT_CYCLES ? 0 : fill_allowance - BEAT_CYCLES;
+    end
     if (seen.fill_valid && fill_ready) begin
       if (!open_fill.exists(seen.fill_qp)) begin
         fail($sformatf("fill response for queue pair %h that has no request", seen.fill_qp));
@@ -723,12 +755,27 @@ module ccc_lane_tb;
     end
   endtask
 
-  task automatic setup();
+  // every beat of every type's template set to one repeated word
+  task automatic write_templates(input logic [31:0] word);
+    for (int j = 0; j < 16; j++) begin
+      cfg_write_word(16'h1000 + 16'(4 * j), word);
+    end
+    for (int t = 0; t < TYPES; t++) begin
+      for (int b = 0; b < 4; b++) begin
+        cfg_write_word(16'h1040, 32'(16 * b + t));
+      end
+    end
+  endtask
+
+  task automatic setup(input bit with_templates = 1'b1);
     for (int t = 0; t < TYPES; t++) begin
       cfg_write_word(16'h1080 + 16'(8 * t), 32'hffff_ffff);
       cfg_write_word(16'h1084 + 16'(8 * t), 32'hffff_ffff);
     end
     cfg_write_word(16'h0014, 32'(IMAGE_BASE));
+    if (with_templates) begin
+      write_templates(32'h0);
+    end
   endtask
 
   task automatic reset_lane();
@@ -774,7 +821,6 @@ module ccc_lane_tb;
     fills_ok = 0;
     rst_n = 1'b1;
     repeat (2) @(negedge clk);
-    setup();
   endtask
 
   // wait until every fill is answered and the lane is idle
@@ -811,7 +857,7 @@ module ccc_lane_tb;
     for (int i = 0; i < 17; i++) begin
       directed_fills.push_back(24'h100000 + 24'(i * 977));
     end
-    repeat (300) @(negedge clk);
+    repeat (17 * REQUEST_CYCLES + 100) @(negedge clk);
     if (fills_sent != 16) begin
       fail($sformatf("%0d of 17 fill requests accepted, expected 16", fills_sent));
     end
@@ -871,6 +917,38 @@ module ccc_lane_tb;
       @(negedge clk);
     end
     settle(5000);
+  endtask
+
+  // sparse contexts compress against the zero templates that reset leaves, so none is stored raw
+  task automatic check_sparse_spills(input string when);
+    logic [31:0] raw;
+    bit answered;
+    sparse_contexts = 1'b1;
+    for (int i = 0; i < 4; i++) begin
+      directed_spills.push_back(24'h400000 + 24'(i));
+    end
+    settle(2000);
+    for (int i = 0; i < 4; i++) begin
+      directed_fills.push_back(24'h400000 + 24'(i));
+    end
+    repeat (4 * REQUEST_CYCLES + 20) @(negedge clk);
+    settle(2000);
+    sparse_contexts = 1'b0;
+    cfg_read(16'h020c, raw, answered);
+    if (raw !== 32'h0 || fills_ok != 4) begin
+      fail($sformatf("%s: RAW_SPILLS %h and %0d of 4 fills with data, templates not zero", when, raw, fills_ok));
+    end
+  endtask
+
+  // templates and masks are zero after reset, from power-up and after earlier writes
+  task automatic run_reset_templates();
+    check_sparse_spills("after power-up");
+    reset_lane();
+    write_templates(32'ha5a5_a5a5);
+    reset_lane();
+    expect_read(16'h1080, 32'h0, 1'b1);
+    setup(1'b0);
+    check_sparse_spills("after template writes and a reset");
   endtask
 
   // drain stops new spills and fill requests, and the lane goes idle
@@ -953,9 +1031,10 @@ module ccc_lane_tb;
     setup();
   endtask
 
-  task automatic begin_test(input string name);
+  task automatic begin_test(input string name, input bit with_templates = 1'b1);
     test_name = name;
     reset_lane();
+    setup(with_templates);
     read_latency = 10;
     write_latency = 10;
     lookup_latency = 4;
@@ -985,6 +1064,12 @@ module ccc_lane_tb;
     cfg_valid = 1'b0;
     for (int i = 0; i < 12; i++) begin
       qp_pool.push_back(24'($urandom()));
+    end
+
+    if (test == "all" || test == "reset_templates") begin
+      begin_test("reset_templates", 1'b0);
+      run_reset_templates();
+      check_counters(1'b0);
     end
 
     if (test == "all" || test == "config") begin
