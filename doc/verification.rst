@@ -1,6 +1,85 @@
 Gouveia-CCC verification
 ========================
 
+Testbench
+---------
+
+The self-checking testbench ``ccc_tb`` drives ``ccc_top`` at its ports and
+was written from the interface and this specification, apart from the RTL.
+The sign-off command builds it in Verilator from ``designs/ccc_top.json``
+and runs it once for each of the twelve runs below, at the 833.3 ps period.
+A run passes when it prints ``BENCH PASS`` as its last line. Each run has a
+watchdog of 30,000 to 40,000 edges. The same bench serves the sign-off
+configurations of the two partitions, whose RTL it holds inside the top.
+
+The bench contains these models:
+
+==========================  ==============================================================
+model                       behaviour
+==========================  ==============================================================
+host memory (two)           AXI4 slave of each memory port, with set read and write
+                            latency, reordering of responses across IDs, interleaved
+                            read data, held table and stack write responses, and
+                            SLVERR or DECERR on chosen transfers of each kind (fill
+                            read, image write, table entry, stack line)
+context cache (four)        spill and fill-request drivers and a fill-port receiver
+                            with random ready, checking rates, resets and payload
+                            stability
+AXI4-Lite master            register reads and writes on ``lite_clk_out``, resets of
+                            either domain in mid-transaction
+scoreboard                  the reference rules of the interface (newest spill of a
+                            queue pair, status, raw and compressed images byte by
+                            byte in host memory, counters, stack contents)
+==========================  ==============================================================
+
+=============  ===========================================================================
+run            content
+=============  ===========================================================================
+directed       registers, templates, masks, each fill status, each size class
+vectors        64 contexts from ``tests/cases/compress_vectors.hex``, which the
+               reference model wrote, compared with the model's images
+random         random spills and fills on all lanes (seed 1)
+errors         error responses on every channel and kind of transfer (R7, S4), a
+               table write error
+order          ordering cases of the interface's table (R8, S6, M1 to M3, M5 to
+               M8, B1), a slow fill read of a freed address, one set from every
+               lane at random
+stall          fill-port stalls across the update acknowledgement (R2), sixteen fill
+               misses with fill ready low (R3), interleaved read data and hit
+               pinning (S1, S2, M4)
+reset_core     ``rst_n`` in mid-traffic with bursts half sent, accesses in the first
+               cycle after it (R6, S3)
+reset_lite     ``lite_rst_n`` alone in mid-transaction
+drain          drain, then reset, then the stored contexts read back (R6)
+fillhit        fill-hit latency, isolated and with four lanes on one bank (R4)
+workload       sustained traffic for ``lane_rate_pct``, ``lane_rate_slow_pct`` and
+               ``port_rate_pct`` (R1, R14)
+stacks         class migration at full spill rate (R5), a stack spill then a refill
+               of the same line (R8), a misaligned stack address (R12), stack
+               empty and full, a stack spill error
+=============  ===========================================================================
+
+Results
+~~~~~~~
+
+At commit ab5fc99 all twelve runs pass, in 57 s together with three jobs,
+and print the figures below (``signoff run signoff/ccc_top.toml --only
+bench``).
+
+=========================  ======  ========
+figure                     goal    measured
+=========================  ======  ========
+``lane_rate_pct``          >= 95   96.8
+``port_rate_pct``          >= 90   100.0
+``fill_hit_cycles``        <= 9    9
+``lane_rate_slow_pct``             81.6
+``migration_rate_pct``             101.7
+=========================  ======  ========
+
+The run ``order`` found the line deadlock B1 of the design review, which the
+message model had not shown. The unit benches under ``tb/unit`` are not part
+of sign-off.
+
 Reset and scan checks
 ---------------------
 
