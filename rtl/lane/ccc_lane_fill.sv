@@ -413,8 +413,8 @@ module ccc_lane_fill #(
   if (CHUNKS == 1) begin : g_whole
     assign beat_data = restore_status_only ? 512'd0 : restored;
   end else begin : g_chunked
-    logic [511:0] assembled;
-    logic         assembled_gated_clk;
+    logic [511-8*LANE_BYTES:0] assembled;
+    logic                      assembled_gated_clk;
 
     ccc_icg u_gate (
       .clk     (clk),
@@ -423,13 +423,18 @@ module ccc_lane_fill #(
       .gclk    (assembled_gated_clk)
     );
 
+    // each chunk has its own fixed slice. a slice at a variable offset comes
+    // back from Yosys as a select below bit zero, which Verilator misreads.
     always_ff @(posedge assembled_gated_clk) begin
-      assembled[8*LANE_BYTES*restore_chunk +: 8*LANE_BYTES] <= restored;
+      for (int c = 0; c < CHUNKS - 1; c++) begin
+        if (restore_chunk == CHUNK_BITS'(c)) begin
+          assembled[8*LANE_BYTES*c +: 8*LANE_BYTES] <= restored;
+        end
+      end
     end
 
     always_comb begin
-      beat_data = assembled;
-      beat_data[511 -: 8*LANE_BYTES] = restored;
+      beat_data = {restored, assembled};
       if (restore_status_only) begin
         beat_data = '0;
       end
