@@ -149,7 +149,8 @@ $(L)/placed.png: $(L)/placed.def flow/picture.tcl
 # equivalence of the last netlist of the flow with the RTL, scan held off
 
 EQUIV_DIR = $(L)/equivalence
-EQUIV_LIBS = $(LIBS_SS) $(MACRO_LIBS)
+# the checker runs inside its own folder and refuses links, so libraries go by real path
+EQUIV_LIBS = $(LIBS_SS) $(realpath $(MACRO_LIBS))
 
 .PHONY: equivalence
 equivalence: $(EQUIV_DIR)/job.yaml $(EQUIV_DIR)/in/ref.v $(EQUIV_DIR)/in/net.v
