@@ -158,7 +158,7 @@ equivalence: $(EQUIV_DIR)/job.yaml $(EQUIV_DIR)/in/ref.v $(EQUIV_DIR)/in/net.v
 	cp -r $(L)/synth/stages $(EQUIV_DIR)/in/stages
 	$(call run_equiv,$(EQUIV_DIR))
 
-$(EQUIV_DIR)/job.yaml: $(EQUIV_JOB) $(L)/synth/inputs.key
+$(EQUIV_DIR)/job.yaml: $(EQUIV_JOB) $(L)/synth/inputs.key FORCE
 	@mkdir -p $(@D)/in
 	@$(call write_equiv_job,$(EQUIV_LIBS),$@)
 
