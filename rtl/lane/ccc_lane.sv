@@ -107,6 +107,7 @@ module ccc_lane
   logic         tmpl_fill_done;
   logic [5:0]   tmpl_addr;
   logic [511:0] tmpl_data;
+  logic         tmpl_ready;
   logic         count_spill;
   logic         count_raw;
   logic         count_fill;
@@ -134,8 +135,14 @@ module ccc_lane
     .tmpl_fill_valid  (tmpl_fill_valid),
     .tmpl_fill_done   (tmpl_fill_done),
     .tmpl_addr        (tmpl_addr),
-    .tmpl_data        (tmpl_data)
+    .tmpl_data        (tmpl_data),
+    .tmpl_ready       (tmpl_ready)
   );
+
+  // the north ports stay closed while the templates are cleared after reset
+  logic north_hold;
+
+  assign north_hold = drain_q || !tmpl_ready;
 
   // compressor
   logic         line_avail;
@@ -162,7 +169,7 @@ module ccc_lane
     .spill_qp      (spill_qp),
     .spill_type    (spill_type),
     .spill_data    (spill_data),
-    .drain         (drain_q),
+    .drain         (north_hold),
     .field_masks   (field_masks),
     .tmpl_wr_valid (tmpl_spill_valid),
     .tmpl_wr_addr  (tmpl_addr),
@@ -316,7 +323,7 @@ module ccc_lane
   ccc_lane_fillreq #(.LANE_BYTES(LANE_BYTES)) u_fillreq (
     .clk               (clk),
     .rst_n             (local_rst_n),
-    .drain             (drain_q),
+    .drain             (north_hold),
     .fillreq_valid     (fillreq_valid),
     .fillreq_ready     (fillreq_ready),
     .fillreq_qp        (fillreq_qp),

@@ -26,7 +26,8 @@ module ccc_lane_config
   output logic         tmpl_fill_valid,
   input  logic         tmpl_fill_done,
   output logic [5:0]   tmpl_addr,
-  output logic [511:0] tmpl_data
+  output logic [511:0] tmpl_data,
+  output logic         tmpl_ready
 );
 
   localparam logic [13:0] ADDR_IMAGE_BASE = 14'h0005;
@@ -112,13 +113,17 @@ module ccc_lane_config
     end
   end
 
-  // writes take effect a cycle after the decode, still ahead of the next request
+  // writes take effect a cycle after the decode, still ahead of the next request. a template
+  // write that arrives while the templates are cleared after reset is held until the clear ends
   logic        write_field_mask;
   logic        write_image_base;
   logic        write_template_data;
   logic        write_template;
   logic [4:0]  write_index;
   logic [31:0] write_data;
+  logic        write_held;
+
+  assign write_held = (write_template_data || write_template) && !tmpl_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -129,14 +134,17 @@ module ccc_lane_config
     end else begin
       write_field_mask <= request_valid && request_write && hit_field_mask;
       write_image_base <= request_valid && request_write && hit_image_base;
-      write_template_data <= request_valid && request_write && hit_template_data;
-      write_template <= request_valid && request_write && hit_template_write && template_type_ok;
+      write_template_data <= (request_valid && request_write && hit_template_data) || (write_template_data && !tmpl_ready);
+      write_template <= (request_valid && request_write && hit_template_write && template_type_ok)
+        || (write_template && !tmpl_ready);
     end
   end
 
   always_ff @(posedge clk) begin
-    write_index <= request_addr[4:0];
-    write_data <= request_wdata;
+    if (!write_held) begin
+      write_index <= request_addr[4:0];
+      write_data <= request_wdata;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -155,31 +163,54 @@ module ccc_lane_config
     end
   end
 
+  // the staging register is held at zero during the clear
   always_ff @(posedge clk) begin
     for (int j = 0; j < 16; j++) begin
-      if (write_template_data && write_index[3:0] == 4'(j)) begin
-        tmpl_data[32*j +: 32] <= write_data;
+      if (!tmpl_ready || (write_template_data && write_index[3:0] == 4'(j))) begin
+        tmpl_data[32*j +: 32] <= write_data & {32{tmpl_ready}};
+      end
+    end
+  end
+
+  // template clear after reset, one word of both copies every two cycles. the address
+  // starts at 63 so that the first step wraps to word 0, and the last word is 47.
+  logic template_start;
+  logic copies_free;
+  logic clear_step;
+  logic clear_issue;
+
+  assign template_start = write_template && tmpl_ready;
+  assign copies_free = (!tmpl_spill_valid || tmpl_spill_done) && (!tmpl_fill_valid || tmpl_fill_done);
+  assign clear_step = !tmpl_ready && copies_free;
+  assign clear_issue = clear_step && tmpl_addr != 6'd47;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tmpl_ready <= 1'b0;
+      tmpl_addr <= 6'd63;
+    end else begin
+      if (clear_step && tmpl_addr == 6'd47) begin
+        tmpl_ready <= 1'b1;
+      end
+      if (clear_issue) begin
+        tmpl_addr <= tmpl_addr + 6'd1;
+      end else if (template_start) begin
+        tmpl_addr <= {write_data[3:0], write_data[5:4]};
       end
     end
   end
 
   // template write to both copies, busy from the second cycle after the request
   always_ff @(posedge clk) begin
-    if (write_template) begin
-      tmpl_addr <= {write_data[3:0], write_data[5:4]};
-    end
-  end
-
-  always_ff @(posedge clk) begin
     if (!rst_n) begin
       tmpl_spill_valid <= 1'b0;
       tmpl_fill_valid <= 1'b0;
       cfg_busy <= 1'b0;
     end else begin
-      tmpl_spill_valid <= write_template || (tmpl_spill_valid && !tmpl_spill_done);
-      tmpl_fill_valid <= write_template || (tmpl_fill_valid && !tmpl_fill_done);
+      tmpl_spill_valid <= template_start || clear_issue || (tmpl_spill_valid && !tmpl_spill_done);
+      tmpl_fill_valid <= template_start || clear_issue || (tmpl_fill_valid && !tmpl_fill_done);
       cfg_busy <= (request_valid && request_write && hit_template_write && template_type_ok) || write_template
-        || (tmpl_spill_valid && !tmpl_spill_done) || (tmpl_fill_valid && !tmpl_fill_done);
+        || !tmpl_ready || (tmpl_spill_valid && !tmpl_spill_done) || (tmpl_fill_valid && !tmpl_fill_done);
     end
   end
 
