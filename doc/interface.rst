@@ -326,6 +326,14 @@ the time, so software must not change a type's template or field mask while
 contexts of that type are stored. Templates and masks are zero after
 ``rst_n``.
 
+After each reset every lane writes zero into the 48 template words of both
+its copies, which takes 97 cycles. The lane accepts no spill beat or fill
+request until the clear is done. A write to ``TEMPLATE_DATA`` or
+``TEMPLATE_WRITE`` that reaches the lanes during the clear is applied after
+it. Every write outside the top window, and every write of ``IMAGE_BASE``,
+``TABLE_BASE_LO`` or ``TABLE_BASE_HI``, gets its response only once the
+clear has ended.
+
 Memory setup
 ------------
 
@@ -440,10 +448,11 @@ it is released, no port accepts a transfer. From the sixth rising edge of
 ``clk`` after ``rst_n`` falls, every ready and valid output is low,
 ``bready`` and ``rready`` included, and the AXI4-Lite port accepts nothing,
 because the reset passes through the synchronizer and two reset registers
-before it reaches the port registers. The north and south ports are ready
-again by the eighth rising edge of ``clk`` after ``rst_n`` rises. The
-AXI4-Lite port is ready again by the twentieth, because its domain is held
-in reset until ``lite_clk`` has run for two of its own cycles.
+before it reaches the port registers. The south ports are ready again by
+the eighth rising edge of ``clk`` after ``rst_n`` rises, and the north ports
+by the 102nd, once the lanes have cleared their templates. The AXI4-Lite
+port is ready again by the twentieth, because its domain is held in reset
+until ``lite_clk`` has run for two of its own cycles.
 
 ``lite_clk_out`` stops low a few cycles after ``rst_n`` is asserted, once
 the AXI4-Lite interface has been reset with the core, and starts again with

@@ -104,7 +104,7 @@ port                       dir    bits   meaning
 ``cfg_wdata``              in     32
 ``cfg_rvalid``             out    1      read data, two cycles after the request
 ``cfg_rdata``              out    32
-``cfg_busy``               out    1      a template write is not yet applied
+``cfg_busy``               out    1      a template write or the template clear is not done
 =========================  =====  =====  ====================================================
 
 ``alc_found_valid`` for status OK reaches the lane before the first beat
@@ -242,7 +242,7 @@ unit                      function
 ``ccc_lane_copy``         copies from a line into an image buffer, the image-buffer port
 ``ccc_lane_buffer``       eight ``ccc_rf_64x64``, write and read arbitration
 ``ccc_lane_writeback``    address request, AW, W, B, pointer update and acknowledgement
-``ccc_lane_config``       configuration bus, field masks, template staging, counters
+``ccc_lane_config``       configuration bus, field masks, template staging and clear, counters
 ``ccc_credit``            credit counter of one channel, in ``rtl/common``
 ========================  ======================================================================
 
@@ -362,6 +362,21 @@ A ``TEMPLATE_WRITE`` of a type below 12 raises ``cfg_busy`` in the second
 cycle after the request and holds it until both template copies have
 signalled ``tmpl_wr_done``. ``FILL_HITS`` counts fills answered from a line,
 TYPE answers included. The counters count one cycle after their events.
+
+After reset the configuration unit clears both template copies before the
+lane takes any traffic. It writes zero into words 0 to 47 through the
+handshake that a ``TEMPLATE_WRITE`` uses, and steps to the next word once
+both copies have signalled ``tmpl_wr_done``. With both copies idle that is
+one word every two cycles, and ``tmpl_ready`` rises at the 97th edge after
+the lane leaves reset. The staging register is held at zero during the clear,
+so it is also zero after reset. Until ``tmpl_ready`` rises, ``cfg_busy`` is
+high and the compressor and the fill-request register are held as by
+``drain``, so ``spill_ready`` and ``fillreq_ready`` rise one cycle after
+``tmpl_ready``. A ``TEMPLATE_DATA`` or ``TEMPLATE_WRITE`` request that is
+decoded during the clear stays in the write register, with its index and
+data, and is applied in the cycle in which ``tmpl_ready`` rises. No other
+request can arrive meanwhile, because the top waits for ``cfg_busy`` to fall
+before it ends a write.
 
 Pointer cache
 -------------
