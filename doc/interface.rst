@@ -245,23 +245,25 @@ ignored, and every write writes the whole register.
 Top window, 0x0000 to 0x00FF
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-=========  ================  ======  ===========================================================
-address    name              access  fields
-=========  ================  ======  ===========================================================
-0x0000     ``VERSION``       RO      0x4343_0100
-0x0004     ``CONTROL``       RW      bit 0 ``DRAIN``
-0x0008     ``STATUS``        RO      bit 0 ``IDLE``, bit 1 ``DRAINED``
-0x000C     ``IRQ_STATUS``    W1C     bit 0 ``WRITE_ERROR``, bit 1 ``READ_ERROR``, bit 2
-                                     ``MISALIGNED``, bit 3 ``STACK_EMPTY``
-0x0010     ``IRQ_ENABLE``    RW      bits 3:0, as ``IRQ_STATUS``
-0x0014     ``IMAGE_BASE``    RW      bits 26:0, address bits 63:37 of every image
-0x0018     ``TABLE_BASE_LO`` RW      bits 31:6, address bits 31:6 of the pointer table
-0x001C     ``TABLE_BASE_HI`` RW      address bits 63:32 of the pointer table
-=========  ================  ======  ===========================================================
+=========  ===================  ======  ===========================================================
+address    name                 access  fields
+=========  ===================  ======  ===========================================================
+0x0000     ``VERSION``          RO      0x4343_0100
+0x0004     ``CONTROL``          RW      bit 0 ``DRAIN``
+0x0008     ``STATUS``           RO      bit 0 ``IDLE``, bit 1 ``DRAINED``
+0x000C     ``IRQ_STATUS``       W1C     bit 0 ``WRITE_ERROR``, bit 1 ``READ_ERROR``, bit 2
+                                        ``MISALIGNED``, bit 3 ``STACK_EMPTY``
+0x0010     ``IRQ_ENABLE``       RW      bits 3:0, as ``IRQ_STATUS``
+0x0014     ``IMAGE_BASE``       RW      bits 26:0, address bits 63:37 of every image
+0x0018     ``TABLE_BASE_LO``    RW      bits 31:6, address bits 31:6 of the pointer table
+0x001C     ``TABLE_BASE_HI``    RW      address bits 63:32 of the pointer table
+=========  ===================  ======  ===========================================================
 
 ``lite_irq`` is high while any bit of ``IRQ_STATUS`` and ``IRQ_ENABLE`` are
 both set. ``IDLE`` is set when no spill or fill is in progress in any lane,
 no burst is outstanding on either port and no request is in the allocator.
+It does not wait for the template clear that follows ``rst_n``, during which
+the north ports are not ready.
 ``DRAINED`` is set when ``DRAIN`` is set, ``IDLE`` is set, every dirty pointer
 entry has been written to the table and every free-stack window has been
 spilled to host memory. While ``DRAIN`` is set, the lanes accept no new
@@ -450,7 +452,7 @@ it is released, no port accepts a transfer. From the sixth rising edge of
 because the reset passes through the synchronizer and two reset registers
 before it reaches the port registers. The south ports are ready again by
 the eighth rising edge of ``clk`` after ``rst_n`` rises, and the north ports
-by the 102nd, once the lanes have cleared their templates. The AXI4-Lite
+by the 104th, once the lanes have cleared their templates. The AXI4-Lite
 port is ready again by the twentieth, because its domain is held in reset
 until ``lite_clk`` has run for two of its own cycles.
 

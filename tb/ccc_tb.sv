@@ -1675,16 +1675,20 @@ module ccc_tb;
         fail($sformatf("first register read after reset gave %h, response %b", result.data, result.response));
       if (u_lite.address_edge > first_edge + 19)
         fail($sformatf("AXI4-Lite read address taken %0d edges after reset", u_lite.address_edge - first_edge + 1));
-      cycles(12);
+      // the north ports wait for the lanes' template clear
+      while (edge_count < first_edge + 110) cycles(1);
       for (int n = 0; n < 4; n++) begin
         offer_in_reset[n] = 0;
-        if (spill_start_edge[n] < first_edge || spill_start_edge[n] > first_edge + 7)
+        if (spill_start_edge[n] < first_edge || spill_start_edge[n] > first_edge + 103)
           fail($sformatf("lane %0d: spill offered through reset taken at edge %0d, reset ended before edge %0d", n,
                          spill_start_edge[n], first_edge));
-        if (fillreq_edge[n] < first_edge || fillreq_edge[n] > first_edge + 7)
+        if (fillreq_edge[n] < first_edge || fillreq_edge[n] > first_edge + 103)
           fail($sformatf("lane %0d: fill request offered through reset taken at edge %0d, reset ended before edge %0d", n,
                          fillreq_edge[n], first_edge));
       end
+
+      // the fills offered through reset read the table at base 0 before software sets it up
+      cycles(100);
 
       // software sets the block up again, and traffic must be right
       plan_memory();
