@@ -46,3 +46,31 @@ SCAN_FIRST_PORT = 40
 SETUP_MARGIN = 0
 HELD_PORTS = scan_en scan_mode
 8_repair_settings = SETUP_MARGIN HELD_PORTS
+
+# clock tree, the H-tree and the trees below the top's own two taps, as the
+# specification derives them (Clocking)
+CTS_TCL = flow/10_cts_top.tcl
+HTREE_CELL = BUFx12f_ASAP7_75t_SL
+HTREE_SEGMENT = 95
+HTREE_LAYERS = M6-M7
+HTREE_MATCH = 1
+LITE_STAGES = 12
+CTS_BUFFERS = BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+CTS_MAX_SKEW = 30
+CTS_HOLD_MARGIN = 0
+10_cts_files = flow/htree.tcl $(PNR_HOOKS)/htree_routing.tcl $(PNR_HOOKS)/top_clock_trees.tcl
+10_cts_settings = HTREE_CELL HTREE_SEGMENT HTREE_LAYERS HTREE_MATCH LITE_STAGES CTS_BUFFERS CTS_MAX_SKEW \
+  SETUP_MARGIN CTS_HOLD_MARGIN
+export HTREE_CELL HTREE_SEGMENT HTREE_LAYERS HTREE_MATCH LITE_STAGES CTS_BUFFERS CTS_MAX_SKEW CTS_HOLD_MARGIN PNR_HOOKS
+
+# tap report of the clock stage, one session a corner
+TAP_CORNERS = ss ff
+.PHONY: taps
+taps: $(foreach corner,$(TAP_CORNERS),$(BUILD_DIR)/ccc_top/reports/taps_$(corner).txt)
+
+$(BUILD_DIR)/ccc_top/reports/taps_%.txt: $(BUILD_DIR)/ccc_top/layout/10_cts.odb flow/tap_report.tcl \
+  $(PNR_HOOKS)/repair_settings.tcl
+	@INPUT=$< OUTPUT=$@ CORNER=$* CORNER_LIBS="$($*_libs)" BUILD_DIR=$(BUILD_DIR) \
+	  $(call run_pnr,flow/tap_report.tcl) > $(@:.txt=.log) 2>&1; \
+	  status=$$?; cat $@ 2>/dev/null || tail -5 $(@:.txt=.log); \
+	  if [ $$status -ne 0 ]; then rm -f $@; exit 1; fi

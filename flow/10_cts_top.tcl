@@ -1,0 +1,70 @@
+source $::env(FLOW_DIR)/open.tcl
+source $::env(PNR_HOOKS)/repair_settings.tcl
+source $::env(FLOW_DIR)/reports.tcl
+
+# H-tree, divider and lite_clk branch
+source $::env(FLOW_DIR)/htree.tcl
+detailed_placement
+
+# nets behind the clock gates
+set gated_nets {}
+set waiting [list $top_net $lite_tap_net]
+while {[llength $waiting]} {
+  set net [lindex $waiting 0]
+  set waiting [lrange $waiting 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm getIoType] eq "INPUT" && [get_property [get_cells [$inst getName]] is_clock_gate]} {
+      set gated [[$inst findITerm GCLK] getNet]
+      lappend gated_nets [$gated getName]
+      lappend waiting $gated
+    }
+  }
+}
+
+# The trees are built with the slow corner alone. With both corners loaded
+# the tree builder balanced neither, with 51 ps of skew at SS and 63 ps at FF
+# against 21 ps and 27 ps.
+source $::env(PNR_HOOKS)/top_clock_trees.tcl
+report_cts -out_file $::env(REPORTS)/cts.txt
+
+# the fast corner and the shift mode join for the repairs
+foreach lib $::env(LIBS_FF) {
+  read_liberty $lib
+}
+set_mode func
+set_mode shift
+foreach mode {func shift} {
+  define_scene ${mode}_ss -mode $mode -liberty [concat $::env(LIBS_SS) $::env(MACRO_LIBS)]
+  define_scene ${mode}_ff -mode $mode -liberty [concat $::env(LIBS_FF) $::env(MACRO_LIBS)]
+}
+
+# behind the tree the port delays count from the registers' mean arrival
+set ::clock_tree_built 1
+read_sdc -mode func $::env(SDC)
+read_sdc -mode shift $::env(SHIFT_SDC)
+set_mode func
+source $::env(RC_TCL)
+source $::env(PNR_HOOKS)/repair_settings.tcl
+
+# setup, then hold at both corners and in both modes
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN)
+
+detailed_placement
+check_placement -verbose
+
+# reports
+estimate_parasitics -placement
+report_hold_cells $::env(REPORTS)/cts_hold_cells.txt
+report_clock_arrivals clk $::env(REPORTS)/cts_clock.txt
+report_clock_latency > $::env(REPORTS)/cts_latency.txt
+report_worst_slack -max > $::env(REPORTS)/cts_wns.txt
+report_tns > $::env(REPORTS)/cts_tns.txt
+report_worst_slack -min > $::env(REPORTS)/cts_hold.txt
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} > $::env(REPORTS)/cts_paths.txt
+report_checks -path_delay min -group_path_count 20 > $::env(REPORTS)/cts_hold_paths.txt
+report_design_area > $::env(REPORTS)/cts_area.txt
+
+source $::env(FLOW_DIR)/save.tcl
