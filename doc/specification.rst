@@ -1369,3 +1369,142 @@ M7 straps 10.8 um apart to a mesh of M8 and M9 at 21.6 um, which meets the
 partitions' M5 straps. Every partition has 8 scan chains on its own
 ``scan_in`` and ``scan_out``, and the top 4 on ``scan_in[43:40]`` and
 ``scan_out[43:40]``, stitched by location after global placement.
+
+Clocking
+--------
+
+``clk`` enters on M5 at the middle of the south edge (x = 463.5 um), and a
+root buffer stands beside the port. From the root a scripted H-tree on M6 and
+M7 reaches six taps: the ``clk`` pin of each partition, at the middle of its
+south edge, and the input of the top's own tree. Every cell of the H-tree and
+of the ``lite_clk`` branch is a BUFx12f_ASAP7_75t_SL, which gave the earliest
+taps of the sizes tried (BUFx8, BUFx10, BUFx12f, BUFx16f and BUFx24). The
+builder is ``flow/htree.tcl``, run by the top's clock stage
+``flow/10_cts_top.tcl``, and it finds the port, the partitions and the
+divider from the clocks of the constraints.
+
+H-tree
+~~~~~~
+
+The taps form three pairs, and each pair shares a junction buffer. Lanes 0
+and 1 form the west pair, lanes 2 and 3 the east pair, and the allocator,
+which stands over the root, pairs with the top's tap. Every branch starts
+with a buffer beside the root, so that the root's own net stays a few
+microns long and loads no branch more than another. From there a branch
+takes three steps of 95.1 um to its junction, and the junction drives two
+legs of 99.7 um to tap buffers three rows under the partition pins. Every
+path from the root to a tap therefore passes six cells and 385 um of wire.
+
+==========  ==================  =========================================================
+branch      taps                path
+==========  ==================  =========================================================
+west        ``u_lane0``,        along the trunk row (y = 10.0 um) to the junction at
+            ``u_lane1``         x = 186.4 um, midway between the two pins (95.9, 276.9 um)
+east        ``u_lane2``,        the mirror image, junction at x = 740.7 um, pins at
+            ``u_lane3``         650.1 and 831.2 um
+middle      ``u_alloc``, top    along a row of its own (y = 8.2 um) two steps west to
+                                x = 279.7 um, back one step to the junction at 374.8 um,
+                                legs to the allocator's pin (463.5 um) and to the top's
+                                tap (286.1 um)
+==========  ==================  =========================================================
+
+The step is the longest trunk, 277.1 um across and 8.2 um up from the root's
+row, divided by the three stages that a 95 um target gives. The leg is half
+the distance between the two pins of a pair, 90.5 um, plus the rise of 9.2 um
+to the tap row. The west and east trunks are equal by the strip's symmetry.
+The middle branch is lengthened by a detour: it runs out and folds back, and
+its row is chosen so that the fold falls on a stage buffer. Every stage then
+spans one step between two buffers, so that the wire cannot cut the detour
+short. The top's tap lies one leg beyond the middle junction, on the side of
+the middle of the top's registers, so that its leg shares no wire with the
+allocator's. With both taps at the middle the two legs ran together, and
+those taps came out 8 ps late at SS.
+
+Every stage net carries the router's rule for M6 and M7 and for equal length
+within 1 um across the three branches, kept with the nets for the routing
+stages. The H-tree's cells and nets are held against the later repairs.
+
+Divider and ``lite_clk``
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A buffer beside the root, on a branch of its own, clocks the divider's
+toggle and its clock gate, which are moved beside the root together with
+the gates between them. ``lite_clk`` leaves the gate on a branch of twelve
+stages of the H-tree's step and cell. The branch first runs east for four
+stages to x = 844 um and then west to the middle of the ``lite_clk``
+registers at x = 127 um, where their tree starts. The stage count is the one
+that puts the ``lite_clk`` registers at the core registers' arrival, so that
+the paths between the two clocks need no hold repair for skew.
+
+The top's own trees
+~~~~~~~~~~~~~~~~~~~
+
+The tree builder grows the top's tree below its tap and the ``lite_clk``
+tree below the end of the branch, with BUFx6f, BUFx8 and BUFx12f in the
+SLVT threshold and a skew bound of 30 ps. The nets behind the top's 46 clock
+gates get their trees first, so that the trees at the taps see the gates'
+insertion delay and balance the gated registers against the rest. No tree
+looks at the data paths, so that the arrival follows from the structure
+alone. The trees are built with the slow corner alone loaded. With both
+corners loaded the builder balanced neither, with 51 ps of skew at SS and
+63 ps at FF against 21 ps and 27 ps. Setup and hold are then repaired at both
+corners and in both modes.
+
+Budgets
+~~~~~~~
+
+Arrivals are taken midway between early and late, as the constraints count
+port delays, on the placed top with wires estimated by the extraction
+rules. Partition registers are the tap's arrival plus the clock tree paths
+of the partition's timing view at the tap's slew, memories included. The
+skew and port registers of a partition come from its own clock report. The
+divider's toggle, which is clocked at the root on purpose, is left out of
+the top's figures.
+
+======================================  =========  ======================  ===========  ===========
+figure                                  limit      planned share           SS           FF
+======================================  =========  ======================  ===========  ===========
+tap arrivals, root to tap               within 20  300 ps                  180.6-188.9  126.6-132.6
+tap spread                              20 ps                              8.3          5.9
+top's tree, tap to registers (mean)                300 ps                  373          259
+insertion, every register               650 ps                             574.9        404.5
+root to divider                                    100 ps                  38.7         24.4
+divider and gate                                   150 ps                  25.3         13.2
+branch and ``lite_clk`` tree (mean)                450 ps                  492.9        349.2
+insertion, divided clock                760 ps                             557.6        387.4
+``lite_clk`` registers against core                                        -2.5         -1.9
+skew within ``ccc_lane``                60 ps                              16.9         23.7
+skew within ``ccc_alloc``               60 ps                              18.3         20.8
+skew within the top                                                        27.6         28.5
+skew across the hierarchy               120 ps                             152.3        124.0
+port registers of the top               30 ps                              15.1         13.9
+port registers of ``ccc_lane``          30 ps                              6.8          7.2
+port registers of ``ccc_alloc``         30 ps                              5.5          7.9
+======================================  =========  ======================  ===========  ===========
+
+========  ===========  ===========  ===========  ===========  ===========  ===========
+corner    ``u_lane0``  ``u_lane1``  ``u_alloc``  ``u_lane2``  ``u_lane3``  top
+========  ===========  ===========  ===========  ===========  ===========  ===========
+SS        188.9        188.6        180.6        183.6        183.3        186.0
+FF        132.6        132.2        126.6        128.6        128.3        129.3
+========  ===========  ===========  ===========  ===========  ===========  ===========
+
+The figures are those of the scripts at commit 1eb7a07, on the placed top
+with the partitions' trees built by hand for the measurement before the
+partitions' own clock stage existed, so they are estimates. The west taps
+come out 4 to 6 ps later than the east ones, and the folded middle branch 2
+to 8 ps earlier than the outer ones. The top's tree needs 373 ps from its tap
+at SS, because it spans the whole south band, 927 um wide, and pads its
+ungated registers to the gated ones behind their gates. The hand-built
+partition trees reached their registers 242 to 318 ps after their taps, so
+the skew across the hierarchy missed its limit at both corners. The
+partitions' trees must therefore aim their port registers at the top's
+arrival, 373 ps after the tap at SS, which keeps the insertion delay near
+580 ps.
+
+The tap report ``flow/tap_report.tcl`` measures these figures on the clock
+stage's database, one corner a session, and exits non-zero when a figure
+misses its limit or cannot be read. ``make -f flow/level.mk LEVEL=ccc_top
+taps`` runs it at SS and FF. It was seen to fail on a tap buffer moved 150 um
+from its pin (tap spread 44.0 ps) and on a missing partition clock report
+(two figures unread).
