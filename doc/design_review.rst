@@ -286,8 +286,8 @@ model, and both models pass with all of them.
        after the compare stage's request has taken one.
      - ``test=order``
 
-Found by the testbench
-----------------------
+Found in verification
+---------------------
 
 .. list-table::
    :header-rows: 1
@@ -310,3 +310,22 @@ Found by the testbench
        found to hit, the compressor takes a new line only if another line
        stays free, so the waiting fill always gets one.
      - ``test=order`` (one set from every lane at random)
+   * - B2
+     - The lane never cleared its template copies. After power-up the
+       compressor's and decompressor's copies hold different unknown words,
+       so a context of a type whose template software has not written
+       compresses against one and expands against the other. The lane's unit
+       bench stopped at its first context on an unknown template word.
+     - serious
+     - The lane writes zero into all 48 words of both copies after every
+       ``rst_n`` and holds its north ports until the clear ends (97 cycles).
+     - lane unit bench ``reset_templates``, ``test=reset_core``
+   * - B3
+     - The fill unit assembled each beat by writing a chunk at a variable
+       part-select. The RTL as the mutant check rewrites it selects below bit
+       zero, which the simulator reads as offset zero, so bytes 16 to 47 of
+       every beat were lost in that form and the mutant check could not
+       start.
+     - minor
+     - Each chunk is written into its own fixed slice of the beat register.
+     - the mutant check of ``ccc_lane``, every run with no mutant on
