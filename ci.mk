@@ -2,7 +2,7 @@
 # placement at every level, early constraint checks, floorplan check, equivalence
 
 CI_OUT = $(BUILD_DIR)/ci
-CI_CHECKS ?= lock,design,bench
+CI_CHECKS ?= lock,design,bench,mutants
 CI_LEVELS = ccc_lane ccc_alloc ccc_top
 
 .PHONY: ci ci-designs ci-bench ci-early $(addprefix ci-bench-,$(CI_LEVELS)) $(addprefix ci-early-,$(CI_LEVELS))
@@ -11,10 +11,11 @@ ci: ci-designs ci-bench xcheck place ci-early check scan-sim equivalence
 ci-designs:
 	python3 flow/write_designs.py --check
 
-# a sign-off run that --only or --early cuts short ends in SIGNOFF PARTIAL
+# a sign-off run that --only or --early cuts short ends in SIGNOFF PARTIAL, or
+# OPEN where all that failed is on the pending list
 signoff_partial = signoff run signoff/$(1).toml $(2) -j $(THREADS) --out $(CI_OUT)/$(1).$(3) > $(CI_OUT).$(1).$(3).txt 2>&1; \
   status=$$?; tail -3 $(CI_OUT).$(1).$(3).txt; \
-  grep -q 'SIGNOFF PARTIAL' $(CI_OUT).$(1).$(3).txt || { cat $(CI_OUT).$(1).$(3).txt; exit 1; }; \
+  grep -q 'SIGNOFF PARTIAL\|SIGNOFF OPEN' $(CI_OUT).$(1).$(3).txt || { cat $(CI_OUT).$(1).$(3).txt; exit 1; }; \
   exit $$status
 
 ci-bench: $(addprefix ci-bench-,$(CI_LEVELS))
