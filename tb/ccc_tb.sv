@@ -425,12 +425,15 @@ module ccc_tb;
     logic [31:0] staged [16];
     bit staged_known;
 
+    // classes 1 and 2, 3 and 4, 5 and 6, 7 and 8 have complementary upper slot bits
+    localparam logic [15:0] SLOT_HIGH [8] = '{16'h1357, 16'hECA8, 16'h2C6A, 16'hD395, 16'h4B1E, 16'hB4E1, 16'h7F00, 16'h80FF};
+
     function automatic void plan_memory();
       image_base = 27'h2A5_3C1;
       table_base = 64'h0000_0093_4560_0000;
       for (int c = 1; c <= 8; c++) begin
         stack_base[c] = 64'h0000_0041_2340_0000 + 64'h1_0000 * 64'(c - 1);
-        slot_base[c] = (c % 2 == 1 ? 32'h8000_0000 : 32'h0) | (32'(c) << 26) | (32'(c) << 12);
+        slot_base[c] = {SLOT_HIGH[c - 1], 16'h0000};
         list_size[c] = 384;
         misaligned_at[c] = -1;
       end
@@ -713,10 +716,10 @@ module ccc_tb;
 
     // background traffic on the lanes in the mask until traffic_stop
     task automatic random_traffic(logic [3:0] lanes, int pool, int spill_pct, int fill_pct, bit all_types,
-                                  int set = -1);
+                                  int set = -1, int sets = 1);
       logic [23:0] qps [4][$];
       for (int n = 0; n < 4; n++) begin
-        for (int i = 0; i < pool; i++) qps[n].push_back(set < 0 ? new_qp(n) : new_qp_in_set(n, 9'(set)));
+        for (int i = 0; i < pool; i++) qps[n].push_back(set < 0 ? new_qp(n) : new_qp_in_set(n, 9'(set + i % sets)));
       end
       while (!traffic_stop) begin
         for (int n = 0; n < 4; n++) begin
@@ -942,6 +945,7 @@ module ccc_tb;
       wait_idle("directed");
       check_counters(1);
       check_stacks("directed");
+      drain_and_check("directed");
       check_field_masks();
       check_outside_windows();
     endtask
@@ -1104,6 +1108,7 @@ module ccc_tb;
       wait_idle("random");
       check_counters(0);
       check_stacks("random");
+      drain_and_check("random");
     endtask
 
     // run: errors
@@ -1196,15 +1201,17 @@ module ccc_tb;
       reg_write(REG_IRQ_STATUS, 32'hF);
       expect_irq_line(0, "IRQ_STATUS cleared");
 
-      // write errors, SLVERR on lane 1 and DECERR on lane 2
-      for (int k = 0; k < 2; k++) begin
+      // write errors in every bank, SLVERR and DECERR in turn, on classes whose slots differ in every upper bit
+      for (int k = 0; k < 4; k++) begin
         int lane;
-        lane = 1 + k;
-        qp = new_qp(lane);
+        int image_class;
+        lane = (1 + k) % 4;
+        image_class = k < 2 ? 2 - k : 6 - k % 2;
+        qp = new_qp_in_set(lane, {7'(random32()), 2'(k)});
         spill(lane, qp, 4'd2, 2);
         wait_quiet("image before a write error");
-        add_error(lane / 2, KIND_IMAGE, 1, 0, '1, 0, k == 0 ? RESP_SLVERR : RESP_DECERR, 1);
-        spill(lane, qp, 4'd2, 4);
+        add_error(lane / 2, KIND_IMAGE, 1, 0, '1, 0, k % 2 == 0 ? RESP_SLVERR : RESP_DECERR, 1);
+        spill(lane, qp, 4'd2, image_class);
         wait_quiet("image with a write error");
         sid = last_spill(qp);
         if (spills[sid].state != SPILL_FAILED) fail("bench: the write error was not injected");
@@ -1215,7 +1222,7 @@ module ccc_tb;
         if (status_count[lane][STATUS_ERROR] != errors_before + 1) fail("a fill of a failed entry did not return ERROR");
         expect_irq_bits(4'b0001, 4'b1111, "write error");
         logged++;
-        expect_error_info(2'd1, lane, 4, logged, 1, spills[sid].slot[31:0], "write error");
+        expect_error_info(2'd1, lane, image_class, logged, 1, spills[sid].slot[31:0], "write error");
         reg_write(REG_IRQ_STATUS, 32'h1);
         spill(lane, qp, 4'd2, 1);
         fill(lane, qp, 4'd2);
@@ -1341,6 +1348,87 @@ module ccc_tb;
       end
     endtask
 
+    localparam logic [8:0] BANK_SETS [4] = '{9'h0A5, 9'h0A4, 9'h0A6, 9'h0A7};
+
+    // frees of lanes 1 and 2 in turn, held at once until slow fill reads of their slots are done, while frees of
+    // lanes 0 and 3 pass them
+    task automatic held_frees(int image_class);
+      logic [23:0] qps [$];
+      logic [23:0] others [$];
+      int waited;
+
+      for (int i = 0; i < 4; i++) begin
+        qps.push_back(new_qp(1 + i % 2));
+        spill(1 + i % 2, qps[i], 4'd2, image_class);
+        others.push_back(new_qp(3 * (i % 2)));
+        spill(3 * (i % 2), others[i], 4'd2, image_class);
+      end
+      wait_quiet("contexts for held frees");
+      wait_idle("contexts for held frees");
+      cycles(40);
+      read_latency[0] = 400;
+      read_latency[1] = 400;
+      foreach (qps[i]) fill(qp_lane[qps[i]], qps[i], 4'd2);
+      for (waited = 0; reads_open[0] + reads_open[1] < 4; waited++) begin
+        if (waited > 400) hang("slow fill reads for held frees");
+        cycles(1);
+      end
+      foreach (qps[i]) spill(qp_lane[qps[i]], qps[i], 4'd2, image_class);
+      for (waited = 0; spill_queue[1].size() + spill_queue[2].size() > 0 || spills_open() > 0; waited++) begin
+        if (waited > 400) hang("spills that free held slots");
+        cycles(1);
+      end
+      cycles(40);
+      foreach (others[i]) spill(qp_lane[others[i]], others[i], 4'd2, image_class);
+      for (int i = 0; i < 8; i++) spill(3 * (i % 2), new_qp(3 * (i % 2)), 4'(i % 4), image_class);
+      wait_quiet("allocations while frees are held");
+      read_latency[0] = 10;
+      read_latency[1] = 10;
+
+      // the held slots are back on the stack, and each is handed out once
+      for (int i = 0; i < 12; i++) spill(3 * (i % 2), new_qp(3 * (i % 2)), 4'(i % 4), image_class);
+      wait_quiet("allocations after held frees");
+    endtask
+
+    // a queue pair written back by the drain walk, then updated and written back again while the first write has
+    // no response, with a victim of another queue pair ahead of it in the buffer
+    task automatic victim_order();
+      logic [23:0] first;
+      logic [23:0] again;
+      logic [31:0] status;
+      int waited;
+
+      first = new_qp_in_set(1, 9'h010);
+      again = new_qp_in_set(0, 9'h018);
+      spill(1, first, 4'd1, 2);
+      spill(0, again, 4'd2, 3);
+      wait_quiet("contexts for the victim order");
+      wait_idle("contexts for the victim order");
+      // the update lands during the walk, whose second pass meets the queue pair some 1,100 cycles after the first
+      write_latency[0] = 30;
+      write_latency[1] = 1500;
+      lane_write_delay[0] = 300;
+      spill(0, again, 4'd2, 4);
+      for (waited = 0; spill_queue[0].size() > 0; waited++) begin
+        if (waited > 400) hang("spill ahead of a drain");
+        cycles(1);
+      end
+      reg_write(REG_CONTROL, 1);
+      cycles(1250);
+      quiet_models();
+      reorder[0] = 1;
+      reorder[1] = 1;
+      for (int i = 0; i < 80; i++) begin
+        reg_read(REG_STATUS, status);
+        if (status[1] === 1) break;
+        cycles(40);
+      end
+      if (status !== 3) fail($sformatf("victim order: STATUS is %h after DRAIN, expected IDLE and DRAINED", status));
+      check_host_state("victim order drained");
+      reg_write(REG_CONTROL, 0);
+      wait_idle("victim order");
+    endtask
+
     task automatic run_order();
       logic [23:0] qp;
       logic [23:0] pairs [$];
@@ -1403,36 +1491,39 @@ module ccc_tb;
       wait_quiet("fill then spill");
       for (int n = 0; n < 4; n++) spill_gap_pct[n] = 0;
 
-      // evictions from one pointer-cache set while the table writes wait, then fills of the evicted entries
-      hold_table_b = 1;
-      for (int i = 0; i < 8; i++) begin
-        qp = new_qp_in_set(i % 4, 9'h0A5);
-        spill(i % 4, qp, 4'(i % 4), 1 + i % 3);
-        set_qps.push_back(qp);
-      end
-      wait_spills_taken("set of eight");
-      cycles(100);
-      foreach (set_qps[i]) fill(qp_lane[set_qps[i]], set_qps[i], 4'(i % 4));
-      cycles(300);
-      if (held_table_writes[0] + held_table_writes[1] == 0) fail("eight spills to one four-way set wrote no table entry");
-      hold_table_b = 0;
-      wait_quiet("evictions");
-      foreach (set_qps[i]) fill(qp_lane[set_qps[i]], set_qps[i], 4'(i % 4));
-      wait_quiet("fills after evictions");
-
-      // updates and lookups of one set from every lane at once
-      for (int round = 0; round < 6; round++) begin
-        for (int n = 0; n < 4; n++) begin
-          qp = new_qp_in_set(n, 9'h0A5);
-          spill(n, qp, 4'(n), 2);
+      // evictions from one pointer-cache set while the table writes wait, then fills of the evicted entries, in each bank
+      foreach (BANK_SETS[s]) begin
+        set_qps.delete();
+        hold_table_b = 1;
+        for (int i = 0; i < 8; i++) begin
+          qp = new_qp_in_set(i % 4, BANK_SETS[s]);
+          spill(i % 4, qp, 4'(i % 4), 1 + i % 3);
           set_qps.push_back(qp);
-          fill(n, set_qps[(round * 4 + n + 3) % 8], 4'((round * 4 + n + 3) % 8 % 4));
         end
-        cycles(6);
+        wait_spills_taken("set of eight");
+        cycles(100);
+        foreach (set_qps[i]) fill(qp_lane[set_qps[i]], set_qps[i], 4'(i % 4));
+        cycles(300);
+        if (held_table_writes[0] + held_table_writes[1] == 0) fail("eight spills to one four-way set wrote no table entry");
+        hold_table_b = 0;
+        wait_quiet("evictions");
+        foreach (set_qps[i]) fill(qp_lane[set_qps[i]], set_qps[i], 4'(i % 4));
+        wait_quiet("fills after evictions");
+
+        // updates and lookups of one set from every lane at once
+        for (int round = 0; round < 6; round++) begin
+          for (int n = 0; n < 4; n++) begin
+            qp = new_qp_in_set(n, BANK_SETS[s]);
+            spill(n, qp, 4'(n), 2);
+            set_qps.push_back(qp);
+            fill(n, set_qps[(round * 4 + n + 3) % 8], 4'((round * 4 + n + 3) % 8 % 4));
+          end
+          cycles(6);
+        end
+        wait_quiet("one set from every lane");
+        foreach (set_qps[i]) fill(qp_lane[set_qps[i]], set_qps[i], qp_type[set_qps[i]]);
+        wait_quiet("final fills of the set");
       end
-      wait_quiet("one set from every lane");
-      foreach (set_qps[i]) fill(qp_lane[set_qps[i]], set_qps[i], qp_type[set_qps[i]]);
-      wait_quiet("final fills of the set");
 
       // a freed address stays out of use while a slow fill read of it is outstanding
       for (int round = 0; round < 2; round++) begin
@@ -1456,6 +1547,41 @@ module ccc_tb;
         read_latency[1] = 10;
       end
 
+      // the same on lanes 2 and 3, with allocations of the class after the free is made. a fast fill read of
+      // another queue pair on the same line goes first, so that the slow one follows a done of its own ID.
+      for (int round = 0; round < 4; round++) begin
+        int lane;
+        int waited;
+        logic [23:0] other;
+        lane = 2 + round / 2;
+        qp = new_qp(lane);
+        other = new_qp(lane);
+        spill(lane, qp, 4'd1, 6);
+        spill(lane, other, 4'd1, 6);
+        wait_quiet("context for a slow fill read on m1");
+        wait_idle("context for a slow fill read on m1");
+        cycles(40);
+        fill(lane, other, 4'd1);
+        wait_quiet("fill before a slow fill read on m1");
+        read_latency[1] = 300;
+        fill(lane, qp, 4'd1);
+        for (waited = 0; reads_open[1] == 0; waited++) begin
+          if (waited > 400) hang("slow fill read on m1");
+          cycles(1);
+        end
+        spill(lane, qp, 4'd1, 6);
+        for (waited = 0; spill_queue[lane].size() > 0 || unwritten[lane].size() + unanswered[lane].size() > 0; waited++) begin
+          if (waited > 400) hang("spill that frees a slot being read");
+          cycles(1);
+        end
+        cycles(30);
+        for (int i = 0; i < 6; i++) spill(i % 2, new_qp(i % 2), 4'(i % 4), 6);
+        wait_quiet("allocations after a free during a slow fill read");
+        read_latency[1] = 10;
+      end
+
+      held_frees(6);
+
       // a fill of a queue pair never spilled, held back in the lane by slow table reads, then a spill of it
       read_latency[0] = 120;
       read_latency[1] = 120;
@@ -1466,6 +1592,19 @@ module ccc_tb;
         spill(n, qp, 4'd1, 2);
       end
       wait_quiet("fill held back before a spill");
+
+      // a spill right behind a fill of its queue pair, whose update meets the fill's table read, in each bank
+      // behind a table read of another lane, so that the update takes the bank's third miss entry
+      for (int bank = 0; bank < 4; bank++) begin
+        int lane;
+        lane = (bank + 1) % 4;
+        fill(bank, new_qp_in_set(bank, {7'(random32()), 2'(bank)}), 4'd0);
+        cycles(8);
+        qp = new_qp_in_set(lane, {7'(random32()), 2'(bank)});
+        fill(lane, qp, 4'd1);
+        spill(lane, qp, 4'd1, 2 + bank);
+        wait_quiet("spill behind a table read");
+      end
       read_latency[0] = 10;
       read_latency[1] = 10;
 
@@ -1502,6 +1641,34 @@ module ccc_tb;
       traffic_stop = 1;
       cycles(2);
       wait_quiet("one set from every lane at random");
+
+      // four sets, one in each bank, with table writes held now and then and answered out of order
+      traffic_stop = 0;
+      fork
+        random_traffic(4'hF, 8, 50, 50, 0, 9'h124, 4);
+      join_none
+      for (int round = 0; round < 8; round++) begin
+        hold_table_b = round % 3 == 0;
+        write_latency[round % 2] = 4 + 40 * (round % 3);
+        latency_jitter[round % 2] = 30 * (round % 2);
+        cycles(150);
+      end
+      hold_table_b = 0;
+      traffic_stop = 1;
+      cycles(2);
+      wait_quiet("four sets from every lane at random");
+
+      // six queue pairs in one set with slow table writes, so that a queue pair is evicted again before its last write has its response
+      traffic_stop = 0;
+      fork
+        random_traffic(4'b0011, 3, 60, 40, 0, 9'h0C8);
+      join_none
+      write_latency[1] = 120;
+      cycles(1200);
+      traffic_stop = 1;
+      cycles(2);
+      wait_quiet("six queue pairs in one set");
+      write_latency[1] = 10;
       quiet_models();
       reorder[0] = 1;
       reorder[1] = 1;
@@ -1510,6 +1677,8 @@ module ccc_tb;
       wait_idle("order");
       check_counters(0);
       check_stacks("order");
+      drain_and_check("order");
+      victim_order();
     endtask
 
     // run: stall
@@ -1615,6 +1784,7 @@ module ccc_tb;
       wait_idle("stall");
       check_counters(1);
       check_stacks("stall");
+      drain_and_check("stall");
     endtask
 
     // run: reset_core
@@ -1706,6 +1876,7 @@ module ccc_tb;
       wait_idle("reset_core");
       check_counters(0);
       check_stacks("reset_core");
+      drain_and_check("reset_core");
     endtask
 
     // run: reset_lite
@@ -1791,12 +1962,31 @@ module ccc_tb;
       wait_idle("reset_lite");
       check_counters(0);
       check_stacks("reset_lite");
+      drain_and_check("reset_lite");
     endtask
 
     // run: drain
     int unsigned saved_count [1:8];
 
-    task automatic check_host_state(string what);
+    // a drain at the end of a run leaves every dirty entry in the table and every free address on its host stack once
+    task automatic drain_and_check(string what, int skip_class = 0);
+      logic [31:0] status;
+      reg_write(REG_CONTROL, 1);
+      for (int i = 0; i < 80; i++) begin
+        reg_read(REG_STATUS, status);
+        if (status[1] === 1) break;
+        cycles(40);
+      end
+      if (status !== 3) fail($sformatf("%s: STATUS is %h after DRAIN, expected IDLE and DRAINED", what, status));
+      if (writes_open[0] + writes_open[1] + reads_open[0] + reads_open[1] != 0)
+        fail($sformatf("%s: DRAINED with %0d writes and %0d reads outstanding", what, writes_open[0] + writes_open[1],
+                       reads_open[0] + reads_open[1]));
+      check_host_state({what, " drained"}, skip_class);
+      reg_write(REG_CONTROL, 0);
+      wait_idle({what, " after DRAIN is cleared"});
+    endtask
+
+    task automatic check_host_state(string what, int skip_class = 0);
       foreach (stored[qp]) begin
         int sid;
         logic [63:0] entry;
@@ -1818,6 +2008,7 @@ module ccc_tb;
       for (int c = 1; c <= 8; c++) begin
         logic [31:0] count;
         bit listed [slot_t];
+        if (c == skip_class) continue;
         reg_read(stack_register(c, 8), count);
         reg_expect(stack_register(c, 12), 0, $sformatf("%s: STACK_WINDOW of class %0d", what, c));
         if (count != 32'(free_total[c]))
@@ -1865,6 +2056,9 @@ module ccc_tb;
         cycles(40);
       end
       if (status !== 3) fail($sformatf("STATUS is %h after DRAIN, expected IDLE and DRAINED", status));
+      if (writes_open[0] + writes_open[1] + reads_open[0] + reads_open[1] != 0)
+        fail($sformatf("DRAINED with %0d writes and %0d reads outstanding", writes_open[0] + writes_open[1],
+                       reads_open[0] + reads_open[1]));
       for (int n = 0; n < 4; n++) begin
         if (spill_starts[n] != starts[n] || fill_requests[n] != requests[n])
           fail($sformatf("lane %0d took %0d spills and %0d fill requests with DRAIN set", n, spill_starts[n] - starts[n],
@@ -2211,6 +2405,7 @@ module ccc_tb;
       reg_expect(REG_STACK_ERROR, 0, "STACK_ERROR after it is cleared");
       wait_idle("stacks after a stack spill error");
       check_stacks("stacks after a stack spill error", 2);
+      drain_and_check("stacks", 2);
     endtask
 
   endclass

@@ -109,7 +109,23 @@ module ccc_tb_memory
       fail($sformatf("%s: %s burst at %h of %0d beats crosses 4 KB", name(), channel, address, length + 1));
   endfunction
 
+  // the newest victim of a queue pair is written only after the older writes of its entry have their responses
+  function automatic void open_table_entries(int i, bit open);
+    if (writes[i].id[7:6] != KIND_TABLE || writes[i].received < writes[i].beats) return;
+    for (int e = 0; e < 8; e++) begin
+      longint unsigned key;
+      if (writes[i].strobe[8*e +: 8] == 8'h00) continue;
+      key = (writes[i].line << 3) | 64'(e);
+      if (!open) table_entry_open.delete(key);
+      else if (table_entry_open.exists(key))
+        fail($sformatf("%s: table entry at %h written while an earlier write of it has no response", name(),
+                       (writes[i].line << 6) + 64'(8 * e)));
+      else table_entry_open[key] = 1;
+    end
+  endfunction
+
   function automatic void drop_all();
+    foreach (writes[i]) open_table_entries(i, 0);
     foreach (writes[i]) begin
       for (int b = 0; b < writes[i].beats; b++) begin
         if (writes[i].id[7:6] == KIND_IMAGE) open_line(OPEN_IMAGE_WRITE, writes[i].line + 64'(b), -1);
@@ -156,6 +172,7 @@ module ccc_tb_memory
     if (writes[i].last != 4'(1 << (writes[i].beats - 1)))
       fail($sformatf("%s: WLAST pattern %b on a burst of %0d beats", name(), writes[i].last, writes[i].beats));
     check_write(PORT, writes[i].id, writes[i].line, writes[i].beats, writes[i].data, writes[i].strobe);
+    open_table_entries(i, 1);
     writes[i].response = error_response(PORT, writes[i].id[7:6], 1, writes[i].line, 0);
     delay = write_latency[PORT] + int'(random_below(latency_jitter[PORT] + 1));
     if (writes[i].id[7:6] == KIND_IMAGE) delay += lane_write_delay[writes[i].id[5:4]];
@@ -207,6 +224,7 @@ module ccc_tb_memory
       if (writes[b_index].id[7:6] == KIND_STACK) open_line(OPEN_STACK_WRITE, writes[b_index].line + 64'(b), -1);
     end
     check_write_response(PORT, writes[b_index].id, writes[b_index].response);
+    open_table_entries(b_index, 0);
     writes.delete(b_index);
     b_index = -1;
   endfunction

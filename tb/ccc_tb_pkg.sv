@@ -305,6 +305,9 @@ package ccc_tb_pkg;
     return open_lines.exists((line << 2) | 64'(what));
   endfunction
 
+  // table entries with a write outstanding, keyed by line and entry
+  bit table_entry_open [longint unsigned];
+
   // memory model state that tests wait on
   int writes_open [2];
   int reads_open [2];
