@@ -46,3 +46,27 @@ SCAN_FIRST_PORT = 0
 SETUP_MARGIN = 0
 HELD_PORTS = scan_en
 8_repair_settings = SETUP_MARGIN HELD_PORTS
+
+# clock tree in the fastest threshold, delayed at its root to the insertion
+# delay that every level aims at; one root buffer takes about 15 ps
+CTS_BUFFERS = BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL \
+  BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+CTS_ROOT_BUFFER = BUFx24_ASAP7_75t_SL
+CTS_MAX_SKEW = 40
+CTS_LATENCY = 300
+CTS_ROOT_DELAY = 15
+CTS_HOLD_MARGIN = 0
+HOLD_MARGIN = 5
+10_cts_settings = CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_LATENCY CTS_ROOT_DELAY SETUP_MARGIN CTS_HOLD_MARGIN
+
+# global routing, with clock trunks kept to M4 and M5
+ROUTE_ADJUSTMENT = 0.25
+MIN_CLOCK_LAYER = M4
+11_global_route_settings = ROUTE_ADJUSTMENT MIN_CLOCK_LAYER SETUP_MARGIN HOLD_MARGIN
+
+# detailed routing
+12_detail_route_settings = MIN_ROUTING_LAYER MAX_ROUTING_LAYER SETUP_MARGIN HOLD_MARGIN
+
+# finish, with fill cells of each threshold, since the filler keeps implants apart
+FILL_CELLS = $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+13_finish_settings = FILL_CELLS

@@ -59,6 +59,7 @@ OPEN = flow/open.tcl flow/save.tcl $(SDC) $(NETLIST)
 
 define stage
 $(1)_input ?= $(LAYOUT)/$(2).odb
+$(1)_script ?= flow/$(1).tcl
 $(1)_before = $(if $(2),$(LAYOUT)/$(2).def)
 
 $(LAYOUT)/$(1).odb: $(LAYOUT)/$(1).key
@@ -66,11 +67,11 @@ $(LAYOUT)/$(1).odb: $(LAYOUT)/$(1).key
 	$(if $(filter 7_scan,$(1)),python3 flow/scan.py $(LEVEL) $(PLAN_DIR) $(LAYOUT)/6_global.def)
 	@echo "$(LEVEL) $(1)"
 	@INPUT=$$($(1)_input) OUTPUT=$(LAYOUT)/$(1) \
-	  $$(call run_pnr,flow/$(1).tcl) > $(LAYOUT)/$(1).log 2>&1 || { tail -30 $(LAYOUT)/$(1).log; exit 1; }
+	  $$(call run_pnr,$$($(1)_script)) > $(LAYOUT)/$(1).log 2>&1 || { tail -30 $(LAYOUT)/$(1).log; exit 1; }
 
 $(LAYOUT)/$(1).key: $$($(1)_before:.def=.odb) $(NETLIST) FORCE
 	@mkdir -p $(LAYOUT) $(PLAN_DIR) $(REPORTS)
-	@$(stamp) $$@ flow/$(1).tcl $(OPEN) $$($(1)_before) $$($(1)_files) \
+	@$(stamp) $$@ $$($(1)_script) $(OPEN) $$($(1)_before) $$($(1)_files) \
 	  $(if $($(1)_plan),flow/$($(1)_plan).py flow/design.py) -- \
 	  $$(foreach v,$$($(1)_settings),"$$(v)=$$($$(v))") "dont_use=$(PNR_DONT_USE)"
 endef
@@ -85,21 +86,64 @@ $(eval $(call stage,7_scan,6_global))
 $(eval $(call stage,8_repair,7_scan))
 $(eval $(call stage,9_detail,8_repair))
 
+# clock tree, routing and finish; a level may name its own tree script
+CTS_TCL ?= flow/10_cts.tcl
+SCENES = flow/open_scenes.tcl flow/reports.tcl $(SHIFT_SDC) $(PNR_HOOKS)/repair_settings.tcl
+10_cts_script = $(CTS_TCL)
+10_cts_files += $(SCENES) $(PNR_HOOKS)/clock_tree.tcl
+11_global_route_files += $(SCENES)
+12_detail_route_files += $(SCENES) $(PNR_HOOKS)/routed_repair.tcl
+13_finish_files += $(SCENES) $(PNR_HOOKS)/routed_checks.tcl
+
+$(eval $(call stage,10_cts,9_detail))
+$(eval $(call stage,11_global_route,10_cts))
+$(eval $(call stage,12_detail_route,11_global_route))
+$(eval $(call stage,13_finish,12_detail_route))
+
 place: $(L)/placed.def
 
 $(L)/placed.def: $(LAYOUT)/9_detail.odb
 	cp $(LAYOUT)/9_detail.def $@
 	python3 flow/paths.py $(REPORTS)/placed_paths.txt > $(REPORTS)/placed_paths_summary.txt
 
+# routed design under the names that sign-off reads, and the run's figures
+FINAL = $(L)/final
+
+.PHONY: route gds
+route: $(FINAL).def
+
+$(FINAL).def: $(LAYOUT)/13_finish.odb flow/route_summary.py
+	cp $(LAYOUT)/13_finish.v $(FINAL).v
+	cp $(LAYOUT)/13_finish.spef $(FINAL).spef
+	cp $(LAYOUT)/13_finish.def $@
+	python3 flow/route_summary.py $(LEVEL) $(REPORTS) | tee $(REPORTS)/routed_summary.txt
+
+# the kit's cell layouts merged by KLayout; the memories have none and stay
+# empty cells drawn by their LEF pins at sign-off
+PYTHON_EXE ?= python3
+KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
+CELL_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+EMPTY_CELLS = fake.*
+
+gds: $(FINAL).gds
+
+$(FINAL).gds: $(FINAL).def flow/merge_gds.py
+	$(PYTHON_EXE) flow/merge_gds.py --tech $(KLAYOUT_TECH) --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
+	  --gds $(CELL_GDS) --allow-empty '$(EMPTY_CELLS)' --top $(TOP) $< $@
+
 export TEMPLATE_A TEMPLATE_B LINE_ROW_Y BANK_ROW_GAP STACK_ROW_Y MACRO_HALO MACRO_HALO_Y
 export CORE_HEIGHT CORE_MARGIN UTILIZATION CELL_GROWTH MIN_CORE_WIDTH NORTH_BAND SOUTH_BAND CHANNEL END_MARGIN
 export TAP_DISTANCE GRID_TCL STRAP_PITCH MESH_PITCH PLACE_DENSITY SCAN_CHAINS SCAN_FIRST_PORT SETUP_MARGIN HELD_PORTS
-export LANE_LEF ALLOC_LEF
+export CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_LATENCY CTS_ROOT_DELAY CTS_HOLD_MARGIN HOLD_MARGIN ROUTE_ADJUSTMENT MIN_CLOCK_LAYER FILL_CELLS RCX_RULES
+export LANE_LEF ALLOC_LEF PNR_HOOKS
 
 # abstract of a partition for the top: LEF and one timing view a corner, from
 # constraints without the port drivers, which the top's own cells replace
 
 ABSTRACT = $(L)/abstract
+ABSTRACT_FROM ?= route
+ABSTRACT_STAGE = $(if $(filter place,$(ABSTRACT_FROM)),9_detail,13_finish)
+ABSTRACT_SPEF = $(if $(filter place,$(ABSTRACT_FROM)),,$(LAYOUT)/13_finish.spef)
 CORNERS = ss ff tt
 ss_libs = $(LIBS_SS)
 ff_libs = $(LIBS_FF)
@@ -112,14 +156,14 @@ $(ABSTRACT)/view.sdc: $(SDC)
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $(SDC) > $@
 
-$(ABSTRACT)/$(TOP).lef: $(LAYOUT)/9_detail.odb
+$(ABSTRACT)/$(TOP).lef: $(LAYOUT)/$(ABSTRACT_STAGE).odb flow/abstract_lef.tcl
 	@mkdir -p $(@D)
 	@echo "abstract of $(LEVEL)"
 	@INPUT=$< OUTPUT=$@ $(call run_pnr,flow/abstract_lef.tcl) > $(ABSTRACT)/lef.log 2>&1 || { tail -20 $(ABSTRACT)/lef.log; exit 1; }
 
-$(ABSTRACT)/$(TOP)_%.lib: $(LAYOUT)/9_detail.odb $(ABSTRACT)/view.sdc flow/timing_view.tcl
+$(ABSTRACT)/$(TOP)_%.lib: $(LAYOUT)/$(ABSTRACT_STAGE).odb $(ABSTRACT)/view.sdc flow/timing_view.tcl
 	@echo "timing view of $(LEVEL) at $*"
-	@INPUT=$< OUTPUT=$@ CORNER=$* CORNER_LIBS="$($*_libs)" VIEW_SDC=$(ABSTRACT)/view.sdc \
+	@INPUT=$< OUTPUT=$@ CORNER=$* CORNER_LIBS="$($*_libs)" VIEW_SDC=$(ABSTRACT)/view.sdc SPEF=$(ABSTRACT_SPEF) \
 	  $(call run_pnr,flow/timing_view.tcl) > $(ABSTRACT)/$*.log 2>&1 || { tail -20 $(ABSTRACT)/$*.log; exit 1; }
 
 # floorplan and scan targets, held on the placed design

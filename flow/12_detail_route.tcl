@@ -1,0 +1,13 @@
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/open_scenes.tcl
+
+# the kit's LEF gives no antenna rules and its library no diode, so the check
+# on the global routes stands in for the repair
+check_antennas -report_file $::env(REPORTS)/antennas.txt
+
+detailed_route -output_drc $::env(REPORTS)/route_drc.rpt \
+  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
+
+source $::env(PNR_HOOKS)/routed_repair.tcl
+
+source $::env(FLOW_DIR)/save.tcl
