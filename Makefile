@@ -25,11 +25,34 @@ place: $(addprefix place-,$(LEVELS))
 $(addprefix place-,$(LEVELS)): place-%: | $(BUILD_DIR)/
 	+$(call level,$*) place
 
-.PHONY: abstract $(addprefix abstract-,ccc_lane ccc_alloc)
-abstract: abstract-ccc_lane abstract-ccc_alloc
+.PHONY: route $(addprefix route-,$(LEVELS)) gds $(addprefix gds-,$(LEVELS))
+route: $(addprefix route-,$(LEVELS))
 
-$(addprefix abstract-,ccc_lane ccc_alloc): abstract-%: place-%
+$(addprefix route-,$(LEVELS)): route-%: place-%
+	+$(call level,$*) route
+
+gds: $(addprefix gds-,$(LEVELS))
+
+$(addprefix gds-,$(LEVELS)): gds-%: route-%
+	+$(call level,$*) gds
+
+# the top reads the partitions' abstracts from their routed databases;
+# ABSTRACT_FROM=place gives early ones from placement
+PARTITIONS = ccc_lane ccc_alloc
+ABSTRACT_FROM ?= route
+export ABSTRACT_FROM
+
+.PHONY: abstract $(addprefix abstract-,$(PARTITIONS))
+abstract: $(addprefix abstract-,$(PARTITIONS))
+
+$(addprefix abstract-,$(PARTITIONS)): abstract-%: $(ABSTRACT_FROM)-%
 	+$(call level,$*) abstract
+
+# hand-off views of the partitions: GDS, netlist, SPEF, LEF and timing views
+.PHONY: views $(addprefix views-,$(PARTITIONS))
+views: $(addprefix views-,$(PARTITIONS))
+
+$(addprefix views-,$(PARTITIONS)): views-%: gds-% abstract-%
 
 synth-ccc_top: abstract-ccc_lane abstract-ccc_alloc
 place-ccc_top: synth-ccc_top
