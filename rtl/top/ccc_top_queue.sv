@@ -82,11 +82,22 @@ module ccc_top_queue #(
     end
   end
 
-  // a push into a full queue means the sender overran its credits
+  // a push into a full queue means the sender overran its credits. the check
+  // waits for the first reset, because a simulation of the gates powers up at random.
+`ifndef SYNTHESIS
+  bit reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n && push && !pop) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && rst_n && push && !pop) begin
       assert (count != COUNT_BITS'(DEPTH));
     end
   end
+`endif
 
 endmodule
