@@ -658,9 +658,9 @@ module ccc_tb;
       end
     endtask
 
-    task automatic wait_idle(string what);
+    task automatic wait_idle(string what, int polls = 40);
       logic [31:0] status;
-      for (int i = 0; i < 40; i++) begin
+      for (int i = 0; i < polls; i++) begin
         reg_read(REG_STATUS, status);
         if (status[0] === 1) return;
         cycles(20);
@@ -1070,6 +1070,7 @@ module ccc_tb;
     // run: random
     task automatic run_random();
       int duration;
+      longint unsigned started;
       watchdog_edges = 30000;
       plan_memory();
       for (int c = 1; c <= 8; c++) list_size[c] = 160 + random_below(200);
@@ -1095,10 +1096,16 @@ module ccc_tb;
 
       duration = 2500;
       traffic_stop = 0;
+      started = edge_count;
       fork
         random_traffic(4'hF, 12, 45, 45, 1);
       join_none
-      cycles(duration);
+
+      // type 11, which the traffic never uses, gets new templates while contexts of every other type stream
+      for (int beat = 0; edge_count < started + duration; beat++) begin
+        write_template(4'd11, beat % 4, random_beat());
+        cycles(60);
+      end
       traffic_stop = 1;
       cycles(2);
       wait_quiet("random traffic", 6000);
@@ -1303,6 +1310,34 @@ module ccc_tb;
           fail($sformatf("table write error: ERROR_INFO is %h, expected kind 1 and count %0d", value, logged));
         if (!(address[23:0] inside {set_qps}) || address[31:24] != 0)
           fail($sformatf("table write error: ERROR_ADDR is %h, not a queue pair of the set", address));
+        reg_write(REG_IRQ_STATUS, 32'hF);
+      end
+
+      // a refill error of class 5 stops class 5 alone, so class 1 refills while the bit is set
+      begin
+        logic [31:0] count_before;
+        logic [31:0] count_after;
+        int waited;
+        add_error(-1, KIND_STACK, 0, stack_base[5] >> 6, (stack_base[5] >> 6) + 63, -1, RESP_SLVERR, 1);
+        for (int i = 0; i < 24; i++) spill(i % 4, new_qp(i % 4), 4'd0, 5);
+        for (waited = 0; errors_armed() != 0; waited++) begin
+          if (waited > 3000) hang("refill of class 5");
+          cycles(1);
+        end
+        cycles(20);
+        reg_expect(REG_STACK_ERROR, 32'h10, "STACK_ERROR after a failed refill of class 5");
+        logged++;
+        expect_error_info(2'd2, 0, 5, logged, 1, 32'((((stack_error_line << 6) - stack_base[5]) >> 2)), "failed refill of class 5");
+        reg_read(stack_register(1, 8), count_before);
+        for (int i = 0; i < 48; i++) spill(i % 4, new_qp(i % 4), 4'(i % 4), 1);
+        wait_spills_taken("class 1 while class 5 waits for software");
+        cycles(300);
+        reg_read(stack_register(1, 8), count_after);
+        if (count_after >= count_before)
+          fail($sformatf("class 1 did not refill while class 5 had its STACK_ERROR bit set (STACK_COUNT %0d, then %0d)",
+                         count_before, count_after));
+        reg_write(REG_STACK_ERROR, 32'h10);
+        wait_quiet("class 5 after STACK_ERROR is cleared");
         reg_write(REG_IRQ_STATUS, 32'hF);
       end
 
@@ -1971,6 +2006,9 @@ module ccc_tb;
     // a drain at the end of a run leaves every dirty entry in the table and every free address on its host stack once
     task automatic drain_and_check(string what, int skip_class = 0);
       logic [31:0] status;
+      int saved_latency [2];
+      int saved_jitter [2];
+      bit saved_reorder [2];
       reg_write(REG_CONTROL, 1);
       for (int i = 0; i < 80; i++) begin
         reg_read(REG_STATUS, status);
@@ -1982,8 +2020,21 @@ module ccc_tb;
         fail($sformatf("%s: DRAINED with %0d writes and %0d reads outstanding", what, writes_open[0] + writes_open[1],
                        reads_open[0] + reads_open[1]));
       check_host_state({what, " drained"}, skip_class);
+
+      // every class refills at once, some 48 lines whose reads alternate between the ports, answered out of order
+      // and with read latencies that let both ports answer in one cycle
+      saved_latency = read_latency;
+      saved_jitter = latency_jitter;
+      saved_reorder = reorder;
+      read_latency = '{12, 13};
+      latency_jitter = '{16, 16};
+      reorder = '{1, 1};
       reg_write(REG_CONTROL, 0);
-      wait_idle({what, " after DRAIN is cleared"});
+      wait_idle({what, " after DRAIN is cleared"}, 120);
+      check_stacks({what, " after the refills that follow a drain"}, skip_class);
+      read_latency = saved_latency;
+      latency_jitter = saved_jitter;
+      reorder = saved_reorder;
     endtask
 
     task automatic check_host_state(string what, int skip_class = 0);
@@ -2351,13 +2402,17 @@ module ccc_tb;
       spill(0, waiting[0], 4'd0, 1);
       wait_quiet("class 6 after a free");
 
-      // class 6 empty again, and software adds to its host stack
+      // class 6 empty again, with a class 3 spill of lane 0 queued behind one of class 6, and software adds to its host stack
       for (int i = 0; i < 2; i++) begin
         qp = new_qp(3);
         spill(3, qp, 4'd0, 6);
       end
+      spill(0, new_qp(0), 4'd0, 6);
+      spill(0, new_qp(0), 4'd1, 3);
       cycles(400);
       if (unwritten[3].size() != 2) fail($sformatf("%0d class 6 spills wait on an empty stack, expected 2", unwritten[3].size()));
+      if (unwritten[0].size() != 2)
+        fail($sformatf("lane 0 wrote %0d images behind a class 6 spill waiting on an empty stack", 2 - unwritten[0].size()));
       reg_read(stack_register(6, 12), value);
       if (value !== 0) fail($sformatf("STACK_WINDOW of class 6 is %0d with spills waiting", value));
       reg_read(stack_register(6, 8), value);

@@ -55,6 +55,7 @@ package ccc_tb_scoreboard;
   int unsigned w_beats [2];
   int unsigned table_read_errors;
   int unsigned stack_read_errors;
+  longint unsigned stack_error_line;
 
   function automatic void forget_all();
     spills.delete();
@@ -471,7 +472,10 @@ package ccc_tb_scoreboard;
           end
         end
       end
-      default: stack_read_errors++;
+      default: begin
+        stack_read_errors++;
+        stack_error_line = line;
+      end
     endcase
   endfunction
 
