@@ -37,6 +37,9 @@ module ccc_lane_fill #(
   localparam int CHUNK_BITS = (CHUNKS == 4) ? 2 : 1;
   localparam int SHIFT_BITS = (LANE_BYTES == 64) ? 6 : (LANE_BYTES == 32) ? 5 : 4;
   localparam logic [CHUNK_BITS-1:0] LAST_CHUNK = CHUNK_BITS'(CHUNKS - 1);
+  // with one chunk a beat the chunk counter is a bit that stays 0. its step is
+  // then 0, so that the other value reads no bits past the end of a word
+  localparam int CHUNK_STEP = (CHUNKS == 1) ? 0 : LANE_BYTES;
   localparam logic [1:0] STATUS_OK = 2'd0;
   localparam logic [1:0] STATUS_ERROR = 2'd3;
 
@@ -400,9 +403,9 @@ module ccc_lane_fill #(
   // xor with the template and clear unused fields, without the xor for raw images
   always_comb begin
     for (int b = 0; b < LANE_BYTES; b++) begin
-      field_chunk[8*b +: 8] = {8{restore_field_mask[16*restore_beat + (LANE_BYTES*restore_chunk + b) / 4]}};
+      field_chunk[8*b +: 8] = {8{restore_field_mask[16*restore_beat + (CHUNK_STEP*restore_chunk + b) / 4]}};
     end
-    template_chunk = template_word[8*LANE_BYTES*restore_chunk +: 8*LANE_BYTES];
+    template_chunk = template_word[8*CHUNK_STEP*restore_chunk +: 8*LANE_BYTES];
     if (restore_raw) begin
       restored = expanded & field_chunk;
     end else begin

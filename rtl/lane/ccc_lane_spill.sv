@@ -38,6 +38,9 @@ module ccc_lane_spill #(
   localparam int SHIFT_BITS = (LANE_BYTES == 64) ? 6 : (LANE_BYTES == 32) ? 5 : 4;
   localparam logic [CHUNK_BITS-1:0] LAST_CHUNK = CHUNK_BITS'(CHUNKS - 1);
   localparam int FIFO_DEPTH = 3;
+  // with one chunk a beat the chunk counter is a bit that stays 0. its step is
+  // then 0, so that the other value reads no bits past the end of a word
+  localparam int CHUNK_STEP = (CHUNKS == 1) ? 0 : LANE_BYTES;
 
   // input queue
   logic         accept;
@@ -176,11 +179,11 @@ module ccc_lane_spill #(
   logic [1:0]   fifo_write_second;
   logic [1:0]   pushes;
   logic         pop;
-  logic [511:0] fifo_data [FIFO_DEPTH];
-  logic [1:0]   fifo_word [FIFO_DEPTH];
-  logic [3:0]   fifo_line [FIFO_DEPTH];
-  logic [2:0]   fifo_class [FIFO_DEPTH];
-  logic [FIFO_DEPTH-1:0] fifo_last;
+  logic [511:0] fifo_data [4];
+  logic [1:0]   fifo_word [4];
+  logic [3:0]   fifo_line [4];
+  logic [2:0]   fifo_class [4];
+  logic [3:0]   fifo_last;
   logic [FIFO_DEPTH-1:0] fifo_load;
   logic [FIFO_DEPTH-1:0] fifo_take_second;
   logic [FIFO_DEPTH-1:0] fifo_gated_clk;
@@ -488,9 +491,9 @@ module ccc_lane_spill #(
   end
 
   always_comb begin
-    slot_raw_chunk = slot_raw[read_beat][8*LANE_BYTES*read_chunk +: 8*LANE_BYTES];
-    slot_xor_chunk = slot_xor[read_beat][8*LANE_BYTES*read_chunk +: 8*LANE_BYTES];
-    slot_mask_chunk = slot_mask[read_beat][LANE_BYTES*read_chunk +: LANE_BYTES];
+    slot_raw_chunk = slot_raw[read_beat][8*CHUNK_STEP*read_chunk +: 8*LANE_BYTES];
+    slot_xor_chunk = slot_xor[read_beat][8*CHUNK_STEP*read_chunk +: 8*LANE_BYTES];
+    slot_mask_chunk = slot_mask[read_beat][CHUNK_STEP*read_chunk +: LANE_BYTES];
   end
 
   always_ff @(posedge clk) begin
@@ -667,6 +670,14 @@ module ccc_lane_spill #(
     assign fifo_line[i] = line;
     assign fifo_class[i] = class_code;
   end
+
+  // the read pointer never reaches 3. entry 3 repeats entry 2, so that no read
+  // passes the end and the pointer's high bit alone picks entry 2
+  assign fifo_data[3] = fifo_data[2];
+  assign fifo_word[3] = fifo_word[2];
+  assign fifo_last[3] = fifo_last[2];
+  assign fifo_line[3] = fifo_line[2];
+  assign fifo_class[3] = fifo_class[2];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
