@@ -403,7 +403,7 @@ module ccc_lane_fill #(
   // xor with the template and clear unused fields, without the xor for raw images
   always_comb begin
     for (int b = 0; b < LANE_BYTES; b++) begin
-      field_chunk[8*b +: 8] = {8{restore_field_mask[16*restore_beat + (CHUNK_STEP*restore_chunk + b) / 4]}};
+      field_chunk[8*b +: 8] = {8{restore_field_mask[6'(16*restore_beat + (CHUNK_STEP*restore_chunk + b) / 4)]}};
     end
     template_chunk = template_word[8*CHUNK_STEP*restore_chunk +: 8*LANE_BYTES];
     if (restore_raw) begin
