@@ -77,8 +77,57 @@ figure                     goal    measured
 =========================  ======  ========
 
 The run ``order`` found the line deadlock B1 of the design review, which the
-message model had not shown. The unit benches under ``tb/unit`` are not part
-of sign-off.
+message model had not shown.
+
+Beyond the scoreboard's checks of every fill, the bench drains the block at
+the end of seven runs and then compares every table entry in host memory,
+every stack window and count, and the free lists, which must hold each free
+address once. The host-memory model refuses a table write to an entry whose
+earlier write has no response yet.
+
+Mutants
+~~~~~~~
+
+The sign-off command's mutant check runs the twelve runs against 30 mutants
+drawn over all modules of a level and 20 more in its control logic. The bars
+are 26 of 30 and 14 of 20 caught. The scores below were taken with ``signoff
+run signoff/LEVEL.toml --only mutants -j 4``.
+
+=============  ========  ============  ============  =====================
+level          commit    all           control       result
+=============  ========  ============  ============  =====================
+``ccc_lane``   a7f5d7a   27 of 30      15 of 20      pass
+``ccc_alloc``  2405c69   26 of 30      14 of 20      pass
+``ccc_top``    a2648f9   26 of 30      14 of 20      pass
+=============  ========  ============  ============  =====================
+
+Both partitions' scores stand exactly at the bars, so any new survivor fails
+the check. Of the survivors left, several change only timing or the order
+among lanes and classes, which the interface leaves open (the allocator's
+request and class arbiters, for example), and one changes nothing visible
+(``own_idle`` in the drained condition, which ``IDLE`` already covers a
+cycle earlier). Others are visible but not reached by any run: the eighth
+head entry of a class, a class 6 push in the cycle of its hold, a discarded
+stack line that is used again, and refill errors on line registers 2 and 3.
+
+Gate simulation and equivalence
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lane's synthesized netlist, at commit a7f5d7a, passed all twelve runs in
+place of the four lanes' RTL, from three random power-up states and from all
+ones (``signoff run signoff/ccc_lane.toml --only gatesim``). The routed half
+of that check was not run, because no level has been routed in the CI
+flow. ``make equivalence`` proves each level's placed netlist equal to its
+RTL, with ``scan_en`` held at 0, in 22 s for the lane, 34 s for the
+allocator and 8 s for the top at that commit. The lane's proof stayed
+undecided until the lane's RTL stopped reading past the ends of arrays.
+
+Unit benches
+~~~~~~~~~~~~
+
+The unit benches under ``tb/unit``, run by ``make -f tests/unit.mk unit``,
+exercise the units of each level alone. They are not part of sign-off or
+CI. All seven pass at commit 962aa95.
 
 Reset and scan checks
 ---------------------
