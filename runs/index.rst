@@ -19,6 +19,9 @@ first placement      (tree)   ccc_top    detailed placement  -45.2    \-       \
 second placement     123e551  ccc_lane   detailed placement  +18.80   0        +12.8  \-        \-   20,405       Placed timing
 second placement     123e551  ccc_alloc  detailed placement  -24.69   -126.1   +23.2  \-        \-   22,988       Placed timing
 second placement     123e551  ccc_top    detailed placement  +32.98   0        +29.1  \-        \-   168,078      Placed timing
+lane equivalence     a2648f9  ccc_lane   detailed placement  \-       \-       \-     \-        \-   \-           Equivalence of the placed lane
+lane equivalence     a7f5d7a  ccc_lane   detailed placement  +9.5     \-       \-     \-        \-   \-           Equivalence of the placed lane
+top clock stage      1eb7a07  ccc_top    clock tree          -30.6    \-       -68.4  \-        \-   \-           Specification, Clocking
 ===================  =======  =========  ==================  =======  =======  =====  ========  ===  ===========  =========================
 
 A commit of "(tree)" is a working tree ahead of the commits named in its
