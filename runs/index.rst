@@ -26,3 +26,7 @@ top clock stage      1eb7a07  ccc_top    clock tree          -30.6    \-       -
 
 A commit of "(tree)" is a working tree ahead of the commits named in its
 record, whose logs were not kept.
+
+The pictures in ``runs/pictures`` are generated: ``make picture`` draws them
+with ``flow/picture.tcl`` from each level's placed DEF, and their commit
+names the commit that was placed.
