@@ -2,7 +2,7 @@
 # placement at every level, early constraint checks, floorplan check, equivalence
 
 CI_OUT = $(BUILD_DIR)/ci
-CI_CHECKS ?= lock,design,bench,mutants
+CI_CHECKS ?= lock,design,bench,coverage,mutants
 CI_LEVELS = ccc_lane ccc_alloc ccc_top
 
 .PHONY: ci ci-designs ci-bench ci-early $(addprefix ci-bench-,$(CI_LEVELS)) $(addprefix ci-early-,$(CI_LEVELS))

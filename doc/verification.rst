@@ -110,6 +110,21 @@ cycle earlier). Others are visible but not reached by any run: the eighth
 head entry of a class, a class 6 push in the cycle of its hold, a discarded
 stack line that is used again, and refill errors on line registers 2 and 3.
 
+Coverage
+~~~~~~~~
+
+All twelve runs together cover the RTL of each level as below, taken with
+``signoff run signoff/LEVEL.toml --only coverage`` at commit 1c805f6. The bar
+is 90% of lines and of branches, and no exclusion is used.
+
+=============  =======  ========
+level          lines    branches
+=============  =======  ========
+``ccc_lane``   100.0%   98.5%
+``ccc_alloc``  99.5%    98.3%
+``ccc_top``    99.7%    98.6%
+=============  =======  ========
+
 Gate simulation and equivalence
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
