@@ -1,7 +1,7 @@
 source $::env(FLOW_DIR)/open.tcl
 
 source $::env(PLAN_DIR)/floorplan.tcl
-source $::env(TRACKS_TCL)
+source $::env(FLOW_DIR)/tracks.tcl
 
 # scan flops
 # Every plain flop becomes the scan flop of the same drive and threshold. ASAP7

@@ -7,6 +7,9 @@ LANE_LEF = $(BUILD_DIR)/ccc_lane/abstract/ccc_lane.lef
 ALLOC_LEF = $(BUILD_DIR)/ccc_alloc/abstract/ccc_alloc.lef
 MACRO_LEFS = $(LANE_LEF) $(ALLOC_LEF)
 MACRO_LIBS = $(BUILD_DIR)/ccc_lane/abstract/ccc_lane_ss.lib $(BUILD_DIR)/ccc_alloc/abstract/ccc_alloc_ss.lib
+# the fast scenes of the layout stages take the partitions' fast views
+MACRO_LIBS_FF = $(BUILD_DIR)/ccc_lane/abstract/ccc_lane_ff.lib $(BUILD_DIR)/ccc_alloc/abstract/ccc_alloc_ff.lib
+SCENE_LIBS = $(MACRO_LIBS) $(MACRO_LIBS_FF)
 SYNTH_INPUTS = $(MACRO_LIBS)
 PARAMETERS =
 BLACKBOXES =

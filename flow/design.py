@@ -8,6 +8,11 @@ import re
 SITE_WIDTH = 0.054
 ROW_HEIGHT = 0.270
 MANUFACTURING_GRID = 0.001
+# the memories' and the partitions' pins on the horizontal layer M4 lie 0.012
+# above a multiple of its pitch, as its tracks do, so a block's origin goes on
+# a multiple of the pitch; with the rows' height that makes a step of 2.16 um
+PIN_PITCH_Y = 0.048
+BLOCK_STEP_Y = 2.160
 
 
 def setting(name, default=None, kind=float):

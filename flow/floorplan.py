@@ -55,8 +55,9 @@ def top_outline(plan_dir):
     end = design.setting("END_MARGIN")
     margin = design.setting("CORE_MARGIN")
 
-    # partitions in one row, west to east, their south edges on one line
-    row_y = design.snap(south, 2 * design.ROW_HEIGHT)
+    # partitions in one row, west to east, their south edges on one line, on
+    # a step that keeps rows paired and the partitions' M4 pins on tracks
+    row_y = design.snap(south, design.BLOCK_STEP_Y)
     x = end
     placements = {}
     for name in PARTITIONS:

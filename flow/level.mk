@@ -22,7 +22,7 @@ REPORTS = $(L)/reports
 FLOW_DIR = flow
 
 export THREADS TOP RTL_FILES RTL_INCLUDE PARAMETERS BLACKBOXES SDC SHIFT_SDC SIGNOFF_SDC_DIR
-export LIBS_SS LIBS_FF LIBS_TT MACRO_LIBS TECH_LEF CELL_LEFS MACRO_LEFS MACROS
+export LIBS_SS LIBS_FF LIBS_TT MACRO_LIBS MACRO_LIBS_FF TECH_LEF CELL_LEFS MACRO_LEFS MACROS
 export SYNTH_DONT_USE PNR_DONT_USE PORT_BUFFER SITE TAP_CELL TRACKS_TCL RC_TCL
 export NETLIST CELL_REPORT PLAN_DIR REPORTS FLOW_DIR
 
@@ -51,7 +51,7 @@ OPEN = flow/open.tcl flow/save.tcl $(SDC) $(NETLIST)
 
 1_floorplan_input = $(NETLIST)
 1_floorplan_plan = floorplan
-1_floorplan_files += $(CELL_REPORT)
+1_floorplan_files += $(CELL_REPORT) flow/tracks.tcl
 2_macros_plan = macros
 3_pins_plan = pins
 5_grid_files = $(GRID_TCL)
@@ -88,7 +88,7 @@ $(eval $(call stage,9_detail,8_repair))
 
 # clock tree, routing and finish; a level may name its own tree script
 CTS_TCL ?= flow/10_cts.tcl
-SCENES = flow/open_scenes.tcl flow/reports.tcl $(SHIFT_SDC) $(PNR_HOOKS)/repair_settings.tcl
+SCENES = flow/open_scenes.tcl flow/reports.tcl $(SHIFT_SDC) $(PNR_HOOKS)/repair_settings.tcl $(SCENE_LIBS)
 10_cts_script = $(CTS_TCL)
 10_cts_files += $(SCENES) $(PNR_HOOKS)/clock_tree.tcl
 11_global_route_files += $(SCENES)

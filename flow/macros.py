@@ -37,6 +37,13 @@ class Placer:
             x -= design.SITE_WIDTH
         if y + height > ceiling + 1e-6:
             y -= design.ROW_HEIGHT
+        # down by whole rows until the pins are on their tracks
+        for _ in range(round(design.BLOCK_STEP_Y / design.ROW_HEIGHT)):
+            if abs(y / design.PIN_PITCH_Y - round(y / design.PIN_PITCH_Y)) < 1e-6:
+                break
+            y -= design.ROW_HEIGHT
+        else:
+            raise SystemExit(f"{name} ({role}): no row near {y:.3f} puts its pins on the M4 tracks")
         if x < llx - 1e-6 or y < lly - 1e-6 or x + width > urx + 1e-6 or y + height > ury + 1e-6:
             raise SystemExit(f"{name} ({role}) at {x:.3f} {y:.3f} leaves the core {self.core}")
         self.placed.append({"name": name, "master": master, "x": design.grid(x), "y": design.grid(y),

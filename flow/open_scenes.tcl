@@ -1,8 +1,18 @@
 set_thread_count $::env(THREADS)
 
-# libraries of both corners, which each scene picks from
-foreach lib [concat $::env(LIBS_SS) $::env(LIBS_FF) $::env(MACRO_LIBS)] {
-  read_liberty $lib
+# libraries of both corners, which each scene picks from; blocks with a
+# view for each corner (the top's partitions) name the fast one apart
+set macro_libs_ss $::env(MACRO_LIBS)
+set macro_libs_ff $::env(MACRO_LIBS)
+if {[info exists ::env(MACRO_LIBS_FF)] && $::env(MACRO_LIBS_FF) ne ""} {
+  set macro_libs_ff $::env(MACRO_LIBS_FF)
+}
+set read_libs {}
+foreach lib [concat $::env(LIBS_SS) $::env(LIBS_FF) $macro_libs_ss $macro_libs_ff] {
+  if {[lsearch -exact $read_libs $lib] < 0} {
+    read_liberty $lib
+    lappend read_libs $lib
+  }
 }
 read_db $::env(INPUT)
 
@@ -11,8 +21,8 @@ read_db $::env(INPUT)
 set_mode func
 set_mode shift
 foreach mode {func shift} {
-  define_scene ${mode}_ss -mode $mode -liberty [concat $::env(LIBS_SS) $::env(MACRO_LIBS)]
-  define_scene ${mode}_ff -mode $mode -liberty [concat $::env(LIBS_FF) $::env(MACRO_LIBS)]
+  define_scene ${mode}_ss -mode $mode -liberty [concat $::env(LIBS_SS) $macro_libs_ss]
+  define_scene ${mode}_ff -mode $mode -liberty [concat $::env(LIBS_FF) $macro_libs_ff]
 }
 read_sdc -mode func $::env(SDC)
 read_sdc -mode shift $::env(SHIFT_SDC)

@@ -6,8 +6,10 @@ import sys
 
 import design
 
+# track offsets as flow/tracks.tcl makes them: M3 and M5 sit half a pitch from
+# the kit's, where a mirrored partition keeps its pins on the top's tracks
 PITCH = {"M3": 0.036, "M4": 0.048, "M5": 0.048, "M6": 0.064, "M7": 0.064}
-OFFSET = {"M3": 0.009, "M4": 0.012, "M5": 0.012, "M6": 0.016, "M7": 0.016}
+OFFSET = {"M3": 0.018, "M4": 0.012, "M5": 0.024, "M6": 0.016, "M7": 0.016}
 WIDTH = {"M3": 0.018, "M4": 0.024, "M5": 0.024, "M6": 0.032, "M7": 0.032}
 PIN_DEPTH = 0.240
 CORNER_GAP = 2.0
