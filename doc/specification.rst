@@ -1352,11 +1352,18 @@ Allocator
 
 The sixteen ``fakeregfile_128x64`` of the pointer cache stand in two rows at
 the north edge, banks 0 and 1 above banks 2 and 3, each row of four pairs
-back to back. The four ``fakeram_256x64`` of the free stacks form one row 16 um
-above the south edge. The lane channels enter on the west edge (lanes 0 and
-1) and the east edge (lanes 2 and 3), above each port's read data. The south
-edge carries ``mem0`` to the west, ``mem1`` to the east and ``clk`` at the
-middle.
+back to back. The four ``fakeram_256x64`` of the free stacks form one row 40 um
+above the south edge, which leaves the band below them to the memory ports'
+registers and the stacks' line registers. The lane channels enter on the west
+edge (lanes 0 and 1) and the east edge (lanes 2 and 3). The south edge
+carries all of ``mem0``, read data included, to the west, ``mem1`` to the
+east and ``clk`` at the middle, so that the two 512-bit read buses run north
+on the vertical layers instead of crossing the allocator on M4, its only
+free horizontal layer over most of its width. Placed with the read data on
+the west and east edges and the stacks 16 um up, the allocator's global
+routes overflowed by 76,557 horizontal and 11,644 vertical gcell tracks; with
+both changes, by 54,695 and 8,361 (probe at commit 07b4937, runs/ record
+Allocator congestion). It does not route yet.
 
 Keep-outs, grid and scan
 ~~~~~~~~~~~~~~~~~~~~~~~~

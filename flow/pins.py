@@ -32,10 +32,10 @@ LANE = {
 
 ALLOC = {
     "west": {"layers": ["M4"], "groups": [
-        ["mem0_r_*", "mem0_done_*"], ["lane0_*"], ["lane1_*"],
+        ["lane0_*"], ["lane1_*"],
     ]},
     "east": {"layers": ["M4"], "groups": [
-        ["mem1_r_*", "mem1_done_*"], ["lane3_*"], ["lane2_*"],
+        ["lane3_*"], ["lane2_*"],
     ]},
     "south": {"layers": ["M5", "M3"], "middle": "clk", "before": [
         ["mem0_*"], ["cfg_*", "drain", "idle", "drained"],
