@@ -63,6 +63,12 @@ check: $(addprefix check-,$(LEVELS))
 $(addprefix check-,$(LEVELS)): check-%: place-%
 	+$(call level,$*) check
 
+.PHONY: routed-check $(addprefix routed-check-,$(LEVELS))
+routed-check: $(addprefix routed-check-,$(LEVELS))
+
+$(addprefix routed-check-,$(LEVELS)): routed-check-%: route-%
+	+$(call level,$*) routed-check
+
 .PHONY: equivalence $(addprefix equivalence-,$(LEVELS))
 equivalence: $(addprefix equivalence-,$(LEVELS))
 

@@ -180,6 +180,17 @@ check: $(CHECK_DEF)
 	  status=$$?; cat $(REPORTS)/floorplan_check.txt; exit $$status
 	python3 flow/vt_mix.py $(CHECK_DEF) $(SLVT_LIMIT) | tee $(REPORTS)/vt_mix.txt; exit $${PIPESTATUS[0]}
 
+# targets that sign-off does not measure, held on the routed design: the
+# hold buffers' share of cell area and the SLVT share of cells
+
+HOLD_SHARE_LIMIT = 7
+HOLD_REPORT = $(REPORTS)/routed_hold_cells.txt
+
+.PHONY: routed-check
+routed-check: $(FINAL).def
+	python3 flow/hold_share.py $(LEVEL) $(HOLD_REPORT) $(HOLD_SHARE_LIMIT) | tee $(REPORTS)/hold_share.txt; exit $${PIPESTATUS[0]}
+	python3 flow/vt_mix.py $(FINAL).def $(SLVT_LIMIT) | tee $(REPORTS)/routed_vt_mix.txt; exit $${PIPESTATUS[0]}
+
 # picture of the placed design, drawn by openroad
 
 PICTURE_WIDTH = 1000
