@@ -37,16 +37,20 @@ $(addprefix gds-,$(LEVELS)): gds-%: route-%
 	+$(call level,$*) gds
 
 # the top reads the partitions' abstracts from their routed databases;
-# ABSTRACT_FROM=place gives early ones from placement
+# ABSTRACT_FROM=place gives early ones from placement, for every partition or,
+# as ABSTRACT_FROM_ccc_alloc=place, for one
 PARTITIONS = ccc_lane ccc_alloc
 ABSTRACT_FROM ?= route
+ABSTRACT_FROM_ccc_lane ?= $(ABSTRACT_FROM)
+ABSTRACT_FROM_ccc_alloc ?= $(ABSTRACT_FROM)
 export ABSTRACT_FROM
 
 .PHONY: abstract $(addprefix abstract-,$(PARTITIONS))
 abstract: $(addprefix abstract-,$(PARTITIONS))
 
-$(addprefix abstract-,$(PARTITIONS)): abstract-%: $(ABSTRACT_FROM)-%
-	+$(call level,$*) abstract
+.SECONDEXPANSION:
+$(addprefix abstract-,$(PARTITIONS)): abstract-%: $$(ABSTRACT_FROM_$$*)-%
+	+$(call level,$*) abstract ABSTRACT_FROM=$(ABSTRACT_FROM_$*)
 
 # hand-off views of the partitions: GDS, netlist, SPEF, LEF and timing views
 .PHONY: views $(addprefix views-,$(PARTITIONS))
