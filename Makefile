@@ -25,6 +25,10 @@ place: $(addprefix place-,$(LEVELS))
 $(addprefix place-,$(LEVELS)): place-%: | $(BUILD_DIR)/
 	+$(call level,$*) place
 
+.PHONY: $(addprefix cts-,$(LEVELS))
+$(addprefix cts-,$(LEVELS)): cts-%: place-%
+	+$(call level,$*) cts
+
 .PHONY: route $(addprefix route-,$(LEVELS)) gds $(addprefix gds-,$(LEVELS))
 route: $(addprefix route-,$(LEVELS))
 
@@ -37,8 +41,9 @@ $(addprefix gds-,$(LEVELS)): gds-%: route-%
 	+$(call level,$*) gds
 
 # the top reads the partitions' abstracts from their routed databases;
-# ABSTRACT_FROM=place gives early ones from placement, for every partition or,
-# as ABSTRACT_FROM_ccc_alloc=place, for one
+# ABSTRACT_FROM=place gives early ones from placement and ABSTRACT_FROM=cts
+# from the clock stage, for every partition or, as ABSTRACT_FROM_ccc_alloc=cts,
+# for one
 PARTITIONS = ccc_lane ccc_alloc
 ABSTRACT_FROM ?= route
 ABSTRACT_FROM_ccc_lane ?= $(ABSTRACT_FROM)

@@ -38,7 +38,7 @@ MAX_ROUTING_LAYER = M7
 
 # global placement
 PLACE_DENSITY = 0.60
-6_global_settings = PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+6_global_settings = PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER PORT_REGISTER_SKIP
 
 # scan, the top's own chains after the partitions' forty
 SCAN_CHAINS = 4
@@ -65,6 +65,20 @@ CTS_HOLD_MARGIN = 0
 10_cts_settings = HTREE_CELL HTREE_SEGMENT HTREE_LAYERS HTREE_MATCH LITE_STAGES CTS_BUFFERS CTS_MAX_SKEW \
   SETUP_MARGIN CTS_HOLD_MARGIN
 export HTREE_CELL HTREE_SEGMENT HTREE_LAYERS HTREE_MATCH LITE_STAGES CTS_BUFFERS CTS_MAX_SKEW CTS_HOLD_MARGIN PNR_HOOKS
+
+# global routing; the trees below the taps keep to M4 and above, and the
+# H-tree to its own layers
+ROUTE_ADJUSTMENT = 0.25
+MIN_CLOCK_LAYER = M4
+HOLD_MARGIN = 5
+11_global_route_settings = ROUTE_ADJUSTMENT MIN_CLOCK_LAYER SETUP_MARGIN HOLD_MARGIN
+
+# detailed routing
+12_detail_route_settings = MIN_ROUTING_LAYER MAX_ROUTING_LAYER SETUP_MARGIN HOLD_MARGIN
+
+# finish, with fill cells of each threshold, since the filler keeps implants apart
+FILL_CELLS = $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+13_finish_settings = FILL_CELLS
 
 # tap report of the clock stage, one session a corner
 TAP_CORNERS = ss ff

@@ -55,6 +55,7 @@ OPEN = flow/open.tcl flow/save.tcl $(SDC) $(NETLIST)
 2_macros_plan = macros
 3_pins_plan = pins
 5_grid_files = $(GRID_TCL)
+6_global_files += flow/port_registers.tcl
 7_scan_files = flow/chain_procs.tcl flow/scan.py flow/design.py
 
 define stage
@@ -102,6 +103,9 @@ $(eval $(call stage,13_finish,12_detail_route))
 
 place: $(L)/placed.def
 
+.PHONY: cts
+cts: $(LAYOUT)/10_cts.odb
+
 $(L)/placed.def: $(LAYOUT)/9_detail.odb
 	cp $(LAYOUT)/9_detail.def $@
 	python3 flow/paths.py $(REPORTS)/placed_paths.txt > $(REPORTS)/placed_paths_summary.txt
@@ -133,6 +137,8 @@ $(FINAL).gds: $(FINAL).def flow/merge_gds.py
 
 export TEMPLATE_A TEMPLATE_B LINE_ROW_Y BANK_ROW_GAP STACK_ROW_Y MACRO_HALO MACRO_HALO_Y
 export CORE_HEIGHT CORE_MARGIN UTILIZATION CELL_GROWTH MIN_CORE_WIDTH NORTH_BAND SOUTH_BAND CHANNEL END_MARGIN
+PORT_REGISTER_SKIP ?= clk scan_*
+export PORT_REGISTER_SKIP
 export TAP_DISTANCE GRID_TCL STRAP_PITCH MESH_PITCH PLACE_DENSITY SCAN_CHAINS SCAN_FIRST_PORT SETUP_MARGIN HELD_PORTS
 export CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_LATENCY CTS_ROOT_DELAY CTS_HOLD_MARGIN HOLD_MARGIN ROUTE_ADJUSTMENT MIN_CLOCK_LAYER FILL_CELLS RCX_RULES
 export LANE_LEF ALLOC_LEF PNR_HOOKS
@@ -142,8 +148,11 @@ export LANE_LEF ALLOC_LEF PNR_HOOKS
 
 ABSTRACT = $(L)/abstract
 ABSTRACT_FROM ?= route
-ABSTRACT_STAGE = $(if $(filter place,$(ABSTRACT_FROM)),9_detail,13_finish)
-ABSTRACT_SPEF = $(if $(filter place,$(ABSTRACT_FROM)),,$(LAYOUT)/13_finish.spef)
+# from placement (no tree), from the clock stage (the tree, wires estimated)
+# or from the routed design with its extracted wires
+ABSTRACT_STAGE = $(or $(if $(filter place,$(ABSTRACT_FROM)),9_detail),$(if $(filter cts,$(ABSTRACT_FROM)),10_cts),13_finish)
+ABSTRACT_SPEF = $(if $(filter route,$(ABSTRACT_FROM)),$(LAYOUT)/13_finish.spef)
+ABSTRACT_TREE = $(if $(filter place,$(ABSTRACT_FROM)),0,1)
 CORNERS = ss ff tt
 ss_libs = $(LIBS_SS)
 ff_libs = $(LIBS_FF)
@@ -163,7 +172,7 @@ $(ABSTRACT)/$(TOP).lef: $(LAYOUT)/$(ABSTRACT_STAGE).odb flow/abstract_lef.tcl
 
 $(ABSTRACT)/$(TOP)_%.lib: $(LAYOUT)/$(ABSTRACT_STAGE).odb $(ABSTRACT)/view.sdc flow/timing_view.tcl
 	@echo "timing view of $(LEVEL) at $*"
-	@INPUT=$< OUTPUT=$@ CORNER=$* CORNER_LIBS="$($*_libs)" VIEW_SDC=$(ABSTRACT)/view.sdc SPEF=$(ABSTRACT_SPEF) \
+	@INPUT=$< OUTPUT=$@ CORNER=$* CORNER_LIBS="$($*_libs)" VIEW_SDC=$(ABSTRACT)/view.sdc SPEF=$(ABSTRACT_SPEF) TREE=$(ABSTRACT_TREE) \
 	  $(call run_pnr,flow/timing_view.tcl) > $(ABSTRACT)/$*.log 2>&1 || { tail -20 $(ABSTRACT)/$*.log; exit 1; }
 
 # floorplan and scan targets, held on the placed design

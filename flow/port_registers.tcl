@@ -1,0 +1,186 @@
+# Port registers beside their pins.
+#
+# A partition's port paths have a quarter of the period inside it, and a hold
+# window of the same size at the fast corner; a register that global
+# placement pulls 50 to 90 um towards its other loads leaves neither. Each
+# register that a port drives alone (an input port whose only load is a
+# register's D pin), or that drives an output port alone (directly or through
+# one inverter or buffer), is packed into the rows nearest its pin, in the
+# order of the pins along the edge, and held there while global placement
+# runs again around it. Detailed placement then legalizes it with the rest.
+
+proc port_register_pin_center {bterm} {
+  set box [$bterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc port_register_is_flop {inst} {
+  return [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]
+}
+
+# the cells to move for one port: a register, or an inverter and its register
+proc port_register_cells {bterm} {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    return {}
+  }
+  set iterms [$net getITerms]
+  if {[$bterm getIoType] eq "INPUT"} {
+    if {[llength $iterms] != 1} {
+      return {}
+    }
+    set iterm [lindex $iterms 0]
+    set inst [$iterm getInst]
+    if {[port_register_is_flop $inst] && [[$iterm getMTerm] getName] eq "D"} {
+      return [list $inst]
+    }
+    return {}
+  }
+  # output: the one driver of the port's net, and nothing else on it
+  if {[llength $iterms] != 1} {
+    return {}
+  }
+  set inst [[lindex $iterms 0] getInst]
+  if {[port_register_is_flop $inst]} {
+    return [list $inst]
+  }
+  if {![regexp {^(INV|BUF)} [[$inst getMaster] getName]]} {
+    return {}
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      set inner [$iterm getNet]
+      if {$inner eq "NULL" || [llength [$inner getITerms]] != 2} {
+        return {}
+      }
+      foreach other [$inner getITerms] {
+        set driver [$other getInst]
+        if {$driver ne $inst && [$other isOutputSignal] && [port_register_is_flop $driver]} {
+          return [list $inst $driver]
+        }
+      }
+    }
+  }
+  return {}
+}
+
+proc place_port_registers {skip_ports} {
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set llx [$core xMin]
+  set lly [$core yMin]
+  set urx [$core xMax]
+  set ury [$core yMax]
+  set site [[lindex [$block getRows] 0] getSite]
+  set row_height [$site getHeight]
+  set site_width [$site getWidth]
+
+  # ports by edge, each with the cells to move and its position along the edge
+  foreach edge {south north west east} {
+    set ports($edge) {}
+  }
+  set moved 0
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set skip 0
+    foreach pattern $skip_ports {
+      if {[string match $pattern $name]} {
+        set skip 1
+      }
+    }
+    if {$skip} {
+      continue
+    }
+    set cells [port_register_cells $bterm]
+    if {$cells eq ""} {
+      continue
+    }
+    lassign [port_register_pin_center $bterm] x y
+    set distances [list south [expr {$y - $lly}] north [expr {$ury - $y}] west [expr {$x - $llx}] east [expr {$urx - $x}]]
+    set edge south
+    set nearest 1e18
+    foreach {side distance} $distances {
+      if {$distance < $nearest} {
+        set nearest $distance
+        set edge $side
+      }
+    }
+    set along [expr {$edge in {south north} ? $x : $y}]
+    lappend ports($edge) [list $along $cells]
+  }
+
+  # pack each edge: rows from the edge inward (south, north) or rows along
+  # the edge filled inward from it (west, east); each cell takes the free
+  # place nearest its pin, a row further in counting as its height
+  set depth_rows 40
+  foreach edge {south north west east} {
+    array unset cursor
+    foreach port [lsort -real -index 0 $ports($edge)] {
+      lassign $port along cells
+      set width 0
+      foreach inst $cells {
+        incr width [[$inst getMaster] getWidth]
+      }
+      if {$edge in {south north}} {
+        # rows parallel to the edge, nearest first; the cursor is the row's next free x
+        set best {}
+        for {set r 0} {$r < $depth_rows} {incr r} {
+          set start [expr {$along - $width / 2}]
+          if {[info exists cursor($r)] && $cursor($r) > $start} {
+            set start $cursor($r)
+          }
+          set start [expr {max($start, $llx)}]
+          if {$start + $width > $urx} {
+            continue
+          }
+          set cost [expr {abs($start + $width / 2 - $along) + $r * $row_height}]
+          if {$best eq "" || $cost < [lindex $best 0]} {
+            set best [list $cost $r $start]
+          }
+        }
+        if {$best eq ""} {
+          error "no row near the $edge edge for the register at [expr {double($along) / $micron}] um"
+        }
+        lassign $best cost r x
+        set cursor($r) [expr {$x + $width}]
+        set y [expr {$edge eq "south" ? $lly + $r * $row_height : $ury - ($r + 1) * $row_height}]
+      } else {
+        # rows across the edge, the one under the pin first; the cursor is the depth taken
+        set pin_row [expr {int(($along - $lly) / $row_height)}]
+        set best {}
+        for {set d -6} {$d <= 6} {incr d} {
+          set r [expr {$pin_row + $d}]
+          if {$r < 0 || $lly + ($r + 1) * $row_height > $ury} {
+            continue
+          }
+          set taken [expr {[info exists cursor($r)] ? $cursor($r) : 0}]
+          set cost [expr {abs($d) * $row_height + $taken}]
+          if {$best eq "" || $cost < [lindex $best 0]} {
+            set best [list $cost $r $taken]
+          }
+        }
+        lassign $best cost r taken
+        set cursor($r) [expr {$taken + $width}]
+        set y [expr {$lly + $r * $row_height}]
+        set x [expr {$edge eq "west" ? $llx + $taken : $urx - $taken - $width}]
+      }
+      set x [expr {$llx + (($x - $llx) / $site_width) * $site_width}]
+      foreach inst $cells {
+        $inst setLocation $x $y
+        $inst setPlacementStatus FIRM
+        set x [expr {$x + [[$inst getMaster] getWidth]}]
+        incr moved
+      }
+    }
+  }
+  return $moved
+}
+
+proc release_port_registers {} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "FIRM"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+}
