@@ -4,7 +4,10 @@ Runs
 Each row is a run that decided something. WNS, TNS and hold are at the slow
 corner for setup and the fast or slow corner for hold as the stage reports
 it, in ps. Overflow and DRC count come from the router, and area is the
-design area at the last stage reached. A dash is a figure that the stage
+design area at the last stage reached. Overflow is the global router's count
+of tracks over its adjusted capacity, or, for a route that stopped on
+congestion, the sum of usage over capacity in its congestion report. A route
+that stopped gives the slack of its last finished step. A dash is a figure that the stage
 does not produce.
 
 ===================  =======  =========  ==================  =======  =======  =====  ========  ===  ===========  =========================
@@ -22,6 +25,14 @@ second placement     123e551  ccc_top    detailed placement  +32.98   0        +
 lane equivalence     a2648f9  ccc_lane   detailed placement  \-       \-       \-     \-        \-   \-           Equivalence of the placed lane
 lane equivalence     a7f5d7a  ccc_lane   detailed placement  +9.5     \-       \-     \-        \-   \-           Equivalence of the placed lane
 top clock stage      1eb7a07  ccc_top    clock tree          -30.6    \-       -68.4  \-        \-   \-           Specification, Clocking
+lane route           1213a20  ccc_lane   detailed routing    -125.2   -7814    -8.4   4,712     \-   \-           Lane routing
+lane route           07b4937  ccc_lane   GDS                 -39.80   -1048    -25.1  1,897     12   21,383       Lane routing
+lane sign-off        07b4937  ccc_lane   sign-off            -37.0    \-       -26.5  \-        \-   \-           Lane routing
+allocator route      07b4937  ccc_alloc  global route        -68.19   \-       -13.2  87,276    \-   \-           Allocator congestion
+allocator probes     07b4937  ccc_alloc  global route        \-       \-       \-     63,056    \-   \-           Allocator congestion
+top route            a6dd57d  ccc_top    global route        +1.79    \-       -70.0  180,617   \-   \-           First routing of the top
+lane route           b2a5f42  ccc_lane   GDS                 +0.50    0        -52.9  3,757     12   21,241       Lane routing
+lane sign-off        b2a5f42  ccc_lane   sign-off            -1.2     \-       -52.5  \-        \-   \-           Lane routing
 ===================  =======  =========  ==================  =======  =======  =====  ========  ===  ===========  =========================
 
 A commit of "(tree)" is a working tree ahead of the commits named in its

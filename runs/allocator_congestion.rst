@@ -1,0 +1,83 @@
+Allocator congestion
+====================
+
+The allocator does not route. Its clock stage completes, and the first
+global route of ``make route-ccc_alloc THREADS=6`` at commit 07b4937 stopped
+with GRT-0116 (global routing finished with congestion). The router
+reported that 60% of the die asks for more than detailed routing can fill,
+up to 728% near (69.5, 57.0) um, with 40,575 gcell edges short of free
+tracks; it named the area from x = 67.8 to 110.0 um, which 7,019 nets must
+cross where it counts 4,214 tracks. Worst slack after the clock stage was
+-68.19 ps and hold -13.16 ps.
+
+Reading the congestion report
+-----------------------------
+
+The congestion report of that run, binned by 10 um, puts almost all the
+overflow on horizontal edges (74,614 horizontal against 12,662 vertical
+track overflows). In the allocator only M4 and part of M2 run east and west,
+and the memories block M1 to M4 (their LEF obstructions), so a net can cross
+a row of memories only on M5, which runs north and south. The overflow sat
+in three places:
+
+- the 16 um band under the free stacks at x = 30 to 140 um, which held the
+  registers of the 1,288 write-request pins of both memory ports on the south
+  edge (up to 2,530 overflows in one bin);
+- the 9.6 um gap between the two rows of pointer-cache memories and the
+  2 um strip above the upper row, at the x of each pair of memories;
+- the channels beside the inner pairs of memories, at x = 60 to 70 and
+  110 to 120 um, between the stacks and the lower row of the pointer cache.
+
+The two 512-bit read-data buses of the memory ports entered on the west and
+east edges, so their bits crossed the allocator on M4 to the stacks' line
+registers and the pointer cache.
+
+Probes
+------
+
+Each probe placed the allocator with one change (``make place-ccc_alloc``
+with the setting on the command line, in a separate checkout) and ran global
+routing on the placed database with congestion allowed, counting the
+overflowing tracks of the congestion report. Probes start from commit
+07b4937.
+
+===============================================  ==========  ========  ===========================
+change                                           horizontal  vertical  router's summary
+===============================================  ==========  ========  ===========================
+none                                             76,557      11,644    58% of the die, up to 697%
+stacks 40 um above the south edge                69,695      9,742     48%, up to 941%
+placement density 0.62 (from 0.70)               75,578      10,369    54%, up to 797%
+read data on the south edge                      62,307      9,911     48%, up to 591%
+read data south, stacks at 40 um                 54,695      8,361     42%, up to 392%
+the same, rows of the pointer cache 25 um apart  57,845      14,193    47%, up to 976%
+the same as the fifth, routability-driven flag   54,695      8,361     no change: the placer
+                                                                       already runs that way
+===============================================  ==========  ========  ===========================
+
+Commit d3cdbf7 keeps the fifth: both ports' read data on the south edge and
+the stacks 40 um up. The overflow is 29% lower, and still far from zero.
+
+Commit b2a5f42 then packs every register that a port drives alone, or that
+drives a port alone, beside its pin (3,927 cells in the allocator), which
+brought the placed worst slack from -50.71 ps to -14.07 ps. The same probe on
+that placement gave 71,964 horizontal and 32,659 vertical overflows (39% of
+the die, up to 418%): the registers now crowd the edges where the pins are.
+The change stays, since the allocator does not route either way and its
+port paths need it; the structure below has to make room for both.
+
+Cause and next fix
+------------------
+
+The allocator has 90,300 cells against the plan's estimate of 45,000, at the
+plan's 63% utilization, on four routing layers of which one runs east and
+west over most of its width. The free stacks alone hold 8,152 of its 20,210
+flops: each class's 512-bit line register (4,488 flops under
+``u_stacks.g_line``) and the class state (3,664 under ``u_stacks.g_class``),
+with eight-way selection onto each port's 512-bit write data and fan-out of
+each port's read data to every line. No placement setting removes a demand
+of that size. The next fix is in the free stacks' structure (fewer or
+narrower line registers, or lines that meet the ports through one shared
+register), checked at global route before the bench is run again, and then
+the floorplan of the stacks against the write-request pins. Until the
+allocator routes, the top is built on the allocator's views from its clock
+stage (``ABSTRACT_FROM_ccc_alloc=cts``), whose figures are estimates.
