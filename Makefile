@@ -90,6 +90,10 @@ picture: $(addprefix picture-,$(LEVELS))
 $(addprefix picture-,$(LEVELS)): picture-%: place-%
 	+$(call level,$*) picture
 
+.PHONY: $(addprefix routed-picture-,$(LEVELS))
+$(addprefix routed-picture-,$(LEVELS)): routed-picture-%: route-%
+	+$(call level,$*) routed-picture
+
 include tests/checks.mk
 include murphi/model.mk
 include ci.mk

@@ -210,6 +210,12 @@ picture: $(L)/placed.png
 $(L)/placed.png: $(L)/placed.def flow/picture.tcl
 	PICTURE_DEF=$< PICTURE=$@ PICTURE_WIDTH=$(PICTURE_WIDTH) QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(REPORTS)/picture.log 2>&1
 
+.PHONY: routed-picture
+routed-picture: $(L)/routed.png
+
+$(L)/routed.png: $(FINAL).def flow/picture.tcl
+	PICTURE_DEF=$< PICTURE=$@ PICTURE_WIDTH=$(PICTURE_WIDTH) QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(REPORTS)/routed_picture.log 2>&1
+
 # equivalence of the last netlist of the flow with the RTL, scan held off
 
 EQUIV_DIR = $(L)/equivalence
