@@ -64,3 +64,28 @@ three failed (excerpt in ``runs/signoff/ccc_lane_07b4937.txt``):
 - ir: VSS drop 1.19% (8.34 mV) at ``clkbuf_leaf_116_clk`` (116.4, 42.7) um,
   against 1%; VDD passed;
 - record: no row yet in ``runs/signoff.csv``.
+
+Sign-off of the lane with packed port registers
+-----------------------------------------------
+
+The whole run with ``--record`` on the lane of commit b2a5f42 (from a second
+checkout, so the lock comparison had nothing beside it; CI makes that
+comparison) took 2,720 s and ended in SIGNOFF FAIL, with 24 checks passed
+and two failed (excerpt in ``runs/signoff/ccc_lane_b2a5f42.txt``; its
+figures are ``runs/signoff.csv``, which that run wrote):
+
+- slack: setup -1.2 ps at SS on 3 endpoints (``cfg_addr[13]`` to
+  ``u_config.request_addr[13]``); hold -52.5 ps at SS (72 endpoints,
+  ``mem_r_data[61]`` to ``u_rdata.r_data[61]``), -47.6 ps at TT and -47.2 ps
+  at FF (634 endpoints, ``cfg_addr[3]``), in both modes;
+- ir: VDD drop 1.07% (7.51 mV) at ``clkbuf_leaf_30_clk`` (16.8, 42.9) um;
+  VSS passed.
+
+Both runs put the worst drop at clock leaf buffers in the rows just above
+the in-flight buffer's memories (y = 42.7 to 42.9 um), which points at the
+grid beside the memories' ends rather than at the strap pitch; that is the
+next look. The port hold misses come from the port registers' late clock
+and the 5% derate on a 380 ps tree, which together take about 70 ps of a
+window that setup also needs: the next fix aims the port registers at the
+mean arrival in the clock stage and keeps the edge rows clear enough for
+the clock routes.
