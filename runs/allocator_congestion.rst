@@ -3,8 +3,8 @@ Allocator congestion
 
 The allocator does not route. Its clock stage completes, and the first
 global route of ``make route-ccc_alloc THREADS=6`` at commit 07b4937 stopped
-with GRT-0116 (global routing finished with congestion). The router
-reported that 60% of the die asks for more than detailed routing can fill,
+because global routing finished with congestion. The router
+estimated that 60% of the die needs more tracks than detailed routing can use,
 up to 728% near (69.5, 57.0) um, with 40,575 gcell edges short of free
 tracks; it named the area from x = 67.8 to 110.0 um, which 7,019 nets must
 cross where it counts 4,214 tracks. Worst slack after the clock stage was

@@ -11,7 +11,7 @@ count of tracks over its adjusted capacity.
 Detailed routing stopped on memory pins
 ---------------------------------------
 
-The first try, at commit 1213a20, stopped in detailed routing with DRT-0073:
+The first try, at commit 1213a20, stopped in detailed routing:
 1,042 pins of the two upper ``fakeram7_64x256`` lay on no M4 track. Their
 pins lie 0.012 um above a multiple of the 0.048 um M4 pitch, as the tracks
 do, so a macro's origin must sit on a multiple of the pitch; the macro

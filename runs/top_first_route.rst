@@ -49,8 +49,8 @@ estimates of commit 1eb7a07, is now within its limit at both corners.
 Global route
 ------------
 
-Global routing stopped with GRT-0116. The router found 17% of the die over
-what detailed routing can fill, up to 260% near (221.2, 19.4) um, with
+Global routing stopped on congestion. The router found 17% of the die over
+what detailed routing can use, up to 260% near (221.2, 19.4) um, with
 69,844 gcell edges short of free tracks, and 3,458 nets crossing the south
 band under ``u_lane2`` (x = 607 to 692.5 um) where it counts 2,427 tracks.
 The overflow lies in the south band, 19.4 um tall, where each lane's memory
