@@ -94,6 +94,18 @@ $(addprefix picture-,$(LEVELS)): picture-%: place-%
 $(addprefix routed-picture-,$(LEVELS)): routed-picture-%: route-%
 	+$(call level,$*) routed-picture
 
+# flat timing of the whole design from each level's routed netlist and
+# parasitics; for development, FLAT_ESTIMATES="ccc_alloc ccc_top" takes those
+# levels from their clock stage with wires estimated from placement
+FLAT_ESTIMATES ?=
+
+.PHONY: flat-timing $(addprefix estimate-,$(LEVELS))
+flat-timing: $(addprefix estimate-,$(FLAT_ESTIMATES)) | $(BUILD_DIR)/
+	+$(call level,ccc_top) flat-timing FLAT_ESTIMATES="$(FLAT_ESTIMATES)"
+
+$(addprefix estimate-,$(LEVELS)): estimate-%: | $(BUILD_DIR)/
+	+$(call level,$*) estimate
+
 include tests/checks.mk
 include murphi/model.mk
 include ci.mk

@@ -91,3 +91,6 @@ $(BUILD_DIR)/ccc_top/reports/taps_%.txt: $(BUILD_DIR)/ccc_top/layout/10_cts.odb 
 	  $(call run_pnr,flow/tap_report.tcl) > $(@:.txt=.log) 2>&1; \
 	  status=$$?; cat $@ 2>/dev/null || tail -5 $(@:.txt=.log); \
 	  if [ $$status -ne 0 ]; then rm -f $@; exit 1; fi
+
+# flat timing, with the memories of every partition
+FLAT_MEMORY_LIBS = $(call macro_libs,$(LANE_MACROS) $(ALLOC_MACROS))

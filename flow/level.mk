@@ -240,6 +240,55 @@ $(EQUIV_DIR)/in/net.v: $(LAYOUT)/9_detail.odb
 	@mkdir -p $(@D)
 	python3 flow/remove_ports.py $(LAYOUT)/9_detail.v $@ scan_out
 
+# a level's clock-stage netlist with wires estimated from placement, which
+# flat timing can take while the level is not routed; the clock stage is
+# taken as it stands and never rebuilt from here
+
+ESTIMATE = $(L)/estimate/$(TOP)
+
+.PHONY: estimate
+estimate:
+	@test -f $(LAYOUT)/10_cts.odb || { echo "$(LEVEL) has no clock stage"; exit 1; }
+	@mkdir -p $(dir $(ESTIMATE))
+	@echo "estimate of $(LEVEL)"
+	@INPUT=$(LAYOUT)/10_cts.odb OUTPUT=$(ESTIMATE) $(call run_pnr,flow/flat_estimate.tcl) > $(ESTIMATE).log 2>&1 || \
+	  { rm -f $(ESTIMATE).v $(ESTIMATE).spef; tail -20 $(ESTIMATE).log; exit 1; }
+
+# flat timing of the top with every partition's netlist and parasitics, one
+# session a mode and corner; the levels in FLAT_ESTIMATES are taken from
+# their clock stage with estimated wires in place of the routed design
+
+FLAT = $(BUILD_DIR)/flat
+FLAT_LEVELS = $(TOP) $(MACROS)
+FLAT_ESTIMATES ?=
+FLAT_MODES = func shift
+FLAT_CORNERS = ss ff
+FLAT_SDC = constraints/flat.sdc
+flat_base = $(BUILD_DIR)/$(1)/$(if $(filter $(1),$(FLAT_ESTIMATES)),estimate/$(1),final)
+flat_files = $(foreach level,$(FLAT_LEVELS),NETLIST_$(level)=$(call flat_base,$(level)).v SPEF_$(level)=$(call flat_base,$(level)).spef)
+FLAT_REPORTS = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT)/$(mode)_$(corner).txt))
+
+.PHONY: flat-timing
+flat-timing: $(FLAT)/summary.txt
+
+$(FLAT)/inputs.key: FORCE
+	@mkdir -p $(@D)
+	@$(stamp) $@ $(foreach level,$(FLAT_LEVELS),$(call flat_base,$(level)).v $(call flat_base,$(level)).spef) \
+	  flow/flat_timing.tcl $(FLAT_SDC) $(SDC) $(SHIFT_SDC) -- "estimates=$(FLAT_ESTIMATES)" || { rm -f $(FLAT)/summary.txt; exit 1; }
+
+$(FLAT)/%.txt: $(FLAT)/inputs.key
+	@rm -f $(FLAT)/summary.txt
+	@echo "flat timing, $*"
+	@MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) CORNER_LIBS="$($(word 2,$(subst _, ,$*))_libs)" \
+	  MODE_SDC=constraints/$(TOP).$(word 1,$(subst _, ,$*)).sdc FLAT_SDC=$(FLAT_SDC) MEMORY_LIBS="$(FLAT_MEMORY_LIBS)" \
+	  FLAT_LEVELS="$(FLAT_LEVELS)" FLAT_ESTIMATES="$(FLAT_ESTIMATES)" $(flat_files) OUTPUT=$@ \
+	  $(call run_pnr,flow/flat_timing.tcl) > $(FLAT)/$*.log 2>&1 || { rm -f $@; tail -20 $(FLAT)/$*.log; exit 1; }
+
+$(FLAT)/summary.txt: $(FLAT_REPORTS) flow/flat_summary.py
+	python3 flow/flat_summary.py $(FLAT_REPORTS) > $@.part || { rm -f $@.part; exit 1; }
+	mv $@.part $@
+	cat $@
+
 # a session of the router on a saved stage, for a script of one's own:
 # make -f flow/level.mk LEVEL=ccc_lane session SCRIPT=my.tcl INPUT=build/ccc_lane/layout/7_scan.odb
 
