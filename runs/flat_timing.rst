@@ -1,0 +1,148 @@
+Flat timing
+===========
+
+``make flat-timing`` times the top with its four lanes and the allocator in
+place, from each level's netlist and parasitics. The top's netlist is linked
+with the partitions kept as instances, each partition's SPEF is read under
+every instance of it, and the top's SPEF is read last, so that a net which
+crosses a partition's edge carries the wires of both files. One session runs
+for each mode (functional and shift) and corner (SS and FF), because clock
+latencies mix when several corners are loaded. Each session reads the top's
+constraints of its mode and ``constraints/flat.sdc``, which gives the
+partitions' memories the doubled derate that their own constraints set.
+
+Sign-off times each level alone, the top on its partitions' timing views,
+and does not judge flat timing, the views against the partitions' layouts,
+or whether the levels' budgets agree. Paths that start in one level and end
+in another are therefore seen only here. The report groups every path by
+the level of its start and end point: inside each partition instance, inside
+the top, top to partition, partition to top, partition to partition, and
+paths from or to the top's ports. Each group gives its worst setup and hold
+slack, its endpoints and the endpoints that fail, and the worst hold and
+setup path in full. Reports are in ``build/flat/MODE_CORNER.txt`` and the
+table below is ``build/flat/summary.txt``.
+
+The target stops, with no report, on any of these:
+
+=====================================================  =====================================
+input                                                  where it stops
+=====================================================  =====================================
+a level without its netlist or SPEF                    before any session
+a SPEF that does not parse                             while reading
+a driver of a loaded net, not held constant, without   after reading, naming five of them
+parasitics
+a timed endpoint in none of the groups                 after timing
+a report without its tables or its last line           in the summary
+=====================================================  =====================================
+
+Timing misses do not stop the target; they are listed in the summary.
+
+Run on estimates
+----------------
+
+Only the lane is routed, so the run at commit 450f3f3 took the other two
+levels from their clock stage with wires estimated from placement (``make
+flat-timing FLAT_ESTIMATES="ccc_alloc ccc_top" THREADS=4``). Every figure
+below is an estimate.
+
+=========  =================================================================
+level      inputs
+=========  =================================================================
+ccc_lane   routed netlist and SPEF in the build, which are those of the third
+           run of the record Lane routing (port registers at twice their
+           width, not kept), not of commit b2a5f42
+ccc_alloc  clock stage of commit d3cdbf7 (record Allocator congestion),
+           estimated
+ccc_top    clock stage of the record First routing of the top, estimated
+=========  =================================================================
+
+Worst slack in ps in the functional mode, with the failing and timed
+endpoints of each kind of path where any fail:
+
+======================  ==============  ===========  ==============
+paths                   setup, SS       hold, SS     hold, FF
+======================  ==============  ===========  ==============
+inside partitions       -94.5 (641 of   +11.7        -0.7 (2 of
+                        210,716)                     210,716)
+inside the top          +5.5            -45.2 (32)   -63.5 (2,181 of
+                                                     20,328)
+top to partition        -7.6 (5 of      +80.7        -0.6 (1 of
+                        3,430)                       3,430)
+partition to top        +12.6           +42.1        +5.9
+partition to partition  +18.3           +173.6       +70.8
+top's ports             -75.6 (527 of   -25.0 (989)  -28.9 (2,393)
+                        9,426)
+======================  ==============  ===========  ==============
+
+The worst setup inside the partitions is the allocator's own (545 failing
+endpoints), as at its clock stage. Inside each lane setup is -9.9 ps at SS
+(``u_fill.place_position[7]`` to ``u_fill.u_expand.data_held[40]``, behind a
+clock gate), and hold +13.8 ps at SS and +5.0 ps at FF. Hold inside the top
+is that of a clock stage whose hold repair waits for global routing, which
+the top has not finished.
+
+In the shift mode setup has over 3.7 ns to spare between registers. The scan
+enable, from its port to lane 0's clock gates, leaves only +44.7 ps at SS:
+after the port's 1 ns budget it spends about 2.6 ns in the buffers of the
+top and the lane. Hold repeats the functional figures, but the scan enable's
+paths join the port paths (132,042 endpoints, -41.9 ps at FF), and the clock
+reaches ``lite_clk_out`` as data (-40.5 ps at SS).
+
+The one miss between levels is hold at FF from the top's reset
+synchronizer into lane 0, whose clocks part at the root of the H-tree:
+
+::
+
+   2.9  328.8 ^ u_reset.partition_rst_n[0]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+  41.3  370.0 ^ u_reset.partition_rst_n[0]$_DFF_P_/QN (SDFHx1_ASAP7_75t_R)
+  ...
+   0.1  431.1 v u_lane0/local_rst_n$_DFF_P_/D (SDFHx1_ASAP7_75t_SL)
+   ...
+   2.2  417.2 ^ u_lane0/local_rst_n$_DFF_P_/CLK (SDFHx1_ASAP7_75t_SL)
+  10.0  427.2   clock uncertainty
+  -2.3  424.9   clock reconvergence pessimism
+   6.7  431.7   library hold time
+        -0.6   slack (VIOLATED)
+
+The lane's register is clocked 88 ps after the top's, and only 2.3 ps of
+pessimism is given back, because the two branches share only the root
+buffer. This is the risk that the requirements name for paths between
+partitions, and it has to be judged again once the top's hold repair has run
+and both the top and the allocator are routed.
+
+Port delays in a flat session count from the register nearest the mean
+clock arrival of every register of the design (one in ``u_lane2`` in this
+run), and not from the top's own registers as in the top's sign-off. The
+port groups are listed for completeness, and the top's sign-off judges them.
+
+=====  ======  ========  ===========
+mode   corner  time (s)  memory (MB)
+=====  ======  ========  ===========
+func   SS      77        6,937
+func   FF      76        6,929
+shift  SS      91        9,699
+shift  FF      100       9,695
+=====  ======  ========  ===========
+
+Each session ran on 4 threads. The estimates of the allocator and the top
+took about 5 s together.
+
+Checks seen to fail
+-------------------
+
+``make flat-timing THREADS=4``, without estimates, stopped at once, since
+the top has no routed netlist. On a copy of the build whose lane SPEF was cut
+in the middle of a net, the reader stopped at the end of the file and the
+target failed. Cut after 39,999 of its 77,364 nets, where a net ends, the
+file read without error, and the annotation check stopped the session with
+34,456 drivers without parasitics in each lane instance and 4,808 in the
+top, whose nets run into the lanes. The summary refused a report cut after
+its first 30 lines and one with a garbled group line.
+
+Not checked
+-----------
+
+No figure here rests on a routed top or allocator, and the lane's files are
+not those of the lane's last kept run. One set of extraction rules serves
+both corners. The flat run is not part of CI, since it needs every level
+routed.
