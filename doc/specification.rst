@@ -643,7 +643,7 @@ The free stacks (``u_stacks`` in ``ccc_alloc``, module ``ccc_alloc_stacks``)
 keep for each size class a window of free slot addresses in the four
 ``ccc_sram_256x64``, a head of entries in flip-flops from which the lanes
 are served, and the class's registers. Between the window and the host stack
-the addresses pass through eight line registers for refills and one spill
+the addresses pass through four line registers for refills and one spill
 register for spills.
 
 ==========================  ===============================================================
@@ -702,7 +702,7 @@ checked again when it meets the push. A fetch and a push on the same macro
 or of the same class do not go together: a fetch for a head of at most one
 entry goes first, and otherwise the two take turns. Line words use the
 macros that neither claims, the spill register's two words first and then
-those of line registers 0 to 7. Macro inputs come from registers, and read
+those of line registers 0 to 3. Macro inputs come from registers, and read
 data is taken a cycle after the access.
 
 =====  ==============================================================
@@ -1270,22 +1270,24 @@ Sizes
 The sizes below are counted after synthesis at full size, before scan
 insertion and repair. ``LANE_BYTES`` is 16, the width in its range whose lane
 is nearest the planned 60,000 cells (79,584 cells at 64 and 65,417 at 32).
-The allocator is twice its planned 45,000 cells, mainly because the free
-stacks keep head entries, two line registers and refill and spill state for
-each of the eight classes, and the plan's figure is corrected here. It is
-neither padded nor cut.
+The allocator is nearly twice its planned 45,000 cells, mainly because the
+free stacks keep head entries and refill and spill state for each of the
+eight classes (3,664 flip-flops in the class units), and the plan's figure
+is corrected here.
 
 ==============  ==============  ==================  =========================================
 level           planned cells   synthesized cells   macros
 ==============  ==============  ==================  =========================================
 ``ccc_lane``    60,000          59,179              4 ``fakeram7_64x256``, 8 ``fakeregfile_64x64``
-``ccc_alloc``   45,000          90,300              16 ``fakeregfile_128x64``, 4 ``fakeram_256x64``
+``ccc_alloc``   45,000          82,476              16 ``fakeregfile_128x64``, 4 ``fakeram_256x64``
 ``ccc_top``     30,000          30,399 own cells
-whole           315,000         357,415             68
+whole           315,000         349,591             68
 ==============  ==============  ==================  =========================================
 
-The counts are those of commit 123e551, recorded in the run table with the
-widths that were tried.
+The lane's and the top's counts are those of commit 123e551, recorded in the
+run table with the widths that were tried. The allocator had 90,300 cells
+there, with eight line registers, and the count above is that of four (runs/
+record Allocator congestion).
 
 Floorplan
 ---------
@@ -1350,20 +1352,25 @@ the allocator channel at the east end.
 Allocator
 ~~~~~~~~~
 
-The sixteen ``fakeregfile_128x64`` of the pointer cache stand in two rows at
-the north edge, banks 0 and 1 above banks 2 and 3, each row of four pairs
-back to back. The four ``fakeram_256x64`` of the free stacks form one row 40 um
-above the south edge, which leaves the band below them to the memory ports'
-registers and the stacks' line registers. The lane channels enter on the west
-edge (lanes 0 and 1) and the east edge (lanes 2 and 3). The south edge
-carries all of ``mem0``, read data included, to the west, ``mem1`` to the
-east and ``clk`` at the middle, so that the two 512-bit read buses run north
-on the vertical layers instead of crossing the allocator on M4, its only
-free horizontal layer over most of its width. Placed with the read data on
-the west and east edges and the stacks 16 um up, the allocator's global
-routes overflowed by 76,557 horizontal and 11,644 vertical gcell tracks; with
-both changes, by 54,695 and 8,361 (probe at commit 07b4937, runs/ record
-Allocator congestion). It does not route yet.
+The memories block both of a partition's horizontal layers, so the
+allocator keeps them off its middle. The sixteen ``fakeregfile_128x64`` of
+the pointer cache stand in four columns from the north edge down, one for
+each bank: banks 0 and 1 at the west edge, 14 um apart, with their pins
+facing east, and banks 2 and 3 at the east edge facing west. Each column
+breaks after its second way by 5.4 um, so that the logic of an outer bank
+reaches the middle. The four ``fakeram_256x64`` of the free stacks form one
+row of two pairs along the north edge between the inner columns. The lane
+channels enter on the west edge (lanes 0 and 1) and the east edge (lanes 2
+and 3), below the columns. The south edge carries ``mem0``'s control to the
+west, ``mem1``'s to the east and ``clk`` at the middle, and between them the
+data of both ports bit by bit: for each bit, ``mem0_wr_data``,
+``mem1_wr_data``, ``mem0_r_data`` and ``mem1_r_data`` side by side, since the
+stacks' line and spill registers take that bit of either port, and the
+64-bit words in the order of the stack macro that holds them (words 0 and 4
+under macro 0, then 1 and 5, 2 and 6, 3 and 7). A global-route probe of the
+placed allocator counts 25,209 horizontal and 5,596 vertical tracks over the
+router's adjusted capacity, against 76,557 and 11,644 with the first
+floorplan (runs/ record Allocator congestion). It does not route yet.
 
 Keep-outs, grid and scan
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -22,7 +22,8 @@ LEVEL_RULES = {
     "ccc_alloc": {
         "utilization": 0.63,
         "pins": {"west": ["lane0_*", "lane1_*"], "east": ["lane2_*", "lane3_*"],
-                 "south": ["cfg_*", "clk", "rst_n", "scan_*", "drain", "idle", "drained", "err_*"],
+                 "south": ["cfg_*", "clk", "rst_n", "scan_*", "drain", "idle", "drained", "err_*",
+                           "mem*_wr_data", "mem*_r_data"],
                  "south west": ["mem0_*"], "south east": ["mem1_*"]},
         "middle": "clk",
         "chains": 8,

@@ -99,14 +99,24 @@ def alloc(placer):
     if len(ways) != 16 or len(stacks) != 4:
         raise SystemExit(f"allocator macros: {len(ways)} pointer-cache ways, {len(stacks)} stack macros")
     width, height = placer.sizes[way]
+    channel = design.setting("BANK_CHANNEL")
 
-    # pointer cache at the north end, banks 0 and 1 in the first row, 2 and 3 below
-    gap = design.setting("BANK_ROW_GAP")
-    placer.pair_row(ways[:8], way, ury - height, llx, urx, "pointer cache")
-    placer.pair_row(ways[8:], way, ury - 2 * height - gap, llx, urx, "pointer cache")
+    # Memories block every horizontal layer of a partition, so the pointer
+    # cache stands in columns along the west and east edges, each bank's
+    # column facing its neighbour's across a channel that holds both banks'
+    # logic, and leaves the middle and the south band open east to west.
+    # Each column breaks halfway, so that the outer bank reaches the middle.
+    gap = design.setting("BANK_GAP")
+    columns = [(llx, PINS_EAST), (llx + width + channel, PINS_EAST),
+               (urx - 2 * width - channel, PINS_WEST), (urx - width, PINS_WEST)]
+    for index, (x, orient) in enumerate(columns):
+        bank = ways[4 * index:4 * index + 4]
+        placer.column(bank[:2], way, x, ury, orient, "pointer cache")
+        placer.column(bank[2:], way, x, placer.placed[-1]["y"] - gap, orient, "pointer cache")
 
-    # free stacks above the south-edge logic, between the two memory ports
-    placer.pair_row(stacks, stack, lly + design.setting("STACK_ROW_Y"), llx, urx, "free stacks")
+    # free stacks along the north edge between the banks
+    inner = 2 * width + channel
+    placer.pair_row(stacks, stack, ury - placer.sizes[stack][1], llx + inner, urx - inner, "free stacks")
 
 
 def top(plan):

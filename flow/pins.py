@@ -30,6 +30,8 @@ LANE = {
     ]},
 }
 
+DATA = ["mem0_wr_data", "mem1_wr_data", "mem0_r_data", "mem1_r_data"]
+STACK_WORDS = [64 * word + bit for macro in range(4) for word in (macro, macro + 4) for bit in range(64)]
 ALLOC = {
     "west": {"layers": ["M4"], "groups": [
         ["lane0_*"], ["lane1_*"],
@@ -37,9 +39,14 @@ ALLOC = {
     "east": {"layers": ["M4"], "groups": [
         ["lane3_*"], ["lane2_*"],
     ]},
+    # Both ports' data side by side, bit by bit, since the free stacks' line
+    # and spill registers take bit i of either port, and each 64-bit word
+    # under the stack macro that holds it.
     "south": {"layers": ["M5", "M3"], "middle": "clk", "before": [
         ["mem0_*"], ["cfg_*", "drain", "idle", "drained"],
+        {"zip": DATA, "order": STACK_WORDS[:256]},
     ], "after": [
+        {"zip": DATA, "order": STACK_WORDS[256:]},
         ["rst_n", "scan_*", "err_*"], ["mem1_*"],
     ]},
 }
@@ -62,12 +69,27 @@ TOP = {
 
 
 def take(bits, patterns, taken):
+    if isinstance(patterns, dict):
+        return zipped(bits, patterns, taken)
     chosen = []
     for pattern in patterns:
         for port, bit in bits:
             if fnmatch.fnmatchcase(port, pattern) and bit not in taken and bit not in chosen:
                 chosen.append(bit)
     return chosen
+
+
+def zipped(bits, rule, taken):
+    """Bit i of each bus in turn, for buses that meet bit by bit inside the level."""
+    order = rule["order"]
+    buses = []
+    for port in rule["zip"]:
+        chosen = {}
+        for name, bit in bits:
+            if name == port and bit not in taken:
+                chosen[int(bit[bit.rindex("[") + 1:-1])] = bit
+        buses.append(chosen)
+    return [bus[index] for index in order for bus in buses if index in bus]
 
 
 class Pins:
@@ -102,11 +124,12 @@ class Pins:
         for index, bit in enumerate(bits):
             self.add(bit, edge, layers[index % len(layers)], start + (index + 0.5) * step)
 
-    def groups(self, bits, groups, edge, layers, start, end):
+    def groups(self, bits, groups, edge, layers, start, end, zip_bits=frozenset()):
+        # a pattern group leaves the zipped buses' bits to their own groups
         chosen = []
         taken = set(self.placed)
         for group in groups:
-            chosen.append(take(bits, group, taken))
+            chosen.append(take(bits, group, taken if isinstance(group, dict) else taken | zip_bits))
             taken.update(chosen[-1])
         total = sum(len(group) for group in chosen)
         position = start
@@ -145,15 +168,19 @@ def place_edges(pins, bits, plan, macros):
     for edge, rule in plan.items():
         layers = rule["layers"]
         start, end = edge_range(pins.die, edge, macros, rule.get("span", (0.0, 1.0)))
+        zip_bits = set()
+        for group in rule.get("before", []) + rule.get("after", []) + rule.get("groups", []):
+            if isinstance(group, dict):
+                zip_bits.update(zipped(bits, group, set()))
         if "middle" in rule:
             middle = (start + end) / 2
             for bit in take(bits, [rule["middle"]], pins.placed):
                 pins.add(bit, edge, layers[0], middle)
             keep_clear = 4 * PITCH[layers[0]]
-            pins.groups(bits, rule["before"], edge, layers, start, middle - keep_clear)
-            pins.groups(bits, rule["after"], edge, layers, middle + keep_clear, end)
+            pins.groups(bits, rule["before"], edge, layers, start, middle - keep_clear, zip_bits)
+            pins.groups(bits, rule["after"], edge, layers, middle + keep_clear, end, zip_bits)
         else:
-            pins.groups(bits, rule["groups"], edge, layers, start, end)
+            pins.groups(bits, rule["groups"], edge, layers, start, end, zip_bits)
 
 
 def top_north(pins, bits, plan):

@@ -12,6 +12,9 @@ package ccc_alloc_pkg;
   localparam int FREE_HOLDS = 4;
   localparam int MATCH_BITS = 12;
 
+  // free stacks' refill line registers
+  localparam int LINE_REGISTERS = 4;
+
   // pointer-cache entry, the same layout as the pointer table
   typedef struct packed {
     logic [6:0]  zero;

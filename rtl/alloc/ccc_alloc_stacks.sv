@@ -1,5 +1,5 @@
 module ccc_alloc_stacks
-  import ccc_pkg::*;
+  import ccc_pkg::*, ccc_alloc_pkg::*;
 (
   input  logic         clk,
   input  logic         rst_n,
@@ -365,18 +365,18 @@ module ccc_alloc_stacks
   end
 
   // refill line registers
-  logic [7:0]        line_busy;
-  logic [7:0][7:0]   drain_words;
-  logic [7:0]        line_done;
-  logic [7:0]        line_failed;
-  logic [7:0][2:0]   line_class;
-  logic [7:0][27:0]  line_index;
-  logic [7:0][4:0]   line_entries;
-  logic [7:0]        line_odd;
-  logic [7:0]        line_discarded;
-  logic [7:0][511:0] line_data;
-  logic [7:0][3:0]   line_slot;
-  logic [7:0][7:0]   drain_access;
+  logic [LINE_REGISTERS-1:0]        line_busy;
+  logic [LINE_REGISTERS-1:0][7:0]   drain_words;
+  logic [LINE_REGISTERS-1:0]        line_done;
+  logic [LINE_REGISTERS-1:0]        line_failed;
+  logic [LINE_REGISTERS-1:0][2:0]   line_class;
+  logic [LINE_REGISTERS-1:0][27:0]  line_index;
+  logic [LINE_REGISTERS-1:0][4:0]   line_entries;
+  logic [LINE_REGISTERS-1:0]        line_odd;
+  logic [LINE_REGISTERS-1:0]        line_discarded;
+  logic [LINE_REGISTERS-1:0][511:0] line_data;
+  logic [LINE_REGISTERS-1:0][3:0]   line_slot;
+  logic [LINE_REGISTERS-1:0][7:0]   drain_access;
 
   // lines in use by each class, a cycle late, which is safe because host
   // operations are three cycles apart and the count check also looks at
@@ -386,7 +386,7 @@ module ccc_alloc_stacks
   always_comb begin
     for (int c = 0; c < 8; c++) begin
       lines_in_use[c] = '0;
-      for (int b = 0; b < 8; b++) begin
+      for (int b = 0; b < LINE_REGISTERS; b++) begin
         if (line_busy[b] && line_class[b] == 3'(c)) begin
           lines_in_use[c] = lines_in_use[c] + 2'd1;
         end
@@ -403,7 +403,7 @@ module ccc_alloc_stacks
   end
 
   always_comb begin
-    for (int b = 0; b < 8; b++) begin
+    for (int b = 0; b < LINE_REGISTERS; b++) begin
       line_slot[b] = line_index[b][3:0];
     end
   end
@@ -506,7 +506,7 @@ module ccc_alloc_stacks
   always_comb begin
     free_line_valid = 1'b0;
     free_line = '0;
-    for (int b = 7; b >= 0; b--) begin
+    for (int b = LINE_REGISTERS - 1; b >= 0; b--) begin
       if (!line_busy[b]) begin
         free_line_valid = 1'b1;
         free_line = 3'(b);
@@ -582,7 +582,7 @@ module ccc_alloc_stacks
   // a refill must not pass a failed line of its class that is not yet dropped
   always_comb begin
     failed_in_class = finish_valid && finish_drop && finish_class == choice_class;
-    for (int b = 0; b < 8; b++) begin
+    for (int b = 0; b < LINE_REGISTERS; b++) begin
       failed_in_class |= line_failed[b] && line_class[b] == choice_class;
     end
   end
@@ -677,18 +677,18 @@ module ccc_alloc_stacks
   // the join check is a cycle old, which only delays a join, because a
   // window bottom moves down only by the join of the line that meets it
   always_ff @(posedge clk) begin
-    for (int b = 0; b < 8; b++) begin
+    for (int b = 0; b < LINE_REGISTERS; b++) begin
       joinable[b] <= window_bottom[line_class[b]] == {line_index[b][3:0], 4'd0} + {3'd0, line_entries[b]};
     end
   end
 
   always_comb begin
-    for (int b = 0; b < 8; b++) begin
+    for (int b = 0; b < LINE_REGISTERS; b++) begin
       complete_candidate[b] = (line_done[b] && (line_discarded[b] || joinable[b])) || (line_failed[b] && !read_blocked);
     end
     complete_pick = 1'b0;
     complete_line = '0;
-    for (int b = 7; b >= 0; b--) begin
+    for (int b = LINE_REGISTERS - 1; b >= 0; b--) begin
       if (complete_candidate[b]) begin
         complete_pick = 1'b1;
         complete_line = 3'(b);
@@ -724,12 +724,12 @@ module ccc_alloc_stacks
 
   // a dropped line takes every later refill of its class with it
   always_comb begin
-    for (int b = 0; b < 8; b++) begin
+    for (int b = 0; b < LINE_REGISTERS; b++) begin
       discard[b] = finish_valid && finish_drop && line_busy[b] && line_class[b] == finish_class && line_index[b] < finish_index;
     end
   end
 
-  for (genvar b = 0; b < 8; b++) begin : g_line
+  for (genvar b = 0; b < LINE_REGISTERS; b++) begin : g_line
     ccc_alloc_line u_line (
       .clk            (clk),
       .rst_n          (rst_n),

@@ -1,4 +1,6 @@
-module ccc_alloc_window (
+module ccc_alloc_window
+  import ccc_alloc_pkg::*;
+(
   input  logic              clk,
   input  logic              rst_n,
 
@@ -17,11 +19,11 @@ module ccc_alloc_window (
   output logic              fetch_grant,
   output logic              push_grant,
 
-  input  logic [7:0][7:0]   drain_words,
-  input  logic [7:0][2:0]   line_class,
-  input  logic [7:0][3:0]   line_slot,
-  input  logic [7:0][511:0] line_data,
-  output logic [7:0][7:0]   drain_access,
+  input  logic [LINE_REGISTERS-1:0][7:0]   drain_words,
+  input  logic [LINE_REGISTERS-1:0][2:0]   line_class,
+  input  logic [LINE_REGISTERS-1:0][3:0]   line_slot,
+  input  logic [LINE_REGISTERS-1:0][511:0] line_data,
+  output logic [LINE_REGISTERS-1:0][7:0]   drain_access,
 
   input  logic [7:0]        gather_words,
   input  logic [2:0]        gather_class,
@@ -61,8 +63,8 @@ module ccc_alloc_window (
   // j mod 4, so each macro chooses among two words of the spill register
   // and two of each line register
   logic [3:0]       head_busy;
-  logic [3:0][17:0] request;
-  logic [3:0][17:0] chosen;
+  logic [3:0][2*LINE_REGISTERS+1:0] request;
+  logic [3:0][2*LINE_REGISTERS+1:0] chosen;
   logic [3:0]       line_grant;
 
   always_comb begin
@@ -70,19 +72,19 @@ module ccc_alloc_window (
       head_busy[m] = (fetch_claim && fetch_word[1:0] == 2'(m)) || (push_claim && push_word[1:0] == 2'(m));
       request[m][0] = gather_words[m];
       request[m][1] = gather_words[m+4];
-      for (int b = 0; b < 8; b++) begin
+      for (int b = 0; b < LINE_REGISTERS; b++) begin
         request[m][2*b+2] = drain_words[b][m];
         request[m][2*b+3] = drain_words[b][m+4];
       end
-      chosen[m] = request[m] & (~request[m] + 18'd1);
-      line_grant[m] = request[m] != 18'd0 && !head_busy[m];
+      chosen[m] = request[m] & (~request[m] + 1'b1);
+      line_grant[m] = request[m] != '0 && !head_busy[m];
     end
   end
 
   always_comb begin
     for (int j = 0; j < 8; j++) begin
       gather_access[j] = line_grant[j%4] && chosen[j%4][j/4];
-      for (int b = 0; b < 8; b++) begin
+      for (int b = 0; b < LINE_REGISTERS; b++) begin
         drain_access[b][j] = line_grant[j%4] && chosen[j%4][2*b + 2 + j/4];
       end
     end
@@ -124,7 +126,7 @@ module ccc_alloc_window (
         if (chosen[m][1:0] != 2'b00) begin
           next_address[m] = {gather_class, gather_slot, chosen[m][1]};
         end
-        for (int b = 0; b < 8; b++) begin
+        for (int b = 0; b < LINE_REGISTERS; b++) begin
           if (chosen[m][2*b+2] || chosen[m][2*b+3]) begin
             next_address[m] = {line_class[b], line_slot[b], chosen[m][2*b+3]};
           end
