@@ -81,3 +81,68 @@ register), checked at global route before the bench is run again, and then
 the floorplan of the stacks against the write-request pins. Until the
 allocator routes, the top is built on the allocator's views from its clock
 stage (``ABSTRACT_FROM_ccc_alloc=cts``), whose figures are estimates.
+
+Columns and data pins side by side
+----------------------------------
+
+The congestion report of commit b2a5f42 put the horizontal overflow in the
+south band and in the gaps between the pointer cache's rows. Two causes were
+read from the pins and the placement:
+
+- each port's write and read data took its own 31 um of the south edge
+  (``mem0_wr_data`` at x = 10 to 42 um, ``mem0_r_data`` at 47 to 78 um,
+  ``mem1`` at 94 to 165 um), while the free stacks join bit i of both ports:
+  the spill register drives bit i of both write buses and the line registers
+  take bit i of either read bus, so 1,024 nets ran 85 um east and west in
+  the band;
+- the two rows of memories across the middle left only the 9.6 um gap
+  between them and the band under them for every east-west route.
+
+The placer also reported a minimum feasible density of 0.75 against the
+plan's 63%, because rows stop at the memories' halos.
+
+Each probe below synthesized and placed the allocator (``make
+place-ccc_alloc THREADS=4``) and ran the same global-route probe on the
+placed database. Overflows are tracks over the router's adjusted capacity,
+summed from its congestion report; WNS is the placed worst slack at SS.
+
+==================================================  ==========  ========  ========
+change, cumulative unless marked                    horizontal  vertical  WNS (ps)
+==================================================  ==========  ========  ========
+commit b2a5f42                                      71,964      32,659    -14.07
+four line registers instead of eight                81,592      32,960    -85.58
+data pins bit by bit, both ports side by side       47,699      7,292     -21.63
+pointer cache in edge columns, stacks at the north  32,054      18,080    -5.52
+the same, stacks in two rows, channels 28 um        49,938      42,454    -89.72
+  (not kept)
+the same, one stack row, channels 20 um (not kept)  46,464      23,946    -46.70
+channels 14 um, inner columns facing the middle     29,564      13,090    -25.61
+data words in stack-macro order                     24,709      7,750     -6.67
+each column broken by 5.4 um                        25,209      5,596     +1.60
+  (commit 0c8a45e)
+halos 2 um and 1.08 um (not kept)                   33,795      17,791    +2.05
+two line registers (not kept)                       28,775      10,450    -36.49
+==================================================  ==========  ========  ========
+
+Four line registers cut 7,824 cells (90,300 to 82,476) and 2,248
+flip-flops, and the bench's figures did not change (``signoff run
+signoff/ccc_alloc.toml --only bench``: lane rate 96.8%, port rate 100%, fill
+hit 9 cycles). Alone it did not lower the overflow, since the outline
+shrank with the cell area. Two line registers gave no clear gain over four,
+and the probes differ by some thousands of tracks between neighbouring
+placements, so only changes well beyond that were kept. A halo of 10.8 um
+in each column left the lane pins 13.2 um of the west edge, too little for
+149 pins on M4.
+
+The allocator still does not route: 39% of the die asks for more than
+detailed routing can fill, with 6,900 gcell edges short of free tracks. The
+same probe on the routed lane's placement counts 5,924 horizontal and 819
+vertical tracks over adjusted capacity with every edge still holding free
+tracks, which gives the scale of what routes. What remains lies where the
+lane channels enter below the west and east columns (x = 10 to 40 um and
+120 to 150 um, y below 45 um) and in the bank channels. Bit columns under
+the data pins do not yet carry the pointer table's 64-bit entries, which
+are selected out of and spread into the 512-bit beats across the whole
+edge. Not checked: mutants and coverage of the four-line RTL (CI runs
+them), and the probes' effect on the top, whose view of the allocator's pins
+changes.
