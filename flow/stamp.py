@@ -19,6 +19,10 @@ def main():
         if not path.is_file():
             sys.exit(f"stamp.py: missing input {name}")
         digest = hashlib.sha256(path.read_bytes()).hexdigest()
+        # a file inside the checkout is named from its root, so that another
+        # checkout of the same content keeps the stage
+        if path.is_absolute() and path.resolve().is_relative_to(pathlib.Path.cwd().resolve()):
+            name = str(path.resolve().relative_to(pathlib.Path.cwd().resolve()))
         lines.append(f"{digest}  {name}")
     lines.extend(settings)
     text = "\n".join(lines) + "\n"
