@@ -67,4 +67,25 @@ report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} > $
 report_checks -path_delay min -group_path_count 20 > $::env(REPORTS)/cts_hold_paths.txt
 report_design_area > $::env(REPORTS)/cts_area.txt
 
+# long nets onto the upper layers
+set span_limit [expr {$::env(LONG_NET_SPAN) * [$block getDbUnitsPerMicron]}]
+set long_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set xs {}
+  foreach iterm [$net getITerms] {
+    lappend xs [[$iterm getBBox] xMin]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend xs [[$bterm getBBox] xMin]
+  }
+  if {[llength $xs] > 1 && [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > $span_limit} {
+    lappend long_nets [$net getName]
+  }
+}
+source $::env(PNR_HOOKS)/long_net_routing.tcl
+puts "long nets: [llength $long_nets] on $::env(LONG_NET_LAYERS)"
+
 source $::env(FLOW_DIR)/save.tcl

@@ -37,7 +37,7 @@ MIN_ROUTING_LAYER = M2
 MAX_ROUTING_LAYER = M7
 
 # global placement
-PLACE_DENSITY = 0.60
+PLACE_DENSITY = 0.50
 6_global_settings = PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER PORT_REGISTER_SKIP
 
 # scan, the top's own chains after the partitions' forty
@@ -61,10 +61,16 @@ LITE_STAGES = 12
 CTS_BUFFERS = BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
 CTS_MAX_SKEW = 30
 CTS_HOLD_MARGIN = 0
-10_cts_files = flow/htree.tcl $(PNR_HOOKS)/htree_routing.tcl $(PNR_HOOKS)/top_clock_trees.tcl
+# Nets whose pins lie more than LONG_NET_SPAN apart along the strip keep to M6
+# and M7, so that they cross over the partitions rather than through the band.
+LONG_NET_SPAN = 80
+LONG_NET_LAYERS = M6-M7
+10_cts_files = flow/htree.tcl $(PNR_HOOKS)/htree_routing.tcl $(PNR_HOOKS)/top_clock_trees.tcl \
+  $(PNR_HOOKS)/long_net_routing.tcl
 10_cts_settings = HTREE_CELL HTREE_SEGMENT HTREE_LAYERS HTREE_MATCH LITE_STAGES CTS_BUFFERS CTS_MAX_SKEW \
-  SETUP_MARGIN CTS_HOLD_MARGIN
+  SETUP_MARGIN CTS_HOLD_MARGIN LONG_NET_SPAN LONG_NET_LAYERS
 export HTREE_CELL HTREE_SEGMENT HTREE_LAYERS HTREE_MATCH LITE_STAGES CTS_BUFFERS CTS_MAX_SKEW CTS_HOLD_MARGIN PNR_HOOKS
+export LONG_NET_SPAN LONG_NET_LAYERS
 
 # global routing; the trees below the taps keep to M4 and above, and the
 # H-tree to its own layers
