@@ -3,9 +3,10 @@ Gouveia-CCC integration notes
 
 Gouveia-CCC is delivered as one hard block, ``ccc_top``, with its two
 partition types ``ccc_lane`` and ``ccc_alloc`` already placed inside it. It
-is a strip of about 4.5:1 between the context cache to the north and the
-host fabric to the south. This document gives what chip integration needs
-to place, connect, clock, reset and test it.
+is a strip between the context cache to the north and the host fabric to
+the south, 927 x 244 um until its outline is set again at RTL freeze, at
+about 4.5:1. This document gives what chip integration needs to place,
+connect, clock, reset and test it.
 
 Placement and pins
 ------------------

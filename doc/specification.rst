@@ -1290,12 +1290,12 @@ widths that were tried.
 Floorplan
 ---------
 
-The die is a strip of 927 x 208 um, about 4.5:1. From west to east the
+The die is a strip of 927 x 244 um, 3.8:1. From west to east the
 partitions ``u_lane0``, ``u_lane1``, ``u_alloc``, ``u_lane2`` and ``u_lane3``
-stand in one row with their south edges 20 um above the die's, 10.8 um apart
+stand in one row with their south edges 56 um above the die's, 10.8 um apart
 and 10.8 um from the die's ends. Lanes 2 and 3 are mirrored (MY), so that
 their allocator pins face the allocator. A north band of 4 um holds the top's
-buffers for the ``cc*`` ports, and the south band of 20 um holds the memory
+buffers for the ``cc*`` ports, and the south band of 56 um holds the memory
 port logic (``m0`` under lanes 0 and 1, ``m1`` under lanes 2 and 3), the clock
 root at the middle, the AXI4-Lite bridge and registers at the west end and
 the scan port buffers at the east end.
@@ -1328,9 +1328,32 @@ outline with 1.08 um margin  170.2 x 183.6  181.4 x 183.6
 All partitions share one height, so that the row is level. The height sets
 the strip's shape: with partition outlines of 158,400 um2 in all, the die's
 width is that area over the height plus 65 um of channels and ends, and its
-height is the partitions' plus 24 um of bands and margins. A ratio of 4.5
-gives a core height of 181.44 um (672 rows). The figures are those of the
-first synthesis, and the outline is fixed again at RTL freeze.
+height is the partitions' plus the bands and margins. With the 24 um of the
+first plan a ratio of 4.5 gave a core height of 181.44 um (672 rows). The
+figures are those of the first synthesis, and the outline is fixed again at
+RTL freeze.
+
+South band
+~~~~~~~~~~
+
+The south band is sized by the wires that run along it, not by its cells.
+Each memory port gathers the write data of two lanes and of the allocator
+(577 bits each) into one write register, and sends its read data (512 bits)
+back to the same three partitions, whose pins lie up to 350 um apart. With
+the allocator's channels to lanes 0 and 3, which pass under lanes 1 and 2,
+about 2,000 nets cross the band under each inner lane, and the band's
+horizontal layers (M2, M4 and M6, since the partitions block M1 to M5) give
+about 48 tracks per micron of height after the router's reserve. At 20 um
+the band held less than half of that demand. At 56 um it holds it before
+repair, with the nets whose pins lie more than 80 um apart along the strip
+kept to M6 and M7, so that they can also cross over the partitions, and with
+a placement density of 0.50 in the top (record Routing of the top in
+``runs/``).
+
+The taller band costs the strip its 4.5:1. At RTL freeze the partition
+height is derived again with the 60.5 um of bands and margins: the same
+158,400 um2 of partition outlines then give outlines about 166 um tall and
+a die of about 1,020 x 227 um, which is 4.5:1 again.
 
 Lane
 ~~~~
@@ -1398,27 +1421,27 @@ and 1 form the west pair, lanes 2 and 3 the east pair, and the allocator,
 which stands over the root, pairs with the top's tap. Every branch starts
 with a buffer beside the root, so that the root's own net stays a few
 microns long and loads no branch more than another. From there a branch
-takes three steps of 95.1 um to its junction, and the junction drives two
-legs of 99.7 um to tap buffers three rows under the partition pins. Every
-path from the root to a tap therefore passes six cells and 385 um of wire.
+takes three steps of 101.2 um to its junction, and the junction drives two
+legs of 117.8 um to tap buffers three rows under the partition pins. Every
+path from the root to a tap therefore passes six cells and 421 um of wire.
 
 ==========  ==================  =========================================================
 branch      taps                path
 ==========  ==================  =========================================================
-west        ``u_lane0``,        along the trunk row (y = 10.0 um) to the junction at
+west        ``u_lane0``,        along the trunk row (y = 28.1 um) to the junction at
             ``u_lane1``         x = 186.4 um, midway between the two pins (95.9, 276.9 um)
 east        ``u_lane2``,        the mirror image, junction at x = 740.7 um, pins at
             ``u_lane3``         650.1 and 831.2 um
-middle      ``u_alloc``, top    along a row of its own (y = 8.2 um) two steps west to
-                                x = 279.7 um, back one step to the junction at 374.8 um,
+middle      ``u_alloc``, top    along a row of its own (y = 20.3 um) two steps west to
+                                x = 279.7 um, back one step to the junction at 381.8 um,
                                 legs to the allocator's pin (463.5 um) and to the top's
-                                tap (286.1 um)
+                                tap (298.2 um)
 ==========  ==================  =========================================================
 
-The step is the longest trunk, 277.1 um across and 8.2 um up from the root's
-row, divided by the three stages that a 95 um target gives. The leg is half
-the distance between the two pins of a pair, 90.5 um, plus the rise of 9.2 um
-to the tap row. The west and east trunks are equal by the strip's symmetry.
+The step is the longest trunk, 277.1 um across and 26.3 um up from the
+root's row, divided by the three stages that a 95 um target gives. The leg
+is half the distance between the two pins of a pair, 90.5 um, plus the rise
+of 27.3 um to the tap row. The west and east trunks are equal by the strip's symmetry.
 The middle branch is lengthened by a detour: it runs out and folds back, and
 its row is chosen so that the fold falls on a stage buffer. Every stage then
 spans one step between two buffers, so that the wire cannot cut the detour
@@ -1438,8 +1461,8 @@ A buffer beside the root, on a branch of its own, clocks the divider's
 toggle and its clock gate, which are moved beside the root together with
 the gates between them. ``lite_clk`` leaves the gate on a branch of twelve
 stages of the H-tree's step and cell. The branch first runs east for four
-stages to x = 844 um and then west to the middle of the ``lite_clk``
-registers at x = 127 um, where their tree starts. The stage count is the one
+stages to x = 850 um and then west to the middle of the ``lite_clk``
+registers at x = 73.5 um, where their tree starts. The stage count is the one
 that puts the ``lite_clk`` registers at the core registers' arrival, so that
 the paths between the two clocks need no hold repair for skew.
 

@@ -33,6 +33,9 @@ allocator probes     07b4937  ccc_alloc  global route        \-       \-       \
 top route            a6dd57d  ccc_top    global route        +1.79    \-       -70.0  180,617   \-   \-           First routing of the top
 lane route           b2a5f42  ccc_lane   GDS                 +0.50    0        -52.9  3,757     12   21,241       Lane routing
 lane sign-off        b2a5f42  ccc_lane   sign-off            -1.2     \-       -52.5  \-        \-   \-           Lane routing
+top probes           1f6da98  ccc_top    global route        \-       \-       \-     2,924     \-   \-           Routing of the top
+top route            1f6da98  ccc_top    global route        -66.0    -993     -85.2  40,771    \-   169,136      Routing of the top
+top route, 0.20      1f6da98  ccc_top    global route        -66.0    -993     -85.2  82,244    \-   169,136      Routing of the top
 ===================  =======  =========  ==================  =======  =======  =====  ========  ===  ===========  =========================
 
 A commit of "(tree)" is a working tree ahead of the commits named in its

@@ -1,0 +1,154 @@
+Routing of the top
+==================
+
+The top is built by the flow at commit 1f6da98 on the same partition views
+as in the record First routing of the top: the lane's from its database
+routed at commit b2a5f42 and the allocator's from its clock stage. Every figure of the top that depends on timing therefore rests
+on the allocator's clock-stage views and is an estimate.
+
+Cause
+-----
+
+The first global route of the top stopped on congestion in the south band.
+A cut across the band under each inner lane shows where the wires go. On
+the placed database of that run, 1,853 nets cross the band at x = 221 um and
+2,047 at x = 700 um, and almost all of them have every pin inside the band.
+They are the memory ports' flows: each port gathers the write data of two
+lanes and of the allocator (577 bits each) into its write register and
+returns 512 bits of read data to the same three partitions, so the allocator's
+write data, the read data of the outer lanes and the allocator's channels to
+lanes 0 and 3 all run along the band. The buffers that repair puts on these
+buses make up most of the rest. Against this the band, 19.4 um tall, offers
+M2, M4 and M6 only, about 48 tracks per micron after the router's reserve,
+or some 900 tracks.
+
+Probes
+------
+
+Each probe opens the clock stage's database, applies the stage's layer
+reserve and clock layers, and runs the global router with congestion
+allowed. The figures are the router's own summary and the sum of usage over
+capacity in its congestion report, which lists at most 10,000 places in each
+direction, so that large sums are cut short.
+
+=====================  =======  =========  ==================================  ===========
+south band             density  long nets  router's summary                    report sum
+=====================  =======  =========  ==================================  ===========
+19.4 um (first route)  0.60     \-         17% of die over, 75,680 edges       187,970
+                                           short of free tracks
+19.4 um                0.60     6,152      15% of die over, 50,958 edges       168,994
+                                           short
+30 um                  0.60     \-         11% of die over, 10,684 edges       111,721
+                                           short
+40 um                  0.60     \-         37,736 edges over the reserve by    43,321
+                                           54,207 tracks, none short
+40 um                  0.60     4,996      24,931 edges, 31,442 tracks         25,563
+46 um                  0.50     \-         24,122 edges, 31,964 tracks         28,927
+46 um                  0.50     4,581      11,843 edges, 14,810 tracks         14,038
+56 um                  0.50     4,581      5,639 edges, 5,785 tracks           2,924
+=====================  =======  =========  ==================================  ===========
+
+"Long nets" are the nets whose pins lie more than 80 um apart along the
+strip, kept to M6 and M7. With a limit of 40 or 50 um instead of 80, more
+nets crowd the M7 tracks that rise out of the band, and the overflow grew
+(a sum of 31,184 with 40 um at a 40 um band, and 19,108 with 50 um at a
+46 um band). At 56 um a limit of 110 um
+(427 nets) gave 5,121 edges over the reserve, so that the rule now does
+little, but it keeps the longest buses off the band's M2 and M4.
+
+The taller band alone did not halve the crossing nets, because the placer
+packs the port logic to its density target near the pins. At 40 um the cut
+at x = 720 um still had 2,192 nets, so the band's height had to grow with
+the demand rather than with the square of it.
+
+Fix
+---
+
+The south band is 56 um tall (``SOUTH_BAND``), the top is placed at a
+density of 0.50, and the clock stage gives the router's M6 to M7 rule to
+every signal net whose pins lie more than 80 um apart along the strip. The
+die is 927 x 244 um, 3.8:1. The specification (Floorplan, South band)
+derives the height and how the outline regains 4.5:1 at RTL freeze.
+
+Clock stage
+-----------
+
+The H-tree follows the band: three steps of 101.2 um and legs of 117.8 um
+(95.1 and 99.7 um before). The tap report on the new clock stage gave:
+
+======================================  ========  ========  =====
+figure                                  SS        FF        limit
+======================================  ========  ========  =====
+tap spread                              5.6       3.1       20
+insertion, every register               598.6     408.5     650
+insertion, divided clock                522.1     364.9     760
+skew across the hierarchy               107.4     67.4      120
+partition skew, ``ccc_lane``            17.7      19.9      60
+partition skew, ``ccc_alloc``           12.9      17.1      60
+port registers, top                     12.9      14.0      30
+======================================  ========  ========  =====
+
+Setup at the clock stage is -66.0 ps (+1.79 ps before), on the read data
+of the configuration bus from ``u_lane3`` to the registers of ``u_cfgbus``
+at the west end, 800 um away. Hold is -85.2 ps (-70.0 ps before), on the
+``cc*`` inputs of the north edge, which pass through a buffer to the lanes'
+pins: the lanes' port registers are clocked about 90 ps after the top's
+mean arrival at FF, which the input delays count from.
+
+Global route
+------------
+
+The stage's first global route finished: 5,441 gcell edges over the
+reserve by 5,559 tracks, none short of free tracks. Repair on the global
+routes then inserted 31,508 buffers for slew into the partitions' pins and
+for wires over them, of which setup repair removed 17,241, and hold repair
+inserted 13,909 hold buffers, 13,840 of them for 6,220 endpoints in its
+last pass. The incremental route
+after these cells stopped with 8 gcell edges short of free tracks and 5% of
+the die over what detailed routing can fill, up to 147% near (179.0,
+53.6) um. That overflow lies along the partitions' south edges, at the
+top of the band, where the new buffers stand at the partitions' pins.
+
+A second run of the stage on the same commit, with the router's reserve
+set to 0.20 instead of 0.25, did worse: hold repair inserted 18,144 buffers, and the route stopped with
+9,508 gcell edges short of free tracks and 9% of the die over, up to 231%
+near (164.2, 55.9) um. The reserve stays at 0.25.
+
+The hold endpoints of the clock stage, counted once for both modes, are
+of three kinds: the lanes' spill inputs of the north edge, which pass
+through one buffer to the lanes (about 1,450), the read data of both AXI4
+ports into the ports' input registers (1,024), and paths inside the
+memory ports from the queue entries onwards (about 750), whose registers
+stand behind different clock gates. The port registers are clocked apart
+from the instant that the port delays count from. At FF an input register
+of ``m1_rdata`` is clocked at 381.9 ps against 322.2 ps for the input delay
+(slack -50.8 ps), and the lanes' port registers about 90 ps after it. The
+route overflows at the top of the band, along the partitions' south edges,
+where the queues and the repair's buffers for the partitions' pins stand.
+
+======================  ================  ====================  ==================
+figure                  first route       56 um band, 0.25      56 um band, 0.20
+======================  ================  ====================  ==================
+first global route      stopped, 75,680   passed, 5,441 edges   passed, 735 edges
+                        edges short       over the reserve      over the reserve
+clock stage, setup      +1.79 ps          -66.0 ps              -66.0 ps
+clock stage, hold       -70.0 ps          -85.2 ps              -85.2 ps
+buffers of repair       not reached       31,508 in,            29,671 in,
+                                          17,241 out            15,504 out
+hold buffers            not reached       13,909                18,144
+route after repair      not reached       stopped, 8 edges      stopped, 9,508
+                                          short, 5% of die      edges short, 9%
+======================  ================  ====================  ==================
+
+Not run: detailed routing, GDS, the routed picture and sign-off of the top.
+
+Next
+----
+
+The band routes before repair, so the top's next limit is hold. The
+instant that the port delays count from must agree with the clock of the
+port registers at every corner, on the top's AXI4 inputs and at the lanes'
+north-edge inputs, and the queues' gated registers need their skew to the
+write register checked, before hold repair can stay clear of the
+partitions' pins. The long nets' rule should then be judged again, since at
+56 um it moves few nets.
