@@ -122,7 +122,11 @@ memory ports from the queue entries onwards (about 750), whose registers
 stand behind different clock gates. The port registers are clocked apart
 from the instant that the port delays count from. At FF an input register
 of ``m1_rdata`` is clocked at 381.9 ps against 322.2 ps for the input delay
-(slack -50.8 ps), and the lanes' port registers about 90 ps after it. The
+(slack -50.8 ps), and the lanes' port registers about 90 ps after it.
+Timed as sign-off times, with the fast corner alone loaded, the worst hold
+slack of the clock stage is -43.9 ps on 3,273 endpoints of the functional
+mode (that input register -36.6 ps against 336.4 ps), so the stage's
+session of four scenes makes hold about 40 ps worse than it is. The
 route overflows at the top of the band, along the partitions' south edges,
 where the queues and the repair's buffers for the partitions' pins stand.
 
