@@ -3,16 +3,18 @@ Routing of the top
 
 The top is built by the flow at commit 1f6da98 on the same partition views
 as in the record First routing of the top: the lane's from its database
-routed at commit b2a5f42 and the allocator's from its clock stage. Every figure of the top that depends on timing therefore rests
-on the allocator's clock-stage views and is an estimate.
+routed at commit b2a5f42 and the allocator's from its clock stage. Every
+figure of the top that depends on timing therefore rests on the
+allocator's clock-stage views and is an estimate.
 
 Cause
 -----
 
 The first global route of the top stopped on congestion in the south band.
 A cut across the band under each inner lane shows where the wires go. On
-the placed database of that run, 1,853 nets cross the band at x = 221 um and
-2,047 at x = 700 um, and almost all of them have every pin inside the band.
+the clock stage's database of that run, 2,041 nets cross x = 221 um and
+2,131 cross x = 700 um, and 1,853 and 2,047 of them have every pin inside
+the band.
 They are the memory ports' flows: each port gathers the write data of two
 lanes and of the allocator (577 bits each) into its write register and
 returns 512 bits of read data to the same three partitions, so the allocator's
