@@ -35,6 +35,9 @@ lane route           b2a5f42  ccc_lane   GDS                 +0.50    0        -
 lane sign-off        b2a5f42  ccc_lane   sign-off            -1.2     \-       -52.5  \-        \-   \-           Lane routing
 flat timing          450f3f3  all        flat, estimates     -94.5    \-       -63.5  \-        \-   \-           Flat timing
 allocator probes     0c8a45e  ccc_alloc  global route        +1.60    \-       \-     30,805    \-   \-           Allocator congestion
+top probes           1f6da98  ccc_top    global route        \-       \-       \-     2,924     \-   \-           Routing of the top
+top route            1f6da98  ccc_top    global route        -66.0    -993     -85.2  40,771    \-   169,136      Routing of the top
+top route, 0.20      1f6da98  ccc_top    global route        -66.0    -993     -85.2  82,244    \-   169,136      Routing of the top
 ===================  =======  =========  ==================  =======  =======  =====  ========  ===  ===========  =========================
 
 A commit of "(tree)" is a working tree ahead of the commits named in its
