@@ -7,14 +7,13 @@ report_cts -out_file $::env(REPORTS)/cts.txt
 
 # behind the tree the port delays count from the registers' mean arrival
 set ::clock_tree_built 1
-read_sdc -mode func $::env(SDC)
-read_sdc -mode shift $::env(SHIFT_SDC)
-set_mode func
+estimate_parasitics -placement
+read_constraints
+estimate_parasitics -placement
 
 # root delay: buffers behind the clock pin until the registers' mean arrival
 # at the slow corner is within half a buffer of the level's target, so that
 # every partition's tree and the top's own meet at one insertion delay
-estimate_parasitics -placement
 set mean [mean_clock_arrival clk func_ss]
 set step $::env(CTS_ROOT_DELAY)
 set count 0

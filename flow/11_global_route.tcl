@@ -1,12 +1,17 @@
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/open_scenes.tcl
 
-# routes
+# routes, with clock nets first where the level bounds their length
+if {$::env(CLOCK_ROUTE_STRETCH) ne ""} {
+  source $::env(PNR_HOOKS)/clock_routing.tcl
+}
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTE_ADJUSTMENT)
 set_routing_layers -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 global_route -congestion_report_file $::env(REPORTS)/congestion.rpt
 
 # repair on the routes, which are updated for the cells that move
+estimate_parasitics -global_routing
+read_constraints
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
@@ -16,6 +21,8 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS)/congestion.rpt
 
 # reports
+estimate_parasitics -global_routing
+read_constraints
 estimate_parasitics -global_routing
 report_worst_slack -max > $::env(REPORTS)/global_wns.txt
 report_tns > $::env(REPORTS)/global_tns.txt

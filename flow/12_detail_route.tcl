@@ -8,6 +8,11 @@ check_antennas -report_file $::env(REPORTS)/antennas.txt
 detailed_route -output_drc $::env(REPORTS)/route_drc.rpt \
   -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
 
+# the port delays' reference register, picked on extracted wires
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+read_constraints
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+
 source $::env(PNR_HOOKS)/routed_repair.tcl
 
 source $::env(FLOW_DIR)/save.tcl

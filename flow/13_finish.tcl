@@ -22,6 +22,8 @@ set antenna_count [check_antennas -report_file $::env(REPORTS)/routed_antennas.t
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(OUTPUT).spef
 read_spef $::env(OUTPUT).spef
+read_constraints
+read_spef $::env(OUTPUT).spef
 
 # reports
 report_worst_slack -max > $::env(REPORTS)/routed_wns.txt

@@ -4,7 +4,7 @@ source $::env(FLOW_DIR)/port_registers.tcl
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 
 # port registers beside their pins, and the rest placed again around them
-set moved [place_port_registers $::env(PORT_REGISTER_SKIP)]
+set moved [place_port_registers $::env(PORT_REGISTER_SKIP) $::env(PORT_REGISTER_ROOM)]
 puts "port registers: $moved cells beside their pins"
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 release_port_registers

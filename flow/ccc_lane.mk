@@ -27,16 +27,17 @@ TAP_DISTANCE = 25
 
 # power grid
 GRID_TCL = flow/grid_partition.tcl
-STRAP_PITCH = 5.4
+STRAP_PITCH = 2.7
 5_grid_settings = STRAP_PITCH
 
 # routing layers, which placement estimates by
 MIN_ROUTING_LAYER = M2
 MAX_ROUTING_LAYER = M5
 
-# global placement
+# global placement, with room for hold cells beside the port registers
 PLACE_DENSITY = 0.65
-6_global_settings = PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER PORT_REGISTER_SKIP
+PORT_REGISTER_ROOM = 2
+6_global_settings = PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER PORT_REGISTER_SKIP PORT_REGISTER_ROOM
 
 # scan
 SCAN_CHAINS = 8
@@ -60,10 +61,12 @@ CTS_HOLD_MARGIN = 0
 HOLD_MARGIN = 5
 10_cts_settings = CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_LATENCY CTS_ROOT_DELAY SETUP_MARGIN CTS_HOLD_MARGIN
 
-# global routing, with clock trunks kept to M4 and M5
+# global routing, with clock trunks kept to M4 and M5 and every clock net
+# within a quarter over its pins' spanning tree
 ROUTE_ADJUSTMENT = 0.25
 MIN_CLOCK_LAYER = M4
-11_global_route_settings = ROUTE_ADJUSTMENT MIN_CLOCK_LAYER SETUP_MARGIN HOLD_MARGIN
+CLOCK_ROUTE_STRETCH = 1.25
+11_global_route_settings = ROUTE_ADJUSTMENT MIN_CLOCK_LAYER SETUP_MARGIN HOLD_MARGIN CLOCK_ROUTE_STRETCH
 
 # detailed routing
 12_detail_route_settings = MIN_ROUTING_LAYER MAX_ROUTING_LAYER SETUP_MARGIN HOLD_MARGIN

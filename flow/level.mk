@@ -92,7 +92,7 @@ CTS_TCL ?= flow/10_cts.tcl
 SCENES = flow/open_scenes.tcl flow/reports.tcl $(SHIFT_SDC) $(PNR_HOOKS)/repair_settings.tcl $(SCENE_LIBS)
 10_cts_script = $(CTS_TCL)
 10_cts_files += $(SCENES) $(PNR_HOOKS)/clock_tree.tcl
-11_global_route_files += $(SCENES)
+11_global_route_files += $(SCENES) $(PNR_HOOKS)/clock_routing.tcl
 12_detail_route_files += $(SCENES) $(PNR_HOOKS)/routed_repair.tcl
 13_finish_files += $(SCENES) $(PNR_HOOKS)/routed_checks.tcl
 
@@ -138,9 +138,12 @@ $(FINAL).gds: $(FINAL).def flow/merge_gds.py
 export TEMPLATE_A TEMPLATE_B LINE_ROW_Y BANK_ROW_GAP STACK_ROW_Y MACRO_HALO MACRO_HALO_Y
 export CORE_HEIGHT CORE_MARGIN UTILIZATION CELL_GROWTH MIN_CORE_WIDTH NORTH_BAND SOUTH_BAND CHANNEL END_MARGIN
 PORT_REGISTER_SKIP ?= clk scan_*
-export PORT_REGISTER_SKIP
+PORT_REGISTER_ROOM ?= 1
+export PORT_REGISTER_SKIP PORT_REGISTER_ROOM
 export TAP_DISTANCE GRID_TCL STRAP_PITCH MESH_PITCH PLACE_DENSITY SCAN_CHAINS SCAN_FIRST_PORT SETUP_MARGIN HELD_PORTS
+CLOCK_ROUTE_STRETCH ?=
 export CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_LATENCY CTS_ROOT_DELAY CTS_HOLD_MARGIN HOLD_MARGIN ROUTE_ADJUSTMENT MIN_CLOCK_LAYER FILL_CELLS RCX_RULES
+export CLOCK_ROUTE_STRETCH
 export LANE_LEF ALLOC_LEF PNR_HOOKS
 
 # abstract of a partition for the top: LEF and one timing view a corner, from

@@ -24,9 +24,18 @@ foreach mode {func shift} {
   define_scene ${mode}_ss -mode $mode -liberty [concat $::env(LIBS_SS) $macro_libs_ss]
   define_scene ${mode}_ff -mode $mode -liberty [concat $::env(LIBS_FF) $macro_libs_ff]
 }
-read_sdc -mode func $::env(SDC)
-read_sdc -mode shift $::env(SHIFT_SDC)
-set_mode func
+
+# Behind the tree the port delays count from the register nearest the mean
+# arrival, which the constraints pick from the arrivals at hand. Read them
+# again once the stage has its wires, or that register is picked without
+# wire delays and can lie 24 ps off the mean once they count. The wires are
+# then estimated or read once more, for the output loads that come with them.
+proc read_constraints {} {
+  read_sdc -mode func $::env(SDC)
+  read_sdc -mode shift $::env(SHIFT_SDC)
+  set_mode func
+}
+read_constraints
 
 source $::env(RC_TCL)
 set_dont_use $::env(PNR_DONT_USE)

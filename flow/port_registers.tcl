@@ -8,6 +8,8 @@
 # one inverter or buffer), is packed into the rows nearest its pin, in the
 # order of the pins along the edge, and held there while global placement
 # runs again around it. Detailed placement then legalizes it with the rest.
+# Each takes room times its width in the packed rows, and the gaps take the
+# hold cells that its port may need.
 
 proc port_register_pin_center {bterm} {
   set box [$bterm getBBox]
@@ -64,7 +66,7 @@ proc port_register_cells {bterm} {
   return {}
 }
 
-proc place_port_registers {skip_ports} {
+proc place_port_registers {skip_ports room} {
   set block [ord::get_db_block]
   set micron [$block getDbUnitsPerMicron]
   set core [$block getCoreArea]
@@ -122,6 +124,7 @@ proc place_port_registers {skip_ports} {
       foreach inst $cells {
         incr width [[$inst getMaster] getWidth]
       }
+      set width [expr {int(ceil($width * $room / $site_width)) * $site_width}]
       if {$edge in {south north}} {
         # rows parallel to the edge, nearest first; the cursor is the row's next free x
         set best {}
