@@ -27,7 +27,7 @@ TAP_DISTANCE = 25
 # power grid
 GRID_TCL = flow/grid_partition.tcl
 STRAP_PITCH = 5.4
-5_grid_settings = STRAP_PITCH
+5_grid_settings = STRAP_PITCH STRAP_OFFSET
 
 # routing layers, which placement estimates by
 MIN_ROUTING_LAYER = M2

@@ -16,7 +16,9 @@ MIN_CORE_WIDTH = 0
 # macros
 TEMPLATE_A = ^u_spill[.]
 TEMPLATE_B = ^u_fill[.]
-LINE_ROW_Y = 16.2
+# the in-flight buffer's row stands high enough that the south band holds the
+# packed port registers, their hold cells and the buffer's own logic
+LINE_ROW_Y = 22.68
 MACRO_HALO = 4.0
 MACRO_HALO_Y = 2.0
 2_macros_settings = TEMPLATE_A TEMPLATE_B LINE_ROW_Y MACRO_HALO
@@ -25,10 +27,12 @@ MACRO_HALO_Y = 2.0
 TAP_DISTANCE = 25
 4_tapcells_settings = TAP_DISTANCE MACRO_HALO MACRO_HALO_Y
 
-# power grid
+# power grid; the pitch and offset keep every row that ends beside a memory
+# within 3.2 um of a strap of each supply (5.3 um at 5.4 and 1.0)
 GRID_TCL = flow/grid_partition.tcl
-STRAP_PITCH = 2.7
-5_grid_settings = STRAP_PITCH
+STRAP_PITCH = 4.32
+STRAP_OFFSET = 0.7
+5_grid_settings = STRAP_PITCH STRAP_OFFSET
 
 # routing layers, which placement estimates by
 MIN_ROUTING_LAYER = M2
