@@ -16,9 +16,7 @@ MIN_CORE_WIDTH = 0
 # macros
 TEMPLATE_A = ^u_spill[.]
 TEMPLATE_B = ^u_fill[.]
-# the in-flight buffer's row stands high enough that the south band holds the
-# packed port registers, their hold cells and the buffer's own logic
-LINE_ROW_Y = 22.68
+LINE_ROW_Y = 16.2
 MACRO_HALO = 4.0
 MACRO_HALO_Y = 2.0
 2_macros_settings = TEMPLATE_A TEMPLATE_B LINE_ROW_Y MACRO_HALO

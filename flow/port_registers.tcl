@@ -8,8 +8,9 @@
 # one inverter or buffer), is packed into the rows nearest its pin, in the
 # order of the pins along the edge, and held there while global placement
 # runs again around it. Detailed placement then legalizes it with the rest.
-# Each takes room times its width in the packed rows, and the gaps take the
-# hold cells that its port may need.
+# Each takes room times its width in the packed rows. The rest of that room
+# is a placement blockage, which global placement would otherwise fill, and
+# global routing frees it for the hold cells that the port may need.
 
 proc port_register_pin_center {bterm} {
   set box [$bterm getBBox]
@@ -120,11 +121,11 @@ proc place_port_registers {skip_ports room} {
     array unset cursor
     foreach port [lsort -real -index 0 $ports($edge)] {
       lassign $port along cells
-      set width 0
+      set cells_width 0
       foreach inst $cells {
-        incr width [[$inst getMaster] getWidth]
+        incr cells_width [[$inst getMaster] getWidth]
       }
-      set width [expr {int(ceil($width * $room / $site_width)) * $site_width}]
+      set width [expr {int(ceil($cells_width * $room / $site_width)) * $site_width}]
       if {$edge in {south north}} {
         # rows parallel to the edge, nearest first; the cursor is the row's next free x
         set best {}
@@ -169,6 +170,9 @@ proc place_port_registers {skip_ports room} {
         set x [expr {$edge eq "west" ? $llx + $taken : $urx - $taken - $width}]
       }
       set x [expr {$llx + (($x - $llx) / $site_width) * $site_width}]
+      if {$width - $site_width > $cells_width} {
+        odb::dbBlockage_create $block [expr {$x + $cells_width}] $y [expr {$x + $width - $site_width}] [expr {$y + $row_height}]
+      }
       foreach inst $cells {
         $inst setLocation $x $y
         $inst setPlacementStatus FIRM
