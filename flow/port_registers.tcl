@@ -67,6 +67,39 @@ proc port_register_cells {bterm} {
   return {}
 }
 
+# a placement blockage over the span from a to b in the row at y, round the
+# fixed cells (taps and end caps) in that row
+proc port_register_room {a b y height taps_name} {
+  upvar $taps_name taps
+  set pieces [list [list $a $b]]
+  if {[info exists taps($y)]} {
+    foreach tap $taps($y) {
+      lassign $tap left right
+      set cut {}
+      foreach piece $pieces {
+        lassign $piece start end
+        if {$right <= $start || $left >= $end} {
+          lappend cut $piece
+          continue
+        }
+        if {$left > $start} {
+          lappend cut [list $start $left]
+        }
+        if {$right < $end} {
+          lappend cut [list $right $end]
+        }
+      }
+      set pieces $cut
+    }
+  }
+  foreach piece $pieces {
+    lassign $piece start end
+    if {$end > $start} {
+      odb::dbBlockage_create [ord::get_db_block] $start $y $end [expr {$y + $height}]
+    }
+  }
+}
+
 proc place_port_registers {skip_ports room} {
   set block [ord::get_db_block]
   set micron [$block getDbUnitsPerMicron]
@@ -78,6 +111,14 @@ proc place_port_registers {skip_ports room} {
   set site [[lindex [$block getRows] 0] getSite]
   set row_height [$site getHeight]
   set site_width [$site getWidth]
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] in {FIXED LOCKED}} {
+      set box [$inst getBBox]
+      for {set y [$box yMin]} {$y < [$box yMax]} {incr y $row_height} {
+        lappend taps($y) [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
 
   # ports by edge, each with the cells to move and its position along the edge
   foreach edge {south north west east} {
@@ -171,7 +212,7 @@ proc place_port_registers {skip_ports room} {
       }
       set x [expr {$llx + (($x - $llx) / $site_width) * $site_width}]
       if {$width - $site_width > $cells_width} {
-        odb::dbBlockage_create $block [expr {$x + $cells_width}] $y [expr {$x + $width - $site_width}] [expr {$y + $row_height}]
+        port_register_room [expr {$x + $cells_width}] [expr {$x + $width - $site_width}] $y $row_height taps
       }
       foreach inst $cells {
         $inst setLocation $x $y
