@@ -8,9 +8,10 @@
 # one inverter or buffer), is packed into the rows nearest its pin, in the
 # order of the pins along the edge, and held there while global placement
 # runs again around it. Detailed placement then legalizes it with the rest.
-# Each takes room times its width in the packed rows. The rest of that room
-# is a placement blockage, which global placement would otherwise fill, and
-# global routing frees it for the hold cells that the port may need.
+# A register of an input port takes room times its width in the packed rows.
+# The rest of that room is a placement blockage, which global placement would
+# otherwise fill, and global routing frees it for the hold cells that the
+# port may need. Output ports need none, and their registers are packed tight.
 
 proc port_register_pin_center {bterm} {
   set box [$bterm getBBox]
@@ -151,7 +152,8 @@ proc place_port_registers {skip_ports room} {
       }
     }
     set along [expr {$edge in {south north} ? $x : $y}]
-    lappend ports($edge) [list $along $cells]
+    set share [expr {[$bterm getIoType] eq "INPUT" ? $room : 1}]
+    lappend ports($edge) [list $along $cells $share]
   }
 
   # pack each edge: rows from the edge inward (south, north) or rows along
@@ -161,12 +163,12 @@ proc place_port_registers {skip_ports room} {
   foreach edge {south north west east} {
     array unset cursor
     foreach port [lsort -real -index 0 $ports($edge)] {
-      lassign $port along cells
+      lassign $port along cells share
       set cells_width 0
       foreach inst $cells {
         incr cells_width [[$inst getMaster] getWidth]
       }
-      set width [expr {int(ceil($cells_width * $room / $site_width)) * $site_width}]
+      set width [expr {int(ceil($cells_width * $share / $site_width)) * $site_width}]
       if {$edge in {south north}} {
         # rows parallel to the edge, nearest first; the cursor is the row's next free x
         set best {}
