@@ -33,6 +33,11 @@ allocator probes     07b4937  ccc_alloc  global route        \-       \-       \
 top route            a6dd57d  ccc_top    global route        +1.79    \-       -70.0  180,617   \-   \-           First routing of the top
 lane route           b2a5f42  ccc_lane   GDS                 +0.50    0        -52.9  3,757     12   21,241       Lane routing
 lane sign-off        b2a5f42  ccc_lane   sign-off            -1.2     \-       -52.5  \-        \-   \-           Lane routing
+lane route           8a0f897  ccc_lane   global route        -25.80   -128.6   -43.1  12,142    \-   \-           Lane routing
+lane route           baaefba  ccc_lane   global route        \-       \-       \-     \-        \-   \-           Lane routing
+lane route           e30deb5  ccc_lane   global route        -169.72  -15244   -3.5   6,896     \-   \-           Lane routing
+lane route           4875940  ccc_lane   GDS                 -27.19   -7874    -3.0   4,973     12   21,498       Lane routing
+lane sign-off slack  4875940  ccc_lane   sign-off            -24.7    \-       -3.9   \-        \-   \-           Lane routing
 ===================  =======  =========  ==================  =======  =======  =====  ========  ===  ===========  =========================
 
 A commit of "(tree)" is a working tree ahead of the commits named in its
@@ -41,6 +46,6 @@ record, whose logs were not kept.
 The pictures in ``runs/pictures`` are generated: ``make picture`` draws them
 with ``flow/picture.tcl`` from each level's placed DEF, and their commit
 names the commit that was placed. ``ccc_lane_routed.png`` is drawn by
-``make routed-picture-ccc_lane`` from the lane routed at commit b2a5f42.
+``make routed-picture-ccc_lane`` from the lane routed at commit 4875940.
 ``runs/signoff.csv`` holds the sign-off figures that the command's record
 check compares against; ``signoff run --record`` wrote it on that lane.

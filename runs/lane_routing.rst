@@ -89,3 +89,93 @@ and the 5% derate on a 380 ps tree, which together take about 70 ps of a
 window that setup also needs: the next fix aims the port registers at the
 mean arrival in the clock stage and keeps the edge rows clear enough for
 the clock routes.
+
+Port hold, routed skew and IR drop
+----------------------------------
+
+Three causes were found on the lane of commit b2a5f42. First, every stage
+after the clock tree read the constraints before it had any wires, so the
+register that the port budgets count from was picked on cell delays alone.
+With wires it lay up to 24 ps after the mean at the slow corner, while
+sign-off picks its register on extracted wires. Second, one trunk of a gated
+tree (``clknet_0__022821_``) left the south band, went up to y = 78.7 um and
+came back, because global routing after the hold repair found no M4 track
+across the in-flight buffer's row. Its load rose from 21.3 to 37.7 fF, its
+branch arrived 46 ps late, and the branch that feeds the south edge's port
+registers (``clkbuf_7_1__f_clk``) came 18 ps late at FF. Third, the second
+global placement filled the packed rows beside the port registers, so hold
+repair found no room there. Because a buffer is 2.45 times slower at SS than
+at FF, the hold and setup window of a 625 ps input port is only 10 to 20 ps
+wide with its register at the mean arrival, and every picosecond of a late
+register counts almost three times.
+
+The IR hot spots were rows that stop 4 um short of a memory's side. The
+nearest strap of the supply in the row stood 4.4 um (VDD at x = 17.28 um)
+and 5.1 um (VSS at x = 115.94 um) inside the row's end, so the rail there
+was fed from one side only.
+
+The fixes, in commits 0f99e7f to 4875940:
+
+- every stage after the tree reads the constraints again once it has its
+  wires (``read_constraints`` in ``flow/open_scenes.tcl``), for every level;
+- clock nets of the lane are routed first and within 1.25 times the
+  spanning tree of their pins (``CLOCK_ROUTE_STRETCH``);
+- registers of the lane's input ports take twice their width in the packed
+  rows, and the spare half is a placement blockage until hold repair at
+  global routing (``PORT_REGISTER_ROOM``); output ports stay packed tight;
+- the lane's M5 straps stand 4.32 um apart at offset 0.7 um, which brings
+  every row end beside a memory within 3.2 um of a strap of each supply.
+
+The lane was built by ``make gds-ccc_lane THREADS=6`` and checked by
+``signoff run signoff/ccc_lane.toml --only slack,ir,clocks -j 6``, which
+ended in SIGNOFF FAIL (ir failed only on its stale pending row):
+
+::
+
+  fail setup/func/SS: -0.024701 ns (at least 0), mem_b_resp[1] to u_writeback.b_resp_q[1]$_DFF_P_/D; 596 of 44173 endpoints miss, by 5.96 ns in all
+  fail hold/func/FF: -0.00394 ns (at least 0), cfg_wdata[15] to u_config.request_wdata[15]$_DFF_P_/D; 146 of 44173 endpoints miss, by 0.1476 ns in all
+  fail hold/shift/FF: -0.00394 ns (at least 0), cfg_wdata[15] to u_config.request_wdata[15]$_DFF_P_/D; 146 of 65466 endpoints miss, by 0.1476 ns in all
+
+=============================  ===================  ====================
+figure                         b2a5f42              4875940
+=============================  ===================  ====================
+setup, flow (ps)               +0.50                -27.19
+setup, sign-off SS (ps)        -1.2 (3 endpoints)   -24.7 (596)
+hold, sign-off SS (ps)         -52.5                met
+hold, sign-off TT (ps)         -47.6                met
+hold, sign-off FF (ps)         -47.2 (634)          -3.9 (146)
+routed skew SS, FF (ps)        69.1, 57.1           29.7, 22.7
+skew at the clock stage (ps)   17.7                 15.9
+hold cells                     4.50%                6.25%
+global routes over capacity    3,757                4,973
+router DRC markers             12                   12
+IR drop VDD, VSS               1.07%, within        0.76%, 0.71%
+utilization setting            57%                  57%
+=============================  ===================  ====================
+
+The worst VDD drop is now 5.31 mV at ``clkbuf_leaf_20_clk`` (42.6, 42.9) um
+and the worst VSS drop 4.94 mV at a pin of ``u_buffer.g_macro[5]``. The
+clocks check passed. Both remaining misses are input ports against
+registers beside them: the routed repair pads hold at FF and then runs out
+of setup at SS (``mem_r_data[184]`` carries four hold buffers and arrives
+25 ps late). Moving those registers early by a useful skew of 10 to 20 ps
+is the next step. ``clock_tree_synthesis -latency_as_skew`` with a pin
+latency of -15 ps did not do it on the placed lane: the tree grew 45 ps
+longer and the registers ended 2 ps after the mean.
+
+Three trials on the way were not kept:
+
+- straps 2.7 um apart with room for every port register and no blockage
+  (commit 8a0f897): global routes over capacity rose to 12,142, hold at
+  global routing stayed at -43.1 ps because the room had been filled, and
+  the run was stopped in detailed routing;
+- the in-flight buffer's row at 22.7 um (commit baaefba): global routing
+  failed between the two middle pairs of memories;
+- blockages beside all 2,922 port registers (commit e30deb5): hold at
+  global routing came to -3.5 ps, but setup fell to -169.7 ps on paths of
+  the crowded south band, and the run was stopped in detailed routing.
+
+Not checked: the TT corner inside the flow, and the allocator and the top
+with the new reading of the constraints, whose stages will run again. The
+partitions' timing views still read the constraints before the wires. A
+whole sign-off run of the lane was not started.
