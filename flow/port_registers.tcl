@@ -8,6 +8,10 @@
 # one inverter or buffer), is packed into the rows nearest its pin, in the
 # order of the pins along the edge, and held there while global placement
 # runs again around it. Detailed placement then legalizes it with the rest.
+# A register of an input port takes room times its width in the packed rows.
+# The rest of that room is a placement blockage, which global placement would
+# otherwise fill, and global routing frees it for the hold cells that the
+# port may need. Output ports need none, and their registers are packed tight.
 
 proc port_register_pin_center {bterm} {
   set box [$bterm getBBox]
@@ -64,7 +68,40 @@ proc port_register_cells {bterm} {
   return {}
 }
 
-proc place_port_registers {skip_ports} {
+# a placement blockage over the span from a to b in the row at y, round the
+# fixed cells (taps and end caps) in that row
+proc port_register_room {a b y height taps_name} {
+  upvar $taps_name taps
+  set pieces [list [list $a $b]]
+  if {[info exists taps($y)]} {
+    foreach tap $taps($y) {
+      lassign $tap left right
+      set cut {}
+      foreach piece $pieces {
+        lassign $piece start end
+        if {$right <= $start || $left >= $end} {
+          lappend cut $piece
+          continue
+        }
+        if {$left > $start} {
+          lappend cut [list $start $left]
+        }
+        if {$right < $end} {
+          lappend cut [list $right $end]
+        }
+      }
+      set pieces $cut
+    }
+  }
+  foreach piece $pieces {
+    lassign $piece start end
+    if {$end > $start} {
+      odb::dbBlockage_create [ord::get_db_block] $start $y $end [expr {$y + $height}]
+    }
+  }
+}
+
+proc place_port_registers {skip_ports room} {
   set block [ord::get_db_block]
   set micron [$block getDbUnitsPerMicron]
   set core [$block getCoreArea]
@@ -75,6 +112,14 @@ proc place_port_registers {skip_ports} {
   set site [[lindex [$block getRows] 0] getSite]
   set row_height [$site getHeight]
   set site_width [$site getWidth]
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] in {FIXED LOCKED}} {
+      set box [$inst getBBox]
+      for {set y [$box yMin]} {$y < [$box yMax]} {incr y $row_height} {
+        lappend taps($y) [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
 
   # ports by edge, each with the cells to move and its position along the edge
   foreach edge {south north west east} {
@@ -107,7 +152,8 @@ proc place_port_registers {skip_ports} {
       }
     }
     set along [expr {$edge in {south north} ? $x : $y}]
-    lappend ports($edge) [list $along $cells]
+    set share [expr {[$bterm getIoType] eq "INPUT" ? $room : 1}]
+    lappend ports($edge) [list $along $cells $share]
   }
 
   # pack each edge: rows from the edge inward (south, north) or rows along
@@ -117,11 +163,12 @@ proc place_port_registers {skip_ports} {
   foreach edge {south north west east} {
     array unset cursor
     foreach port [lsort -real -index 0 $ports($edge)] {
-      lassign $port along cells
-      set width 0
+      lassign $port along cells share
+      set cells_width 0
       foreach inst $cells {
-        incr width [[$inst getMaster] getWidth]
+        incr cells_width [[$inst getMaster] getWidth]
       }
+      set width [expr {int(ceil($cells_width * $share / $site_width)) * $site_width}]
       if {$edge in {south north}} {
         # rows parallel to the edge, nearest first; the cursor is the row's next free x
         set best {}
@@ -166,6 +213,9 @@ proc place_port_registers {skip_ports} {
         set x [expr {$edge eq "west" ? $llx + $taken : $urx - $taken - $width}]
       }
       set x [expr {$llx + (($x - $llx) / $site_width) * $site_width}]
+      if {$width - $site_width > $cells_width} {
+        port_register_room [expr {$x + $cells_width}] [expr {$x + $width - $site_width}] $y $row_height taps
+      }
       foreach inst $cells {
         $inst setLocation $x $y
         $inst setPlacementStatus FIRM

@@ -38,6 +38,11 @@ allocator probes     0c8a45e  ccc_alloc  global route        +1.60    \-       \
 top probes           1f6da98  ccc_top    global route        \-       \-       \-     2,924     \-   \-           Routing of the top
 top route            1f6da98  ccc_top    global route        -66.0    -993     -85.2  40,771    \-   169,136      Routing of the top
 top route, 0.20      1f6da98  ccc_top    global route        -66.0    -993     -85.2  82,244    \-   169,136      Routing of the top
+lane route           8a0f897  ccc_lane   global route        -25.80   -128.6   -43.1  12,142    \-   \-           Lane routing
+lane route           baaefba  ccc_lane   global route        \-       \-       \-     \-        \-   \-           Lane routing
+lane route           e30deb5  ccc_lane   global route        -169.72  -15244   -3.5   6,896     \-   \-           Lane routing
+lane route           4875940  ccc_lane   GDS                 -27.19   -7874    -3.0   4,973     12   21,498       Lane routing
+lane sign-off slack  4875940  ccc_lane   sign-off            -24.7    \-       -3.9   \-        \-   \-           Lane routing
 ===================  =======  =========  ==================  =======  =======  =====  ========  ===  ===========  =========================
 
 A commit of "(tree)" is a working tree ahead of the commits named in its
@@ -46,6 +51,6 @@ record, whose logs were not kept.
 The pictures in ``runs/pictures`` are generated: ``make picture`` draws them
 with ``flow/picture.tcl`` from each level's placed DEF, and their commit
 names the commit that was placed. ``ccc_lane_routed.png`` is drawn by
-``make routed-picture-ccc_lane`` from the lane routed at commit b2a5f42.
+``make routed-picture-ccc_lane`` from the lane routed at commit 4875940.
 ``runs/signoff.csv`` holds the sign-off figures that the command's record
 check compares against; ``signoff run --record`` wrote it on that lane.
