@@ -127,6 +127,35 @@ shift  FF      100       9,695
 Each session ran on 4 threads. The estimates of the allocator and the top
 took about 5 s together.
 
+Run on the routed lane
+----------------------
+
+At commit b2aae39 the lane was routed to GDS (``make gds-ccc_lane
+THREADS=6``, the lane of commit 4875940) and the allocator and the top were
+taken to their clock stages on the allocator's column floorplan of commit
+0c8a45e (``make cts-ccc_top ABSTRACT_FROM_ccc_alloc=cts THREADS=4``). ``make
+flat-timing FLAT_ESTIMATES="ccc_alloc ccc_top" THREADS=4`` then gave, in ps,
+with the allocator's and the top's wires estimated:
+
+=======================  ========  =======  =======
+paths, func              setup SS  hold SS  hold FF
+=======================  ========  =======  =======
+inside partitions        -27.2     +9.2     +4.1
+inside the top           +37.1     -13.7    -29.2
+top to partition         +12.9     +50.9    +16.5
+partition to top         +57.2     +52.8    +12.4
+partition to partition   +104.8    +107.4   +43.2
+top's ports              -24.9     -14.3    -29.2
+=======================  ========  =======  =======
+
+Hold between the levels is met at both corners in both modes, with at least
+12.4 ps at FF (``u_lane3`` to the top). The earlier miss from the top's reset
+synchronizer into ``u_lane0`` does not appear on this clock stage, which
+has the taller south band's H-tree and the allocator's new views. Setup inside the partitions is the
+routed lane's input ports (536 endpoints, as its own sign-off finds), and
+hold inside the top waits for the top's hold repair, which the clock stage
+does not run. The sessions took 64 to 81 s and 6.9 to 9.7 GB each.
+
 Checks seen to fail
 -------------------
 
@@ -142,7 +171,8 @@ its first 30 lines and one with a garbled group line.
 Not checked
 -----------
 
-No figure here rests on a routed top or allocator, and the lane's files are
-not those of the lane's last kept run. One set of extraction rules serves
+No figure here rests on a routed top or allocator. In the first run the
+lane's files were not those of the lane's last kept run; in the second they
+are. One set of extraction rules serves
 both corners. The flat run is not part of CI, since it needs every level
 routed.

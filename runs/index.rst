@@ -43,6 +43,8 @@ lane route           baaefba  ccc_lane   global route        \-       \-       \
 lane route           e30deb5  ccc_lane   global route        -169.72  -15244   -3.5   6,896     \-   \-           Lane routing
 lane route           4875940  ccc_lane   GDS                 -27.19   -7874    -3.0   4,973     12   21,498       Lane routing
 lane sign-off slack  4875940  ccc_lane   sign-off            -24.7    \-       -3.9   \-        \-   \-           Lane routing
+top clock stage      b2aae39  ccc_top    clock tree          -8.84    \-       -77.0  \-        \-   \-           Routing of the top
+flat timing          b2aae39  all        flat, estimates     -27.2    \-       -29.2  \-        \-   \-           Flat timing
 ===================  =======  =========  ==================  =======  =======  =====  ========  ===  ===========  =========================
 
 A commit of "(tree)" is a working tree ahead of the commits named in its

@@ -158,3 +158,30 @@ north-edge inputs, and the queues' gated registers need their skew to the
 write register checked, before hold repair can stay clear of the
 partitions' pins. The long nets' rule should then be judged again, since at
 56 um it moves few nets.
+
+Clock stage on the allocator's column floorplan
+-----------------------------------------------
+
+At commit b2aae39 the top's clock stage was built again on the lane routed
+at commit 4875940 and the allocator's clock-stage views of its column
+floorplan (``make cts-ccc_top ABSTRACT_FROM_ccc_alloc=cts THREADS=4``, then
+``make -f flow/level.mk LEVEL=ccc_top BUILD_DIR=build RTL_DIR=rtl
+ABSTRACT_FROM_ccc_alloc=cts taps``). Its worst setup slack is
+-8.84 ps and its hold -76.99 ps, before the hold repair of global routing.
+The tap report, an estimate since the allocator is not routed:
+
+======================================  =====  =====  =====
+figure                                  SS     FF     limit
+======================================  =====  =====  =====
+tap spread                              4.7    2.1    20
+insertion, every register               586.8  398.6  650
+insertion, divided clock                510.5  353.0  760
+skew across the hierarchy               84.5   53.2   120
+partition skew, ``ccc_alloc``           13.2   15.9   60
+partition skew, ``ccc_lane``            15.9   19.8   60
+port registers, top                     11.2   12.7   30
+port registers, ``ccc_alloc``           7.4    8.8    30
+port registers, ``ccc_lane``            6.0    7.3    30
+======================================  =====  =====  =====
+
+Global routing of the top was not run again on this commit.
