@@ -134,6 +134,31 @@ placements, so only changes well beyond that were kept. A halo of 10.8 um
 in each column left the lane pins 13.2 um of the west edge, too little for
 149 pins on M4.
 
+Probes from commit 0c8a45e, one change each, none kept:
+
+==================================================  ==========  ========  ========
+change                                              horizontal  vertical  WNS (ps)
+==================================================  ==========  ========  ========
+each bank a 2 x 2 block, pins facing its channel    27,837      5,139     +6.52
+port registers of the lane channels not packed      30,802      14,435    +6.08
+columns broken by 38 um, lane pins in the break     35,763      34,744    -39.68
+stack row 30 um above the south edge                47,033      8,597     -13.48
+pointer cache in two rows back to back at the       50,489      43,216    -48.12
+  north edge, stacks under them
+utilization 55% (a probe of the area only)          14,503      2,741     +0.72
+==================================================  ==========  ========  ========
+
+The last row is no change of target: it asks whether more area alone would
+let the allocator route at its present wiring, and at 55% 18% of the die
+still asks for more than detailed routing can fill, with 3,797 gcell edges
+short of free tracks. The router's layer summary of commit 0c8a45e puts the
+allocator's demand at 70% of its derated tracks (M3 and M4 at 76% and
+77%), against 52% on the lane (M4 at 68%), so the allocator needs about a
+quarter less wire, which only its RTL can give. By half-perimeter length
+of the nets that reach each unit's named registers, the largest users are
+the pointer cache's banks and miss units, the free stacks' class units, the
+memory ports and the window's macros.
+
 The allocator still does not route: 39% of the die asks for more than
 detailed routing can fill, with 6,900 gcell edges short of free tracks. The
 same probe on the routed lane's placement counts 5,924 horizontal and 819
