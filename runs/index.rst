@@ -45,6 +45,8 @@ lane route           4875940  ccc_lane   GDS                 -27.19   -7874    -
 lane sign-off slack  4875940  ccc_lane   sign-off            -24.7    \-       -3.9   \-        \-   \-           Lane routing
 top clock stage      b2aae39  ccc_top    clock tree          -8.84    \-       -77.0  \-        \-   \-           Routing of the top
 flat timing          b2aae39  all        flat, estimates     -27.2    \-       -29.2  \-        \-   \-           Flat timing
+lane route           3a6518a  ccc_lane   GDS                 -12.01   -59.5    -15.4  4,086     12   21,361       Lane routing
+lane sign-off        3a6518a  ccc_lane   sign-off            -3.3     \-       -16.8  \-        \-   \-           Lane routing
 ===================  =======  =========  ==================  =======  =======  =====  ========  ===  ===========  =========================
 
 A commit of "(tree)" is a working tree ahead of the commits named in its

@@ -179,3 +179,45 @@ Not checked: the TT corner inside the flow, and the allocator and the top
 with the new reading of the constraints, whose stages will run again. The
 partitions' timing views still read the constraints before the wires. A
 whole sign-off run of the lane was not started.
+
+Port buffers kept through repair
+--------------------------------
+
+A whole sign-off run of the lane at commit b2aae39 (the layout of commit
+4875940) failed the electrical check, which the partial runs of commit
+4875940 had left out: ``spill_valid`` met logic with no buffer between. That
+run was stopped there. The input
+buffer that the repair stage puts on every port had been taken out again
+by that stage's setup repair, since the port fed a single gate. Commit
+3a6518a marks every port's net as not to be touched before that repair. The
+lane was routed again (``make gds-ccc_lane THREADS=6``) and signed off whole
+(``signoff run signoff/ccc_lane.toml -j 12 --record``).
+
+=============================  ====================  ====================
+figure                         4875940               3a6518a
+=============================  ====================  ====================
+setup, flow (ps)               -27.19                -12.01
+hold, flow (ps)                -2.98                 -15.39
+setup, sign-off SS (ps)        -24.7 (596)           -3.3 (9)
+hold, sign-off SS (ps)         met                   -3.0 (1)
+hold, sign-off TT (ps)         met                   -9.9 (485)
+hold, sign-off FF (ps)         -3.9 (146)            -16.8 (632)
+hold cells                     6.25%                 5.28%
+global routes over capacity    4,973                 4,086
+router DRC markers             12                    12
+electrical check               not run               passed
+=============================  ====================  ====================
+
+The buffer changed the placement and repair that follow it, so the misses
+moved between setup and hold. They are still the input ports against the
+registers beside them (``cfg_wdata``, ``mem_r_data``, ``scan_in`` and
+``alc_lookup_credit`` at FF and TT), whose window between hold at FF and
+setup at SS is 10 to 20 ps wide. The next fix remains a useful skew that
+clocks those registers early.
+
+The whole run took 1,976 s and ended in SIGNOFF FAIL with 26 checks passed
+and only slack failed (excerpt in ``runs/signoff/ccc_lane_3a6518a.txt``,
+figures in ``runs/signoff.csv``, which the run wrote). It started before the
+pending list named the hold misses at SS and TT, which it now does. Its IR
+drop was 0.75% (5.22 mV), its clock skew 34.4 ps and its port-register skew
+20.7 ps, all within their limits.
