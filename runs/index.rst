@@ -55,6 +55,6 @@ record, whose logs were not kept.
 The pictures in ``runs/pictures`` are generated: ``make picture`` draws them
 with ``flow/picture.tcl`` from each level's placed DEF, and their commit
 names the commit that was placed. ``ccc_lane_routed.png`` is drawn by
-``make routed-picture-ccc_lane`` from the lane routed at commit 4875940.
+``make routed-picture-ccc_lane`` from the lane routed at commit 3a6518a.
 ``runs/signoff.csv`` holds the sign-off figures that the command's record
 check compares against; ``signoff run --record`` wrote it on that lane.
