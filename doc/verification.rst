@@ -97,18 +97,26 @@ run signoff/LEVEL.toml --only mutants -j 4``.
 level          commit    all           control       result
 =============  ========  ============  ============  =====================
 ``ccc_lane``   a7f5d7a   27 of 30      15 of 20      pass
-``ccc_alloc``  2405c69   26 of 30      14 of 20      pass
+``ccc_alloc``  ecc93a9   26 of 30      15 of 20      pass
 ``ccc_top``    a2648f9   26 of 30      14 of 20      pass
 =============  ========  ============  ============  =====================
 
-Both partitions' scores stand exactly at the bars, so any new survivor fails
-the check. Of the survivors left, several change only timing or the order
-among lanes and classes, which the interface leaves open (the allocator's
-request and class arbiters, for example), and one changes nothing visible
-(``own_idle`` in the drained condition, which ``IDLE`` already covers a
-cycle earlier). Others are visible but not reached by any run: the eighth
-head entry of a class, a class 6 push in the cycle of its hold, a discarded
-stack line that is used again, and refill errors on line registers 2 and 3.
+The lane's and the top's scores, and the allocator's over all modules, stand
+exactly at the bars, so any new survivor there fails the check. The
+allocator's scores were taken again in CI at commit ecc93a9, after its line
+registers went from eight to four, which gave a new draw. Its survivors
+there are:
+
+* the order among lanes and classes, which the interface leaves open (the
+  update queue's round robin, the class choice of the host operations);
+* ``own_idle`` in the drained condition, which ``IDLE`` already covers a
+  cycle earlier, so nothing visible changes;
+* visible but not reached by any run: the second landed entry of a class 6
+  head, a class 5 push in the cycle of its hold, a class 5 spill flag, a
+  table read error in bank 1, and a reset term in the logic of the
+  read-error flag.
+
+No test was added for these yet, so they stand as known gaps of the bench.
 
 Coverage
 ~~~~~~~~
