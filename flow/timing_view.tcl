@@ -14,12 +14,22 @@ if {$::env(SPEF) ne ""} {
   read_sdc $::env(VIEW_SDC)
   set_propagated_clock [all_clocks]
   read_spef $::env(SPEF)
+
+  # port delays count from the mean clock arrival, which needs the wires, and
+  # a port load set after the wires is timed only once they are read again
+  read_sdc $::env(VIEW_SDC)
+  set_propagated_clock [all_clocks]
+  read_spef $::env(SPEF)
 } elseif {$::env(TREE)} {
   set ::clock_tree_built 1
   read_sdc $::env(VIEW_SDC)
   set_propagated_clock [all_clocks]
   source $::env(RC_TCL)
   source $::env(PNR_HOOKS)/repair_settings.tcl
+  estimate_parasitics -placement
+
+  read_sdc $::env(VIEW_SDC)
+  set_propagated_clock [all_clocks]
   estimate_parasitics -placement
 } else {
   read_sdc $::env(VIEW_SDC)
