@@ -78,11 +78,18 @@ routed-check: $(addprefix routed-check-,$(LEVELS))
 $(addprefix routed-check-,$(LEVELS)): routed-check-%: route-%
 	+$(call level,$*) routed-check
 
-.PHONY: equivalence $(addprefix equivalence-,$(LEVELS))
+.PHONY: equivalence $(addprefix equivalence-,$(LEVELS)) $(addprefix routed-equivalence-,$(LEVELS))
 equivalence: $(addprefix equivalence-,$(LEVELS))
 
 $(addprefix equivalence-,$(LEVELS)): equivalence-%: place-%
 	+$(call level,$*) equivalence
+
+$(addprefix routed-equivalence-,$(LEVELS)): routed-equivalence-%: route-%
+	+$(call level,$*) equivalence EQUIV_STAGE=13_finish
+
+.PHONY: $(addprefix routed-gate-,$(LEVELS))
+$(addprefix routed-gate-,$(LEVELS)): routed-gate-%: route-%
+	+$(call level,$*) routed-gate
 
 .PHONY: picture $(addprefix picture-,$(LEVELS))
 picture: $(addprefix picture-,$(LEVELS))

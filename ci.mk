@@ -1,12 +1,22 @@
-# continuous integration: bench and sign-off configuration, the flow through
-# placement at every level, early constraint checks, floorplan check, equivalence
+# continuous integration: bench and sign-off configuration, the flow at every
+# level, early constraint checks, floorplan check, equivalence
 
 CI_OUT = $(BUILD_DIR)/ci
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 CI_LEVELS = ccc_lane ccc_alloc ccc_top
 
 .PHONY: ci ci-designs ci-bench ci-early $(addprefix ci-bench-,$(CI_LEVELS)) $(addprefix ci-early-,$(CI_LEVELS))
-ci: ci-designs ci-bench xcheck place ci-early check scan-sim equivalence
+ci: ci-designs ci-bench xcheck place ci-early check scan-sim equivalence ci-route
+
+# A level that routes goes through detailed routing, its reports held to the
+# pending list and its routed netlist proved equal to the RTL. The allocator
+# and the top do not route yet and go as far as their clock stage.
+CI_ROUTED = ccc_lane
+CI_CLOCKED = ccc_alloc ccc_top
+
+.PHONY: ci-route
+ci-route: $(foreach level,$(CI_ROUTED),routed-gate-$(level) routed-check-$(level) routed-equivalence-$(level)) \
+  $(addprefix cts-,$(CI_CLOCKED))
 
 ci-designs:
 	python3 flow/write_designs.py --check

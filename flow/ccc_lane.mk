@@ -6,6 +6,10 @@ MACROS = $(LANE_MACROS)
 PARAMETERS =
 BLACKBOXES =
 
+# the router's result depends on its thread count, so the lane is always
+# built with the count of its recorded runs
+override THREADS := 6
+
 # floorplan
 include flow/strip.mk
 UTILIZATION = 0.57

@@ -204,6 +204,13 @@ routed-check: $(FINAL).def
 	python3 flow/hold_share.py $(LEVEL) $(HOLD_REPORT) $(HOLD_SHARE_LIMIT) | tee $(REPORTS)/hold_share.txt; exit $${PIPESTATUS[0]}
 	python3 flow/vt_mix.py $(FINAL).def $(SLVT_LIMIT) | tee $(REPORTS)/routed_vt_mix.txt; exit $${PIPESTATUS[0]}
 
+# the routed level's own reports against the pending list: router markers,
+# antenna and wiring faults, setup and hold
+
+.PHONY: routed-gate
+routed-gate: $(FINAL).def
+	python3 flow/routed_gate.py $(LEVEL) $(REPORTS) signoff/pending | tee $(REPORTS)/routed_gate.txt; exit $${PIPESTATUS[0]}
+
 # picture of the placed design, drawn by openroad
 
 PICTURE_WIDTH = 1000
@@ -240,9 +247,12 @@ $(EQUIV_DIR)/in/ref.v: $(L)/synth/inputs.key
 	@mkdir -p $(@D)
 	@$(call run_reference,$(EQUIV_LIBS),$@) > $(EQUIV_DIR)/reference.log 2>&1 || { tail -5 $(EQUIV_DIR)/reference.log; exit 1; }
 
-$(EQUIV_DIR)/in/net.v: $(LAYOUT)/9_detail.odb
+# the placed netlist, or the routed one with EQUIV_STAGE=13_finish
+EQUIV_STAGE ?= 9_detail
+
+$(EQUIV_DIR)/in/net.v: $(LAYOUT)/$(EQUIV_STAGE).odb FORCE
 	@mkdir -p $(@D)
-	python3 flow/remove_ports.py $(LAYOUT)/9_detail.v $@ scan_out
+	python3 flow/remove_ports.py $(LAYOUT)/$(EQUIV_STAGE).v $@ scan_out
 
 # a level's clock-stage netlist with wires estimated from placement, which
 # flat timing can take while the level is not routed; the clock stage is

@@ -44,3 +44,31 @@ The other faults give::
 
 Every one exits 1, which stops make. Not tried on a bad input: a supply wire
 on a layer that the plan does not allow.
+
+Routed gate
+-----------
+
+The gate on a routed level's own reports (``flow/routed_gate.py``, run by
+``make routed-gate-ccc_lane`` and in CI) was run on the reports of the lane
+routed at commit 3a6518a, whose router left 12 markers, setup -12.01 ps and
+hold -15.39 ps, with three pending lists and one cut report.
+
+====================================================================  ======
+input                                                                 result
+====================================================================  ======
+pending list of commit 3a6518a, with slack rows and no routing row    fail
+empty pending list                                                    fail
+pending list of commit 3a6518a, the hold report's line renamed        fail
+====================================================================  ======
+
+::
+
+  ccc_lane: router markers 12, FAILED, not listed
+  ccc_lane: antenna faults 0, met
+  ccc_lane: wiring faults 0, met
+  ccc_lane: setup slack (ps) -12.01, listed as ccc_lane:slack:setup/func/SS
+  ccc_lane: hold slack (ps) -15.39, listed as ccc_lane:slack:hold/*
+
+With the empty list the slack lines end in ``FAILED, not listed`` too, and
+with the renamed line the gate stops on ``no line for hold slack (ps) in
+routed_hold.txt``. Each exits 1.
