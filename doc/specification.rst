@@ -1250,6 +1250,15 @@ In shift every port of every level carries 1 ns of the 5 ns period. Every
 input is driven by a BUFx4_ASAP7_75t_R and every output drives 4 fF, and 8 fF
 on the top's ``m0_`` and ``m1_`` ports. The least delay is 0 at every port.
 
+In the functional mode no level times setup from its scan inputs, and the
+top none to its scan outputs, since their chains shift only at 5 ns. This
+exception holds because ``scan_en`` is low in that mode and the floorplan
+check proves on every placed level that each SE pin, and each partition's
+``scan_en``, hangs on the ``scan_en`` port behind buffers and an even number
+of inverters, and that the scan inputs load nothing but SI pins and the
+partitions' scan inputs. No scan input can therefore change a register while
+``scan_en`` is low. Hold from the scan inputs stays timed in both modes.
+
 ==========  ===================================  ===================  =================
 level       ports                                outside, ``func``    outside, ``shift``
 ==========  ===================================  ===================  =================

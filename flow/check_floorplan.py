@@ -274,6 +274,45 @@ def check_chains(check, placed, rules, first):
     check.expect(not plain, f"{len(plain)} flops without scan, such as {plain[:3]}")
 
 
+def check_scan_ports(check, placed):
+    """Scan inputs reach only SI pins, and every SE pin hangs on the scan enable's buffer tree."""
+    pin_net = {}
+    for net, pairs in placed.nets.items():
+        for inst, pin in pairs:
+            pin_net[(inst, pin)] = net
+    flops = {name for name, c in placed.components.items() if c[0].startswith("SDFH")}
+
+    def sinks(net, driver=None, inverted=False, depth=0):
+        """Loads behind buffers and inverters, each with whether it sees the net inverted."""
+        found = []
+        for inst, pin in placed.nets.get(net, []):
+            if inst in ("PIN", driver):
+                continue
+            master = placed.components.get(inst, ("",))[0]
+            inverter = bool(INVERTERS.match(master))
+            if pin == "A" and (BUFFERS.match(master) or inverter) and depth < 32:
+                found += sinks(pin_net.get((inst, "Y")), inst, inverted != inverter, depth + 1)
+            else:
+                found.append((inst, pin, inverted))
+        return found
+
+    stray = []
+    for (inst, pin), net in pin_net.items():
+        if inst == "PIN" and pin.startswith("scan_in"):
+            stray += [f"{pin} to {i}/{p}" for i, p, _ in sinks(net)
+                      if not (i in flops and p == "SI") and not p.startswith("scan_in[")]
+    check.expect(not stray, f"{len(stray)} scan input loads other than SI pins, such as {stray[:3]}")
+
+    # an enable behind an odd number of inverters would shift in the functional mode
+    enable = pin_net.get(("PIN", "scan_en"))
+    reached = {(i, p) for i, p, inverted in sinks(enable) if not inverted} if enable else set()
+    wanted = {(flop, "SE") for flop in flops}
+    wanted |= {(inst, pin) for (inst, pin) in pin_net if pin == "scan_en" and inst != "PIN"}
+    missing = sorted(f"{i}/{p}" for i, p in wanted - reached)
+    check.expect(enable is not None, "no scan_en port")
+    check.expect(not missing, f"{len(missing)} scan enables off the scan_en buffer tree, such as {missing[:3]}")
+
+
 def check_settings(check, level, rules, placed):
     limits = tomllib.loads(pathlib.Path(f"signoff/{level}.limits.toml").read_text())
     top_layer = limits.get("routing", {}).get("top_layer")
@@ -302,6 +341,7 @@ def main():
     check_macros(check, placed, cells, core, rules, design.setting("MACRO_HALO"), design.setting("MACRO_HALO_Y"))
     check_pins(check, placed, rules)
     check_chains(check, placed, rules, int(design.setting("SCAN_FIRST_PORT", 0, kind=int)))
+    check_scan_ports(check, placed)
 
     for note in check.notes:
         print(f"{level}: {note}")

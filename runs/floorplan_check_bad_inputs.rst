@@ -72,3 +72,24 @@ pending list of commit 3a6518a, the hold report's line renamed        fail
 With the empty list the slack lines end in ``FAILED, not listed`` too, and
 with the renamed line the gate stops on ``no line for hold slack (ps) in
 routed_hold.txt``. Each exits 1.
+
+Scan ports
+----------
+
+The check's scan-port rules (the scan inputs load only SI pins, and every SE
+pin hangs on ``scan_en`` behind buffers and an even number of inverters)
+were run on the placed lane, allocator and top of the build at commit
+3a6518a, where all three passed, and on two copies of the lane's DEF with
+one fault each.
+
+======================================================  ======
+input                                                   result
+======================================================  ======
+``scan_in[0]`` also joined to the D pin of ``drain_q``   fail
+the SE pin of ``drain_q`` taken off its net             fail
+======================================================  ======
+
+::
+
+  ccc_lane: FAIL 1 scan input loads other than SI pins, such as ['scan_in[0] to drain_q$_DFF_P_/D']
+  ccc_lane: FAIL 1 scan enables off the scan_en buffer tree, such as ['drain_q$_DFF_P_/SE']
