@@ -28,10 +28,11 @@ set_input_delay {*}$outside -min 0 $north_in
 set_output_delay {*}$outside -max 340 $north_out
 set_output_delay {*}$outside -min 0 $north_out
 
-# memory channel to the top's port logic
+# memory channel to the top's port logic; inputs keep 50 ps more inside than
+# outputs, for the hold buffers of their zero least delay
 set memory_in [get_ports -filter "direction == input" mem_*]
 set memory_out [get_ports -filter "direction == output" mem_*]
-set_input_delay {*}$outside -max 625 $memory_in
+set_input_delay {*}$outside -max 575 $memory_in
 set_input_delay {*}$outside -min 0 $memory_in
 set_output_delay {*}$outside -max 625 $memory_out
 set_output_delay {*}$outside -min 0 $memory_out
@@ -39,7 +40,7 @@ set_output_delay {*}$outside -min 0 $memory_out
 # allocator channel
 set allocator_in [get_ports -filter "direction == input" alc_*]
 set allocator_out [get_ports -filter "direction == output" alc_*]
-set_input_delay {*}$outside -max 625 $allocator_in
+set_input_delay {*}$outside -max 575 $allocator_in
 set_input_delay {*}$outside -min 0 $allocator_in
 set_output_delay {*}$outside -max 625 $allocator_out
 set_output_delay {*}$outside -min 0 $allocator_out
@@ -47,7 +48,7 @@ set_output_delay {*}$outside -min 0 $allocator_out
 # configuration bus, control and reset
 set control_in [get_ports {cfg_valid cfg_write cfg_addr* cfg_wdata* drain lane_id* rst_n}]
 set control_out [get_ports {cfg_rvalid cfg_rdata* cfg_busy idle}]
-set_input_delay {*}$outside -max 625 $control_in
+set_input_delay {*}$outside -max 575 $control_in
 set_input_delay {*}$outside -min 0 $control_in
 set_output_delay {*}$outside -max 625 $control_out
 set_output_delay {*}$outside -min 0 $control_out
@@ -55,7 +56,12 @@ set_output_delay {*}$outside -min 0 $control_out
 # scan ports, idle in this mode
 set scan_ports_in [get_ports {scan_en scan_in*}]
 set scan_ports_out [get_ports scan_out*]
-set_input_delay {*}$outside -max 625 $scan_ports_in
+set_input_delay {*}$outside -max 575 $scan_ports_in
 set_input_delay {*}$outside -min 0 $scan_ports_in
 set_output_delay {*}$outside -max 625 $scan_ports_out
 set_output_delay {*}$outside -min 0 $scan_ports_out
+
+# The chains shift at 5 ns. With scan_en low the scan inputs load no register,
+# which the floorplan check proves on the placed design, so setup is timed
+# from them in shift alone; hold stays.
+set_false_path -setup -from [get_ports scan_in*]

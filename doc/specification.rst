@@ -1235,10 +1235,18 @@ between them. Port delays count from the mean clock arrival at the registers
 of the level that they constrain, at the slow corner, with the 5% derates and
 the 25 ps setup uncertainty of the limits.
 
-A partition's port path may use a quarter of the period (208 ps), and the
-top's wiring between two port registers gets the other half (417 ps). A
-partition's constraints therefore put 625 ps outside each of its ports. The
-longest such wire runs about 330 um, from lane 0 to the allocator.
+A partition's output path may use a quarter of the period (208 ps) and its
+input path 258 ps, and the top's wiring between two port registers gets the
+rest (367 ps). An input needs the larger share because its register stands
+beside the pin with a least delay of 0 outside. At the fast corner the
+register's clock comes up to 39 ps after the mean arrival once the 5%
+derates are counted on branches that share nothing, so the input path
+carries two or three hold buffers, and these take about 2.45 times as long
+at the slow corner. With 208 ps that left a window of 10 to 20 ps between
+hold at FF and setup at SS (runs/ record Lane routing). A partition's
+constraints therefore put 575 ps outside each input and 625 ps outside each
+output. The longest wire between port registers runs about 330 um, from
+lane 0 to the allocator.
 
 The lane's north ports are not registered in the top. Outside them lie the
 context cache's 290 ps at the top's port and the north-band buffer that drives
@@ -1264,8 +1272,10 @@ level       ports                                outside, ``func``    outside, `
 ==========  ===================================  ===================  =================
 ccc_lane    ``spill_*``, ``fillreq_*``,          340 ps               1,000 ps
             ``fill_*``
-ccc_lane    every other port                     625 ps               1,000 ps
-ccc_alloc   every port                           625 ps               1,000 ps
+ccc_lane    every other input                    575 ps               1,000 ps
+ccc_lane    every other output                   625 ps               1,000 ps
+ccc_alloc   every input                          575 ps               1,000 ps
+ccc_alloc   every output                         625 ps               1,000 ps
 ccc_top     ``cc*``                              290 ps               1,000 ps
 ccc_top     ``m0_*``, ``m1_*``                   375 ps               1,000 ps
 ccc_top     ``lite_*``                           830 ps against       1,000 ps
@@ -1374,8 +1384,9 @@ Template copy A (the spill unit's two ``fakeram7_64x256``) stands in a
 column against the north-west corner, mirrored so that its pins face the
 lane's middle, and copy B (the fill unit's) against the north-east corner.
 The eight ``fakeregfile_64x64`` of the in-flight buffer form one row 16 um
-above the south edge, in four pairs placed back to back with their pins
-outward and equal channels between them. The north edge carries the spill
+above the south edge, in four pairs placed back to back one site apart with
+their pins outward and equal channels between them. The band under the row holds the
+registers of the south-edge ports and their routes to the channels. The north edge carries the spill
 and fill ports between the two template columns, spill to the west. The
 south edge carries, from west to east, the memory write channel, the
 configuration bus, ``clk`` at the middle, reset and scan, the read data and

@@ -36,6 +36,11 @@ STRAP_PITCH = 4.32
 STRAP_OFFSET = 0.7
 5_grid_settings = STRAP_PITCH STRAP_OFFSET
 
+# pins, with M5 pins kept this far from the M5 straps
+PIN_STRAP_CLEAR = 0.1
+export PIN_STRAP_CLEAR
+3_pins_settings = PIN_STRAP_CLEAR STRAP_PITCH STRAP_OFFSET CORE_MARGIN
+
 # routing layers, which placement estimates by
 MIN_ROUTING_LAYER = M2
 MAX_ROUTING_LAYER = M5

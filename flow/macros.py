@@ -62,7 +62,9 @@ class Placer:
         gap = (right - left - 2 * width * len(pairs)) / (len(pairs) + 1)
         if gap < 2 * design.setting("MACRO_HALO"):
             raise SystemExit(f"{role}: {len(pairs)} pairs leave {gap:.2f} um between them")
-        pitch = design.snap_up(width, design.SITE_WIDTH)
+        # one site more than the width, since the sliver that the rounded
+        # width leaves between two obstructions is under their spacing
+        pitch = design.snap_up(width, design.SITE_WIDTH) + design.SITE_WIDTH
         x = left + gap
         for pair in pairs:
             self.place(pair[0], master, x, y, PINS_WEST, role)

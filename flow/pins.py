@@ -12,6 +12,8 @@ PITCH = {"M3": 0.036, "M4": 0.048, "M5": 0.048, "M6": 0.064, "M7": 0.064}
 OFFSET = {"M3": 0.018, "M4": 0.012, "M5": 0.024, "M6": 0.016, "M7": 0.016}
 WIDTH = {"M3": 0.018, "M4": 0.024, "M5": 0.024, "M6": 0.032, "M7": 0.032}
 PIN_DEPTH = 0.240
+STRAP_WIDTH = 0.12
+STRAP_SPACING = 0.072
 CORNER_GAP = 2.0
 FLUSH = 3.0
 
@@ -97,6 +99,30 @@ class Pins:
         self.die = die
         self.lines = []
         self.placed = {}
+        self.straps = self.strap_bands()
+
+    def strap_bands(self):
+        """Stretches of the north and south edges under a VDD and VSS pair of M5 straps."""
+        clear = design.setting("PIN_STRAP_CLEAR", 0.0)
+        if not clear:
+            return []
+        pitch = design.setting("STRAP_PITCH")
+        first = self.die[0] + design.setting("CORE_MARGIN") + design.setting("STRAP_OFFSET")
+        bands = []
+        centre = first
+        while centre < self.die[2]:
+            bands.append((centre - STRAP_WIDTH / 2 - clear, centre + STRAP_SPACING + 1.5 * STRAP_WIDTH + clear))
+            centre += pitch
+        return bands
+
+    def layer_for(self, edge, layers, index, position):
+        # an M5 pin under a strap pair could be left only on M4, so it moves to
+        # the edge's other layer there
+        layer = layers[index % len(layers)]
+        if layer == "M5" and edge in ("north", "south") and len(layers) > 1:
+            if any(low <= position <= high for low, high in self.straps):
+                layer = next(other for other in layers if other != "M5")
+        return layer
 
     def add(self, bit, edge, layer, position):
         llx, lly, urx, ury = self.die
@@ -122,7 +148,8 @@ class Pins:
         if step < least:
             raise SystemExit(f"{edge} edge: {len(bits)} pins in {end - start:.1f} um, {step:.3f} um apart")
         for index, bit in enumerate(bits):
-            self.add(bit, edge, layers[index % len(layers)], start + (index + 0.5) * step)
+            position = start + (index + 0.5) * step
+            self.add(bit, edge, self.layer_for(edge, layers, index, position), position)
 
     def groups(self, bits, groups, edge, layers, start, end, zip_bits=frozenset()):
         # a pattern group leaves the zipped buses' bits to their own groups
