@@ -94,12 +94,15 @@ SCENES = flow/open_scenes.tcl flow/reports.tcl $(SHIFT_SDC) $(PNR_HOOKS)/repair_
 10_cts_files += $(SCENES) $(PNR_HOOKS)/clock_tree.tcl
 11_global_route_files += $(SCENES) $(PNR_HOOKS)/clock_routing.tcl
 12_detail_route_files += $(SCENES) $(PNR_HOOKS)/routed_repair.tcl
+12_eco_files += $(SCENES)
+12_eco_settings = HOLD_MARGIN
 13_finish_files += $(SCENES) $(PNR_HOOKS)/routed_checks.tcl
 
 $(eval $(call stage,10_cts,9_detail))
 $(eval $(call stage,11_global_route,10_cts))
 $(eval $(call stage,12_detail_route,11_global_route))
-$(eval $(call stage,13_finish,12_detail_route))
+$(eval $(call stage,12_eco,12_detail_route))
+$(eval $(call stage,13_finish,12_eco))
 
 place: $(L)/placed.def
 
