@@ -221,3 +221,70 @@ figures in ``runs/signoff.csv``, which the run wrote). It started before the
 pending list named the hold misses at SS and TT, which it now does. Its IR
 drop was 0.75% (5.22 mV), its clock skew 34.4 ps and its port-register skew
 20.7 ps, all within their limits.
+
+Input budgets, pins off the straps and a setup ECO
+--------------------------------------------------
+
+The misses of commit 3a6518a were input ports against the registers beside
+them. At FF the register's clock came 39 ps after the reference of the port
+delay once the derates counted (231.6 ps early against 270.9 ps late, with
+no common path credited), so a path from ``cfg_wdata`` needed about 57 ps,
+two or three hold buffers, and these took about 2.45 times as long at SS,
+more than the 208 ps inside the lane left. A useful skew does not widen
+that window, because a register clocked earlier by some picoseconds at FF
+loses about twice as many at SS. The inputs of both partitions now carry
+575 ps outside instead of 625 ps (specification, Timing budgets), and setup
+from the scan inputs is no longer timed in the functional mode, as at the
+top, with the floorplan check as its proof.
+
+With the new budget the hold repair could pad the inputs, and the south
+band ran out of room near x = 71 to 76 um. Five runs were needed to find
+why, each with the lane's usual ``make gds-ccc_lane THREADS=6``:
+
+=============================================  ===========  =========  ========  ===============================
+change                                         GR overflow  GR setup   GR hold   detailed route
+=============================================  ===========  =========  ========  ===============================
+575 ps, pairs abutting, row 16.2 um            stopped,     \-         \-        not run
+                                               3 edges
+                                               short
+the same, row 18.4 um                          9,565        -32.70     +2.93     72 markers, shorts
+row 18.4 um, density 0.60 (not kept)           6,057        -83.23     -16.60    stopped at 249
+row 16.2 um, density 0.60 (not kept)           4,853        -144.22    +4.89     16 markers, shorts
+pairs one site apart, density 0.65             6,327        -86.51     -4.23     5 markers, shorts
+the same, the kit's delay cells for hold       6,473        -219.43    -4.53     49, then 59
+(not kept)
+M5 pins off the M5 straps (commit 2eeb933)     5,098        -361.79    +1.24     0 markers
+=============================================  ===========  =========  ========  ===============================
+
+Every run that routed left its markers at one place, x = 74.7 to 75.9 um
+and y = 4 to 17 um, where a VDD and VSS pair of M5 straps (x = 75.22 and
+75.41 um) stands over the pins of ``mem_b_resp``, ``cfg_valid``,
+``cfg_write`` and ``cfg_addr[0]``. An M5 pin under a strap can leave only on
+M4 along the die's edge, which the new hold buffers crowded. The pin script
+now puts such a pin on M3 (147 of the lane's 2,534 pins), and a second call
+of the router follows one that leaves markers. Abutting the memory pairs,
+which removed the 12 markers of their 10 nm sliver, moved the second memory
+of each pair off the site grid, so the pairs now stand one site apart
+instead. The setup misses at global routing are those of the clock stage's
+estimates; the routed repair removes them.
+
+The routed lane at commit 2eeb933 had no router marker, setup -0.82 ps on
+four ``mem_r_data`` inputs whose hold kept 16 to 21 ps at FF, and hold
++4.81 ps. Its whole sign-off (``signoff run signoff/ccc_lane.toml -j 7
+--record``) failed on setup alone, -0.08 ps on ``mem_r_data[177]`` at SS, and
+hold met at every corner. The new ECO stage (``flow/12_eco.tcl``) moves the
+buffers of such paths to the low threshold, from the start of the path,
+while each endpoint keeps the 5 ps hold margin. Both flavours share one
+layout, so no wire changes. At commit ae0a37d it moved four input buffers.
+
+=============================  ====================  ====================  ====================
+figure                         3a6518a               2eeb933               ae0a37d
+=============================  ====================  ====================  ====================
+setup, flow (ps)               -12.01                -0.82                 +0.11
+hold, flow (ps)                -15.39                +4.81                 +4.81
+setup, sign-off SS (ps)        -3.3 (9)              -0.08 (1)             see below
+hold, sign-off FF (ps)         -16.8 (632)           met                   see below
+router markers                 12                    0                     0
+hold cells                     5.28%                 5.55%                 5.55%
+global routes over capacity    4,086                 5,098                 5,098
+=============================  ====================  ====================  ====================
