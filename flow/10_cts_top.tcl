@@ -39,16 +39,25 @@ foreach mode {func shift} {
   define_scene ${mode}_ff -mode $mode -liberty [concat $::env(LIBS_FF) $::env(MACRO_LIBS)]
 }
 
-# behind the tree the port delays count from the registers' mean arrival
+# Behind the tree the port delays count from the register nearest the mean
+# arrival. The constraints are read again once the wires are estimated: read
+# before them, the fast scenes timed the lanes' outputs 200 ps late and the
+# ports' input registers against a reference up to 20 ps off.
+proc read_constraints {} {
+  read_sdc -mode func $::env(SDC)
+  read_sdc -mode shift $::env(SHIFT_SDC)
+  set_mode func
+}
 set ::clock_tree_built 1
-read_sdc -mode func $::env(SDC)
-read_sdc -mode shift $::env(SHIFT_SDC)
-set_mode func
+read_constraints
 source $::env(RC_TCL)
 source $::env(PNR_HOOKS)/repair_settings.tcl
+source $::env(PNR_HOOKS)/noise_cures.tcl
+estimate_parasitics -placement
+read_constraints
+estimate_parasitics -placement
 
 # setup, then hold at both corners and in both modes
-estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN)
 
@@ -56,6 +65,8 @@ detailed_placement
 check_placement -verbose
 
 # reports
+estimate_parasitics -placement
+read_constraints
 estimate_parasitics -placement
 report_hold_cells $::env(REPORTS)/cts_hold_cells.txt
 report_clock_arrivals clk $::env(REPORTS)/cts_clock.txt
