@@ -28,21 +28,22 @@ while {[llength $waiting]} {
 source $::env(PNR_HOOKS)/top_clock_trees.tcl
 report_cts -out_file $::env(REPORTS)/cts.txt
 
-# the fast corner and the shift mode join for the repairs
-foreach lib $::env(LIBS_FF) {
+# The fast corner and the shift mode join for the repairs. The fast scenes
+# take the partitions' fast views: with the slow ones they timed the lanes'
+# outputs 300 ps late and held their inputs to the slow views' hold times.
+foreach lib [concat $::env(LIBS_FF) $::env(MACRO_LIBS_FF)] {
   read_liberty $lib
 }
 set_mode func
 set_mode shift
 foreach mode {func shift} {
   define_scene ${mode}_ss -mode $mode -liberty [concat $::env(LIBS_SS) $::env(MACRO_LIBS)]
-  define_scene ${mode}_ff -mode $mode -liberty [concat $::env(LIBS_FF) $::env(MACRO_LIBS)]
+  define_scene ${mode}_ff -mode $mode -liberty [concat $::env(LIBS_FF) $::env(MACRO_LIBS_FF)]
 }
 
 # Behind the tree the port delays count from the register nearest the mean
-# arrival. The constraints are read again once the wires are estimated: read
-# before them, the fast scenes timed the lanes' outputs 200 ps late and the
-# ports' input registers against a reference up to 20 ps off.
+# arrival. The constraints are read again once the wires are estimated, or
+# that register is picked without wire delays.
 proc read_constraints {} {
   read_sdc -mode func $::env(SDC)
   read_sdc -mode shift $::env(SHIFT_SDC)
@@ -59,7 +60,17 @@ estimate_parasitics -placement
 
 # setup, then hold at both corners and in both modes
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+
+# Hold cells take the room kept beside the port registers, and the kit's
+# delay cells, which give about three buffers' delay for 1.4 times the area of
+# one. The platform bars them with its other weak cells, so the bar is lifted
+# for this repair alone.
+foreach blockage [[ord::get_db_block] getBlockages] {
+  odb::dbBlockage_destroy $blockage
+}
+unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
 repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN)
+set_dont_use [get_lib_cells $::env(HOLD_CELLS)]
 
 detailed_placement
 check_placement -verbose

@@ -60,7 +60,8 @@ HTREE_MATCH = 1
 LITE_STAGES = 12
 CTS_BUFFERS = BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
 CTS_MAX_SKEW = 30
-CTS_HOLD_MARGIN = 0
+CTS_HOLD_MARGIN = 5
+HOLD_CELLS = HB*xp67_ASAP7_75t_R
 # Nets whose pins lie more than LONG_NET_SPAN apart along the strip keep to M6
 # and M7, so that they cross over the partitions rather than through the band.
 LONG_NET_SPAN = 80
@@ -68,9 +69,9 @@ LONG_NET_LAYERS = M6-M7
 10_cts_files = flow/htree.tcl $(PNR_HOOKS)/htree_routing.tcl $(PNR_HOOKS)/top_clock_trees.tcl \
   $(PNR_HOOKS)/long_net_routing.tcl $(PNR_HOOKS)/noise_cures.tcl
 10_cts_settings = HTREE_CELL HTREE_SEGMENT HTREE_LAYERS HTREE_MATCH LITE_STAGES CTS_BUFFERS CTS_MAX_SKEW \
-  SETUP_MARGIN CTS_HOLD_MARGIN LONG_NET_SPAN LONG_NET_LAYERS
+  SETUP_MARGIN CTS_HOLD_MARGIN HOLD_CELLS LONG_NET_SPAN LONG_NET_LAYERS
 export HTREE_CELL HTREE_SEGMENT HTREE_LAYERS HTREE_MATCH LITE_STAGES CTS_BUFFERS CTS_MAX_SKEW CTS_HOLD_MARGIN PNR_HOOKS
-export LONG_NET_SPAN LONG_NET_LAYERS
+export LONG_NET_SPAN LONG_NET_LAYERS HOLD_CELLS
 
 # global routing; the trees below the taps keep to M4 and above, and the
 # H-tree to its own layers
