@@ -60,7 +60,7 @@ HTREE_MATCH = 1
 LITE_STAGES = 12
 CTS_BUFFERS = BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
 CTS_MAX_SKEW = 30
-CTS_HOLD_MARGIN = 5
+CTS_HOLD_MARGIN = 15
 HOLD_CELLS = HB*xp67_ASAP7_75t_R
 # Nets whose pins lie more than LONG_NET_SPAN apart along the strip keep to M6
 # and M7, so that they cross over the partitions rather than through the band.
