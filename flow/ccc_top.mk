@@ -87,6 +87,12 @@ HOLD_MARGIN = 5
 FILL_CELLS = $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 13_finish_settings = FILL_CELLS
 
+# The partitions' layouts go into the top's GDS. A partition whose views come
+# from before routing has none, and stays an empty cell drawn by its LEF.
+routed_partitions = $(foreach block,$(MACROS),$(if $(filter route,$(or $(ABSTRACT_FROM_$(block)),$(ABSTRACT_FROM))),$(block)))
+BLOCK_GDS = $(foreach block,$(routed_partitions),$(BUILD_DIR)/$(block)/final.gds)
+EMPTY_BLOCKS = $(filter-out $(routed_partitions),$(MACROS))
+
 # tap report of the clock stage, one session a corner
 TAP_CORNERS = ss ff
 .PHONY: taps

@@ -127,13 +127,13 @@ $(FINAL).def: $(LAYOUT)/13_finish.odb flow/route_summary.py
 PYTHON_EXE ?= python3
 KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
 CELL_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
-EMPTY_CELLS = fake.*
+EMPTY_CELLS = fake.*$(foreach block,$(EMPTY_BLOCKS),|$(block))
 
 gds: $(FINAL).gds
 
 $(FINAL).gds: $(FINAL).def flow/merge_gds.py
 	$(PYTHON_EXE) flow/merge_gds.py --tech $(KLAYOUT_TECH) --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
-	  --gds $(CELL_GDS) --allow-empty '$(EMPTY_CELLS)' --top $(TOP) $< $@
+	  --gds $(CELL_GDS) $(if $(BLOCK_GDS),--blocks $(BLOCK_GDS)) --allow-empty '$(EMPTY_CELLS)' --top $(TOP) $< $@
 
 export TEMPLATE_A TEMPLATE_B LINE_ROW_Y BANK_CHANNEL BANK_GAP MACRO_HALO MACRO_HALO_Y
 export CORE_HEIGHT CORE_MARGIN UTILIZATION CELL_GROWTH MIN_CORE_WIDTH NORTH_BAND SOUTH_BAND CHANNEL END_MARGIN

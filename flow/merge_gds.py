@@ -12,6 +12,7 @@ def main():
     parser.add_argument("--tech", required=True, help="the kit's KLayout technology file, for its layer map")
     parser.add_argument("--lef", nargs="+", required=True, help="technology LEF first, then cells and macros")
     parser.add_argument("--gds", nargs="+", required=True, help="layouts of the cells")
+    parser.add_argument("--blocks", nargs="*", default=[], help="layouts of hardened blocks, each under its top cell's name")
     parser.add_argument("--allow-empty", default="", help="cells that may have no layout (regular expression)")
     parser.add_argument("--top", required=True)
     parser.add_argument("def_file")
@@ -37,6 +38,18 @@ def main():
     reading.cell_conflict_resolution = db.LoadLayoutOptions.AddToCell
     for path in args.gds:
         layout.read(path, reading)
+
+    # Each block's layout is copied under its placeholder with its own cells,
+    # which take a suffix where they share a name with the kit's, so that the
+    # kit's cells are not drawn twice.
+    for path in args.blocks:
+        block = db.Layout()
+        block.read(path)
+        for source in block.top_cells():
+            target = layout.cell(source.name)
+            if target is not None and target.cell_index() != top.cell_index():
+                target.ghost_cell = False
+                target.copy_tree(source)
 
     # the libraries' unused cells go, and what stays empty must be allowed to
     for cell in list(layout.top_cells()):
