@@ -47,6 +47,10 @@ top clock stage      b2aae39  ccc_top    clock tree          -8.84    \-       -
 flat timing          b2aae39  all        flat, estimates     -27.2    \-       -29.2  \-        \-   \-           Flat timing
 lane route           3a6518a  ccc_lane   GDS                 -12.01   -59.5    -15.4  4,086     12   21,361       Lane routing
 lane sign-off        3a6518a  ccc_lane   sign-off            -3.3     \-       -16.8  \-        \-   \-           Lane routing
+top clock stage      b3469c0  ccc_top    clock tree          +3.42    \-       +7.4   \-        \-   \-           Routing of the top
+top route, hold 5    b3469c0  ccc_top    GDS                 -250.38  -74217   -35.0  6,174     53   168,147      Routing of the top
+top route            ca29824  ccc_top    GDS                 -116.67  -4225    +7.3   4,594     53   168,671      Routing of the top
+top sign-off slack   ca29824  ccc_top    sign-off            -137.1   \-       -67.8  \-        \-   \-           Routing of the top
 ===================  =======  =========  ==================  =======  =======  =====  ========  ===  ===========  =========================
 
 A commit of "(tree)" is a working tree ahead of the commits named in its
@@ -55,6 +59,8 @@ record, whose logs were not kept.
 The pictures in ``runs/pictures`` are generated: ``make picture`` draws them
 with ``flow/picture.tcl`` from each level's placed DEF, and their commit
 names the commit that was placed. ``ccc_lane_routed.png`` is drawn by
-``make routed-picture-ccc_lane`` from the lane routed at commit 3a6518a.
+``make routed-picture-ccc_lane`` from the lane routed at commit 3a6518a, and
+``ccc_top_routed.png`` by ``make routed-picture-ccc_top
+ABSTRACT_FROM_ccc_alloc=cts`` from the top routed at commit ca29824.
 ``runs/signoff.csv`` holds the sign-off figures that the command's record
 check compares against; ``signoff run --record`` wrote it on that lane.

@@ -185,3 +185,139 @@ port registers, ``ccc_lane``            6.0    7.3    30
 ======================================  =====  =====  =====
 
 Global routing of the top was not run again on this commit.
+
+Routing to GDS
+--------------
+
+The top was routed to GDS by ``make gds-ccc_top ABSTRACT_FROM_ccc_alloc=cts
+THREADS=4`` at commit ca29824 (GDS merge at f0fb44a), on the lane routed at
+commit 3a6518a and the allocator's clock-stage views. Every figure that rests
+on the allocator's views is an estimate, and the allocator stands in the GDS
+as an empty cell drawn by its LEF.
+
+Cause
+~~~~~
+
+Three faults of the clock stage and the repair made the earlier routes
+overflow.
+
+The clock stage timed its fast scenes with the partitions' slow views. There
+the lanes' outputs left about 300 ps late (clock to ``spill_ready`` 727 ps
+against 392 to 518 ps in the fast view) and their inputs were held to slow
+hold times, so the stage reported setup -34.6 ps and hold -77.4 ps. Timed
+with the fast corner alone, as sign-off times, the same database gave
+-58.3 ps of hold on 2,747 endpoints against -59.0 ps on 2,770 in the routing
+stages' four-scene session, so that once the views are right the scenes no
+longer mix by more than a picosecond.
+
+The repair's cures against crosstalk buffered every net into a partition
+and every wire over one. No limit of sign-off asks for them, and they made
+most of the 31,508 slew buffers at global routing, along the partitions'
+south edges.
+
+The hold that remains is real. With the fast views, the endpoints that
+missed after the clock stage's repair were the memory ports' south input
+registers (1,070, mean -51 ps, worst -58.3 ps) and the lanes' spill inputs
+(1,542, mean -7 ps). The south input registers are the latest registers of
+the top at FF (18.4 ps after the mean), and the input delay counts from the
+early arrival of the reference register while the capture takes the late
+one:
+
+::
+
+   332.58  u_mem1.g_lane[0].u_w_queue.g_entry[0].stored[180]$_DFF_P_/CLK (reference)
+   359.14  data arrival time
+   397.93  u_mem1.r_in_data[169]$_DFF_P_/CLK
+   414.80  data required time
+   -55.67  slack (VIOLATED)
+
+Fix
+~~~
+
+The fast scenes of the clock stage take the partitions' fast views, and its
+constraints are read again once the wires are estimated. The crosstalk cures
+are off (``tools/hooks/noise_cures.tcl``), which took repair at global
+routing from 31,508 buffers to 2,451. The clock stage repairs hold with the
+kit's delay cells (``HOLD_CELLS``, lifted from the platform's bar for that
+repair alone) in the room kept beside the port registers, whose blockages it
+now removes. In the shift mode ``lite_clk_out`` is a forwarded clock, as in
+the functional mode, because it carries ``clk`` there. Timed as data it
+missed hold by 37 ps, which no repair can mend.
+
+The clock stage repairs hold to 15 ps (``CTS_HOLD_MARGIN``). At 5 ps the
+global route found 2,179 endpoints short again and added 15,558 buffers,
+which crowded the band and left setup at -228 ps. Global routes put the
+clock 44 ps later at FF than the placement's estimate (mean 355.8 against
+399.8 ps), 37 ps of it in the H-tree. On those wires 2,484 queue entries
+behind the clock gates miss hold against the lanes' write channels, by up to
+17.6 ps, where the placement's estimate had every endpoint 12.8 ps clear.
+
+======================  ===============  ===============  ===============
+figure                  56 um band       hold to 5 ps     hold to 15 ps
+                        (1f6da98)        (b3469c0)        (ca29824)
+======================  ===============  ===============  ===============
+clock stage, setup      -66.0 ps         +3.42 ps         +3.42 ps
+clock stage, hold       -85.2 ps         +7.41 ps         +13.22 ps
+hold cells, clock       \-               9,442            13,558
+stage
+repair buffers, global  31,508 in,       2,452            2,451
+route                   17,241 out
+hold buffers, global    13,909           15,943           16,869
+route
+global route            8 edges short,   4,848 edges      4,426 edges
+                        5% of die over   over reserve,    over reserve,
+                                         none short       none short
+global route, setup     \-               -228.3 ps        -134.4 ps
+detailed route          not run          53 markers       53 markers
+routed, setup (SS)      \-               -250.4 ps        -116.7 ps
+routed, TNS             \-               -74,217 ps       -4,225 ps
+routed, hold            \-               -35.0 ps         +7.3 ps
+hold cells, share of    \-               16.5%            19.0%
+cell area
+======================  ===============  ===============  ===============
+
+A trial with the clock stage's repairs on the wires of a trial global route
+(at b3469c0 content) was not kept: hold repair there resized the long band
+paths down, and setup fell to -412.6 ps.
+
+Routed design
+~~~~~~~~~~~~~
+
+The 53 markers of the router are all metal spacing on M8, each a strip the
+width of the die at the mesh pitch of 21.6 um, so they lie in the power
+grid and not in the signal wiring. The global route leaves no edge short of
+free tracks.
+
+Sign-off's slack group on the routed top, read from its reports:
+
+=============  ==========  ============================================================
+check          slack       worst path
+=============  ==========  ============================================================
+setup, func    -137.1 ps   ``u_clk_div.toggle`` to the scan input of
+SS                         ``u_mem0.r_resp[0]``, through 1.2 ns of hold cells
+setup, func    -111.1 ps   ``u_lane3`` to ``u_cfgbus.rdata_q[120]``
+SS, next
+hold, func FF  -67.8 ps    ``u_lite.rdata[12]`` (``lite_clk``) to
+                           ``u_regs.table_base_low[8]``
+hold, func SS  -20.6 ps
+setup, func    +183.4 ps
+FF
+shift, SS and  setup met,  hold as in the functional mode
+FF             hold
+               -20.6 and
+               -67.8 ps
+=============  ==========  ============================================================
+
+Failed and not checked
+~~~~~~~~~~~~~~~~~~~~~~
+
+Hold cells take 19.0% of the cell area against the limit of 7%. The
+router's four-scene session sees the paths from ``lite_clk`` into ``clk``
+registers as met, while sign-off at FF alone finds them 68 ps short: the
+divided clock's latency still mixes the corners there. The scan chain puts
+the divider's toggle, which is clocked at the root, ahead of a register
+clocked some 330 ps later, so that hold repair in the shift mode filled its
+scan input with 1.2 ns of delay cells, which setup in the functional mode
+then misses. The configuration bus from ``u_lane3`` to ``u_cfgbus``, 800 um
+long, misses setup by 111 ps. Not run: the whole sign-off, DRC with the
+kit's deck, LVS and the clocks check of the routed top.
