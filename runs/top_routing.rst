@@ -288,33 +288,32 @@ width of the die at the mesh pitch of 21.6 um, so they lie in the power
 grid and not in the signal wiring. The global route leaves no edge short of
 free tracks.
 
-Sign-off's slack group on the routed top, read from its reports:
+Sign-off's slack group on the routed top failed 9 of its 36 items:
 
-=============  ==========  ============================================================
-check          slack       worst path
-=============  ==========  ============================================================
-setup, func    -137.1 ps   ``u_clk_div.toggle`` to the scan input of
-SS                         ``u_mem0.r_resp[0]``, through 1.2 ns of hold cells
-setup, func    -111.1 ps   ``u_lane3`` to ``u_cfgbus.rdata_q[120]``
-SS, next
-hold, func FF  -67.8 ps    ``u_lite.rdata[12]`` (``lite_clk``) to
-                           ``u_regs.table_base_low[8]``
-hold, func SS  -20.6 ps
-setup, func    +183.4 ps
-FF
-shift, SS and  setup met,  hold as in the functional mode
-FF             hold
-               -20.6 and
-               -67.8 ps
-=============  ==========  ============================================================
+======================  =========  ==================================================
+item                    slack      worst path
+======================  =========  ==================================================
+setup, func, SS         -137.1 ps  ``u_clk_div.toggle`` to the scan input of
+                                   ``u_mem0.r_resp[0]``, 173 endpoints
+hold, func, FF          -67.8 ps   ``u_lite.rdata[12]`` to the scan input of
+                                   ``u_regs.table_base_low[8]``, 57 endpoints
+hold, func, TT          -46.4 ps   ``u_reset.u_lite_sync.stage1`` to the scan input
+                                   of a queue entry of ``u_mem0``, 42 endpoints
+hold, func, SS          -20.6 ps   the same path, 16 endpoints
+hold, shift             as func    the same paths
+output hold, shift, FF  -17.3 ps   ``u_lite.arready`` to ``lite_arready``
+minimum period, SS      -63.5 ps   ``u_alloc/clk``, from the allocator's views
+======================  =========  ==================================================
 
 Failed and not checked
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Hold cells take 19.0% of the cell area against the limit of 7%. The
-router's four-scene session sees the paths from ``lite_clk`` into ``clk``
-registers as met, while sign-off at FF alone finds them 68 ps short: the
-divided clock's latency still mixes the corners there. The scan chain puts
+Hold cells take 19.0% of the cell area against the limit of 7%. Every hold
+miss is a scan input where a chain passes from a ``lite_clk`` register or the
+``lite_clk`` reset synchronizer into a ``clk`` register. The router's
+four-scene session sees these as met, while sign-off, one corner at a time,
+finds them up to 68 ps short, so the divided clock's latency still mixes the
+corners there. The scan chain also puts
 the divider's toggle, which is clocked at the root, ahead of a register
 clocked some 330 ps later, so that hold repair in the shift mode filled its
 scan input with 1.2 ns of delay cells, which setup in the functional mode
