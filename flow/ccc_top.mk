@@ -60,17 +60,18 @@ HTREE_MATCH = 1
 LITE_STAGES = 12
 CTS_BUFFERS = BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
 CTS_MAX_SKEW = 30
-CTS_HOLD_MARGIN = 0
+CTS_HOLD_MARGIN = 15
+HOLD_CELLS = HB*xp67_ASAP7_75t_R
 # Nets whose pins lie more than LONG_NET_SPAN apart along the strip keep to M6
 # and M7, so that they cross over the partitions rather than through the band.
 LONG_NET_SPAN = 80
 LONG_NET_LAYERS = M6-M7
 10_cts_files = flow/htree.tcl $(PNR_HOOKS)/htree_routing.tcl $(PNR_HOOKS)/top_clock_trees.tcl \
-  $(PNR_HOOKS)/long_net_routing.tcl
+  $(PNR_HOOKS)/long_net_routing.tcl $(PNR_HOOKS)/noise_cures.tcl
 10_cts_settings = HTREE_CELL HTREE_SEGMENT HTREE_LAYERS HTREE_MATCH LITE_STAGES CTS_BUFFERS CTS_MAX_SKEW \
-  SETUP_MARGIN CTS_HOLD_MARGIN LONG_NET_SPAN LONG_NET_LAYERS
+  SETUP_MARGIN CTS_HOLD_MARGIN HOLD_CELLS LONG_NET_SPAN LONG_NET_LAYERS
 export HTREE_CELL HTREE_SEGMENT HTREE_LAYERS HTREE_MATCH LITE_STAGES CTS_BUFFERS CTS_MAX_SKEW CTS_HOLD_MARGIN PNR_HOOKS
-export LONG_NET_SPAN LONG_NET_LAYERS
+export LONG_NET_SPAN LONG_NET_LAYERS HOLD_CELLS
 
 # global routing; the trees below the taps keep to M4 and above, and the
 # H-tree to its own layers
@@ -85,6 +86,12 @@ HOLD_MARGIN = 5
 # finish, with fill cells of each threshold, since the filler keeps implants apart
 FILL_CELLS = $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 13_finish_settings = FILL_CELLS
+
+# The partitions' layouts go into the top's GDS. A partition whose views come
+# from before routing has none, and stays an empty cell drawn by its LEF.
+routed_partitions = $(foreach block,$(MACROS),$(if $(filter route,$(or $(ABSTRACT_FROM_$(block)),$(ABSTRACT_FROM))),$(block)))
+BLOCK_GDS = $(foreach block,$(routed_partitions),$(BUILD_DIR)/$(block)/final.gds)
+EMPTY_BLOCKS = $(filter-out $(routed_partitions),$(MACROS))
 
 # tap report of the clock stage, one session a corner
 TAP_CORNERS = ss ff
