@@ -114,13 +114,17 @@ module ccc_alloc_bank
   end
 
   // bypass of the two writes that the macro read did not see
+  logic [3:0]   take_newer;
+  logic [3:0]   take_older;
   entry_t [3:0] ways;
 
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
-      if (newer_row && write_valid && write_way[w]) begin
+      take_newer[w] = newer_row && write_valid && write_way[w];
+      take_older[w] = !take_newer[w] && older_row && older_way[w];
+      if (take_newer[w]) begin
         ways[w] = write_data;
-      end else if (older_row && older_way[w]) begin
+      end else if (take_older[w]) begin
         ways[w] = older_data;
       end else begin
         ways[w] = stored[w];
@@ -131,15 +135,10 @@ module ccc_alloc_bank
   // tag compare
   logic [3:0] hit_way;
   logic       hit;
-  entry_t     hit_entry;
 
   always_comb begin
-    hit_entry = '0;
     for (int w = 0; w < WAYS; w++) begin
       hit_way[w] = ways[w].valid && ways[w].tag == compare_op.qp[23:9];
-      if (hit_way[w]) begin
-        hit_entry = hit_entry | ways[w];
-      end
     end
   end
 
@@ -149,7 +148,6 @@ module ccc_alloc_bank
   logic [1:0] replace_way;
   logic [3:0] invalid_way;
   logic [3:0] victim_way;
-  entry_t     victim_way_entry;
 
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
@@ -165,19 +163,9 @@ module ccc_alloc_bank
     end
   end
 
-  always_comb begin
-    victim_way_entry = '0;
-    for (int w = 0; w < WAYS; w++) begin
-      if (victim_way[w]) begin
-        victim_way_entry = victim_way_entry | ways[w];
-      end
-    end
-  end
-
   // first dirty way for the drain walk
   logic [3:0] dirty_way;
   logic [3:0] drain_way;
-  entry_t     drain_entry;
 
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
@@ -187,14 +175,52 @@ module ccc_alloc_bank
 
   assign drain_way = dirty_way & (~dirty_way + 4'd1);
 
-  always_comb begin
-    drain_entry = '0;
+  // entries that leave the ways: the hit, and the victim of an install or
+  // the drain walk's dirty way, which no operation needs together. the
+  // bypass registers join these selects directly, so that only the tag and
+  // flags of each way pass a bypass mux.
+  logic [3:0] other_way;
+
+  assign other_way = compare_op.kind == OP_DRAIN ? drain_way : victim_way;
+
+  function automatic entry_t select_way(logic [3:0] pick, logic [3:0] newer, logic [3:0] older, entry_t [3:0] macro_data, entry_t newer_data, entry_t older_data);
+    entry_t result;
+    result = '0;
     for (int w = 0; w < WAYS; w++) begin
-      if (drain_way[w]) begin
-        drain_entry = drain_entry | ways[w];
+      if (pick[w] && newer[w]) begin
+        result = result | newer_data;
+      end else if (pick[w] && older[w]) begin
+        result = result | older_data;
+      end else if (pick[w]) begin
+        result = result | macro_data[w];
       end
     end
+    return result;
+  endfunction
+
+  entry_t hit_entry;
+  entry_t victim_way_entry;
+  entry_t drain_entry;
+
+  assign hit_entry = select_way(hit_way, take_newer, take_older, stored, write_data, older_data);
+  assign victim_way_entry = select_way(other_way, take_newer, take_older, stored, write_data, older_data);
+  assign drain_entry = victim_way_entry;
+
+  // the answer's flags are formed in each way, ahead of the hit select
+  logic [3:0] way_failed;
+  logic [3:0] way_other_type;
+  logic       hit_failed;
+  logic       hit_other_type;
+
+  always_comb begin
+    for (int w = 0; w < WAYS; w++) begin
+      way_failed[w] = ways[w].failed;
+      way_other_type[w] = ways[w].ctx_type != compare_op.ctx_type;
+    end
   end
+
+  assign hit_failed = (hit_way & way_failed) != 4'b0000;
+  assign hit_other_type = (hit_way & way_other_type) != 4'b0000;
 
   // operation outcome
   logic is_lookup;
@@ -227,12 +253,18 @@ module ccc_alloc_bank
   assign answer = (is_lookup && proceed) || is_install_lookup || is_answer;
   assign answer_entry = is_install_lookup ? loaded_entry : hit_entry;
 
+  logic answer_failed;
+  logic answer_other_type;
+
+  assign answer_failed = is_install_lookup ? loaded_entry.failed : hit_failed;
+  assign answer_other_type = is_install_lookup ? loaded_entry.ctx_type != compare_op.ctx_type : hit_other_type;
+
   always_comb begin
     if (is_answer) begin
       found_status = compare_op.status;
-    end else if (answer_entry.failed) begin
+    end else if (answer_failed) begin
       found_status = FILL_ERROR;
-    end else if (answer_entry.ctx_type != compare_op.ctx_type) begin
+    end else if (answer_other_type) begin
       found_status = FILL_TYPE;
     end else begin
       found_status = FILL_OK;
