@@ -183,14 +183,14 @@ module ccc_alloc_bank
 
   assign other_way = compare_op.kind == OP_DRAIN ? drain_way : victim_way;
 
-  function automatic entry_t select_way(logic [3:0] pick, logic [3:0] newer, logic [3:0] older, entry_t [3:0] macro_data, entry_t newer_data, entry_t older_data);
+  function automatic entry_t select_way(logic [3:0] pick, logic [3:0] newer, logic [3:0] older, entry_t [3:0] macro_data, entry_t newer_value, entry_t older_value);
     entry_t result;
     result = '0;
     for (int w = 0; w < WAYS; w++) begin
       if (pick[w] && newer[w]) begin
-        result = result | newer_data;
+        result = result | newer_value;
       end else if (pick[w] && older[w]) begin
-        result = result | older_data;
+        result = result | older_value;
       end else if (pick[w]) begin
         result = result | macro_data[w];
       end
