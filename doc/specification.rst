@@ -489,6 +489,14 @@ way match. A way is never read from its macro at the row it writes in the
 same cycle. No operation waits for a write, so the fill-hit latency is not
 affected.
 
+Two selects take an entry out of the ways in the compare stage. One follows
+the hit, and the other takes the victim way of an install or the first dirty
+way of a drain step, which no operation needs together. Both bypass
+registers feed the selects directly, so that only the tag and flags of each
+way pass a bypass mux, and an answer's ERROR and TYPE checks are formed in
+each way ahead of the hit select. Each bit of a macro's read data therefore
+has two loads in the bank.
+
 A lookup or update from a lane that meets an active miss entry of its
 queue pair in the compare stage does not use the ways, hit or not. It opens
 a miss entry of its own that waits for the older entries of its queue pair,
@@ -1279,15 +1287,16 @@ is corrected here.
 level           planned cells   synthesized cells   macros
 ==============  ==============  ==================  =========================================
 ``ccc_lane``    60,000          59,179              4 ``fakeram7_64x256``, 8 ``fakeregfile_64x64``
-``ccc_alloc``   45,000          82,476              16 ``fakeregfile_128x64``, 4 ``fakeram_256x64``
+``ccc_alloc``   45,000          83,649              16 ``fakeregfile_128x64``, 4 ``fakeram_256x64``
 ``ccc_top``     30,000          30,399 own cells
-whole           315,000         349,591             68
+whole           315,000         350,764             68
 ==============  ==============  ==================  =========================================
 
 The lane's and the top's counts are those of commit 123e551, recorded in the
 run table with the widths that were tried. The allocator had 90,300 cells
-there, with eight line registers, and the count above is that of four (runs/
-record Allocator congestion).
+there, with eight line registers. The count above is that of commit
+dfa7599, with four line registers and the pointer cache's two way selects
+(runs/ record Allocator congestion).
 
 Floorplan
 ---------
@@ -1390,10 +1399,11 @@ data of both ports bit by bit: for each bit, ``mem0_wr_data``,
 ``mem1_wr_data``, ``mem0_r_data`` and ``mem1_r_data`` side by side, since the
 stacks' line and spill registers take that bit of either port, and the
 64-bit words in the order of the stack macro that holds them (words 0 and 4
-under macro 0, then 1 and 5, 2 and 6, 3 and 7). A global-route probe of the
-placed allocator counts 25,209 horizontal and 5,596 vertical tracks over the
-router's adjusted capacity, against 76,557 and 11,644 with the first
-floorplan (runs/ record Allocator congestion). It does not route yet.
+under macro 0, then 1 and 5, 2 and 6, 3 and 7). At commit dfa7599 a
+global-route probe of the placed allocator counts 15,144 horizontal and
+3,483 vertical tracks over the router's adjusted capacity, against 76,557
+and 11,644 with the first floorplan (runs/ record Allocator congestion). It
+does not route yet.
 
 Keep-outs, grid and scan
 ~~~~~~~~~~~~~~~~~~~~~~~~

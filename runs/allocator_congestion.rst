@@ -171,3 +171,83 @@ are selected out of and spread into the 512-bit beats across the whole
 edge. Not checked: mutants and coverage of the four-line RTL (CI runs
 them), and the probes' effect on the top, whose view of the allocator's pins
 changes.
+
+Way selects of the pointer cache
+--------------------------------
+
+Half-perimeter wire of the placed nets, shared out to the units whose
+registers and cells each net joins, put the pointer cache's banks first at
+the placement of commit 60a5f8b: 247,000 um of 944,000, against 124,000 um
+for the memory ports and 133,000 um for the free stacks' class units. The
+1,260 nets at the sixteen macros' pins averaged 82 um, because each bank's
+compare logic stood near the middle, with most registers of banks 0 and 1
+at x = 83 to 122 um against their macros at x = 1 to 32 um. Every bit of
+read data passed a bypass mux in its way and fed three four-way selects
+(the hit, the victim way and the drain walk's dirty way), and 319 of those
+nets ran more than 50 um east or west, across the inner columns, where the
+horizontal overflow was highest.
+
+The victim and drain entries are never needed together, since a drain step
+installs nothing, so commit dfa7599 takes them through one select. The two
+bypass registers now feed the selects directly, so only the tag and flags
+of each way pass a bypass mux, and an answer's ERROR and TYPE checks are
+formed in each way ahead of the hit select. A first form with a single
+select for all three entries gave about the same overflow, but its select
+waited for the hit, and the placed worst slack fell to -46.02 ps on
+``found_status`` and -41.71 ps on ``mem0_ar_addr``.
+
+A second change, not kept, moved every table read to ``m0`` and every
+victim write to ``m1``, so that one 64-bit entry is selected out of one read
+beat and spread into one write beat. The horizontal overflow at the
+south-west corner (x = 20 to 50 um, y below 40 um) rose from 2,400 to
+10,300 tracks, most likely because the single read pick, which gathers the
+queue pairs of all sixteen miss entries, was placed beside ``m0``'s
+control there.
+
+Each probe placed the allocator (``make place-ccc_alloc THREADS=4``) and ran
+global routing on the placed database with congestion allowed, as before.
+Overflows are tracks over the router's adjusted capacity, short the gcell
+edges with no free track, crowded the share of the die that the router finds
+beyond what detailed routing can fill, and WNS the placed worst slack at SS.
+
+=================================  ========  ==========  ========  =====  =======  ========
+change                             commit    horizontal  vertical  short  crowded  WNS (ps)
+=================================  ========  ==========  ========  =====  =======  ========
+none                               60a5f8b   24,820      5,654     7,205  39%      +8.12
+one select for all, not kept       (tree)    14,159      4,960     1,660  31%      -46.02
+hit select, one for victim, drain  dfa7599   15,144      3,483     1,838  27%      -21.13
+table by port kind, not kept       (tree)    26,108      7,041     5,287  28%      +6.90
+=================================  ========  ==========  ========  =====  =======  ========
+
+For commit dfa7599 the router finds 27% of the die asking for more than
+detailed routing can fill, up to 204% near (25.1, 132.2) um, with 1,838
+gcell edges short of free tracks, against 39%, up to 212%, and 7,205 edges
+before.
+
+The worst placed paths of commit dfa7599 are the lane inputs into the
+lookup queues (``lane0_lookup_line`` to ``head_line``, 7 cells), which stood
+at +8 ps before and depend on where the queue's registers land; no bank
+path is among the twenty worst. The bench passed on every kept change with
+unchanged figures (``signoff run signoff/ccc_alloc.toml --only design,bench``
+at commit 66668d4: lane rate 96.8%, slow lane rate 81.6%, port rate 100%,
+fill hit 9 edges). Synthesis gives 83,649 cells and 19,046 um2, 1,173 cells
+and 158 um2 more than before. The same content places and probes identically, so these
+probes carry no run-to-run noise, only that of a changed netlist.
+
+The overflow of commit dfa7599, shared out to the nets that the router
+names at each crowded gcell edge, falls on the class units (3,800 tracks),
+the memory ports (3,400), the banks (3,300) and the lanes' update queues
+(2,700). Two places hold most of it. The south band below the inner columns
+(x = 110 to 160 um, y below 45 um) carries 6,300, from the class units'
+head entries, the memory ports' write registers and the update port
+registers of lanes 2 and 3. The inner columns (x = 20 to 30 and 130 to
+150 um) carry about 5,000 horizontal tracks: the placer fills the channels between the outer
+and inner columns with cells of other units, such as the update queue of
+lane 1 at x = 18 um, whose nets then cross an inner column. Keeping those
+channels for the outer banks' own logic is a placement step and was not
+tried here.
+
+Not checked: detailed routing, since the probe stays short of the lane's
+routable level; equivalence, coverage and gate simulation of the new bank
+logic; the top's view of the allocator, which was not rebuilt. The clock
+gating that the requirements ask for is not in the allocator yet.
