@@ -22,6 +22,9 @@ module ccc_alloc_lookup_queue (
   // leaves in this cycle, so the arbiter always starts from a flop and a
   // lookup that finds no queue reaches the bank in the next cycle. the late
   // grant only steers the muxes in front of the two registers.
+  // the spare takes the port's fields whenever it holds nothing that must
+  // stay, whether or not a lookup arrives, so that the port's valid, which
+  // comes late in the cycle, steers no register's enable.
   logic        spare_valid;
   logic [23:0] spare_qp;
   logic [3:0]  spare_type;
@@ -52,7 +55,7 @@ module ccc_alloc_lookup_queue (
       head_type <= lookup_type;
       head_line <= lookup_line;
     end
-    if (lookup_valid && !(head_open && !spare_valid)) begin
+    if (!spare_valid || head_open) begin
       spare_qp <= lookup_qp;
       spare_type <= lookup_type;
       spare_line <= lookup_line;
