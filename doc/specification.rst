@@ -1287,15 +1287,15 @@ is corrected here.
 level           planned cells   synthesized cells   macros
 ==============  ==============  ==================  =========================================
 ``ccc_lane``    60,000          59,179              4 ``fakeram7_64x256``, 8 ``fakeregfile_64x64``
-``ccc_alloc``   45,000          83,649              16 ``fakeregfile_128x64``, 4 ``fakeram_256x64``
+``ccc_alloc``   45,000          84,049              16 ``fakeregfile_128x64``, 4 ``fakeram_256x64``
 ``ccc_top``     30,000          30,399 own cells
-whole           315,000         350,764             68
+whole           315,000         351,164             68
 ==============  ==============  ==================  =========================================
 
 The lane's and the top's counts are those of commit 123e551, recorded in the
 run table with the widths that were tried. The allocator had 90,300 cells
 there, with eight line registers. The count above is that of commit
-dfa7599, with four line registers and the pointer cache's two way selects
+4fa4e33, with four line registers and the pointer cache's two way selects
 (runs/ record Allocator congestion).
 
 Floorplan
@@ -1399,9 +1399,9 @@ data of both ports bit by bit: for each bit, ``mem0_wr_data``,
 ``mem1_wr_data``, ``mem0_r_data`` and ``mem1_r_data`` side by side, since the
 stacks' line and spill registers take that bit of either port, and the
 64-bit words in the order of the stack macro that holds them (words 0 and 4
-under macro 0, then 1 and 5, 2 and 6, 3 and 7). At commit dfa7599 a
-global-route probe of the placed allocator counts 15,144 horizontal and
-3,483 vertical tracks over the router's adjusted capacity, against 76,557
+under macro 0, then 1 and 5, 2 and 6, 3 and 7). At commit 4fa4e33 a
+global-route probe of the placed allocator counts 18,104 horizontal and
+4,320 vertical tracks over the router's adjusted capacity, against 76,557
 and 11,644 with the first floorplan (runs/ record Allocator congestion). It
 does not route yet.
 

@@ -210,29 +210,46 @@ Overflows are tracks over the router's adjusted capacity, short the gcell
 edges with no free track, crowded the share of the die that the router finds
 beyond what detailed routing can fill, and WNS the placed worst slack at SS.
 
-=================================  ========  ==========  ========  =====  =======  ========
-change                             commit    horizontal  vertical  short  crowded  WNS (ps)
-=================================  ========  ==========  ========  =====  =======  ========
-none                               60a5f8b   24,820      5,654     7,205  39%      +8.12
-one select for all, not kept       (tree)    14,159      4,960     1,660  31%      -46.02
-hit select, one for victim, drain  dfa7599   15,144      3,483     1,838  27%      -21.13
-table by port kind, not kept       (tree)    26,108      7,041     5,287  28%      +6.90
-=================================  ========  ==========  ========  =====  =======  ========
+====================================  ========  ==========  ========  =====  =======  ========
+change                                commit    horizontal  vertical  short  crowded  WNS (ps)
+====================================  ========  ==========  ========  =====  =======  ========
+none                                  60a5f8b   24,820      5,654     7,205  39%      +8.12
+one select for all, not kept          (tree)    14,159      4,960     1,660  31%      -46.02
+hit select, one for victim, drain     dfa7599   15,144      3,483     1,838  27%      -21.13
+the same, select loop reversed        (tree)    16,799      4,329     806    31%      -55.31
+table by port kind, not kept          (tree)    26,108      7,041     5,287  28%      +6.90
+stacks on ``m0`` alone, not kept      (tree)    21,653      8,220     1,179  38%      -25.60
+clock gates, not kept                 (tree)    20,436      7,046     1,790  33%      -33.20
+lookup spare without the port valid   4fa4e33   18,104      4,320     674    30%      -15.67
+====================================  ========  ==========  ========  =====  =======  ========
 
 For commit dfa7599 the router finds 27% of the die asking for more than
 detailed routing can fill, up to 204% near (25.1, 132.2) um, with 1,838
 gcell edges short of free tracks, against 39%, up to 212%, and 7,205 edges
 before.
 
-The worst placed paths of commit dfa7599 are the lane inputs into the
-lookup queues (``lane0_lookup_line`` to ``head_line``, 7 cells), which stood
-at +8 ps before and depend on where the queue's registers land; no bank
-path is among the twenty worst. The bench passed on every kept change with
-unchanged figures (``signoff run signoff/ccc_alloc.toml --only design,bench``
-at commit 66668d4: lane rate 96.8%, slow lane rate 81.6%, port rate 100%,
-fill hit 9 edges). Synthesis gives 83,649 cells and 19,046 um2, 1,173 cells
-and 158 um2 more than before. The same content places and probes identically, so these
-probes carry no run-to-run noise, only that of a changed netlist.
+The fourth row is a check of the noise: the hit select's loop runs from
+the last way down, which changes the netlist and not the function. It moved
+the overflow by 2,500 tracks and halved the short edges, so differences
+below about 3,000 tracks are not read as effects. The same content places
+and probes identically.
+
+The worst placed paths of commit dfa7599 were the lane inputs into the
+lookup queues (``lane0_lookup_valid`` to ``spare_qp``, 7 cells), at -55 ps in
+the noise check. The spare register's enable waited for the port's valid,
+which arrives 625 ps into the cycle and then fanned out to 32 enable muxes.
+Commit 4fa4e33 loads the spare whenever it holds nothing that must stay,
+whether or not a lookup arrives, so the valid steers no enable. The lookup
+inputs then came out at +0.19 ps and above, and the placed TNS went from
+-507.6 to -38.8 ps. What is left is the class units' window count, an
+adder chain of 21 cells (``complete_class`` to ``window_count``, -15.67 ps).
+
+The bench passed on every kept change with unchanged figures (``signoff run
+signoff/ccc_alloc.toml --only design,bench`` at commits 66668d4 and
+4fa4e33: lane rate 96.8%, slow lane rate 81.6%, port rate 100%, fill hit 9
+edges), and so did the unit benches of the allocator and the free stacks.
+Synthesis gives 83,649 cells (19,046 um2) at commit dfa7599 and 84,049
+(19,037 um2) at 4fa4e33, against 82,476 (18,887 um2) before.
 
 The overflow of commit dfa7599, shared out to the nets that the router
 names at each crowded gcell edge, falls on the class units (3,800 tracks),
@@ -241,13 +258,27 @@ the memory ports (3,400), the banks (3,300) and the lanes' update queues
 (x = 110 to 160 um, y below 45 um) carries 6,300, from the class units'
 head entries, the memory ports' write registers and the update port
 registers of lanes 2 and 3. The inner columns (x = 20 to 30 and 130 to
-150 um) carry about 5,000 horizontal tracks: the placer fills the channels between the outer
-and inner columns with cells of other units, such as the update queue of
-lane 1 at x = 18 um, whose nets then cross an inner column. Keeping those
-channels for the outer banks' own logic is a placement step and was not
-tried here.
+150 um) carry about 5,000 horizontal tracks. The placer fills the channels
+between the outer and inner columns with cells of other units, such as the
+update queue of lane 1 at x = 18 um, whose nets then cross an inner column.
+Keeping those channels for the outer banks' own logic is a placement step
+and was not tried here. At commit 4fa4e33 the same units lead, and the
+crowded corner of the south band is the south-west one (x = 20 to 50 um,
+8,500 tracks).
+
+Two more changes were probed and not kept. Moving every stack read and
+write to ``m0`` removed the port choice of the line registers and half of
+the spill register's loads, but the middle of the south band (x = 50 to
+110 um) then filled, and the overflow rose to 29,873 tracks. Clock gates on
+the line, spill, update-queue and quarantine registers, through the
+project's clock-gate wrapper with its test enable on ``scan_en``, removed
+8,054 cells (75,595) and 3.4% of the area, but the outline shrank with the
+area and the overflow rose to 27,482 tracks. The bench could not run on that
+form, since the allocator's design sources do not yet list the clock gate
+cell's model. The clock gating that the requirements ask for therefore
+still waits.
 
 Not checked: detailed routing, since the probe stays short of the lane's
 routable level; equivalence, coverage and gate simulation of the new bank
-logic; the top's view of the allocator, which was not rebuilt. The clock
-gating that the requirements ask for is not in the allocator yet.
+and lookup-queue logic; the top's view of the allocator, which was not
+rebuilt.

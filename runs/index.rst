@@ -48,6 +48,7 @@ flat timing          b2aae39  all        flat, estimates     -27.2    \-       -
 lane route           3a6518a  ccc_lane   GDS                 -12.01   -59.5    -15.4  4,086     12   21,361       Lane routing
 lane sign-off        3a6518a  ccc_lane   sign-off            -3.3     \-       -16.8  \-        \-   \-           Lane routing
 allocator probes     dfa7599  ccc_alloc  global route        -21.13   -507.6   \-     18,627    \-   21,767       Allocator congestion
+allocator probes     4fa4e33  ccc_alloc  global route        -15.67   -38.8    \-     22,424    \-   21,698       Allocator congestion
 ===================  =======  =========  ==================  =======  =======  =====  ========  ===  ===========  =========================
 
 A commit of "(tree)" is a working tree ahead of the commits named in its
