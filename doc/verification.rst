@@ -97,15 +97,16 @@ run signoff/LEVEL.toml --only mutants -j 4``.
 level          commit    all           control       result
 =============  ========  ============  ============  =====================
 ``ccc_lane``   a7f5d7a   27 of 30      15 of 20      pass
-``ccc_alloc``  ecc93a9   26 of 30      15 of 20      pass
+``ccc_alloc``  4fa4e33   26 of 30      15 of 20      pass
 ``ccc_top``    a2648f9   26 of 30      14 of 20      pass
 =============  ========  ============  ============  =====================
 
 The lane's and the top's scores, and the allocator's over all modules, stand
 exactly at the bars, so any new survivor there fails the check. The
 allocator's scores were taken again in CI at commit ecc93a9, after its line
-registers went from eight to four, which gave a new draw. Its survivors
-there are:
+registers went from eight to four, which gave a new draw. At commit 4fa4e33,
+after the pointer cache's way selects and the lookup queue's spare register,
+the same scores and survivors came out. The survivors are:
 
 * the order among lanes and classes, which the interface leaves open (the
   update queue's round robin, the class choice of the host operations);
