@@ -278,6 +278,19 @@ form, since the allocator's design sources do not yet list the clock gate
 cell's model. The clock gating that the requirements ask for therefore
 still waits.
 
+The placement also leaves some port registers far from their pins. The
+packing beside the pins takes an input port whose only load is a register,
+but the first timing-driven global placement has by then put a buffer
+between some pins and their registers, so those are skipped: at commit
+4fa4e33 3,554 cells were packed, and the update port registers of lanes 0
+and 1 stood at x = 90 to 120 um, about 100 um from their pins on the west
+edge. Looking through one buffer, as the packing already does for outputs,
+packed 4,034 cells and gave a placed WNS of -4.97 ps (TNS -4.97 ps), with
+19,733 horizontal and 4,445 vertical tracks over capacity and 1,790 short
+edges, which is within the noise. The packing is shared by every level, so
+that change was left out of this branch, to be made and checked on all
+three levels at once.
+
 Not checked: detailed routing, since the probe stays short of the lane's
 routable level; equivalence, coverage and gate simulation of the new bank
 and lookup-queue logic; the top's view of the allocator, which was not
