@@ -177,8 +177,8 @@ module ccc_alloc_bank
 
   // entries that leave the ways: the hit, and the victim of an install or
   // the drain walk's dirty way, which no operation needs together. the
-  // bypass registers join these selects directly, so that only the tag and
-  // flags of each way pass a bypass mux.
+  // bypass registers join these selects directly, so that only the tag,
+  // type and flags of each way pass a bypass mux.
   logic [3:0] other_way;
 
   assign other_way = compare_op.kind == OP_DRAIN ? drain_way : victim_way;
