@@ -492,10 +492,10 @@ affected.
 Two selects take an entry out of the ways in the compare stage. One follows
 the hit, and the other takes the victim way of an install or the first dirty
 way of a drain step, which no operation needs together. Both bypass
-registers feed the selects directly, so that only the tag and flags of each
-way pass a bypass mux, and an answer's ERROR and TYPE checks are formed in
-each way ahead of the hit select. Each bit of a macro's read data outside
-the tag and flags therefore has two loads in the bank.
+registers feed the selects directly, so that only the tag, type and flags
+of each way pass a bypass mux, and an answer's ERROR and TYPE checks are
+formed in each way ahead of the hit select. Each bit of a macro's read data
+outside the tag, type and flags therefore has two loads in the bank.
 
 A lookup or update from a lane that meets an active miss entry of its
 queue pair in the compare stage does not use the ways, hit or not. It opens

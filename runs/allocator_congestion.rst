@@ -189,8 +189,8 @@ horizontal overflow was highest.
 
 The victim and drain entries are never needed together, since a drain step
 installs nothing, so commit dfa7599 takes them through one select. The two
-bypass registers now feed the selects directly, so only the tag and flags
-of each way pass a bypass mux, and an answer's ERROR and TYPE checks are
+bypass registers now feed the selects directly, so only the tag, type and
+flags of each way pass a bypass mux, and an answer's ERROR and TYPE checks are
 formed in each way ahead of the hit select. A first form with a single
 select for all three entries gave about the same overflow, but its select
 waited for the hit, and the placed worst slack fell to -46.02 ps on
