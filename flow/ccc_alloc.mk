@@ -35,7 +35,15 @@ MAX_ROUTING_LAYER = M5
 
 # global placement
 PLACE_DENSITY = 0.70
-6_global_settings = PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER PORT_REGISTER_SKIP
+6_global_settings = PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER PORT_REGISTER_SKIP KEEPOUT_UNITS KEEPOUT_WIDTH
+6_global_files = flow/keepouts.tcl
+
+# The channels between the outer and inner bank columns carry the outer
+# banks' memory pins, whose wires leave through the break in the inner column
+# or under it. Cells of other units placed there add wires that must cross
+# the inner column too, so global placement keeps out of the channels.
+KEEPOUT_UNITS = u_ptrcache.g_bank[0] u_ptrcache.g_bank[3]
+KEEPOUT_WIDTH = $(BANK_CHANNEL)
 
 # scan
 SCAN_CHAINS = 8
