@@ -4,8 +4,9 @@
 # window of the same size at the fast corner; a register that global
 # placement pulls 50 to 90 um towards its other loads leaves neither. Each
 # register that a port drives alone (an input port whose only load is a
-# register's D pin), or that drives an output port alone (directly or through
-# one inverter or buffer), is packed into the rows nearest its pin, in the
+# register's D pin, or on a level that asks for it, one buffer before that
+# pin), or that drives an output port alone (directly or through one
+# inverter or buffer), is packed into the rows nearest its pin, in the
 # order of the pins along the edge, and held there while global placement
 # runs again around it. Detailed placement then legalizes it with the rest.
 # A register of an input port takes room times its width in the packed rows.
@@ -23,7 +24,7 @@ proc port_register_is_flop {inst} {
 }
 
 # the cells to move for one port: a register, or an inverter and its register
-proc port_register_cells {bterm} {
+proc port_register_cells {bterm through} {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
     return {}
@@ -37,6 +38,26 @@ proc port_register_cells {bterm} {
     set inst [$iterm getInst]
     if {[port_register_is_flop $inst] && [[$iterm getMTerm] getName] eq "D"} {
       return [list $inst]
+    }
+    # timing-driven global placement may already have put a buffer or
+    # inverter between the pin and its register, which a level can look through
+    if {!$through || ![regexp {^(INV|BUF)} [[$inst getMaster] getName]]} {
+      return {}
+    }
+    foreach out [$inst getITerms] {
+      if {![$out isOutputSignal]} {
+        continue
+      }
+      set inner [$out getNet]
+      if {$inner eq "NULL" || [llength [$inner getITerms]] != 2} {
+        return {}
+      }
+      foreach other [$inner getITerms] {
+        set load [$other getInst]
+        if {$load ne $inst && [port_register_is_flop $load] && [[$other getMTerm] getName] eq "D"} {
+          return [list $inst $load]
+        }
+      }
     }
     return {}
   }
@@ -101,7 +122,7 @@ proc port_register_room {a b y height taps_name} {
   }
 }
 
-proc place_port_registers {skip_ports room} {
+proc place_port_registers {skip_ports room through} {
   set block [ord::get_db_block]
   set micron [$block getDbUnitsPerMicron]
   set core [$block getCoreArea]
@@ -137,7 +158,7 @@ proc place_port_registers {skip_ports room} {
     if {$skip} {
       continue
     }
-    set cells [port_register_cells $bterm]
+    set cells [port_register_cells $bterm $through]
     if {$cells eq ""} {
       continue
     }
