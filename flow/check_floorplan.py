@@ -46,7 +46,7 @@ LEVEL_RULES = {
 
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 BUFFERS = re.compile(r"^(BUF|HB)\w*_ASAP7")
-INVERTERS = re.compile(r"^INV\w*_ASAP7")
+INVERTERS = re.compile(r"^(CK)?INV\w*_ASAP7")
 FILL = re.compile(r"^(FILLER|DECAP)\w*_ASAP7")
 
 
