@@ -31,7 +31,7 @@ LANE = {
 }
 
 DATA = ["mem0_wr_data", "mem1_wr_data", "mem0_r_data", "mem1_r_data"]
-STACK_WORDS = [64 * word + bit for macro in range(4) for word in (macro, macro + 4) for bit in range(64)]
+DATA_ORDER = [64 * word + bit for bit in range(64) for macro in range(4) for word in (macro, macro + 4)]
 ALLOC = {
     "west": {"layers": ["M4"], "groups": [
         ["lane0_*"], ["lane1_*"],
@@ -40,13 +40,15 @@ ALLOC = {
         ["lane3_*"], ["lane2_*"],
     ]},
     # Both ports' data side by side, bit by bit, since the free stacks' line
-    # and spill registers take bit i of either port, and each 64-bit word
-    # under the stack macro that holds it.
+    # and spill registers take bit i of either port. Bit i of the eight 64-bit
+    # words stand together too, because the pointer table spreads its entry
+    # into every word and picks it out of any word, and across the whole edge
+    # those 256 nets crowded the south band.
     "south": {"layers": ["M5", "M3"], "middle": "clk", "before": [
         ["mem0_*"], ["cfg_*", "drain", "idle", "drained"],
-        {"zip": DATA, "order": STACK_WORDS[:256]},
+        {"zip": DATA, "order": DATA_ORDER[:256]},
     ], "after": [
-        {"zip": DATA, "order": STACK_WORDS[256:]},
+        {"zip": DATA, "order": DATA_ORDER[256:]},
         ["rst_n", "scan_*", "err_*"], ["mem1_*"],
     ]},
 }
