@@ -1395,24 +1395,30 @@ row of two pairs along the north edge between the inner columns. The lane
 channels enter on the west edge (lanes 0 and 1) and the east edge (lanes 2
 and 3), below the columns. The south edge carries ``mem0``'s control to the
 west, ``mem1``'s to the east and ``clk`` at the middle, and between them the
-data of both ports bit by bit: for each bit, ``mem0_wr_data``,
-``mem1_wr_data``, ``mem0_r_data`` and ``mem1_r_data`` side by side, since the
-stacks' line and spill registers take that bit of either port, and the
-64-bit words in the order of the stack macro that holds them (words 0 and 4
-under macro 0, then 1 and 5, 2 and 6, 3 and 7). At commit 4fa4e33 a
-global-route probe of the placed allocator counts 18,104 horizontal and
-4,320 vertical tracks over the router's adjusted capacity, against 76,557
-and 11,644 with the first floorplan (runs/ record Allocator congestion). It
-does not route yet.
+data of both ports bit by bit. For each bit, ``mem0_wr_data``,
+``mem1_wr_data``, ``mem0_r_data`` and ``mem1_r_data`` stand side by side,
+since the stacks' line and spill registers take that bit of either port.
+Bit i of the eight 64-bit words stand together too, in the order of the
+stack macros that hold them (words 0, 4, 1, 5, 2, 6, 3 and 7), because the
+pointer table writes its entry into every word of a beat and picks it out
+of any one. Bits 0 to 31 lie west of ``clk`` and bits 32 to 63 east of it.
+At commit 745ac4d a global-route probe of the placed allocator counts 8,471
+horizontal and 3,708 vertical tracks over the router's adjusted capacity,
+with no gcell edge short of free tracks, against 76,557 and 11,644 with the
+first floorplan. It does not route yet, since more nets must pass the feet
+and breaks of the inner columns than they have tracks (runs/ record
+Allocator congestion).
 
 Keep-outs, grid and scan
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Rows stop 4 um short of a macro's sides and 2 um short of its ends, which
-keeps cells off its pins. Partitions route on M2 to M5 and keep power on M1,
-M2 and M5, with M5 straps running over the memories and joined to their M4
-supply pins. The allocator's straps stand 5.4 um apart. The lane's stand
-4.32 um apart at an offset of 0.7 um, so that every row that stops beside a
+keeps cells off its pins. In the allocator, global placement keeps out of
+the channels between the outer and inner bank columns, which carry the
+outer memories' wires to the break in the inner column and under its foot.
+Partitions route on M2 to M5 and keep power on M1, M2 and M5, with M5
+straps running over the memories and joined to their M4 supply pins. The
+allocator's straps stand 5.4 um apart. The lane's stand 4.32 um apart at an offset of 0.7 um, so that every row that stops beside a
 memory ends within 3.2 um of a strap of each supply. At 5.4 um such a row
 could end 5.3 um past its last strap, fed from one side, and its static drop
 reached 1.07% against the limit of 1%. The top routes on M2 to M7; its rows are joined by

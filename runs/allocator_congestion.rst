@@ -295,3 +295,151 @@ Not checked: detailed routing, since the probe stays short of the lane's
 routable level; equivalence, coverage and gate simulation of the new bank
 and lookup-queue logic; the top's view of the allocator, which was not
 rebuilt.
+
+Channels and data pins
+----------------------
+
+At commit 4fa4e33 the channels between the outer and inner bank columns
+(x = 9.4 to 23.4 um and 146.3 to 160.3 um) held cells of other units, and
+their nets crossed the inner columns, which leave no horizontal track. The
+first idea was to fence each bank's logic into the channel that its
+memories' pins face. The netlist is flat, so only registers and memories
+carry a bank's name. Every other cell was given the bank of all the named
+cells and ports that its nets reach, ring by ring, which gave 2,787 to 3,451
+cells (487 to 564 um2) a bank. Each such group, however, has 1,408 to 1,785
+nets to the rest of the allocator, against 373 to 454 at its memories'
+pins. Fenced into the channels, those nets crossed the inner columns and
+ran the length of the channels, the overflow more than tripled and the
+banks' own paths lost up to 327 ps. A fence of only the cells within two
+rings of the outer banks' memories (1,197 and 1,121 cells) still had more
+nets to the rest (460 and 611) than the memory pins, and was worse too.
+
+The outer channels therefore stay empty in global placement, by a soft
+placement blockage over each. The outer banks' logic is placed in the
+middle with the rest, and the channels carry the outer memories' wires to
+the break in the inner column and under its foot. The short edges fell
+from 674 to 20. The blockage is made by ``flow/keepouts.tcl``, which the
+global placement script sources only where a level names the units beside
+whose memories a channel is kept (``KEEPOUT_UNITS``, with
+``KEEPOUT_WIDTH``). Only the allocator sets them, and the lane's global
+placement, run again with the changed scripts, gave the same layout.
+
+The packing of port registers looks through one buffer before an input's
+register where a level sets ``PORT_REGISTER_THROUGH``, which only the
+allocator does. On top of the blockages it packed 3,835 cells (3,554 at
+commit 4fa4e33), and took 4,000 horizontal and 1,500 vertical tracks off
+the overflow.
+
+The overflow of that placement, shared out as before, fell on the banks'
+memory pins (4,500 tracks, at the break and foot of each inner column) and,
+in the south band, on the memory ports' write and read data registers
+(3,600). There, each of the 128 bits of the pointer table's two write
+entries drove one AND-OR gate in each of the eight words, from x = 38 to
+137 um, and the table's read pick gathered each bit from eight words as far
+apart. The table's format puts an entry in any word of its beat, so this was
+cut in the pin order rather than in the RTL. Bit i of the eight words now
+stand side by side (words 0, 4, 1, 5, 2, 6, 3, 7, in the order of the stack
+macros), bits 0 to 31 west of ``clk`` and 32 to 63 east of it. The stacks'
+paths to their macros now fan out along the edge instead, but they run
+through the open middle rather than the band. No RTL change was made.
+
+Each probe placed the allocator and ran the same global-route probe, as in
+the section above. Crowded is the share of the die that the router finds
+beyond what detailed routing can fill.
+
+==========================================  ========  ==========  ========  ======  =======  ========
+change, cumulative unless marked            commit    horizontal  vertical  short   crowded  WNS (ps)
+==========================================  ========  ==========  ========  ======  =======  ========
+none                                        4fa4e33   18,104      4,320     674     30%      -15.67
+each bank fenced, not kept                  (tree)    72,130      21,653    21,678  53%      -327.16
+soft blockages in the outer channels        d7a6fa6   17,695      8,698     20      44%      -0.10
+packing through one buffer                  db077a4   13,685      7,179     16      43%      -6.92
+two rings of outer banks fenced, not kept   (tree)    29,282      10,302    4,622   43%      -207.75
+bit i of the eight words side by side       745ac4d   8,471       3,708     0       37%      -22.15
+==========================================  ========  ==========  ========  ======  =======  ========
+
+The whole-bank fences held each bank's cells, found as above, in a 14 um
+strip on its memories' side. The two-ring fences held the outer banks'
+cells within two rings of their memories in the outer channels, with no
+blockage.
+
+The placed TNS at commit 745ac4d is -308.0 ps. Its worst paths run from way
+2 of bank 0, in the west column, through the hit compare to the read
+address register of ``m0`` (``mem0_ar_addr``, 14 cells) and to
+``found_class``.
+
+Two other forms failed before the probe. A partial blockage, which lets
+cells fill 40% of the channels, stopped detailed placement, whose check
+counts the fixed tap cells under a blockage that is not soft. A column break
+of 10.8 um left the lane pins 13.2 um of the west edge, as before.
+
+The floorplan check reported scan chain 6 broken after 883 flops at the
+first placement with the new pins. Repair had put a clock inverter
+(``CKINVDCx20``) after the bank's ``write_row[5]``, which also feeds the
+next flop's scan input, and the check followed plain inverters only. It now
+follows clock inverters too, and the chains pass (8 chains of 2,240 to
+2,246 flops).
+
+Routing at commit 745ac4d
+-------------------------
+
+With no short edge left and the placed WNS near -20 ps, the allocator was
+routed (``make gds-ccc_alloc THREADS=4``). The clock stage ended at -40.44 ps
+setup (TNS -1,494.4 ps) and -38.40 ps hold at SS, with 457 hold buffers and
+about 1,600 input-port endpoints still short of hold, whose registers see
+the clock up to 68 ps after the mean arrival and whose rows were full.
+
+Global routing then stopped on congestion: 40% of the die crowded, up to
+143% near (136.8, 34.2) um, and two gcell edges without a free track. The
+router counted 2,901 nets that must cross the sides of the area between the
+inner columns (x = 23.9 to 138.5 um) against 2,572 tracks. Only the break of
+each inner column and the band under its foot let a net cross it, and those
+nets are the outer banks' memory wires, the lane ports and the cells placed
+under the columns.
+
+A second run, not kept, left detailed routing 20% of each layer instead of
+25% (``ROUTE_ADJUSTMENT`` 0.20). Global routing then passed, and after its
+repairs three edges were short again. Its setup slack was -212.81 ps (TNS
+-6,706 ps), from one long net on the paths from ``u_quarantine.reading``
+to every bank's ``compare_op`` (an ``OA22x2`` driving 41.6 fF), and hold
+-49.20 ps at SS. Detailed routing went from 62,530 violations after its
+first pass to 4,825 when it stopped, and the extraction then refused the
+layout for 1,258 opens and touching nets.
+
+Most of the violations were end-of-line keep-out and spacing faults on M4
+and M2 (2,893), shorts on M2 and M4 (759) and cut spacing on V3 and V4
+(378). The router's report places them as follows.
+
+=====================================  =====================  ==========
+place                                  x, y (um)              violations
+=====================================  =====================  ==========
+foot of the east inner column          120 to 160, below 40   2,682
+foot of the west inner column          20 to 40, below 40     1,096
+break of the west inner column         20 to 40, 100 to 120   589
+elsewhere                                                     458
+=====================================  =====================  ==========
+
+The violations lie where the global router found the crossing short, so the
+column floorplan, not the router's settings, sets the limit. As a probe only,
+placing and probing with M6 as a routing layer (``MAX_ROUTING_LAYER=M6``),
+which runs east and west over the memories, left 89 horizontal and 71
+vertical tracks over capacity with every edge holding free tracks, and a
+placed WNS of +9.01 ps. Partitions keep M6 and M7 for the top's wires and
+H-tree, so that is a change of the layer budget between the levels.
+
+The same placement was routed as a trial, not kept. Global routing passed
+with 880 tracks over capacity and every edge holding free tracks, at
+-45.55 ps setup (TNS -1,770 ps) and -39.40 ps hold. Detailed routing went
+from 32,357 violations after its first pass to 3,545, and stopped there
+because it judged that the layout would not close. Most were spacing and
+end-of-line faults on M4 (2,851), along the pin faces of bank 0's column
+(x = 0 to 20 um, 1,915) and bank 2's (x = 120 to 140 um, 1,262), and the
+extraction refused the layout for 285 faults. Why the pins of those two
+columns and not the other two were hard to reach was not found.
+
+Hold is short at every stage of these runs (-36 to -49 ps). The
+input-port registers whose clock comes late need hold cells beside them,
+and the allocator's packing leaves no room for them (the lane keeps twice
+a register's width for each). Not checked: the bench and equivalence, since
+no RTL changed; the top's view of the allocator, whose south pins are now
+in another order; a noise check of the interleaved pins' probe.
