@@ -1,5 +1,3 @@
-# Soft placement blockages beside macro columns.
-
 # strip of the given width beside the macros of one unit, on their pins' side
 proc keepout_box {macros width} {
   set xmin 1e18
