@@ -1,10 +1,16 @@
 source $::env(FLOW_DIR)/open.tcl
 source $::env(FLOW_DIR)/port_registers.tcl
 
+# channels beside some macro columns kept for their pins' wires, where a level names them
+if {$::env(KEEPOUT_UNITS) ne ""} {
+  source $::env(FLOW_DIR)/keepouts.tcl
+  keep_out_beside $::env(KEEPOUT_UNITS) $::env(KEEPOUT_WIDTH)
+}
+
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 
 # port registers beside their pins, and the rest placed again around them
-set moved [place_port_registers $::env(PORT_REGISTER_SKIP) $::env(PORT_REGISTER_ROOM)]
+set moved [place_port_registers $::env(PORT_REGISTER_SKIP) $::env(PORT_REGISTER_ROOM) $::env(PORT_REGISTER_THROUGH)]
 puts "port registers: $moved cells beside their pins"
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 release_port_registers

@@ -171,3 +171,275 @@ are selected out of and spread into the 512-bit beats across the whole
 edge. Not checked: mutants and coverage of the four-line RTL (CI runs
 them), and the probes' effect on the top, whose view of the allocator's pins
 changes.
+
+Way selects of the pointer cache
+--------------------------------
+
+Half-perimeter wire of the placed nets, shared out to the units whose
+registers and cells each net joins, put the pointer cache's banks first at
+the placement of commit 60a5f8b: 247,000 um of 944,000, against 124,000 um
+for the memory ports and 133,000 um for the free stacks' class units. The
+1,260 nets at the sixteen macros' pins averaged 82 um, because each bank's
+compare logic stood near the middle, with most registers of banks 0 and 1
+at x = 83 to 122 um against their macros at x = 1 to 32 um. Every bit of
+read data passed a bypass mux in its way and fed three four-way selects
+(the hit, the victim way and the drain walk's dirty way), and 319 of those
+nets ran more than 50 um east or west, across the inner columns, where the
+horizontal overflow was highest.
+
+The victim and drain entries are never needed together, since a drain step
+installs nothing, so commit dfa7599 takes them through one select. The two
+bypass registers now feed the selects directly, so only the tag, type and
+flags of each way pass a bypass mux, and an answer's ERROR and TYPE checks are
+formed in each way ahead of the hit select. A first form with a single
+select for all three entries gave about the same overflow, but its select
+waited for the hit, and the placed worst slack fell to -46.02 ps on
+``found_status`` and -41.71 ps on ``mem0_ar_addr``.
+
+A second change, not kept, moved every table read to ``m0`` and every
+victim write to ``m1``, so that one 64-bit entry is selected out of one read
+beat and spread into one write beat. The horizontal overflow at the
+south-west corner (x = 20 to 50 um, y below 40 um) rose from 2,400 to
+10,300 tracks, most likely because the single read pick, which gathers the
+queue pairs of all sixteen miss entries, was placed beside ``m0``'s
+control there.
+
+Each probe placed the allocator (``make place-ccc_alloc THREADS=4``) and ran
+global routing on the placed database with congestion allowed, as before.
+Overflows are tracks over the router's adjusted capacity, short the gcell
+edges with no free track, crowded the share of the die that the router finds
+beyond what detailed routing can fill, and WNS the placed worst slack at SS.
+
+====================================  ========  ==========  ========  =====  =======  ========
+change                                commit    horizontal  vertical  short  crowded  WNS (ps)
+====================================  ========  ==========  ========  =====  =======  ========
+none                                  60a5f8b   24,820      5,654     7,205  39%      +8.12
+one select for all, not kept          (tree)    14,159      4,960     1,660  31%      -46.02
+hit select, one for victim, drain     dfa7599   15,144      3,483     1,838  27%      -21.13
+the same, select loop reversed        (tree)    16,799      4,329     806    31%      -55.31
+table by port kind, not kept          (tree)    26,108      7,041     5,287  28%      +6.90
+stacks on ``m0`` alone, not kept      (tree)    21,653      8,220     1,179  38%      -25.60
+clock gates, not kept                 (tree)    20,436      7,046     1,790  33%      -33.20
+lookup spare without the port valid   4fa4e33   18,104      4,320     674    30%      -15.67
+====================================  ========  ==========  ========  =====  =======  ========
+
+For commit dfa7599 the router finds 27% of the die asking for more than
+detailed routing can fill, up to 204% near (25.1, 132.2) um, with 1,838
+gcell edges short of free tracks, against 39%, up to 212%, and 7,205 edges
+before.
+
+The fourth row is a check of the noise: the hit select's loop runs from
+the last way down, which changes the netlist and not the function. It moved
+the overflow by 2,500 tracks and halved the short edges, so differences
+below about 3,000 tracks are not read as effects. The same content places
+and probes identically.
+
+The worst placed paths of commit dfa7599 were the lane inputs into the
+lookup queues (``lane0_lookup_valid`` to ``spare_qp``, 7 cells), at -55 ps in
+the noise check. The spare register's enable waited for the port's valid,
+which arrives 625 ps into the cycle and then fanned out to 32 enable muxes.
+Commit 4fa4e33 loads the spare whenever it holds nothing that must stay,
+whether or not a lookup arrives, so the valid steers no enable. The lookup
+inputs then came out at +0.19 ps and above, and the placed TNS went from
+-507.6 to -38.8 ps. What is left is the class units' window count, an
+adder chain of 21 cells (``complete_class`` to ``window_count``, -15.67 ps).
+
+The bench passed on every kept change with unchanged figures (``signoff run
+signoff/ccc_alloc.toml --only design,bench`` at commits 66668d4 and
+4fa4e33: lane rate 96.8%, slow lane rate 81.6%, port rate 100%, fill hit 9
+edges), and so did the unit benches of the allocator and the free stacks.
+Synthesis gives 83,649 cells (19,046 um2) at commit dfa7599 and 84,049
+(19,037 um2) at 4fa4e33, against 82,476 (18,887 um2) before.
+
+The overflow of commit dfa7599, shared out to the nets that the router
+names at each crowded gcell edge, falls on the class units (3,800 tracks),
+the memory ports (3,400), the banks (3,300) and the lanes' update queues
+(2,700). Two places hold most of it. The south band below the inner columns
+(x = 110 to 160 um, y below 45 um) carries 6,300, from the class units'
+head entries, the memory ports' write registers and the update port
+registers of lanes 2 and 3. The inner columns (x = 20 to 30 and 130 to
+150 um) carry about 5,000 horizontal tracks. The placer fills the channels
+between the outer and inner columns with cells of other units, such as the
+update queue of lane 1 at x = 18 um, whose nets then cross an inner column.
+Keeping those channels for the outer banks' own logic is a placement step
+and was not tried here. At commit 4fa4e33 the same units lead, and the
+crowded corner of the south band is the south-west one (x = 20 to 50 um,
+8,500 tracks).
+
+Two more changes were probed and not kept. Moving every stack read and
+write to ``m0`` removed the port choice of the line registers and half of
+the spill register's loads, but the middle of the south band (x = 50 to
+110 um) then filled, and the overflow rose to 29,873 tracks. Clock gates on
+the line, spill, update-queue and quarantine registers, through the
+project's clock-gate wrapper with its test enable on ``scan_en``, removed
+8,054 cells (75,595) and 3.4% of the area, but the outline shrank with the
+area and the overflow rose to 27,482 tracks. The bench could not run on that
+form, since the allocator's design sources do not yet list the clock gate
+cell's model. The clock gating that the requirements ask for therefore
+still waits.
+
+The placement also leaves some port registers far from their pins. The
+packing beside the pins takes an input port whose only load is a register,
+but the first timing-driven global placement has by then put a buffer
+between some pins and their registers, so those are skipped: at commit
+4fa4e33 3,554 cells were packed, and the update port registers of lanes 0
+and 1 stood at x = 90 to 120 um, about 100 um from their pins on the west
+edge. Looking through one buffer, as the packing already does for outputs,
+packed 4,034 cells and gave a placed WNS of -4.97 ps (TNS -4.97 ps), with
+19,733 horizontal and 4,445 vertical tracks over capacity and 1,790 short
+edges, which is within the noise. The packing is shared by every level, so
+that change was left out of this branch, to be made and checked on all
+three levels at once.
+
+Not checked: detailed routing, since the probe stays short of the lane's
+routable level; equivalence, coverage and gate simulation of the new bank
+and lookup-queue logic; the top's view of the allocator, which was not
+rebuilt.
+
+Channels and data pins
+----------------------
+
+At commit 4fa4e33 the channels between the outer and inner bank columns
+(x = 9.4 to 23.4 um and 146.3 to 160.3 um) held cells of other units, and
+their nets crossed the inner columns, which leave no horizontal track. The
+first idea was to fence each bank's logic into the channel that its
+memories' pins face. The netlist is flat, so only registers and memories
+carry a bank's name. Every other cell was given the bank of all the named
+cells and ports that its nets reach, ring by ring, which gave 2,787 to 3,451
+cells (487 to 564 um2) a bank. Each such group, however, has 1,408 to 1,785
+nets to the rest of the allocator, against 373 to 454 at its memories'
+pins. Fenced into the channels, those nets crossed the inner columns and
+ran the length of the channels, the overflow more than tripled and the
+banks' own paths lost up to 327 ps. A fence of only the cells within two
+rings of the outer banks' memories (1,197 and 1,121 cells) still had more
+nets to the rest (460 and 611) than the memory pins, and was worse too.
+
+The outer channels therefore stay empty in global placement, by a soft
+placement blockage over each. The outer banks' logic is placed in the
+middle with the rest, and the channels carry the outer memories' wires to
+the break in the inner column and under its foot. The short edges fell
+from 674 to 20. The blockage is made by ``flow/keepouts.tcl``, which the
+global placement script sources only where a level names the units beside
+whose memories a channel is kept (``KEEPOUT_UNITS``, with
+``KEEPOUT_WIDTH``). Only the allocator sets them, and the lane's global
+placement, run again with the changed scripts, gave the same layout.
+
+The packing of port registers looks through one buffer before an input's
+register where a level sets ``PORT_REGISTER_THROUGH``, which only the
+allocator does. On top of the blockages it packed 3,835 cells (3,554 at
+commit 4fa4e33), and took 4,000 horizontal and 1,500 vertical tracks off
+the overflow.
+
+The overflow of that placement, shared out as before, fell on the banks'
+memory pins (4,500 tracks, at the break and foot of each inner column) and,
+in the south band, on the memory ports' write and read data registers
+(3,600). There, each of the 128 bits of the pointer table's two write
+entries drove one AND-OR gate in each of the eight words, from x = 38 to
+137 um, and the table's read pick gathered each bit from eight words as far
+apart. The table's format puts an entry in any word of its beat, so this was
+cut in the pin order rather than in the RTL. Bit i of the eight words now
+stand side by side (words 0, 4, 1, 5, 2, 6, 3, 7, in the order of the stack
+macros), bits 0 to 31 west of ``clk`` and 32 to 63 east of it. The stacks'
+paths to their macros now fan out along the edge instead, but they run
+through the open middle rather than the band. No RTL change was made.
+
+Each probe placed the allocator and ran the same global-route probe, as in
+the section above. Crowded is the share of the die that the router finds
+beyond what detailed routing can fill.
+
+==========================================  ========  ==========  ========  ======  =======  ========
+change, cumulative unless marked            commit    horizontal  vertical  short   crowded  WNS (ps)
+==========================================  ========  ==========  ========  ======  =======  ========
+none                                        4fa4e33   18,104      4,320     674     30%      -15.67
+each bank fenced, not kept                  (tree)    72,130      21,653    21,678  53%      -327.16
+soft blockages in the outer channels        d7a6fa6   17,695      8,698     20      44%      -0.10
+packing through one buffer                  db077a4   13,685      7,179     16      43%      -6.92
+two rings of outer banks fenced, not kept   (tree)    29,282      10,302    4,622   43%      -207.75
+bit i of the eight words side by side       745ac4d   8,471       3,708     0       37%      -22.15
+==========================================  ========  ==========  ========  ======  =======  ========
+
+The whole-bank fences held each bank's cells, found as above, in a 14 um
+strip on its memories' side. The two-ring fences held the outer banks'
+cells within two rings of their memories in the outer channels, with no
+blockage.
+
+The placed TNS at commit 745ac4d is -308.0 ps. Its worst paths run from way
+2 of bank 0, in the west column, through the hit compare to the read
+address register of ``m0`` (``mem0_ar_addr``, 14 cells) and to
+``found_class``.
+
+Two other forms failed before the probe. A partial blockage, which lets
+cells fill 40% of the channels, stopped detailed placement, whose check
+counts the fixed tap cells under a blockage that is not soft. A column break
+of 10.8 um left the lane pins 13.2 um of the west edge, as before.
+
+The floorplan check reported scan chain 6 broken after 883 flops at the
+first placement with the new pins. Repair had put a clock inverter
+(``CKINVDCx20``) after the bank's ``write_row[5]``, which also feeds the
+next flop's scan input, and the check followed plain inverters only. It now
+follows clock inverters too, and the chains pass (8 chains of 2,240 to
+2,246 flops).
+
+Routing at commit 745ac4d
+-------------------------
+
+With no short edge left and the placed WNS near -20 ps, the allocator was
+routed (``make gds-ccc_alloc THREADS=4``). The clock stage ended at -40.44 ps
+setup (TNS -1,494.4 ps) and -38.40 ps hold at SS, with 457 hold buffers and
+about 1,600 input-port endpoints still short of hold, whose registers see
+the clock up to 68 ps after the mean arrival and whose rows were full.
+
+Global routing then stopped on congestion: 40% of the die crowded, up to
+143% near (136.8, 34.2) um, and two gcell edges without a free track. The
+router counted 2,901 nets that must cross the sides of the area between the
+inner columns (x = 23.9 to 138.5 um) against 2,572 tracks. Only the break of
+each inner column and the band under its foot let a net cross it, and those
+nets are the outer banks' memory wires, the lane ports and the cells placed
+under the columns.
+
+A second run, not kept, left detailed routing 20% of each layer instead of
+25% (``ROUTE_ADJUSTMENT`` 0.20). Global routing then passed, and after its
+repairs three edges were short again. Its setup slack was -212.81 ps (TNS
+-6,706 ps), from one long net on the paths from ``u_quarantine.reading``
+to every bank's ``compare_op`` (an ``OA22x2`` driving 41.6 fF), and hold
+-49.20 ps at SS. Detailed routing went from 62,530 violations after its
+first pass to 4,825 when it stopped, and the extraction then refused the
+layout for 1,258 opens and touching nets.
+
+Most of the violations were end-of-line keep-out and spacing faults on M4
+and M2 (2,893), shorts on M2 and M4 (759) and cut spacing on V3 and V4
+(378). The router's report places them as follows.
+
+=====================================  =====================  ==========
+place                                  x, y (um)              violations
+=====================================  =====================  ==========
+foot of the east inner column          120 to 160, below 40   2,682
+foot of the west inner column          20 to 40, below 40     1,096
+break of the west inner column         20 to 40, 100 to 120   589
+elsewhere                                                     458
+=====================================  =====================  ==========
+
+The violations lie where the global router found the crossing short, so the
+column floorplan, not the router's settings, sets the limit. As a probe only,
+placing and probing with M6 as a routing layer (``MAX_ROUTING_LAYER=M6``),
+which runs east and west over the memories, left 89 horizontal and 71
+vertical tracks over capacity with every edge holding free tracks, and a
+placed WNS of +9.01 ps. Partitions keep M6 and M7 for the top's wires and
+H-tree, so that is a change of the layer budget between the levels.
+
+The same placement was routed as a trial, not kept. Global routing passed
+with 880 tracks over capacity and every edge holding free tracks, at
+-45.55 ps setup (TNS -1,770 ps) and -39.40 ps hold. Detailed routing went
+from 32,357 violations after its first pass to 3,545, and stopped there
+because it judged that the layout would not close. Most were spacing and
+end-of-line faults on M4 (2,851), along the pin faces of bank 0's column
+(x = 0 to 20 um, 1,915) and bank 2's (x = 120 to 140 um, 1,262), and the
+extraction refused the layout for 285 faults. Why the pins of those two
+columns and not the other two were hard to reach was not found.
+
+Hold is short at every stage of these runs (-36 to -49 ps). The
+input-port registers whose clock comes late need hold cells beside them,
+and the allocator's packing leaves no room for them (the lane keeps twice
+a register's width for each). Not checked: the bench and equivalence, since
+no RTL changed; the top's view of the allocator, whose south pins are now
+in another order; a noise check of the interleaved pins' probe.
