@@ -5,15 +5,15 @@ ccc_lane,bench_lane_rate_pct,96.8
 ccc_lane,bench_lane_rate_slow_pct,81.6
 ccc_lane,bench_migration_rate_pct,101.7
 ccc_lane,bench_port_rate_pct,100
-ccc_lane,cell_area_um2,13164.3
+ccc_lane,cell_area_um2,13214.2
 ccc_lane,core_area_um2,30490.6
 ccc_lane,die_area_um2,31250.2
-ccc_lane,excepted_endpoints,0
-ccc_lane,exceptions,1
-ccc_lane,hold_slack_ns,-0.016795
+ccc_lane,excepted_endpoints,8
+ccc_lane,exceptions,2
+ccc_lane,hold_slack_ns,0.002995
 ccc_lane,period_ns,0.8333
-ccc_lane,power_mw,111.045
-ccc_lane,setup_slack_ns,-0.003293
-ccc_lane,synth_cells,59087
-ccc_lane,timed_endpoints,112297
-ccc_lane,wire_length_um,835925
+ccc_lane,power_mw,111.164
+ccc_lane,setup_slack_ns,0.00136
+ccc_lane,synth_cells,59123
+ccc_lane,timed_endpoints,112289
+ccc_lane,wire_length_um,830381
