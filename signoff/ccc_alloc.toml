@@ -26,7 +26,7 @@ sdc = ["constraints/ccc_alloc.shift.sdc"]
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
-input_ns = [0.0, 0.625]
+input_ns = [0.0, 0.575]
 output_ns = [0.0, 0.625]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0

@@ -8,7 +8,7 @@ import sys
 
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*|\d*'[sS]?[bBoOdDhH][0-9a-fA-FxXzZ_?]+|\d+|\S")
 BUFFERS = ("BUF", "HB")
-INVERTERS = ("INV",)
+INVERTERS = ("INV", "CKINV")
 SCAN_FLOPS = ("SDFH", "SDFL")
 SEQUENTIAL = ("DFF", "SDF", "DHL", "DLL")
 PATTERN_BITS = 128
