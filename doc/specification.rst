@@ -1363,6 +1363,22 @@ first plan a ratio of 4.5 gave a core height of 181.44 um (672 rows). The
 figures are those of the first synthesis, and the outline is fixed again at
 RTL freeze.
 
+The south band later grew to 56.16 um, so at that core height the die is
+913.7 x 244.1 um, 3.7:1. Derived again from the cell areas of commits
+2eeb933 (lane) and 745ac4d (allocator), a partition's core is its macro
+area plus its estimated placed cell area over the target: 30,446 um2 for a
+lane (8,097 um2 of macros, 12,739 um2 of cells at 57%) and 30,336 um2 for
+the allocator (7,303 um2, 14,511 um2 at 63%), 152,120 um2 in all. With a
+core height h in um, the die is 75.6 + 152,120/h wide (two ends and four
+channels of 10.8 um, and 2.16 um of margins for each partition) and
+h + 62.4 high (the south band, the north band of 4.05 um and the margins).
+A ratio of 4.5 then asks for h = 162.5 um, or 162.54 um on the pairs of
+rows, which gives partition outlines of 189.5 x 164.7 um (lane) and
+188.8 x 164.7 um (allocator) and a die of 1,011.6 x 224.9 um
+(0.228 mm2). That outline is not applied yet: the allocator's RTL and
+floorplan still change, and at 162.54 um its bank columns leave about
+20 um below them for the 149 pins of each pair of lane channels.
+
 South band
 ~~~~~~~~~~
 
