@@ -59,6 +59,14 @@ top clock stage      b3469c0  ccc_top    clock tree          +3.42    \-       +
 top route, hold 5    b3469c0  ccc_top    GDS                 -250.38  -74217   -35.0  6,174     53     168,147      Routing of the top
 top route            ca29824  ccc_top    GDS                 -116.67  -4225    +7.3   4,594     53     168,671      Routing of the top
 top sign-off slack   ca29824  ccc_top    sign-off            -137.1   \-       -67.8  \-        \-     \-           Routing of the top
+lane route, 575 ps   (tree)   ccc_lane   global route        \-       \-       \-     5,573     \-     \-           Lane routing
+lane route, row 18   (tree)   ccc_lane   detailed routing    -32.70   -241.8   +2.9   9,565     72     \-           Lane routing
+lane route, 0.60     (tree)   ccc_lane   detailed routing    -144.22  \-       +4.9   4,853     16     \-           Lane routing
+lane route, site     (tree)   ccc_lane   detailed routing    -86.51   \-       -4.2   6,327     5      \-           Lane routing
+lane route           2eeb933  ccc_lane   GDS                 -0.82    -1.86    +4.81  5,098     0      21,411       Lane routing
+lane sign-off        2eeb933  ccc_lane   sign-off            -0.08    \-       +3.0   \-        \-     \-           Lane routing
+lane ECO             ae0a37d  ccc_lane   GDS                 +0.11    0        +4.81  5,098     0      21,411       Lane routing
+lane sign-off        de5f9a5  ccc_lane   sign-off            +1.4     \-       +3.0   \-        \-     \-           Lane routing
 ===================  =======  =========  ==================  =======  =======  =====  ========  =====  ===========  =========================
 
 A commit of "(tree)" is a working tree ahead of the commits named in its
@@ -67,8 +75,9 @@ record, whose logs were not kept.
 The pictures in ``runs/pictures`` are generated: ``make picture`` draws them
 with ``flow/picture.tcl`` from each level's placed DEF, and their commit
 names the commit that was placed. ``ccc_lane_routed.png`` is drawn by
-``make routed-picture-ccc_lane`` from the lane routed at commit 3a6518a, and
+``make routed-picture-ccc_lane`` from the lane routed at commit ae0a37d, and
 ``ccc_top_routed.png`` by ``make routed-picture-ccc_top
 ABSTRACT_FROM_ccc_alloc=cts`` from the top routed at commit ca29824.
 ``runs/signoff.csv`` holds the sign-off figures that the command's record
-check compares against; ``signoff run --record`` wrote it on that lane.
+check compares against; ``signoff run --record`` wrote it on the lane at
+commit de5f9a5.

@@ -282,9 +282,21 @@ figure                         3a6518a               2eeb933               ae0a3
 =============================  ====================  ====================  ====================
 setup, flow (ps)               -12.01                -0.82                 +0.11
 hold, flow (ps)                -15.39                +4.81                 +4.81
-setup, sign-off SS (ps)        -3.3 (9)              -0.08 (1)             see below
-hold, sign-off FF (ps)         -16.8 (632)           met                   see below
+setup, sign-off SS (ps)        -3.3 (9)              -0.08 (1)             +1.4
+hold, sign-off FF (ps)         -16.8 (632)           +3.0                  +3.0
 router markers                 12                    0                     0
 hold cells                     5.28%                 5.55%                 5.55%
 global routes over capacity    4,086                 5,098                 5,098
 =============================  ====================  ====================  ====================
+
+The whole sign-off of the lane with the ECO stage, run at commit de5f9a5
+(``signoff run signoff/ccc_lane.toml -j 8 --record``, 2,594 s), gave SIGNOFF
+PASS with 27 checks passed: setup +1.4 ps and hold +3.0 ps at every mode and
+corner, IR drop 0.75% (5.23 mV), clock skew 26.9 ps, port-register skew
+17.6 ps, insertion 374.8 ps and clock slew 39.2 ps (excerpt in
+``runs/signoff/ccc_lane_de5f9a5.txt``, figures in ``runs/signoff.csv``). A run
+started at 11dd1b7 on the same layout failed only because the pending list
+still named the two slack misses that no longer occur. The figures rest on
+the memories' typical views, so their paths are estimates. Not checked
+here: the lane inside flat timing with routed neighbours, since the
+allocator does not route.
