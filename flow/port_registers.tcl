@@ -122,7 +122,7 @@ proc port_register_room {a b y height taps_name} {
   }
 }
 
-proc place_port_registers {skip_ports room through} {
+proc place_port_registers {skip_ports room through depth_rows} {
   set block [ord::get_db_block]
   set micron [$block getDbUnitsPerMicron]
   set core [$block getCoreArea]
@@ -180,7 +180,6 @@ proc place_port_registers {skip_ports room through} {
   # pack each edge: rows from the edge inward (south, north) or rows along
   # the edge filled inward from it (west, east); each cell takes the free
   # place nearest its pin, a row further in counting as its height
-  set depth_rows 40
   foreach edge {south north west east} {
     array unset cursor
     foreach port [lsort -real -index 0 $ports($edge)] {
@@ -194,11 +193,10 @@ proc place_port_registers {skip_ports room through} {
         # rows parallel to the edge, nearest first; the cursor is the row's next free x
         set best {}
         for {set r 0} {$r < $depth_rows} {incr r} {
-          set start [expr {$along - $width / 2}]
+          set start [expr {min(max($along - $width / 2, $llx), $urx - $width)}]
           if {[info exists cursor($r)] && $cursor($r) > $start} {
             set start $cursor($r)
           }
-          set start [expr {max($start, $llx)}]
           if {$start + $width > $urx} {
             continue
           }
