@@ -1420,38 +1420,39 @@ the allocator channel at the east end.
 Allocator
 ~~~~~~~~~
 
-The memories block both of a partition's horizontal layers, so the
-allocator keeps them off its middle. The sixteen ``fakeregfile_128x64`` of
-the pointer cache stand in four columns from the north edge down, one for
-each bank: banks 0 and 1 at the west edge, 14 um apart, with their pins
-facing east, and banks 2 and 3 at the east edge facing west. Each column
-breaks after its second way by 5.4 um, so that the logic of an outer bank
-reaches the middle. The four ``fakeram_256x64`` of the free stacks form one
-row of two pairs along the north edge between the inner columns. The lane
-channels enter on the west edge (lanes 0 and 1) and the east edge (lanes 2
-and 3), below the columns. The south edge carries ``mem0``'s control to the
-west, ``mem1``'s to the east and ``clk`` at the middle, and between them the
-data of both ports bit by bit. For each bit, ``mem0_wr_data``,
-``mem1_wr_data``, ``mem0_r_data`` and ``mem1_r_data`` stand side by side,
-since the stacks' line and spill registers take that bit of either port.
-Bit i of the eight 64-bit words stand together too, in the order of the
-stack macros that hold them (words 0, 4, 1, 5, 2, 6, 3 and 7), because the
-pointer table writes its entry into every word of a beat and picks it out
-of any one. Bits 0 to 31 lie west of ``clk`` and bits 32 to 63 east of it.
-At commit 745ac4d a global-route probe of the placed allocator counts 8,471
-horizontal and 3,708 vertical tracks over the router's adjusted capacity,
-with no gcell edge short of free tracks, against 76,557 and 11,644 with the
-first floorplan. It does not route yet, since more nets must pass the feet
-and breaks of the inner columns than they have tracks (runs/ record
-Allocator congestion).
+The memories block both of a partition's horizontal layers, and only M5
+runs over them, so no net of the allocator may have to cross a memory from
+east to west. The memories therefore stand in five blocks along the north
+edge, back to back one site apart: from west to east the four ways of
+bank 0, those of bank 1, the four ``fakeram_256x64`` of the free stacks,
+and the ways of banks 2 and 3. Each block is two columns of two macros
+whose pins face each other across a channel that opens to the south. A
+bank's channel is 13.3 um wide and holds the bank's own logic (address,
+write data, compare and way select), so that few of its nets leave the
+channel. The stacks' channel (13.2 um, the rest of the width) carries
+their macros' pins south to the line registers in the middle, and global
+placement keeps cells out of it, since any cell there adds nets that must
+leave the same way. The banks' blocks are 67.2 um tall and the stacks'
+84 um, so the middle and the south band stay open from edge to edge. The
+lane channels enter on the west edge (lanes 0 and 1) and the east edge
+(lanes 2 and 3), low on the edge. The south edge carries ``mem0``'s
+control to the west, ``mem1``'s to the east and ``clk`` at the middle, and
+between them the data of both ports bit by bit. For each bit,
+``mem0_wr_data``, ``mem1_wr_data``, ``mem0_r_data`` and ``mem1_r_data``
+stand side by side, since the stacks' line and spill registers take that
+bit of either port. Bit i of the eight 64-bit words stand together too, in
+the order of the stack macros that hold them (words 0, 4, 1, 5, 2, 6, 3
+and 7), because the pointer table writes its entry into every word of a
+beat and picks it out of any one. Bits 0 to 31 lie west of ``clk`` and
+bits 32 to 63 east of it. The south-edge registers are packed up to 80
+rows deep, with room beside each input register for its hold cells.
 
 Keep-outs, grid and scan
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Rows stop 4 um short of a macro's sides and 2 um short of its ends, which
 keeps cells off its pins. In the allocator, global placement keeps out of
-the channels between the outer and inner bank columns, which carry the
-outer memories' wires to the break in the inner column and under its foot.
+the free stacks' channel.
 Partitions route on M2 to M5 and keep power on M1, M2 and M5, with M5
 straps running over the memories and joined to their M4 supply pins. The
 allocator's straps stand 5.4 um apart. The lane's stand 4.32 um apart at an offset of 0.7 um, so that every row that stops beside a

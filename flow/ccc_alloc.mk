@@ -6,6 +6,10 @@ MACROS = $(ALLOC_MACROS)
 PARAMETERS =
 BLACKBOXES =
 
+# placement and routing depend on the thread count, so the allocator is
+# always built with the count of its recorded runs
+override THREADS := 6
+
 # floorplan
 include flow/strip.mk
 UTILIZATION = 0.63
@@ -14,11 +18,10 @@ MIN_CORE_WIDTH = 0
 1_floorplan_settings = CORE_HEIGHT CORE_MARGIN UTILIZATION CELL_GROWTH MIN_CORE_WIDTH
 
 # macros
-BANK_CHANNEL = 14.0
-BANK_GAP = 5.4
+BANK_CHANNEL = 13.3
 MACRO_HALO = 4.0
 MACRO_HALO_Y = 2.0
-2_macros_settings = BANK_CHANNEL BANK_GAP MACRO_HALO
+2_macros_settings = BANK_CHANNEL MACRO_HALO
 
 # tapcells
 TAP_DISTANCE = 25
@@ -36,16 +39,17 @@ MAX_ROUTING_LAYER = M5
 # global placement
 PLACE_DENSITY = 0.70
 PORT_REGISTER_THROUGH = 1
+PORT_REGISTER_ROOM = 2
+PORT_REGISTER_ROWS = 80
 6_global_settings = PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER PORT_REGISTER_SKIP PORT_REGISTER_THROUGH \
-  KEEPOUT_UNITS KEEPOUT_WIDTH
+  PORT_REGISTER_ROOM PORT_REGISTER_ROWS KEEPOUT_UNITS KEEPOUT_WIDTH
 6_global_files = flow/keepouts.tcl
 
-# The channels between the outer and inner bank columns carry the outer
-# banks' memory pins, whose wires leave through the break in the inner column
-# or under it. Cells of other units placed there add wires that must cross
-# the inner column too, so global placement keeps out of the channels.
-KEEPOUT_UNITS = u_ptrcache.g_bank[0] u_ptrcache.g_bank[3]
-KEEPOUT_WIDTH = $(BANK_CHANNEL)
+# The free stacks' channel carries their macros' pins south, and cells
+# placed in it add nets that must leave it the same way, so global placement
+# keeps out of it.
+KEEPOUT_UNITS = u_stacks.u_window
+KEEPOUT_WIDTH = 0
 
 # scan
 SCAN_CHAINS = 8

@@ -1,4 +1,6 @@
-# strip of the given width beside the macros of one unit, on their pins' side
+# strip of the given width beside the macros of one unit, on their pins' side,
+# or the whole channel between them where they stand in two columns facing
+# each other
 proc keepout_box {macros width} {
   set xmin 1e18
   set xmax -1e18
@@ -6,12 +8,16 @@ proc keepout_box {macros width} {
   set ymax -1e18
   set pin_x 0.0
   set pins 0
+  set west_edge 1e18
+  set east_edge -1e18
   foreach inst $macros {
     set box [$inst getBBox]
     set xmin [expr {min($xmin, [$box xMin])}]
     set xmax [expr {max($xmax, [$box xMax])}]
     set ymin [expr {min($ymin, [$box yMin])}]
     set ymax [expr {max($ymax, [$box yMax])}]
+    set west_edge [expr {min($west_edge, [$box xMax])}]
+    set east_edge [expr {max($east_edge, [$box xMin])}]
     foreach iterm [$inst getITerms] {
       if {[$iterm getSigType] eq "SIGNAL"} {
         set pin [$iterm getBBox]
@@ -19,6 +25,9 @@ proc keepout_box {macros width} {
         incr pins
       }
     }
+  }
+  if {$east_edge > $west_edge} {
+    return [list $west_edge $ymin $east_edge $ymax]
   }
   set span [expr {int($width * [[ord::get_db_block] getDbUnitsPerMicron])}]
   if {$pin_x / $pins > ($xmin + $xmax) / 2.0} {

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 """Macro placement of a level, by master name and instance name, from its outline."""
+import math
 import os
 import re
 import sys
@@ -92,6 +93,28 @@ def lane(placer):
     placer.pair_row(lines, line, lly + design.setting("LINE_ROW_Y"), llx, urx, "in-flight buffer")
 
 
+# The router reaches a memory's M4 pins from the first M5 track outside its
+# pin face. Where that track lies more than about 0.03 um out, the M4 stubs
+# run past the ends of the memory's own M4 supply pins and break their
+# spacing, so a column moves into its channel by whole sites until a track
+# lies within 0.016 um of the face.
+M5_OFFSET = 0.024
+M5_PITCH = 0.048
+PIN_TRACK_REACH = 0.016
+
+
+def pin_face_on_track(x, width, orient, origin):
+    x = origin + design.snap(x - origin, design.SITE_WIDTH)
+    for step in range(round(M5_PITCH * 1000) + 1):
+        moved = x + step * design.SITE_WIDTH * (1 if orient == PINS_EAST else -1)
+        face = moved + width if orient == PINS_EAST else moved
+        tracks = (face - M5_OFFSET) / M5_PITCH
+        track = math.ceil(tracks - 1e-9) if orient == PINS_EAST else math.floor(tracks + 1e-9)
+        if abs(M5_OFFSET + track * M5_PITCH - face) <= PIN_TRACK_REACH + 1e-9:
+            return moved
+    raise SystemExit(f"no site near {x:.3f} puts an M5 track at the memory's pin face")
+
+
 def alloc(placer):
     llx, lly, urx, ury = placer.core
     way = "fakeregfile_128x64"
@@ -100,25 +123,34 @@ def alloc(placer):
     stacks = placer.select(stack)
     if len(ways) != 16 or len(stacks) != 4:
         raise SystemExit(f"allocator macros: {len(ways)} pointer-cache ways, {len(stacks)} stack macros")
-    width, height = placer.sizes[way]
-    channel = design.setting("BANK_CHANNEL")
 
-    # Memories block every horizontal layer of a partition, so the pointer
-    # cache stands in columns along the west and east edges, each bank's
-    # column facing its neighbour's across a channel that holds both banks'
-    # logic, and leaves the middle and the south band open east to west.
-    # Each column breaks halfway, so that the outer bank reaches the middle.
-    gap = design.setting("BANK_GAP")
-    columns = [(llx, PINS_EAST), (llx + width + channel, PINS_EAST),
-               (urx - 2 * width - channel, PINS_WEST), (urx - width, PINS_WEST)]
-    for index, (x, orient) in enumerate(columns):
-        bank = ways[4 * index:4 * index + 4]
-        placer.column(bank[:2], way, x, ury, orient, "pointer cache")
-        placer.column(bank[2:], way, x, placer.placed[-1]["y"] - gap, orient, "pointer cache")
-
-    # free stacks along the north edge between the banks
-    inner = 2 * width + channel
-    placer.pair_row(stacks, stack, ury - placer.sizes[stack][1], llx + inner, urx - inner, "free stacks")
+    # Memories block every horizontal layer of a partition, and only M5 runs
+    # over them, so no net may cross a memory east to west. Each bank's four
+    # ways, and the four stack macros, stand as two columns of two at the
+    # north edge, facing each other across a channel that holds the unit's
+    # own logic (address, write data, compare and way select), so that only
+    # the unit's few result nets leave the channel, southward. The blocks
+    # stand back to back, and the middle and the south band stay open from
+    # edge to edge.
+    blocks = [ways[0:4], ways[4:8], stacks, ways[8:12], ways[12:16]]
+    masters = [way, way, stack, way, way]
+    widths = [placer.sizes[m][0] for m in masters]
+    pitches = [design.snap_up(w, design.SITE_WIDTH) + design.SITE_WIDTH for w in widths]
+    fixed = sum(w + p for w, p in zip(widths, pitches)) - (pitches[-1] - widths[-1])
+    bank_channel = design.setting("BANK_CHANNEL")
+    stack_channel = design.snap_down(urx - llx - fixed - 4 * bank_channel, design.SITE_WIDTH)
+    channels = [bank_channel, bank_channel, stack_channel, bank_channel, bank_channel]
+    if min(channels) < 2 * design.setting("MACRO_HALO"):
+        raise SystemExit(f"allocator: channels of {channels} um between the memory columns")
+    x = llx
+    for names, master, width, pitch, channel in zip(blocks, masters, widths, pitches, channels):
+        placer.column(names[0:2], master, pin_face_on_track(x, width, PINS_EAST, llx), ury, PINS_EAST,
+                      "memory block")
+        west = placer.placed[-1]["x"] + width + channel
+        placer.column(names[2:4], master, pin_face_on_track(west, width, PINS_WEST, llx), ury, PINS_WEST,
+                      "memory block")
+        x = placer.placed[-1]["x"] + pitch
+    print(f"allocator memory channels of {bank_channel:.3f} um in the banks, {stack_channel:.3f} um in the stacks")
 
 
 def top(plan):
