@@ -9,9 +9,11 @@ read_constraints
 read_spef $::env(OUTPUT).spef
 
 # Last setup misses, mostly inputs padded for hold at global routing: the
-# buffers of a missing path go from the regular to the low threshold, from
-# the start of the path, until it meets setup, while its endpoint keeps the
-# hold margin. Both flavours share one layout, so the wires stay as routed.
+# cells of a missing path that ECO_CELLS names go one threshold faster
+# (regular to low, low to super-low), from the start of the path, until it
+# meets setup, while its endpoint keeps the hold margin. Every flavour of a
+# cell shares one layout, so the wires stay as routed.
+set faster {R L L SL}
 set swapped {}
 foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
   set endpoint [get_property $path endpoint]
@@ -22,10 +24,10 @@ foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1
     }
     set cell [get_cells -of_objects $pin]
     set master [get_property $cell ref_name]
-    if {![regexp {^(BUF\w+)_ASAP7_75t_R$} $master -> base]} {
+    if {![regexp $::env(ECO_CELLS) $master] || ![regexp {^(\w+)_ASAP7_75t_(R|L)$} $master -> base vt]} {
       continue
     }
-    replace_cell $cell [lindex [get_lib_cells */${base}_ASAP7_75t_L] 0]
+    replace_cell $cell [lindex [get_lib_cells */${base}_ASAP7_75t_[dict get $faster $vt]] 0]
     if {[get_property $endpoint slack_min] < $::env(HOLD_MARGIN)} {
       replace_cell $cell [lindex [get_lib_cells */$master] 0]
       break
@@ -36,6 +38,6 @@ foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1
     }
   }
 }
-puts "setup ECO: [llength $swapped] buffers to the low threshold: $swapped"
+puts "setup ECO: [llength $swapped] cells one threshold faster: $swapped"
 
 source $::env(FLOW_DIR)/save.tcl

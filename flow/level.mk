@@ -95,7 +95,10 @@ SCENES = flow/open_scenes.tcl flow/reports.tcl $(SHIFT_SDC) $(PNR_HOOKS)/repair_
 11_global_route_files += $(SCENES) $(PNR_HOOKS)/clock_routing.tcl
 12_detail_route_files += $(SCENES) $(PNR_HOOKS)/routed_repair.tcl
 12_eco_files += $(SCENES)
-12_eco_settings = HOLD_MARGIN
+# cells that the ECO may move to a faster threshold
+ECO_CELLS ?= ^BUF\w+_ASAP7_75t_R$$
+export ECO_CELLS
+12_eco_settings = HOLD_MARGIN ECO_CELLS
 13_finish_files += $(SCENES) $(PNR_HOOKS)/routed_checks.tcl
 
 $(eval $(call stage,10_cts,9_detail))
