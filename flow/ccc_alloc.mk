@@ -29,8 +29,14 @@ TAP_DISTANCE = 25
 
 # power grid
 GRID_TCL = flow/grid_partition.tcl
-STRAP_PITCH = 5.4
+STRAP_PITCH = 4.32
+STRAP_OFFSET = 0.7
 5_grid_settings = STRAP_PITCH STRAP_OFFSET
+
+# pins, with M5 pins kept this far from the M5 straps
+PIN_STRAP_CLEAR = 0.1
+export PIN_STRAP_CLEAR
+3_pins_settings = PIN_STRAP_CLEAR STRAP_PITCH STRAP_OFFSET CORE_MARGIN
 
 # routing layers, which placement estimates by
 MIN_ROUTING_LAYER = M2
@@ -80,6 +86,9 @@ MIN_CLOCK_LAYER = M4
 
 # detailed routing
 12_detail_route_settings = MIN_ROUTING_LAYER MAX_ROUTING_LAYER SETUP_MARGIN HOLD_MARGIN
+
+# ECO on the routed design, on every cell of a missing path
+ECO_CELLS = _ASAP7_75t_(R|L)$$
 
 # finish, with fill cells of each threshold, since the filler keeps implants apart
 FILL_CELLS = $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))

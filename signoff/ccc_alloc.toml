@@ -44,3 +44,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and stitched after placement"
+
+[[allow]]
+what = "unread_input"
+names = ["mem0_b_id[3]", "mem0_b_id[4]", "mem0_b_id[5]", "mem1_b_id[3]", "mem1_b_id[4]", "mem1_b_id[5]"]
+reason = "the allocator's write IDs carry a victim index or a size class in bits 2:0 and zeros above them, so the write responses' ID bits 5:3 are never read (specification, Memory ports)"
