@@ -1455,12 +1455,14 @@ keeps cells off its pins. In the allocator, global placement keeps out of
 the free stacks' channel.
 Partitions route on M2 to M5 and keep power on M1, M2 and M5, with M5
 straps running over the memories and joined to their M4 supply pins. The
-straps of both partitions stand 4.32 um apart at an offset of 0.7 um, so
-that every row that stops beside a memory ends within 3.2 um of a strap of
-each supply. At 5.4 um such a row could end 5.3 um past its last strap, fed
-from one side, and its static drop reached 1.07% in the lane and 1.39% in
-the allocator against the limit of 1%. M5 pins that would lie under a pair
-of straps move to M3. The top routes on M2 to M7; its rows are joined by
+straps of both partitions stand 4.32 um apart, at an offset of 0.7 um in the
+lane and 1.468 um in the allocator, so that every row that stops beside a
+memory ends within 3.3 um of a strap of each supply. At 5.4 um such a row
+could end 5.3 um past its last strap, fed from one side, and its static drop
+reached 1.07% in the lane and 1.39% in the allocator against the limit of
+1%. In the allocator's bank channels the offset of 0.7 um left 4.05 um, and
+the drop was 1.12%. M5 pins that would lie under a pair of straps move to
+M3. The top routes on M2 to M7; its rows are joined by
 M7 straps 10.8 um apart to a mesh of M8 and M9 at 21.6 um, which meets the
 partitions' M5 straps. Every partition has 8 scan chains on its own
 ``scan_in`` and ``scan_out``, and the top 4 on ``scan_in[43:40]`` and

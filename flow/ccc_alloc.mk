@@ -29,8 +29,10 @@ TAP_DISTANCE = 25
 
 # power grid
 GRID_TCL = flow/grid_partition.tcl
+# the offset puts a strap pair in each bank channel's rows within 3.3 um of
+# both ends
 STRAP_PITCH = 4.32
-STRAP_OFFSET = 0.7
+STRAP_OFFSET = 1.468
 5_grid_settings = STRAP_PITCH STRAP_OFFSET
 
 # pins, with M5 pins kept this far from the M5 straps
