@@ -40,7 +40,9 @@ MAX_ROUTING_LAYER = M7
 PLACE_DENSITY = 0.50
 6_global_settings = PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER PORT_REGISTER_SKIP
 
-# scan, the top's own chains after the partitions' forty
+# scan, the top's own chains after the partitions' forty, each clock net in
+# segments of its own and the lite_clk registers and the divider last
+SCAN_SCRIPT = flow/scan_clocks.py
 SCAN_CHAINS = 4
 SCAN_FIRST_PORT = 40
 7_scan_settings = SCAN_CHAINS SCAN_FIRST_PORT

@@ -8,6 +8,7 @@ import sys
 import tomllib
 
 import design
+import scan_clocks
 
 LEVEL_RULES = {
     "ccc_lane": {
@@ -240,7 +241,7 @@ def check_chains(check, placed, rules, first):
                 return inst, None
         for inst, pin in loads.get(net, []):
             master = placed.components.get(inst, ("",))[0]
-            if pin == "A" and (BUFFERS.match(master) or INVERTERS.match(master)) and depth < 16:
+            if pin == "A" and (BUFFERS.match(master) or INVERTERS.match(master)) and depth < 64:
                 found = next_flop(pin_net.get((inst, "Y")), depth + 1)
                 if found != (None, None):
                     return found
@@ -248,10 +249,12 @@ def check_chains(check, placed, rules, first):
 
     chained = set()
     lengths = []
+    chains = []
     for index in range(first, first + rules["chains"]):
         net = pin_net.get(("PIN", f"scan_in[{index}]"))
         length = 0
         end = None
+        chains.append([])
         while net is not None:
             flop, end = next_flop(net)
             if flop is None:
@@ -259,6 +262,7 @@ def check_chains(check, placed, rules, first):
             if not check.expect(flop not in chained, f"{flop} stands in two chains"):
                 break
             chained.add(flop)
+            chains[-1].append(flop)
             length += 1
             net = pin_net.get((flop, "QN"))
         check.expect(end == f"scan_out[{index}]", f"chain {index} from scan_in[{index}] ends at {end} "
@@ -272,6 +276,34 @@ def check_chains(check, placed, rules, first):
                      f"chains are unequal: {min(lengths)} to {max(lengths)} flops")
     plain = [name for name, c in placed.components.items() if re.match(r"^DFF", c[0])]
     check.expect(not plain, f"{len(plain)} flops without scan, such as {plain[:3]}")
+    return chains
+
+
+def check_chain_clocks(check, placed_def, chains):
+    """Behind a register of a generated clock a chain holds only such registers, and a divider's
+    register, clocked at the root, ends its chain."""
+    placement = scan_clocks.Placement(placed_def)
+    late = set()
+    dividers = set()
+    for inst, pin in scan_clocks.generated_clock_pins(os.environ["SDC"]):
+        net = placement.pin_net.get((inst, pin))
+        sinks = placement.clock_sinks(net) if net else set()
+        if not check.expect(sinks, f"no scan flop behind the generated clock at {inst}/{pin}"):
+            continue
+        late |= sinks
+        for gate_pin in set(placement.inst_pins[inst]) - scan_clocks.OUTPUT_PINS - {"CLK"}:
+            dividers |= placement.registers_behind(inst, gate_pin)
+    for chain in chains:
+        for previous, flop in zip(chain, chain[1:]):
+            check.expect(previous not in dividers, f"the divider's register {previous} is followed by {flop}")
+            check.expect(previous not in late or flop in late or flop in dividers,
+                         f"the chain passes from {previous} on a generated clock into {flop}")
+        if chain:
+            check.expect(not scan_clocks.SYNC_FIRST.search(chain[-1]),
+                         f"a chain ends on the synchronizer stage {chain[-1]}")
+    if late:
+        check.notes.append(f"{len(late)} registers of generated clocks and {len(dividers)} divider registers "
+                           f"at the ends of the chains")
 
 
 def check_scan_ports(check, placed):
@@ -340,7 +372,8 @@ def main():
     check_utilization(check, placed, cells, core, rules, design.setting("UTILIZATION_TOLERANCE"))
     check_macros(check, placed, cells, core, rules, design.setting("MACRO_HALO"), design.setting("MACRO_HALO_Y"))
     check_pins(check, placed, rules)
-    check_chains(check, placed, rules, int(design.setting("SCAN_FIRST_PORT", 0, kind=int)))
+    chains = check_chains(check, placed, rules, int(design.setting("SCAN_FIRST_PORT", 0, kind=int)))
+    check_chain_clocks(check, placed_def, chains)
     check_scan_ports(check, placed)
 
     for note in check.notes:

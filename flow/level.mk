@@ -56,7 +56,9 @@ OPEN = flow/open.tcl flow/save.tcl $(SDC) $(NETLIST)
 3_pins_plan = pins
 5_grid_files = $(GRID_TCL)
 6_global_files += flow/port_registers.tcl
-7_scan_files = flow/chain_procs.tcl flow/scan.py flow/design.py
+# a level may stitch its chains with a script of its own
+SCAN_SCRIPT ?= flow/scan.py
+7_scan_files = flow/chain_procs.tcl $(SCAN_SCRIPT) flow/design.py
 
 define stage
 $(1)_input ?= $(LAYOUT)/$(2).odb
@@ -65,7 +67,7 @@ $(1)_before = $(if $(2),$(LAYOUT)/$(2).def)
 
 $(LAYOUT)/$(1).odb: $(LAYOUT)/$(1).key
 	$(if $($(1)_plan),python3 flow/$($(1)_plan).py $(LEVEL) $(PLAN_DIR))
-	$(if $(filter 7_scan,$(1)),python3 flow/scan.py $(LEVEL) $(PLAN_DIR) $(LAYOUT)/6_global.def)
+	$(if $(filter 7_scan,$(1)),python3 $(SCAN_SCRIPT) $(LEVEL) $(PLAN_DIR) $(LAYOUT)/6_global.def)
 	@echo "$(LEVEL) $(1)"
 	@INPUT=$$($(1)_input) OUTPUT=$(LAYOUT)/$(1) \
 	  $$(call run_pnr,$$($(1)_script)) > $(LAYOUT)/$(1).log 2>&1 || { tail -30 $(LAYOUT)/$(1).log; exit 1; }
