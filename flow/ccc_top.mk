@@ -36,9 +36,14 @@ MESH_PITCH = 21.6
 MIN_ROUTING_LAYER = M2
 MAX_ROUTING_LAYER = M7
 
-# global placement
+# global placement, with the top's registers of partition outputs under their
+# pins, two rows clear of the partitions' halo
+6_global_script = flow/6_global_top.tcl
+6_global_files += flow/partition_registers.tcl
 PLACE_DENSITY = 0.50
-6_global_settings = PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER PORT_REGISTER_SKIP
+PARTITION_REGISTER_CLEARANCE = 2
+export PARTITION_REGISTER_CLEARANCE
+6_global_settings = PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER PORT_REGISTER_SKIP PARTITION_REGISTER_CLEARANCE
 
 # scan, the top's own chains after the partitions' forty, each clock net in
 # segments of its own and the lite_clk registers and the divider last

@@ -1,0 +1,18 @@
+source $::env(FLOW_DIR)/open.tcl
+source $::env(FLOW_DIR)/port_registers.tcl
+source $::env(FLOW_DIR)/partition_registers.tcl
+
+# The registers of partition outputs go under their pins first, while each
+# pin still drives its register directly. Timing-driven placement would
+# otherwise buffer the long nets to them before they move.
+set moved [place_partition_registers $::env(PARTITION_REGISTER_CLEARANCE) 20]
+puts "partition registers: $moved cells beside the partitions' pins"
+global_placement -timing_driven -density $::env(PLACE_DENSITY)
+
+# port registers beside their pins, and the rest placed again around them
+set moved [place_port_registers $::env(PORT_REGISTER_SKIP) $::env(PORT_REGISTER_ROOM) $::env(PORT_REGISTER_THROUGH)]
+puts "port registers: $moved cells beside their pins"
+global_placement -timing_driven -density $::env(PLACE_DENSITY)
+release_port_registers
+
+source $::env(FLOW_DIR)/save.tcl

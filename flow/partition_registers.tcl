@@ -1,0 +1,106 @@
+# Registers of the top beside the partition pins that they capture.
+#
+# A register that a partition's output pin drives alone, directly or through
+# one gate (a buffer, or the gate that clears it in reset), is packed into the
+# rows under that pin and held there while global placement runs around it.
+# Global placement had pulled these registers towards their loads at the other
+# end of the strip, so that the wire from a pin to its register spent the
+# top's share of a partition path (the configuration bus of u_lane3 ran 500 um
+# to u_cfgbus).
+
+proc partition_register_cells {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} {
+    return {}
+  }
+  set loads [lsearch -all -inline -not -exact [$net getITerms] $iterm]
+  if {[llength $loads] != 1} {
+    return {}
+  }
+  set load [lindex $loads 0]
+  set inst [$load getInst]
+  if {[port_register_is_flop $inst] && [[$load getMTerm] getName] eq "D"} {
+    return [list $inst]
+  }
+  if {[[$inst getMaster] isBlock] || [[$inst getMaster] isSequential]} {
+    return {}
+  }
+  foreach out [$inst getITerms] {
+    if {![$out isOutputSignal]} {
+      continue
+    }
+    set inner [$out getNet]
+    if {$inner eq "NULL" || [llength [$inner getITerms]] != 2} {
+      return {}
+    }
+    foreach other [$inner getITerms] {
+      set next [$other getInst]
+      if {$next ne $inst && [port_register_is_flop $next] && [[$other getMTerm] getName] eq "D"} {
+        return [list $inst $next]
+      }
+    }
+  }
+  return {}
+}
+
+proc place_partition_registers {clearance_rows depth_rows} {
+  set block [ord::get_db_block]
+  set site [[lindex [$block getRows] 0] getSite]
+  set row_height [$site getHeight]
+  set site_width [$site getWidth]
+  set lly [[$block getCoreArea] yMin]
+  set moved 0
+  foreach partition [$block getInsts] {
+    if {![[$partition getMaster] isBlock]} {
+      continue
+    }
+    set bottom [[$partition getBBox] yMin]
+    set pins {}
+    foreach iterm [$partition getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set box [$iterm getBBox]
+      if {[$box yMin] - $bottom > $row_height} {
+        continue
+      }
+      set cells [partition_register_cells $iterm]
+      if {$cells ne ""} {
+        lappend pins [list [expr {([$box xMin] + [$box xMax]) / 2}] $cells]
+      }
+    }
+
+    # rows under the partition, nearest first; the cursor is a row's next free x
+    set first_row [expr {($bottom - $lly) / $row_height - 1 - $clearance_rows}]
+    array unset cursor
+    foreach pin [lsort -integer -index 0 $pins] {
+      lassign $pin x cells
+      set width 0
+      foreach inst $cells {
+        incr width [[$inst getMaster] getWidth]
+      }
+      set best {}
+      for {set r 0} {$r < $depth_rows} {incr r} {
+        set start [expr {$x - $width / 2}]
+        if {[info exists cursor($r)] && $cursor($r) > $start} {
+          set start $cursor($r)
+        }
+        set cost [expr {abs($start + $width / 2 - $x) + $r * $row_height}]
+        if {$best eq "" || $cost < [lindex $best 0]} {
+          set best [list $cost $r $start]
+        }
+      }
+      lassign $best cost r start
+      set start [expr {($start / $site_width) * $site_width}]
+      set cursor($r) [expr {$start + $width}]
+      set y [expr {$lly + ($first_row - $r) * $row_height}]
+      foreach inst $cells {
+        $inst setLocation $start $y
+        $inst setPlacementStatus FIRM
+        incr start [[$inst getMaster] getWidth]
+        incr moved
+      }
+    }
+  }
+  return $moved
+}
