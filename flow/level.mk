@@ -311,6 +311,24 @@ $(FLAT)/summary.txt: $(FLAT_REPORTS) flow/flat_summary.py
 	mv $@.part $@
 	cat $@
 
+# worst slack of a stage, one mode and corner a session as sign-off times
+# them, with wires estimated from placement or, on the routed stage, extracted:
+# make -f flow/level.mk LEVEL=ccc_top stage-slack SLACK_STAGE=11_global_route
+
+SLACK_STAGE ?= 10_cts
+SLACK_RUNS = func_ss func_ff shift_ss shift_ff
+SLACK_SPEF = $(if $(filter 13_finish,$(SLACK_STAGE)),$(LAYOUT)/13_finish.spef)
+
+.PHONY: stage-slack
+stage-slack: $(foreach run,$(SLACK_RUNS),$(REPORTS)/slack_$(SLACK_STAGE)_$(run).txt)
+	@for run in $(SLACK_RUNS); do printf '%-10s' $$run; head -4 $(REPORTS)/slack_$(SLACK_STAGE)_$$run.txt | tr '\n' ' '; echo; done
+
+$(REPORTS)/slack_$(SLACK_STAGE)_%.txt: $(LAYOUT)/$(SLACK_STAGE).odb flow/stage_slack.tcl
+	@MODE=$(word 1,$(subst _, ,$*)); CORNER=$(word 2,$(subst _, ,$*)); \
+	  INPUT=$< OUTPUT=$@ CORNER=$$CORNER CORNER_LIBS="$($(word 2,$(subst _, ,$*))_libs)" SPEF=$(SLACK_SPEF) \
+	  MODE_SDC=constraints/$(TOP).$$MODE.sdc $(call run_pnr,flow/stage_slack.tcl) > $(@:.txt=.log) 2>&1 || \
+	  { rm -f $@; tail -20 $(@:.txt=.log); exit 1; }
+
 # a session of the router on a saved stage, for a script of one's own:
 # make -f flow/level.mk LEVEL=ccc_lane session SCRIPT=my.tcl INPUT=build/ccc_lane/layout/7_scan.odb
 
