@@ -71,8 +71,11 @@ proc buffer {name point} {
   return $inst
 }
 
+# A net is named apart from the cell that drives it. Where the two names were
+# equal, sign-off's parasitic reader took the net's nodes for the cell's pins
+# and timed the H-tree and the lite_clk branch without their wires.
 proc output_net {name driver} {
-  set net [odb::dbNet_create $::block $name]
+  set net [odb::dbNet_create $::block ${name}_out]
   $net setSigType CLOCK
   [$driver findITerm Y] connect $net
   lappend ::htree_nets $net
@@ -340,7 +343,7 @@ set matched {}
 for {set k 0} {$k <= $stages} {incr k} {
   set group {}
   for {set b 0} {$b <= $branch} {incr b} {
-    lappend group htree_branch${b}_$k
+    lappend group htree_branch${b}_${k}_out
   }
   lappend matched $group
 }
