@@ -6,9 +6,11 @@ add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 0.096 -pitch $::env(ST
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M7} -cut_pitch {0.34 0.08}
 
-# the mesh on M8 and M9, fed at the bumps
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.8 -pitch $::env(MESH_PITCH) -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.8 -pitch $::env(MESH_PITCH) -offset 4.0
+# The mesh on M8 and M9, fed at the bumps. Metal 1 um wide or more needs 1 um
+# to a neighbour that runs beside it for 1.8 um on these layers, so the VDD
+# and VSS straps of a pair stand 1 um apart.
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch $::env(MESH_PITCH) -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch $::env(MESH_PITCH) -offset 4.0
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
