@@ -281,7 +281,7 @@ def check_chains(check, placed, rules, first):
 
 def check_chain_clocks(check, placed_def, chains):
     """Behind a register of a generated clock a chain holds only such registers, and a divider's
-    register, clocked at the root, ends its chain."""
+    register, clocked at the root, ends a chain of the main clock."""
     placement = scan_clocks.Placement(placed_def)
     late = set()
     dividers = set()
@@ -296,7 +296,7 @@ def check_chain_clocks(check, placed_def, chains):
     for chain in chains:
         for previous, flop in zip(chain, chain[1:]):
             check.expect(previous not in dividers, f"the divider's register {previous} is followed by {flop}")
-            check.expect(previous not in late or flop in late or flop in dividers,
+            check.expect(previous not in late or flop in late,
                          f"the chain passes from {previous} on a generated clock into {flop}")
         if chain:
             check.expect(not scan_clocks.SYNC_FIRST.search(chain[-1]),

@@ -164,10 +164,15 @@ def main():
     chains = [chain_of(strip, clock_of, late) for strip in strips]
 
     # The divider's register is clocked at the root, some 300 ps before the
-    # leaves, so it only ever ends a chain, on the scan output.
+    # leaves, so it only ever ends a chain, on the scan output. A chain that
+    # ends on lite_clk registers is passed over, since their link to the
+    # root would span half the die in half a lite_clk period.
+    plain = [index for index in range(count) if not any(clock_of[flop[0]] in late for flop in strips[index])]
+    if dividers and not plain:
+        raise SystemExit("every chain ends on registers of a generated clock")
     for name in sorted(dividers):
         x = flops[name][0]
-        nearest = min(range(count), key=lambda index: abs(sum(f[1] for f in strips[index]) / len(strips[index]) - x))
+        nearest = min(plain, key=lambda index: abs(sum(f[1] for f in strips[index]) / len(strips[index]) - x))
         chains[nearest].append((name, *flops[name]))
 
     # no chain ends on a synchronizer's first stage
