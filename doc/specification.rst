@@ -1246,7 +1246,13 @@ the 25 ps setup uncertainty of the limits.
 A partition's output path may use a quarter of the period (208 ps) and its
 input path 258 ps, and the top's wiring between two port registers gets the
 rest (367 ps). An input needs the larger share because its register stands
-beside the pin with a least delay of 0 outside. At the fast corner the
+beside the pin with a least delay of 0 outside. The top's register of a
+partition output stands in the rows under the partition's pin, so that the
+top's share is spent between two of its own registers. The configuration
+bus, which broadcasts to all five partitions and collects their answers,
+keeps its other registers at the middle of the strip, which puts every
+partition within about 370 um of it. At the west end, beside the register
+block, its wires ran 750 um to ``u_lane3``. At the fast corner the
 register's clock comes up to 39 ps after the mean arrival once the 5%
 derates are counted on branches that share nothing, so the input path
 carries two or three hold buffers, and these take about 2.45 times as long
@@ -1459,9 +1465,20 @@ memory ends within 3.2 um of a strap of each supply. At 5.4 um such a row
 could end 5.3 um past its last strap, fed from one side, and its static drop
 reached 1.07% against the limit of 1%. The top routes on M2 to M7; its rows are joined by
 M7 straps 10.8 um apart to a mesh of M8 and M9 at 21.6 um, which meets the
-partitions' M5 straps. Every partition has 8 scan chains on its own
-``scan_in`` and ``scan_out``, and the top 4 on ``scan_in[43:40]`` and
-``scan_out[43:40]``, stitched by location after global placement.
+partitions' M5 straps. The VDD and VSS straps of a pair stand 1 um apart on
+M8 and M9, the kit's spacing for wide metal.
+
+Every partition has 8 scan chains on its own ``scan_in`` and ``scan_out``,
+and the top 4 on ``scan_in[43:40]`` and ``scan_out[43:40]``, stitched by
+location after global placement. The top's chains are cut into four strips
+along the die, and within a strip each clock net of the placement (``clk``,
+``lite_clk`` and the nets behind the 46 clock gates) forms one segment, so
+that the four chains change clock net 73 times in all. Stitched by location
+alone they changed it at 11,960 of their 17,096 links, and hold repair
+padded most of those links for the skew between the trees. The ``lite_clk``
+registers form the last segment of their chain, and the divider's toggle,
+which is clocked at the root, ends the chain nearest to it, so that neither
+launches into a register clocked later than itself. No chain ends on a synchronizer's first stage.
 
 Clocking
 --------

@@ -7,6 +7,10 @@ source $::env(FLOW_DIR)/partition_registers.tcl
 # otherwise buffer the long nets to them before they move.
 set moved [place_partition_registers $::env(PARTITION_REGISTER_CLEARANCE) 20]
 puts "partition registers: $moved cells beside the partitions' pins"
+foreach unit $::env(CENTRED_UNITS) {
+  set moved [place_unit_registers $unit $::env(PARTITION_REGISTER_CLEARANCE) 20]
+  puts "$unit: $moved registers at the centre of its partitions"
+}
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 
 # port registers beside their pins, and the rest placed again around them

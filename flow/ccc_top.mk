@@ -42,8 +42,13 @@ MAX_ROUTING_LAYER = M7
 6_global_files += flow/partition_registers.tcl
 PLACE_DENSITY = 0.50
 PARTITION_REGISTER_CLEARANCE = 2
-export PARTITION_REGISTER_CLEARANCE
-6_global_settings = PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER PORT_REGISTER_SKIP PARTITION_REGISTER_CLEARANCE
+# The configuration bus broadcasts to all five partitions and collects their
+# answers. From the west end its wires ran 750 um to u_lane3, twice the
+# top's share of a partition path, so its registers stand in the middle.
+CENTRED_UNITS = u_cfgbus
+export PARTITION_REGISTER_CLEARANCE CENTRED_UNITS
+6_global_settings = PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER PORT_REGISTER_SKIP PARTITION_REGISTER_CLEARANCE \
+  CENTRED_UNITS
 
 # scan, the top's own chains after the partitions' forty, each clock net in
 # segments of its own and the lite_clk registers and the divider last
