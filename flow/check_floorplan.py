@@ -302,8 +302,7 @@ def check_chain_clocks(check, placed_def, chains):
             check.expect(not scan_clocks.SYNC_FIRST.search(chain[-1]),
                          f"a chain ends on the synchronizer stage {chain[-1]}")
     if late:
-        check.notes.append(f"{len(late)} registers of generated clocks and {len(dividers)} divider registers "
-                           f"at the ends of the chains")
+        check.notes.append(f"{len(late)} registers of generated clocks, {len(dividers)} divider registers")
 
 
 def check_scan_ports(check, placed):
