@@ -54,7 +54,6 @@ read_constraints
 source $::env(RC_TCL)
 source $::env(PNR_HOOKS)/repair_settings.tcl
 source $::env(PNR_HOOKS)/noise_cures.tcl
-source $::env(PNR_HOOKS)/top_repair_settings.tcl
 estimate_parasitics -placement
 read_constraints
 estimate_parasitics -placement
