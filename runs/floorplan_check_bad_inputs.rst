@@ -93,3 +93,18 @@ the SE pin of ``drain_q`` taken off its net             fail
 
   ccc_lane: FAIL 1 scan input loads other than SI pins, such as ['scan_in[0] to drain_q$_DFF_P_/D']
   ccc_lane: FAIL 1 scan enables off the scan_en buffer tree, such as ['drain_q$_DFF_P_/SE']
+
+Chain clocks
+------------
+
+The rule that a top chain holds only ``lite_clk`` registers once it has
+reached one, and that the divider's toggle ends a chain of ``clk``
+registers, was run on the top placed at commit 5ea534c, whose chains were
+stitched by location alone. It failed with 28 faults: 27 links from a
+``lite_clk`` register into a ``clk`` register and the toggle followed by
+``u_reset.divider_run``. The top placed at commit 3dcc188 passed.
+
+::
+
+  ccc_top: FAIL the chain passes from u_lite.wready$_DFFE_PP_ on a generated clock into u_mem0.g_lane[0].u_aw_queue.g_entry[0].stored[24]$_DFF_P_
+  ccc_top: FAIL the divider's register u_clk_div.toggle$_DFF_P_ is followed by u_reset.divider_run$_DFF_P_
