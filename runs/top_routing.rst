@@ -320,3 +320,163 @@ scan input with 1.2 ns of delay cells, which setup in the functional mode
 then misses. The configuration bus from ``u_lane3`` to ``u_cfgbus``, 800 um
 long, misses setup by 111 ps. Not run: the whole sign-off, DRC with the
 kit's deck, LVS and the clocks check of the routed top.
+
+Routing on the signed-off lane
+------------------------------
+
+The top was built again from commit 5ea534c on, on the lane routed at
+commit de5f9a5 and the allocator's clock-stage views, with
+``make gds-ccc_top ABSTRACT_FROM_ccc_alloc=cts THREADS=4``. The clock stage
+and global route were judged after each change, and sign-off's timing was
+stood in for by ``stage-slack``, one mode and corner a session. Every figure
+that rests on the allocator's views is an estimate.
+
+Cause
+~~~~~
+
+The top's chains were stitched by location alone, so that 11,960 of their
+17,096 links joined registers on two clock nets of the placement (``clk``,
+``lite_clk`` and the 46 gated nets). A link between two trees carries their
+skew, and of the 10,006 scan links that hold repair padded at commit
+ca29824, 9,595 were such links. The same order put the divider's toggle,
+which is clocked at the root, ahead of a leaf register, and ``lite_clk``
+registers ahead of ``clk`` registers.
+
+Sign-off timed the H-tree and the ``lite_clk`` branch almost without wire.
+htree.tcl named each net after the buffer that drives it, and sign-off's
+reader of its own parasitics took the nets' nodes for pins of those buffers:
+
+::
+
+   [WARNING STA-1652] .../parasitics/SS.spef line 2071559, pin lite_branch_12:25 not found.
+
+The warnings name 615 H-tree and 336 branch nodes before their limit of
+1,000. A branch stage drives 2.39 fF in sign-off's path report, while the
+extracted net holds 19.2 fF. Sign-off therefore clocked the ``lite_clk``
+registers at 180 ps at FF against 336 ps for the top's registers, where the
+clock stage puts them 3 ps after the top's mean. Every scan link from
+``lite_clk`` into ``clk`` and ``lite_arready`` in the shift mode missed hold
+by that skew, which the router, timing the wires that it extracted itself,
+never saw.
+
+The configuration bus missed setup on its wiring. Global placement had put
+``u_cfgbus.rdata_q[120]`` at x = 315 um, 500 um from the pins of
+``u_lane3``, and the read data, which leaves the lane 524 ps after its
+clock pin, then crossed six repeaters (INVx2 to INVx6, BUFx3) to arrive at
+1,270 ps against 1,158 ps. The broadcast registers stood beside the register
+block at the west end, 750 um from ``u_lane3``. The top's share of a
+partition path is 367 ps, which covers about 330 um.
+
+The 53 router markers were the kit's spacing for wide metal on M8. Metal
+1 um wide or more needs 1 um to a neighbour that runs beside it for 1.8 um,
+and the straps, 1.6 um wide, stood 0.8 um apart.
+
+Fix
+~~~
+
+=======  ===============================================================
+commit   change
+=======  ===============================================================
+e0549cd  ``flow/scan_clocks.py`` stitches the top's chains by location
+         within each clock net, puts the ``lite_clk`` registers last on
+         their chain and the toggle last on another, and never ends a chain
+         on a synchronizer's first stage (73 changes of clock net in all).
+         The floorplan check holds the order.
+4ade256  The toggle ends a chain without ``lite_clk`` registers. After
+         them its scan input came 400 um in half a ``lite_clk`` period and
+         missed setup by 6.9 ps at the clock stage.
+7fecac6  The top's register of a partition output stands under its pin
+         (200 cells, placed before global placement).
+44a8c23  The registers of ``u_cfgbus`` stand at the centre of the five
+         partitions (84 registers at x = 456 to 462 um).
+06e8c81  The H-tree's nets are named apart from their buffers.
+40170c5  The M8 and M9 straps of a pair stand 1 um apart.
+824c0e0  ``stage-slack`` times a stage one mode and corner a session.
+=======  ===============================================================
+
+No lockup latch was inserted, because no chain passes from ``lite_clk``
+into ``clk`` any more. At the clock stage the two clocks arrive within 8 ps
+of each other, and whether sign-off agrees once the nets carry names of
+their own is unchecked, since no routed top exists yet.
+
+Results
+~~~~~~~
+
+On the clock stage of commit 40170c5, timed one corner a session, every
+mode and corner met: setup +1.80 ps at SS, hold +14.45 ps in the functional
+mode and +6.55 ps in shift at FF. The tap report gave a tap spread of 3.3 and
+2.1 ps, insertion of 576.6 and 397.6 ps, and skew across the hierarchy of
+89.2 and 58.7 ps at SS and FF, with the ``lite_clk`` registers at 508.9 and
+357.4 ps against the top's mean of 501.0 and 352.0 ps.
+
+=====================  =========================  ========================
+figure                 ca29824, lane at 3a6518a   c951bcd, lane at de5f9a5
+=====================  =========================  ========================
+clock stage, setup     +3.42 ps                   +1.44 ps
+clock stage, hold      +13.22 ps                  +14.55 ps
+hold cells, clock      13,558 (13,369 at 5ea534c  4,759, 4.24% of cell
+stage                  on the new lane views)     area
+long nets on M6, M7    3,907 (5ea534c)            3,758
+global route, setup    -134.4 ps                  -71.92 ps
+global route, TNS      \-                         -2,319 ps
+global route, hold     \-                         +6.31 ps
+hold buffers, global   16,869                     7,666
+route
+global route           4,426 edges over the       5,841 edges over the
+                       reserve, none short        reserve, none short
+detailed route         53 markers                 stopped, 334,909
+                                                  violations
+=====================  =========================  ========================
+
+The global-route probes, each from placement on:
+
+============================  =========  ========  ========  =======  ========  ================
+content                       setup      TNS       hold      edges    hold      detailed route,
+                                                             over     buffers   first pass, left
+============================  =========  ========  ========  =======  ========  ================
+40170c5                       -160.58    -23,157   -0.74     5,776    1,593     not run
+44a8c23                       -170.87    -33,384   +4.65     4,487    9,412     not run
+3dcc188, area priced for      -51.91     -1,475    -1.20     6,802    634       1,029,958,
+a core with room                                                                506,527
+c951bcd                       -71.92     -2,319    +6.31     5,841    7,666     547,898, 334,909
+c951bcd, placement as at      -212.23    -77,751   -14.92    7,059    8,736     451,014, 296,489
+5ea534c
+c951bcd, chains by location   -33.64     -710.0    -2.58     4,607    936       666,307, 58,502
+c951bcd, grid as at ca29824   -63.73     \-        \-        5,711    \-        1,106,266,
+                                                                                519,321
+the same, H-tree nets named   -63.73     \-        \-        5,711    \-        1,106,266,
+as their buffers                                                                519,321
+============================  =========  ========  ========  =======  ========  ================
+
+With the configuration bus's registers in the middle, its worst path at
+global route was ``u_cfgbus.rdata_q[19]`` to ``u_cfgbus.rdata[19]`` at
+-51.5 ps. Without the placement of commits 7fecac6 and 44a8c23 the bus
+missed by 212 ps there. The path from ``u_cfgbus.rdata_q`` to
+``u_cfgbus.rdata`` lies between two registers of the top and needs no RTL
+change. The worst paths left are the allocator's outputs into the memory
+ports' queues, which rest on its clock-stage views, and ``u_mem0.r_data``
+and ``u_mem1.r_data`` into the lanes, each register driving three
+partitions up to 350 um apart.
+
+Repair with area priced for a core with room (commit 3dcc188, taken back
+at c951bcd) closed most of the setup at global route, but it left 5,495
+nets for the M6 and M7 rule instead of 3,758, and detailed routing gave up
+after its first pass.
+
+Failed and not checked
+~~~~~~~~~~~~~~~~~~~~~~
+
+Detailed routing failed in every run of this pass: the router stopped
+after two or three rounds with 58,502 to 506,527 violations, mostly shorts
+and cut spacing on M6 and V6 in the south band between y = 20 and 50 um,
+where it reported some 80,000 nets that it could not part. It failed with
+the chains by location, with the placement of commit 5ea534c, with the grid
+as at ca29824 and with the H-tree's old net names alike, and the last two
+left exactly the same violations. None of this pass's changes is
+therefore its cause, and the inputs left are the partitions' views, which
+were taken afresh from the lane routed at de5f9a5 and the allocator's
+present clock stage. There is therefore no
+routed top, GDS, routed picture or sign-off slack of this pass, and the
+hold-buffer share of the routed top was not measured. The scan shift
+simulation of all 44 chains (4,403 shifts, 0 faults) and the floorplan
+check passed on the placed top of commit 6b956fc.
