@@ -75,6 +75,7 @@ top route, area      3dcc188  ccc_top    detailed routing    -51.91   -1475    -
 top route            c951bcd  ccc_top    detailed routing    -71.92   -2319    +6.31  6,071     334,909  \-           Routing of the top
 top route, placed    (tree)   ccc_top    detailed routing    -212.23  -77751   -14.9  7,669     296,489  \-           Routing of the top
 top route, chains    (tree)   ccc_top    detailed routing    -33.64   -710.0   -2.58  4,753     58,502   \-           Routing of the top
+top route, main      5ea534c  ccc_top    detailed routing    -80.00   -3021    -0.62  5,256     23,030   \-           Routing of the top
 ===================  =======  =========  ==================  =======  =======  =====  ========  =======  ===========  =========================
 
 A commit of "(tree)" is a working tree ahead of the commits named in its

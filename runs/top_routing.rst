@@ -446,6 +446,7 @@ c951bcd, grid as at ca29824   -63.73     \-        \-        5,711    \-        
                                                                                 519,321
 the same, H-tree nets named   -63.73     \-        \-        5,711    \-        1,106,266,
 as their buffers                                                                519,321
+5ea534c (main)                -80.00     -3,021    -0.62     5,116    \-        428,773, 23,030
 ============================  =========  ========  ========  =======  ========  ================
 
 With the configuration bus's registers in the middle, its worst path at
@@ -472,10 +473,12 @@ and cut spacing on M6 and V6 in the south band between y = 20 and 50 um,
 where it reported some 80,000 nets that it could not part. It failed with
 the chains by location, with the placement of commit 5ea534c, with the grid
 as at ca29824 and with the H-tree's old net names alike, and the last two
-left exactly the same violations. None of this pass's changes is
-therefore its cause, and the inputs left are the partitions' views, which
-were taken afresh from the lane routed at de5f9a5 and the allocator's
-present clock stage. There is therefore no
+left exactly the same violations. The flow of commit 5ea534c, which routed
+the top at ca29824 to 53 markers, stopped the same way on these views: its
+first call rested at 285,649 violations and its second at 23,030 after
+three rounds. The cause therefore lies in the partitions' views, taken
+afresh from the lane routed at de5f9a5 and the allocator's present clock
+stage, and not in this pass's changes. There is therefore no
 routed top, GDS, routed picture or sign-off slack of this pass, and the
 hold-buffer share of the routed top was not measured. The scan shift
 simulation of all 44 chains (4,403 shifts, 0 faults) and the floorplan
