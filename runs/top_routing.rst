@@ -482,4 +482,6 @@ stage, and not in this pass's changes. There is therefore no
 routed top, GDS, routed picture or sign-off slack of this pass, and the
 hold-buffer share of the routed top was not measured. The scan shift
 simulation of all 44 chains (4,403 shifts, 0 faults) and the floorplan
-check passed on the placed top of commit 6b956fc.
+check passed on the placed top of commit 6b956fc, and the equivalence
+checker proved that placed netlist equal to the RTL. The sign-off command's
+early checks and its slack group were not run in this pass.
