@@ -344,14 +344,9 @@ registers ahead of ``clk`` registers.
 
 Sign-off timed the H-tree and the ``lite_clk`` branch almost without wire.
 htree.tcl named each net after the buffer that drives it, and sign-off's
-reader of its own parasitics took the nets' nodes for pins of those buffers:
-
-::
-
-   [WARNING STA-1652] .../parasitics/SS.spef line 2071559, pin lite_branch_12:25 not found.
-
-The warnings name 615 H-tree and 336 branch nodes before their limit of
-1,000. A branch stage drives 2.39 fF in sign-off's path report, while the
+reader of its own parasitics took the nets' nodes for pins of those buffers.
+Its log at ca29824 lists 615 H-tree and 336 branch nodes as pins that it
+cannot find, before it stops listing at 1,000. A branch stage drives 2.39 fF in sign-off's path report, while the
 extracted net holds 19.2 fF. Sign-off therefore clocked the ``lite_clk``
 registers at 180 ps at FF against 336 ps for the top's registers, where the
 clock stage puts them 3 ps after the top's mean. Every scan link from
