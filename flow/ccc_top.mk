@@ -36,11 +36,23 @@ MESH_PITCH = 21.6
 MIN_ROUTING_LAYER = M2
 MAX_ROUTING_LAYER = M7
 
-# global placement
+# global placement, with the top's registers of partition outputs under their
+# pins, two rows clear of the partitions' halo
+6_global_script = flow/6_global_top.tcl
+6_global_files += flow/partition_registers.tcl
 PLACE_DENSITY = 0.50
-6_global_settings = PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER PORT_REGISTER_SKIP
+PARTITION_REGISTER_CLEARANCE = 2
+# The configuration bus broadcasts to all five partitions and collects their
+# answers. From the west end its wires ran 750 um to u_lane3, twice the
+# top's share of a partition path, so its registers stand in the middle.
+CENTRED_UNITS = u_cfgbus
+export PARTITION_REGISTER_CLEARANCE CENTRED_UNITS
+6_global_settings = PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER PORT_REGISTER_SKIP PARTITION_REGISTER_CLEARANCE \
+  CENTRED_UNITS
 
-# scan, the top's own chains after the partitions' forty
+# scan, the top's own chains after the partitions' forty, each clock net in
+# segments of its own and the lite_clk registers and the divider last
+SCAN_SCRIPT = flow/scan_clocks.py
 SCAN_CHAINS = 4
 SCAN_FIRST_PORT = 40
 7_scan_settings = SCAN_CHAINS SCAN_FIRST_PORT

@@ -56,7 +56,9 @@ OPEN = flow/open.tcl flow/save.tcl $(SDC) $(NETLIST)
 3_pins_plan = pins
 5_grid_files = $(GRID_TCL)
 6_global_files += flow/port_registers.tcl
-7_scan_files = flow/chain_procs.tcl flow/scan.py flow/design.py
+# a level may stitch its chains with a script of its own
+SCAN_SCRIPT ?= flow/scan.py
+7_scan_files = flow/chain_procs.tcl $(SCAN_SCRIPT) flow/design.py
 
 define stage
 $(1)_input ?= $(LAYOUT)/$(2).odb
@@ -65,7 +67,7 @@ $(1)_before = $(if $(2),$(LAYOUT)/$(2).def)
 
 $(LAYOUT)/$(1).odb: $(LAYOUT)/$(1).key
 	$(if $($(1)_plan),python3 flow/$($(1)_plan).py $(LEVEL) $(PLAN_DIR))
-	$(if $(filter 7_scan,$(1)),python3 flow/scan.py $(LEVEL) $(PLAN_DIR) $(LAYOUT)/6_global.def)
+	$(if $(filter 7_scan,$(1)),python3 $(SCAN_SCRIPT) $(LEVEL) $(PLAN_DIR) $(LAYOUT)/6_global.def)
 	@echo "$(LEVEL) $(1)"
 	@INPUT=$$($(1)_input) OUTPUT=$(LAYOUT)/$(1) \
 	  $$(call run_pnr,$$($(1)_script)) > $(LAYOUT)/$(1).log 2>&1 || { tail -30 $(LAYOUT)/$(1).log; exit 1; }
@@ -312,6 +314,24 @@ $(FLAT)/summary.txt: $(FLAT_REPORTS) flow/flat_summary.py
 	python3 flow/flat_summary.py $(FLAT_REPORTS) > $@.part || { rm -f $@.part; exit 1; }
 	mv $@.part $@
 	cat $@
+
+# worst slack of a stage, one mode and corner a session as sign-off times
+# them, with wires estimated from placement or, on the routed stage, extracted:
+# make -f flow/level.mk LEVEL=ccc_top stage-slack SLACK_STAGE=11_global_route
+
+SLACK_STAGE ?= 10_cts
+SLACK_RUNS = func_ss func_ff shift_ss shift_ff
+SLACK_SPEF = $(if $(filter 13_finish,$(SLACK_STAGE)),$(LAYOUT)/13_finish.spef)
+
+.PHONY: stage-slack
+stage-slack: $(foreach run,$(SLACK_RUNS),$(REPORTS)/slack_$(SLACK_STAGE)_$(run).txt)
+	@for run in $(SLACK_RUNS); do printf '%-10s' $$run; head -4 $(REPORTS)/slack_$(SLACK_STAGE)_$$run.txt | tr '\n' ' '; echo; done
+
+$(REPORTS)/slack_$(SLACK_STAGE)_%.txt: $(LAYOUT)/$(SLACK_STAGE).odb flow/stage_slack.tcl
+	@MODE=$(word 1,$(subst _, ,$*)); CORNER=$(word 2,$(subst _, ,$*)); \
+	  INPUT=$< OUTPUT=$@ CORNER=$$CORNER CORNER_LIBS="$($(word 2,$(subst _, ,$*))_libs)" SPEF=$(SLACK_SPEF) \
+	  MODE_SDC=constraints/$(TOP).$$MODE.sdc $(call run_pnr,flow/stage_slack.tcl) > $(@:.txt=.log) 2>&1 || \
+	  { rm -f $@; tail -20 $(@:.txt=.log); exit 1; }
 
 # a session of the router on a saved stage, for a script of one's own:
 # make -f flow/level.mk LEVEL=ccc_lane session SCRIPT=my.tcl INPUT=build/ccc_lane/layout/7_scan.odb
