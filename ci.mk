@@ -9,10 +9,10 @@ CI_LEVELS = ccc_lane ccc_alloc ccc_top
 ci: ci-designs ci-bench xcheck place ci-early check scan-sim equivalence ci-route
 
 # A level that routes goes through detailed routing, its reports held to the
-# pending list and its routed netlist proved equal to the RTL. The allocator
-# and the top do not route yet and go as far as their clock stage.
-CI_ROUTED = ccc_lane
-CI_CLOCKED = ccc_alloc ccc_top
+# pending list and its routed netlist proved equal to the RTL. The top, built
+# here on the partitions' placed views, goes as far as its clock stage.
+CI_ROUTED = ccc_lane ccc_alloc
+CI_CLOCKED = ccc_top
 
 .PHONY: ci-route
 ci-route: $(foreach level,$(CI_ROUTED),routed-gate-$(level) routed-check-$(level) routed-equivalence-$(level)) \
