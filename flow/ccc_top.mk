@@ -74,9 +74,11 @@ CTS_BUFFERS = BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
 CTS_MAX_SKEW = 30
 CTS_HOLD_MARGIN = 15
 HOLD_CELLS = HB*xp67_ASAP7_75t_R
-# Nets whose pins lie more than LONG_NET_SPAN apart along the strip keep to M6
-# and M7, so that they cross over the partitions rather than through the band.
-LONG_NET_SPAN = 80
+# Nets whose pins lie more than LONG_NET_SPAN apart along the strip may be
+# kept to M6 and M7. The rule is off (a span longer than the die): at 80 um it
+# held the memory-port buses to those two layers, and detailed routing could
+# not change their bit order at the allocator's pins there.
+LONG_NET_SPAN = 100000
 LONG_NET_LAYERS = M6-M7
 10_cts_files = flow/htree.tcl $(PNR_HOOKS)/htree_routing.tcl $(PNR_HOOKS)/top_clock_trees.tcl \
   $(PNR_HOOKS)/long_net_routing.tcl $(PNR_HOOKS)/noise_cures.tcl
