@@ -1381,9 +1381,10 @@ h + 62.4 high (the south band, the north band of 4.05 um and the margins).
 A ratio of 4.5 then asks for h = 162.5 um, or 162.54 um on the pairs of
 rows, which gives partition outlines of 189.5 x 164.7 um (lane) and
 188.8 x 164.7 um (allocator) and a die of 1,011.6 x 224.9 um
-(0.228 mm2). That outline is not applied yet: the allocator's RTL and
-floorplan still change, and at 162.54 um its bank columns leave about
-20 um below them for the 149 pins of each pair of lane channels.
+(0.228 mm2). That outline is not applied yet, because the top does not
+route and a new outline moves every level. At 162.54 um the allocator's
+memory blocks, 84 um tall at most, leave 78 um of its core open below
+them.
 
 South band
 ~~~~~~~~~~
@@ -1396,11 +1397,13 @@ the allocator's channels to lanes 0 and 3, which pass under lanes 1 and 2,
 about 2,000 nets cross the band under each inner lane, and the band's
 horizontal layers (M2, M4 and M6, since the partitions block M1 to M5) give
 about 48 tracks per micron of height after the router's reserve. At 20 um
-the band held less than half of that demand. At 56 um it holds it before
-repair, with the nets whose pins lie more than 80 um apart along the strip
-kept to M6 and M7, so that they can also cross over the partitions, and with
-a placement density of 0.50 in the top (record Routing of the top in
-``runs/``).
+the band held less than half of that demand. At 56 um it holds it, with a
+placement density of 0.50 in the top (record Routing of the top in
+``runs/``). The router may take every layer from M2 to M7 for these nets.
+Kept to M6 and M7 once their pins lay more than 80 um apart, the buses
+between the memory ports and the allocator could not change their bit
+order at the allocator's pins (bit i of the eight words side by side,
+against whole words at the lanes), and detailed routing did not close.
 
 The taller band costs the strip its 4.5:1. At RTL freeze the partition
 height is derived again with the 60.5 um of bands and margins: the same
