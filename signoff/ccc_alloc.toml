@@ -1,6 +1,10 @@
 include = "signoff/ccc_alloc.limits.toml"
 design = "designs/ccc_alloc.json"
 
+# the timing audit visits each of the 3,210 ports twice and ran past the
+# default time-out of 60 minutes at commit 8da0a6c
+patience = 6
+
 [files]
 synth = "build/ccc_alloc/synth/ccc_alloc.v"
 def = "build/ccc_alloc/final.def"
