@@ -1,8 +1,10 @@
 Allocator congestion
 ====================
 
-The allocator does not route. Its clock stage completes, and the first
-global route of ``make route-ccc_alloc THREADS=6`` at commit 07b4937 stopped
+The allocator routes to GDS with no router marker since its memories
+stand in blocks along the north edge (section Memories along the north
+edge, commit bd41758 onwards). Until then it did not route. Its clock stage
+completed, and the first global route of ``make route-ccc_alloc THREADS=6`` at commit 07b4937 stopped
 because global routing finished with congestion. The router
 estimated that 60% of the die needs more tracks than detailed routing can use,
 up to 728% near (69.5, 57.0) um, with 40,575 gcell edges short of free
@@ -443,3 +445,164 @@ and the allocator's packing leaves no room for them (the lane keeps twice
 a register's width for each). Not checked: the bench and equivalence, since
 no RTL changed; the top's view of the allocator, whose south pins are now
 in another order; a noise check of the interleaved pins' probe.
+
+Memories along the north edge
+-----------------------------
+
+Every trial of the column floorplan failed where nets had to cross a
+column from east to west, at its foot and its break, and over a column
+only M5 runs, north and south. A memory row along the north edge turns
+that crossing into a vertical one, which M5 can carry over the memories,
+so the memories were moved to the north edge in blocks whose channels open
+to the south. Each probe placed the allocator and ran the global-route
+probe of the earlier sections. All but the first row are commit 5ea534c
+with the change in the working tree.
+
+==============================================  ==========  ========  ======  =======  ========
+floorplan                                       horizontal  vertical  short   crowded  WNS (ps)
+==============================================  ==========  ========  ======  =======  ========
+columns, at commit 745ac4d                      8,471       3,708     0       37%      -22.15
+banks 0 and 3 in edge columns, banks 1 and 2    4,990       15,897    21      18%      +7.47
+as two columns of two, stacks between them
+five blocks of two columns of two, 13.3 um      2,300       4,496     486     6%       -9.74
+channels
+bank channels 10 um, stacks' channel 26.6 um,   12,964      24,510    2,418   23%      -39.20
+room for hold cells
+bank channels 11.5 um, stacks' channel 20.6 um  15,320      16,668    6,322   20%      -100.16
+five blocks, stacks' channel kept free, room    491         29        0       \-       +11.12
+for hold cells
+the same, every bank's channel kept free too    866         63        0       \-       +13.08
+==============================================  ==========  ========  ======  =======  ========
+
+In the first form the channel between bank 0 and bank 1 held the pins of
+four ways of two banks, so each bank's read data had to leave its channel
+before the ways could be selected, and the mouths of the channels
+overflowed. With a bank's four ways facing one channel the bank's own
+logic stands there and the banks' channels showed no overflow. The stacks'
+channel then overflowed at its mouth (up to 30 wires on a gcell edge with
+capacity for 21). A wider stacks' channel made it worse, because the placer
+filled the extra room with the stacks' line registers, whose wires to the
+memory ports' data pins then left the channel too. Kept free of cells, the
+channel carries only the 556 signal pins of the stack macros, and the probe found
+every gcell edge with free tracks.
+
+The room for hold cells beside the input registers (twice a register's
+width, as in the lane) needs up to 43 rows on the south edge. The packing of
+port registers had stopped at 40, and at the east end a register wider than
+twice its distance to the edge found no row at all. The packing now goes up
+to 80 rows in the allocator, and no register starts further east than the
+row allows. The lane's global placement with the changed script is the same
+to the byte.
+
+Pin faces and the router
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first route of the new floorplan reached 65 router markers and stopped
+at extraction on a short. All 65 lay on M4 at the pin faces of three of the
+ten columns of ways (x = 9.44, 52.81 and 116.52 um), where signal wires met
+the ends of the memories' own M4 supply pins. For each face, the distance
+from the face outward to the first M5 track was 40, 36 and 46 nm there,
+and 0 to 30 nm at the seven faces without markers. The same split holds for
+the two columns with faults in the M6 trial above (40 and 42 nm) and the two
+without (4 and 30 nm). Each column now moves into its channel by whole sites
+until an M5 track lies within 16 nm of its pin face (at most 4 sites).
+
+Routing at commit bd41758
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make gds-ccc_alloc`` (6 threads) then routed the allocator to GDS.
+
+======================  ============  ============  ============  ============
+figure                  placed        clock stage   global route  routed
+======================  ============  ============  ============  ============
+setup WNS, SS           +11.97 ps     -11.92 ps     -11.44 ps     -28.47 ps
+setup TNS               \-            -237.1 ps     -58.8 ps      -169.1 ps
+hold WNS                \-            -34.94 ps     -22.87 ps     -7.92 ps
+hold cells              \-            1.97%         \-            3.10%
+tracks over capacity    \-            \-            518, none     \-
+                                                    short
+router markers          \-            \-            \-            0
+======================  ============  ============  ============  ============
+
+Detailed routing went from 29,693 violations after its first pass to none,
+and the ECO stage moved 45 buffers to the low threshold. The check of the
+wiring counts 9 loops. The clock skew of the routed allocator is 43.4 ps at
+SS (60 ps allowed). The worst setup path runs from way 3 of bank 1, whose
+clock comes 72 ps after the capturing register's, through a long net that a
+BUFx2 drives (32 fF, 139 ps of slew) to ``write_data[29]`` of the bank.
+Most of the rest are inputs of lane 3's lookup channel on the east edge
+(-17 ps), and the hold misses are inputs of lanes 2 and 3 too (-7.92 ps).
+
+The whole sign-off of that layout (``signoff run signoff/ccc_alloc.toml -j 8
+--record``) passed LVS, DRC, routing, equivalence, gate-level simulation,
+the bench, coverage, mutants, power and the electrical limits, and failed
+three groups before it was stopped in its timing audit:
+
+=========  ==================================================================
+group      miss
+=========  ==================================================================
+slack      setup -17.8 ps at SS (18 endpoints), the path above; hold -8.7 ps
+           at FF in both modes (4 endpoints), inputs of lane 2's lookup
+           channel to their spare registers
+ir         1.39% on VDD and 1.33% on VSS (limit 1%), at a clock buffer in
+           bank 0's channel, 14.3 um from the west edge and 4 um below the
+           north edge
+structure  the write responses' ID bits 5:3 unread
+=========  ==================================================================
+
+The channels' rows are 5.1 um long between the memories' halos, and at a
+strap pitch of 5.4 um bank 0's rows had one strap pair, 4 um from the row's
+east end. The straps now stand 4.32 um apart as in the lane, M5 pins move
+off them as in the lane, and the ECO stage may move any cell of a missing
+path one threshold faster (``ECO_CELLS``). The allocator's own write IDs
+carry a victim index or a size class in bits 2:0 and zeros above, so the
+unread ID bits are listed in the sign-off configuration with that reason.
+
+Two trials of the south pins were routed and not kept. With each port's data
+on its own side of ``clk``, which would shorten the top's wires, global
+routing stopped: 3,380 nets had to cross the allocator's middle, where the
+router counts 2,883 tracks, since the stacks' line registers take bit i of
+either port. With the data bits in their natural order (word by word), as
+the lanes have them, global routing left 5,381 gcell edges over capacity by
+6,789 tracks and setup at -68.5 ps, and detailed routing left shorts that the
+extraction refused.
+
+Routing at commits 6b6738f and 8da0a6c
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A whole sign-off at 6b6738f passed the IR group on VDD and read 1.12% on VSS
+at a clock buffer in bank 0's channel (18.0, 143.6 um), and was stopped in
+its timing audit after its other groups. At the offset of 0.7 um the rows of
+bank 0's channel ended 4.05 um past their only VSS strap. The offset of
+1.468 um, the best for the five bank channels at this pitch, leaves at most
+3.26 um, and sign-off's IR group on that layout (``--only ir``) read 0.74%
+on VDD and 0.69% on VSS.
+
+=========================  ==============  ==============
+figure                     6b6738f         8da0a6c
+=========================  ==============  ==============
+setup WNS, SS (flow)       -11.29 ps       -17.30 ps
+setup TNS (flow)           -136.4 ps       -148.3 ps
+hold WNS (flow)            -2.42 ps        -4.76 ps
+hold cells                 3.29%           3.15%
+clock skew, SS             25.3 ps         17.5 ps
+cells moved by the ECO     34              102
+router markers             0               0
+wiring loops               2               3
+sign-off setup, SS         -10.5 ps        -15.3 ps
+sign-off hold, FF          -1.4 ps         -3.4 ps
+sign-off IR, VDD / VSS     pass / 1.12%    0.74% / 0.69%
+=========================  ==============  ==============
+
+The whole sign-off at 8da0a6c (``signoff run signoff/ccc_alloc.toml -j 8
+--record``, 4,262 s, excerpt ``runs/signoff/ccc_alloc_8da0a6c.txt``) ends
+in SIGNOFF FAIL. Its 22 passing groups include LVS, DRC, routing, IR drop,
+equivalence, RTL match, gate-level simulation, the bench, coverage, mutants
+and power (183.6 mW). The slack group misses setup by 15.3 ps on 13
+endpoints and hold by 3.4 ps on 7, all inputs of the lanes' lookup
+channels, which each load a head and a spare register through their
+enables, so that the port-register packing leaves them where global
+placement put them. The groups clocks, constrained, exceptions and SDC rest
+on the command's timing audit, which visits each of the 3,210 ports twice
+and had not finished after the time-out of 60 minutes. The configuration now
+sets ``patience = 6``, and those groups have not been run again.

@@ -156,6 +156,39 @@ routed lane's input ports (536 endpoints, as its own sign-off finds), and
 hold inside the top waits for the top's hold repair, which the clock stage
 does not run. The sessions took 64 to 81 s and 6.9 to 9.7 GB each.
 
+Run on the routed lane and allocator
+------------------------------------
+
+At commit 4c5cc57 (the allocator routed as at 8da0a6c, the lane as signed
+off at de5f9a5) the top was built to its clock stage on both partitions'
+routed views (``make cts-ccc_top THREADS=4``) and timed flat with only the
+top estimated (``make flat-timing FLAT_ESTIMATES=ccc_top THREADS=4``).
+
+=======================  ========  =======  =======
+paths, func              setup SS  hold SS  hold FF
+=======================  ========  =======  =======
+inside partitions        -17.3     +10.7    +5.0
+inside the top           +42.5     +42.0    +14.9
+top to partition         +51.6     +80.4    +19.5
+partition to top         +69.6     +66.4    +17.5
+partition to partition   +133.2    +144.0   +52.5
+top's ports              -53.5     -6.5     -47.9
+=======================  ========  =======  =======
+
+Hold between the levels is met at both corners in both modes, with at least
+17.5 ps at FF (the allocator to the top) and 19.5 ps from the top into the
+allocator. The setup miss inside the partitions is the allocator's own
+(8 endpoints, the path that its routed flow reports). Inside the top hold
+is met (+14.9 ps at FF) on this clock stage, which repairs hold and keeps
+each clock net's registers in chains of their own. The ports miss
+in both directions. At FF 1,367 of 9,514 output checks miss hold, the worst
+the divider's toggle, which now ends chain 40 and drives ``scan_out[40]``
+from the clock root at 22 ps, while the output delay counts from a register
+of ``u_lane3`` clocked at 394 ps, so that six buffers of 38 ps still leave
+-47.9 ps. At SS 42 input paths miss setup (-53.5 ps). The shift mode gives
+nearly the same hold figures (-47.5 ps at FF on 1,366 outputs). The sessions took 93 to 188 s and 7.0 to 9.7 GB
+each.
+
 Checks seen to fail
 -------------------
 
@@ -171,7 +204,7 @@ its first 30 lines and one with a garbled group line.
 Not checked
 -----------
 
-No figure here rests on a routed top or allocator. In the first run the
+No figure here rests on a routed top. In the first run the
 lane's files were not those of the lane's last kept run; in the second they
 are. One set of extraction rules serves
 both corners. The flat run is not part of CI, since it needs every level

@@ -76,6 +76,17 @@ top route            c951bcd  ccc_top    detailed routing    -71.92   -2319    +
 top route, placed    (tree)   ccc_top    detailed routing    -212.23  -77751   -14.9  7,669     296,489  \-           Routing of the top
 top route, chains    (tree)   ccc_top    detailed routing    -33.64   -710.0   -2.58  4,753     58,502   \-           Routing of the top
 top route, main      5ea534c  ccc_top    detailed routing    -80.00   -3021    -0.62  5,256     23,030   \-           Routing of the top
+allocator probes     (tree)   ccc_alloc  global route        +11.12   \-       \-     520       \-       \-           Allocator congestion
+allocator route      bd41758  ccc_alloc  GDS                 -28.47   -169.1   -7.92  518       0        22,341       Allocator congestion
+allocator sign-off   bd41758  ccc_alloc  sign-off            -17.8    \-       -8.7   \-        \-       \-           Allocator congestion
+allocator, by port   (tree)   ccc_alloc  global route        \-       \-       \-     \-        \-       \-           Allocator congestion
+allocator, natural   (tree)   ccc_alloc  detailed routing    -68.52   \-       \-     6,789     \-       \-           Allocator congestion
+allocator route      6b6738f  ccc_alloc  GDS                 -11.29   -136.4   -2.42  318       0        22,345       Allocator congestion
+allocator route      8da0a6c  ccc_alloc  GDS                 -17.30   -148.3   -4.76  887       0        22,328       Allocator congestion
+allocator sign-off   8da0a6c  ccc_alloc  sign-off            -15.3    \-       -3.4   \-        \-       \-           Allocator congestion
+top route, alloc     bd41758  ccc_top    detailed routing    -263.02  \-       +6.51  6,312     69,950   \-           Routing of the top
+top route            6e0b1f9  ccc_top    GDS                 +12.00   0        +6.26  7,071     0        167,959      Routing of the top
+top sign-off slack   6e0b1f9  ccc_top    sign-off            +8.5     \-       -0.4   \-        \-       \-           Routing of the top
 ===================  =======  =========  ==================  =======  =======  =====  ========  =======  ===========  =========================
 
 A commit of "(tree)" is a working tree ahead of the commits named in its
@@ -85,8 +96,10 @@ The pictures in ``runs/pictures`` are generated: ``make picture`` draws them
 with ``flow/picture.tcl`` from each level's placed DEF, and their commit
 names the commit that was placed. ``ccc_lane_routed.png`` is drawn by
 ``make routed-picture-ccc_lane`` from the lane routed at commit ae0a37d, and
-``ccc_top_routed.png`` by ``make routed-picture-ccc_top
-ABSTRACT_FROM_ccc_alloc=cts`` from the top routed at commit ca29824.
+``ccc_top_routed.png`` by ``make routed-picture-ccc_top`` from the top
+routed at commit 6e0b1f9 on the routed partitions, and
+``ccc_alloc_routed.png`` by ``make routed-picture-ccc_alloc`` from the
+allocator routed at commit 8da0a6c.
 ``runs/signoff.csv`` holds the sign-off figures that the command's record
 check compares against; ``signoff run --record`` wrote it on the lane at
 commit de5f9a5.

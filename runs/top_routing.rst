@@ -480,3 +480,108 @@ simulation of all 44 chains (4,403 shifts, 0 faults) and the floorplan
 check passed on the placed top of commit 6b956fc, and the equivalence
 checker proved that placed netlist equal to the RTL. The sign-off command's
 early checks and its slack group were not run in this pass.
+
+Routing on the routed allocator
+-------------------------------
+
+The top was built again (``make gds-ccc_top THREADS=4``) on the lane routed
+at de5f9a5 and the allocator routed at bd41758, with the top's flow of
+commit 5ea534c. Global route passed with 5,687 gcell edges over the reserve
+by 6,312 tracks and none short, at -263.0 ps of setup and +6.5 ps of hold.
+Detailed routing stopped after three rounds at 69,950 violations, and the
+extraction refused the layout. Of these, 13,515 are shorts on M6, 4,759 shorts
+on M7, 6,299 cut-spacing faults on V6 and 14,301 end-of-line faults on M6, and
+68,253 of all the violations lie between y = 12 and 56 um, most under
+lanes 1 and 2 and the ends of the allocator.
+
+Each net of a violation on M6, M7 or V6 was followed through the buffers
+that repair put on it to the cells and pins that it joins. Of the 80,055
+counts on the 3,000 nets with the most, 34,544 lie on nets between the
+allocator and a memory port (its write data, addresses and read data) and
+27,672 on the read data of ``u_mem0`` or ``u_mem1``, which reaches two
+lanes and the allocator. The configuration bus and the lanes' own channels
+make up most of the rest. These are the nets whose order changed since the
+route of commit ca29824: the allocator's pins give bit i of all eight
+64-bit words side by side (commit 745ac4d), while the lanes keep each word
+whole, so every such bus must be reordered in the band, on the two layers
+that the long-net rule leaves it.
+
+Both orders were tried inside the allocator (record Allocator congestion).
+Each port's data on its own side of ``clk`` stopped its global routing,
+and the natural order of the lanes left it 6,789 tracks over and shorts in
+detailed routing. The allocator keeps the interleaved order, and the top
+reorders the buses.
+
+Fix
+~~~
+
+The long-net rule is off (``LONG_NET_SPAN`` longer than the die), so that
+the buses may take every layer from M2 to M7. The top was built so at commit
+6e0b1f9 on the lane routed at de5f9a5 and the allocator routed at 8da0a6c
+(``make gds-ccc_top THREADS=4``), with the chains by clock net and the
+registers of partition outputs under their pins.
+
+=========================  ===================  ====================
+figure                     flow of 5ea534c,     rule off (6e0b1f9)
+                           rule at 80 um
+=========================  ===================  ====================
+clock stage, setup / hold  \-                   +6.24 / +15.00 ps
+hold cells, clock stage    13,252               4,930 (4.45%)
+global route, overflow     6,312 tracks, none   7,071 tracks, none
+                           short                short
+global route, setup        -263.0 ps            -146.3 ps
+hold buffers, global       12,508               14,018
+route
+detailed routing           stopped, 69,950      0 router markers
+routed setup, SS           \-                   +12.00 ps, TNS 0
+routed hold                \-                   +6.26 ps
+hold cells, routed         \-                   18,948 (13.78%)
+wiring and antenna faults  \-                   0 and 0
+=========================  ===================  ====================
+
+The left column is the run above. With the flow of this commit and the
+rule at 80 um (commit c951bcd), detailed routing had stopped at 334,909
+violations. Detailed routing took 15 minutes. The routed netlist is proved equal to the
+RTL (``make routed-equivalence-ccc_top``), and the routed gate finds no
+marker, fault or negative slack. The GDS holds the routed partitions'
+layouts (``make gds-ccc_top``), and the routed picture is
+``runs/pictures/ccc_top_routed.png``. The hold cells take 13.78% of the
+top's cell area against the limit of 7%: global routing added 13,617 hold
+buffers in one pass. The skew figures of the routed report count the
+divider's toggle, which is clocked at the root, as a register.
+
+The tap report of this clock stage (``make -f flow/level.mk LEVEL=ccc_top
+taps``), now on both partitions' routed views:
+
+======================================  =====  =====  =====
+figure                                  SS     FF     limit
+======================================  =====  =====  =====
+tap spread                              3.4    2.5    20
+insertion, every register               575.1  400.3  650
+insertion, divided clock                513.9  355.4  760
+skew across the hierarchy               103.3  79.0   120
+partition skew, ``ccc_alloc``           15.1   15.3   60
+partition skew, ``ccc_lane``            15.8   15.7   60
+port registers, top                     15.8   18.7   30
+port registers, ``ccc_alloc``           10.4   9.7    30
+port registers, ``ccc_lane``            7.2    5.8    30
+======================================  =====  =====  =====
+
+Sign-off's slack group on this routed top (``signoff run
+signoff/ccc_top.toml --only slack -j 4``, 1,536 s, excerpt
+``runs/signoff/ccc_top_6e0b1f9_slack.txt``) found setup met in every mode
+and corner (+8.5 ps), and three misses:
+
+=====================  ========  ==============================================
+item                   slack     where
+=====================  ========  ==============================================
+hold, func and shift,  -0.4 ps   ``u_alloc/cfg_rdata[11]`` to
+FF                               ``u_cfgbus.rdata_q[139]``, one endpoint
+minimum period, SS     -17.3 ps  ``u_alloc/clk``, the allocator's own setup
+                                 miss in its routed timing view
+=====================  ========  ==============================================
+
+The misses of the earlier routed top (setup -137.1 ps, hold -67.8 ps at the
+scan links between the clocks, output hold at ``lite_arready``) are gone.
+Not run on this top: the other groups of a whole sign-off (DRC, LVS, IR,
+power, clocks and the rest), and CI does not route it.
