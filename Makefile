@@ -66,6 +66,9 @@ $(addprefix views-,$(PARTITIONS)): views-%: gds-% abstract-%
 synth-ccc_top: abstract-ccc_lane abstract-ccc_alloc
 place-ccc_top: synth-ccc_top
 
+# the top's GDS takes in the layouts of the partitions routed for it
+gds-ccc_top: $(foreach block,$(PARTITIONS),$(if $(filter route,$(ABSTRACT_FROM_$(block))),gds-$(block)))
+
 .PHONY: check $(addprefix check-,$(LEVELS))
 check: $(addprefix check-,$(LEVELS))
 
