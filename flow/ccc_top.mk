@@ -112,7 +112,7 @@ TAP_CORNERS = ss ff
 .PHONY: taps
 taps: $(foreach corner,$(TAP_CORNERS),$(BUILD_DIR)/ccc_top/reports/taps_$(corner).txt)
 
-$(BUILD_DIR)/ccc_top/reports/taps_%.txt: $(BUILD_DIR)/ccc_top/layout/10_cts.odb flow/tap_report.tcl \
+$(BUILD_DIR)/ccc_top/reports/taps_%.txt: $(BUILD_DIR)/ccc_top/layout/10_cts.odb flow/tap_report.tcl flow/open_corner.tcl \
   $(PNR_HOOKS)/repair_settings.tcl
 	@INPUT=$< OUTPUT=$@ CORNER=$* CORNER_LIBS="$($*_libs)" BUILD_DIR=$(BUILD_DIR) \
 	  $(call run_pnr,flow/tap_report.tcl) > $(@:.txt=.log) 2>&1; \

@@ -58,7 +58,7 @@ OPEN = flow/open.tcl flow/save.tcl $(SDC) $(NETLIST)
 6_global_files += flow/port_registers.tcl
 # a level may stitch its chains with a script of its own
 SCAN_SCRIPT ?= flow/scan.py
-7_scan_files = flow/chain_procs.tcl $(SCAN_SCRIPT) flow/design.py
+7_scan_files = flow/chain_procs.tcl flow/scan.py $(filter-out flow/scan.py,$(SCAN_SCRIPT)) flow/design.py
 
 define stage
 $(1)_input ?= $(LAYOUT)/$(2).odb
@@ -327,7 +327,7 @@ SLACK_SPEF = $(if $(filter 13_finish,$(SLACK_STAGE)),$(LAYOUT)/13_finish.spef)
 stage-slack: $(foreach run,$(SLACK_RUNS),$(REPORTS)/slack_$(SLACK_STAGE)_$(run).txt)
 	@for run in $(SLACK_RUNS); do printf '%-10s' $$run; head -4 $(REPORTS)/slack_$(SLACK_STAGE)_$$run.txt | tr '\n' ' '; echo; done
 
-$(REPORTS)/slack_$(SLACK_STAGE)_%.txt: $(LAYOUT)/$(SLACK_STAGE).odb flow/stage_slack.tcl
+$(REPORTS)/slack_$(SLACK_STAGE)_%.txt: $(LAYOUT)/$(SLACK_STAGE).odb flow/stage_slack.tcl flow/open_corner.tcl
 	@MODE=$(word 1,$(subst _, ,$*)); CORNER=$(word 2,$(subst _, ,$*)); \
 	  INPUT=$< OUTPUT=$@ CORNER=$$CORNER CORNER_LIBS="$($(word 2,$(subst _, ,$*))_libs)" SPEF=$(SLACK_SPEF) \
 	  MODE_SDC=constraints/$(TOP).$$MODE.sdc $(call run_pnr,flow/stage_slack.tcl) > $(@:.txt=.log) 2>&1 || \

@@ -44,15 +44,8 @@ def chains_of(flops, count):
     return chains
 
 
-def main():
-    level, plan_dir, placed = sys.argv[1], sys.argv[2], sys.argv[3]
-    count = int(design.setting("SCAN_CHAINS", kind=int))
-    first = int(design.setting("SCAN_FIRST_PORT", 0, kind=int))
-    flops = read_def(placed)
-    if len(flops) < count:
-        raise SystemExit(f"{len(flops)} scan flops for {count} chains")
-    chains = chains_of(flops, count)
-
+def write_chains(plan_dir, chains, first):
+    """The stitching script and the chains' list in the plan; returns the chains' lengths."""
     with open(f"{plan_dir}/chains.tcl", "w") as out:
         out.write(open(os.path.join(os.path.dirname(__file__), "chain_procs.tcl")).read())
         for index, chain in enumerate(chains):
@@ -61,9 +54,19 @@ def main():
             for previous, flop in zip(chain, chain[1:]):
                 out.write(f"chain_link {{{previous[0]}}} {{{flop[0]}}}\n")
             out.write(f"chain_end {{{chain[-1][0]}}} {{scan_out[{port}]}}\n")
-
     design.write_json(f"{plan_dir}/chains.json", [[flop[0] for flop in chain] for chain in chains])
-    lengths = [len(chain) for chain in chains]
+    return [len(chain) for chain in chains]
+
+
+def main():
+    level, plan_dir, placed = sys.argv[1], sys.argv[2], sys.argv[3]
+    count = int(design.setting("SCAN_CHAINS", kind=int))
+    first = int(design.setting("SCAN_FIRST_PORT", 0, kind=int))
+    flops = read_def(placed)
+    if len(flops) < count:
+        raise SystemExit(f"{len(flops)} scan flops for {count} chains")
+    chains = chains_of(flops, count)
+    lengths = write_chains(plan_dir, chains, first)
     print(f"{len(flops)} scan flops in {count} chains of {min(lengths)} to {max(lengths)}")
 
 

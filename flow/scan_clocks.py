@@ -6,6 +6,7 @@ import re
 import sys
 
 import design
+from scan import write_chains
 
 BAND = 2.0
 SCAN_FLOP = re.compile(r"^SDFH")
@@ -191,17 +192,7 @@ def main():
                 if clock_of[previous] in late and clock_of[flop] not in late:
                     raise SystemExit(f"the chain passes from {previous} on a generated clock into {flop}")
 
-    with open(f"{plan_dir}/chains.tcl", "w") as out:
-        out.write(open(os.path.join(os.path.dirname(__file__), "chain_procs.tcl")).read())
-        for index, chain in enumerate(chains):
-            port = first + index
-            out.write(f"chain_start {{scan_in[{port}]}} {{{chain[0][0]}}}\n")
-            for previous, flop in zip(chain, chain[1:]):
-                out.write(f"chain_link {{{previous[0]}}} {{{flop[0]}}}\n")
-            out.write(f"chain_end {{{chain[-1][0]}}} {{scan_out[{port}]}}\n")
-
-    design.write_json(f"{plan_dir}/chains.json", [[flop[0] for flop in chain] for chain in chains])
-    lengths = [len(chain) for chain in chains]
+    lengths = write_chains(plan_dir, chains, first)
     print(f"{len(flops)} scan flops in {count} chains of {min(lengths)} to {max(lengths)}, "
           f"{len(set(clock_of.values()))} clock nets, {crossings} changes of clock net, "
           f"{len(late)} generated clocks last, divider registers {' '.join(sorted(dividers))} at chain ends")

@@ -1,13 +1,5 @@
-set_thread_count $::env(THREADS)
-set corner $::env(CORNER)
-
-# One mode and corner a session, as sign-off times them, so that the divided
-# clock takes this corner's latency all the way to its registers.
-set views [string map [list _ss.lib _$corner.lib] $::env(MACRO_LIBS)]
-foreach lib [concat $::env(CORNER_LIBS) $views] {
-  read_liberty $lib
-}
-read_db $::env(INPUT)
+# one mode and corner a session
+source $::env(FLOW_DIR)/open_corner.tcl
 source $::env(RC_TCL)
 source $::env(PNR_HOOKS)/repair_settings.tcl
 set ::clock_tree_built 1

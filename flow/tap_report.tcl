@@ -1,13 +1,5 @@
-set_thread_count $::env(THREADS)
-set corner $::env(CORNER)
-
-# One corner a session, so that the divided clock takes this corner's latency.
-# The partitions' views of the corner stand beside the slow ones.
-set views [string map [list _ss.lib _$corner.lib] $::env(MACRO_LIBS)]
-foreach lib [concat $::env(CORNER_LIBS) $views] {
-  read_liberty $lib
-}
-read_db $::env(INPUT)
+# one corner a session
+source $::env(FLOW_DIR)/open_corner.tcl
 read_sdc $::env(SDC)
 source $::env(RC_TCL)
 
