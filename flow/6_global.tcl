@@ -10,10 +10,6 @@ if {$::env(KEEPOUT_UNITS) ne ""} {
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 
 # port registers beside their pins, and the rest placed again around them
-set moved [place_port_registers $::env(PORT_REGISTER_SKIP) $::env(PORT_REGISTER_ROOM) $::env(PORT_REGISTER_THROUGH) \
-  $::env(PORT_REGISTER_ROWS)]
-puts "port registers: $moved cells beside their pins"
-global_placement -timing_driven -density $::env(PLACE_DENSITY)
-release_port_registers
+place_beside_ports
 
 source $::env(FLOW_DIR)/save.tcl

@@ -25,22 +25,11 @@ proc partition_register_cells {iterm} {
   if {[[$inst getMaster] isBlock] || [[$inst getMaster] isSequential]} {
     return {}
   }
-  foreach out [$inst getITerms] {
-    if {![$out isOutputSignal]} {
-      continue
-    }
-    set inner [$out getNet]
-    if {$inner eq "NULL" || [llength [$inner getITerms]] != 2} {
-      return {}
-    }
-    foreach other [$inner getITerms] {
-      set next [$other getInst]
-      if {$next ne $inst && [port_register_is_flop $next] && [[$other getMTerm] getName] eq "D"} {
-        return [list $inst $next]
-      }
-    }
+  set next [register_behind $inst]
+  if {$next eq ""} {
+    return {}
   }
-  return {}
+  return [list $inst $next]
 }
 
 # Cells packed into the rows from first_row downwards, each group as near its

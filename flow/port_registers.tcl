@@ -23,13 +23,88 @@ proc port_register_is_flop {inst} {
   return [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]
 }
 
+# the register whose D pin a gate's output drives alone, or nothing
+proc register_behind {inst} {
+  foreach out [$inst getITerms] {
+    if {![$out isOutputSignal]} {
+      continue
+    }
+    set inner [$out getNet]
+    if {$inner eq "NULL" || [llength [$inner getITerms]] != 2} {
+      return {}
+    }
+    foreach other [$inner getITerms] {
+      set load [$other getInst]
+      if {$load ne $inst && [port_register_is_flop $load] && [[$other getMTerm] getName] eq "D"} {
+        return $load
+      }
+    }
+  }
+  return {}
+}
+
+# An input port named for it may load its registers through up to two
+# levels of gates, as a register with a load enable does (a hold mux, and a
+# mux that picks between the port and a second register). The cone is taken
+# whole only when every gate in it drives at most two loads and every path
+# from the port ends on a register's D pin within those two levels: the
+# port's registers and their muxes then move together.
+proc port_register_cone {net} {
+  set cells {}
+  set front [list $net]
+  for {set level 0} {$level <= 2} {incr level} {
+    set next {}
+    foreach n $front {
+      foreach iterm [$n getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[port_register_is_flop $inst]} {
+          if {[[$iterm getMTerm] getName] ne "D"} {
+            return {}
+          }
+          if {[lsearch -exact $cells $inst] < 0} {
+            lappend cells $inst
+          }
+          continue
+        }
+        if {$level == 2} {
+          return {}
+        }
+        if {[lsearch -exact $cells $inst] < 0} {
+          lappend cells $inst
+          foreach out [$inst getITerms] {
+            if {![$out isOutputSignal]} {
+              continue
+            }
+            set inner [$out getNet]
+            if {$inner eq "NULL" || [llength [$inner getITerms]] > 3 || [llength [$inner getBTerms]] > 0} {
+              return {}
+            }
+            lappend next $inner
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  if {[llength $cells] > 8} {
+    return {}
+  }
+  return $cells
+}
+
 # the cells to move for one port: a register, or an inverter and its register
-proc port_register_cells {bterm through} {
+proc port_register_cells {bterm through {cone 0}} {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
     return {}
   }
   set iterms [$net getITerms]
+  if {[$bterm getIoType] eq "INPUT" && $cone} {
+    return [port_register_cone $net]
+  }
   if {[$bterm getIoType] eq "INPUT"} {
     if {[llength $iterms] != 1} {
       return {}
@@ -44,22 +119,11 @@ proc port_register_cells {bterm through} {
     if {!$through || ![regexp {^(INV|BUF)} [[$inst getMaster] getName]]} {
       return {}
     }
-    foreach out [$inst getITerms] {
-      if {![$out isOutputSignal]} {
-        continue
-      }
-      set inner [$out getNet]
-      if {$inner eq "NULL" || [llength [$inner getITerms]] != 2} {
-        return {}
-      }
-      foreach other [$inner getITerms] {
-        set load [$other getInst]
-        if {$load ne $inst && [port_register_is_flop $load] && [[$other getMTerm] getName] eq "D"} {
-          return [list $inst $load]
-        }
-      }
+    set load [register_behind $inst]
+    if {$load eq ""} {
+      return {}
     }
-    return {}
+    return [list $inst $load]
   }
   # output: the one driver of the port's net, and nothing else on it
   if {[llength $iterms] != 1} {
@@ -122,7 +186,7 @@ proc port_register_room {a b y height taps_name} {
   }
 }
 
-proc place_port_registers {skip_ports room through depth_rows} {
+proc place_port_registers {skip_ports room through depth_rows {cone_ports {}}} {
   set block [ord::get_db_block]
   set micron [$block getDbUnitsPerMicron]
   set core [$block getCoreArea]
@@ -158,7 +222,13 @@ proc place_port_registers {skip_ports room through depth_rows} {
     if {$skip} {
       continue
     }
-    set cells [port_register_cells $bterm $through]
+    set cone 0
+    foreach pattern $cone_ports {
+      if {[string match $pattern $name]} {
+        set cone 1
+      }
+    }
+    set cells [port_register_cells $bterm $through $cone]
     if {$cells eq ""} {
       continue
     }
@@ -252,4 +322,14 @@ proc release_port_registers {} {
       $inst setPlacementStatus PLACED
     }
   }
+}
+
+# The port registers packed beside their pins, global placement run again
+# around them, and the registers then freed for detailed placement.
+proc place_beside_ports {} {
+  set moved [place_port_registers $::env(PORT_REGISTER_SKIP) $::env(PORT_REGISTER_ROOM) $::env(PORT_REGISTER_THROUGH) \
+    $::env(PORT_REGISTER_ROWS) $::env(PORT_REGISTER_CONES)]
+  puts "port registers: $moved cells beside their pins"
+  global_placement -timing_driven -density $::env(PLACE_DENSITY)
+  release_port_registers
 }
