@@ -1,6 +1,10 @@
 include = "signoff/ccc_top.limits.toml"
 design = "designs/ccc_top.json"
 
+# the top has 7,233 ports, over twice the allocator's 3,210, whose timing
+# audit ran past the default time-out of 60 minutes at commit 8da0a6c
+patience = 6
+
 [files]
 synth = "build/ccc_top/synth/ccc_top.v"
 def = "build/ccc_top/final.def"
