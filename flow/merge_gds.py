@@ -42,14 +42,28 @@ def main():
     # Each block's layout is copied under its placeholder with its own cells,
     # which take a suffix where they share a name with the kit's, so that the
     # kit's cells are not drawn twice.
+    blocks = set()
     for path in args.blocks:
         block = db.Layout()
         block.read(path)
         for source in block.top_cells():
+            blocks.add(source.name)
             target = layout.cell(source.name)
             if target is not None and target.cell_index() != top.cell_index():
                 target.ghost_cell = False
                 target.copy_tree(source)
+
+    # A block that the DEF flips or turns stands with its outline's lower-left
+    # corner at the DEF's location. The reader placed it by its empty
+    # placeholder, with the location as its origin, so that a lane flipped
+    # about its y axis reached west over its neighbour: each such instance
+    # moves by the offset of its outline.
+    for instance in list(top.each_inst()):
+        if instance.cell.name not in blocks or (instance.trans.rot == 0 and not instance.trans.is_mirror()):
+            continue
+        placed = instance.cell.bbox().transformed(instance.trans)
+        shift = instance.trans.disp - placed.p1
+        instance.transform(db.Trans(shift))
 
     # the libraries' unused cells go, and what stays empty must be allowed to
     for cell in list(layout.top_cells()):
