@@ -116,6 +116,12 @@ flat-timing: $(addprefix estimate-,$(FLAT_ESTIMATES)) | $(BUILD_DIR)/
 $(addprefix estimate-,$(LEVELS)): estimate-%: | $(BUILD_DIR)/
 	+$(call level,$*) estimate
 
+# the top's bumps as the feed points of its sign-off configuration, on the
+# straps of its grid over its die (specification, Keep-outs, grid and scan)
+.PHONY: bumps
+bumps:
+	python3 flow/bumps.py signoff/ccc_top.toml --die 914.976 244.08 --pitch 21.6 --offset 4.0 --core-margin 1.08 --rows 6
+
 include tests/checks.mk
 include murphi/model.mk
 include ci.mk

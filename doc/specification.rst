@@ -1476,6 +1476,13 @@ M7 straps 10.8 um apart to a mesh of M8 and M9 at 21.6 um, which meets the
 partitions' M5 straps. The VDD and VSS straps of a pair stand 1 um apart on
 M8 and M9, the kit's spacing for wide metal.
 
+The top is fed at bumps on its M9 straps, not over whole straps: each
+supply has a bump on every second of its straps, so that VDD and VSS bumps
+alternate every 21.6 um along the die, in six rows 40.7 um apart. Each supply
+thus has a bump every 43.2 um by 40.7 um, 126 in all. ``make bumps`` writes
+them into the top's sign-off configuration as its feed points
+(``flow/bumps.py``), and sign-off's static drop at the top is taken from them.
+
 Every partition has 8 scan chains on its own ``scan_in`` and ``scan_out``,
 and the top 4 on ``scan_in[43:40]`` and ``scan_out[43:40]``, stitched by
 location after global placement. The top's chains are cut into four strips
