@@ -45,51 +45,50 @@ proc register_behind {inst} {
 
 # An input port named for it may load its registers through up to two
 # levels of gates, as a register with a load enable does (a hold mux, and a
-# mux that picks between the port and a second register). The cone is taken
-# whole only when every gate in it drives at most two loads and every path
-# from the port ends on a register's D pin within those two levels: the
-# port's registers and their muxes then move together.
+# mux that picks between the port and a second register), and through the
+# buffers and inverters that timing-driven placement has put on the way. The
+# cone is taken whole only when every cell in it drives at most three loads
+# and every path from the port ends on a register's D pin after at most two
+# gates: the port's registers, their muxes and buffers then move together.
 proc port_register_cone {net} {
   set cells {}
-  set front [list $net]
-  for {set level 0} {$level <= 2} {incr level} {
-    set next {}
-    foreach n $front {
-      foreach iterm [$n getITerms] {
-        if {![$iterm isInputSignal]} {
-          continue
-        }
-        set inst [$iterm getInst]
-        if {[port_register_is_flop $inst]} {
-          if {[[$iterm getMTerm] getName] ne "D"} {
-            return {}
-          }
-          if {[lsearch -exact $cells $inst] < 0} {
-            lappend cells $inst
-          }
-          continue
-        }
-        if {$level == 2} {
+  set work [list [list $net 0]]
+  while {[llength $work]} {
+    set work [lassign $work item]
+    lassign $item n gates
+    foreach iterm [$n getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[lsearch -exact $cells $inst] >= 0} {
+        continue
+      }
+      if {[port_register_is_flop $inst]} {
+        if {[[$iterm getMTerm] getName] ne "D"} {
           return {}
         }
-        if {[lsearch -exact $cells $inst] < 0} {
-          lappend cells $inst
-          foreach out [$inst getITerms] {
-            if {![$out isOutputSignal]} {
-              continue
-            }
-            set inner [$out getNet]
-            if {$inner eq "NULL" || [llength [$inner getITerms]] > 3 || [llength [$inner getBTerms]] > 0} {
-              return {}
-            }
-            lappend next $inner
-          }
+        lappend cells $inst
+        continue
+      }
+      set after [expr {$gates + ![regexp {^(INV|BUF)} [[$inst getMaster] getName]]}]
+      if {$after > 2} {
+        return {}
+      }
+      lappend cells $inst
+      foreach out [$inst getITerms] {
+        if {![$out isOutputSignal]} {
+          continue
         }
+        set inner [$out getNet]
+        if {$inner eq "NULL" || [llength [$inner getITerms]] > 4 || [llength [$inner getBTerms]] > 0} {
+          return {}
+        }
+        lappend work [list $inner $after]
       }
     }
-    set front $next
   }
-  if {[llength $cells] > 8} {
+  if {[llength $cells] > 12} {
     return {}
   }
   return $cells
