@@ -609,3 +609,42 @@ sets ``patience = 6``, and those groups have not been run again. They are
 not listed in ``signoff/pending``: the command's early run in CI passes the
 same groups on the placed design, and a pending row with nothing under it
 fails that run.
+
+Lookup inputs with their muxes
+------------------------------
+
+Each bit of a lane's lookup channel reaches a head and a spare register
+through one or two muxes (the enables and the choice between the port and
+the spare), so the packing of port registers, which takes a register that a
+port drives alone, left them where global placement had put them: the
+registers of ``lane0_lookup_qp[6]`` stood 140 um from their pin. The
+packing can now take such a cone whole, the registers with their muxes and
+the buffers that timing-driven placement put on the way
+(``PORT_REGISTER_CONES``, commit 4066523 gives its present form).
+Two trials on the allocator named ``lane*_lookup_*`` for it (working trees,
+``make route-ccc_alloc``, 6 threads), against the routed allocator of
+8da0a6c, which CI rebuilt byte for byte at 6949093:
+
+==========================  ===========  ==============  ==================
+figure                      8da0a6c      cones of two    cones through
+                                         gates           buffers
+==========================  ===========  ==============  ==================
+cells packed at the pins    4,180        4,622           4,785
+setup WNS, SS (flow)        -17.30 ps    -22.13 ps       -6.32 ps
+setup TNS (flow)            -148.3 ps    -277.1 ps       -100.1 ps
+hold WNS, FF (flow)         -4.76 ps     -0.47 ps        -18.75 ps
+clock skew, SS              17.5 ps      19.7 ps         31.7 ps
+hold cells                  3.15%        3.35%           3.35%
+router markers              0            0               0
+==========================  ===========  ==============  ==================
+
+Without buffers the cone of any bit that had one was not taken, and the
+memory ports' outputs and ``scan_out[0]`` led the misses instead (the chain
+of scan output 0 ends 140 um west of its pin). Through buffers the setup
+misses fell to the memory ports' and configuration outputs, but the packed
+lookup registers were the tree's latest at FF, 272 ps against a reference
+of 239 ps, and hold on their inputs missed by 18.75 ps: a 19 ps delay at FF
+costs some 30 ps at SS, where those paths keep 12.6 to 23.5 ps of setup.
+Neither trial was kept: the allocator stays as at 8da0a6c, and the setting
+names no port. The window of these inputs needs the packed registers
+clocked at the reference arrival, which the tree builder does not aim at.

@@ -189,6 +189,39 @@ of ``u_lane3`` clocked at 394 ps, so that six buffers of 38 ps still leave
 nearly the same hold figures (-47.5 ps at FF on 1,366 outputs). The sessions took 93 to 188 s and 7.0 to 9.7 GB
 each.
 
+Routed top
+----------
+
+``make flat-timing THREADS=4`` on every level routed and extracted: the
+lane and the allocator as at de5f9a5 and 8da0a6c and the top as at 6e0b1f9,
+all rebuilt byte for byte at commit 09b66a6 (record Whole sign-off of the
+top). Worst slack in ps, from ``build/flat/summary.txt``:
+
+========================  ===========  ===========  ===========  ===========
+paths                     setup SS     hold SS      setup FF     hold FF
+========================  ===========  ===========  ===========  ===========
+inside partitions         -17.3 (8,    +10.7        +103.4       +5.0
+                          u_alloc)
+top                       +15.1        +27.8        +249.0       +9.1
+top to partition          +12.0        +129.5       +269.2       +52.5
+partition to top          +22.6        +61.9        +249.1       +7.3
+partition to partition    +25.5        +140.6       +346.2       +46.0
+ports                     -6.8 (50)    +29.6        +183.4       +4.3
+========================  ===========  ===========  ===========  ===========
+
+These are the functional mode's figures; the shift mode's hold figures are
+the same, and its setup has 358 ps or more. Hold between the levels is met
+at both corners, at +7.3 ps at the least (the allocator's outputs into the
+top at FF). The misses are the allocator's own setup miss (record Allocator
+congestion) and setup at SS on 50 of the top's inputs: 44 into the top's
+own registers (-6.2 ps) and two in each of lanes 0, 1 and 3, where
+``ccN_spill_valid`` passes two AND gates to the enable of a spill entry's
+clock gate (-6.8 ps). The top's own sign-off, which times the lanes by their
+views, meets setup on those paths. The output hold miss of the run on
+estimates (``u_clk_div.toggle`` to ``scan_out[40]``) is gone: the top's
+outputs keep +29.6 ps of hold at SS and +4.3 ps at FF. The four sessions
+took 129 to 151 s and 7.7 to 10.5 GB each.
+
 Checks seen to fail
 -------------------
 
@@ -204,7 +237,7 @@ its first 30 lines and one with a garbled group line.
 Not checked
 -----------
 
-No figure here rests on a routed top. In the first run the
+Only the section Routed top rests on a routed top. In the first run the
 lane's files were not those of the lane's last kept run; in the second they
 are. One set of extraction rules serves
 both corners. The flat run is not part of CI, since it needs every level

@@ -10,84 +10,90 @@ congestion, the sum of usage over capacity in its congestion report. A route
 that stopped gives the slack of its last finished step. A dash is a figure that the stage
 does not produce.
 
-===================  =======  =========  ==================  =======  =======  =====  ========  =======  ===========  =========================
-run                  commit   level      stage reached       WNS      TNS      hold   overflow  DRC      area (um2)   record
-===================  =======  =========  ==================  =======  =======  =====  ========  =======  ===========  =========================
-first synthesis      (tree)   all        synthesis           \-       \-       \-     \-        \-       \-           First synthesis
-widths 16, 32, 64    123e551  ccc_lane   synthesis           \-       \-       \-     \-        \-       17,937 (16)  First synthesis
-floorplan check      43e5331  ccc_lane   detailed placement  \-       \-       \-     \-        \-       \-           Floorplan check on bad inputs
-first placement      (tree)   ccc_lane   detailed placement  +19      0        \-     \-        \-       \-           Placed timing
-first placement      (tree)   ccc_alloc  detailed placement  -33.6    -942     \-     \-        \-       \-           Placed timing
-first placement      (tree)   ccc_top    detailed placement  -45.2    \-       \-     \-        \-       \-           Placed timing
-second placement     123e551  ccc_lane   detailed placement  +18.80   0        +12.8  \-        \-       20,405       Placed timing
-second placement     123e551  ccc_alloc  detailed placement  -24.69   -126.1   +23.2  \-        \-       22,988       Placed timing
-second placement     123e551  ccc_top    detailed placement  +32.98   0        +29.1  \-        \-       168,078      Placed timing
-lane equivalence     a2648f9  ccc_lane   detailed placement  \-       \-       \-     \-        \-       \-           Equivalence of the placed lane
-lane equivalence     a7f5d7a  ccc_lane   detailed placement  +9.5     \-       \-     \-        \-       \-           Equivalence of the placed lane
-top clock stage      1eb7a07  ccc_top    clock tree          -30.6    \-       -68.4  \-        \-       \-           Specification, Clocking
-lane route           1213a20  ccc_lane   detailed routing    -125.2   -7814    -8.4   4,712     \-       \-           Lane routing
-lane route           07b4937  ccc_lane   GDS                 -39.80   -1048    -25.1  1,897     12       21,383       Lane routing
-lane sign-off        07b4937  ccc_lane   sign-off            -37.0    \-       -26.5  \-        \-       \-           Lane routing
-allocator route      07b4937  ccc_alloc  global route        -68.19   \-       -13.2  87,276    \-       \-           Allocator congestion
-allocator probes     07b4937  ccc_alloc  global route        \-       \-       \-     63,056    \-       \-           Allocator congestion
-top route            a6dd57d  ccc_top    global route        +1.79    \-       -70.0  180,617   \-       \-           First routing of the top
-lane route           b2a5f42  ccc_lane   GDS                 +0.50    0        -52.9  3,757     12       21,241       Lane routing
-lane sign-off        b2a5f42  ccc_lane   sign-off            -1.2     \-       -52.5  \-        \-       \-           Lane routing
-flat timing          450f3f3  all        flat, estimates     -94.5    \-       -63.5  \-        \-       \-           Flat timing
-allocator probes     0c8a45e  ccc_alloc  global route        +1.60    \-       \-     30,805    \-       \-           Allocator congestion
-top probes           1f6da98  ccc_top    global route        \-       \-       \-     2,924     \-       \-           Routing of the top
-top route            1f6da98  ccc_top    global route        -66.0    -993     -85.2  40,771    \-       169,136      Routing of the top
-top route, 0.20      1f6da98  ccc_top    global route        -66.0    -993     -85.2  82,244    \-       169,136      Routing of the top
-lane route           8a0f897  ccc_lane   global route        -25.80   -128.6   -43.1  12,142    \-       \-           Lane routing
-lane route           baaefba  ccc_lane   global route        \-       \-       \-     \-        \-       \-           Lane routing
-lane route           e30deb5  ccc_lane   global route        -169.72  -15244   -3.5   6,896     \-       \-           Lane routing
-lane route           4875940  ccc_lane   GDS                 -27.19   -7874    -3.0   4,973     12       21,498       Lane routing
-lane sign-off slack  4875940  ccc_lane   sign-off            -24.7    \-       -3.9   \-        \-       \-           Lane routing
-top clock stage      b2aae39  ccc_top    clock tree          -8.84    \-       -77.0  \-        \-       \-           Routing of the top
-flat timing          b2aae39  all        flat, estimates     -27.2    \-       -29.2  \-        \-       \-           Flat timing
-lane route           3a6518a  ccc_lane   GDS                 -12.01   -59.5    -15.4  4,086     12       21,361       Lane routing
-lane sign-off        3a6518a  ccc_lane   sign-off            -3.3     \-       -16.8  \-        \-       \-           Lane routing
-allocator probes     dfa7599  ccc_alloc  global route        -21.13   -507.6   \-     18,627    \-       21,767       Allocator congestion
-allocator probes     4fa4e33  ccc_alloc  global route        -15.67   -38.8    \-     22,424    \-       21,698       Allocator congestion
-allocator probes     d7a6fa6  ccc_alloc  global route        -0.10    -0.1     \-     26,393    \-       \-           Allocator congestion
-allocator probes     db077a4  ccc_alloc  global route        -6.92    -6.9     \-     20,864    \-       \-           Allocator congestion
-allocator probes     745ac4d  ccc_alloc  global route        -22.15   -308.0   \-     12,179    \-       21,679       Allocator congestion
-allocator route      745ac4d  ccc_alloc  global route        -40.44   -1494    -38.4  12,331    \-       21,928       Allocator congestion
-allocator, 0.20      (tree)   ccc_alloc  detailed routing    -212.81  -6706    -49.2  7,613     4,825    21,966       Allocator congestion
-allocator, M6        (tree)   ccc_alloc  detailed routing    -45.55   -1770    -39.4  880       3,545    22,014       Allocator congestion
-top clock stage      b3469c0  ccc_top    clock tree          +3.42    \-       +7.4   \-        \-       \-           Routing of the top
-top route, hold 5    b3469c0  ccc_top    GDS                 -250.38  -74217   -35.0  6,174     53       168,147      Routing of the top
-top route            ca29824  ccc_top    GDS                 -116.67  -4225    +7.3   4,594     53       168,671      Routing of the top
-top sign-off slack   ca29824  ccc_top    sign-off            -137.1   \-       -67.8  \-        \-       \-           Routing of the top
-lane route, 575 ps   (tree)   ccc_lane   global route        \-       \-       \-     5,573     \-       \-           Lane routing
-lane route, row 18   (tree)   ccc_lane   detailed routing    -32.70   -241.8   +2.9   9,565     72       \-           Lane routing
-lane route, 0.60     (tree)   ccc_lane   detailed routing    -144.22  \-       +4.9   4,853     16       \-           Lane routing
-lane route, site     (tree)   ccc_lane   detailed routing    -86.51   \-       -4.2   6,327     5        \-           Lane routing
-lane route           2eeb933  ccc_lane   GDS                 -0.82    -1.86    +4.81  5,098     0        21,411       Lane routing
-lane sign-off        2eeb933  ccc_lane   sign-off            -0.08    \-       +3.0   \-        \-       \-           Lane routing
-lane ECO             ae0a37d  ccc_lane   GDS                 +0.11    0        +4.81  5,098     0        21,411       Lane routing
-lane sign-off        de5f9a5  ccc_lane   sign-off            +1.4     \-       +3.0   \-        \-       \-           Lane routing
-top clock stage      5ea534c  ccc_top    clock tree          +6.29    \-       +11.3  \-        \-       \-           Routing of the top
-top clock stage      40170c5  ccc_top    clock tree          +1.80    \-       +6.55  \-        \-       \-           Routing of the top
-top route            40170c5  ccc_top    global route        -160.58  -23157   -0.74  6,155     \-       \-           Routing of the top
-top route, centred   (tree)   ccc_top    global route        -170.87  -33384   +4.65  4,778     \-       \-           Routing of the top
-top route, area      3dcc188  ccc_top    detailed routing    -51.91   -1475    -1.20  7,134     506,527  167,312      Routing of the top
-top route            c951bcd  ccc_top    detailed routing    -71.92   -2319    +6.31  6,071     334,909  \-           Routing of the top
-top route, placed    (tree)   ccc_top    detailed routing    -212.23  -77751   -14.9  7,669     296,489  \-           Routing of the top
-top route, chains    (tree)   ccc_top    detailed routing    -33.64   -710.0   -2.58  4,753     58,502   \-           Routing of the top
-top route, main      5ea534c  ccc_top    detailed routing    -80.00   -3021    -0.62  5,256     23,030   \-           Routing of the top
-allocator probes     (tree)   ccc_alloc  global route        +11.12   \-       \-     520       \-       \-           Allocator congestion
-allocator route      bd41758  ccc_alloc  GDS                 -28.47   -169.1   -7.92  518       0        22,341       Allocator congestion
-allocator sign-off   bd41758  ccc_alloc  sign-off            -17.8    \-       -8.7   \-        \-       \-           Allocator congestion
-allocator, by port   (tree)   ccc_alloc  global route        \-       \-       \-     \-        \-       \-           Allocator congestion
-allocator, natural   (tree)   ccc_alloc  detailed routing    -68.52   \-       \-     6,789     \-       \-           Allocator congestion
-allocator route      6b6738f  ccc_alloc  GDS                 -11.29   -136.4   -2.42  318       0        22,345       Allocator congestion
-allocator route      8da0a6c  ccc_alloc  GDS                 -17.30   -148.3   -4.76  887       0        22,328       Allocator congestion
-allocator sign-off   8da0a6c  ccc_alloc  sign-off            -15.3    \-       -3.4   \-        \-       \-           Allocator congestion
-top route, alloc     bd41758  ccc_top    detailed routing    -263.02  \-       +6.51  6,312     69,950   \-           Routing of the top
-top route            6e0b1f9  ccc_top    GDS                 +12.00   0        +6.26  7,071     0        167,959      Routing of the top
-top sign-off slack   6e0b1f9  ccc_top    sign-off            +8.5     \-       -0.4   \-        \-       \-           Routing of the top
-===================  =======  =========  ==================  =======  =======  =====  ========  =======  ===========  =========================
+===================  =======  =========  ==================  =======  =======  ======  ========  =======  ===========  ==============================
+run                  commit   level      stage reached       WNS      TNS      hold    overflow  DRC      area (um2)   record
+===================  =======  =========  ==================  =======  =======  ======  ========  =======  ===========  ==============================
+first synthesis      (tree)   all        synthesis           \-       \-       \-      \-        \-       \-           First synthesis
+widths 16, 32, 64    123e551  ccc_lane   synthesis           \-       \-       \-      \-        \-       17,937 (16)  First synthesis
+floorplan check      43e5331  ccc_lane   detailed placement  \-       \-       \-      \-        \-       \-           Floorplan check on bad inputs
+first placement      (tree)   ccc_lane   detailed placement  +19      0        \-      \-        \-       \-           Placed timing
+first placement      (tree)   ccc_alloc  detailed placement  -33.6    -942     \-      \-        \-       \-           Placed timing
+first placement      (tree)   ccc_top    detailed placement  -45.2    \-       \-      \-        \-       \-           Placed timing
+second placement     123e551  ccc_lane   detailed placement  +18.80   0        +12.8   \-        \-       20,405       Placed timing
+second placement     123e551  ccc_alloc  detailed placement  -24.69   -126.1   +23.2   \-        \-       22,988       Placed timing
+second placement     123e551  ccc_top    detailed placement  +32.98   0        +29.1   \-        \-       168,078      Placed timing
+lane equivalence     a2648f9  ccc_lane   detailed placement  \-       \-       \-      \-        \-       \-           Equivalence of the placed lane
+lane equivalence     a7f5d7a  ccc_lane   detailed placement  +9.5     \-       \-      \-        \-       \-           Equivalence of the placed lane
+top clock stage      1eb7a07  ccc_top    clock tree          -30.6    \-       -68.4   \-        \-       \-           Specification, Clocking
+lane route           1213a20  ccc_lane   detailed routing    -125.2   -7814    -8.4    4,712     \-       \-           Lane routing
+lane route           07b4937  ccc_lane   GDS                 -39.80   -1048    -25.1   1,897     12       21,383       Lane routing
+lane sign-off        07b4937  ccc_lane   sign-off            -37.0    \-       -26.5   \-        \-       \-           Lane routing
+allocator route      07b4937  ccc_alloc  global route        -68.19   \-       -13.2   87,276    \-       \-           Allocator congestion
+allocator probes     07b4937  ccc_alloc  global route        \-       \-       \-      63,056    \-       \-           Allocator congestion
+top route            a6dd57d  ccc_top    global route        +1.79    \-       -70.0   180,617   \-       \-           First routing of the top
+lane route           b2a5f42  ccc_lane   GDS                 +0.50    0        -52.9   3,757     12       21,241       Lane routing
+lane sign-off        b2a5f42  ccc_lane   sign-off            -1.2     \-       -52.5   \-        \-       \-           Lane routing
+flat timing          450f3f3  all        flat, estimates     -94.5    \-       -63.5   \-        \-       \-           Flat timing
+allocator probes     0c8a45e  ccc_alloc  global route        +1.60    \-       \-      30,805    \-       \-           Allocator congestion
+top probes           1f6da98  ccc_top    global route        \-       \-       \-      2,924     \-       \-           Routing of the top
+top route            1f6da98  ccc_top    global route        -66.0    -993     -85.2   40,771    \-       169,136      Routing of the top
+top route, 0.20      1f6da98  ccc_top    global route        -66.0    -993     -85.2   82,244    \-       169,136      Routing of the top
+lane route           8a0f897  ccc_lane   global route        -25.80   -128.6   -43.1   12,142    \-       \-           Lane routing
+lane route           baaefba  ccc_lane   global route        \-       \-       \-      \-        \-       \-           Lane routing
+lane route           e30deb5  ccc_lane   global route        -169.72  -15244   -3.5    6,896     \-       \-           Lane routing
+lane route           4875940  ccc_lane   GDS                 -27.19   -7874    -3.0    4,973     12       21,498       Lane routing
+lane sign-off slack  4875940  ccc_lane   sign-off            -24.7    \-       -3.9    \-        \-       \-           Lane routing
+top clock stage      b2aae39  ccc_top    clock tree          -8.84    \-       -77.0   \-        \-       \-           Routing of the top
+flat timing          b2aae39  all        flat, estimates     -27.2    \-       -29.2   \-        \-       \-           Flat timing
+lane route           3a6518a  ccc_lane   GDS                 -12.01   -59.5    -15.4   4,086     12       21,361       Lane routing
+lane sign-off        3a6518a  ccc_lane   sign-off            -3.3     \-       -16.8   \-        \-       \-           Lane routing
+allocator probes     dfa7599  ccc_alloc  global route        -21.13   -507.6   \-      18,627    \-       21,767       Allocator congestion
+allocator probes     4fa4e33  ccc_alloc  global route        -15.67   -38.8    \-      22,424    \-       21,698       Allocator congestion
+allocator probes     d7a6fa6  ccc_alloc  global route        -0.10    -0.1     \-      26,393    \-       \-           Allocator congestion
+allocator probes     db077a4  ccc_alloc  global route        -6.92    -6.9     \-      20,864    \-       \-           Allocator congestion
+allocator probes     745ac4d  ccc_alloc  global route        -22.15   -308.0   \-      12,179    \-       21,679       Allocator congestion
+allocator route      745ac4d  ccc_alloc  global route        -40.44   -1494    -38.4   12,331    \-       21,928       Allocator congestion
+allocator, 0.20      (tree)   ccc_alloc  detailed routing    -212.81  -6706    -49.2   7,613     4,825    21,966       Allocator congestion
+allocator, M6        (tree)   ccc_alloc  detailed routing    -45.55   -1770    -39.4   880       3,545    22,014       Allocator congestion
+top clock stage      b3469c0  ccc_top    clock tree          +3.42    \-       +7.4    \-        \-       \-           Routing of the top
+top route, hold 5    b3469c0  ccc_top    GDS                 -250.38  -74217   -35.0   6,174     53       168,147      Routing of the top
+top route            ca29824  ccc_top    GDS                 -116.67  -4225    +7.3    4,594     53       168,671      Routing of the top
+top sign-off slack   ca29824  ccc_top    sign-off            -137.1   \-       -67.8   \-        \-       \-           Routing of the top
+lane route, 575 ps   (tree)   ccc_lane   global route        \-       \-       \-      5,573     \-       \-           Lane routing
+lane route, row 18   (tree)   ccc_lane   detailed routing    -32.70   -241.8   +2.9    9,565     72       \-           Lane routing
+lane route, 0.60     (tree)   ccc_lane   detailed routing    -144.22  \-       +4.9    4,853     16       \-           Lane routing
+lane route, site     (tree)   ccc_lane   detailed routing    -86.51   \-       -4.2    6,327     5        \-           Lane routing
+lane route           2eeb933  ccc_lane   GDS                 -0.82    -1.86    +4.81   5,098     0        21,411       Lane routing
+lane sign-off        2eeb933  ccc_lane   sign-off            -0.08    \-       +3.0    \-        \-       \-           Lane routing
+lane ECO             ae0a37d  ccc_lane   GDS                 +0.11    0        +4.81   5,098     0        21,411       Lane routing
+lane sign-off        de5f9a5  ccc_lane   sign-off            +1.4     \-       +3.0    \-        \-       \-           Lane routing
+top clock stage      5ea534c  ccc_top    clock tree          +6.29    \-       +11.3   \-        \-       \-           Routing of the top
+top clock stage      40170c5  ccc_top    clock tree          +1.80    \-       +6.55   \-        \-       \-           Routing of the top
+top route            40170c5  ccc_top    global route        -160.58  -23157   -0.74   6,155     \-       \-           Routing of the top
+top route, centred   (tree)   ccc_top    global route        -170.87  -33384   +4.65   4,778     \-       \-           Routing of the top
+top route, area      3dcc188  ccc_top    detailed routing    -51.91   -1475    -1.20   7,134     506,527  167,312      Routing of the top
+top route            c951bcd  ccc_top    detailed routing    -71.92   -2319    +6.31   6,071     334,909  \-           Routing of the top
+top route, placed    (tree)   ccc_top    detailed routing    -212.23  -77751   -14.9   7,669     296,489  \-           Routing of the top
+top route, chains    (tree)   ccc_top    detailed routing    -33.64   -710.0   -2.58   4,753     58,502   \-           Routing of the top
+top route, main      5ea534c  ccc_top    detailed routing    -80.00   -3021    -0.62   5,256     23,030   \-           Routing of the top
+allocator probes     (tree)   ccc_alloc  global route        +11.12   \-       \-      520       \-       \-           Allocator congestion
+allocator route      bd41758  ccc_alloc  GDS                 -28.47   -169.1   -7.92   518       0        22,341       Allocator congestion
+allocator sign-off   bd41758  ccc_alloc  sign-off            -17.8    \-       -8.7    \-        \-       \-           Allocator congestion
+allocator, by port   (tree)   ccc_alloc  global route        \-       \-       \-      \-        \-       \-           Allocator congestion
+allocator, natural   (tree)   ccc_alloc  detailed routing    -68.52   \-       \-      6,789     \-       \-           Allocator congestion
+allocator route      6b6738f  ccc_alloc  GDS                 -11.29   -136.4   -2.42   318       0        22,345       Allocator congestion
+allocator route      8da0a6c  ccc_alloc  GDS                 -17.30   -148.3   -4.76   887       0        22,328       Allocator congestion
+allocator sign-off   8da0a6c  ccc_alloc  sign-off            -15.3    \-       -3.4    \-        \-       \-           Allocator congestion
+top route, alloc     bd41758  ccc_top    detailed routing    -263.02  \-       +6.51   6,312     69,950   \-           Routing of the top
+top route            6e0b1f9  ccc_top    GDS                 +12.00   0        +6.26   7,071     0        167,959      Routing of the top
+top sign-off slack   6e0b1f9  ccc_top    sign-off            +8.5     \-       -0.4    \-        \-       \-           Routing of the top
+allocator, cones     (tree)   ccc_alloc  GDS                 -22.13   -277.1   -0.47   654       0        22,366       Allocator congestion
+allocator, buffers   (tree)   ccc_alloc  GDS                 -6.32    -100.1   -18.75  262       0        22,415       Allocator congestion
+top rebuilt          09b66a6  ccc_top    GDS                 +12.00   0        +6.26   4,449     0        167,959      Whole sign-off of the top
+top, delay cells     (tree)   ccc_top    GDS                 +0.26    0        +3.84   4,402     0        167,902      Whole sign-off of the top
+top sign-off         2b34311  ccc_top    sign-off            +8.5     \-       -0.4    \-        \-       \-           Whole sign-off of the top
+flat timing          09b66a6  all        flat, routed        -17.3    \-       +4.3    \-        \-       \-           Flat timing
+===================  =======  =========  ==================  =======  =======  ======  ========  =======  ===========  ==============================
 
 A commit of "(tree)" is a working tree ahead of the commits named in its
 record, whose logs were not kept.
@@ -101,5 +107,5 @@ routed at commit 6e0b1f9 on the routed partitions, and
 ``ccc_alloc_routed.png`` by ``make routed-picture-ccc_alloc`` from the
 allocator routed at commit 8da0a6c.
 ``runs/signoff.csv`` holds the sign-off figures that the command's record
-check compares against; ``signoff run --record`` wrote it on the lane at
-commit de5f9a5.
+check compares against; ``signoff run --record`` wrote the lane's at commit
+de5f9a5, the allocator's at 8da0a6c and the top's at 2b34311.

@@ -32,3 +32,21 @@ ccc_lane,setup_slack_ns,0.00136
 ccc_lane,synth_cells,59123
 ccc_lane,timed_endpoints,112289
 ccc_lane,wire_length_um,830381
+ccc_top,bench_cycles,16497
+ccc_top,bench_fill_hit_cycles,9
+ccc_top,bench_lane_rate_pct,96.8
+ccc_top,bench_lane_rate_slow_pct,81.6
+ccc_top,bench_migration_rate_pct,101.7
+ccc_top,bench_port_rate_pct,100
+ccc_top,cell_area_um2,11501.8
+ccc_top,core_area_um2,220828
+ccc_top,die_area_um2,223327
+ccc_top,excepted_endpoints,88
+ccc_top,exceptions,5
+ccc_top,hold_slack_ns,-0.000414
+ccc_top,period_ns,0.8333
+ccc_top,power_mw,12.3411
+ccc_top,setup_slack_ns,0.008501
+ccc_top,synth_cells,30418
+ccc_top,timed_endpoints,105608
+ccc_top,wire_length_um,2.49721e+06

@@ -79,6 +79,10 @@ reason = "the partitions' scan inputs: in the functional mode scan_en is low, so
 # The top is fed at bump positions on M9, not over whole straps
 # (specification, Power).
 [power]
+# each partition's power from its own whole sign-off run, so that its current
+# passes the top's grid: the lane's at commit 8e0807c, the allocator's at 8da0a6c
+macro_mw.ccc_lane = 111.16
+macro_mw.ccc_alloc = 183.6
 # bumps: written by flow/bumps.py, not by hand
 sources.VDD = [["M9", 7.680, 20.340], ["M9", 7.680, 61.020], ["M9", 7.680, 101.700], ["M9", 7.680, 142.380], ["M9", 7.680, 183.060], ["M9", 7.680, 223.740], ["M9", 50.880, 20.340], ["M9", 50.880, 61.020], ["M9", 50.880, 101.700], ["M9", 50.880, 142.380], ["M9", 50.880, 183.060], ["M9", 50.880, 223.740], ["M9", 94.080, 20.340], ["M9", 94.080, 61.020], ["M9", 94.080, 101.700], ["M9", 94.080, 142.380], ["M9", 94.080, 183.060], ["M9", 94.080, 223.740], ["M9", 137.280, 20.340], ["M9", 137.280, 61.020], ["M9", 137.280, 101.700], ["M9", 137.280, 142.380], ["M9", 137.280, 183.060], ["M9", 137.280, 223.740], ["M9", 180.480, 20.340], ["M9", 180.480, 61.020], ["M9", 180.480, 101.700], ["M9", 180.480, 142.380], ["M9", 180.480, 183.060], ["M9", 180.480, 223.740], ["M9", 223.680, 20.340], ["M9", 223.680, 61.020], ["M9", 223.680, 101.700], ["M9", 223.680, 142.380], ["M9", 223.680, 183.060], ["M9", 223.680, 223.740], ["M9", 266.880, 20.340], ["M9", 266.880, 61.020], ["M9", 266.880, 101.700], ["M9", 266.880, 142.380], ["M9", 266.880, 183.060], ["M9", 266.880, 223.740], ["M9", 310.080, 20.340], ["M9", 310.080, 61.020], ["M9", 310.080, 101.700], ["M9", 310.080, 142.380], ["M9", 310.080, 183.060], ["M9", 310.080, 223.740], ["M9", 353.280, 20.340], ["M9", 353.280, 61.020], ["M9", 353.280, 101.700], ["M9", 353.280, 142.380], ["M9", 353.280, 183.060], ["M9", 353.280, 223.740], ["M9", 396.480, 20.340], ["M9", 396.480, 61.020], ["M9", 396.480, 101.700], ["M9", 396.480, 142.380], ["M9", 396.480, 183.060], ["M9", 396.480, 223.740], ["M9", 439.680, 20.340], ["M9", 439.680, 61.020], ["M9", 439.680, 101.700], ["M9", 439.680, 142.380], ["M9", 439.680, 183.060], ["M9", 439.680, 223.740], ["M9", 482.880, 20.340], ["M9", 482.880, 61.020], ["M9", 482.880, 101.700], ["M9", 482.880, 142.380], ["M9", 482.880, 183.060], ["M9", 482.880, 223.740], ["M9", 526.080, 20.340], ["M9", 526.080, 61.020], ["M9", 526.080, 101.700], ["M9", 526.080, 142.380], ["M9", 526.080, 183.060], ["M9", 526.080, 223.740], ["M9", 569.280, 20.340], ["M9", 569.280, 61.020], ["M9", 569.280, 101.700], ["M9", 569.280, 142.380], ["M9", 569.280, 183.060], ["M9", 569.280, 223.740], ["M9", 612.480, 20.340], ["M9", 612.480, 61.020], ["M9", 612.480, 101.700], ["M9", 612.480, 142.380], ["M9", 612.480, 183.060], ["M9", 612.480, 223.740], ["M9", 655.680, 20.340], ["M9", 655.680, 61.020], ["M9", 655.680, 101.700], ["M9", 655.680, 142.380], ["M9", 655.680, 183.060], ["M9", 655.680, 223.740], ["M9", 698.880, 20.340], ["M9", 698.880, 61.020], ["M9", 698.880, 101.700], ["M9", 698.880, 142.380], ["M9", 698.880, 183.060], ["M9", 698.880, 223.740], ["M9", 742.080, 20.340], ["M9", 742.080, 61.020], ["M9", 742.080, 101.700], ["M9", 742.080, 142.380], ["M9", 742.080, 183.060], ["M9", 742.080, 223.740], ["M9", 785.280, 20.340], ["M9", 785.280, 61.020], ["M9", 785.280, 101.700], ["M9", 785.280, 142.380], ["M9", 785.280, 183.060], ["M9", 785.280, 223.740], ["M9", 828.480, 20.340], ["M9", 828.480, 61.020], ["M9", 828.480, 101.700], ["M9", 828.480, 142.380], ["M9", 828.480, 183.060], ["M9", 828.480, 223.740], ["M9", 871.680, 20.340], ["M9", 871.680, 61.020], ["M9", 871.680, 101.700], ["M9", 871.680, 142.380], ["M9", 871.680, 183.060], ["M9", 871.680, 223.740]]
 sources.VSS = [["M9", 26.680, 20.340], ["M9", 26.680, 61.020], ["M9", 26.680, 101.700], ["M9", 26.680, 142.380], ["M9", 26.680, 183.060], ["M9", 26.680, 223.740], ["M9", 69.880, 20.340], ["M9", 69.880, 61.020], ["M9", 69.880, 101.700], ["M9", 69.880, 142.380], ["M9", 69.880, 183.060], ["M9", 69.880, 223.740], ["M9", 113.080, 20.340], ["M9", 113.080, 61.020], ["M9", 113.080, 101.700], ["M9", 113.080, 142.380], ["M9", 113.080, 183.060], ["M9", 113.080, 223.740], ["M9", 156.280, 20.340], ["M9", 156.280, 61.020], ["M9", 156.280, 101.700], ["M9", 156.280, 142.380], ["M9", 156.280, 183.060], ["M9", 156.280, 223.740], ["M9", 199.480, 20.340], ["M9", 199.480, 61.020], ["M9", 199.480, 101.700], ["M9", 199.480, 142.380], ["M9", 199.480, 183.060], ["M9", 199.480, 223.740], ["M9", 242.680, 20.340], ["M9", 242.680, 61.020], ["M9", 242.680, 101.700], ["M9", 242.680, 142.380], ["M9", 242.680, 183.060], ["M9", 242.680, 223.740], ["M9", 285.880, 20.340], ["M9", 285.880, 61.020], ["M9", 285.880, 101.700], ["M9", 285.880, 142.380], ["M9", 285.880, 183.060], ["M9", 285.880, 223.740], ["M9", 329.080, 20.340], ["M9", 329.080, 61.020], ["M9", 329.080, 101.700], ["M9", 329.080, 142.380], ["M9", 329.080, 183.060], ["M9", 329.080, 223.740], ["M9", 372.280, 20.340], ["M9", 372.280, 61.020], ["M9", 372.280, 101.700], ["M9", 372.280, 142.380], ["M9", 372.280, 183.060], ["M9", 372.280, 223.740], ["M9", 415.480, 20.340], ["M9", 415.480, 61.020], ["M9", 415.480, 101.700], ["M9", 415.480, 142.380], ["M9", 415.480, 183.060], ["M9", 415.480, 223.740], ["M9", 458.680, 20.340], ["M9", 458.680, 61.020], ["M9", 458.680, 101.700], ["M9", 458.680, 142.380], ["M9", 458.680, 183.060], ["M9", 458.680, 223.740], ["M9", 501.880, 20.340], ["M9", 501.880, 61.020], ["M9", 501.880, 101.700], ["M9", 501.880, 142.380], ["M9", 501.880, 183.060], ["M9", 501.880, 223.740], ["M9", 545.080, 20.340], ["M9", 545.080, 61.020], ["M9", 545.080, 101.700], ["M9", 545.080, 142.380], ["M9", 545.080, 183.060], ["M9", 545.080, 223.740], ["M9", 588.280, 20.340], ["M9", 588.280, 61.020], ["M9", 588.280, 101.700], ["M9", 588.280, 142.380], ["M9", 588.280, 183.060], ["M9", 588.280, 223.740], ["M9", 631.480, 20.340], ["M9", 631.480, 61.020], ["M9", 631.480, 101.700], ["M9", 631.480, 142.380], ["M9", 631.480, 183.060], ["M9", 631.480, 223.740], ["M9", 674.680, 20.340], ["M9", 674.680, 61.020], ["M9", 674.680, 101.700], ["M9", 674.680, 142.380], ["M9", 674.680, 183.060], ["M9", 674.680, 223.740], ["M9", 717.880, 20.340], ["M9", 717.880, 61.020], ["M9", 717.880, 101.700], ["M9", 717.880, 142.380], ["M9", 717.880, 183.060], ["M9", 717.880, 223.740], ["M9", 761.080, 20.340], ["M9", 761.080, 61.020], ["M9", 761.080, 101.700], ["M9", 761.080, 142.380], ["M9", 761.080, 183.060], ["M9", 761.080, 223.740], ["M9", 804.280, 20.340], ["M9", 804.280, 61.020], ["M9", 804.280, 101.700], ["M9", 804.280, 142.380], ["M9", 804.280, 183.060], ["M9", 804.280, 223.740], ["M9", 847.480, 20.340], ["M9", 847.480, 61.020], ["M9", 847.480, 101.700], ["M9", 847.480, 142.380], ["M9", 847.480, 183.060], ["M9", 847.480, 223.740], ["M9", 890.680, 20.340], ["M9", 890.680, 61.020], ["M9", 890.680, 101.700], ["M9", 890.680, 142.380], ["M9", 890.680, 183.060], ["M9", 890.680, 223.740]]

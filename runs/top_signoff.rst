@@ -1,0 +1,142 @@
+Whole sign-off of the top
+=========================
+
+Build
+-----
+
+Every level was built again from a clean build folder at commit 09b66a6,
+whose flow changes are refactorings (the scan scripts' shared writer of the
+chains, one procedure for the port-register packing of every level, one
+opening of a corner's session): the lane and the allocator by ``make
+route-ccc_lane route-ccc_alloc`` (6 threads each, as their makefiles fix), and
+the top by ``make gds-ccc_top THREADS=4`` on both routed partitions, in 17.5
+minutes. Every stage that the refactorings touched gave the same database
+byte for byte, so the figures equal those of commits de5f9a5 (lane: setup
++0.11 ps, hold +4.81 ps, 0 markers), 8da0a6c (allocator: setup -17.30 ps,
+TNS -148.3 ps, hold -4.76 ps, 0 markers) and 6e0b1f9 (top: setup +12.00 ps,
+hold +6.26 ps, 0 markers, hold cells 13.78%).
+
+Whole run
+---------
+
+``signoff run signoff/ccc_top.toml -j 8 --record`` at commit 2b34311 (the
+configuration with six times the tools' time-outs) took 121.7 minutes. Its
+timing audit took 32 minutes in the functional mode and 41 in shift mode,
+one core each. Verdict: SIGNOFF FAIL, 20 groups passed (bench, coverage,
+mutants, equiv, rtl, gatesim, design, size, placement, macros, power,
+parasitics, electrical, corners, routing, exceptions, constrained, sdc,
+goals, lock); failed: structure, crossings, grid, ir, drc, lvs, clocks,
+levels; open: slack. Excerpt: ``runs/signoff/ccc_top_2b34311.txt``; figures
+in ``runs/signoff.csv``.
+
+==========  ========================================================  ==================================
+group       finding                                                   cause and state
+==========  ========================================================  ==================================
+drc, lvs    ``gds/cells``: lanes 2 and 3 not at their place in the    the GDS merge placed the mirrored
+            GDS; DRC markers at x = 388 and 724 um on the lanes'      lanes with the DEF's location as
+            south edges (ACTIVE, LIG, LISD and M1 spacing)            their origin, so each reached 170
+                                                                      um west over its neighbour; fixed
+                                                                      at 20e6eea
+grid, ir    VDD and VSS have no block pin and no feed points          the top had no bumps in its
+                                                                      configuration; 126 a supply at
+                                                                      8e0807c
+structure   48 constant outputs (AXI4 address bits 5:0, length bits   as the specification says; listed
+            7:2), 8 unread inputs (AXI4-Lite strobes, address bits    at 8e0807c
+            1:0)
+crossings   40 scan inputs into the partitions' ``scan_in``, taken    listed as a crossing of its own at
+            as asynchronous since the functional mode has a setup     8e0807c (scheme other, not
+            false path on them                                        verified by the command)
+clocks      port skew in shift mode: ``u_clk_div.toggle`` is a port   open; see below
+            register at 38.4 ps against a mean of 575.9 ps at SS
+            (537.5 ps, limit 250)
+slack       setup +8.5 ps; hold -0.4 ps at FF on one endpoint         open, in signoff/pending
+            (``u_alloc/cfg_rdata[11]`` to
+            ``u_cfgbus.rdata_q[139]``); minimum period -17.3 ps at
+            ``u_alloc/clk``
+levels      no run of the partitions' own judged these GDS files      the lane's and allocator's GDS
+                                                                      were rebuilt here; see below
+==========  ========================================================  ==================================
+
+The divider's toggle ends a scan chain so that it launches into no register
+clocked later than itself (record Routing of the top), and so drives
+``scan_out[40]`` in shift mode. It is clocked at the root, about 540 ps
+before every other register, so that it breaks the port-register skew of
+the shift mode. Not fixed in this run: the toggle needs to leave the chains
+(a register of the clock path, which shift mode bypasses anyway), or a
+register clocked with the rest must stand between it and the port.
+
+The power of the top, 12.34 mW, holds only the top's own cells: the
+partitions count with what their Liberty views state, which is nothing.
+
+Fixes checked
+-------------
+
+At commit 8e0807c the top's GDS was merged again (``make gds-ccc_top``), and
+``signoff run signoff/ccc_top.toml --only
+structure,crossings,grid,ir,drc,lvs -j 8`` was run on it.
+
+The run took 49.4 minutes (excerpt ``runs/signoff/ccc_top_8e0807c.txt``).
+Structure, crossings, grid, LVS and IR passed; the lanes stand at their
+places in the GDS. DRC still fails, now on the grid alone:
+
+=================  ======  ===================================================
+rule               places  where
+=================  ======  ===================================================
+V6.S.1-2-3         11,826  the via arrays that join the partitions' M5 straps
+                           to the M8 mesh (at y = 72.2 um over ``u_lane0``,
+                           for one): pdngen's cuts stand closer than 45 nm
+M6.W.2             179     the M6 pads of the same stacks, 1.6 um tall (the
+                           M8 strap's width) against 640 nm
+=================  ======  ===================================================
+
+Both come from ``add_pdn_connect -grid partitions -layers {M5 M8}`` in
+``flow/grid_top.tcl``, which has neither a cut pitch nor a bound on the
+rows of its arrays; a fix changes the top's grid and needs the top routed
+again, which was not run. The markers of the whole run's other rules (the
+ACTIVE, LIG, LISD and M1 rules at x = 388 and 724 um) are gone with the
+lanes' misplacement.
+
+The IR group of this run drew only the top's own 12.3 mW through its grid
+(1.43%, 9.99 mV), since the partitions' views state no power. With each
+partition's power from its own whole run in the configuration (lane 111.16
+mW, from its run at 8e0807c; allocator 183.6 mW, from 8da0a6c), ``signoff
+run signoff/ccc_top.toml --only ir -j 8`` (18.4 minutes, excerpt
+``runs/signoff/ccc_top_ir.txt``) drew 641 mW through the top's grid and
+found a static drop of 18.87% on VDD and 19.80% on VSS (132 and 139 mV, both
+over the middle of ``u_alloc``) against the top's 2%. The M8 and M9 mesh of
+1.6 um straps every 21.6 um, and the via stacks from it to the partitions'
+M5 straps, carry about 0.9 A; at the sign-off's 0.4 ohm a square on M9 a
+21.6 um length of one strap alone is 5.4 ohm. The top's grid needs wider and
+denser upper straps, more feed points, or both, which changes the top's
+floorplan of M8 and M9 and needs it routed again; it was not run.
+
+Hold cells
+----------
+
+The 18,948 hold cells of the routed top (13.78% of its cell area) are 4,930
+from the clock stage, 216 from global routing and 13,802 from the repair
+on extracted wires after detailed routing, whose first round found 2,263
+endpoints short of hold by up to 25.2 ps and inserted 13,617 buffers. The
+figure of 13,617 belongs to that round, not to global routing as the record
+Routing of the top and the pending list had it. The routes' own parasitics
+therefore show hold misses that the global route's estimates did not.
+
+A trial that lets global routing's hold repair use the kit's delay cells,
+as the clock stage does (``HOLD_CELLS`` freed around ``repair_timing -hold``
+in the global-route stage; working tree, not kept), gave 19,406 hold cells,
+13.58% of the cell area, setup +0.26 ps and hold +3.84 ps: global routing
+then inserted 5,110 delay cells where it had inserted 41 buffers, and the
+routed repair still added most of the rest. The share is left open.
+
+Levels
+------
+
+The levels group asks that each partition's own run pass on the same GDS
+and RTL. The lane's and the allocator's GDS were merged again in this build,
+so the lane was signed off again on its own: ``signoff run
+signoff/ccc_lane.toml -j 6 --record`` at commit 8e0807c, on the GDS merged
+at that commit, took 40.5 minutes and gave SIGNOFF PASS with 27 checks, the
+same figures as at de5f9a5 (setup +1.4 ps, hold +3.0 ps; excerpt
+``runs/signoff/ccc_lane_8e0807c.txt``). The allocator has no passing run,
+so the top's levels group stays open on it. A second whole run of the top
+was not made.
