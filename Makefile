@@ -120,7 +120,7 @@ $(addprefix estimate-,$(LEVELS)): estimate-%: | $(BUILD_DIR)/
 # straps of its grid over its die (specification, Keep-outs, grid and scan)
 .PHONY: bumps
 bumps:
-	python3 flow/bumps.py signoff/ccc_top.toml --die 914.976 244.08 --pitch 21.6 --offset 4.0 --core-margin 1.08 --rows 6
+	+$(call level,ccc_top) bumps
 
 include tests/checks.mk
 include murphi/model.mk

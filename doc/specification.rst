@@ -1472,16 +1472,35 @@ reached 1.07% in the lane and 1.39% in the allocator against the limit of
 1%. In the allocator's bank channels the offset of 0.7 um left 4.05 um, and
 the drop was 1.12%. M5 pins that would lie under a pair of straps move to
 M3. The top routes on M2 to M7; its rows are joined by
-M7 straps 10.8 um apart to a mesh of M8 and M9 at 21.6 um, which meets the
-partitions' M5 straps. The VDD and VSS straps of a pair stand 1 um apart on
-M8 and M9, the kit's spacing for wide metal.
+M7 straps 10.8 um apart to a mesh of M8 and M9. The mesh has straps 1.8 um
+wide in pairs every 6.48 um on both layers, with 1 um between the VDD and VSS
+straps of a pair, the kit's spacing for wide metal. It covers 56% of each
+layer, since neither carries signals, and M9's resistance of 0.4 ohm a square
+in sign-off's extraction makes it the main path sideways.
 
-The top is fed at bumps on its M9 straps, not over whole straps: each
-supply has a bump on every second of its straps, so that VDD and VSS bumps
-alternate every 21.6 um along the die, in six rows 40.7 um apart. Each supply
-thus has a bump every 43.2 um by 40.7 um, 126 in all. ``make bumps`` writes
-them into the top's sign-off configuration as its feed points
-(``flow/bumps.py``), and sign-off's static drop at the top is taken from them.
+A partition's supply pins are not its whole M5 straps but windows 0.6 um
+tall on them, one wherever an M8 strap of the same supply crosses, 1,092 of
+each supply in a lane and in the allocator. The M8 straps of VSS cross every
+partition 3.0 um above its south edge and every 6.48 um after that, and
+those of VDD 2.8 um above them, so the windows of every partition line up
+with the top's mesh (flow/strip.mk). The top joins each window to M8 by a
+via stack 0.6 um tall, under the deck's 640 nm limit on M6, with its cuts
+80 nm apart for the 45 nm that V6 and V7 need. The current of a partition
+enters only at its windows, so its own static drop is taken from them and
+includes its M5 straps between them (about 0.1% at the allocator's 5.9 W
+per mm2). Sign-off's drop at the top draws each partition's current at its
+pins. With whole straps as pins it drew the current at their ends and
+middle, up to 16 um of 120 nm M5 from the nearest via, which alone gave
+125 mV.
+
+The top is fed at bump pads on its M9 straps, not over whole straps. A pad
+is 16 um square and lands on the three straps of its supply that lie
+wholly under it. Along a row, VDD and VSS bumps alternate every four strap
+pairs (25.92 um), in six rows 40.7 um apart, so each supply has a bump every
+51.84 um by 40.7 um, 102 in all. ``make bumps`` writes eight feed points
+along each strap under each pad into the top's sign-off configuration
+(``flow/bumps.py``), and sign-off's static drop at the top is taken from
+them.
 
 Every partition has 8 scan chains on its own ``scan_in`` and ``scan_out``,
 and the top 4 on ``scan_in[43:40]`` and ``scan_out[43:40]``, stitched by
@@ -1491,9 +1510,12 @@ along the die, and within a strip each clock net of the placement (``clk``,
 that the four chains change clock net 73 times in all. Stitched by location
 alone they changed it at 11,960 of their 17,096 links, and hold repair
 padded most of those links for the skew between the trees. The ``lite_clk``
-registers form the last segment of their chain, and the divider's toggle,
-which is clocked at the root, ends the chain nearest to it, so that neither
-launches into a register clocked later than itself. No chain ends on a synchronizer's first stage.
+registers form the last segment of their chain, so that none launches into
+a register clocked later than itself. The divider's toggle, which is clocked
+at the root, stands last but one in the chain nearest to it. A leaf register
+then drives the scan output, since sign-off holds a level's port registers
+near one arrival, and the toggle's one link into that later register takes
+hold cells in shift mode. No chain ends on a synchronizer's first stage.
 
 Clocking
 --------

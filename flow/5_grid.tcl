@@ -6,6 +6,5 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 source $::env(GRID_TCL)
-pdngen
 
 source $::env(FLOW_DIR)/save.tcl

@@ -29,8 +29,14 @@ MACRO_HALO_Y = 0.54
 # power grid
 GRID_TCL = flow/grid_top.tcl
 STRAP_PITCH = 10.8
-MESH_PITCH = 21.6
-5_grid_settings = STRAP_PITCH MESH_PITCH
+MESH_OFFSET_X = 4.0
+export MESH_OFFSET_X
+5_grid_settings = STRAP_PITCH MESH_OFFSET_X $(MESH_SETTINGS)
+
+# bumps of 16 um pads, each supply's every 51.84 um along the die in six rows
+.PHONY: bumps
+bumps:
+	python3 flow/bumps.py signoff/ccc_top.toml --die 914.976 244.08 --pairs 4 --pad 16 --rows 6
 
 # routing layers, which placement estimates by
 MIN_ROUTING_LAYER = M2
