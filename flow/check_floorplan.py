@@ -281,7 +281,7 @@ def check_chains(check, placed, rules, first):
 
 def check_chain_clocks(check, placed_def, chains):
     """Behind a register of a generated clock a chain holds only such registers, and a divider's
-    register, clocked at the root, ends a chain of the main clock."""
+    register, clocked at the root, stands last but one in a chain of the main clock."""
     placement = scan_clocks.Placement(placed_def)
     late = set()
     dividers = set()
@@ -294,8 +294,12 @@ def check_chain_clocks(check, placed_def, chains):
         for gate_pin in set(placement.inst_pins[inst]) - scan_clocks.OUTPUT_PINS - {"CLK"}:
             dividers |= placement.registers_behind(inst, gate_pin)
     for chain in chains:
+        for index, name in enumerate(chain):
+            if name in dividers:
+                check.expect(index == len(chain) - 2,
+                             f"the divider's register {name} stands {len(chain) - 1 - index} from its chain's end, not 1")
+                check.expect(chain[-1] not in late, f"the chain of the divider's register {name} ends on {chain[-1]}")
         for previous, flop in zip(chain, chain[1:]):
-            check.expect(previous not in dividers, f"the divider's register {previous} is followed by {flop}")
             check.expect(previous not in late or flop in late,
                          f"the chain passes from {previous} on a generated clock into {flop}")
         if chain:

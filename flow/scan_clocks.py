@@ -164,9 +164,18 @@ def main():
     strips = [ordinary[start:end] for start, end in zip(cuts, cuts[1:])]
     chains = [chain_of(strip, clock_of, late) for strip in strips]
 
+    # no chain ends on a synchronizer's first stage
+    for chain in chains:
+        if SYNC_FIRST.search(chain[-1][0]):
+            chain[-2], chain[-1] = chain[-1], chain[-2]
+        if SYNC_FIRST.search(chain[-1][0]):
+            raise SystemExit(f"a chain ends on the synchronizer stage {chain[-1][0]}")
+
     # The divider's register is clocked at the root, some 300 ps before the
-    # leaves, so it only ever ends a chain, on the scan output. A chain that
-    # ends on lite_clk registers is passed over, since their link to the
+    # leaves. It stands last but one in the chain nearest to it, so that a
+    # leaf register drives the scan output, whose port registers sign-off holds
+    # near one arrival, and hold cells cover the one link out of it. A chain
+    # that ends on lite_clk registers is passed over, since their link to the
     # root would span half the die in half a lite_clk period.
     plain = [index for index in range(count) if not any(clock_of[flop[0]] in late for flop in strips[index])]
     if dividers and not plain:
@@ -174,14 +183,7 @@ def main():
     for name in sorted(dividers):
         x = flops[name][0]
         nearest = min(plain, key=lambda index: abs(sum(f[1] for f in strips[index]) / len(strips[index]) - x))
-        chains[nearest].append((name, *flops[name]))
-
-    # no chain ends on a synchronizer's first stage
-    for chain in chains:
-        if SYNC_FIRST.search(chain[-1][0]):
-            chain[-2], chain[-1] = chain[-1], chain[-2]
-        if SYNC_FIRST.search(chain[-1][0]):
-            raise SystemExit(f"a chain ends on the synchronizer stage {chain[-1][0]}")
+        chains[nearest].insert(len(chains[nearest]) - 1, (name, *flops[name]))
 
     crossings = 0
     for chain in chains:
@@ -195,7 +197,7 @@ def main():
     lengths = write_chains(plan_dir, chains, first)
     print(f"{len(flops)} scan flops in {count} chains of {min(lengths)} to {max(lengths)}, "
           f"{len(set(clock_of.values()))} clock nets, {crossings} changes of clock net, "
-          f"{len(late)} generated clocks last, divider registers {' '.join(sorted(dividers))} at chain ends")
+          f"{len(late)} generated clocks last, divider registers {' '.join(sorted(dividers))} last but one")
 
 
 if __name__ == "__main__":
