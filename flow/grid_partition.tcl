@@ -1,5 +1,5 @@
 # rails and straps
-define_pdn_grid -name core -voltage_domains CORE
+define_pdn_grid -name core -voltage_domains CORE -pins M5
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(STRAP_PITCH) -offset $::env(STRAP_OFFSET) -extend_to_boundary
@@ -12,8 +12,8 @@ add_pdn_connect -grid memories -layers {M4 M5}
 
 pdngen
 
-# The supply pins are windows on the M5 straps where the top's M8 straps of
-# the same supply cross them. The top feeds the partition only there, so the
+# The straps' pins become windows on them where the top's M8 straps of the
+# same supply cross them. The top feeds the partition only there, so the
 # partition's own drop is taken from those points, and the top's analysis
 # draws the partition's current at its vias rather than at the ends of the
 # straps.
@@ -22,16 +22,12 @@ set m5 [[ord::get_db_tech] findLayer M5]
 set height [ord::dbu_to_microns [[$block getDieArea] yMax]]
 set half [expr {$::env(WINDOW_HEIGHT) / 2}]
 set pair [expr {$::env(MESH_WIDTH) + $::env(MESH_SPACING)}]
-foreach {name type first} [list VSS GROUND $::env(MESH_PHASE) VDD POWER [expr {$::env(MESH_PHASE) + $pair}]] {
+foreach {name first} [list VSS $::env(MESH_PHASE) VDD [expr {$::env(MESH_PHASE) + $pair}]] {
   set net [$block findNet $name]
-  foreach old [$block getBTerms] {
-    if {[$old getNet] eq $net} {
-      odb::dbBTerm_destroy $old
-    }
+  set term [$block findBTerm $name]
+  foreach old [$term getBPins] {
+    odb::dbBPin_destroy $old
   }
-  set term [odb::dbBTerm_create $net $name]
-  $term setSigType $type
-  $term setIoType INOUT
   set pin [odb::dbBPin_create $term]
   set windows 0
   foreach swire [$net getSWires] {
