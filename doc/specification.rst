@@ -1478,20 +1478,22 @@ straps of a pair, the kit's spacing for wide metal. It covers 56% of each
 layer, since neither carries signals, and M9's resistance of 0.4 ohm a square
 in sign-off's extraction makes it the main path sideways.
 
-A partition's supply pins are not its whole M5 straps but windows 0.6 um
-tall on them, one wherever an M8 strap of the same supply crosses, 1,092 of
+A partition's abstract declares as its supply pins windows 0.6 um tall on
+its M5 straps, one wherever an M8 strap of the same supply crosses, 1,092 of
 each supply in a lane and in the allocator. The M8 straps of VSS cross every
 partition 3.0 um above its south edge and every 6.48 um after that, and
 those of VDD 2.8 um above them, so the windows of every partition line up
 with the top's mesh (flow/strip.mk). The top joins each window to M8 by a
 via stack 0.6 um tall, under the deck's 640 nm limit on M6, with its cuts
-80 nm apart for the 45 nm that V6 and V7 need. The current of a partition
-enters only at its windows, so its own static drop is taken from them and
-includes its M5 straps between them (about 0.1% at the allocator's 5.9 W
-per mm2). Sign-off's drop at the top draws each partition's current at its
-pins. With whole straps as pins it drew the current at their ends and
-middle, up to 16 um of 120 nm M5 from the nearest via, which alone gave
-125 mV.
+80 nm apart for the 45 nm that V6 and V7 need. Sign-off's drop at the top
+draws each partition's current at the pins of its abstract. With whole
+straps as pins it drew the current at their ends and middle, up to 16 um of
+120 nm M5 from the nearest via, which alone gave 125 mV. The partition's own
+database keeps its whole straps as pins, so its own drop is taken as if fed
+over them. The M5 between two windows carries the current of 6.48 um of
+strap, which adds an estimated 0.1% in the allocator (0.7 mV at 37 uA per um
+of strap and 3.9 ohm per um) and 0.06% in a lane. Sign-off does not measure
+that share.
 
 The top is fed at bump pads on its M9 straps, not over whole straps. A pad
 is 16 um square and lands on the three straps of its supply that lie

@@ -33,7 +33,7 @@ GRID_TCL = flow/grid_partition.tcl
 # both ends
 STRAP_PITCH = 4.32
 STRAP_OFFSET = 1.468
-5_grid_settings = STRAP_PITCH STRAP_OFFSET $(MESH_SETTINGS)
+5_grid_settings = STRAP_PITCH STRAP_OFFSET
 
 # pins, with M5 pins kept this far from the M5 straps
 PIN_STRAP_CLEAR = 0.1

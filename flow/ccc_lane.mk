@@ -34,7 +34,7 @@ TAP_DISTANCE = 25
 GRID_TCL = flow/grid_partition.tcl
 STRAP_PITCH = 4.32
 STRAP_OFFSET = 0.7
-5_grid_settings = STRAP_PITCH STRAP_OFFSET $(MESH_SETTINGS)
+5_grid_settings = STRAP_PITCH STRAP_OFFSET
 
 # pins, with M5 pins kept this far from the M5 straps
 PIN_STRAP_CLEAR = 0.1

@@ -182,7 +182,7 @@ $(ABSTRACT)/view.sdc: $(SDC)
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $(SDC) > $@
 
-$(ABSTRACT)/$(TOP).lef: $(LAYOUT)/$(ABSTRACT_STAGE).odb flow/abstract_lef.tcl
+$(ABSTRACT)/$(TOP).lef: $(LAYOUT)/$(ABSTRACT_STAGE).odb flow/abstract_lef.tcl flow/strip.mk
 	@mkdir -p $(@D)
 	@echo "abstract of $(LEVEL)"
 	@INPUT=$< OUTPUT=$@ $(call run_pnr,flow/abstract_lef.tcl) > $(ABSTRACT)/lef.log 2>&1 || { tail -20 $(ABSTRACT)/lef.log; exit 1; }
