@@ -37,8 +37,11 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # The stacks from the partitions' windows to M8 keep 45 nm between cuts, which
-# the deck asks of V6 and V7.
+# the deck asks of V6 and V7, and seven rows of cuts: sized by the M8 strap
+# instead, their M6 pads were 1.73 um tall, over the deck's 640 nm, and
+# global routing of the top overflowed twice as much on M6 beside the
+# partitions.
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {ccc_lane ccc_alloc} -halo {0 0 0 0}
-add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch {0.08 0.08}
+add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch {0.08 0.08} -max_rows 7
 
 pdngen
