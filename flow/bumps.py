@@ -2,8 +2,8 @@
 """Writes the top's supply feed points, its bump pads on the M9 straps, into the
 [power] table of the top's sign-off configuration, between its two marker lines.
 
-The M9 straps of the grid (flow/grid_top.tcl) stand every MESH_PITCH um, VSS
-at MESH_OFFSET_X from the core's edge and VDD one width and spacing east of
+The M9 straps of the grid (flow/grid_top.tcl), MESH_TOP_WIDTH wide, stand
+every MESH_PITCH um, VSS at MESH_OFFSET_X from the core's edge and VDD one width and spacing east of
 it. The bumps stand in ROWS rows spread evenly over the die's height, and
 along a row VDD and VSS bumps alternate every PAIRS strap pairs, each centred
 on a strap of its own supply. A bump's pad lands on every strap of its supply
@@ -50,7 +50,7 @@ def main():
     args = parser.parse_args()
 
     pitch = design.setting("MESH_PITCH")
-    width = design.setting("MESH_WIDTH")
+    width = design.setting("MESH_TOP_WIDTH")
     spacing = design.setting("MESH_SPACING")
     margin = design.setting("CORE_MARGIN")
     die_width, die_height = args.die

@@ -29,9 +29,14 @@ MACRO_HALO_Y = 0.54
 # power grid
 GRID_TCL = flow/grid_top.tcl
 STRAP_PITCH = 10.8
+# M9 carries the current sideways, and M8 only from the windows to it, so
+# M8 stays narrow. At 1.8 um it covered 56% of the area over the top's M7
+# wires, and their extracted delays left the repair after detailed routing
+# 103.8 ps of setup to win back, against 24.0 ps at 0.6 um.
+MESH_TOP_WIDTH = 1.8
 MESH_OFFSET_X = 4.0
-export MESH_OFFSET_X
-5_grid_settings = STRAP_PITCH MESH_OFFSET_X $(MESH_SETTINGS)
+export MESH_TOP_WIDTH MESH_OFFSET_X
+5_grid_settings = STRAP_PITCH MESH_TOP_WIDTH MESH_OFFSET_X $(MESH_SETTINGS)
 
 # bumps of 16 um pads, each supply's every 51.84 um along the die in six rows
 .PHONY: bumps

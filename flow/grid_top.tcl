@@ -31,7 +31,7 @@ set first [expr {$first - $pitch * floor(($first - $core_bottom - $width / 2) / 
 # these layers, so the straps of a pair stand MESH_SPACING apart.
 add_pdn_stripe -grid core -layer M8 -width $width -spacing $::env(MESH_SPACING) -pitch $pitch \
   -offset [expr {$first - $core_bottom}] -starts_with GROUND
-add_pdn_stripe -grid core -layer M9 -width $width -spacing $::env(MESH_SPACING) -pitch $pitch \
+add_pdn_stripe -grid core -layer M9 -width $::env(MESH_TOP_WIDTH) -spacing $::env(MESH_SPACING) -pitch $pitch \
   -offset $::env(MESH_OFFSET_X) -starts_with GROUND
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114

@@ -14,7 +14,7 @@ END_MARGIN = 10.8
 # one width and spacing above, so the windows of every partition line up
 # with the mesh wherever the top places the row.
 MESH_PITCH = 6.48
-MESH_WIDTH = 1.8
+MESH_WIDTH = 0.6
 MESH_SPACING = 1.0
 MESH_PHASE = 3.0
 WINDOW_HEIGHT = 0.6
