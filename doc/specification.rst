@@ -1472,17 +1472,20 @@ reached 1.07% in the lane and 1.39% in the allocator against the limit of
 1%. In the allocator's bank channels the offset of 0.7 um left 4.05 um, and
 the drop was 1.12%. M5 pins that would lie under a pair of straps move to
 M3. The top routes on M2 to M7; its rows are joined by
-M7 straps 10.8 um apart to a mesh of M8 and M9. The mesh has straps 1.8 um
-wide in pairs every 6.48 um on both layers, with 1 um between the VDD and VSS
-straps of a pair, the kit's spacing for wide metal. It covers 56% of each
-layer, since neither carries signals, and M9's resistance of 0.4 ohm a square
-in sign-off's extraction makes it the main path sideways.
+M7 straps 10.8 um apart to a mesh of M8 and M9, both in pairs every 6.48 um
+with 1 um between the VDD and VSS straps of a pair, the kit's spacing for
+wide metal. M9 carries the current sideways, since its resistance in
+sign-off's extraction is 0.4 ohm a square, so its straps are 1.8 um wide
+and cover 56% of the layer. M8 takes the current only from the partitions'
+windows and the M7 straps to the nearest M9 strap, so its straps are 0.6 um
+wide (19%), which keeps the capacitance of the top's M7 wires below them
+near that of a sparse grid.
 
 A partition's abstract declares as its supply pins windows 0.6 um tall on
 its M5 straps, one wherever an M8 strap of the same supply crosses, 1,092 of
 each supply in a lane and in the allocator. The M8 straps of VSS cross every
 partition 3.0 um above its south edge and every 6.48 um after that, and
-those of VDD 2.8 um above them, so the windows of every partition line up
+those of VDD 1.6 um above them, so the windows of every partition line up
 with the top's mesh (flow/strip.mk). The top joins each window to M8 by a
 via stack 0.6 um tall, under the deck's 640 nm limit on M6, with its cuts
 80 nm apart for the 45 nm that V6 and V7 need. Sign-off's drop at the top
