@@ -108,3 +108,13 @@ stitched by location alone. It failed with 28 faults: 27 links from a
 
   ccc_top: FAIL the chain passes from u_lite.wready$_DFFE_PP_ on a generated clock into u_mem0.g_lane[0].u_aw_queue.g_entry[0].stored[24]$_DFF_P_
   ccc_top: FAIL the divider's register u_clk_div.toggle$_DFF_P_ is followed by u_reset.divider_run$_DFF_P_
+
+The rule now asks that the toggle stand last but one in its chain, so that
+a leaf register drives the scan output. Run on the top placed at commit
+e5b883b, whose toggle ends chain 40, it fails:
+
+::
+
+  ccc_top: FAIL the divider's register u_clk_div.toggle$_DFF_P_ stands 0 from its chain's end, not 1
+
+The top placed at commit 7f9af6f passes it.

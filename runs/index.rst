@@ -93,6 +93,9 @@ top rebuilt          09b66a6  ccc_top    GDS                 +12.00   0        +
 top, delay cells     (tree)   ccc_top    GDS                 +0.26    0        +3.84   4,402     0        167,902      Whole sign-off of the top
 top sign-off         2b34311  ccc_top    sign-off            +8.5     \-       -0.4    \-        \-       \-           Whole sign-off of the top
 flat timing          09b66a6  all        flat, routed        -17.3    \-       +4.3    \-        \-       \-           Flat timing
+top route, M8 1.8    8ba1cad  ccc_top    GDS                 -135.65  -6904    -8.05   3,628     0        168,135      Whole sign-off of the top
+top route, M8 0.6    7f9af6f  ccc_top    GDS                 +6.35    0        +5.74   7,361     0        168,442      Whole sign-off of the top
+top groups           7f9af6f  ccc_top    sign-off            +17.9    \-       +2.6    \-        \-       \-           Whole sign-off of the top
 ===================  =======  =========  ==================  =======  =======  ======  ========  =======  ===========  ==============================
 
 A commit of "(tree)" is a working tree ahead of the commits named in its
@@ -103,7 +106,7 @@ with ``flow/picture.tcl`` from each level's placed DEF, and their commit
 names the commit that was placed. ``ccc_lane_routed.png`` is drawn by
 ``make routed-picture-ccc_lane`` from the lane routed at commit ae0a37d, and
 ``ccc_top_routed.png`` by ``make routed-picture-ccc_top`` from the top
-routed at commit 6e0b1f9 on the routed partitions, and
+routed at commit 7f9af6f on the routed partitions, and
 ``ccc_alloc_routed.png`` by ``make routed-picture-ccc_alloc`` from the
 allocator routed at commit 8da0a6c.
 ``runs/signoff.csv`` holds the sign-off figures that the command's record

@@ -140,3 +140,72 @@ same figures as at de5f9a5 (setup +1.4 ps, hold +3.0 ps; excerpt
 ``runs/signoff/ccc_lane_8e0807c.txt``). The allocator has no passing run,
 so the top's levels group stays open on it. A second whole run of the top
 was not made.
+
+Grid, bumps and the scan output
+-------------------------------
+
+Sign-off's drop at the top draws a partition's current at the centres of
+the shapes of its supply pins. The abstracts of commit 8e0807c gave each M5
+strap three such shapes, the whole strap and a stub at each end, so the
+current of every strap entered at its ends and its middle and ran along
+120 nm of M5 (3.9 ohm per um) to the nearest via stack, up to 16 um away.
+In the run's current file (``ir/VDD.current.csv``), the M5 segment from the
+stack at y = 224.2 um to the allocator's north end at 239.7 um carries
+2.14 mA, 125 mV of the 132 mV. The mesh's own share was small by
+comparison.
+
+The fix gives each partition's abstract windows 0.6 um tall on its straps
+as its supply pins, where the top's M8 straps of the same supply cross, and
+lines the M8 mesh up with them (6.48 um pitch, VSS 3.0 um above a
+partition's south edge). The stacks from the windows to M8 have seven rows
+of cuts 80 nm apart. M9 has 1.8 um straps at the same pitch, and the bumps
+are 16 um pads with eight feed points on each of the three straps of their
+supply under them, 102 bumps a supply (``make bumps``). The divider's toggle
+stands last but one in its chain, so that a leaf register drives
+``scan_out[40]``.
+
+Three steps did not stand. With the windows as new supply terminals of the
+partitions' databases, every later stage saw the ports in another order,
+and the lane placed differently (routed setup -11.39 ps). With the windows
+replacing the shapes of the same terminals, global placement came out the
+same cell for cell, but the flow's repair after the clock tree moves cells
+off the rails that its estimate of the drop finds lowest, which now differs
+(4 cells moved in the allocator where 5 were), and the allocator's detailed
+routing ended with 27 extraction faults. The windows are therefore in the
+abstracts only, and both partitions keep their databases of 8e0807c and
+8da0a6c byte for byte. Sized by the M8 strap, the stacks had M6 pads 1.73 um
+tall (the deck allows 640 nm), and global routing of the top overflowed by
+8,446 tracks. With M8 straps 1.8 um wide, covering 56% of the top, the
+extracted wires after detailed routing started the repair at setup
+-103.8 ps and hold -34.7 ps, and it ended at -135.65 ps with 15.49% hold
+cells. M8 now has 0.6 um straps.
+
+======================  ============  ===========  ===========
+figure                  2b34311 and   M8 1.8 um    M8 0.6 um
+                        8e0807c       (8ba1cad)    (7f9af6f)
+======================  ============  ===========  ===========
+routed setup (flow)     +12.00 ps     -135.65 ps   +6.35 ps
+routed hold (flow)      +6.26 ps      -8.05 ps     +5.74 ps
+hold cells              13.78%        15.49%       13.82%
+router markers          0             0            0
+IR drop VDD / VSS       18.87/19.80%  1.12/1.05%   1.07/1.00%
+DRC markers judged      12,005        not run      0
+port skew, shift, SS    537.5 ps      not run      not finished
+======================  ============  ===========  ===========
+
+The figures of the last column come from ``make gds-ccc_top THREADS=4``
+and from ``signoff run signoff/ccc_top.toml --only`` runs of the groups
+that had failed, each with its own output folder, on the top routed at
+commit 7f9af6f (excerpts in ``runs/signoff/ccc_top_7f9af6f.txt``).
+Structure, grid, crossings, LVS, IR, macros, routing and DRC pass, the last
+with no judged marker in the 460 windows that the deck ran on. The slack
+group misses only the allocator's minimum period, which is listed (setup
++17.9 ps at SS, hold +2.6 ps at FF). The clocks group of the same run had
+not finished when this record was written, so the port skew in shift mode
+is not yet judged on this layout; the flow's routed clock report gives a
+port-register offset of 29.0 ps at SS in the functional mode and 93.0 ps in
+shift mode, against 534.2 ps at the toggle before. The IR figures of the middle column are from
+``--only ir`` on the top routed at 8ba1cad. A whole run of the top on this
+layout was not made. The floorplan check passes on the top placed at
+7f9af6f, and the scan shift simulation (``make scan-sim-ccc_top``) shifts
+44 chains with 4,404 shifts and 0 faults.
