@@ -77,16 +77,25 @@ module ccc_alloc_miss
   assign conflict = same_qp != 4'b0000;
 
   // room for a fresh request granted now, after the one in the compare stage
+  // the count is taken from the entries' next states and registered, so that
+  // the bank arbitration, which miss_ok gates, starts from a flop.
+  logic [3:0] free_next;
   logic [2:0] free_count;
 
   always_comb begin
     free_count = 3'd0;
     for (int i = 0; i < MISS_ENTRIES; i++) begin
-      free_count = free_count + {2'b00, !active[i]};
+      free_count = free_count + {2'b00, free_next[i]};
     end
   end
 
-  assign miss_ok = free_count >= 3'd2;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      miss_ok <= 1'b1;
+    end else begin
+      miss_ok <= free_count >= 3'd2;
+    end
+  end
 
   // outcome of the compare stage
   logic [3:0] allocate;
@@ -222,6 +231,35 @@ module ccc_alloc_miss
       end
     end
 
+    logic [2:0] next_state;
+
+    always_comb begin
+      next_state = state[i];
+      if (allocate[i]) begin
+        if (same_qp != 4'b0000) begin
+          next_state = WAITING;
+        end else begin
+          next_state = victim_hit ? LOADED : TO_READ;
+        end
+      end else if (missed_again[i]) begin
+        next_state = victim_hit ? LOADED : TO_READ;
+      end else if (to_release[i]) begin
+        next_state = TO_READ;
+      end else if (finished[i]) begin
+        next_state = FREE;
+      end else if (state[i] == WAITING && wait_on[i] == 4'b0000) begin
+        next_state = REPLAY;
+      end else if (candidate_grant && pick[i]) begin
+        next_state = ISSUED;
+      end else if (state[i] == TO_READ && taken) begin
+        next_state = READING;
+      end else if (state[i] == READING && answered) begin
+        next_state = LOADED;
+      end
+    end
+
+    assign free_next[i] = next_state == FREE;
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         state[i] <= FREE;
@@ -236,26 +274,8 @@ module ccc_alloc_miss
         wait_on[i] <= wait_on[i] & ~(finished | to_release);
         if (allocate[i]) begin
           wait_on[i] <= same_qp;
-          if (same_qp != 4'b0000) begin
-            state[i] <= WAITING;
-          end else begin
-            state[i] <= victim_hit ? LOADED : TO_READ;
-          end
-        end else if (missed_again[i]) begin
-          state[i] <= victim_hit ? LOADED : TO_READ;
-        end else if (to_release[i]) begin
-          state[i] <= TO_READ;
-        end else if (finished[i]) begin
-          state[i] <= FREE;
-        end else if (state[i] == WAITING && wait_on[i] == 4'b0000) begin
-          state[i] <= REPLAY;
-        end else if (candidate_grant && pick[i]) begin
-          state[i] <= ISSUED;
-        end else if (state[i] == TO_READ && taken) begin
-          state[i] <= READING;
-        end else if (state[i] == READING && answered) begin
-          state[i] <= LOADED;
         end
+        state[i] <= next_state;
       end
     end
 

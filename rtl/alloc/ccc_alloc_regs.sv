@@ -198,18 +198,24 @@ module ccc_alloc_regs (
 
   assign own_window = bus_addr[13:5] == 9'h003 && bus_addr != STACK_ERROR;
 
+  // the data register holds zero unless it answers a read, so that the read
+  // data port is an OR of two flops
+  logic own_read;
+
+  assign own_read = bus_valid && !bus_write && own_window;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       own_rvalid <= 1'b0;
     end else begin
-      own_rvalid <= bus_valid && !bus_write && own_window;
+      own_rvalid <= own_read;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (bus_addr == ERROR_ADDR) begin
+    if (own_read && bus_addr == ERROR_ADDR) begin
       own_rdata <= error_addr;
-    end else if (bus_addr == ERROR_INFO) begin
+    end else if (own_read && bus_addr == ERROR_INFO) begin
       own_rdata <= {error_count, 5'd0, error_class, 2'd0, error_lane, 2'd0, error_kind};
     end else begin
       own_rdata <= '0;
@@ -218,7 +224,7 @@ module ccc_alloc_regs (
 
   // both answers come from flops in the same cycle and the idle one is zero.
   assign cfg_rvalid = own_rvalid || stack_rvalid;
-  assign cfg_rdata = (own_rvalid ? own_rdata : 32'd0) | stack_rdata;
+  assign cfg_rdata = own_rdata | stack_rdata;
   assign cfg_busy = stack_busy;
 
   // events and status
