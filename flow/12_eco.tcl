@@ -13,31 +13,158 @@ read_spef $::env(OUTPUT).spef
 # (regular to low, low to super-low), from the start of the path, until it
 # meets setup, while its endpoint keeps the hold margin. Every flavour of a
 # cell shares one layout, so the wires stay as routed.
+# With ECO_HOLD_AT = pins the hold margin is asked of the swapped cell's
+# output, which every path through the cell shares, and a cell that breaks
+# it is put back while the walk goes on along the path.
 set faster {R L L SL}
 set swapped {}
-foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
-  set endpoint [get_property $path endpoint]
-  foreach point [get_property $path points] {
-    set pin [get_property $point pin]
-    if {[get_property $pin direction] ne "output"} {
-      continue
-    }
-    set cell [get_cells -of_objects $pin]
-    set master [get_property $cell ref_name]
-    if {![regexp $::env(ECO_CELLS) $master] || ![regexp {^(\w+)_ASAP7_75t_(R|L)$} $master -> base vt]} {
-      continue
-    }
-    replace_cell $cell [lindex [get_lib_cells */${base}_ASAP7_75t_[dict get $faster $vt]] 0]
-    if {[get_property $endpoint slack_min] < $::env(HOLD_MARGIN)} {
-      replace_cell $cell [lindex [get_lib_cells */$master] 0]
-      break
-    }
-    lappend swapped [get_full_name $cell]
-    if {[get_property $endpoint slack_max] >= 0} {
-      break
+for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
+  set count [llength $swapped]
+  foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+    set endpoint [get_property $path endpoint]
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} {
+        continue
+      }
+      set cell [get_cells -of_objects $pin]
+      set master [get_property $cell ref_name]
+      if {![regexp $::env(ECO_CELLS) $master] || ![regexp {^(\w+)_ASAP7_75t_(R|L)$} $master -> base vt]} {
+        continue
+      }
+      replace_cell $cell [lindex [get_lib_cells */${base}_ASAP7_75t_[dict get $faster $vt]] 0]
+      if {$::env(ECO_HOLD_AT) eq "pins"} {
+        if {[get_property $pin slack_min] < $::env(ECO_HOLD_MARGIN)} {
+          replace_cell $cell [lindex [get_lib_cells */$master] 0]
+          continue
+        }
+      } elseif {[get_property $endpoint slack_min] < $::env(ECO_HOLD_MARGIN)} {
+        replace_cell $cell [lindex [get_lib_cells */$master] 0]
+        break
+      }
+      lappend swapped [get_full_name $cell]
+      if {[get_property $endpoint slack_max] >= 0} {
+        break
+      }
     }
   }
+  puts "setup ECO round $round: [expr {[llength $swapped] - $count}] cells, worst setup [format %.2f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps"
 }
 puts "setup ECO: [llength $swapped] cells one threshold faster: $swapped"
+
+# Hold misses that a buffer would turn into setup misses, such as inputs
+# between a late clock at the fast corner and the ports' early reference:
+# with ECO_HOLD_SWAPS = 1 the cells of such a path go one threshold slower
+# (super-low to low, low to regular) while each keeps ECO_SETUP_MARGIN of
+# setup at its output, until the endpoint has ECO_HOLD_TARGET of hold.
+set slower {SL L L R}
+set slowed {}
+if {$::env(ECO_HOLD_SWAPS)} {
+  foreach path [find_timing_paths -path_delay min -slack_max $::env(ECO_HOLD_TARGET) -group_path_count 1000 -endpoint_path_count 1] {
+    set endpoint [get_property $path endpoint]
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} {
+        continue
+      }
+      set cell [get_cells -of_objects $pin]
+      set master [get_property $cell ref_name]
+      if {![regexp {^(\w+)_ASAP7_75t_(SL|L)$} $master -> base vt] || [regexp {^(SDF|DFF|ICG|DLL|DHL)} $base]} {
+        continue
+      }
+      replace_cell $cell [lindex [get_lib_cells */${base}_ASAP7_75t_[dict get $slower $vt]] 0]
+      if {[get_property $pin slack_max] < $::env(ECO_SETUP_MARGIN)} {
+        replace_cell $cell [lindex [get_lib_cells */$master] 0]
+        continue
+      }
+      lappend slowed [get_full_name $cell]
+      if {[get_property $endpoint slack_min] >= $::env(ECO_HOLD_TARGET)} {
+        break
+      }
+    }
+  }
+  puts "hold ECO: [llength $slowed] cells one threshold slower, worst hold [format %.2f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps: $slowed"
+}
+
+# Hold misses left where every cell of the path is already at the slowest
+# threshold: with ECO_HOLD_SIZING = 1 a cell of the path takes the smallest
+# other size of its family (for a buffer, a delay cell too) that fits in its
+# place, since the rows near the ports have no room to spare, and gives the
+# endpoint ECO_HOLD_TARGET of hold, keeps ECO_SETUP_MARGIN of setup at the
+# cell's output and leaves the worst setup and hold slack of the design as
+# they were. Only the resized cells move, with the others locked, and only
+# their nets are routed again.
+set resized {}
+if {$::env(ECO_HOLD_SIZING)} {
+  set block [ord::get_db_block]
+  global_route -start_incremental
+  set worst_setup [sta::worst_slack_cmd max]
+  set worst_hold [sta::worst_slack_cmd min]
+  foreach path [find_timing_paths -path_delay min -slack_max $::env(ECO_HOLD_TARGET) -group_path_count 1000 -endpoint_path_count 1] {
+    set endpoint [get_property $path endpoint]
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} {
+        continue
+      }
+      set cell [get_cells -of_objects $pin]
+      set master [get_property $cell ref_name]
+      if {![regexp {^([A-Z]+[0-9]*)x\w+_ASAP7_75t_(R|L|SL)$} $master -> family vt] || [regexp {^(SDF|DFF|ICG|DLL|DHL)} $family]} {
+        continue
+      }
+      set candidates [get_lib_cells */${family}x*_ASAP7_75t_$vt]
+      if {$family eq "BUF"} {
+        lappend candidates {*}[get_lib_cells */HB*_ASAP7_75t_$vt]
+      }
+      set choice {}
+      set area [get_property [lindex [get_lib_cells */$master] 0] area]
+      foreach candidate [lsort -real -index 0 [lmap c $candidates {list [get_property $c area] $c}]] {
+        set alternative [lindex $candidate 1]
+        if {[get_property $alternative name] eq $master || [lindex $candidate 0] > $area} {
+          continue
+        }
+        replace_cell $cell $alternative
+        if {[get_property $endpoint slack_min] >= $::env(ECO_HOLD_TARGET) && [get_property $pin slack_max] >= $::env(ECO_SETUP_MARGIN) \
+            && [sta::worst_slack_cmd max] >= $worst_setup && [sta::worst_slack_cmd min] >= min($worst_hold, 0)} {
+          set choice [get_property $alternative name]
+          break
+        }
+        replace_cell $cell [lindex [get_lib_cells */$master] 0]
+      }
+      if {$choice ne ""} {
+        lappend resized "[get_full_name $cell] $master $choice"
+        foreach net [get_nets -of_objects [get_pins -of_objects $cell]] {
+          set wire [[$block findNet [get_full_name $net]] getWire]
+          if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+          }
+        }
+        break
+      }
+    }
+  }
+  if {[llength $resized]} {
+    set moving [lmap entry $resized {lindex $entry 0}]
+    set locked {}
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $moving [$inst getName]] < 0} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    detailed_placement
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  global_route -end_incremental
+  if {[llength $resized]} {
+    detailed_route -output_drc $::env(REPORTS)/eco_drc.rpt \
+      -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $::env(OUTPUT).spef
+  }
+  puts "hold ECO: [llength $resized] cells resized, worst setup [format %.2f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps, worst hold [format %.2f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps: [join $resized {, }]"
+}
 
 source $::env(FLOW_DIR)/save.tcl

@@ -89,8 +89,20 @@ MIN_CLOCK_LAYER = M4
 # detailed routing
 12_detail_route_settings = MIN_ROUTING_LAYER MAX_ROUTING_LAYER SETUP_MARGIN HOLD_MARGIN
 
-# ECO on the routed design, on every cell of a missing path
+# ECO on the routed design, on every cell of a missing path, in two rounds.
+# The lookup inputs' window between setup at SS and hold at FF is narrower
+# than the hold margin, so a swap keeps 2 ps of hold at the cell's own output.
+# Hold misses there, where a buffer would break setup, take slower thresholds
+# or another size of a cell until they have 3 ps, since sign-off read the
+# worst of them 0.8 ps below the flow.
 ECO_CELLS = _ASAP7_75t_(R|L)$$
+ECO_ROUNDS = 2
+ECO_HOLD_AT = pins
+ECO_HOLD_MARGIN = 2
+ECO_HOLD_SWAPS = 1
+ECO_SETUP_MARGIN = 1
+ECO_HOLD_TARGET = 3
+ECO_HOLD_SIZING = 1
 
 # finish, with fill cells of each threshold, since the filler keeps implants apart
 FILL_CELLS = $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
