@@ -108,6 +108,15 @@ HOLD_MARGIN = 5
 # detailed routing
 12_detail_route_settings = MIN_ROUTING_LAYER MAX_ROUTING_LAYER SETUP_MARGIN HOLD_MARGIN
 
+# ECO on the routed design: inputs of the memory ports whose registers sit at
+# the late end of the top's own tree miss hold at FF with setup to spare, so
+# their cells go one threshold slower or take another size until they have
+# 4 ps of hold, since sign-off read them 3.6 ps below the flow
+ECO_HOLD_SWAPS = 1
+ECO_HOLD_SIZING = 1
+ECO_HOLD_TARGET = 4
+ECO_SETUP_MARGIN = 1
+
 # finish, with fill cells of each threshold, since the filler keeps implants apart
 FILL_CELLS = $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 13_finish_settings = FILL_CELLS

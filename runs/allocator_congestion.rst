@@ -648,3 +648,70 @@ costs some 30 ps at SS, where those paths keep 12.6 to 23.5 ps of setup.
 Neither trial was kept: the allocator stays as at 8da0a6c, and the setting
 names no port. The window of these inputs needs the packed registers
 clocked at the reference arrival, which the tree builder does not aim at.
+
+Closing the allocator's timing
+------------------------------
+
+The routed allocator of 8da0a6c, rebuilt byte for byte by ``make
+gds-ccc_top THREADS=4`` on a clean build, missed setup by 17.30 ps on 23
+cells from a miss entry's state of bank 1 to the read address of that bank's
+ways. The entry states fed a count of free entries, ``miss_ok`` compared it
+with two, and the lookup grant that it gates chose the address in front of
+the memories. Commit 4840ee1 loads ``miss_ok`` into a register from the
+entries' next states, so that it holds the same value in the same cycle and
+the grant starts from a flop. Routed again, the allocator's worst paths were
+then the read data of the configuration bus (-12.1 ps, ``own_rvalid``
+steering 32 AND gates in front of the ``cfg_rdata`` port), the memory
+ports' outputs and the lookup inputs. The same commit holds the allocator's
+own read data at zero unless it answers a read, so that ``cfg_rdata`` is an
+OR of two flops. The unit bench of the allocator and the command's bench,
+coverage and mutant groups pass on it (``signoff run
+signoff/ccc_alloc.toml --only lock,design,bench,coverage,mutants``), and
+the routed netlist is proved equal to the RTL (``make
+routed-equivalence-ccc_alloc``).
+
+What was left were the lookup inputs, whose window between setup at SS and
+hold at FF is narrower than the flow's hold margin of 5 ps. The routed ECO
+(commit a639d96) now runs two rounds for the allocator, asks 2 ps of hold of
+each swapped cell's own output instead of stopping a path's walk at the
+first swap that costs its endpoint the margin, moves the cells of a hold
+miss one threshold slower where their outputs keep 1 ps of setup, and, for a
+hold miss whose cells are all at the regular threshold, gives one cell of
+the path the smallest other size of its family, or a delay cell for a
+buffer, that fits in its place, brings the endpoint to 3 ps and leaves the
+design's worst setup and hold as they were. Only the resized cells move,
+with the others locked, and only their nets are routed again. A first
+version without the bound on size chose BUFx24 for some input buffers,
+whose larger input load slowed the modelled driver, and legalisation moved
+9 cells up to 44.5 um from their nets, so that setup fell to -67.63 ps; it
+was not kept.
+
+==========================  ===========  ===========  ===========  ===========
+figure                      8da0a6c      miss_ok      both RTL     with sizing
+                                         register     changes      (a639d96)
+==========================  ===========  ===========  ===========  ===========
+setup WNS, SS (flow)        -17.30 ps    -12.15 ps    -3.00 ps     -3.00 ps
+setup TNS (flow)            -148.3 ps    \-           -4.91 ps     -4.91 ps
+hold WNS, FF (flow)         -4.76 ps     -1.39 ps     +0.59 ps     +2.06 ps
+cells faster / slower       102 / 0      215 / 0      0 / 2        0 / 26
+cells resized               \-           \-           \-           12
+hold cells                  3.15%        \-           3.40%        3.40%
+wiring loops                3            \-           2            0
+tracks over capacity        887          \-           497          497
+sign-off setup, SS          -15.3 ps     \-           +2.8 ps      +2.2 ps
+sign-off hold, FF           -3.4 ps      \-           -0.2 ps      +1.4 ps
+==========================  ===========  ===========  ===========  ===========
+
+The middle columns are working trees between the commits: the second with
+the first RTL change and the earlier ECO, the third with both RTL changes
+and the ECO's rounds, output margin and slower thresholds. The sign-off
+figures come from ``signoff run signoff/ccc_alloc.toml --only slack``, each
+with its own output folder. At the third column sign-off's hold missed by
+0.22 ps on ``lane2_lookup_qp[17]``, where the flow read +0.52 ps at FF, and
+its path's three cells were all at the regular threshold. The sizing ECO
+gave that path's hold buffer the delay cell HB2xp67 and eleven other inputs
+a delay cell. The two remaining setup misses of the flow, ``lane0_found_valid``
+and ``mem1_ar_addr[10]`` at -3.00 and -1.91 ps, are output paths whose
+cells are all at the fastest threshold; sign-off reads them with slack. The
+super-low share of cells is 15.2%, the clock skew 17.9 ps at SS, and the
+detailed routing of the resized cells' nets left no marker and no loop.

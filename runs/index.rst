@@ -96,6 +96,11 @@ flat timing          09b66a6  all        flat, routed        -17.3    \-       +
 top route, M8 1.8    8ba1cad  ccc_top    GDS                 -135.65  -6904    -8.05   3,628     0        168,135      Whole sign-off of the top
 top route, M8 0.6    7f9af6f  ccc_top    GDS                 +6.35    0        +5.74   7,361     0        168,442      Whole sign-off of the top
 top groups           7f9af6f  ccc_top    sign-off            +17.9    \-       +2.6    \-        \-       \-           Whole sign-off of the top
+allocator rebuilt    9f3dd3d  ccc_alloc  GDS                 -17.30   -148.3   -4.76   887       0        22,328       Allocator congestion
+allocator, miss_ok   (tree)   ccc_alloc  GDS                 -12.15   \-       -1.39   \-        0        \-           Allocator congestion
+allocator, both RTL  (tree)   ccc_alloc  GDS                 -3.00    -4.91    +0.59   497       0        22,357       Allocator congestion
+allocator slack      (tree)   ccc_alloc  sign-off            +2.8     \-       -0.2    \-        \-       \-           Allocator congestion
+allocator, sizing    a639d96  ccc_alloc  GDS                 -3.00    -4.91    +2.06   497       0        22,357       Allocator congestion
 ===================  =======  =========  ==================  =======  =======  ======  ========  =======  ===========  ==============================
 
 A commit of "(tree)" is a working tree ahead of the commits named in its
@@ -108,7 +113,7 @@ names the commit that was placed. ``ccc_lane_routed.png`` is drawn by
 ``ccc_top_routed.png`` by ``make routed-picture-ccc_top`` from the top
 routed at commit 7f9af6f on the routed partitions, and
 ``ccc_alloc_routed.png`` by ``make routed-picture-ccc_alloc`` from the
-allocator routed at commit 8da0a6c.
+allocator routed at commit a639d96.
 ``runs/signoff.csv`` holds the sign-off figures that the command's record
 check compares against; ``signoff run --record`` wrote the lane's at commit
 de5f9a5, the allocator's at 8da0a6c and the top's at 2b34311.
