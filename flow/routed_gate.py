@@ -3,7 +3,9 @@
 
 Fails on router markers, antenna or wiring faults, or negative setup or hold
 slack that the pending list does not name for the level, and on a report that
-is missing or has no line for a figure.
+is missing or has no line for a figure. A miss that the flow's reports show
+and sign-off does not is listed under routed-gate-LEVEL, since a sign-off key
+with nothing failing under it fails the sign-off.
 """
 import re
 import sys
@@ -33,7 +35,9 @@ def main():
     if len(sys.argv) != 4:
         raise SystemExit("usage: routed_gate.py LEVEL REPORTS PENDING")
     level, reports, pending = sys.argv[1:]
-    keys = [key for key in pending_keys(pending) if key.startswith(level + ":")]
+    all_keys = pending_keys(pending)
+    keys = [key for key in all_keys if key.startswith(level + ":")]
+    own = f"routed-gate-{level}"
     failed = False
     for name, report, pattern, check in FIGURES:
         try:
@@ -50,6 +54,8 @@ def main():
             verdict = "met"
         elif listed:
             verdict = f"listed as {listed[0]}"
+        elif own in all_keys:
+            verdict = f"listed as {own}"
         else:
             verdict = "FAILED, not listed"
             failed = True
