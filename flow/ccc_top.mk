@@ -127,14 +127,23 @@ routed_partitions = $(foreach block,$(MACROS),$(if $(filter route,$(or $(ABSTRAC
 BLOCK_GDS = $(foreach block,$(routed_partitions),$(BUILD_DIR)/$(block)/final.gds)
 EMPTY_BLOCKS = $(filter-out $(routed_partitions),$(MACROS))
 
-# tap report of the clock stage, one session a corner
+# tap report of the clock stage, one session a corner, and of the routed
+# top on its extracted wires
 TAP_CORNERS = ss ff
-.PHONY: taps
+.PHONY: taps routed-taps
 taps: $(foreach corner,$(TAP_CORNERS),$(BUILD_DIR)/ccc_top/reports/taps_$(corner).txt)
+routed-taps: $(foreach corner,$(TAP_CORNERS),$(BUILD_DIR)/ccc_top/reports/routed_taps_$(corner).txt)
 
 $(BUILD_DIR)/ccc_top/reports/taps_%.txt: $(BUILD_DIR)/ccc_top/layout/10_cts.odb flow/tap_report.tcl flow/open_corner.tcl \
   $(PNR_HOOKS)/repair_settings.tcl
-	@INPUT=$< OUTPUT=$@ CORNER=$* CORNER_LIBS="$($*_libs)" BUILD_DIR=$(BUILD_DIR) \
+	@INPUT=$< OUTPUT=$@ CORNER=$* CORNER_LIBS="$($*_libs)" BUILD_DIR=$(BUILD_DIR) SPEF= \
+	  $(call run_pnr,flow/tap_report.tcl) > $(@:.txt=.log) 2>&1; \
+	  status=$$?; cat $@ 2>/dev/null || tail -5 $(@:.txt=.log); \
+	  if [ $$status -ne 0 ]; then rm -f $@; exit 1; fi
+
+$(BUILD_DIR)/ccc_top/reports/routed_taps_%.txt: $(BUILD_DIR)/ccc_top/layout/13_finish.odb flow/tap_report.tcl \
+  flow/open_corner.tcl $(PNR_HOOKS)/repair_settings.tcl
+	@INPUT=$< OUTPUT=$@ CORNER=$* CORNER_LIBS="$($*_libs)" BUILD_DIR=$(BUILD_DIR) SPEF=$(BUILD_DIR)/ccc_top/layout/13_finish.spef \
 	  $(call run_pnr,flow/tap_report.tcl) > $(@:.txt=.log) 2>&1; \
 	  status=$$?; cat $@ 2>/dev/null || tail -5 $(@:.txt=.log); \
 	  if [ $$status -ne 0 ]; then rm -f $@; exit 1; fi

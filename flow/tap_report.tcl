@@ -3,10 +3,15 @@ source $::env(FLOW_DIR)/open_corner.tcl
 read_sdc $::env(SDC)
 source $::env(RC_TCL)
 
-# estimates as the flow's stages make them
+# estimates as the flow's stages make them, or the extracted wires of a
+# routed stage
 source $::env(PNR_HOOKS)/repair_settings.tcl
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+if {$::env(SPEF) ne ""} {
+  read_spef $::env(SPEF)
+} else {
+  estimate_parasitics -placement
+}
 
 # limits of the specification, in ps
 set limits {
