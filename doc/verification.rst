@@ -106,7 +106,9 @@ exactly at the bars, so any new survivor there fails the check. The
 allocator's scores were taken again in CI at commit ecc93a9, after its line
 registers went from eight to four, which gave a new draw. At commit 4fa4e33,
 after the pointer cache's way selects and the lookup queue's spare register,
-the same scores and survivors came out. The survivors are:
+and in the whole sign-off run at commit a639d96, after the registered
+``miss_ok`` and the allocator's read data, the same scores and survivors
+came out. The survivors are:
 
 * the order among lanes and classes, which the interface leaves open (the
   update queue's round robin, the class choice of the host operations);

@@ -715,3 +715,22 @@ and ``mem1_ar_addr[10]`` at -3.00 and -1.91 ps, are output paths whose
 cells are all at the fastest threshold; sign-off reads them with slack. The
 super-low share of cells is 15.2%, the clock skew 17.9 ps at SS, and the
 detailed routing of the resized cells' nets left no marker and no loop.
+
+The flow's own reports still read -3.00 ps of setup on those two outputs,
+so the routed gate of CI would fail on them, while a sign-off key listing
+them would fail the sign-off, which has nothing failing under it. The gate
+(``flow/routed_gate.py``) therefore also takes a row under
+``routed-gate-ccc_alloc`` for a miss that only the flow shows. Run on this
+allocator's reports with that row left out, it fails with ``setup slack
+(ps) -3.00, FAILED, not listed``, and with the row it passes.
+
+The whole sign-off run on this allocator (``signoff run
+signoff/ccc_alloc.toml -j 8 --record``, content of commit a639d96 with its
+pending rows removed, 5,396 s, excerpt ``runs/signoff/ccc_alloc_a639d96.txt``)
+gives SIGNOFF PASS with 27 checks: setup +2.2 ps at SS and hold +1.4 ps at
+FF, IR drop within 1%, DRC with no judged marker in 65 of 323 windows, LVS,
+routing, equivalence, gate-level simulation, bench, coverage, mutants and
+power (183.8 mW). The timing audit's groups (clocks, constrained,
+exceptions, SDC), which had stopped at the time-out before, passed after
+90 minutes. The mutant group passes with the survivors that the
+verification document lists.

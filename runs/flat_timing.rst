@@ -222,6 +222,40 @@ estimates (``u_clk_div.toggle`` to ``scan_out[40]``) is gone: the top's
 outputs keep +29.6 ps of hold at SS and +4.3 ps at FF. The four sessions
 took 129 to 151 s and 7.7 to 10.5 GB each.
 
+On the closed allocator
+-----------------------
+
+``make flat-timing THREADS=4`` on every level routed and extracted: the lane
+as at 8e0807c, the allocator with its last ECO (commit a639d96) and the top
+rebuilt on it with its own hold ECO (record Whole sign-off of the top,
+section The top on the closed allocator). Worst slack in ps, from
+``build/flat/summary.txt``:
+
+========================  ===========  ===========  ===========  ===========
+paths                     setup SS     hold SS      setup FF     hold FF
+========================  ===========  ===========  ===========  ===========
+inside partitions         -2.0 (2,     +10.7        +103.4       +5.0
+                          u_lane0)
+top                       +11.6        +26.4        +264.7       +5.3
+top to partition          +12.2        +130.2       +258.1       +59.3
+partition to top          +2.8         +50.5        +244.6       +4.8
+partition to partition    +13.1        +128.8       +305.0       +51.5
+ports                     -7.4 (27)    +42.6        +209.3       -13.0 (51)
+========================  ===========  ===========  ===========  ===========
+
+Hold between the levels is met at both corners, at +4.8 ps at the least
+(the allocator's outputs into the top at FF), and the allocator's own miss
+is gone. Inside ``u_lane0`` two paths from ``u_spill.count_mask[24]`` to
+``u_spill.context_raw[1]`` miss setup by 2.0 ps, where the lane alone, on the
+same database, has +1.4 ps at sign-off. The ports miss setup at SS on 27 of
+lane 3's fill data outputs (-7.4 ps) and hold at FF on 51 inputs of the
+memory ports (-13.0 ps), counted from the mean register of the whole design,
+not from the top's own registers as the top's sign-off counts them. The
+shift mode's hold figures are the same (-13.4 ps at FF on the ports), and
+its setup has 564.7 ps or more. Before the top's hold ECO the same run gave
+-20.2 ps of hold at FF on 54 port inputs and the same figures elsewhere. The
+four sessions took 83 to 100 s and 7.8 to 10.6 GB each.
+
 Checks seen to fail
 -------------------
 
@@ -237,7 +271,8 @@ its first 30 lines and one with a garbled group line.
 Not checked
 -----------
 
-Only the section Routed top rests on a routed top. In the first run the
+Only the sections Routed top and On the closed allocator rest on a routed
+top. In the first run the
 lane's files were not those of the lane's last kept run; in the second they
 are. One set of extraction rules serves
 both corners. The flat run is not part of CI, since it needs every level

@@ -101,6 +101,17 @@ allocator, miss_ok   (tree)   ccc_alloc  GDS                 -12.15   \-       -
 allocator, both RTL  (tree)   ccc_alloc  GDS                 -3.00    -4.91    +0.59   497       0        22,357       Allocator congestion
 allocator slack      (tree)   ccc_alloc  sign-off            +2.8     \-       -0.2    \-        \-       \-           Allocator congestion
 allocator, sizing    a639d96  ccc_alloc  GDS                 -3.00    -4.91    +2.06   497       0        22,357       Allocator congestion
+allocator sign-off   a639d96  ccc_alloc  sign-off            +2.2     \-       +1.4    \-        \-       \-           Allocator congestion
+top rebuilt          9f3dd3d  ccc_top    GDS                 +1.81    0        -7.19   5,275     0        168,021      Whole sign-off of the top
+top, own tree late   (tree)   ccc_top    GDS                 -26.91   -48.84   -48.44  5,734     0        168,095      Whole sign-off of the top
+top, delay cells     (tree)   ccc_top    GDS                 -40.14   -516.5   +5.94   5,794     0        167,757      Whole sign-off of the top
+top, clocks on M6    (tree)   ccc_top    GDS                 +1.01    0        -10.44  6,265     0        168,495      Whole sign-off of the top
+top on allocator     a639d96  ccc_top    GDS                 +0.18    0        -2.69   7,028     0        168,359      Whole sign-off of the top
+top slack            a639d96  ccc_top    sign-off            +16.3    \-       -6.3    \-        \-       \-           Whole sign-off of the top
+top hold ECO         fc26977  ccc_top    GDS                 +0.18    0        +3.97   7,028     0        168,358      Whole sign-off of the top
+top slack            fc26977  ccc_top    sign-off            +8.4     \-       -0.8    \-        \-       \-           Whole sign-off of the top
+flat timing          fc26977  all        flat, routed        -7.4     \-       -13.0   \-        \-       \-           Flat timing
+top whole, partial   fc26977  ccc_top    sign-off            +8.4     \-       -0.8    \-        \-       \-           Whole sign-off of the top
 ===================  =======  =========  ==================  =======  =======  ======  ========  =======  ===========  ==============================
 
 A commit of "(tree)" is a working tree ahead of the commits named in its
@@ -111,9 +122,9 @@ with ``flow/picture.tcl`` from each level's placed DEF, and their commit
 names the commit that was placed. ``ccc_lane_routed.png`` is drawn by
 ``make routed-picture-ccc_lane`` from the lane routed at commit ae0a37d, and
 ``ccc_top_routed.png`` by ``make routed-picture-ccc_top`` from the top
-routed at commit 7f9af6f on the routed partitions, and
+routed at commit fc26977 on the routed partitions, and
 ``ccc_alloc_routed.png`` by ``make routed-picture-ccc_alloc`` from the
 allocator routed at commit a639d96.
 ``runs/signoff.csv`` holds the sign-off figures that the command's record
 check compares against; ``signoff run --record`` wrote the lane's at commit
-de5f9a5, the allocator's at 8da0a6c and the top's at 2b34311.
+de5f9a5, the allocator's at a639d96 and the top's at 2b34311.

@@ -5,15 +5,18 @@ ccc_alloc,bench_lane_rate_pct,96.8
 ccc_alloc,bench_lane_rate_slow_pct,81.6
 ccc_alloc,bench_migration_rate_pct,101.7
 ccc_alloc,bench_port_rate_pct,100
-ccc_alloc,cell_area_um2,14882.1
-ccc_alloc,core_area_um2,30333.9
-ccc_alloc,die_area_um2,31091.6
-ccc_alloc,hold_slack_ns,-0.00338
+ccc_alloc,cell_area_um2,14911.1
+ccc_alloc,core_area_um2,30412.2
+ccc_alloc,die_area_um2,31170.9
+ccc_alloc,excepted_endpoints,8
+ccc_alloc,exceptions,2
+ccc_alloc,hold_slack_ns,0.001422
 ccc_alloc,period_ns,0.8333
-ccc_alloc,power_mw,183.601
-ccc_alloc,setup_slack_ns,-0.015271
-ccc_alloc,synth_cells,83857
-ccc_alloc,wire_length_um,875490
+ccc_alloc,power_mw,183.824
+ccc_alloc,setup_slack_ns,0.002247
+ccc_alloc,synth_cells,83746
+ccc_alloc,timed_endpoints,96280
+ccc_alloc,wire_length_um,868517
 ccc_lane,bench_cycles,16497
 ccc_lane,bench_fill_hit_cycles,9
 ccc_lane,bench_lane_rate_pct,96.8

@@ -209,3 +209,149 @@ shift mode, against 534.2 ps at the toggle before. The IR figures of the middle 
 layout was not made. The floorplan check passes on the top placed at
 7f9af6f, and the scan shift simulation (``make scan-sim-ccc_top``) shifts
 44 chains with 4,404 shifts and 0 faults.
+
+Rebuilt from a clean build
+--------------------------
+
+Every level was built again at commit 9f3dd3d into an empty build folder
+(``make gds-ccc_top THREADS=4``). The lane and the allocator came out byte
+for byte as at 8e0807c and 8da0a6c, but the top did not come out as it was
+recorded at 7f9af6f, with the same content and thread count:
+
+======================  ===========  ===========
+figure                  7f9af6f      9f3dd3d,
+                        (recorded)   clean build
+======================  ===========  ===========
+routed setup (flow)     +6.35 ps     +1.81 ps
+routed hold (flow)      +5.74 ps     -7.19 ps
+tracks over capacity    7,361        5,275
+hold cells              13.82%       13.69%
+router markers          0            0
+======================  ===========  ===========
+
+The logs of the recorded build were not kept, so the stage at which the two
+parted is not known. The hold misses of the clean build are the lanes' fill
+data on the north edge at FF, from a lane's fill port register through the
+top's output buffer to its pin, against the top's reference register: the
+repair after detailed routing ended at +5.0 ps in its session of both
+corners, and the one-corner report at -7.19 ps.
+
+The top's own clock tree
+------------------------
+
+Sign-off times the top's ports against the top register nearest the mean
+arrival, so the top's own registers must arrive with the partitions' port
+registers. The clock stage estimates them so, but after detailed routing
+the top's own tree is late, while each partition's tree is extracted within
+4 ps of its estimate:
+
+=========================  ==========  ==========  ===========  ==========
+mean register arrival, SS  clock       routed      difference   build
+                           stage
+=========================  ==========  ==========  ===========  ==========
+top, own registers         507.6 ps    592.5 ps    +84.9 ps     9f3dd3d
+top, own registers         522.0 ps    644.1 ps    +122.1 ps    (tree)
+top, own registers         517.4 ps    581.6 ps    +64.2 ps     a639d96
+allocator                  382.6 ps    384.0 ps    +1.4 ps      8da0a6c
+lane                       370.9 ps    374.7 ps    +3.8 ps      8e0807c
+=========================  ==========  ==========  ===========  ==========
+
+The taps stay matched. The tap report now also runs on the routed top with
+its extracted wires (``make -f flow/level.mk LEVEL=ccc_top routed-taps``,
+commit d2d7556). On the top of fc26977, whose clock nets are those of
+a639d96, it gives:
+
+==============================  ===========  ===========  ======
+figure                          clock stage  routed       limit
+                                SS / FF      SS / FF
+==============================  ===========  ===========  ======
+tap spread                      3.9 / 2.6    9.8 / 7.8    20
+insertion, every register       575.4 /      621.4 /      650
+                                401.3        455.3
+insertion, divided clock        506.3 /      603.2 /      760
+                                350.4        428.7
+skew across the hierarchy       75.6 / 61.9  71.4 / 80.8  120
+port registers, top             14.4 / 18.9  39.1 / 42.3  30
+port registers, allocator       9.7 / 11.4   9.7 / 11.4   30
+port registers, lane            7.2 / 5.8    7.2 / 5.8    30
+==============================  ===========  ===========  ======
+
+On the routed top the partitions' registers lie from 550.0 to 596.0 ps at
+SS and the top's own registers at 581.6 ps with 66.9 ps of skew, and the
+spread of the top's port registers fails the specification's 30 ps, which
+the clock stage met. The target fails on it, and the miss is listed. In the build of the second row, the top's own
+registers came 40 ps after the lanes' at FF and the fill data outputs missed
+hold by 48.4 ps in the flow.
+
+The routed repair's hold cells land where the lanes and the top's late
+registers meet. Counted by the register or pin that each chain of hold
+cells ends at, on the top rebuilt at 9f3dd3d: the memory ports' write
+queues, which take the lanes' write data (10,822), the lanes' spill data
+inputs (2,008), the configuration bus (928), the register bridge (272) and
+the rest below 200. Two trials on the allocator of this session, judged
+after detailed routing and not kept:
+
+=============================  ===========  ===========  ===========
+figure                         as built     delay cells  clock nets
+                                            in repairs   on M6, M7
+=============================  ===========  ===========  ===========
+routed setup (flow)            +0.18 ps     -40.14 ps    +1.01 ps
+routed hold (flow)             -2.69 ps     +5.94 ps     -10.44 ps
+hold cells                     14.40%       12.37%       13.09%
+own registers, routed, SS      581.6 ps     \-           619.5 ps
+insertion, every register, SS  621.4 ps     \-           652.9 ps
+=============================  ===========  ===========  ===========
+
+The delay cells (the kit's HB cells, freed around the hold repairs of global
+and detailed routing as the clock stage frees them) ran on the allocator's
+intermediate build, the others on a639d96. Neither cures the cause: the
+top's own tree must be built, or its routes held, so that its registers
+arrive where the clock stage put them, and the hold repair at the clock
+stage, which uses delay cells, then covers the lanes' outputs.
+
+The top on the closed allocator
+-------------------------------
+
+The top was built again on the allocator of commit a639d96 and the lane of
+8e0807c (``make gds-ccc_top THREADS=4``): setup +0.18 ps and hold -2.69 ps
+in the flow, 7,028 tracks over capacity at global routing, no router
+marker, and 14.40% hold cells. Sign-off's slack group (``signoff run
+signoff/ccc_top.toml --only slack``) read setup +16.3 ps and hold -6.3 ps at
+FF on 8 endpoints, ``m0_arready`` into the read-address queue of ``u_mem0``,
+whose count register is clocked 91 ps after the reference register at FF;
+the allocator's minimum period now passes. Commit fc26977 gives the top's
+routed ECO the allocator's hold passes, with a target of 4 ps: 7 cells went
+one threshold slower and 69 cells took another size, most of them the
+output buffers of the lanes' fill data, which became delay cells. The flow
+then reads setup +0.18 ps and hold +3.97 ps, and sign-off's slack and
+electrical groups (``--only slack,electrical``) read setup +8.4 ps and hold
+-0.8 ps at FF on 2 endpoints, ``u_alloc/mem1_ar_id[7]`` into the queue of
+``u_mem1``, with the electrical limits met. The flow and sign-off part by
+4.8 ps there.
+
+Whole run on the closed allocator
+---------------------------------
+
+``signoff run signoff/ccc_top.toml -j 8 --record`` on the top of commit
+fc26977 started at 00:50 and had not ended when this record was written,
+after 2 hours 30 minutes: the timing audit of the shift mode and the
+groups that rest on it (clocks, constrained, exceptions, SDC), routing and
+levels were still running. Of the groups that had ended, 21 passed and the
+slack group was open on the listed hold miss alone:
+
+==========  ================================================================
+group       result
+==========  ================================================================
+passed      lock, size, structure, equiv, bench, design, rtl, coverage,
+            gatesim, placement, crossings, mutants, LVS, grid, DRC (no judged
+            marker in 460 of 2,300 windows), power, parasitics, electrical,
+            corners, IR drop (2,448 feed points a supply), macros
+open        slack: hold -0.8 ps at FF on 2 of 40,593 endpoints in both modes,
+            ``u_alloc/mem1_ar_id[7]`` into the read-address queue of
+            ``u_mem1``, listed
+not ended   routing, clocks, constrained, exceptions, SDC, levels, record
+==========  ================================================================
+
+Structure, crossings, grid, IR, DRC and LVS, which had failed in the whole
+run at 2b34311 (on entries the configuration lacked, on the GDS merge and on
+the missing bump positions), pass.
