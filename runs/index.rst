@@ -111,7 +111,7 @@ top slack            a639d96  ccc_top    sign-off            +16.3    \-       -
 top hold ECO         fc26977  ccc_top    GDS                 +0.18    0        +3.97   7,028     0        168,358      Whole sign-off of the top
 top slack            fc26977  ccc_top    sign-off            +8.4     \-       -0.8    \-        \-       \-           Whole sign-off of the top
 flat timing          fc26977  all        flat, routed        -7.4     \-       -13.0   \-        \-       \-           Flat timing
-top whole, partial   fc26977  ccc_top    sign-off            +8.4     \-       -0.8    \-        \-       \-           Whole sign-off of the top
+top sign-off         fc26977  ccc_top    sign-off            +8.4     \-       -0.8    \-        \-       \-           Whole sign-off of the top
 ===================  =======  =========  ==================  =======  =======  ======  ========  =======  ===========  ==============================
 
 A commit of "(tree)" is a working tree ahead of the commits named in its

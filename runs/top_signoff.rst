@@ -333,25 +333,29 @@ Whole run on the closed allocator
 ---------------------------------
 
 ``signoff run signoff/ccc_top.toml -j 8 --record`` on the top of commit
-fc26977 started at 00:50 and had not ended when this record was written,
-after 2 hours 30 minutes: the timing audit of the shift mode and the
-groups that rest on it (clocks, constrained, exceptions, SDC), routing and
-levels were still running. Of the groups that had ended, 21 passed and the
-slack group was open on the listed hold miss alone:
+fc26977 took 172 minutes and ends in SIGNOFF FAIL with 26 groups passed:
 
 ==========  ================================================================
 group       result
 ==========  ================================================================
 passed      lock, size, structure, equiv, bench, design, rtl, coverage,
             gatesim, placement, crossings, mutants, LVS, grid, DRC (no judged
-            marker in 460 of 2,300 windows), power, parasitics, electrical,
-            corners, IR drop (2,448 feed points a supply), macros
-open        slack: hold -0.8 ps at FF on 2 of 40,593 endpoints in both modes,
-            ``u_alloc/mem1_ar_id[7]`` into the read-address queue of
-            ``u_mem1``, listed
-not ended   routing, clocks, constrained, exceptions, SDC, levels, record
+            marker in 460 of 2,300 windows), power (641.1 mW), parasitics,
+            electrical, corners, IR drop (2,448 feed points a supply),
+            macros, exceptions, constrained, SDC, routing, goals
+open        slack: setup +8.4 ps, hold -0.8 ps at FF on 2 of 40,593
+            endpoints in both modes, ``u_alloc/mem1_ar_id[7]`` into the
+            read-address queue of ``u_mem1``, listed
+failed      clocks: port skew in the shift mode, 544.4 ps at SS against 250,
+            at the divider's toggle (clocked at 38.4 ps, mean 582.8 ps),
+            which still counts as a port register though it stands last but
+            one in its chain
+failed      levels: no run of the lane's or the allocator's own has judged
+            the GDS merged in this build; their passing runs judged GDS
+            files merged in other build folders
 ==========  ================================================================
 
 Structure, crossings, grid, IR, DRC and LVS, which had failed in the whole
 run at 2b34311 (on entries the configuration lacked, on the GDS merge and on
-the missing bump positions), pass.
+the missing bump positions), pass. The excerpt is
+``runs/signoff/ccc_top_fc26977.txt``.
