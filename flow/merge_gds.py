@@ -81,7 +81,13 @@ def main():
     if missing:
         sys.exit(f"merge_gds.py: no layout for {', '.join(sorted(missing))}")
 
-    layout.write(args.output)
+    # No time stamps in the library and cell headers, so that the same
+    # routed design always streams to the same bytes, and a run that judged
+    # one build's GDS judges every other build of the same content.
+    writing = db.SaveLayoutOptions()
+    writing.set_format_from_filename(args.output)
+    writing.gds2_write_timestamps = False
+    layout.write(args.output, writing)
     used = {layout.cell(index).name for index in top.called_cells()}
     print(f"{args.output}: {len(used)} cells, {len(used & placeholders)} from the kit's layouts")
 
