@@ -89,7 +89,10 @@ if {$::env(ECO_HOLD_SWAPS)} {
 # Hold misses left where every cell of the path is already at the slowest
 # threshold: with ECO_HOLD_SIZING = 1 a cell of the path takes the smallest
 # other size of its family (for a buffer, a delay cell too) that fits in its
-# place, since the rows near the ports have no room to spare, and gives the
+# place, since the rows near the ports have little room to spare, at its own
+# threshold, or with ECO_HOLD_SIZING = 2 at any threshold, which gives finer
+# steps where setup and hold leave a narrow window. A candidate's area is at
+# most ECO_HOLD_SIZING_AREA times the cell's. The choice gives the
 # endpoint ECO_HOLD_TARGET of hold, keeps ECO_SETUP_MARGIN of setup at the
 # cell's output and leaves the worst setup and hold slack of the design as
 # they were. Only the resized cells move, with the others locked, and only
@@ -112,15 +115,22 @@ if {$::env(ECO_HOLD_SIZING)} {
       if {![regexp {^([A-Z]+[0-9]*)x\w+_ASAP7_75t_(R|L|SL)$} $master -> family vt] || [regexp {^(SDF|DFF|ICG|DLL|DHL)} $family]} {
         continue
       }
-      set candidates [get_lib_cells */${family}x*_ASAP7_75t_$vt]
-      if {$family eq "BUF"} {
-        lappend candidates {*}[get_lib_cells */HB*_ASAP7_75t_$vt]
+      set flavours [list $vt]
+      if {$::env(ECO_HOLD_SIZING) == 2} {
+        set flavours {R L SL}
+      }
+      set candidates {}
+      foreach flavour $flavours {
+        lappend candidates {*}[get_lib_cells */${family}x*_ASAP7_75t_$flavour]
+        if {$family eq "BUF"} {
+          lappend candidates {*}[get_lib_cells */HB*_ASAP7_75t_$flavour]
+        }
       }
       set choice {}
       set area [get_property [lindex [get_lib_cells */$master] 0] area]
       foreach candidate [lsort -real -index 0 [lmap c $candidates {list [get_property $c area] $c}]] {
         set alternative [lindex $candidate 1]
-        if {[get_property $alternative name] eq $master || [lindex $candidate 0] > $area} {
+        if {[get_property $alternative name] eq $master || [lindex $candidate 0] > $area * $::env(ECO_HOLD_SIZING_AREA)} {
           continue
         }
         replace_cell $cell $alternative

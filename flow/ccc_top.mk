@@ -105,15 +105,25 @@ MIN_CLOCK_LAYER = M4
 HOLD_MARGIN = 5
 11_global_route_settings = ROUTE_ADJUSTMENT MIN_CLOCK_LAYER SETUP_MARGIN HOLD_MARGIN
 
-# detailed routing
-12_detail_route_settings = MIN_ROUTING_LAYER MAX_ROUTING_LAYER SETUP_MARGIN HOLD_MARGIN
+# detailed routing: the repair on extracted wires after it asks 8 ps of hold,
+# since sign-off's extraction read the top's closest hold paths up to 6.7 ps
+# below the flow's at commit fc26977 (the allocator's mem1_ar_id[7] into the
+# read-address queue of u_mem1: +5.9 ps in the flow, -0.8 ps at sign-off)
+ROUTED_HOLD_MARGIN = 8
+12_detail_route_settings = MIN_ROUTING_LAYER MAX_ROUTING_LAYER SETUP_MARGIN HOLD_MARGIN ROUTED_HOLD_MARGIN
+$(BUILD_DIR)/ccc_top/layout/12_detail_route.odb: private HOLD_MARGIN = $(ROUTED_HOLD_MARGIN)
 
 # ECO on the routed design: inputs of the memory ports whose registers sit at
 # the late end of the top's own tree miss hold at FF with setup to spare, so
-# their cells go one threshold slower or take another size until they have
-# 4 ps of hold, since sign-off read them 3.6 ps below the flow
+# their cells go one threshold slower or take another size, of any threshold,
+# until they have 4 ps of hold, since sign-off read them 3.6 to 3.8 ps below
+# the flow; the read-ready inputs into the read-address queues' counts leave
+# a window of 12 ps between setup at SS and hold at FF at sign-off, which a
+# cell of the same threshold steps over, and where a cell of the same area
+# can't keep setup, one of up to 1.6 times its area takes its place
 ECO_HOLD_SWAPS = 1
-ECO_HOLD_SIZING = 1
+ECO_HOLD_SIZING = 2
+ECO_HOLD_SIZING_AREA = 1.6
 ECO_HOLD_TARGET = 4
 ECO_SETUP_MARGIN = 1
 
