@@ -8,15 +8,21 @@ CI_LEVELS = ccc_lane ccc_alloc ccc_top
 .PHONY: ci ci-designs ci-bench ci-early $(addprefix ci-bench-,$(CI_LEVELS)) $(addprefix ci-early-,$(CI_LEVELS))
 ci: ci-designs ci-bench xcheck place ci-early check scan-sim equivalence ci-route
 
-# A level that routes goes through detailed routing, its reports held to the
-# pending list and its routed netlist proved equal to the RTL. The top, built
-# here on the partitions' placed views, goes as far as its clock stage.
-CI_ROUTED = ccc_lane ccc_alloc
-CI_CLOCKED = ccc_top
+# Every level goes through detailed routing, the top on the partitions'
+# routed views: its reports are held to the pending list, its own routed
+# checks run, and its routed netlist is proved equal to the RTL.
+CI_ROUTED = ccc_lane ccc_alloc ccc_top
 
 .PHONY: ci-route
-ci-route: $(foreach level,$(CI_ROUTED),routed-gate-$(level) routed-check-$(level) routed-equivalence-$(level)) \
-  $(addprefix cts-,$(CI_CLOCKED))
+ci-route: $(foreach level,$(CI_ROUTED),routed-gate-$(level) ci-routed-check-$(level) routed-equivalence-$(level))
+
+# The own checks of a routed level (hold cells, SLVT share) run and print
+# their figures; a miss stops CI unless signoff/pending lists the level's row
+# routed-check-LEVEL, and the listed miss is printed with its row.
+.PHONY: $(addprefix ci-routed-check-,$(CI_ROUTED))
+$(addprefix ci-routed-check-,$(CI_ROUTED)): ci-routed-check-%: route-%
+	@$(MAKE) --no-print-directory routed-check-$* || \
+	  { grep '^routed-check-$* ' signoff/pending || { echo "routed-check-$* failed and signoff/pending does not list it"; exit 1; }; }
 
 ci-designs:
 	python3 flow/write_designs.py --check

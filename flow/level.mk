@@ -224,8 +224,12 @@ HOLD_REPORT = $(REPORTS)/routed_hold_cells.txt
 
 .PHONY: routed-check
 routed-check: $(FINAL).def
-	python3 flow/hold_share.py $(LEVEL) $(HOLD_REPORT) $(HOLD_SHARE_LIMIT) | tee $(REPORTS)/hold_share.txt; exit $${PIPESTATUS[0]}
-	python3 flow/vt_mix.py $(FINAL).def $(SLVT_LIMIT) | tee $(REPORTS)/routed_vt_mix.txt; exit $${PIPESTATUS[0]}
+	@status=0; \
+	  python3 flow/hold_share.py $(LEVEL) $(HOLD_REPORT) $(HOLD_SHARE_LIMIT) | tee $(REPORTS)/hold_share.txt; \
+	  [ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
+	  python3 flow/vt_mix.py $(FINAL).def $(SLVT_LIMIT) | tee $(REPORTS)/routed_vt_mix.txt; \
+	  [ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
+	  exit $$status
 
 # the routed level's own reports against the pending list: router markers,
 # antenna and wiring faults, setup and hold
