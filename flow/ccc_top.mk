@@ -11,6 +11,8 @@ MACRO_LIBS = $(BUILD_DIR)/ccc_lane/abstract/ccc_lane_ss.lib $(BUILD_DIR)/ccc_all
 MACRO_LIBS_FF = $(BUILD_DIR)/ccc_lane/abstract/ccc_lane_ff.lib $(BUILD_DIR)/ccc_alloc/abstract/ccc_alloc_ff.lib
 SCENE_LIBS = $(MACRO_LIBS) $(MACRO_LIBS_FF)
 SYNTH_INPUTS = $(MACRO_LIBS)
+# every layout stage times the partitions by their views
+OPEN_VIEWS = $(MACRO_LIBS)
 PARAMETERS =
 BLACKBOXES =
 

@@ -47,7 +47,11 @@ $(L)/synth/inputs.key: $(SYNTH_INPUTS) FORCE
 # placement, one database and DEF a stage; a stage runs again only when the
 # content of its inputs changes: the stage before, its scripts and its settings
 
-OPEN = flow/open.tcl flow/save.tcl $(SDC) $(NETLIST)
+# A level whose stages time blocks by views of their own (the top's
+# partitions) names those views in OPEN_VIEWS, so that each stage is redone
+# when a view changes, even where the netlist does not.
+OPEN_VIEWS ?=
+OPEN = flow/open.tcl flow/save.tcl $(SDC) $(NETLIST) $(OPEN_VIEWS)
 
 1_floorplan_input = $(NETLIST)
 1_floorplan_plan = floorplan
