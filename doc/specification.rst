@@ -1527,7 +1527,10 @@ a register clocked later than itself. The divider's toggle, which is clocked
 at the root, stands last but one in the chain nearest to it. A leaf register
 then drives the scan output, since sign-off holds a level's port registers
 near one arrival, and the toggle's one link into that later register takes
-hold cells in shift mode. No chain ends on a synchronizer's first stage.
+hold cells in shift mode. Since ``scan_en`` reaches every scan register,
+sign-off counts them all as port registers of the shift mode, the toggle
+too, so the top's configuration lists the toggle as a register clocked
+apart (``[[timing.offset]]``). No chain ends on a synchronizer's first stage.
 
 Clocking
 --------

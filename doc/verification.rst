@@ -142,8 +142,10 @@ Gate simulation and equivalence
 The lane's synthesized netlist, at commit a7f5d7a, passed all twelve runs in
 place of the four lanes' RTL, from three random power-up states and from all
 ones (``signoff run signoff/ccc_lane.toml --only gatesim``). The routed half
-of that check was not run, because no level has been routed in the CI
-flow. ``make equivalence`` proves each level's placed netlist equal to its
+of that check was not run then, because no level had been routed. In the
+whole sign-off runs of each level in one build folder the check passed all
+24 of its items, synthesized and routed netlists both: the lane at commit
+cb49ec9, the allocator at ab86c34 and the top at 93eb83b. ``make equivalence`` proves each level's placed netlist equal to its
 RTL, with ``scan_en`` held at 0, in 22 s for the lane, 34 s for the
 allocator and 8 s for the top at that commit. The lane's proof stayed
 undecided until the lane's RTL stopped reading past the ends of arrays.

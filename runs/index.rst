@@ -112,6 +112,17 @@ top hold ECO         fc26977  ccc_top    GDS                 +0.18    0        +
 top slack            fc26977  ccc_top    sign-off            +8.4     \-       -0.8    \-        \-       \-           Whole sign-off of the top
 flat timing          fc26977  all        flat, routed        -7.4     \-       -13.0   \-        \-       \-           Flat timing
 top sign-off         fc26977  ccc_top    sign-off            +8.4     \-       -0.8    \-        \-       \-           Whole sign-off of the top
+lane sign-off        cb49ec9  ccc_lane   sign-off            +1.4     \-       +3.0    \-        \-       \-           Whole sign-off of the top
+alloc sign-off       ab86c34  ccc_alloc  sign-off            +2.2     \-       +1.4    \-        \-       \-           Whole sign-off of the top
+top ECO insert       (tree)   ccc_top    GDS                 -0.29    -0.29    -25.77  7,028     0        168,358      Whole sign-off of the top
+top ECO at driver    (tree)   ccc_top    GDS                 -0.10    -0.16    -30.19  7,028     0        168,354      Whole sign-off of the top
+top routed hold 8    71c42fb  ccc_top    GDS                 +0.25    0        -0.09   7,028     0        168,408      Whole sign-off of the top
+top slack            71c42fb  ccc_top    sign-off            +6.6     \-       -3.9    \-        \-       \-           Whole sign-off of the top
+top clean build      71c42fb  ccc_top    GDS                 +0.25    0        -0.09   7,028     0        168,408      Whole sign-off of the top
+top ECO any Vt       (tree)   ccc_top    GDS                 +0.25    0        +2.57   7,028     0        168,408      Whole sign-off of the top
+top ECO area 1.6     8f50cf0  ccc_top    GDS                 +0.25    0        +4.05   7,028     0        168,408      Whole sign-off of the top
+top slack            8f50cf0  ccc_top    sign-off            +11.3    \-       +0.1    \-        \-       \-           Whole sign-off of the top
+top sign-off         93eb83b  ccc_top    sign-off            +11.3    \-       +0.1    \-        \-       \-           Whole sign-off of the top
 ===================  =======  =========  ==================  =======  =======  ======  ========  =======  ===========  ==============================
 
 A commit of "(tree)" is a working tree ahead of the commits named in its
@@ -122,9 +133,9 @@ with ``flow/picture.tcl`` from each level's placed DEF, and their commit
 names the commit that was placed. ``ccc_lane_routed.png`` is drawn by
 ``make routed-picture-ccc_lane`` from the lane routed at commit ae0a37d, and
 ``ccc_top_routed.png`` by ``make routed-picture-ccc_top`` from the top
-routed at commit fc26977 on the routed partitions, and
+routed at commit 8f50cf0 on the routed partitions, and
 ``ccc_alloc_routed.png`` by ``make routed-picture-ccc_alloc`` from the
 allocator routed at commit a639d96.
 ``runs/signoff.csv`` holds the sign-off figures that the command's record
 check compares against; ``signoff run --record`` wrote the lane's at commit
-de5f9a5, the allocator's at a639d96 and the top's at 2b34311.
+de5f9a5, the allocator's at a639d96 and the top's at 93eb83b.

@@ -41,15 +41,15 @@ ccc_top,bench_lane_rate_pct,96.8
 ccc_top,bench_lane_rate_slow_pct,81.6
 ccc_top,bench_migration_rate_pct,101.7
 ccc_top,bench_port_rate_pct,100
-ccc_top,cell_area_um2,11821.4
+ccc_top,cell_area_um2,11871.5
 ccc_top,core_area_um2,220933
 ccc_top,die_area_um2,223433
 ccc_top,excepted_endpoints,88
 ccc_top,exceptions,5
-ccc_top,hold_slack_ns,-0.000764
+ccc_top,hold_slack_ns,0.00013
 ccc_top,period_ns,0.8333
-ccc_top,power_mw,641.117
-ccc_top,setup_slack_ns,0.008384
+ccc_top,power_mw,641.162
+ccc_top,setup_slack_ns,0.011281
 ccc_top,synth_cells,30401
 ccc_top,timed_endpoints,105608
-ccc_top,wire_length_um,2.58652e+06
+ccc_top,wire_length_um,2.59622e+06

@@ -359,3 +359,126 @@ Structure, crossings, grid, IR, DRC and LVS, which had failed in the whole
 run at 2b34311 (on entries the configuration lacked, on the GDS merge and on
 the missing bump positions), pass. The excerpt is
 ``runs/signoff/ccc_top_fc26977.txt``.
+
+One build for every level
+-------------------------
+
+The levels group takes a partition's passing run only on the very GDS that
+the top's build merges. Streamed with time stamps, the same routed design
+gave a new GDS at each merge. From commit cb49ec9 the merge writes no time
+stamps: the lane's GDS merged twice gives one hash, and the lane and the
+allocator rebuilt in another folder give the same bytes. In the build folder
+that the top's run uses, the partitions were then signed off again, whole,
+one after the other:
+
+==========  =========  ===========  =============  ==========  =============
+level       commit     verdict      setup / hold   minutes     checks
+==========  =========  ===========  =============  ==========  =============
+ccc_lane    cb49ec9    PASS         +1.4 / +3.0    49.7        27 passed
+ccc_alloc   ab86c34    PASS         +2.2 / +1.4    113.7       27 passed
+==========  =========  ===========  =============  ==========  =============
+
+(``signoff run signoff/LEVEL.toml -j 8 --record``.) Both databases equal
+those of their earlier passing runs (lane 8e0807c, allocator a639d96), so
+the figures are the same.
+
+The divider's toggle
+~~~~~~~~~~~~~~~~~~~~
+
+In the shift mode ``scan_en`` reaches every scan register, so sign-off
+counts all 17,100 of the top's scan registers as port registers of that
+mode, the divider's toggle among them, although it stands last but one in
+its chain. The toggle is clocked at the root on purpose, on the early branch
+that the plan gives the divider (specification, Clocking), about 540 ps
+before the mean register. Commit ab86c34 lists it under ``[[timing.offset]]``
+in the top's configuration with that reason; its paths from ``scan_en`` are
+timed in the slack group as any.
+
+Flow and sign-off apart on hold
+-------------------------------
+
+At fc26977 the flow read +5.9 ps on ``u_alloc/mem1_ar_id[7]`` into
+``u_mem1.u_ar_queue.g_entry[2].stored[67]`` where sign-off read -0.8 ps. A
+session of one corner (FF) on the routed top, with the flow's own
+extraction, gives the path point by point: sign-off's extraction loads the
+allocator's output with 22.0 fF where the flow's has 24.0 fF, and clocks the
+queue register 6.3 ps later (481.6 against 475.3 ps). The kit's via
+resistances, which the technology LEF lacks, set on the cut layers before a
+fresh extraction, left the flow's figure at +5.9 ps, so they are not the
+cause. Over the 175 endpoints that both read below 8 ps, sign-off is 0.6 ps
+below the flow at the median and 6.7 ps at the most, the largest on the
+memory ports' read-address queues.
+
+Trials, each built from the routed top of fc26977 in a folder of its own:
+
+=====================================  ==========  ==========  ===============
+trial                                  flow setup  flow hold   kept
+=====================================  ==========  ==========  ===============
+ECO: delay cell before each endpoint   -0.29 ps    -25.77 ps   no
+with no cell to change (target 8 ps)
+ECO: delay cell at the net's driver    -0.10 ps    -30.19 ps   no
+(target 8 ps)
+repair after detailed routing at 8 ps  +0.25 ps    -0.09 ps    yes
+(``ROUTED_HOLD_MARGIN``)
+ECO sizing at any threshold            +0.25 ps    +2.57 ps    yes
+(``ECO_HOLD_SIZING = 2``)
+and up to 1.6 times the cell's area    +0.25 ps    +4.05 ps    yes
+(``ECO_HOLD_SIZING_AREA``)
+=====================================  ==========  ==========  ===============
+
+The two delay-cell trials failed after routing, on the lanes' write data
+into ``u_mem1``'s write queue: the nets of every resized or inserted cell
+are routed again, and a net that had held its loads' hold by a detour lost
+it (the lane's ``mem_w_data[151]`` went from 29.3 fF and 38.5 ps of wire to
+15.1 fF and 9.9 ps). The ECO decides on the old wires, so it does not see
+this.
+
+With the repair after detailed routing asking 8 ps of hold, sign-off's slack
+group (``--only slack,electrical``) read setup +6.6 ps and hold -3.9 ps at
+FF on 2 endpoints: the allocator's outputs into the read-address queues now
+have +2.1 ps and more, and what misses are the read-ready inputs
+``m1_arready`` and ``m0_arready`` into the queues' count registers (-3.9 and
+-1.2 ps), whose setup at SS is +15.8 and +22.6 ps. Their window between
+setup and hold is 12 ps wide, and the flow reads it about 5 ps to the setup
+side, so no cell of the same threshold and area steps into it. The ECO's
+sizing may now take a cell of any threshold and, for the top, up to 1.6
+times the area: 4 cells changed (a hold buffer to HB3xp67_SL, the first OR
+gate of ``m0_arready``'s path to OR2x4_SL and the two input buffers), and
+the flow reads setup +0.25 ps and hold +4.05 ps with no router marker and
+14.86% hold cells. Sign-off's slack group on this layout (``--only
+slack,electrical``, stopped once the functional mode's corners were timed,
+to free the machine; its timing files read) gives setup +11.3 ps at SS and
+hold +0.1 ps at FF, the count register of ``m0_arready`` the closest, then
+``m1_arready``'s at +0.4 ps.
+
+A clean build of the top of commit 71c42fb (the repair at 8 ps), in an empty
+folder for the top with the partitions copied in, gave the same DEF, netlist,
+SPEF and GDS, byte for byte, as the incremental build of the same content
+(45.8 minutes). The top thus rebuilds exactly from its committed files. Why
+7f9af6f had recorded other figures was not tested; a likely cause is that
+the keys of the stages up to detailed placement hold their scripts, the
+constraints and the netlist but not the partitions' timing views that their
+repairs read, so that a build which kept those stages across a change of
+the views kept stages timed on the old views. From commit 97a1669 the top's
+stage keys hold the partitions' slow views as well (``OPEN_VIEWS``); the top
+rebuilt from its floorplan with these keys gave the same DEF, netlist, SPEF
+and GDS again.
+
+CI (``.ci/run`` on a clean clone, empty HOME) now routes every level, the
+top on the routed partitions, and passed at commit 93eb83b in 3,397 s; the
+top it built has the same DEF, netlist and SPEF, byte for byte, as the one
+signed off.
+
+Whole run in the partitions' folder
+-----------------------------------
+
+``signoff run signoff/ccc_top.toml -j 8 --record`` on the top of 8f50cf0,
+run at commit 93eb83b in the build folder where the lane and the allocator
+had just passed, took 170 minutes and ends in SIGNOFF PASS with 29 groups
+passed: setup +11.3 ps at SS and hold +0.1 ps at FF in both modes, clocks
+(the toggle listed as clocked apart), levels (both partitions' runs on the
+very GDS merged), LVS, DRC, IR drop, crossings, routing, electrical, power
+641.2 mW and the rest. The excerpt is ``runs/signoff/ccc_top_93eb83b.txt``.
+The own checks that the command does not hold still miss: the top's
+hold-cell share (14.86% against 7%) and its routed port-register spread
+(39.7 ps at SS, 42.9 ps at FF, against 30), both listed.
