@@ -30,18 +30,25 @@ xcheck_ccc_lane = tests/xcheck/ccc_xcheck_monitor.sv tests/xcheck/ccc_xcheck_lan
   tests/xcheck/ccc_xcheck_lane_tb.sv
 xcheck_ccc_alloc = tests/xcheck/ccc_xcheck_monitor.sv tests/xcheck/ccc_xcheck_alloc_bind.sv \
   tests/xcheck/ccc_xcheck_alloc_tb.sv
-xcheck_ccc_top = tests/xcheck/ccc_xcheck_monitor.sv tests/xcheck/ccc_xcheck_memory.sv \
+xcheck_ccc_top = tests/xcheck/ccc_xcheck_monitor.sv tests/xcheck/ccc_xcheck_reset_monitor.sv tests/xcheck/ccc_xcheck_memory.sv \
   tests/xcheck/ccc_xcheck_top_bind.sv tests/xcheck/ccc_xcheck_lane_bind.sv tests/xcheck/ccc_xcheck_alloc_bind.sv \
   tests/xcheck/ccc_xcheck_top_tb.sv
 
-.PHONY: xcheck $(addprefix xcheck-,$(CHECK_LEVELS))
-xcheck: $(addprefix xcheck-,$(CHECK_LEVELS))
+# the top runs a second time from a power-up state that unknown registers hide: with the reset
+# unit's delay line and divider stopped, whereas an unknown clock enable gives the lite domain edges
+XCHECK_RUNS = $(CHECK_LEVELS) ccc_top_stopped
+xcheck_level_ccc_top_stopped = ccc_top
+xcheck_words_ccc_top_stopped = +stopped_divider
+xcheck_level = $(or $(xcheck_level_$(1)),$(1))
 
-$(addprefix xcheck-,$(CHECK_LEVELS)): xcheck-%: $(CELL_DIR)/models.key | $(BUILD_DIR)/
+.PHONY: xcheck $(addprefix xcheck-,$(XCHECK_RUNS))
+xcheck: $(addprefix xcheck-,$(XCHECK_RUNS))
+
+$(addprefix xcheck-,$(XCHECK_RUNS)): xcheck-%: $(CELL_DIR)/models.key | $(BUILD_DIR)/
 	@mkdir -p $(XCHECK_DIR)/$*
-	@$(call design_files,$*) > $(XCHECK_DIR)/$*/sources.f
-	@printf '%s\n' $(xcheck_$*) >> $(XCHECK_DIR)/$*/sources.f
-	@$(call run_four_state,ccc_xcheck_$(*:ccc_%=%)_tb,$(XCHECK_DIR)/$*/sources.f,$(CELL_MODELS) $(MACRO_MODELS),$(RTL_DIR)/common) \
+	@$(call design_files,$(call xcheck_level,$*)) > $(XCHECK_DIR)/$*/sources.f
+	@printf '%s\n' $(xcheck_$(call xcheck_level,$*)) $(xcheck_words_$*) >> $(XCHECK_DIR)/$*/sources.f
+	@$(call run_four_state,ccc_xcheck_$(patsubst ccc_%,%,$(call xcheck_level,$*))_tb,$(XCHECK_DIR)/$*/sources.f,$(CELL_MODELS) $(MACRO_MODELS),$(RTL_DIR)/common) \
 	  > $(XCHECK_DIR)/$*/run.log 2>&1; status=$$?; \
 	  grep -E '^(xcheck|traffic)' $(XCHECK_DIR)/$*/run.log; \
 	  if [ $$status -ne 0 ] || ! grep -q '^xcheck ' $(XCHECK_DIR)/$*/run.log; then \

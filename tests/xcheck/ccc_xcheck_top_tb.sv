@@ -410,10 +410,21 @@ module ccc_xcheck_top_tb;
     $fatal(1, "run did not finish within 20 us");
   end
 
+  // power-up state of a stopped divider, the core side of the reset unit zero and the rest unknown
+  initial begin
+    if ($test$plusargs("stopped_divider")) begin
+      u_dut.u_reset.u_core_sync.stage1 = 1'b0;
+      u_dut.u_reset.u_core_sync.rst_sync_n = 1'b0;
+      u_dut.u_reset.delay = '0;
+      u_dut.u_reset.divider_run = 1'b0;
+      u_dut.u_reset.core_rst_n = 1'b0;
+    end
+  end
+
   // power-up reset, set-up, traffic, a register-domain reset and a core reset
 
   initial begin
-    repeat (20) @(posedge clk);
+    repeat (40) @(posedge clk);
     rst_n <= 1'b1;
     lite_rst_n <= 1'b1;
     repeat (40) @(posedge clk);
