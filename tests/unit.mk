@@ -8,7 +8,7 @@ export FLOW_HOME
 
 UNIT_DIR = $(BUILD_DIR)/unit
 UNIT_BENCHES = ccc_lane_tb ccc_lane_spill_tb ccc_lane_fill_tb ccc_alloc_tb ccc_alloc_stacks_tb \
-  ccc_top_memport_tb ccc_top_regs_tb
+  ccc_top_memport_tb ccc_top_regs_tb ccc_top_power_tb
 
 # sources of each bench
 unit_sources_ccc_lane_tb = -f tb/unit/ccc_lane.f
@@ -18,6 +18,7 @@ unit_sources_ccc_alloc_tb = -f tb/unit/ccc_alloc_tb.f
 unit_sources_ccc_alloc_stacks_tb = -f tb/unit/ccc_alloc_stacks_tb.f
 unit_sources_ccc_top_memport_tb = -f tb/unit/ccc_top_memport_tb.f
 unit_sources_ccc_top_regs_tb = -f tb/unit/ccc_top_regs_tb.f
+unit_sources_ccc_top_power_tb = -f tb/unit/ccc_top_power_tb.f
 
 run_unit = printf '%s\n' $(unit_sources_$(1)) > $(UNIT_DIR)/$(1).f; \
   $(call run_four_state,$(1),$(UNIT_DIR)/$(1).f,,) > $(UNIT_DIR)/$(1).log 2>&1
