@@ -10,7 +10,8 @@ UNIT_DIR = $(BUILD_DIR)/unit
 UNIT_BENCHES = ccc_lane_tb ccc_lane_spill_tb ccc_lane_fill_tb ccc_alloc_tb ccc_alloc_stacks_tb \
   ccc_top_memport_tb ccc_top_regs_tb ccc_top_power_tb
 
-# sources of each bench
+# sources of each bench; the top's bench takes the top's own file list
+top_design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/ccc_top.json)
 unit_sources_ccc_lane_tb = -f tb/unit/ccc_lane.f
 unit_sources_ccc_lane_spill_tb = -f tb/unit/ccc_datapath.f tb/unit/ccc_lane_spill_tb.sv
 unit_sources_ccc_lane_fill_tb = -f tb/unit/ccc_datapath.f tb/unit/ccc_lane_fill_tb.sv
@@ -18,7 +19,8 @@ unit_sources_ccc_alloc_tb = -f tb/unit/ccc_alloc_tb.f
 unit_sources_ccc_alloc_stacks_tb = -f tb/unit/ccc_alloc_stacks_tb.f
 unit_sources_ccc_top_memport_tb = -f tb/unit/ccc_top_memport_tb.f
 unit_sources_ccc_top_regs_tb = -f tb/unit/ccc_top_regs_tb.f
-unit_sources_ccc_top_power_tb = -f tb/unit/ccc_top_power_tb.f
+unit_sources_ccc_top_power_tb = -Irtl/common $(top_design_files) $(wildcard tb/macros/*.sv) tb/unit/ICGx2_ASAP7_75t_R.sv \
+  tb/unit/ccc_top_power_tb.sv
 
 run_unit = printf '%s\n' $(unit_sources_$(1)) > $(UNIT_DIR)/$(1).f; \
   $(call run_four_state,$(1),$(UNIT_DIR)/$(1).f,,) > $(UNIT_DIR)/$(1).log 2>&1
