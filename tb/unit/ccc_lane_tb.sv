@@ -105,6 +105,13 @@ module ccc_lane_tb;
   longint      accept_cycle [logic [23:0]];
   longint      lookup_edges;
   bit          sparse_contexts;
+  bit          small_images;
+  bit          back_to_back;
+  int          aw_credit_pct;
+  int          w_credit_pct;
+  int          read_beat_pct;
+  int          spill_beat_pct;
+  int          type_match_pct;
 
   // interface rates: allowances over the input buffer and staging, and over the output and spare registers
   int          spill_allowance;
@@ -244,9 +251,28 @@ module ccc_lane_tb;
   int          fills_done;
   int          fills_ok;
 
+  // up to 64 nonzero bytes, so that against zero templates and full masks the image is of class 1, 2 or 3
+  function automatic logic [2047:0] small_context();
+    logic [2047:0] value;
+    int image_class;
+    int nonzero;
+    int place;
+    value = '0;
+    image_class = $urandom_range(3, 1);
+    nonzero = image_class == 1 ? 0 : $urandom_range(32 * (image_class - 1), 32 * (image_class - 2) + 1);
+    for (int i = 0; i < nonzero; i++) begin
+      do place = $urandom_range(255); while (value[8*place +: 8] != 8'h00);
+      value[8*place +: 8] = 8'($urandom_range(255, 1));
+    end
+    return value;
+  endfunction
+
   function automatic logic [2047:0] random_context();
     logic [2047:0] value;
     int density;
+    if (small_images) begin
+      return small_context();
+    end
     value = '0;
     for (int b = 0; b < 4; b++) begin
       density = sparse_contexts ? 1 : $urandom_range(3);
@@ -370,12 +396,12 @@ module ccc_lane_tb;
     end
 
     mem_aw_credit <= 1'b0;
-    if (aw_owed > 0 && odds(60)) begin
+    if (aw_owed > 0 && odds(aw_credit_pct)) begin
       mem_aw_credit <= 1'b1;
       aw_owed--;
     end
     mem_w_credit <= 1'b0;
-    if (w_owed > 0 && odds(70)) begin
+    if (w_owed > 0 && odds(w_credit_pct)) begin
       mem_w_credit <= 1'b1;
       w_owed--;
     end
@@ -395,7 +421,7 @@ module ccc_lane_tb;
         pick = i;
       end
     end
-    if (pick >= 0 && odds(80)) begin
+    if (pick >= 0 && odds(read_beat_pct)) begin
       read = reads[pick];
       mem_r_valid <= 1'b1;
       mem_r_line <= 4'(read.line);
@@ -585,7 +611,7 @@ module ccc_lane_tb;
     if (!(spill_valid && !seen.spill_ready)) begin
       spill_valid <= 1'b0;
       if (spill_active) begin
-        if (odds(85)) begin
+        if (odds(spill_beat_pct)) begin
           spill_valid <= 1'b1;
           spill_data <= spill_context[512*spill_beat +: 512];
         end
@@ -594,7 +620,7 @@ module ccc_lane_tb;
         spill_active = 1'b1;
         spill_valid <= 1'b1;
         spill_qp <= directed_spills.size() > 0 ? directed_spills.pop_front() : qp_pool[$urandom_range(qp_pool.size() - 1)];
-        spill_type <= 4'($urandom_range(sparse_contexts ? TYPES - 1 : 13));
+        spill_type <= 4'($urandom_range(sparse_contexts || small_images ? TYPES - 1 : 13));
         spill_data <= spill_context[511:0];
       end
     end
@@ -626,10 +652,15 @@ module ccc_lane_tb;
         fillreq_type <= latest.exists(qp) ? versions[latest[qp]].type_code : 4'd0;
       end else if (traffic_on && odds(fill_pct)) begin
         qp = qp_pool[$urandom_range(qp_pool.size() - 1)];
+        // back to back, a queue pair with a fill open is passed over rather than leaving a gap
+        for (int tries = 0; back_to_back && tries < 16 && (open_fill.exists(qp) || (fillreq_valid && fillreq_qp == qp));
+             tries++) begin
+          qp = qp_pool[$urandom_range(qp_pool.size() - 1)];
+        end
         if (!open_fill.exists(qp) && !(fillreq_valid && fillreq_qp == qp)) begin
           fillreq_valid <= 1'b1;
           fillreq_qp <= qp;
-          if (latest.exists(qp) && odds(90)) begin
+          if (latest.exists(qp) && odds(type_match_pct)) begin
             fillreq_type <= versions[latest[qp]].type_code;
           end else begin
             fillreq_type <= 4'($urandom_range(13));
@@ -984,6 +1015,59 @@ module ccc_lane_tb;
     settle(5000);
   endtask
 
+  // contexts taken in a window, each way, as a share of one every 256/LANE_BYTES cycles
+  task automatic measure_rate(input string phase, input bit spills_due, input bit fills_due);
+    localparam int WARMUP = 200;
+    localparam int WINDOW = 2000;
+    int spills_before;
+    int fills_before;
+    real spill_rate;
+    real fill_rate;
+    spill_pct = spills_due ? 100 : 0;
+    fill_pct = fills_due ? 100 : 0;
+    traffic_on = 1'b1;
+    repeat (WARMUP) @(negedge clk);
+    spills_before = spills_done;
+    fills_before = fills_sent;
+    repeat (WINDOW) @(negedge clk);
+    spill_rate = 100.0 * REQUEST_CYCLES * (spills_done - spills_before) / WINDOW;
+    fill_rate = 100.0 * REQUEST_CYCLES * (fills_sent - fills_before) / WINDOW;
+    settle(20000);
+    $display("rate at LANE_BYTES %0d, %s: spills %0.1f%%, fills %0.1f%%", LANE_BYTES, phase, spill_rate, fill_rate);
+    if (spills_due && spill_rate < 95.0) begin
+      fail($sformatf("%s: spills at %0.1f%% of one context every %0d cycles", phase, spill_rate, REQUEST_CYCLES));
+    end
+    if (fills_due && fill_rate < 95.0) begin
+      fail($sformatf("%s: fills at %0.1f%% of one context every %0d cycles", phase, fill_rate, REQUEST_CYCLES));
+    end
+  endtask
+
+  // 40 stored queue pairs with images of classes 1 to 3, offered back to back against quick answers
+  task automatic run_rate();
+    logic [23:0] saved_pool[$];
+    saved_pool = qp_pool;
+    qp_pool.delete();
+    for (int i = 0; i < 40; i++) begin
+      qp_pool.push_back(24'h500000 + 24'(i * 131));
+    end
+    small_images = 1'b1;
+    back_to_back = 1'b1;
+    type_match_pct = 100;
+    spill_beat_pct = 100;
+    aw_credit_pct = 100;
+    w_credit_pct = 100;
+    read_beat_pct = 100;
+    fill_ready_pct = 100;
+    foreach (qp_pool[i]) begin
+      directed_spills.push_back(qp_pool[i]);
+    end
+    settle(20000);
+    measure_rate("fills alone", 1'b0, 1'b1);
+    measure_rate("spills alone", 1'b1, 1'b0);
+    measure_rate("both ways", 1'b1, 1'b1);
+    qp_pool = saved_pool;
+  endtask
+
   // counters against the traffic since the last reset
   task automatic check_counters(input bit hits_due);
     logic [31:0] value;
@@ -1044,6 +1128,13 @@ module ccc_lane_tb;
     read_error_pct = 0;
     write_error_pct = 0;
     error_on_last = 1'b0;
+    aw_credit_pct = 60;
+    w_credit_pct = 70;
+    read_beat_pct = 80;
+    spill_beat_pct = 85;
+    type_match_pct = 90;
+    small_images = 1'b0;
+    back_to_back = 1'b0;
   endtask
 
   initial begin
@@ -1144,6 +1235,15 @@ module ccc_lane_tb;
       if (pinned_acked == 0) begin
         fail("no hit waited on an acknowledged line");
       end
+    end
+
+    if (test == "all" || test == "rate") begin
+      begin_test("rate");
+      read_latency = 10;
+      write_latency = 10;
+      lookup_latency = 10;
+      run_rate();
+      check_counters(1'b1);
     end
 
     if (errors != 0) begin
