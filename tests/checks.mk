@@ -34,8 +34,8 @@ xcheck_ccc_top = tests/xcheck/ccc_xcheck_monitor.sv tests/xcheck/ccc_xcheck_rese
   tests/xcheck/ccc_xcheck_top_bind.sv tests/xcheck/ccc_xcheck_lane_bind.sv tests/xcheck/ccc_xcheck_alloc_bind.sv \
   tests/xcheck/ccc_xcheck_top_tb.sv
 
-# the top runs a second time from a power-up state that unknown registers hide: with the reset
-# unit's delay line and divider stopped, whereas an unknown clock enable gives the lite domain edges
+# the top runs a second time with the reset unit's delay line and divider stopped at power-up.
+# Unknown registers hide that state, because an unknown clock enable still gives the lite domain edges.
 XCHECK_RUNS = $(CHECK_LEVELS) ccc_top_stopped
 xcheck_level_ccc_top_stopped = ccc_top
 xcheck_words_ccc_top_stopped = +stopped_divider

@@ -10,7 +10,7 @@ UNIT_DIR = $(BUILD_DIR)/unit
 UNIT_BENCHES = ccc_lane_tb ccc_lane_32_tb ccc_lane_64_tb ccc_lane_spill_tb ccc_lane_fill_tb ccc_alloc_tb ccc_alloc_stacks_tb \
   ccc_top_memport_tb ccc_top_regs_tb ccc_top_power_tb
 
-# sources of each bench; the top's bench takes the top's own file list
+# sources of each bench, the top's bench with the top's own file list
 top_design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/ccc_top.json)
 unit_sources_ccc_lane_tb = -f tb/unit/ccc_lane.f
 unit_sources_ccc_lane_32_tb = -f tb/unit/ccc_lane.f tb/unit/ccc_lane_widths_tb.sv +test=rate

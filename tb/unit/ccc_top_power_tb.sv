@@ -44,7 +44,7 @@ module ccc_top_power_memory
   int           write_beat = 0;
   int           read_beat = 0;
 
-  // lines never written: stack lines hold aligned slot addresses, everything else is zero
+  // a line never written reads as aligned slot addresses on a stack and as zero elsewhere
   function automatic logic [511:0] line_data(burst_t read, int index);
     logic [57:0] line = read.address[63:6] + 58'(index);
     logic [511:0] data = '0;
@@ -527,8 +527,8 @@ module ccc_top_power_case
     end
   endtask
 
-  // power-up state: the core side of the reset unit and the divider stopped, and the AXI4-Lite bridge
-  // holding a write request that the port never took; every other register is unknown
+  // power-up with the core side of the reset unit and the divider stopped and the AXI4-Lite bridge
+  // holding a write request that the port never took, every other register unknown
   initial begin
     u_dut.u_reset.u_core_sync.stage1 = 1'b0;
     u_dut.u_reset.u_core_sync.rst_sync_n = 1'b0;
