@@ -213,7 +213,9 @@ ERROR       3      the image's write or a read of it had an error           1, d
 
 A response is complete before its first beat is offered, so an error on
 any beat of an image's read gives an ERROR response and no data. The order
-of responses across queue pairs is free. A lane accepts at most one fill
+of responses across queue pairs is free. The order is also free within a
+queue pair, so a context cache that must tell two fills of one queue pair
+and type apart keeps only one outstanding. A lane accepts at most one fill
 request every 256/``LANE_BYTES`` cycles, and holds ``fillreq_ready`` low
 between them.
 
@@ -263,13 +265,17 @@ address    name                 access  fields
 both set. ``IDLE`` is set when no spill or fill is in progress in any lane,
 no burst is outstanding on either port and no request is in the allocator.
 It does not wait for the template clear that follows ``rst_n``, during which
-the north ports are not ready.
+the north ports are not ready. While ``DRAIN`` is set, ``IDLE`` also stays
+clear until the allocator has walked every set of its pointer cache, which
+takes about 1,000 cycles even when no entry is stored.
 ``DRAINED`` is set when ``DRAIN`` is set, ``IDLE`` is set, every dirty pointer
 entry has been written to the table and every free-stack window has been
 spilled to host memory. While ``DRAIN`` is set, the lanes accept no new
 spill or fill request, and the stacks stop refilling except for a class
-with an allocation waiting and nothing on chip. Clearing ``DRAIN``
-resumes normal operation.
+with an allocation waiting and nothing on chip. A refill that the stacks
+chose before the write took effect may still be issued, up to about 50
+cycles after the write response. Clearing ``DRAIN`` resumes normal
+operation.
 
 Allocator window, 0x0100 to 0x01FF
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -315,13 +321,15 @@ address          name                  access  fields
 ===============  ====================  ======  =====================================================
 0x1000 + 4j      ``TEMPLATE_DATA[j]``  WO      bytes 4j to 4j+3 of a staged template beat, j 0 to 15
 0x1040           ``TEMPLATE_WRITE``    WO      bits 3:0 type, bits 5:4 beat
-0x1080 + 8t      ``FIELD_MASK_LO[t]``  RW      used-field mask of type t, fields 31:0
-0x1084 + 8t      ``FIELD_MASK_HI[t]``  RW      used-field mask of type t, fields 63:32
+0x1080 + 8t      ``FIELD_MASK_LO[t]``  RW      used-field mask of type t, fields 31:0, t 0 to 11
+0x1084 + 8t      ``FIELD_MASK_HI[t]``  RW      used-field mask of type t, fields 63:32, t 0 to 11
 ===============  ====================  ======  =====================================================
 
 A write to ``TEMPLATE_WRITE`` copies the staged 64 bytes into the named beat
 of the type's template in every lane, in both the compressor's and the
-decompressor's copy. Writes to types 12 to 15 are ignored. A template and a
+decompressor's copy. Writes to types 12 to 15 are ignored, and the field
+mask words of types 12 to 15 (0x10E0 to 0x10FC) read zero and ignore
+writes. A template and a
 field mask are applied between contexts, so a context never sees half of an
 update. A context is stored and restored with the template that stands at
 the time, so software must not change a type's template or field mask while
@@ -420,9 +428,18 @@ read error on a table read                           the fill returns ERROR, the
 read error on a stack refill                         the line is dropped and logged, ``STACK_ERROR`` and ``READ_ERROR``
                                                      are set, ``STACK_COUNT`` is left as it was, and the class reads
                                                      the line again once software clears its ``STACK_ERROR`` bit
-write error on a stack spill                         ``STACK_ERROR`` of the class is set
+write error on a stack spill                         ``STACK_ERROR`` of the class is set. No interrupt or log entry
+                                                     marks it. ``STACK_COUNT`` already counts the spilled entries,
+                                                     and the class does not refill while the bit is set. Software
+                                                     sets ``DRAIN``, waits for ``DRAINED``, rebuilds the class's host
+                                                     stack and writes its ``STACK_COUNT``, and only then clears
+                                                     ``STACK_ERROR``, because a refill reads whatever the failed
+                                                     write left in the host line
 misaligned address on a stack                        dropped and logged when it is popped, ``MISALIGNED`` is set
 fill that hits a line whose image write failed       returns the context, until the allocator has recorded the failure
+fill accepted before a spill's write response        answered from the spill's line, or, once the pointer update is
+                                                     acknowledged, from host memory after a lookup, with the same
+                                                     context. ``FILL_HITS`` counts only the first kind
 read data of two fills interleaved                   each image is collected whole, in its own line where needed,
                                                      before it is expanded
 fill port held not ready                             fills that hold lines are limited to 14 lines, counting lines
@@ -479,8 +496,8 @@ pointer update's acknowledgement, and a missed fill holds its line through
 the lookup and the read. The 16 lines therefore cap the lane's rate as the
 memory latency grows. Full rate in both directions holds at a read latency
 and write-response latency of 10 cycles each. At 100 cycles each the lines
-cap the lane at about 80% of full rate in the slower direction, which the
-testbench measures as ``lane_rate_slow_pct``.
+cap the lane below full rate. The testbench prints the rate at that latency
+as ``lane_rate_slow_pct``, which is informative and has no bound.
 
 Measured figures
 ~~~~~~~~~~~~~~~~
@@ -494,8 +511,10 @@ figure               definition
                      1 to 3, read and write-response latency of 10 cycles, and no stall from the
                      context cache. For each lane and direction, contexts completed in the window
                      times 256/``LANE_BYTES``, over the window's cycles, times 100. The figure is the
-                     lowest of the eight. The same run at 100 cycles of latency is printed as
-                     ``lane_rate_slow_pct``.
+                     lowest of the eight. Every queue pair of the window was spilled once before
+                     it. The same run with every read, table and stack reads included, and every
+                     write response at 100 cycles of latency is printed as ``lane_rate_slow_pct``,
+                     which is informative.
 ``port_rate_pct``    Lanes 0 and 1 spill raw contexts for 2,000 cycles with lanes 2 and 3 idle. The
                      beats that ``m0``'s W channel transfers in the window, over the lesser of the
                      window's cycles and the beats that the two lanes offer at full rate (four a

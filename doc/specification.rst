@@ -18,9 +18,11 @@ compressor XORs each beat with the type's template, zeroes unused fields,
 forms the nonzero-byte masks and writes the image once into a line of the
 lane's in-flight buffer. The lane then asks the allocator for an address of
 the image's size class, writes the image from the line to host memory, and
-on the write response sends the allocator a pointer update. The line serves
-fills of the queue pair until the allocator acknowledges the update and no
-fill is reading it.
+on the write response sends the allocator a pointer update. A fill of the
+queue pair accepted before the acknowledgement is answered from the line
+or, after the acknowledgement, by a lookup and a read from host memory,
+with the same context. The line is freed once the update is acknowledged
+and no fill is reading it.
 
 On a fill request the lane searches its in-flight buffer. A hit copies the
 image from the line into one of the decompressor's two image buffers. A
