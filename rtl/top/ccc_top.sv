@@ -161,12 +161,14 @@ module ccc_top (
   logic core_ready;
   logic lite_clk;
   logic lite_rst_n_sync;
+  logic lite_busy;
 
   ccc_top_reset u_reset (
     .clk               (clk),
     .rst_n             (rst_n),
     .lite_clk          (lite_clk),
     .lite_rst_n        (lite_rst_n),
+    .lite_busy         (lite_busy),
     .core_rst_n        (core_rst_n),
     .partition_rst_n   (partition_rst_n),
     .divider_run       (divider_run),
@@ -881,7 +883,8 @@ module ccc_top (
     .ack_error       (lite_error),
     .ack_rdata       (lite_ack_rdata),
     .irq_level       (irq_level),
-    .irq             (lite_irq)
+    .irq             (lite_irq),
+    .busy            (lite_busy)
   );
 
   ccc_top_regs u_regs (

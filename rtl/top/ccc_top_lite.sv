@@ -34,7 +34,10 @@ module ccc_top_lite
   input  logic [31:0] ack_rdata,
 
   input  logic        irq_level,
-  output logic        irq
+  output logic        irq,
+
+  // a ready, valid, request or interrupt still high
+  output logic        busy
 );
 
   localparam logic [1:0] RESP_SLVERR = 2'b10;
@@ -52,12 +55,18 @@ module ccc_top_lite
   logic       read_first;
   logic [1:0] response;
 
+  // a core reset clears the bridge at the first lite_clk edge after core_ready falls, without
+  // waiting for the synchronizer, so that the port is quiet early in the reset even at power-up
+  logic reset;
+
+  assign reset = !rst_n || !core_ready;
+
   // one transaction at a time
   // a write is taken only when address and data are both offered, so the request that crosses
   // to clk is always complete. a new request waits for the clk side to be idle, because after a
   // lite reset it may still be finishing the abandoned request.
   always_ff @(posedge lite_clk) begin
-    if (!rst_n) begin
+    if (reset) begin
       state <= IDLE;
       read_first <= 1'b0;
       awready <= 1'b0;
@@ -69,7 +78,7 @@ module ccc_top_lite
     end else begin
       case (state)
         IDLE: begin
-          if (core_ready && core_idle) begin
+          if (core_idle) begin
             if (awvalid && wvalid && !(arvalid && read_first)) begin
               state <= TAKE_WRITE;
               awready <= 1'b1;
@@ -152,11 +161,13 @@ module ccc_top_lite
 
   // interrupt output, retimed to lite_clk for the port's timing
   always_ff @(posedge lite_clk) begin
-    if (!rst_n) begin
+    if (reset) begin
       irq <= 1'b0;
     end else begin
       irq <= irq_level;
     end
   end
+
+  assign busy = awready || wready || arready || bvalid || rvalid || request || irq;
 
 endmodule

@@ -3,6 +3,7 @@ module ccc_top_reset (
   input  logic rst_n,
   input  logic lite_clk,
   input  logic lite_rst_n,
+  input  logic lite_busy,
   output logic core_rst_n,
   output logic [4:0] partition_rst_n,
   output logic divider_run,
@@ -33,9 +34,11 @@ module ccc_top_reset (
   // core_ready rises RELEASE_TAP cycles later, so the lite domain sees at least two lite_clk
   // edges in reset. core_ready spans every tap so that a one-cycle rst_n pulse still gives it
   // one low window of several cycles.
+  // the delay line has no reset and may start empty at power-up, so the divider also runs
+  // while the bridge shows a ready, valid, request or interrupt, until core_ready clears them.
   always_ff @(posedge clk) begin
     delay <= {delay[DELAY-2:0], core_rst_n};
-    divider_run <= core_rst_n || |delay;
+    divider_run <= core_rst_n || |delay || lite_busy;
     core_ready <= core_sync_n && core_rst_n && &delay[RELEASE_TAP:0];
   end
 

@@ -13,6 +13,7 @@ module ccc_top_regs_tb;
   logic        core_ready;
   logic        lite_clk;
   logic        lite_rst_n_sync;
+  logic        lite_busy;
   logic        awvalid = 1'b0;
   logic        awready;
   logic [15:0] awaddr;
@@ -64,6 +65,7 @@ module ccc_top_regs_tb;
     .rst_n             (rst_n),
     .lite_clk          (lite_clk),
     .lite_rst_n        (lite_rst_n),
+    .lite_busy         (lite_busy),
     .core_rst_n        (core_rst_n),
     .partition_rst_n   (partition_rst_n),
     .divider_run       (divider_run),
@@ -107,7 +109,8 @@ module ccc_top_regs_tb;
     .ack_error       (lite_error),
     .ack_rdata       (lite_ack_rdata),
     .irq_level       (irq_level),
-    .irq             (irq)
+    .irq             (irq),
+    .busy            (lite_busy)
   );
 
   ccc_top_regs u_regs (
