@@ -890,6 +890,7 @@ module ccc_top (
   ccc_top_regs u_regs (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .lite_ready    (core_ready),
     .lite_request  (lite_request),
     .lite_write    (lite_write),
     .lite_address  (lite_address),

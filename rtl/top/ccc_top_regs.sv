@@ -3,6 +3,7 @@ module ccc_top_regs (
   input  logic        rst_n,
 
   // request from the AXI4-Lite bridge, held until acknowledged
+  input  logic        lite_ready,
   input  logic        lite_request,
   input  logic        lite_write,
   input  logic [13:0] lite_address,
@@ -165,7 +166,9 @@ module ccc_top_regs (
   end
 
   // access sequence
-  // writes of the base registers also go on the bus, because every partition keeps a copy
+  // writes of the base registers also go on the bus, because every partition keeps a copy.
+  // a request is taken only with lite_ready high, since until then the bridge may not have
+  // been reset and could still hold a request from before the core reset or from power-up.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= IDLE;
@@ -177,7 +180,7 @@ module ccc_top_regs (
       bus_start <= 1'b0;
       case (state)
         IDLE: begin
-          if (lite_request) begin
+          if (lite_request && lite_ready) begin
             state <= DECODE;
             idle <= 1'b0;
             lite_idle <= 1'b0;
