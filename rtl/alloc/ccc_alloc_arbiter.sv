@@ -68,11 +68,12 @@ module ccc_alloc_arbiter (
 
   logic [3:0][7:0] lane_class;
 
+  // a lane whose grant is in flight no longer waits
   always_comb begin
     lane_wants = '0;
     for (int l = 0; l < 4; l++) begin
       lane_class[l] = 8'd1 << queue_head[l];
-      if (queue_count[l] != 2'd0) begin
+      if (queue_count[l] != 2'd0 && !queue_busy[l]) begin
         lane_wants = lane_wants | lane_class[l];
       end
     end
