@@ -31,6 +31,7 @@ module ccc_alloc_class (
   input  logic        fetch_grant,
   input  logic        staged,
   input  logic [2:0]  staged_total,
+  input  logic        stage_head,
   input  logic [1:0]  push_entries,
   input  logic        push_grant,
 
@@ -77,6 +78,7 @@ module ccc_alloc_class (
   output logic        fetch_high,
   output logic        fetch_urgent,
   output logic        push_ok,
+  output logic        push_split,
   output logic [6:0]  push_word,
 
   output logic        refill_want,
@@ -126,6 +128,7 @@ module ccc_alloc_class (
   logic       top_odd;
   logic       odd_empty;
   logic       fix_pending;
+  logic       fix_fetch;
   logic       drain_out;
 
   logic free_to_head;
@@ -155,7 +158,7 @@ module ccc_alloc_class (
 
   // window steps of this cycle
   assign fetch_taken = fetch_grant ? fetch_count : 2'd0;
-  assign push_taken = push_grant ? push_entries : 2'd0;
+  assign push_taken = push_grant ? (odd_empty ? 2'd1 : push_entries) : 2'd0;
   assign join_entries = (complete_valid && complete_join) ? complete_entries : 5'd0;
   assign spill_taken = spill_start ? spill_entries : 5'd0;
 
@@ -255,9 +258,10 @@ module ccc_alloc_class (
   assign empty_now = lane_wants && dry && host_count == 32'd0 && !count_pending;
 
   // pushes write whole words: with an odd host count and an empty window
-  // the top is odd, and a word of one entry in its high half evens it,
-  // while a lone entry in the low half of the top word is fetched before
-  // the next push, with a head slot kept for it
+  // the top is odd, and a push writes only its high half, which evens it
+  // and keeps the other entry of a word of two queued, while a lone entry
+  // in the low half of the top word is fetched before the next push, with
+  // a head slot kept for it, or spilled with the window while draining
   assign odd_empty = top_odd && window_empty && reserved == 6'd0;
   assign fix_pending = top_odd && !window_empty;
 
@@ -343,13 +347,18 @@ module ccc_alloc_class (
   assign plenty = head_count >= 4'd2;
   assign top_entry = head_top;
 
+  // while draining, the lone entry is fetched only for a first word of two,
+  // which puts back more than it takes, so that no entry can circle between
+  // the head and the window top, and a word of one waits for the spills
+  assign fix_fetch = fix_pending && staged && (!drain_out || (stage_head && push_entries == 2'd2));
+
   // fetches count room for a free in the same cycle, and none empties an
   // odd-count window while a word waits to be pushed
   assign fetch_word = 7'((window_top - 8'd1) >> 1);
   assign fetch_count = (top_odd || window_count == 9'd1) ? 2'd1 : 2'd2;
   assign fetch_high = !top_odd;
   assign fetch_urgent = head_count <= 4'd1;
-  assign fetch_desired = (head_total <= 5'(FETCH_MARK) && !drain_out) || (fix_pending && staged);
+  assign fetch_desired = (head_total <= 5'(FETCH_MARK) && !drain_out) || fix_fetch;
   assign fetch_want = !count_pending && !hold && !window_empty && fetch_desired
                       && !(staged && window_count == 9'd1 && !top_odd)
                       && head_total + {3'd0, fetch_count} <= 5'd7;
@@ -364,8 +373,8 @@ module ccc_alloc_class (
   end
 
   assign push_word = window_top[7:1];
-  assign push_ok = staged && !hold && !odd_refill && push_room
-                   && (!top_odd || (odd_empty && push_entries == 2'd1));
+  assign push_ok = staged && !hold && !odd_refill && push_room && (!top_odd || odd_empty);
+  assign push_split = odd_empty && push_entries == 2'd2;
 
   // refills and spills, of which refill_safe must still hold at the commit
   assign refill_safe = !count_pending && !stack_error

@@ -100,6 +100,7 @@ module ccc_alloc_stacks
   logic [7:0]       fetch_high;
   logic [7:0]       fetch_urgent;
   logic [7:0]       push_ok;
+  logic [7:0]       push_split;
   logic [7:0][6:0]  push_word;
   logic [7:0]       refill_want;
   logic [7:0]       refill_safe;
@@ -238,6 +239,8 @@ module ccc_alloc_stacks
   logic [63:0]      stage_data;
   logic             push_valid;
   logic             push_grant;
+  logic             push_done;
+  logic             push_kept;
   logic             stage_space;
   logic             stage_load_free;
   logic             drain_pick;
@@ -265,6 +268,8 @@ module ccc_alloc_stacks
 
   assign push_claim = stage_valid && push_ready[stage_class];
   assign push_valid = push_claim && push_ok[stage_class];
+  assign push_done = push_grant && !push_split[stage_class];
+  assign push_kept = push_grant && push_split[stage_class];
   assign stage_load_free = free_dequeue && free_to_stage[free_head_class];
 
   always_comb begin
@@ -303,8 +308,8 @@ module ccc_alloc_stacks
       stage_read <= 1'b0;
       stage_write <= 1'b0;
     end else begin
-      stage_fill <= stage_fill + {1'b0, stage_load} - {1'b0, push_grant};
-      stage_read <= stage_read ^ push_grant;
+      stage_fill <= stage_fill + {1'b0, stage_load} - {1'b0, push_done};
+      stage_read <= stage_read ^ push_done;
       stage_write <= stage_write ^ stage_load;
     end
   end
@@ -314,6 +319,12 @@ module ccc_alloc_stacks
       stage_entry_class[stage_write] <= stage_load_class;
       stage_entry_count[stage_write] <= stage_entries[stage_load_class];
       stage_entry_data[stage_write] <= stage_word[stage_load_class];
+    end
+
+    // a word split at an odd top stays with its low entry
+    if (push_kept) begin
+      stage_entry_count[stage_read] <= 2'd1;
+      stage_entry_data[stage_read][63:32] <= stage_entry_data[stage_read][31:0];
     end
   end
 
@@ -871,6 +882,7 @@ module ccc_alloc_stacks
       .fetch_grant          (fetch_grant_class[c]),
       .staged               (staged_class[c]),
       .staged_total         (staged_total[c]),
+      .stage_head           (stage_valid && stage_class == 3'(c)),
       .push_entries         (stage_count),
       .push_grant           (push_grant_class[c]),
       .refill_issue         (refill_issue[c]),
@@ -913,6 +925,7 @@ module ccc_alloc_stacks
       .fetch_high           (fetch_high[c]),
       .fetch_urgent         (fetch_urgent[c]),
       .push_ok              (push_ok[c]),
+      .push_split           (push_split[c]),
       .push_word            (push_word[c]),
       .refill_want          (refill_want[c]),
       .refill_safe          (refill_safe[c]),
