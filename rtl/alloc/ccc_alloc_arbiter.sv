@@ -68,9 +68,10 @@ module ccc_alloc_arbiter (
 
   logic [3:0][7:0] lane_class;
 
-  // a lane whose grant is in flight no longer waits
+  // a lane waits until its class's head is popped for it, and the pop
+  // cycle still counts so that the drain never takes the entry granted
   always_comb begin
-    lane_wants = '0;
+    lane_wants = pop;
     for (int l = 0; l < 4; l++) begin
       lane_class[l] = 8'd1 << queue_head[l];
       if (queue_count[l] != 2'd0 && !queue_busy[l]) begin

@@ -288,10 +288,9 @@ module ccc_alloc_class (
   // a waiting lane takes the pair's entry through the head
   assign pair_to_head = pair_valid && head_count == 4'd0 && lane_wants && !free_offer && head_total <= 5'd6;
 
-  // while draining, the head empties through the pair register, but not
-  // in the cycle a lane pops it, whose grant no longer counts as waiting
-  assign drain_pop = drain_out && !pop && head_count != 4'd0 && !pair_valid && !free_offer;
-  assign stage_request = drain_out && !pop && pair_valid && !free_offer && !stage_closed;
+  // while draining, the head empties through the pair register
+  assign drain_pop = drain_out && head_count != 4'd0 && !pair_valid && !free_offer;
+  assign stage_request = drain_out && pair_valid && !free_offer && !stage_closed;
   assign pair_from_head = stage_grant && head_count != 4'd0 && !odd_empty;
 
   always_comb begin
