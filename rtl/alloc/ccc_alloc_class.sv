@@ -348,8 +348,9 @@ module ccc_alloc_class (
 
   // while draining, the lone entry is fetched only for a first word of two,
   // which puts back more than it takes, so that no entry can circle between
-  // the head and the window top, and a word of one waits for the spills
-  assign fix_fetch = fix_pending && staged && (!drain_out || (stage_head && push_entries == 2'd2));
+  // the head and the window top, and a word of one waits for the spills,
+  // except under a waiting STACK_COUNT write, which stops spills and new words
+  assign fix_fetch = fix_pending && staged && (!drain_out || count_pending || (stage_head && push_entries == 2'd2));
 
   // fetches count room for a free in the same cycle, and none empties an
   // odd-count window while a word waits to be pushed
@@ -358,7 +359,7 @@ module ccc_alloc_class (
   assign fetch_high = !top_odd;
   assign fetch_urgent = head_count <= 4'd1;
   assign fetch_desired = (head_total <= 5'(FETCH_MARK) && !drain_out) || fix_fetch;
-  assign fetch_want = !count_pending && !hold && !window_empty && fetch_desired
+  assign fetch_want = !hold && !window_empty && (count_pending ? fix_fetch : fetch_desired)
                       && !(staged && window_count == 9'd1 && !top_odd)
                       && head_total + {3'd0, fetch_count} <= 5'd7;
 
