@@ -462,12 +462,14 @@ registers. Software that must keep stored contexts sets ``DRAIN``, waits for
 ``DRAINED``, reads each class's ``STACK_COUNT``, and restores the registers,
 templates and masks after the reset.
 
-While ``rst_n`` is asserted and for the cycles its synchronizer takes after
-it is released, no port accepts a transfer. From the sixth rising edge of
-``clk`` after ``rst_n`` falls, every ready and valid output is low,
-``bready`` and ``rready`` included, and the AXI4-Lite port accepts nothing,
-because the reset passes through the synchronizer and two reset registers
-before it reaches the port registers. The south ports are ready again by
+``rst_n`` must be held low for at least six rising edges of ``clk``. From
+the sixth rising edge of ``clk`` after ``rst_n`` falls, every ready and
+valid output is low, the AXI4-Lite outputs, ``bready`` and ``rready``
+included, at power-up from any state as well as in mid-traffic, because the
+reset passes through the synchronizer and two reset registers before it
+reaches the port registers. From then until the ports are ready again, no
+port accepts a transfer. After the reset the core executes no register
+access that the AXI4-Lite port did not accept. The south ports are ready again by
 the eighth rising edge of ``clk`` after ``rst_n`` rises, and the north ports
 by the 104th, once the lanes have cleared their templates. The AXI4-Lite
 port is ready again by the twentieth, because its domain is held in reset
@@ -476,7 +478,8 @@ until ``lite_clk`` has run for two of its own cycles.
 ``lite_clk_out`` stops low a few cycles after ``rst_n`` is asserted, once
 the AXI4-Lite interface has been reset with the core, and starts again with
 the core. It is high for a quarter of its period. ``lite_rst_n``
-alone resets only the AXI4-Lite interface. It abandons the
+alone resets only the AXI4-Lite interface, and must be held low across at
+least three rising edges of ``lite_clk_out``. It abandons the
 transaction in progress, whose write response or read data is then not
 sent. A write is applied whole or not at all. The registers and the core
 are not affected. The AXI4-Lite port is ready again by the eighth rising edge

@@ -1050,13 +1050,21 @@ the fourth ``lite_clk`` edge.
 When the core reset is asserted, ``core_ready`` falls with the core's reset
 registers, and the divider keeps running for nine more cycles, so that the
 lite domain is reset before its clock stops. ``lite_clk_out`` is then low
-until the core leaves reset. The delay line has no reset of its own, so at
-power-up the divider can run until ``rst_n`` has been low for twelve cycles. From the first ``lite_clk`` edge after the
-core's reset registers fall, the AXI4-Lite port raises no ready, and a
-transfer whose ready it had raised the cycle before completes and is
-abandoned. Even a one-cycle pulse on ``rst_n`` holds ``core_ready`` low for
-several cycles, because it spans all four taps of its delay line, and the
-lite domain is reset with the core.
+until the core leaves reset. The delay line has no reset of its own and
+can hold any value at power-up, so the divider also runs while any
+AXI4-Lite ready or valid output, ``lite_irq`` or the bridge's request is
+high. Its last ``lite_clk`` edge in a reset comes no later than the 13th
+rising edge of ``clk`` after ``rst_n`` falls, at power-up as in
+mid-traffic. A core reset clears the bridge's registers at the first
+``lite_clk`` edge after ``core_ready`` falls, without waiting for the lite
+domain's synchronizer, so the AXI4-Lite outputs are low from the sixth
+rising edge of ``clk`` after ``rst_n`` falls. The clk side takes a bridge
+request only while ``core_ready`` is high, so a request left from power-up
+or from before the reset is never executed. ``core_ready`` spans all four
+taps of the delay line, but the lanes see ``rst_n`` through the
+synchronizer and two registers, so a pulse on ``rst_n`` shorter than six
+``clk`` cycles can reset a lane after the context cache has restarted
+(interface, Resets).
 
 A ``lite_rst_n`` reset alone abandons the transaction in progress. If the
 clk side has already taken the request, it completes it and the write is
