@@ -697,8 +697,9 @@ through the head.
 
 Pushes and fetches move whole words, so the top is kept even. After a
 ``STACK_COUNT`` write of an odd value the window is empty and its top odd,
-and push words of one entry, written into the high half of the top word,
-even it. A refill from an odd count lands below an empty window and leaves
+and a push writes only the high half of the top word, which evens it. A
+push word of two entries then writes one entry and stays queued as a word
+of one. A refill from an odd count lands below an empty window and leaves
 a lone entry in the low half of the top word, which is fetched before the
 next push. A refill from an odd count waits for an empty window with no
 push word of the class, and the class takes no push until it has joined.
@@ -762,12 +763,24 @@ memory port ``c mod 2`` for class ``c``, so classes 1, 3, 5 and 7 use
 ``m1``.
 
 While ``drain`` is high the heads empty through their pair registers into
-the windows, which spill completely. ``drained`` is set when every head,
-pair register and window is empty and no line, spill, write or request is
-in flight.
+the windows, which spill completely. A class with no allocation waiting
+fetches the lone entry at an odd window top only when its push word at the
+front of the queue has two entries, so that word is the class's next push.
+A queued word of one over an odd top waits until the class's spills have
+emptied the window. Every push word can therefore leave, and once frees
+stop the drain's fetches are bounded by the entries in the heads, pair
+registers and queue. ``drained`` is set when every head, pair register and
+window is empty and no line, spill, write or request is in flight.
+
+An allocation counts as waiting from its request until the cycle in which
+its class's head is popped for it. The drain's rules and the empty-stack
+event use this definition, so the grant of the last address is not a
+wait.
 
 A ``STACK_COUNT`` write raises ``cfg_busy`` until the class has no line,
-spill, spill write, fetch or push word in flight, and then applies: the
+spill, spill write, fetch or push word in flight. Meanwhile the class makes
+no fetch except of the lone entry at an odd window top beneath a queued word
+of the class, which lets that word leave. The write then applies: the
 host and issue counts take the value, and the window, head and pair register
 are emptied. Frees of the class that arrive meanwhile are emptied with them.
 
