@@ -101,7 +101,8 @@
    "+test=drain",
    "+test=fillhit",
    "+test=workload",
-   "+test=stacks"
+   "+test=stacks",
+   "+test=table_error"
   ]
  },
  "spec": "doc/specification.rst",

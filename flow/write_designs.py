@@ -21,6 +21,7 @@ RUNS = [
     "+test=fillhit",
     "+test=workload",
     "+test=stacks",
+    "+test=table_error",
 ]
 
 LEVELS = {

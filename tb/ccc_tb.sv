@@ -2463,6 +2463,131 @@ module ccc_tb;
       drain_and_check("stacks", 2);
     endtask
 
+    // run: table_error
+    function automatic int lost_count(logic [23:0] qps [$]);
+      int count;
+      count = 0;
+      foreach (qps[i]) count += lost_spill.exists(qps[i]);
+      return count;
+    endfunction
+
+    task automatic fill_lost(int lane, logic [23:0] qp, string what);
+      int errors_before;
+      errors_before = status_count[lane][STATUS_ERROR];
+      fill(lane, qp, qp_type[qp]);
+      wait_quiet(what);
+      if (status_count[lane][STATUS_ERROR] != errors_before + 1)
+        fail($sformatf("%s: the fill of %06h, whose table write-back had an error, did not return ERROR", what, qp));
+    endtask
+
+    task automatic wait_table_error(string what);
+      for (int waited = 0; errors_armed() != 0; waited++) begin
+        if (waited > 3000) hang(what);
+        cycles(1);
+      end
+      cycles(FAILED_SETTLE + 8);
+    endtask
+
+    task automatic run_table_error();
+      logic [23:0] set_qps [$];
+      logic [23:0] lost;
+      logic [23:0] evicted;
+      longint unsigned line;
+      int waited;
+
+      watchdog_edges = 30000;
+      plan_memory();
+      setup(4);
+      cycles(100);
+
+      // six spills of one set on lane 0, the first write-back answered SLVERR, so the newest entry is lost
+      add_error(-1, KIND_TABLE, 1, 0, '1, 0, RESP_SLVERR, 1);
+      for (int i = 0; i < 6; i++) begin
+        set_qps.push_back(new_qp_in_set(0, 9'h0B3));
+        spill(0, set_qps[i], 4'(i % 4), 5);
+      end
+      wait_quiet("evictions before a lost entry");
+      wait_table_error("write-back with an error");
+      if (lost_count(set_qps) != 1) fail($sformatf("bench: %0d entries lost by one table write error", lost_count(set_qps)));
+      lost = set_qps[0];
+      foreach (set_qps[i]) begin
+        if (lost_spill.exists(set_qps[i])) lost = set_qps[i];
+      end
+      expect_irq_bits(4'b0001, 4'b1111, "table write-back error");
+      reg_expect(REG_ERROR_ADDR, 32'(lost), "table write-back error: ERROR_ADDR");
+      fill_lost(0, lost, "fill of a lost entry");
+      foreach (set_qps[i]) begin
+        if (set_qps[i] != lost) fill(0, set_qps[i], qp_type[set_qps[i]]);
+      end
+      wait_quiet("fills of the set after a lost entry");
+      fill_lost(0, lost, "second fill of a lost entry");
+      reg_write(REG_IRQ_STATUS, 32'hF);
+
+      // a new spill of the queue pair is stored and filled as usual
+      spill(0, lost, 4'd1, 2);
+      wait_quiet("spill after a lost entry");
+      fill(0, lost, 4'd1);
+      wait_quiet("fill after a lost entry is spilled again");
+      set_qps.delete();
+
+      // a queue pair stored and written back, spilled again so that its update frees the first slot, then its
+      // second write-back answered SLVERR while the table still leads to the freed slot
+      evicted = new_qp_in_set(1, 9'h1C6);
+      set_qps.push_back(evicted);
+      spill(1, evicted, 4'd2, 3);
+      wait_quiet("first image of the evicted queue pair");
+      for (int i = 0; i < 5; i++) begin
+        set_qps.push_back(new_qp_in_set(i % 4, 9'h1C6));
+        spill(i % 4, set_qps[i + 1], 4'(i % 4), 1 + i % 2);
+      end
+      wait_quiet("first evictions");
+      line = (table_base + 8 * evicted) >> 6;
+      for (waited = 0; host_word(table_base + 8 * evicted) == 0; waited++) begin
+        if (waited > 2000) hang("first write-back");
+        cycles(1);
+      end
+      cycles(40);
+      add_error(-1, KIND_TABLE, 1, line, line, 0, RESP_SLVERR, 1);
+      spill(1, evicted, 4'd2, 5);
+      wait_quiet("second image of the evicted queue pair");
+
+      // class 3 allocations, which can take the freed slot
+      for (int i = 0; i < 16; i++) spill(i % 4, new_qp(i % 4), 4'(i % 4), 3);
+      wait_quiet("class 3 images after the free");
+      for (int i = 0; i < 6; i++) begin
+        set_qps.push_back(new_qp_in_set((i + 2) % 4, 9'h1C6));
+        spill((i + 2) % 4, set_qps[set_qps.size() - 1], 4'(i % 4), 1 + i % 2);
+      end
+      wait_quiet("second evictions");
+      wait_table_error("second write-back with an error");
+      if (!lost_spill.exists(evicted) || lost_count(set_qps) != 1)
+        fail("bench: the second write-back of the evicted queue pair was not the one answered SLVERR");
+      expect_irq_bits(4'b0001, 4'b1111, "second table write-back error");
+      fill_lost(1, evicted, "fill after the second write-back error");
+      for (int i = 0; i < 16; i++) spill(i % 4, new_qp(i % 4), 4'(i % 4), 3);
+      wait_quiet("class 3 images after the lost entry");
+      fill_lost(1, evicted, "fill after more class 3 allocations");
+      foreach (set_qps[i]) begin
+        if (set_qps[i] != evicted) fill(qp_lane[set_qps[i]], set_qps[i], qp_type[set_qps[i]]);
+      end
+      wait_quiet("fills of the second set");
+      reg_write(REG_IRQ_STATUS, 32'hF);
+
+      // a new spill of the queue pair returns the new context, and class 3 keeps every address once
+      spill(1, evicted, 4'd2, 2);
+      wait_quiet("spill after the second lost entry");
+      fill(1, evicted, 4'd2);
+      for (int i = 0; i < 8; i++) spill(i % 4, new_qp(i % 4), 4'(i % 4), 3);
+      wait_quiet("fill after the second lost entry is spilled again");
+      fill_everything("fills after lost entries");
+
+      // the lost images are of class 5, whose return to the stack the interface leaves open
+      wait_idle("table_error");
+      check_counters(0);
+      check_stacks("table_error", 5);
+      drain_and_check("table_error", 5);
+    endtask
+
   endclass
 
   initial begin
@@ -2494,6 +2619,7 @@ module ccc_tb;
       "fillhit": steps.run_fillhit();
       "workload": steps.run_workload();
       "stacks": steps.run_stacks();
+      "table_error": steps.run_table_error();
       default: fail($sformatf("no run named %s", test_name));
     endcase
 

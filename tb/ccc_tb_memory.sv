@@ -223,7 +223,8 @@ module ccc_tb_memory
       if (writes[b_index].id[7:6] == KIND_IMAGE) open_line(OPEN_IMAGE_WRITE, writes[b_index].line + 64'(b), -1);
       if (writes[b_index].id[7:6] == KIND_STACK) open_line(OPEN_STACK_WRITE, writes[b_index].line + 64'(b), -1);
     end
-    check_write_response(PORT, writes[b_index].id, writes[b_index].response);
+    check_write_response(PORT, writes[b_index].id, writes[b_index].line, writes[b_index].data, writes[b_index].strobe,
+                         writes[b_index].response);
     open_table_entries(b_index, 0);
     writes.delete(b_index);
     b_index = -1;

@@ -43,6 +43,10 @@ package ccc_tb_scoreboard;
   fill_t outstanding [4][$];
   int error_token [qp_t];
 
+  // a table write-back answered with an error loses the entry of that spill
+  int lost_spill [qp_t];
+  longint unsigned lost_edge [qp_t];
+
   // per-lane counts since the last core reset
   int unsigned spill_count [4];
   int unsigned fill_count [4];
@@ -66,6 +70,8 @@ package ccc_tb_scoreboard;
     slot_class.delete();
     slot_free.delete();
     error_token.delete();
+    lost_spill.delete();
+    lost_edge.delete();
     for (int c = 1; c <= 8; c++) free_total[c] = 0;
     forget_lanes();
   endfunction
@@ -197,6 +203,13 @@ package ccc_tb_scoreboard;
     if (sid < 0) begin
       miss_allowed = 1;
       reason = "never spilled, MISS";
+    end else if (lost_spill.exists(request.qp) && lost_spill[request.qp] == sid) begin
+      error_allowed = 1;
+      if (request.accepted <= lost_edge[request.qp] + 64'(FAILED_SETTLE)) begin
+        type_allowed = spills[sid].context_type != request.context_type;
+        ok_allowed = !type_allowed && spills[sid].state != SPILL_FAILED;
+      end
+      reason = "table write-back failed, ERROR";
     end else if (spills[sid].context_type != request.context_type) begin
       type_allowed = 1;
       error_allowed = spills[sid].state == SPILL_FAILED;
@@ -257,6 +270,15 @@ package ccc_tb_scoreboard;
     end else begin
       fail($sformatf("lane %0d: fill of %06h type %0d accepted at edge %0d returned status %0d%s, expected %s", lane, qp,
                      context_type, outstanding[lane][first].accepted, status, data === '0 ? "" : " with data", reason));
+      if (status == STATUS_OK) begin
+        for (int i = spills.size() - 1; i >= 0; i--) begin
+          if (spills[i].fill_data === data) begin
+            note($sformatf("lane %0d: the data returned for %06h is the context of %06h spilled at edge %0d", lane, qp,
+                           spills[i].qp, spills[i].accepted));
+            break;
+          end
+        end
+      end
     end
     outstanding[lane].delete(first);
   endfunction
@@ -416,8 +438,26 @@ package ccc_tb_scoreboard;
     endcase
   endfunction
 
-  function automatic void check_write_response(int port, logic [7:0] id, logic [1:0] response);
+  function automatic void check_table_response(longint unsigned line, context_t data, logic [255:0] strobe,
+                                               logic [1:0] response);
+    if (response == RESP_OKAY) return;
+    for (int e = 0; e < 8; e++) begin
+      logic [63:0] entry;
+      qp_t qp;
+      slot_t slot;
+      entry = data[64*e +: 64];
+      qp = 24'((((line << 6) + 8 * e) - table_base) >> 3);
+      slot = entry[56:25];
+      if (strobe[8*e +: 8] != 8'hFF || !entry[0] || !image_at.exists(slot) || spills[image_at[slot]].qp != qp) continue;
+      lost_spill[qp] = image_at[slot];
+      lost_edge[qp] = edge_count;
+    end
+  endfunction
+
+  function automatic void check_write_response(int port, logic [7:0] id, longint unsigned line, context_t data,
+                                               logic [255:0] strobe, logic [1:0] response);
     if (id[7:6] == KIND_IMAGE) check_image_response(port, id, response);
+    if (id[7:6] == KIND_TABLE) check_table_response(line, data, strobe, response);
   endfunction
 
   function automatic void check_read_request(int port, logic [7:0] id, longint unsigned line, int beats);
