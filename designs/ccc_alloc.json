@@ -102,7 +102,8 @@
    "+test=fillhit",
    "+test=workload",
    "+test=stacks",
-   "+test=table_error"
+   "+test=table_error",
+   "+test=stack_empty"
   ],
   "instance": "dut.u_alloc"
  },

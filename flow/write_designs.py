@@ -22,6 +22,7 @@ RUNS = [
     "+test=workload",
     "+test=stacks",
     "+test=table_error",
+    "+test=stack_empty",
 ]
 
 LEVELS = {

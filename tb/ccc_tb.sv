@@ -2588,6 +2588,55 @@ module ccc_tb;
       drain_and_check("table_error", 5);
     endtask
 
+    // run: stack_empty
+    task automatic run_stack_empty();
+      localparam int LANES [4] = '{1, 0, 2, 3};
+
+      watchdog_edges = 30000;
+      plan_memory();
+      list_size[2] = 1;
+      setup(4);
+      cycles(200);
+
+      // the last class 2 address goes with nothing waiting, then an allocation waits on the empty class
+      for (int round = 0; round < 4; round++) begin
+        int first;
+        int second;
+        logic [23:0] taker;
+        logic [23:0] waiter;
+        first = LANES[round];
+        second = LANES[(round + 1) % 4];
+        taker = new_qp(first);
+        waiter = new_qp(second);
+        spill(first, taker, 4'(round), 2);
+        wait_quiet("spill that takes the last class 2 address");
+        cycles(20);
+        expect_irq(4'b0000, $sformatf("round %0d, the last class 2 address granted to lane %0d with nothing waiting", round,
+                                      first));
+        reg_write(REG_IRQ_STATUS, 32'hF);
+        expect_irq(4'b0000, "IRQ_STATUS cleared");
+
+        spill(second, waiter, 4'(round), 2);
+        cycles(300);
+        if (unwritten[second].size() != 1) fail($sformatf("round %0d: a class 2 image was written with the stack empty", round));
+        expect_irq(4'b1000, $sformatf("round %0d, lane %0d waiting on the empty class 2", round, second));
+        reg_write(REG_IRQ_STATUS, 32'hF);
+
+        // frees of both class 2 addresses, the first of which ends the wait
+        spill(first, taker, 4'(round), 1);
+        wait_quiet("class 2 after a free");
+        spill(second, waiter, 4'(round), 1);
+        wait_quiet("second free of class 2");
+        cycles(100);
+        reg_write(REG_IRQ_STATUS, 32'hF);
+      end
+
+      wait_idle("stack_empty");
+      check_counters(0);
+      check_stacks("stack_empty");
+      drain_and_check("stack_empty");
+    endtask
+
   endclass
 
   initial begin
@@ -2620,6 +2669,7 @@ module ccc_tb;
       "workload": steps.run_workload();
       "stacks": steps.run_stacks();
       "table_error": steps.run_table_error();
+      "stack_empty": steps.run_stack_empty();
       default: fail($sformatf("no run named %s", test_name));
     endcase
 
