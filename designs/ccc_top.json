@@ -103,7 +103,8 @@
    "+test=workload",
    "+test=stacks",
    "+test=table_error",
-   "+test=stack_empty"
+   "+test=stack_empty",
+   "+test=drain_traffic +seed=3"
   ]
  },
  "spec": "doc/specification.rst",

@@ -23,6 +23,7 @@ RUNS = [
     "+test=stacks",
     "+test=table_error",
     "+test=stack_empty",
+    "+test=drain_traffic +seed=3",
 ]
 
 LEVELS = {

@@ -2637,6 +2637,80 @@ module ccc_tb;
       drain_and_check("stack_empty");
     endtask
 
+    // run: drain_traffic
+    // every drain of this traffic that finished took 2,160 to 2,240 cycles, most of it the walk of the pointer
+    // cache, so DRAINED is given over twice that
+    localparam int DRAIN_BOUND = 5000;
+    localparam int DRAIN_ROUNDS = 10;
+
+    task automatic run_drain_traffic();
+      logic [31:0] status;
+      longint unsigned started;
+      int unsigned starts [4];
+      int unsigned requests [4];
+      int longest;
+      bit stuck;
+
+      watchdog_edges = 40000;
+      plan_memory();
+      for (int c = 1; c <= 8; c++) list_size[c] = 600 + random_below(100);
+      for (int p = 0; p < 2; p++) begin
+        read_latency[p] = 4;
+        write_latency[p] = 4;
+      end
+      setup(4);
+
+      // spills and fills without gaps, most spills of queue pairs with a stored image
+      traffic_stop = 0;
+      fork
+        random_traffic(4'hF, 20, 100, 100, 0);
+      join_none
+
+      longest = 0;
+      stuck = 0;
+      for (int round = 0; round < DRAIN_ROUNDS && !stuck; round++) begin
+        cycles(200 + random_below(400));
+        reg_write(REG_CONTROL, 1);
+        started = edge_count;
+        for (int n = 0; n < 4; n++) begin
+          starts[n] = spill_starts[n];
+          requests[n] = fill_requests[n];
+        end
+        do begin
+          cycles(10);
+          reg_read(REG_STATUS, status);
+        end while (status[1] !== 1 && edge_count < started + DRAIN_BOUND);
+        if (int'(edge_count - started) > longest) longest = int'(edge_count - started);
+
+        if (status !== 3) begin
+          fail($sformatf("round %0d: STATUS is %h %0d cycles after DRAIN was written under traffic, expected IDLE and DRAINED",
+                         round, status, edge_count - started));
+          stuck = 1;
+        end else if (writes_open[0] + writes_open[1] + reads_open[0] + reads_open[1] != 0 || spills_open() != 0 ||
+                     fills_open() != 0) begin
+          fail($sformatf("round %0d: DRAINED with work open: %s", round, activity()));
+        end
+        for (int n = 0; n < 4; n++) begin
+          if (spill_starts[n] != starts[n] || fill_requests[n] != requests[n])
+            fail($sformatf("round %0d: lane %0d took %0d spills and %0d fill requests with DRAIN set", round, n,
+                           spill_starts[n] - starts[n], fill_requests[n] - requests[n]));
+        end
+        reg_write(REG_CONTROL, 0);
+      end
+      note($sformatf("DRAINED came at most %0d cycles after DRAIN", longest));
+
+      // normal operation once DRAIN is cleared
+      cycles(400);
+      traffic_stop = 1;
+      cycles(2);
+      wait_quiet("spills and fills after DRAIN is cleared", 6000);
+      fill_everything("fills after drains under traffic");
+      wait_idle("drain_traffic");
+      check_counters(0);
+      check_stacks("drain_traffic");
+      drain_and_check("drain_traffic");
+    endtask
+
   endclass
 
   initial begin
@@ -2670,6 +2744,7 @@ module ccc_tb;
       "stacks": steps.run_stacks();
       "table_error": steps.run_table_error();
       "stack_empty": steps.run_stack_empty();
+      "drain_traffic": steps.run_drain_traffic();
       default: fail($sformatf("no run named %s", test_name));
     endcase
 
