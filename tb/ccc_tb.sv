@@ -2680,7 +2680,7 @@ module ccc_tb;
           cycles(10);
           reg_read(REG_STATUS, status);
         end while (status[1] !== 1 && edge_count < started + DRAIN_BOUND);
-        if (int'(edge_count - started) > longest) longest = int'(edge_count - started);
+        if (status === 3 && int'(edge_count - started) > longest) longest = int'(edge_count - started);
 
         if (status !== 3) begin
           fail($sformatf("round %0d: STATUS is %h %0d cycles after DRAIN was written under traffic, expected IDLE and DRAINED",
@@ -2697,7 +2697,7 @@ module ccc_tb;
         end
         reg_write(REG_CONTROL, 0);
       end
-      note($sformatf("DRAINED came at most %0d cycles after DRAIN", longest));
+      note($sformatf("the drains that finished took at most %0d cycles", longest));
 
       // normal operation once DRAIN is cleared
       cycles(400);
