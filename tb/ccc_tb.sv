@@ -533,6 +533,20 @@ module ccc_tb;
       end
     endtask
 
+    // a core reset with the block idle, after which software sets it up again
+    task automatic restart_core();
+      at_drive_time();
+      rst_n = 0;
+      forget_all();
+      clear_configuration();
+      staged_known = 0;
+      qp_type.delete();
+      quiet_models();
+      repeat (12) at_drive_time();
+      rst_n = 1;
+      cycles(10);
+    endtask
+
     // queue pairs, spills and fills
     int qp_lane [qp_t];
     logic [3:0] qp_type [qp_t];
@@ -1344,6 +1358,10 @@ module ccc_tb;
       wait_idle("errors");
       check_counters(0);
       check_stacks("errors");
+
+      // entries lost by table write-backs with errors, from a fresh setup
+      restart_core();
+      table_write_errors();
     endtask
 
     // run: order
@@ -2463,7 +2481,7 @@ module ccc_tb;
       drain_and_check("stacks", 2);
     endtask
 
-    // run: table_error
+    // table write-backs answered with an error
     function automatic int lost_count(logic [23:0] qps [$]);
       int count;
       count = 0;
@@ -2488,14 +2506,13 @@ module ccc_tb;
       cycles(FAILED_SETTLE + 8);
     endtask
 
-    task automatic run_table_error();
+    task automatic table_write_errors();
       logic [23:0] set_qps [$];
       logic [23:0] lost;
       logic [23:0] evicted;
       longint unsigned line;
       int waited;
 
-      watchdog_edges = 30000;
       plan_memory();
       setup(4);
       cycles(100);
@@ -2582,10 +2599,10 @@ module ccc_tb;
       fill_everything("fills after lost entries");
 
       // the lost images are of class 5, whose return to the stack the interface leaves open
-      wait_idle("table_error");
+      wait_idle("table write errors");
       check_counters(0);
-      check_stacks("table_error", 5);
-      drain_and_check("table_error", 5);
+      check_stacks("table write errors", 5);
+      drain_and_check("table write errors", 5);
     endtask
 
     // run: stack_empty
@@ -2742,7 +2759,6 @@ module ccc_tb;
       "fillhit": steps.run_fillhit();
       "workload": steps.run_workload();
       "stacks": steps.run_stacks();
-      "table_error": steps.run_table_error();
       "stack_empty": steps.run_stack_empty();
       "drain_traffic": steps.run_drain_traffic();
       default: fail($sformatf("no run named %s", test_name));
