@@ -102,7 +102,6 @@
    "+test=fillhit",
    "+test=workload",
    "+test=stacks",
-   "+test=stack_empty",
    "+test=drain_traffic +seed=3"
   ],
   "instance": "dut.u_alloc"

@@ -2344,6 +2344,46 @@ module ccc_tb;
       check_counters(0);
     endtask
 
+    // STACK_EMPTY on a class of one address: clear when the last address goes with nothing waiting, set while an
+    // allocation waits on the empty class after software has cleared it
+    task automatic stack_empty_rounds(int image_class);
+      localparam int LANES [4] = '{1, 0, 2, 3};
+
+      reg_write(REG_IRQ_STATUS, 32'hF);
+      for (int round = 0; round < 4; round++) begin
+        int first;
+        int second;
+        logic [23:0] taker;
+        logic [23:0] waiter;
+        first = LANES[round];
+        second = LANES[(round + 1) % 4];
+        taker = new_qp(first);
+        waiter = new_qp(second);
+        spill(first, taker, 4'(round), image_class);
+        wait_quiet($sformatf("spill that takes the last class %0d address", image_class));
+        cycles(20);
+        expect_irq(4'b0000, $sformatf("round %0d, the last class %0d address granted to lane %0d with nothing waiting", round,
+                                      image_class, first));
+        reg_write(REG_IRQ_STATUS, 32'hF);
+        expect_irq(4'b0000, "IRQ_STATUS cleared");
+
+        spill(second, waiter, 4'(round), image_class);
+        cycles(300);
+        if (unwritten[second].size() != 1)
+          fail($sformatf("round %0d: a class %0d image was written with the stack empty", round, image_class));
+        expect_irq(4'b1000, $sformatf("round %0d, lane %0d waiting on the empty class %0d", round, second, image_class));
+        reg_write(REG_IRQ_STATUS, 32'hF);
+
+        // frees of both addresses, the first of which ends the wait
+        spill(first, taker, 4'(round), 1);
+        wait_quiet($sformatf("class %0d after a free", image_class));
+        spill(second, waiter, 4'(round), 1);
+        wait_quiet($sformatf("second free of class %0d", image_class));
+        cycles(100);
+        reg_write(REG_IRQ_STATUS, 32'hF);
+      end
+    endtask
+
     // run: stacks
     task automatic run_stacks();
       logic [23:0] pool [4][$];
@@ -2363,6 +2403,7 @@ module ccc_tb;
       list_size[2] = 400;
       list_size[4] = 6;
       misaligned_at[4] = 2;
+      list_size[5] = 1;
       list_size[6] = 8;
       setup(4);
 
@@ -2467,6 +2508,10 @@ module ccc_tb;
       wait_idle("stacks");
       check_stacks("stacks");
       check_counters(0);
+
+      stack_empty_rounds(5);
+      wait_idle("stacks after class 5 ran empty");
+      check_stacks("stacks after class 5 ran empty");
 
       // a stack spill with an error sets the class's STACK_ERROR bit
       add_error(-1, KIND_STACK, 1, 0, '1, 0, RESP_SLVERR, 1);
@@ -2605,55 +2650,6 @@ module ccc_tb;
       drain_and_check("table write errors", 5);
     endtask
 
-    // run: stack_empty
-    task automatic run_stack_empty();
-      localparam int LANES [4] = '{1, 0, 2, 3};
-
-      watchdog_edges = 30000;
-      plan_memory();
-      list_size[2] = 1;
-      setup(4);
-      cycles(200);
-
-      // the last class 2 address goes with nothing waiting, then an allocation waits on the empty class
-      for (int round = 0; round < 4; round++) begin
-        int first;
-        int second;
-        logic [23:0] taker;
-        logic [23:0] waiter;
-        first = LANES[round];
-        second = LANES[(round + 1) % 4];
-        taker = new_qp(first);
-        waiter = new_qp(second);
-        spill(first, taker, 4'(round), 2);
-        wait_quiet("spill that takes the last class 2 address");
-        cycles(20);
-        expect_irq(4'b0000, $sformatf("round %0d, the last class 2 address granted to lane %0d with nothing waiting", round,
-                                      first));
-        reg_write(REG_IRQ_STATUS, 32'hF);
-        expect_irq(4'b0000, "IRQ_STATUS cleared");
-
-        spill(second, waiter, 4'(round), 2);
-        cycles(300);
-        if (unwritten[second].size() != 1) fail($sformatf("round %0d: a class 2 image was written with the stack empty", round));
-        expect_irq(4'b1000, $sformatf("round %0d, lane %0d waiting on the empty class 2", round, second));
-        reg_write(REG_IRQ_STATUS, 32'hF);
-
-        // frees of both class 2 addresses, the first of which ends the wait
-        spill(first, taker, 4'(round), 1);
-        wait_quiet("class 2 after a free");
-        spill(second, waiter, 4'(round), 1);
-        wait_quiet("second free of class 2");
-        cycles(100);
-        reg_write(REG_IRQ_STATUS, 32'hF);
-      end
-
-      wait_idle("stack_empty");
-      check_counters(0);
-      check_stacks("stack_empty");
-      drain_and_check("stack_empty");
-    endtask
-
     // run: drain_traffic
     // every drain of this traffic that finished took 2,160 to 2,240 cycles, most of it the walk of the pointer
     // cache, so DRAINED is given over twice that
@@ -2759,7 +2755,6 @@ module ccc_tb;
       "fillhit": steps.run_fillhit();
       "workload": steps.run_workload();
       "stacks": steps.run_stacks();
-      "stack_empty": steps.run_stack_empty();
       "drain_traffic": steps.run_drain_traffic();
       default: fail($sformatf("no run named %s", test_name));
     endcase
