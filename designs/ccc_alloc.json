@@ -101,8 +101,7 @@
    "+test=drain",
    "+test=fillhit",
    "+test=workload",
-   "+test=stacks",
-   "+test=drain_traffic +seed=3"
+   "+test=stacks"
   ],
   "instance": "dut.u_alloc"
  },

@@ -21,7 +21,6 @@ RUNS = [
     "+test=fillhit",
     "+test=workload",
     "+test=stacks",
-    "+test=drain_traffic +seed=3",
 ]
 
 LEVELS = {

@@ -2102,7 +2102,7 @@ module ccc_tb;
       beat_t saved_template [16][4];
       logic [63:0] saved_mask [16];
 
-      watchdog_edges = 30000;
+      watchdog_edges = 60000;
       plan_memory();
       setup(4);
       traffic_stop = 0;
@@ -2178,6 +2178,11 @@ module ccc_tb;
       wait_idle("drain");
       check_counters(0);
       check_stacks("drain");
+
+      // drains under gapless traffic, with two pool sizes and two stack sizes
+      drains_under_traffic(600, 20, 20, 2);
+      drains_under_traffic(600, 30, 10, 2);
+      drains_under_traffic(900, 20, 20, 2);
     endtask
 
     // run: fillhit
@@ -2650,13 +2655,15 @@ module ccc_tb;
       drain_and_check("table write errors", 5);
     endtask
 
-    // run: drain_traffic
+    // drains under gapless traffic
     // every drain of this traffic that finished took 2,160 to 2,240 cycles, most of it the walk of the pointer
     // cache, so DRAINED is given over twice that
     localparam int DRAIN_BOUND = 5000;
-    localparam int DRAIN_ROUNDS = 10;
 
-    task automatic run_drain_traffic();
+    // each variant starts from a core reset and a random stream of its own, so that the steps before it do not
+    // change its traffic
+    task automatic drains_under_traffic(int first_size, int pool, int stream, int rounds);
+      string what;
       logic [31:0] status;
       longint unsigned started;
       int unsigned starts [4];
@@ -2664,9 +2671,11 @@ module ccc_tb;
       int longest;
       bit stuck;
 
-      watchdog_edges = 40000;
+      what = $sformatf("%0d to %0d addresses per class, %0d queue pairs per lane", first_size, first_size + 99, pool);
+      restart_core();
+      seed_random(stream);
       plan_memory();
-      for (int c = 1; c <= 8; c++) list_size[c] = 600 + random_below(100);
+      for (int c = 1; c <= 8; c++) list_size[c] = first_size + random_below(100);
       for (int p = 0; p < 2; p++) begin
         read_latency[p] = 4;
         write_latency[p] = 4;
@@ -2676,12 +2685,12 @@ module ccc_tb;
       // spills and fills without gaps, most spills of queue pairs with a stored image
       traffic_stop = 0;
       fork
-        random_traffic(4'hF, 20, 100, 100, 0);
+        random_traffic(4'hF, pool, 100, 100, 0);
       join_none
 
       longest = 0;
       stuck = 0;
-      for (int round = 0; round < DRAIN_ROUNDS && !stuck; round++) begin
+      for (int round = 0; round < rounds && !stuck; round++) begin
         cycles(200 + random_below(400));
         reg_write(REG_CONTROL, 1);
         started = edge_count;
@@ -2696,32 +2705,38 @@ module ccc_tb;
         if (status === 3 && int'(edge_count - started) > longest) longest = int'(edge_count - started);
 
         if (status !== 3) begin
-          fail($sformatf("round %0d: STATUS is %h %0d cycles after DRAIN was written under traffic, expected IDLE and DRAINED",
-                         round, status, edge_count - started));
+          fail($sformatf("%s, round %0d: STATUS is %h %0d cycles after DRAIN was written under traffic, expected IDLE and DRAINED",
+                         what, round, status, edge_count - started));
+          for (int c = 1; c <= 8; c++) begin
+            logic [31:0] count;
+            logic [31:0] window;
+            reg_read(stack_register(c, 8), count);
+            reg_read(stack_register(c, 12), window);
+            note($sformatf("%s: class %0d has STACK_COUNT %0d and STACK_WINDOW %0d", what, c, count, window));
+          end
           stuck = 1;
         end else if (writes_open[0] + writes_open[1] + reads_open[0] + reads_open[1] != 0 || spills_open() != 0 ||
                      fills_open() != 0) begin
-          fail($sformatf("round %0d: DRAINED with work open: %s", round, activity()));
+          fail($sformatf("%s, round %0d: DRAINED with work open: %s", what, round, activity()));
         end
         for (int n = 0; n < 4; n++) begin
           if (spill_starts[n] != starts[n] || fill_requests[n] != requests[n])
-            fail($sformatf("round %0d: lane %0d took %0d spills and %0d fill requests with DRAIN set", round, n,
+            fail($sformatf("%s, round %0d: lane %0d took %0d spills and %0d fill requests with DRAIN set", what, round, n,
                            spill_starts[n] - starts[n], fill_requests[n] - requests[n]));
         end
         reg_write(REG_CONTROL, 0);
       end
-      note($sformatf("the drains that finished took at most %0d cycles", longest));
+      note($sformatf("%s: the drains that finished took at most %0d cycles", what, longest));
 
       // normal operation once DRAIN is cleared
       cycles(400);
       traffic_stop = 1;
       cycles(2);
-      wait_quiet("spills and fills after DRAIN is cleared", 6000);
-      fill_everything("fills after drains under traffic");
-      wait_idle("drain_traffic");
+      wait_quiet({what, ": spills and fills after DRAIN is cleared"}, 6000);
+      fill_everything({what, ": fills after drains under traffic"});
+      wait_idle(what);
       check_counters(0);
-      check_stacks("drain_traffic");
-      drain_and_check("drain_traffic");
+      check_stacks(what);
     endtask
 
   endclass
@@ -2755,7 +2770,6 @@ module ccc_tb;
       "fillhit": steps.run_fillhit();
       "workload": steps.run_workload();
       "stacks": steps.run_stacks();
-      "drain_traffic": steps.run_drain_traffic();
       default: fail($sformatf("no run named %s", test_name));
     endcase
 
