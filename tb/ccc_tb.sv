@@ -533,6 +533,20 @@ module ccc_tb;
       end
     endtask
 
+    // a core reset with the block idle, after which software sets it up again
+    task automatic restart_core();
+      at_drive_time();
+      rst_n = 0;
+      forget_all();
+      clear_configuration();
+      staged_known = 0;
+      qp_type.delete();
+      quiet_models();
+      repeat (12) at_drive_time();
+      rst_n = 1;
+      cycles(10);
+    endtask
+
     // queue pairs, spills and fills
     int qp_lane [qp_t];
     logic [3:0] qp_type [qp_t];
@@ -1344,6 +1358,10 @@ module ccc_tb;
       wait_idle("errors");
       check_counters(0);
       check_stacks("errors");
+
+      // entries lost by table write-backs with errors, from a fresh setup
+      restart_core();
+      table_write_errors();
     endtask
 
     // run: order
@@ -2084,7 +2102,7 @@ module ccc_tb;
       beat_t saved_template [16][4];
       logic [63:0] saved_mask [16];
 
-      watchdog_edges = 30000;
+      watchdog_edges = 60000;
       plan_memory();
       setup(4);
       traffic_stop = 0;
@@ -2160,6 +2178,11 @@ module ccc_tb;
       wait_idle("drain");
       check_counters(0);
       check_stacks("drain");
+
+      // drains under gapless traffic, with two pool sizes and two stack sizes
+      drains_under_traffic(600, 20, 20, 2);
+      drains_under_traffic(600, 30, 10, 2);
+      drains_under_traffic(900, 20, 20, 2);
     endtask
 
     // run: fillhit
@@ -2326,6 +2349,46 @@ module ccc_tb;
       check_counters(0);
     endtask
 
+    // STACK_EMPTY on a class of one address: clear when the last address goes with nothing waiting, set while an
+    // allocation waits on the empty class after software has cleared it
+    task automatic stack_empty_rounds(int image_class);
+      localparam int LANES [4] = '{1, 0, 2, 3};
+
+      reg_write(REG_IRQ_STATUS, 32'hF);
+      for (int round = 0; round < 4; round++) begin
+        int first;
+        int second;
+        logic [23:0] taker;
+        logic [23:0] waiter;
+        first = LANES[round];
+        second = LANES[(round + 1) % 4];
+        taker = new_qp(first);
+        waiter = new_qp(second);
+        spill(first, taker, 4'(round), image_class);
+        wait_quiet($sformatf("spill that takes the last class %0d address", image_class));
+        cycles(20);
+        expect_irq(4'b0000, $sformatf("round %0d, the last class %0d address granted to lane %0d with nothing waiting", round,
+                                      image_class, first));
+        reg_write(REG_IRQ_STATUS, 32'hF);
+        expect_irq(4'b0000, "IRQ_STATUS cleared");
+
+        spill(second, waiter, 4'(round), image_class);
+        cycles(300);
+        if (unwritten[second].size() != 1)
+          fail($sformatf("round %0d: a class %0d image was written with the stack empty", round, image_class));
+        expect_irq(4'b1000, $sformatf("round %0d, lane %0d waiting on the empty class %0d", round, second, image_class));
+        reg_write(REG_IRQ_STATUS, 32'hF);
+
+        // frees of both addresses, the first of which ends the wait
+        spill(first, taker, 4'(round), 1);
+        wait_quiet($sformatf("class %0d after a free", image_class));
+        spill(second, waiter, 4'(round), 1);
+        wait_quiet($sformatf("second free of class %0d", image_class));
+        cycles(100);
+        reg_write(REG_IRQ_STATUS, 32'hF);
+      end
+    endtask
+
     // run: stacks
     task automatic run_stacks();
       logic [23:0] pool [4][$];
@@ -2345,6 +2408,7 @@ module ccc_tb;
       list_size[2] = 400;
       list_size[4] = 6;
       misaligned_at[4] = 2;
+      list_size[5] = 1;
       list_size[6] = 8;
       setup(4);
 
@@ -2450,6 +2514,10 @@ module ccc_tb;
       check_stacks("stacks");
       check_counters(0);
 
+      stack_empty_rounds(5);
+      wait_idle("stacks after class 5 ran empty");
+      check_stacks("stacks after class 5 ran empty");
+
       // a stack spill with an error sets the class's STACK_ERROR bit
       add_error(-1, KIND_STACK, 1, 0, '1, 0, RESP_SLVERR, 1);
       foreach (class2_qps[i]) spill(qp_lane[class2_qps[i]], class2_qps[i], qp_type[class2_qps[i]], 3);
@@ -2461,6 +2529,214 @@ module ccc_tb;
       wait_idle("stacks after a stack spill error");
       check_stacks("stacks after a stack spill error", 2);
       drain_and_check("stacks", 2);
+    endtask
+
+    // table write-backs answered with an error
+    function automatic int lost_count(logic [23:0] qps [$]);
+      int count;
+      count = 0;
+      foreach (qps[i]) count += lost_spill.exists(qps[i]);
+      return count;
+    endfunction
+
+    task automatic fill_lost(int lane, logic [23:0] qp, string what);
+      int errors_before;
+      errors_before = status_count[lane][STATUS_ERROR];
+      fill(lane, qp, qp_type[qp]);
+      wait_quiet(what);
+      if (status_count[lane][STATUS_ERROR] != errors_before + 1)
+        fail($sformatf("%s: the fill of %06h, whose table write-back had an error, did not return ERROR", what, qp));
+    endtask
+
+    task automatic wait_table_error(string what);
+      for (int waited = 0; errors_armed() != 0; waited++) begin
+        if (waited > 3000) hang(what);
+        cycles(1);
+      end
+      cycles(FAILED_SETTLE + 8);
+    endtask
+
+    task automatic table_write_errors();
+      logic [23:0] set_qps [$];
+      logic [23:0] lost;
+      logic [23:0] evicted;
+      longint unsigned line;
+      int waited;
+
+      plan_memory();
+      setup(4);
+      cycles(100);
+
+      // six spills of one set on lane 0, the first write-back answered SLVERR, so the newest entry is lost
+      add_error(-1, KIND_TABLE, 1, 0, '1, 0, RESP_SLVERR, 1);
+      for (int i = 0; i < 6; i++) begin
+        set_qps.push_back(new_qp_in_set(0, 9'h0B3));
+        spill(0, set_qps[i], 4'(i % 4), 5);
+      end
+      wait_quiet("evictions before a lost entry");
+      wait_table_error("write-back with an error");
+      if (lost_count(set_qps) != 1) fail($sformatf("bench: %0d entries lost by one table write error", lost_count(set_qps)));
+      lost = set_qps[0];
+      foreach (set_qps[i]) begin
+        if (lost_spill.exists(set_qps[i])) lost = set_qps[i];
+      end
+      expect_irq_bits(4'b0001, 4'b1111, "table write-back error");
+      reg_expect(REG_ERROR_ADDR, 32'(lost), "table write-back error: ERROR_ADDR");
+      fill_lost(0, lost, "fill of a lost entry");
+      foreach (set_qps[i]) begin
+        if (set_qps[i] != lost) fill(0, set_qps[i], qp_type[set_qps[i]]);
+      end
+      wait_quiet("fills of the set after a lost entry");
+      fill_lost(0, lost, "second fill of a lost entry");
+      reg_write(REG_IRQ_STATUS, 32'hF);
+
+      // a new spill of the queue pair is stored and filled as usual
+      spill(0, lost, 4'd1, 2);
+      wait_quiet("spill after a lost entry");
+      fill(0, lost, 4'd1);
+      wait_quiet("fill after a lost entry is spilled again");
+      set_qps.delete();
+
+      // a queue pair stored and written back, spilled again so that its update frees the first slot, then its
+      // second write-back answered SLVERR while the table still leads to the freed slot
+      evicted = new_qp_in_set(1, 9'h1C6);
+      set_qps.push_back(evicted);
+      spill(1, evicted, 4'd2, 3);
+      wait_quiet("first image of the evicted queue pair");
+      for (int i = 0; i < 5; i++) begin
+        set_qps.push_back(new_qp_in_set(i % 4, 9'h1C6));
+        spill(i % 4, set_qps[i + 1], 4'(i % 4), 1 + i % 2);
+      end
+      wait_quiet("first evictions");
+      line = (table_base + 8 * evicted) >> 6;
+      for (waited = 0; host_word(table_base + 8 * evicted) == 0; waited++) begin
+        if (waited > 2000) hang("first write-back");
+        cycles(1);
+      end
+      cycles(40);
+      add_error(-1, KIND_TABLE, 1, line, line, 0, RESP_SLVERR, 1);
+      spill(1, evicted, 4'd2, 5);
+      wait_quiet("second image of the evicted queue pair");
+
+      // class 3 allocations, which can take the freed slot
+      for (int i = 0; i < 16; i++) spill(i % 4, new_qp(i % 4), 4'(i % 4), 3);
+      wait_quiet("class 3 images after the free");
+      for (int i = 0; i < 6; i++) begin
+        set_qps.push_back(new_qp_in_set((i + 2) % 4, 9'h1C6));
+        spill((i + 2) % 4, set_qps[set_qps.size() - 1], 4'(i % 4), 1 + i % 2);
+      end
+      wait_quiet("second evictions");
+      wait_table_error("second write-back with an error");
+      if (!lost_spill.exists(evicted) || lost_count(set_qps) != 1)
+        fail("bench: the second write-back of the evicted queue pair was not the one answered SLVERR");
+      expect_irq_bits(4'b0001, 4'b1111, "second table write-back error");
+      fill_lost(1, evicted, "fill after the second write-back error");
+      for (int i = 0; i < 16; i++) spill(i % 4, new_qp(i % 4), 4'(i % 4), 3);
+      wait_quiet("class 3 images after the lost entry");
+      fill_lost(1, evicted, "fill after more class 3 allocations");
+      foreach (set_qps[i]) begin
+        if (set_qps[i] != evicted) fill(qp_lane[set_qps[i]], set_qps[i], qp_type[set_qps[i]]);
+      end
+      wait_quiet("fills of the second set");
+      reg_write(REG_IRQ_STATUS, 32'hF);
+
+      // a new spill of the queue pair returns the new context, and class 3 keeps every address once
+      spill(1, evicted, 4'd2, 2);
+      wait_quiet("spill after the second lost entry");
+      fill(1, evicted, 4'd2);
+      for (int i = 0; i < 8; i++) spill(i % 4, new_qp(i % 4), 4'(i % 4), 3);
+      wait_quiet("fill after the second lost entry is spilled again");
+      fill_everything("fills after lost entries");
+
+      // the lost images are of class 5, whose return to the stack the interface leaves open
+      wait_idle("table write errors");
+      check_counters(0);
+      check_stacks("table write errors", 5);
+      drain_and_check("table write errors", 5);
+    endtask
+
+    // drains under gapless traffic
+    // every drain of this traffic that finished took 2,160 to 2,240 cycles, most of it the walk of the pointer
+    // cache, so DRAINED is given over twice that
+    localparam int DRAIN_BOUND = 5000;
+
+    // each variant starts from a core reset and a random stream of its own, so that the steps before it do not
+    // change its traffic
+    task automatic drains_under_traffic(int first_size, int pool, int stream, int rounds);
+      string what;
+      logic [31:0] status;
+      longint unsigned started;
+      int unsigned starts [4];
+      int unsigned requests [4];
+      int longest;
+      bit stuck;
+
+      what = $sformatf("%0d to %0d addresses per class, %0d queue pairs per lane", first_size, first_size + 99, pool);
+      restart_core();
+      seed_random(stream);
+      plan_memory();
+      for (int c = 1; c <= 8; c++) list_size[c] = first_size + random_below(100);
+      for (int p = 0; p < 2; p++) begin
+        read_latency[p] = 4;
+        write_latency[p] = 4;
+      end
+      setup(4);
+
+      // spills and fills without gaps, most spills of queue pairs with a stored image
+      traffic_stop = 0;
+      fork
+        random_traffic(4'hF, pool, 100, 100, 0);
+      join_none
+
+      longest = 0;
+      stuck = 0;
+      for (int round = 0; round < rounds && !stuck; round++) begin
+        cycles(200 + random_below(400));
+        reg_write(REG_CONTROL, 1);
+        started = edge_count;
+        for (int n = 0; n < 4; n++) begin
+          starts[n] = spill_starts[n];
+          requests[n] = fill_requests[n];
+        end
+        do begin
+          cycles(10);
+          reg_read(REG_STATUS, status);
+        end while (status[1] !== 1 && edge_count < started + DRAIN_BOUND);
+        if (status === 3 && int'(edge_count - started) > longest) longest = int'(edge_count - started);
+
+        if (status !== 3) begin
+          fail($sformatf("%s, round %0d: STATUS is %h %0d cycles after DRAIN was written under traffic, expected IDLE and DRAINED",
+                         what, round, status, edge_count - started));
+          for (int c = 1; c <= 8; c++) begin
+            logic [31:0] count;
+            logic [31:0] window;
+            reg_read(stack_register(c, 8), count);
+            reg_read(stack_register(c, 12), window);
+            note($sformatf("%s: class %0d has STACK_COUNT %0d and STACK_WINDOW %0d", what, c, count, window));
+          end
+          stuck = 1;
+        end else if (writes_open[0] + writes_open[1] + reads_open[0] + reads_open[1] != 0 || spills_open() != 0 ||
+                     fills_open() != 0) begin
+          fail($sformatf("%s, round %0d: DRAINED with work open: %s", what, round, activity()));
+        end
+        for (int n = 0; n < 4; n++) begin
+          if (spill_starts[n] != starts[n] || fill_requests[n] != requests[n])
+            fail($sformatf("%s, round %0d: lane %0d took %0d spills and %0d fill requests with DRAIN set", what, round, n,
+                           spill_starts[n] - starts[n], fill_requests[n] - requests[n]));
+        end
+        reg_write(REG_CONTROL, 0);
+      end
+      note($sformatf("%s: the drains that finished took at most %0d cycles", what, longest));
+
+      // normal operation once DRAIN is cleared
+      cycles(400);
+      traffic_stop = 1;
+      cycles(2);
+      wait_quiet({what, ": spills and fills after DRAIN is cleared"}, 6000);
+      fill_everything({what, ": fills after drains under traffic"});
+      wait_idle(what);
+      check_counters(0);
+      check_stacks(what);
     endtask
 
   endclass
