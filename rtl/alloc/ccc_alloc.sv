@@ -292,6 +292,7 @@ module ccc_alloc
   logic [1:0][23:0] table_write_failed_qp;
   logic [1:0]       response_valid;
   logic [1:0]       response_error;
+  logic [1:0]       response_lost;
   logic [1:0][1:0]  response_lane;
   logic [1:0][23:0] response_qp;
 
@@ -447,7 +448,7 @@ module ccc_alloc
     .response_valid      (response_valid),
     .response_index      (response_index),
     .response_data       (response_data),
-    .response_error      (response_error),
+    .response_error      (response_error | response_lost),
     .walked              (walked),
     .busy                (ptrcache_busy)
   );
@@ -502,6 +503,7 @@ module ccc_alloc
     .response_index      (response_index),
     .response_data       (response_data),
     .response_error      (response_error),
+    .response_lost       (response_lost),
     .response_lane       (response_lane),
     .response_qp         (response_qp),
     .victim_insert       (victim_insert),

@@ -8,6 +8,7 @@ package ccc_alloc_pkg;
   // per-bank miss entries, victim buffer, free path
   localparam int MISS_ENTRIES = 4;
   localparam int VICTIMS = 4;
+  localparam int LOST_ENTRIES = 4;
   localparam int FREE_QUEUE = 4;
   localparam int FREE_HOLDS = 4;
   localparam int MATCH_BITS = 12;

@@ -27,6 +27,7 @@ module ccc_alloc_table
   output logic [1:0][3:0]   response_index,
   output entry_t [1:0]      response_data,
   output logic [1:0]        response_error,
+  output logic [1:0]        response_lost,
   output logic [1:0][1:0]   response_lane,
   output logic [1:0][23:0]  response_qp,
 
@@ -58,6 +59,17 @@ module ccc_alloc_table
 
   import ccc_pkg::*;
 
+  // queue pairs whose table entry is older than their lost victim
+  logic [LOST_ENTRIES-1:0]       lost_valid;
+  logic [LOST_ENTRIES-1:0][23:0] lost_qp;
+  logic                          lost_overflow;
+
+  // reads of a listed queue pair, marked as their address is registered
+  logic [15:0]      read_lost;
+  logic [1:0]       read_moved;
+  logic [1:0][3:0]  read_moved_index;
+  logic [1:0]       read_moved_lost;
+
   // table reads, two request registers a port
   // the pick among sixteen entries and the address sum get a cycle each
   for (genvar p = 0; p < 2; p++) begin : g_read
@@ -66,9 +78,10 @@ module ccc_alloc_table
     logic [3:0]  pick_index;
     logic        picked;
     logic [3:0]  picked_index;
-    logic [23:3] picked_qp;
+    logic [23:0] picked_qp;
     logic        move;
     logic        load;
+    logic        lost;
 
     always_comb begin
       pick_index = 4'd0;
@@ -112,7 +125,7 @@ module ccc_alloc_table
     always_ff @(posedge clk) begin
       if (load) begin
         picked_index <= pick_index;
-        picked_qp <= entry_qp[pick_index][23:3];
+        picked_qp <= entry_qp[pick_index];
       end
       if (move) begin
         read_tag[p] <= {2'b00, picked_index};
@@ -120,8 +133,20 @@ module ccc_alloc_table
       end
     end
 
+    always_comb begin
+      lost = lost_overflow;
+      for (int i = 0; i < LOST_ENTRIES; i++) begin
+        if (lost_valid[i] && lost_qp[i] == picked_qp) begin
+          lost = 1'b1;
+        end
+      end
+    end
+
     assign read_taken[p] = load;
     assign read_taken_index[p] = pick_index;
+    assign read_moved[p] = move;
+    assign read_moved_index[p] = picked_index;
+    assign read_moved_lost[p] = lost;
 
     // table read data, the entry picked from its line
     logic [3:0]  index;
@@ -133,8 +158,17 @@ module ccc_alloc_table
     assign response_index[p] = index;
     assign response_data[p] = r_data[p][64*qp[2:0] +: 64];
     assign response_error[p] = r_resp[p] != RESP_OKAY;
+    assign response_lost[p] = read_lost[index];
     assign response_lane[p] = entry_lane[index];
     assign response_qp[p] = qp;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 2; p++) begin
+      if (read_moved[p]) begin
+        read_lost[read_moved_index[p]] <= read_moved_lost[p];
+      end
+    end
   end
 
   // victims enter through a staging register, which keeps the late end of
@@ -238,6 +272,82 @@ module ccc_alloc_table
   end
 
   assign write_failed = failed;
+
+  // lost entries
+  // a failed write leaves the table with an entry older than the victim,
+  // whose slot may already be freed, so the queue pair is listed and its
+  // table reads answer as failed until a write of it lands. with the list
+  // full, every table read answers so until reset, which wastes freed slots
+  // but never hands one out twice.
+  logic [1:0]       written;
+  logic [1:0]       written_failed;
+  logic [1:0][23:0] written_qp;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      written <= 2'b00;
+    end else begin
+      written <= b_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    written_failed <= failed;
+    written_qp <= write_failed_qp;
+  end
+
+  logic [1:0][LOST_ENTRIES-1:0] listed;
+  logic [LOST_ENTRIES-1:0]      lost_kept;
+  logic [LOST_ENTRIES-1:0]      lost_open;
+  logic [1:0][LOST_ENTRIES-1:0] lost_take;
+  logic                         lost_full;
+
+  always_comb begin
+    lost_kept = lost_valid;
+    for (int p = 0; p < 2; p++) begin
+      for (int i = 0; i < LOST_ENTRIES; i++) begin
+        listed[p][i] = lost_valid[i] && lost_qp[i] == written_qp[p];
+      end
+      if (written[p] && !written_failed[p]) begin
+        lost_kept = lost_kept & ~listed[p];
+      end
+    end
+  end
+
+  always_comb begin
+    lost_open = ~lost_kept;
+    lost_full = 1'b0;
+    for (int p = 0; p < 2; p++) begin
+      lost_take[p] = '0;
+      if (written[p] && written_failed[p] && listed[p] == '0) begin
+        lost_take[p] = lost_open & (~lost_open + 1'b1);
+        lost_full = lost_full || lost_open == '0;
+      end
+      lost_open = lost_open & ~lost_take[p];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lost_valid <= '0;
+      lost_overflow <= 1'b0;
+    end else begin
+      lost_valid <= lost_kept | lost_take[0] | lost_take[1];
+      if (lost_full) begin
+        lost_overflow <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < LOST_ENTRIES; i++) begin
+      for (int p = 0; p < 2; p++) begin
+        if (lost_take[p][i]) begin
+          lost_qp[i] <= written_qp[p];
+        end
+      end
+    end
+  end
 
   // two write request registers a port, the port from queue-pair bit 3
   // as for reads, the pick and the address sum get a cycle each
