@@ -279,9 +279,10 @@ module ccc_alloc_table
   // table reads answer as failed until a write of it lands. with the list
   // full, every table read answers so until reset, which wastes freed slots
   // but never hands one out twice.
-  logic [1:0]       written;
-  logic [1:0]       written_failed;
-  logic [1:0][23:0] written_qp;
+  logic [1:0]                   written;
+  logic [1:0]                   written_failed;
+  logic [1:0][23:0]             written_qp;
+  logic [1:0][LOST_ENTRIES-1:0] written_listed;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -291,12 +292,19 @@ module ccc_alloc_table
     end
   end
 
+  // the list is compared in the response cycle and changed in the next.
+  // responses of one queue pair are a round trip apart, so the compare
+  // never misses the change made in between.
   always_ff @(posedge clk) begin
     written_failed <= failed;
     written_qp <= write_failed_qp;
+    for (int p = 0; p < 2; p++) begin
+      for (int i = 0; i < LOST_ENTRIES; i++) begin
+        written_listed[p][i] <= lost_valid[i] && lost_qp[i] == write_failed_qp[p];
+      end
+    end
   end
 
-  logic [1:0][LOST_ENTRIES-1:0] listed;
   logic [LOST_ENTRIES-1:0]      lost_kept;
   logic [LOST_ENTRIES-1:0]      lost_open;
   logic [1:0][LOST_ENTRIES-1:0] lost_take;
@@ -305,11 +313,8 @@ module ccc_alloc_table
   always_comb begin
     lost_kept = lost_valid;
     for (int p = 0; p < 2; p++) begin
-      for (int i = 0; i < LOST_ENTRIES; i++) begin
-        listed[p][i] = lost_valid[i] && lost_qp[i] == written_qp[p];
-      end
       if (written[p] && !written_failed[p]) begin
-        lost_kept = lost_kept & ~listed[p];
+        lost_kept = lost_kept & ~written_listed[p];
       end
     end
   end
@@ -319,7 +324,7 @@ module ccc_alloc_table
     lost_full = 1'b0;
     for (int p = 0; p < 2; p++) begin
       lost_take[p] = '0;
-      if (written[p] && written_failed[p] && listed[p] == '0) begin
+      if (written[p] && written_failed[p] && written_listed[p] == '0) begin
         lost_take[p] = lost_open & (~lost_open + 1'b1);
         lost_full = lost_full || lost_open == '0;
       end
