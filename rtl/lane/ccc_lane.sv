@@ -195,6 +195,8 @@ module ccc_lane
 
   // decompressor
   logic [1:0]   ibuf_free;
+  logic [1:0]   ibuf_open;
+  logic         ibuf_draining;
   logic         ibuf_claim_valid;
   logic         ibuf_claim_buf;
   logic         ibuf_wr_valid;
@@ -226,6 +228,8 @@ module ccc_lane
     .tmpl_wr_data     (tmpl_data),
     .tmpl_wr_done     (tmpl_fill_done),
     .ibuf_free        (ibuf_free),
+    .ibuf_open        (ibuf_open),
+    .ibuf_draining    (ibuf_draining),
     .ibuf_claim_valid (ibuf_claim_valid),
     .ibuf_claim_buf   (ibuf_claim_buf),
     .ibuf_wr_valid    (ibuf_wr_valid),
@@ -494,7 +498,8 @@ module ccc_lane
     .copy_hit           (copy_hit),
     .free_valid         (copy_free_valid),
     .free_line          (copy_free_line),
-    .ibuf_free          (ibuf_free),
+    .ibuf_open          (ibuf_open),
+    .ibuf_draining      (ibuf_draining),
     .ibuf_claim_valid   (ibuf_claim_valid),
     .ibuf_claim_buf     (ibuf_claim_buf),
     .ibuf_wr_valid      (ibuf_wr_valid),

@@ -49,7 +49,8 @@ module ccc_lane_copy
   output logic [3:0]              free_line,
 
   // image buffers of the decompressor
-  input  logic [1:0]              ibuf_free,
+  input  logic [1:0]              ibuf_open,
+  input  logic                    ibuf_draining,
   output logic                    ibuf_claim_valid,
   output logic                    ibuf_claim_buf,
   output logic                    ibuf_wr_valid,
@@ -91,17 +92,16 @@ module ccc_lane_copy
   logic [1:0]  data_word;
 
   logic        go_valid;
-  logic        go_fresh;
   logic        go_buf;
   logic [23:0] go_qp;
   logic [3:0]  go_type;
   logic [2:0]  go_class;
   logic [1:0]  go_status;
 
-  // start a job, read-data images first, when a buffer is free. a cycle with a read beat is left
+  // start a job, read-data images first, when a buffer is open. a cycle with a read beat is left
   // to the read-data unit, which may claim a buffer or write one
-  assign start_buf = !ibuf_free[0];
-  assign start = !issue_valid && (job_valid || hit_valid) && |ibuf_free && !beat_valid;
+  assign start_buf = !ibuf_open[0];
+  assign start = !issue_valid && (job_valid || hit_valid) && |ibuf_open && !beat_valid;
   assign job_take = start && job_valid;
   assign hit_accept = start && !job_valid;
 
@@ -136,13 +136,13 @@ module ccc_lane_copy
   end
 
   // one word a cycle. the buffer holds the read in a cycle with a read beat, so that its data
-  // never meets a streamed beat on the image-buffer port. the last word waits for an empty go
-  // record, which keeps the go out of the read path
+  // never meets a streamed beat on the image-buffer port, and while the claimed buffer drains.
+  // the last word waits for an empty go record, which keeps the go out of the read path
   assign go_slot_free = !go_valid;
-  assign read_hold = beat_valid;
+  assign read_hold = beat_valid || ibuf_draining;
   assign read_valid = issue_valid && issue_copy && (issue_word != issue_last || go_slot_free);
   assign read_addr = {issue_line, issue_word};
-  assign finish = issue_valid && (issue_copy ? (read_grant && issue_word == issue_last) : go_slot_free);
+  assign finish = issue_valid && (issue_copy ? (read_grant && issue_word == issue_last) : go_slot_free && !ibuf_draining);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -170,16 +170,14 @@ module ccc_lane_copy
   assign copy_line = issue_line;
   assign copy_hit = issue_valid && issue_hit && issue_copy;
 
-  // go at least one cycle after the last word, streamed images first
-  assign go_fire = go_valid && !go_fresh && !stream_go_valid;
+  // go with the last word's write, streamed images first
+  assign go_fire = go_valid && !stream_go_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       go_valid <= 1'b0;
-      go_fresh <= 1'b0;
     end else begin
       go_valid <= finish || (go_valid && !go_fire);
-      go_fresh <= finish && issue_copy;
     end
   end
 

@@ -16,6 +16,8 @@ module ccc_lane_fill #(
   input  logic [511:0] tmpl_wr_data,
   output logic         tmpl_wr_done,
   output logic [1:0]   ibuf_free,
+  output logic [1:0]   ibuf_open,
+  output logic         ibuf_draining,
   input  logic         ibuf_claim_valid,
   input  logic         ibuf_claim_buf,
   input  logic         ibuf_wr_valid,
@@ -45,6 +47,9 @@ module ccc_lane_fill #(
 
   // image buffers
   logic [1:0]             owned;
+  logic [1:0]             owned_next;
+  logic [1:0]             drained;
+  logic [1:0]             drained_next;
   logic [1:0]             sticky_error;
   logic [511:0]           image_word [2][4];
   logic [1:0][3:0][511:0] image;
@@ -137,6 +142,9 @@ module ccc_lane_fill #(
   logic                   pop;
   logic                   load_output;
   logic                   spare_valid;
+  logic                   spare_next;
+  logic                   push_next;
+  logic                   advance_next;
   logic                   load_spare;
   logic [511:0]           spare_data;
   logic [23:0]            spare_qp;
@@ -147,29 +155,66 @@ module ccc_lane_fill #(
   logic                   output_gated_clk;
   logic                   spare_gated_clk;
 
-  // buffer ownership and sticky errors
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      owned <= 2'b00;
-      sticky_error <= 2'b00;
-    end else begin
-      for (int b = 0; b < 2; b++) begin
-        if (ibuf_claim_valid && ibuf_claim_buf == 1'(b)) begin
-          owned[b] <= 1'b1;
-          sticky_error[b] <= 1'b0;
-        end else begin
-          if (release_buffer[b]) begin
-            owned[b] <= 1'b0;
-          end
-          if (ibuf_wr_valid && ibuf_wr_buf == 1'(b) && ibuf_wr_error) begin
-            sticky_error[b] <= 1'b1;
-          end
-        end
+  // an image gives up its buffer when its last chunk issues, though the count and place stages
+  // still read it. drained means that a write at the end of the next cycle is safe, and the
+  // copy engine, which may claim an open buffer, holds its reads until then
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      owned_next[b] = owned[b];
+      if (queue_pop && issue_buffer == 1'(b)) begin
+        owned_next[b] = 1'b0;
+      end
+      if (ibuf_claim_valid && ibuf_claim_buf == 1'(b)) begin
+        owned_next[b] = 1'b1;
       end
     end
   end
 
-  assign ibuf_free = ~owned;
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      drained_next[b] = 1'b1;
+      if (queue_pop && issue_buffer == 1'(b)) begin
+        drained_next[b] = 1'b0;
+      end
+      if (count_valid && count_last && count_buffer == 1'(b) && !(advance && advance_next)) begin
+        drained_next[b] = 1'b0;
+      end
+      if (place_valid && place_last && place_buffer == 1'(b) && !advance && !advance_next) begin
+        drained_next[b] = 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      owned <= 2'b00;
+      drained <= 2'b11;
+      ibuf_free <= 2'b11;
+      ibuf_draining <= 1'b0;
+    end else begin
+      owned <= owned_next;
+      drained <= drained_next;
+      ibuf_free <= ~owned_next & drained_next;
+      ibuf_draining <= |(owned_next & ~drained_next);
+    end
+  end
+
+  assign ibuf_open = ~owned;
+
+  // an error stays with the buffer until its image leaves the place stage
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sticky_error <= 2'b00;
+    end else begin
+      for (int b = 0; b < 2; b++) begin
+        if (ibuf_wr_valid && ibuf_wr_buf == 1'(b) && ibuf_wr_error) begin
+          sticky_error[b] <= 1'b1;
+        end else if (release_buffer[b]) begin
+          sticky_error[b] <= 1'b0;
+        end
+      end
+    end
+  end
 
   for (genvar b = 0; b < 2; b++) begin : g_buffer
     for (genvar w = 0; w < 4; w++) begin : g_word
@@ -485,6 +530,11 @@ module ccc_lane_fill #(
   assign pop = fill_valid && fill_ready;
   assign load_output = !fill_valid || pop;
   assign load_spare = !load_output || spare_valid;
+  assign spare_next = load_output ? spare_valid && advance && push : spare_valid || (advance && push);
+
+  // whether the pipeline moves in the next cycle
+  assign push_next = advance ? place_valid && place_beat_end : push;
+  assign advance_next = !(spare_next && push_next);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -494,10 +544,8 @@ module ccc_lane_fill #(
     end else begin
       if (load_output) begin
         fill_valid <= spare_valid || (advance && push);
-        spare_valid <= spare_valid && advance && push;
-      end else begin
-        spare_valid <= spare_valid || (advance && push);
       end
+      spare_valid <= spare_next;
       count_fill <= pop && output_last;
     end
   end

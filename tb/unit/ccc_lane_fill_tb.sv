@@ -21,6 +21,8 @@ module ccc_lane_fill_tb;
   logic [511:0] tmpl_wr_data;
   logic         tmpl_wr_done;
   logic [1:0]   ibuf_free;
+  logic [1:0]   ibuf_open;
+  logic         ibuf_draining;
   logic         ibuf_claim_valid;
   logic         ibuf_claim_buf;
   logic         ibuf_wr_valid;
