@@ -364,6 +364,7 @@ module ccc_lane
   logic             stream_claim_valid;
   logic             stream_claim_buf;
   logic             beat_valid;
+  logic             stream_open;
   logic             stream_valid;
   logic             stream_buf;
   logic [1:0]       stream_word;
@@ -400,6 +401,7 @@ module ccc_lane
     .claim_valid      (stream_claim_valid),
     .claim_buf        (stream_claim_buf),
     .beat_valid       (beat_valid),
+    .stream_open      (stream_open),
     .stream_valid     (stream_valid),
     .stream_buf       (stream_buf),
     .stream_word      (stream_word),
@@ -463,6 +465,7 @@ module ccc_lane
     .stream_claim_valid (stream_claim_valid),
     .stream_claim_buf   (stream_claim_buf),
     .beat_valid         (beat_valid),
+    .stream_open        (stream_open),
     .stream_valid       (stream_valid),
     .stream_buf         (stream_buf),
     .stream_word        (stream_word),
@@ -498,6 +501,7 @@ module ccc_lane
     .copy_hit           (copy_hit),
     .free_valid         (copy_free_valid),
     .free_line          (copy_free_line),
+    .ibuf_free          (ibuf_free),
     .ibuf_open          (ibuf_open),
     .ibuf_draining      (ibuf_draining),
     .ibuf_claim_valid   (ibuf_claim_valid),

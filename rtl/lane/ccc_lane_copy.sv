@@ -8,6 +8,7 @@ module ccc_lane_copy
   input  logic                    stream_claim_valid,
   input  logic                    stream_claim_buf,
   input  logic                    beat_valid,
+  input  logic                    stream_open,
   input  logic                    stream_valid,
   input  logic                    stream_buf,
   input  logic [1:0]              stream_word,
@@ -49,6 +50,7 @@ module ccc_lane_copy
   output logic [3:0]              free_line,
 
   // image buffers of the decompressor
+  input  logic [1:0]              ibuf_free,
   input  logic [1:0]              ibuf_open,
   input  logic                    ibuf_draining,
   output logic                    ibuf_claim_valid,
@@ -99,9 +101,9 @@ module ccc_lane_copy
   logic [1:0]  go_status;
 
   // start a job, read-data images first, when a buffer is open. a cycle with a read beat is left
-  // to the read-data unit, which may claim a buffer or write one
+  // to the read-data unit while it may claim a free buffer
   assign start_buf = !ibuf_open[0];
-  assign start = !issue_valid && (job_valid || hit_valid) && |ibuf_open && !beat_valid;
+  assign start = !issue_valid && (job_valid || hit_valid) && |ibuf_open && !(beat_valid && |ibuf_free);
   assign job_take = start && job_valid;
   assign hit_accept = start && !job_valid;
 
@@ -135,11 +137,12 @@ module ccc_lane_copy
     end
   end
 
-  // one word a cycle. the buffer holds the read in a cycle with a read beat, so that its data
-  // never meets a streamed beat on the image-buffer port, and while the claimed buffer drains.
-  // the last word waits for an empty go record, which keeps the go out of the read path
+  // one word a cycle. the buffer holds the read in a cycle with a read beat that may stream, so
+  // that its data never meets a streamed beat on the image-buffer port, and while the claimed
+  // buffer drains. the last word waits for an empty go record, which keeps the go out of the
+  // read path
   assign go_slot_free = !go_valid;
-  assign read_hold = beat_valid || ibuf_draining;
+  assign read_hold = (beat_valid && (stream_open || |ibuf_free)) || ibuf_draining;
   assign read_valid = issue_valid && issue_copy && (issue_word != issue_last || go_slot_free);
   assign read_addr = {issue_line, issue_word};
   assign finish = issue_valid && (issue_copy ? (read_grant && issue_word == issue_last) : go_slot_free && !ibuf_draining);

@@ -24,6 +24,7 @@ module ccc_lane_rdata
   output logic             claim_valid,
   output logic             claim_buf,
   output logic             beat_valid,
+  output logic             stream_open,
 
   output logic             stream_valid,
   output logic             stream_buf,
@@ -115,6 +116,23 @@ module ccc_lane_rdata
   assign free_buf = !ibuf_free[0];
   assign claim_valid = r_valid && beat_first && |ibuf_free;
   assign claim_buf = free_buf;
+
+  // an image streams from a claim to its last beat. while none does and no buffer is free, a
+  // beat only lands, and the copy engine need not leave it the cycle
+  logic [1:0] streams;
+  logic [1:0] streams_next;
+
+  assign streams_next = streams + 2'(claim_valid && !r_last) - 2'(r_valid && r_last && beat_owned);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      streams <= '0;
+      stream_open <= 1'b0;
+    end else begin
+      streams <= streams_next;
+      stream_open <= streams_next != '0;
+    end
+  end
 
   // the landing flag has a flop of its own, because it steers the whole write port
   always_ff @(posedge clk) begin
