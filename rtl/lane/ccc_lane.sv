@@ -195,6 +195,8 @@ module ccc_lane
 
   // decompressor
   logic [1:0]   ibuf_free;
+  logic [1:0]   ibuf_open;
+  logic         ibuf_draining;
   logic         ibuf_claim_valid;
   logic         ibuf_claim_buf;
   logic         ibuf_wr_valid;
@@ -226,6 +228,8 @@ module ccc_lane
     .tmpl_wr_data     (tmpl_data),
     .tmpl_wr_done     (tmpl_fill_done),
     .ibuf_free        (ibuf_free),
+    .ibuf_open        (ibuf_open),
+    .ibuf_draining    (ibuf_draining),
     .ibuf_claim_valid (ibuf_claim_valid),
     .ibuf_claim_buf   (ibuf_claim_buf),
     .ibuf_wr_valid    (ibuf_wr_valid),
@@ -360,6 +364,7 @@ module ccc_lane
   logic             stream_claim_valid;
   logic             stream_claim_buf;
   logic             beat_valid;
+  logic             stream_open;
   logic             stream_valid;
   logic             stream_buf;
   logic [1:0]       stream_word;
@@ -396,6 +401,7 @@ module ccc_lane
     .claim_valid      (stream_claim_valid),
     .claim_buf        (stream_claim_buf),
     .beat_valid       (beat_valid),
+    .stream_open      (stream_open),
     .stream_valid     (stream_valid),
     .stream_buf       (stream_buf),
     .stream_word      (stream_word),
@@ -459,6 +465,7 @@ module ccc_lane
     .stream_claim_valid (stream_claim_valid),
     .stream_claim_buf   (stream_claim_buf),
     .beat_valid         (beat_valid),
+    .stream_open        (stream_open),
     .stream_valid       (stream_valid),
     .stream_buf         (stream_buf),
     .stream_word        (stream_word),
@@ -495,6 +502,8 @@ module ccc_lane
     .free_valid         (copy_free_valid),
     .free_line          (copy_free_line),
     .ibuf_free          (ibuf_free),
+    .ibuf_open          (ibuf_open),
+    .ibuf_draining      (ibuf_draining),
     .ibuf_claim_valid   (ibuf_claim_valid),
     .ibuf_claim_buf     (ibuf_claim_buf),
     .ibuf_wr_valid      (ibuf_wr_valid),
