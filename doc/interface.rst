@@ -428,6 +428,14 @@ read error on a table read                           the fill returns ERROR, the
 read error on a stack refill                         the line is dropped and logged, ``STACK_ERROR`` and ``READ_ERROR``
                                                      are set, ``STACK_COUNT`` is left as it was, and the class reads
                                                      the line again once software clears its ``STACK_ERROR`` bit
+write error on a pointer-table write-back            the queue pair is logged and ``WRITE_ERROR`` is set. Until a
+                                                     later write-back of the queue pair lands, a fill of it that is
+                                                     not served from the pointer cache returns ERROR and an update of
+                                                     it frees nothing. The lost entry's slot is never reused, and the
+                                                     older table entry is neither installed nor freed. A fill served
+                                                     from the pointer cache returns the newest context. After four
+                                                     such queue pairs are listed, a further error makes every fill
+                                                     that reads the table return ERROR until ``rst_n``
 write error on a stack spill                         ``STACK_ERROR`` of the class is set. No interrupt or log entry
                                                      marks it. ``STACK_COUNT`` already counts the spilled entries,
                                                      and the class does not refill while the bit is set. Software

@@ -528,6 +528,9 @@ lookup, error response      ERROR, logged as a read error
 update, valid or invalid    previous slot freed when the table entry was valid
                             and not failed
 update, error response      nothing freed, logged as a read error
+lookup or update of a       as for an error response, and not logged as a read
+queue pair on the lost      error
+list
 ==========================  ====================================================
 
 An install takes the first invalid way of the set, or else the way named by
@@ -550,6 +553,15 @@ its queue pair staged or in the buffer takes that entry as its table data.
 A lookup installs it clean although the table write is still outstanding,
 and the way equals the table once that write lands. No table read is issued for an entry while it
 is in the buffer, because AXI4 orders no read after a write.
+
+A victim is released at its write response, whatever the response. When
+the response is an error, the entry exists nowhere else and the table still
+holds an older entry of the queue pair, whose slot may already be free. The
+queue pair then goes onto a lost list of four, and a table read of a listed
+queue pair is marked when its address is registered and answers as for an
+error response. A queue pair leaves the list when a later table write of it
+lands with OKAY. When the list is full, a further error makes every later
+table read answer as for an error response, until ``rst_n``.
 
 Quarantine
 ~~~~~~~~~~
