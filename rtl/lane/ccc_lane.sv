@@ -259,6 +259,11 @@ module ccc_lane
   logic                    ack_valid;
   logic [3:0]              ack_line;
   logic                    pin_valid;
+  logic                    request_pin;
+  logic [3:0]              request_line;
+  logic                    request_held;
+  logic [23:0]             hit_qp;
+  logic [3:0]              hit_type;
   logic                    copy_valid;
   logic [3:0]              copy_line;
   logic                    copy_hit;
@@ -309,10 +314,12 @@ module ccc_lane
     .ack_line        (ack_line),
     .pin_valid       (pin_valid),
     .pin_line        (hit_line),
+    .request_pin     (request_pin),
+    .request_line    (request_line),
     .copy_valid      (copy_valid),
     .copy_line       (copy_line),
     .copy_hit        (copy_hit),
-    .request_held    (fillreq_busy),
+    .request_held    (request_held),
     .free_a_valid    (copy_free_valid),
     .free_a_line     (copy_free_line),
     .free_b_valid    (stream_go_valid),
@@ -350,11 +357,16 @@ module ccc_lane
     .alc_lookup_credit (alc_lookup_credit),
     .hit_valid         (hit_valid),
     .hit_line          (hit_line),
+    .hit_qp            (hit_qp),
+    .hit_type          (hit_type),
     .hit_status        (hit_status),
     .hit_class         (hit_class),
     .hit_accept        (hit_accept),
     .pin_valid         (pin_valid),
+    .request_pin       (request_pin),
+    .request_line      (request_line),
     .request_open      (request_open),
+    .request_held      (request_held),
     .busy              (fillreq_busy)
   );
 
@@ -480,8 +492,8 @@ module ccc_lane
     .hit_line           (hit_line),
     .hit_status         (hit_status),
     .hit_class          (hit_class),
-    .hit_qp             (request_qp),
-    .hit_type           (request_type),
+    .hit_qp             (hit_qp),
+    .hit_type           (hit_type),
     .hit_accept         (hit_accept),
     .job_valid          (job_valid),
     .job_line           (job_line),

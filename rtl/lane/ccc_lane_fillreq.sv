@@ -34,12 +34,17 @@ module ccc_lane_fillreq
   // hit handed to the copy engine
   output logic                    hit_valid,
   output logic [3:0]              hit_line,
+  output logic [23:0]             hit_qp,
+  output logic [3:0]              hit_type,
   output logic [1:0]              hit_status,
   output logic [2:0]              hit_class,
   input  logic                    hit_accept,
 
   output logic                    pin_valid,
+  output logic                    request_pin,
+  output logic [3:0]              request_line,
   output logic                    request_open,
+  output logic                    request_held,
   output logic                    busy
 );
 
@@ -49,7 +54,7 @@ module ccc_lane_fillreq
   logic                request_valid;
   logic                request_searched;
   logic                request_hit;
-  logic [3:0]          request_line;
+  logic                hit_move;
   logic [GAP_BITS-1:0] gap;
   logic [GAP_BITS-1:0] gap_next;
   logic                accept;
@@ -84,7 +89,7 @@ module ccc_lane_fillreq
   // a miss leaves the register a cycle after its lookup, which keeps the search out of the
   // register's own path. the lookup register blocks a second lookup in that cycle
   assign reserve = request_valid && miss && fill_line_valid && lookup_available && !alc_lookup_valid;
-  assign request_valid_next = accept || (request_valid && !hit_accept && !alc_lookup_valid);
+  assign request_valid_next = accept || (request_valid && !hit_move && !alc_lookup_valid);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -149,30 +154,55 @@ module ccc_lane_fillreq
     alc_lookup_line <= fill_line;
   end
 
-  // hit, holding its line until the copy ends. its line is looked at from the second cycle on
-  logic hit_checked;
-  logic hit_complete;
+  // a hit moves to a register of its own once that is empty, so that the next request need not
+  // wait for the spill image. both registers keep their lines until the copy ends
+  logic       hit_checked;
+  logic       hit_complete;
+  logic [3:0] check_line;
+  logic [3:0] check_type;
+
+  assign request_pin = request_valid && request_searched && request_hit;
+  assign hit_move = request_pin && !pin_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pin_valid <= 1'b0;
+    end else begin
+      pin_valid <= hit_move || (pin_valid && !hit_accept);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (hit_move) begin
+      hit_line <= request_line;
+      hit_qp <= request_qp;
+      hit_type <= request_type;
+    end
+  end
+
+  // the line is looked at from the cycle of the move on
+  assign check_line = pin_valid ? hit_line : request_line;
+  assign check_type = pin_valid ? hit_type : request_type;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       hit_checked <= 1'b0;
     end else begin
-      hit_checked <= pin_valid && !hit_accept;
+      hit_checked <= hit_move || (pin_valid && !hit_accept);
     end
   end
 
   always_ff @(posedge clk) begin
-    type_ok <= line_type[request_line] == request_type;
-    hit_complete <= line_complete[request_line];
-    hit_class <= line_class[request_line];
+    type_ok <= line_type[check_line] == check_type;
+    hit_complete <= line_complete[check_line];
+    hit_class <= line_class[check_line];
   end
 
-  assign hit_line = request_line;
   assign hit_status = type_ok ? FILL_OK : FILL_TYPE;
-  assign pin_valid = request_valid && request_searched && request_hit;
   assign hit_valid = pin_valid && hit_checked && (!type_ok || hit_complete);
 
-  assign request_open = request_valid && !pin_valid;
-  assign busy = request_valid;
+  assign request_open = request_valid && !request_pin;
+  assign request_held = request_valid;
+  assign busy = request_valid || pin_valid;
 
 endmodule

@@ -33,6 +33,8 @@ module ccc_lane_lines
   input  logic [3:0]              ack_line,
   input  logic                    pin_valid,
   input  logic [3:0]              pin_line,
+  input  logic                    request_pin,
+  input  logic [3:0]              request_line,
   input  logic                    copy_valid,
   input  logic [3:0]              copy_line,
   input  logic                    copy_hit,
@@ -88,18 +90,19 @@ module ccc_lane_lines
 
   // a waiting fill request gets the last free line ahead of the compressor, because the
   // writeback holds back the updates of its queue pair and of every spill after them
-  assign request_open = request_held && !pin_valid;
+  assign request_open = request_held && !request_pin;
   assign single_free = lowest_free == highest_free;
   assign reserve_spill = !line_avail && !reserve && |free && !(request_open && single_free);
   assign fill_line_valid = !reserve && |free;
   assign fill_line = highest_free;
-  // a request in the register counts, whether it turns out a miss or a hit. the sum is a cycle
-  // old, which only delays a line that was just freed
+  // a request in the register counts, whether it turns out a miss or a hit, and so does a hit
+  // waiting for the copy engine. the sum is a cycle old, which only delays a line that was just
+  // freed
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fill_room <= 1'b0;
     end else begin
-      fill_room <= fill_count + 5'(copy_hit) + 5'(request_held) + 5'(reserve) < 5'(FILL_LINES_MAX);
+      fill_room <= fill_count + 5'(copy_hit) + 5'(request_held) + 5'(pin_valid) + 5'(reserve) < 5'(FILL_LINES_MAX);
     end
   end
 
@@ -127,7 +130,8 @@ module ccc_lane_lines
   // an acknowledged line is freed once no fill holds it
   always_comb begin
     for (int l = 0; l < LINES; l++) begin
-      release_line[l] = acked[l] && !(pin_valid && pin_line == 4'(l)) && !(copy_valid && copy_line == 4'(l));
+      release_line[l] = acked[l] && !(pin_valid && pin_line == 4'(l)) && !(request_pin && request_line == 4'(l))
+                        && !(copy_valid && copy_line == 4'(l));
     end
   end
 
