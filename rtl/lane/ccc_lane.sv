@@ -155,6 +155,10 @@ module ccc_lane
   logic [511:0] buf_wr_data;
   logic [63:0]  buf_wr_mask;
   logic         buf_wr_ready;
+  logic         size_valid;
+  logic [3:0]   size_line;
+  logic [2:0]   size_class;
+  logic         img_ending;
   logic         img_done;
   logic [3:0]   img_line;
   logic [2:0]   img_class;
@@ -185,6 +189,10 @@ module ccc_lane
     .buf_wr_data   (buf_wr_data),
     .buf_wr_mask   (buf_wr_mask),
     .buf_wr_ready  (buf_wr_ready),
+    .size_valid    (size_valid),
+    .size_line     (size_line),
+    .size_class    (size_class),
+    .img_ending    (img_ending),
     .img_done      (img_done),
     .img_line      (img_line),
     .img_class     (img_class),
@@ -538,9 +546,10 @@ module ccc_lane
   ccc_lane_writeback u_writeback (
     .clk               (clk),
     .rst_n             (local_rst_n),
-    .img_done          (img_done),
-    .img_line          (img_line),
-    .img_class         (img_class),
+    .size_valid        (size_valid),
+    .size_line         (size_line),
+    .size_class        (size_class),
+    .img_ending        (img_ending),
     .image_base        (image_base),
     .line_qp           (line_qp),
     .line_type         (line_type),

@@ -25,6 +25,10 @@ module ccc_lane_spill #(
   output logic [511:0] buf_wr_data,
   output logic [63:0]  buf_wr_mask,
   input  logic         buf_wr_ready,
+  output logic         size_valid,
+  output logic [3:0]   size_line,
+  output logic [2:0]   size_class,
+  output logic         img_ending,
   output logic         img_done,
   output logic [3:0]   img_line,
   output logic [2:0]   img_class,
@@ -111,6 +115,7 @@ module ccc_lane_spill #(
   logic         class_raw;
   logic [7:0]   class_total;
   logic [1:0]   context_raw;
+  logic [2:0]   class_code;
   logic [2:0]   context_class [2];
   logic [3:0]   context_line [2];
 
@@ -454,9 +459,16 @@ module ccc_lane_spill #(
     class_raw <= decide_raw;
     class_total <= nonzero_sum + 8'(beat_nonzero);
     if (class_valid) begin
-      context_class[class_parity] <= class_raw ? 3'd7 : 3'((class_total + 8'd31) >> 5);
+      context_class[class_parity] <= class_code;
     end
   end
+
+  assign class_code = class_raw ? 3'd7 : 3'((class_total + 8'd31) >> 5);
+
+  // the writeback asks for an address as soon as the class is known
+  assign size_valid = class_valid;
+  assign size_line = context_line[class_parity];
+  assign size_class = class_code;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -695,7 +707,7 @@ module ccc_lane_spill #(
       end else if (pushes == 2'd2) begin
         fifo_write <= (fifo_write_second == 2'd2) ? 2'd0 : fifo_write_second + 2'd1;
       end
-      img_done <= pop && fifo_last[fifo_read];
+      img_done <= img_ending;
     end
   end
 
@@ -706,6 +718,7 @@ module ccc_lane_spill #(
     end
   end
 
+  assign img_ending = pop && fifo_last[fifo_read];
   assign buf_wr_valid = fifo_count != 2'd0;
   assign buf_wr_addr = {fifo_line[fifo_read], fifo_word[fifo_read]};
   assign buf_wr_data = fifo_data[fifo_read];

@@ -4,9 +4,10 @@ module ccc_lane_writeback
   input  logic                    clk,
   input  logic                    rst_n,
 
-  input  logic                    img_done,
-  input  logic [3:0]              img_line,
-  input  logic [2:0]              img_class,
+  input  logic                    size_valid,
+  input  logic [3:0]              size_line,
+  input  logic [2:0]              size_class,
+  input  logic                    img_ending,
   input  logic [26:0]             image_base,
   input  logic [LINES-1:0][23:0]  line_qp,
   input  logic [LINES-1:0][3:0]   line_type,
@@ -95,6 +96,7 @@ module ccc_lane_writeback
   logic [LINES-1:0]       ring_error;
 
   logic [4:0] tail;
+  logic [4:0] done_ptr;
   logic [4:0] alloc_ptr;
   logic [4:0] grant_ptr;
   logic [4:0] aw_ptr;
@@ -114,9 +116,9 @@ module ccc_lane_writeback
   logic update_send;
 
   always_ff @(posedge clk) begin
-    if (img_done) begin
-      ring_line[tail[3:0]] <= img_line;
-      ring_class[tail[3:0]] <= img_class;
+    if (size_valid) begin
+      ring_line[tail[3:0]] <= size_line;
+      ring_class[tail[3:0]] <= size_class;
     end
     if (grant_valid_q) begin
       ring_slot[grant_ptr[3:0]] <= grant_slot_q;
@@ -159,8 +161,11 @@ module ccc_lane_writeback
     .available (update_available)
   );
 
-  // address request
-  assign alloc_send = alloc_ptr != tail && alloc_available;
+  // address request, in the cycle the class is known when no older image waits
+  logic alloc_waiting;
+
+  assign alloc_waiting = alloc_ptr != tail;
+  assign alloc_send = (alloc_waiting || size_valid) && alloc_available;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -172,7 +177,7 @@ module ccc_lane_writeback
 
   always_ff @(posedge clk) begin
     if (alloc_send) begin
-      alc_alloc_class <= ring_class[alloc_ptr[3:0]];
+      alc_alloc_class <= alloc_waiting ? ring_class[alloc_ptr[3:0]] : size_class;
     end
   end
 
@@ -204,8 +209,9 @@ module ccc_lane_writeback
     end
   end
 
-  // write data, read from the line one beat at a time. the burst being read is held in its own
-  // registers, and w_ptr already points at the one after it
+  // write data, read from the line one beat at a time, from the cycle after the image's last word
+  // is written and the AW is sent. the burst being read is held in its own registers, and w_ptr
+  // already points at the one after it
   logic       burst_valid;
   logic [3:0] burst_line;
   logic [1:0] burst_last;
@@ -218,7 +224,7 @@ module ccc_lane_writeback
 
   assign w_last_word = w_word == burst_last;
   assign burst_end = read_grant && w_last_word;
-  assign burst_load = (!burst_valid || burst_end) && w_ptr != aw_ptr;
+  assign burst_load = (!burst_valid || burst_end) && (w_ptr != aw_ptr || aw_send) && (w_ptr != done_ptr || img_ending);
   assign read_valid = burst_valid && w_available;
   assign read_addr = {burst_line, w_word};
 
@@ -288,7 +294,7 @@ module ccc_lane_writeback
     end else begin
       tail_q <= tail;
       update_qp_ready <= update_ptr != tail_q && !update_send;
-      update_checked <= update_qp_ready && !update_blocked && !update_send && update_ptr != b_ptr;
+      update_checked <= update_qp_ready && !update_blocked && !update_send && (update_ptr != b_ptr || b_valid_q);
       alc_update_valid <= update_send;
     end
   end
@@ -307,6 +313,7 @@ module ccc_lane_writeback
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tail <= '0;
+      done_ptr <= '0;
       alloc_ptr <= '0;
       grant_ptr <= '0;
       aw_ptr <= '0;
@@ -316,8 +323,11 @@ module ccc_lane_writeback
       update_ptr <= '0;
       ack_ptr <= '0;
     end else begin
-      if (img_done) begin
+      if (size_valid) begin
         tail <= tail + 1'b1;
+      end
+      if (img_ending) begin
+        done_ptr <= done_ptr + 1'b1;
       end
       if (alloc_send) begin
         alloc_ptr <= alloc_ptr + 1'b1;
