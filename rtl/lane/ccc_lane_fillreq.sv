@@ -61,6 +61,7 @@ module ccc_lane_fillreq
   logic                request_valid_next;
   logic                credit_q;
   logic                lookup_available;
+  logic                lookup_credit;
   logic                miss;
   logic                reserve;
   logic                type_ok;
@@ -88,7 +89,7 @@ module ccc_lane_fillreq
   assign miss = request_searched ? !request_hit : !search_hit;
   // a miss leaves the register a cycle after its lookup, which keeps the search out of the
   // register's own path. the lookup register blocks a second lookup in that cycle
-  assign reserve = request_valid && miss && fill_line_valid && lookup_available && !alc_lookup_valid;
+  assign reserve = request_valid && miss && fill_line_valid && lookup_credit && !alc_lookup_valid;
   assign request_valid_next = accept || (request_valid && !hit_move && !alc_lookup_valid);
 
   always_ff @(posedge clk) begin
@@ -139,6 +140,9 @@ module ccc_lane_fillreq
     .take      (alc_lookup_valid),
     .available (lookup_available)
   );
+
+  // a returned credit is used in the cycle it reaches the counter
+  assign lookup_credit = lookup_available || credit_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
