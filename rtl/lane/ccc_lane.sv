@@ -155,6 +155,10 @@ module ccc_lane
   logic [511:0] buf_wr_data;
   logic [63:0]  buf_wr_mask;
   logic         buf_wr_ready;
+  logic         size_valid;
+  logic [3:0]   size_line;
+  logic [2:0]   size_class;
+  logic         img_ending;
   logic         img_done;
   logic [3:0]   img_line;
   logic [2:0]   img_class;
@@ -185,6 +189,10 @@ module ccc_lane
     .buf_wr_data   (buf_wr_data),
     .buf_wr_mask   (buf_wr_mask),
     .buf_wr_ready  (buf_wr_ready),
+    .size_valid    (size_valid),
+    .size_line     (size_line),
+    .size_class    (size_class),
+    .img_ending    (img_ending),
     .img_done      (img_done),
     .img_line      (img_line),
     .img_class     (img_class),
@@ -259,6 +267,11 @@ module ccc_lane
   logic                    ack_valid;
   logic [3:0]              ack_line;
   logic                    pin_valid;
+  logic                    request_pin;
+  logic [3:0]              request_line;
+  logic                    request_held;
+  logic [23:0]             hit_qp;
+  logic [3:0]              hit_type;
   logic                    copy_valid;
   logic [3:0]              copy_line;
   logic                    copy_hit;
@@ -309,10 +322,12 @@ module ccc_lane
     .ack_line        (ack_line),
     .pin_valid       (pin_valid),
     .pin_line        (hit_line),
+    .request_pin     (request_pin),
+    .request_line    (request_line),
     .copy_valid      (copy_valid),
     .copy_line       (copy_line),
     .copy_hit        (copy_hit),
-    .request_held    (fillreq_busy),
+    .request_held    (request_held),
     .free_a_valid    (copy_free_valid),
     .free_a_line     (copy_free_line),
     .free_b_valid    (stream_go_valid),
@@ -350,11 +365,16 @@ module ccc_lane
     .alc_lookup_credit (alc_lookup_credit),
     .hit_valid         (hit_valid),
     .hit_line          (hit_line),
+    .hit_qp            (hit_qp),
+    .hit_type          (hit_type),
     .hit_status        (hit_status),
     .hit_class         (hit_class),
     .hit_accept        (hit_accept),
     .pin_valid         (pin_valid),
+    .request_pin       (request_pin),
+    .request_line      (request_line),
     .request_open      (request_open),
+    .request_held      (request_held),
     .busy              (fillreq_busy)
   );
 
@@ -480,8 +500,8 @@ module ccc_lane
     .hit_line           (hit_line),
     .hit_status         (hit_status),
     .hit_class          (hit_class),
-    .hit_qp             (request_qp),
-    .hit_type           (request_type),
+    .hit_qp             (hit_qp),
+    .hit_type           (hit_type),
     .hit_accept         (hit_accept),
     .job_valid          (job_valid),
     .job_line           (job_line),
@@ -526,9 +546,10 @@ module ccc_lane
   ccc_lane_writeback u_writeback (
     .clk               (clk),
     .rst_n             (local_rst_n),
-    .img_done          (img_done),
-    .img_line          (img_line),
-    .img_class         (img_class),
+    .size_valid        (size_valid),
+    .size_line         (size_line),
+    .size_class        (size_class),
+    .img_ending        (img_ending),
     .image_base        (image_base),
     .line_qp           (line_qp),
     .line_type         (line_type),
