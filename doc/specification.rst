@@ -282,8 +282,8 @@ no copy reads it. A fill line is freed when its image or answer has gone to
 an image buffer.
 
 Fills hold at most 14 lines. The count takes every fill line, the line of a
-hit from its search until its copy ends, and the request in the register,
-whichever outcome it will have. ``fillreq_ready`` rises only while the count
+hit from its search until its copy ends, the hit register and the request in
+the request register, whichever outcome it will have. ``fillreq_ready`` rises only while the count
 is below 14, so a request never waits for room after its search.
 
 Fill requests
@@ -297,13 +297,19 @@ the same cycle, which is the newest. A miss that finds a free line beyond
 the compressor's and a lookup credit leaves in the lookup output register at
 edge 1, and its line is marked reserved one cycle later. Otherwise it waits
 in the register, and while it waits the writeback holds back pointer updates
-of the same queue pair.
+of the same queue pair. A returned lookup credit can be used in the cycle
+after its pulse at the port.
 
-A hit waits in the register until its line's image is complete and the copy
-engine takes it. A type mismatch is answered TYPE without waiting for the
-image. The next request is accepted no earlier than the cycle after the
-register empties and ``256/LANE_BYTES`` cycles after the last acceptance.
-While ``drain`` is high no request is accepted.
+A hit moves from the request register into a hit register, which holds its
+line, queue pair and type, as soon as that register is empty, at the
+earliest two cycles after acceptance. It waits there until its line's image
+is complete and the copy engine takes it. While the hit register is full a
+second hit waits in the request register. The lines of both are kept until
+their copies end, also after their updates are acknowledged. A type
+mismatch is answered TYPE without waiting for the image. The next request
+is accepted no earlier than the cycle after the request register empties
+and ``256/LANE_BYTES`` cycles after the last acceptance. While ``drain`` is
+high no request is accepted.
 
 A hit on a line whose write response was an error still returns the line's
 context with status OK until the update is acknowledged. Later fills find
@@ -314,31 +320,43 @@ Read data and copies
 
 Read beats are registered at the port. In the next cycle the first beat of
 a line claims a free image buffer, and the beat and the rest of its image
-are written into the buffer from the cycle after. Without a free buffer the
+are written into the buffer from the cycle after. An image gives up its
+buffer when its last chunk issues, and the buffer is free once no image
+owns it and that chunk has left the place stage or leaves it by the end of
+the next cycle. A read error stays with its buffer until the image's last
+chunk leaves the place stage. Without a free buffer the
 first beat and every later beat of that line land in the line through the
 buffer's write port, which they take ahead of the compressor. After the
 last beat a streamed image gets its go in the next cycle, and a landed image
 waits for the copy engine.
 
 The copy engine takes one job at a time, landed images and answers without
-data first, in turn over the lines, and hits after them. A job claims a free
-image buffer, reads ``ceil(slots/2)`` words from its line and gives the go
-one cycle after the last word is written. An answer without data (MISS,
-TYPE or ERROR from the lookup, an image with a read error, a TYPE hit)
-claims a buffer and gives its go with no read. The engine neither starts a
-job nor reads a word in a cycle that has a read beat in the lane's input
-register, so read data and copies never meet on the image-buffer port. The
+data first, in turn over the lines, and hits after them. A job may claim any
+image buffer that no image owns, reads ``ceil(slots/2)`` words from its line
+once the buffer is free and gives the go at the edge of the last word's
+write. An answer without data (MISS, TYPE or ERROR from the lookup, an image
+with a read error, a TYPE hit) claims a buffer and gives its go with no
+read, once the buffer is free. The engine starts no job in a cycle with a
+read beat in the lane's input register while a buffer is free, and reads no
+word in such a cycle while a buffer is free or an image streams, from its
+first beat's claim to its last beat. A beat that lands in its line never
+delays the engine, and read data and copies never meet on the image-buffer
+port. The
 read port of the buffer alternates between the write channel and the copy
 engine when both ask.
 
 Writeback
 ~~~~~~~~~
 
-Images enter the writeback in the order of ``img_done``, which is spill
-order, and every later step keeps that order. An address of the image's
-class is requested against its credits, the grant's slot gives the line
-address ``{IMAGE_BASE[26:0], slot[31:1]}`` and ``ceil(slots/2)`` beats, and
-the W beats are read from the line after the AW is sent. The last beat of an
+Images enter the writeback in the order of their class decisions, which is
+spill order, and every later step keeps that order. The address of the
+image's class is requested against its credits in the cycle of the decision
+when no older image waits, so the AW may be sent before the image is
+written. The grant's slot gives the line address ``{IMAGE_BASE[26:0],
+slot[31:1]}`` and ``ceil(slots/2)`` beats. The W beats are read from the
+line from the cycle after the image's last word is written, and no earlier
+than the cycle in which the AW is sent. An update is checked in the cycle
+in which its write response is registered. The last beat of an
 odd slot count has ``wstrb[63:32]`` low. The write response gives the
 update's error bit, and the acknowledgements return the lines in the same
 order.

@@ -40,7 +40,10 @@ vectors        64 contexts from ``tests/cases/compress_vectors.hex``, which the
                reference model wrote, compared with the model's images
 random         random spills and fills on all lanes (seed 1)
 errors         error responses on every channel and kind of transfer (R7, S4), a
-               table write error
+               table write error, then, after a core reset, table write-backs
+               answered SLVERR (after six spills of one set, and after an update
+               has freed the slot that the table still holds), whose queue pair
+               must fill with ERROR until it is spilled again
 order          ordering cases of the interface's table (R8, S6, M1 to M3, M5 to
                M8, B1), a slow fill read of a freed address, one set from every
                lane at random
@@ -50,13 +53,20 @@ stall          fill-port stalls across the update acknowledgement (R2), sixteen 
 reset_core     ``rst_n`` in mid-traffic with bursts half sent, accesses in the first
                cycle after it (R6, S3)
 reset_lite     ``lite_rst_n`` alone in mid-transaction
-drain          drain, then reset, then the stored contexts read back (R6)
+drain          drain, then reset, then the stored contexts read back (R6), then
+               drains written under gapless traffic in three variants (600 to
+               699 addresses a class with 20 and 30 queue pairs a lane, 900 to
+               999 with 20), each from a core reset on a random stream of its
+               own, each of which must reach ``DRAINED`` within 5,000 cycles and
+               then serve traffic again
 fillhit        fill-hit latency, isolated and with four lanes on one bank (R4)
 workload       sustained traffic for ``lane_rate_pct``, ``lane_rate_slow_pct`` and
                ``port_rate_pct`` (R1, R14)
 stacks         class migration at full spill rate (R5), a stack spill then a refill
                of the same line (R8), a misaligned stack address (R12), stack
-               empty and full, a stack spill error
+               empty and full, ``STACK_EMPTY`` on a class of one address (clear
+               when its last address goes with nothing waiting, set while an
+               allocation waits), a stack spill error
 =============  ===========================================================================
 
 Results
@@ -214,7 +224,20 @@ The lane's ``mem_w_last`` is a datapath register without reset, qualified by
 therefore monitored only with its valid. The top's ``mK_wlast`` is monitored
 in every cycle.
 
-The top's bench (``ccc_xcheck_top_tb``) holds both resets low for 20 cycles,
+A second monitor at the top checks its 27 ready and valid outputs
+(``ccN_spill_ready``, ``ccN_fillreq_ready``, ``ccN_fill_valid``,
+``mK_awvalid``, ``mK_wvalid``, ``mK_bready``, ``mK_arvalid``, ``mK_rready``
+and the five AXI4-Lite handshake outputs) while ``rst_n`` is low: from the sixth rising
+edge of ``clk`` after ``rst_n`` falls, and at power-up, each must be known
+and low. The top runs twice. The first run starts with every register
+unknown, which is optimistic at power-up, because an unknown clock enable
+still gives the lite domain rising edges in simulation and those reset it.
+The second (``make xcheck-ccc_top_stopped``) starts with the reset unit's
+synchronizer, its delay line, its core reset and the divider's run signal
+at zero and every other register unknown, the state in which the divider
+does not run.
+
+The top's bench (``ccc_xcheck_top_tb``) holds both resets low for 40 cycles,
 writes the top and allocator registers, every field mask and the template of
 type 1, and then spills four contexts and sends six fill requests on every
 lane, with a drain set and cleared while they run. Two small AXI4 memories
@@ -237,7 +260,7 @@ level          cycles checked  monitors                  result
 ``ccc_alloc``  1,750           allocator                 no unknown output
 =============  ==============  ========================  ===================
 
-The three runs took 2 s together.
+The four runs took 2.5 s together at commit c88e488.
 
 The check was seen to fail on two faulty copies of the RTL. With the reset
 of ``ccc_credit`` removed, ``fillreq_ready``, ``mem_aw_valid``,
