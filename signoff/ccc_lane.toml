@@ -22,10 +22,12 @@ sdc = ["constraints/ccc_lane.func.sdc"]
 name = "shift"
 sdc = ["constraints/ccc_lane.shift.sdc"]
 
-# port budgets of the partition, derived in the specification (Timing budgets):
-# the north ports carry 340 ps outside, every other port 625 ps
+# port budgets of the partition (specification, Timing budgets): the north
+# ports carry 340 ps outside, every other input 575 ps and every other output
+# 625 ps. The first entry that matches a port binds it, and a "*" of one mode
+# is no catch-all, so the north ports come first.
 [[timing.port]]
-name = ["*"]
+name = ["spill_*", "fillreq_*", "fill_*"]
 modes = ["func"]
 input_ns = [0.0, 0.340]
 output_ns = [0.0, 0.340]
@@ -33,9 +35,9 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
 [[timing.port]]
-name = ["mem_*", "alc_*", "cfg_*", "drain", "idle", "lane_id*", "rst_n", "scan_*"]
+name = ["*"]
 modes = ["func"]
-input_ns = [0.0, 0.625]
+input_ns = [0.0, 0.575]
 output_ns = [0.0, 0.625]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
