@@ -94,6 +94,11 @@ $(addprefix routed-equivalence-,$(LEVELS)): routed-equivalence-%: route-%
 $(addprefix routed-gate-,$(LEVELS)): routed-gate-%: route-%
 	+$(call level,$*) routed-gate
 
+# the routed top's tap report at both corners, held to the pending list
+.PHONY: routed-taps-ccc_top
+routed-taps-ccc_top: route-ccc_top
+	+$(call level,ccc_top) routed-taps
+
 .PHONY: picture $(addprefix picture-,$(LEVELS))
 picture: $(addprefix picture-,$(LEVELS))
 

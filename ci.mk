@@ -6,23 +6,24 @@ CI_CHECKS ?= lock,design,bench,coverage,mutants
 CI_LEVELS = ccc_lane ccc_alloc ccc_top
 
 .PHONY: ci ci-designs ci-bench ci-early $(addprefix ci-bench-,$(CI_LEVELS)) $(addprefix ci-early-,$(CI_LEVELS))
-ci: ci-designs ci-bench xcheck place ci-early check scan-sim equivalence ci-route
+ci: ci-pending ci-designs ci-bench xcheck place ci-early check scan-sim equivalence ci-route
 
 # Every level goes through detailed routing, the top on the partitions'
-# routed views: its reports are held to the pending list, its own routed
-# checks run, and its routed netlist is proved equal to the RTL.
+# routed views. Each level's routed reports and own checks, and the top's
+# tap report, are held to the pending list, and each routed netlist is
+# proved equal to the RTL.
 CI_ROUTED = ccc_lane ccc_alloc ccc_top
 
 .PHONY: ci-route
-ci-route: $(foreach level,$(CI_ROUTED),routed-gate-$(level) ci-routed-check-$(level) routed-equivalence-$(level))
+ci-route: $(foreach level,$(CI_ROUTED),routed-gate-$(level) routed-check-$(level) routed-equivalence-$(level)) \
+  routed-taps-ccc_top
 
-# The own checks of a routed level (hold cells, SLVT share) run and print
-# their figures; a miss stops CI unless signoff/pending lists the level's row
-# routed-check-LEVEL, and the listed miss is printed with its row.
-.PHONY: $(addprefix ci-routed-check-,$(CI_ROUTED))
-$(addprefix ci-routed-check-,$(CI_ROUTED)): ci-routed-check-%: route-%
-	@$(MAKE) --no-print-directory routed-check-$* || \
-	  { grep '^routed-check-$* ' signoff/pending || { echo "routed-check-$* failed and signoff/pending does not list it"; exit 1; }; }
+# every own row of the pending list stands under a check that reads it
+PENDING_CHECKS = $(foreach level,$(CI_ROUTED),routed-gate-$(level) routed-check-$(level)) routed-taps-ccc_top
+
+.PHONY: ci-pending
+ci-pending:
+	python3 flow/pending.py signoff/pending $(PENDING_CHECKS)
 
 ci-designs:
 	python3 flow/write_designs.py --check

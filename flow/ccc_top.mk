@@ -142,9 +142,13 @@ EMPTY_BLOCKS = $(filter-out $(routed_partitions),$(MACROS))
 # tap report of the clock stage, one session a corner, and of the routed
 # top on its extracted wires
 TAP_CORNERS = ss ff
+ROUTED_TAPS = $(foreach corner,$(TAP_CORNERS),$(BUILD_DIR)/ccc_top/reports/routed_taps_$(corner).txt)
 .PHONY: taps routed-taps
 taps: $(foreach corner,$(TAP_CORNERS),$(BUILD_DIR)/ccc_top/reports/taps_$(corner).txt)
-routed-taps: $(foreach corner,$(TAP_CORNERS),$(BUILD_DIR)/ccc_top/reports/routed_taps_$(corner).txt)
+
+# the routed figures are held to the pending list
+routed-taps: $(ROUTED_TAPS) flow/routed_taps.py
+	python3 flow/routed_taps.py $(LEVEL) $(PENDING) $(ROUTED_TAPS) | tee $(REPORTS)/routed_taps_gate.txt; exit $${PIPESTATUS[0]}
 
 $(BUILD_DIR)/ccc_top/reports/taps_%.txt: $(BUILD_DIR)/ccc_top/layout/10_cts.odb flow/tap_report.tcl flow/open_corner.tcl \
   $(PNR_HOOKS)/repair_settings.tcl
@@ -153,12 +157,15 @@ $(BUILD_DIR)/ccc_top/reports/taps_%.txt: $(BUILD_DIR)/ccc_top/layout/10_cts.odb 
 	  status=$$?; cat $@ 2>/dev/null || tail -5 $(@:.txt=.log); \
 	  if [ $$status -ne 0 ]; then rm -f $@; exit 1; fi
 
+# The report is written whole at the end of the session and stays when
+# figures are over their limits, since routed-taps judges them. A session
+# that stops before leaves none.
 $(BUILD_DIR)/ccc_top/reports/routed_taps_%.txt: $(BUILD_DIR)/ccc_top/layout/13_finish.odb flow/tap_report.tcl \
   flow/open_corner.tcl $(PNR_HOOKS)/repair_settings.tcl
+	@rm -f $@
 	@INPUT=$< OUTPUT=$@ CORNER=$* CORNER_LIBS="$($*_libs)" BUILD_DIR=$(BUILD_DIR) SPEF=$(BUILD_DIR)/ccc_top/layout/13_finish.spef \
 	  $(call run_pnr,flow/tap_report.tcl) > $(@:.txt=.log) 2>&1; \
-	  status=$$?; cat $@ 2>/dev/null || tail -5 $(@:.txt=.log); \
-	  if [ $$status -ne 0 ]; then rm -f $@; exit 1; fi
+	  test -f $@ || { tail -5 $(@:.txt=.log); exit 1; }
 
 # flat timing, with the memories of every partition
 FLAT_MEMORY_LIBS = $(call macro_libs,$(LANE_MACROS) $(ALLOC_MACROS))

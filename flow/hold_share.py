@@ -9,10 +9,7 @@ import re
 import sys
 
 
-def main():
-    if len(sys.argv) != 4:
-        raise SystemExit("usage: hold_share.py LEVEL REPORT LIMIT_PCT")
-    level, report, limit = sys.argv[1], sys.argv[2], float(sys.argv[3])
+def measure(level, report):
     try:
         text = open(report).read()
     except OSError as error:
@@ -31,10 +28,23 @@ def main():
     share = 100.0 * figures["hold"] / figures["cells"]
     if abs(share - figures["share"]) > 0.01:
         raise SystemExit(f"{level}: the report's share {figures['share']} % is not its areas' {share:.2f} %")
-    verdict = "within" if share < limit else "over"
-    print(f"{level}: hold buffers {int(figures['count'])}, {figures['hold']:.1f} of {figures['cells']:.1f} um2, "
-          f"{share:.2f} % of cell area, {verdict} {limit} %")
-    if share >= limit:
+    figures["share"] = share
+    return figures
+
+
+def describe(level, figures, limit):
+    verdict = "within" if figures["share"] < limit else "over"
+    return (f"{level}: hold buffers {int(figures['count'])}, {figures['hold']:.1f} of {figures['cells']:.1f} um2, "
+            f"{figures['share']:.2f} % of cell area, {verdict} {limit:g} %")
+
+
+def main():
+    if len(sys.argv) != 4:
+        raise SystemExit("usage: hold_share.py LEVEL REPORT LIMIT_PCT")
+    level, report, limit = sys.argv[1], sys.argv[2], float(sys.argv[3])
+    figures = measure(level, report)
+    print(describe(level, figures, limit))
+    if figures["share"] >= limit:
         sys.exit(1)
 
 

@@ -221,26 +221,24 @@ check: $(CHECK_DEF)
 	python3 flow/vt_mix.py $(CHECK_DEF) $(SLVT_LIMIT) | tee $(REPORTS)/vt_mix.txt; exit $${PIPESTATUS[0]}
 
 # targets that sign-off does not measure, held on the routed design: the
-# hold buffers' share of cell area and the SLVT share of cells
+# hold buffers' share of cell area and the SLVT share of cells; a share over
+# its limit passes only under its own row of the pending list
 
+PENDING = signoff/pending
 HOLD_SHARE_LIMIT = 7
 HOLD_REPORT = $(REPORTS)/routed_hold_cells.txt
 
 .PHONY: routed-check
 routed-check: $(FINAL).def
-	@status=0; \
-	  python3 flow/hold_share.py $(LEVEL) $(HOLD_REPORT) $(HOLD_SHARE_LIMIT) | tee $(REPORTS)/hold_share.txt; \
-	  [ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
-	  python3 flow/vt_mix.py $(FINAL).def $(SLVT_LIMIT) | tee $(REPORTS)/routed_vt_mix.txt; \
-	  [ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
-	  exit $$status
+	python3 flow/routed_check.py $(LEVEL) $(HOLD_REPORT) $(FINAL).def $(HOLD_SHARE_LIMIT) $(SLVT_LIMIT) $(PENDING) \
+	  | tee $(REPORTS)/routed_check.txt; exit $${PIPESTATUS[0]}
 
 # the routed level's own reports against the pending list: router markers,
 # antenna and wiring faults, setup and hold
 
 .PHONY: routed-gate
 routed-gate: $(FINAL).def
-	python3 flow/routed_gate.py $(LEVEL) $(REPORTS) signoff/pending | tee $(REPORTS)/routed_gate.txt; exit $${PIPESTATUS[0]}
+	python3 flow/routed_gate.py $(LEVEL) $(REPORTS) $(PENDING) | tee $(REPORTS)/routed_gate.txt; exit $${PIPESTATUS[0]}
 
 # picture of the placed design, drawn by openroad
 

@@ -23,16 +23,24 @@ def count(path):
     return counts
 
 
-def main():
-    path, limit = sys.argv[1], float(sys.argv[2])
+def shares(path):
     counts = count(path)
     total = sum(counts.values())
     if not total:
         sys.exit(f"{path}: no standard cells")
-    shares = {vt: counts[vt] / total for vt in THRESHOLDS.values()}
-    print(" ".join(f"{vt} {counts[vt]} ({100 * share:.1f}%)" for vt, share in shares.items()) + f" of {total} cells")
-    if shares["SLVT"] > limit:
-        print(f"FAIL SLVT {100 * shares['SLVT']:.1f}% is over {100 * limit:.0f}%")
+    return counts, total, {vt: counts[vt] / total for vt in THRESHOLDS.values()}
+
+
+def describe(counts, total, fractions):
+    return " ".join(f"{vt} {counts[vt]} ({100 * share:.1f}%)" for vt, share in fractions.items()) + f" of {total} cells"
+
+
+def main():
+    path, limit = sys.argv[1], float(sys.argv[2])
+    counts, total, fractions = shares(path)
+    print(describe(counts, total, fractions))
+    if fractions["SLVT"] > limit:
+        print(f"FAIL SLVT {100 * fractions['SLVT']:.1f}% is over {100 * limit:.0f}%")
         sys.exit(1)
 
 
