@@ -116,7 +116,7 @@ FLAT_ESTIMATES ?=
 
 .PHONY: flat-timing $(addprefix estimate-,$(LEVELS))
 flat-timing: $(addprefix estimate-,$(FLAT_ESTIMATES)) | $(BUILD_DIR)/
-	+$(call level,ccc_top) flat-timing FLAT_ESTIMATES="$(FLAT_ESTIMATES)"
+	+$(call level,ccc_top) flat-gate FLAT_ESTIMATES="$(FLAT_ESTIMATES)"
 
 $(addprefix estimate-,$(LEVELS)): estimate-%: | $(BUILD_DIR)/
 	+$(call level,$*) estimate
@@ -128,5 +128,6 @@ bumps:
 	+$(call level,ccc_top) bumps
 
 include tests/checks.mk
+include tests/unit.mk
 include murphi/model.mk
 include ci.mk

@@ -6,7 +6,7 @@ CI_CHECKS ?= lock,design,bench,coverage,mutants
 CI_LEVELS = ccc_lane ccc_alloc ccc_top
 
 .PHONY: ci ci-designs ci-bench ci-early $(addprefix ci-bench-,$(CI_LEVELS)) $(addprefix ci-early-,$(CI_LEVELS))
-ci: ci-pending ci-designs ci-bench xcheck place ci-early check scan-sim equivalence ci-route
+ci: ci-pending ci-designs ci-bench xcheck unit place ci-early check scan-sim equivalence ci-route
 
 # Every level goes through detailed routing, the top on the partitions'
 # routed views. Each level's routed reports and own checks, and the top's
@@ -19,7 +19,8 @@ ci-route: $(foreach level,$(CI_ROUTED),routed-gate-$(level) routed-check-$(level
   routed-taps-ccc_top
 
 # every own row of the pending list stands under a check that reads it
-PENDING_CHECKS = $(foreach level,$(CI_ROUTED),routed-gate-$(level) routed-check-$(level)) routed-taps-ccc_top
+PENDING_CHECKS = $(foreach level,$(CI_ROUTED),routed-gate-$(level) routed-check-$(level)) routed-taps-ccc_top \
+  $(addprefix unit-,$(UNIT_BENCHES)) flat-timing-ccc_top
 
 .PHONY: ci-pending
 ci-pending:
