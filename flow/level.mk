@@ -332,6 +332,11 @@ $(FLAT)/summary.txt: $(FLAT_REPORTS) flow/flat_summary.py
 	mv $@.part $@
 	cat $@
 
+# every miss of flat timing stands in the pending list with its figure
+.PHONY: flat-gate
+flat-gate: $(FLAT)/summary.txt
+	python3 flow/flat_gate.py $(PENDING) $(FLAT_REPORTS)
+
 # worst slack of a stage, one mode and corner a session as sign-off times
 # them, with wires estimated from placement or, on the routed stage, extracted:
 # make -f flow/level.mk LEVEL=ccc_top stage-slack SLACK_STAGE=11_global_route
