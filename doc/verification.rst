@@ -163,9 +163,24 @@ undecided until the lane's RTL stopped reading past the ends of arrays.
 Unit benches
 ~~~~~~~~~~~~
 
-The unit benches under ``tb/unit``, run by ``make -f tests/unit.mk unit``,
-exercise the units of each level alone. They are not part of sign-off or
-CI. All seven pass at commit 962aa95.
+The unit benches under ``tb/unit``, run by ``make unit``, exercise the units
+of each level alone and run in CI, outside sign-off. ``ccc_top_power_tb``
+starts the top with the reset unit's delay line and the divider stopped and
+the AXI4-Lite bridge holding a write that the port never took (of
+``CONTROL``, then of ``STACK_BASE_LO`` of class 1), and after both resets
+requires every register at its reset value and one spill and its fill to
+complete. The lane bench's run ``rate`` stores 40 queue pairs with images
+of classes 1 to 3 and offers fills alone, spills alone and both back to
+back, against an allocator and memory that answer within 10 cycles, and
+requires 95% of one context every ``256/LANE_BYTES`` cycles each way. It
+runs at 16 in ``ccc_lane_tb`` and at 32 and 64 in ``ccc_lane_32_tb`` and
+``ccc_lane_64_tb``.
+
+A failing bench fails ``make unit`` unless its only errors are rates below
+their goal, each listed in ``signoff/pending`` as
+``unit-BENCH-CASE-DIRECTION`` with a bound that the rate is no worse than.
+At commit 7430ee3 every bench passes except ``ccc_lane_64_tb``, whose rates
+are listed (fills alone 70.8%, spills and fills together 94.6% and 79.6%).
 
 Reset and scan checks
 ---------------------
