@@ -131,6 +131,20 @@ came out. The survivors are:
 
 No test was added for these yet, so they stand as known gaps of the bench.
 
+Other known weaknesses of the bench:
+
+* The drain run's traffic variants reach the hang of a drain under traffic
+  only through random streams that hit it, about 0.3% of drains on the RTL
+  of commit f825458, so a change of timing elsewhere can move them off it.
+  A second hang seen once there (900 to 999 addresses a class, the second
+  drain, a push word of one entry over an empty window) was not reproduced.
+* The errors run checks the stacks of the classes that the lost table
+  entries used only through the final drain, because the interface keeps a
+  lost entry's slot out of use rather than returning it.
+* The lane bench's rate figures depend on its models' latencies (lookups 6
+  to 10 cycles, its lookup credit returned with the answer, write
+  responses 1 to 10), and its seed does not change them.
+
 Coverage
 ~~~~~~~~
 
