@@ -9,9 +9,10 @@ read_constraints
 read_spef $::env(OUTPUT).spef
 
 # Last setup misses, mostly inputs padded for hold at global routing: the
-# cells of a missing path that ECO_CELLS names go one threshold faster
-# (regular to low, low to super-low), from the start of the path, until it
-# meets setup, while its endpoint keeps the hold margin. Every flavour of a
+# cells of a path with less than ECO_SETUP_TARGET of setup that ECO_CELLS
+# names go one threshold faster (regular to low, low to super-low), from the
+# start of the path, until it has that target, while its endpoint keeps the
+# hold margin. Every flavour of a
 # cell shares one layout, so the wires stay as routed.
 # With ECO_HOLD_AT = pins the hold margin is asked of the swapped cell's
 # output, which every path through the cell shares, and a cell that breaks
@@ -20,7 +21,7 @@ set faster {R L L SL}
 set swapped {}
 for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   set count [llength $swapped]
-  foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+  foreach path [find_timing_paths -path_delay max -slack_max $::env(ECO_SETUP_TARGET) -group_path_count 1000 -endpoint_path_count 1] {
     set endpoint [get_property $path endpoint]
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
@@ -43,7 +44,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
         break
       }
       lappend swapped [get_full_name $cell]
-      if {[get_property $endpoint slack_max] >= 0} {
+      if {[get_property $endpoint slack_max] >= $::env(ECO_SETUP_TARGET)} {
         break
       }
     }

@@ -82,6 +82,10 @@ CLOCK_ROUTE_STRETCH = 1.25
 # detailed routing
 12_detail_route_settings = MIN_ROUTING_LAYER MAX_ROUTING_LAYER SETUP_MARGIN HOLD_MARGIN
 
+# ECO on the routed design: paths under 2 ps of setup take faster buffers,
+# since sign-off read the worst input 0.4 ps below the flow
+ECO_SETUP_TARGET = 2
+
 # finish, with fill cells of each threshold, since the filler keeps implants apart
 FILL_CELLS = $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 13_finish_settings = FILL_CELLS
