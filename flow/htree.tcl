@@ -169,11 +169,14 @@ if {$toggle eq ""} {
   error "no divider register behind [$gate getName]"
 }
 set divider_logic [list $gate $toggle]
+set divider_sources {}
 foreach pin [list $gate_enable [get_pins [$toggle getName]/D]] {
   foreach inst [get_cells [get_fanin -to $pin -flat -only_cells]] {
     set inst [$block findInst [get_full_name $inst]]
     if {![[$inst getMaster] isSequential] && $inst ni $divider_logic} {
       lappend divider_logic $inst
+    } elseif {[[$inst getMaster] isSequential] && $inst ne $toggle && $inst ni $divider_sources} {
+      lappend divider_sources $inst
     }
   }
 }
@@ -286,6 +289,13 @@ feed $divider $root_net
 set divider_net [output_net htree_divider $divider]
 foreach inst $divider_logic {
   put $inst [expr {$root_x + 4}] [expr {$root_y + $row_height}] PLACED
+}
+
+# The toggle, clocked at the root, captures its run signal from a register
+# on the top's own tree about 600 ps later, which leaves some 190 ps for the
+# wire, so that register is placed beside the toggle too.
+foreach inst $divider_sources {
+  put $inst [expr {$root_x + 4}] [expr {$root_y + 2 * $row_height}] PLACED
 }
 [$gate findITerm CLK] disconnect
 [$gate findITerm CLK] connect $divider_net
