@@ -72,17 +72,16 @@ stacks         class migration at full spill rate (R5), a stack spill then a ref
 Results
 ~~~~~~~
 
-At commit ab5fc99 all twelve runs pass, in 57 s together with three jobs,
-and print the figures below (``signoff run signoff/ccc_top.toml --only
-bench``).
+At commit 1e3a532 all twelve runs pass (``signoff run signoff/ccc_top.toml
+--only design,bench -j 4``, 58 s) and print the figures below.
 
 =========================  ======  ========
 figure                     goal    measured
 =========================  ======  ========
-``lane_rate_pct``          >= 95   96.8
+``lane_rate_pct``          >= 95   100.0
 ``port_rate_pct``          >= 90   100.0
 ``fill_hit_cycles``        <= 9    9
-``lane_rate_slow_pct``             81.6
+``lane_rate_slow_pct``             92.8
 ``migration_rate_pct``             101.7
 =========================  ======  ========
 
