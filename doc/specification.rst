@@ -1437,14 +1437,14 @@ rows, which gives partition outlines of 189.5 x 164.7 um (lane) and
 (0.228 mm2). At 162.54 um the allocator's memory blocks, 84 um tall at
 most, leave 78 um of its core open below them.
 
-At RTL freeze (commit 4840ee1) synthesis gives the lane 10,031 um2 of
+At commit 4840ee1 synthesis gave the lane 10,031 um2 of
 standard cells and 21,262 flops (a placed estimate of 12,741 um2, 2 um2
 above that of 2eeb933) and the allocator 11,899 um2 and 17,966 flops
 (14,532 um2, 21 um2 above that of 745ac4d). The partitions' cores then total 152,169 um2, the
 ratio of 4.5 asks for the same height of 162.54 um, and the outlines are
 189.5 x 164.7 um (lane) and 189.0 x 164.7 um (allocator) in a die of
-1,011.8 x 224.9 um (0.228 mm2). This outline is not applied yet, since it
-moves every level, which must then be routed and signed off again.
+1,011.8 x 224.9 um (0.228 mm2). This outline is not applied, since it
+moves every level, and the RTL is not frozen.
 
 South band
 ~~~~~~~~~~

@@ -129,6 +129,12 @@ came out. The survivors are:
   read-error flag.
 
 No test was added for these yet, so they stand as known gaps of the bench.
+The lane's whole sign-off on the layout of commit b0e64a3 drew 27 of 30 and
+17 of 20 caught, and its survivors are known gaps too: ``!gap_inserted`` of
+the fill path's issue gap inverted, bit 0 of a reserved line's compare in
+the read-data error and that compare inverted for its beats, ``type_ok``
+of a waiting hit held at 1, the fill path's ``busy`` held at 0, and the
+configuration's read valid held at 1.
 
 Other known weaknesses of the bench:
 

@@ -123,6 +123,18 @@ top ECO any Vt       (tree)   ccc_top    GDS                 +0.25    0        +
 top ECO area 1.6     8f50cf0  ccc_top    GDS                 +0.25    0        +4.05   7,028     0        168,408      Whole sign-off of the top
 top slack            8f50cf0  ccc_top    sign-off            +11.3    \-       +0.1    \-        \-       \-           Whole sign-off of the top
 top sign-off         93eb83b  ccc_top    sign-off            +11.3    \-       +0.1    \-        \-       \-           Whole sign-off of the top
+top rebuilt          f825458  ccc_top    GDS                 +0.25    0        +4.05   7,028     0        168,408      Repairs at the ports and the second layout
+flat timing          f825458  all        flat, routed        -7.8     \-       -13.5   \-        \-       \-           Repairs at the ports and the second layout
+lane route           6c0e162  ccc_lane   GDS                 -0.61    -0.61    +4.65   9,650     0        21,395       Repairs at the ports and the second layout
+lane sign-off        6c0e162  ccc_lane   sign-off            -0.04    \-       +3.2    \-        \-       \-           Repairs at the ports and the second layout
+allocator route      b0e64a3  ccc_alloc  GDS                 -7.98    -40.19   -21.84  960       0        22,581       Repairs at the ports and the second layout
+allocator, room      (tree)   ccc_alloc  GDS                 -8.81    -87.58   -20.95  1,391     0        22,623       Repairs at the ports and the second layout
+top route            6c0e162  ccc_top    GDS                 -76.56   -120.81  -2.42   4,939     0        169,302      Repairs at the ports and the second layout
+top, divider         (tree)   ccc_top    GDS                 +0.36    0        +8.92   5,654     0        168,708      Repairs at the ports and the second layout
+top route            b0e64a3  ccc_top    GDS                 +0.12    0        +5.24   5,951     0        168,932      Repairs at the ports and the second layout
+flat timing          b0e64a3  all        flat, routed        -18.3    \-       +1.0    \-        \-       \-           Repairs at the ports and the second layout
+lane sign-off        b0e64a3  ccc_lane   sign-off            +1.7     \-       +3.2    \-        \-       \-           Repairs at the ports and the second layout
+alloc sign-off       b0e64a3  ccc_alloc  sign-off            -6.9     \-       -22.6   \-        \-       \-           Repairs at the ports and the second layout
 ===================  =======  =========  ==================  =======  =======  ======  ========  =======  ===========  ==============================
 
 A commit of "(tree)" is a working tree ahead of the commits named in its
@@ -133,9 +145,9 @@ with ``flow/picture.tcl`` from each level's placed DEF, and their commit
 names the commit that was placed. ``ccc_lane_routed.png`` is drawn by
 ``make routed-picture-ccc_lane`` from the lane routed at commit ae0a37d, and
 ``ccc_top_routed.png`` by ``make routed-picture-ccc_top`` from the top
-routed at commit 8f50cf0 on the routed partitions, and
+routed at commit b0e64a3 on the routed partitions, and
 ``ccc_alloc_routed.png`` by ``make routed-picture-ccc_alloc`` from the
 allocator routed at commit a639d96.
 ``runs/signoff.csv`` holds the sign-off figures that the command's record
-check compares against; ``signoff run --record`` wrote the lane's at commit
-de5f9a5, the allocator's at a639d96 and the top's at 93eb83b.
+check compares against; ``signoff run --record`` wrote the lane's and the
+allocator's on their layouts of commit b0e64a3 and the top's at 93eb83b.

@@ -1,0 +1,219 @@
+Repairs at the ports and the second layout
+==========================================
+
+Tests at the block's ports and registers found five faults in the RTL of
+commit f825458 and three checks that passed more than they should. Each
+fault was mended at its cause, each has a test that fails on f825458 and
+passes on the mended RTL, and every level was then laid out again from
+synthesis.
+
+The faults
+----------
+
+========================  ============================================  ========================================
+fault                     cause and mend                                test (fails on f825458)
+========================  ============================================  ========================================
+a drain under traffic     a drain spill could empty a class's window    run drain: three traffic variants, each
+hangs                     beneath a staged two-entry push word over an  from a core reset, each must reach
+                          odd top, which no rule then let out. A push   DRAINED within 5,000 cycles. On f825458
+                          at an odd top over an empty window now        STATUS stays 0, and the third variant
+                          writes one entry and keeps the other queued,  locks every lane
+                          and the drain fetches a lone top entry only
+                          for a front word of two (commits 22199f3,
+                          3818eb9). A waiting STACK_COUNT write no
+                          longer blocks that fetch (5e7143e)
+an errored table          the victim was released on any response. The  run errors, after a core reset: fills of
+write-back loses the      queue pair now goes on a lost list of four,   a lost queue pair return MISS, and in
+entry                     whose table reads answer as an error, and     the second case OK with the older
+                          its updates free nothing (d08594e, 15c613b)   context and a double free
+the AXI4-Lite side        the delay line and the divider's run have no  make xcheck-ccc_top_stopped: the
+misses its reset at       reset. The divider now runs while the bridge  AXI4-Lite outputs unknown from the sixth
+power-up                  shows any ready, valid, request or            edge. make unit-ccc_top_power_tb:
+                          interrupt, a core reset clears the bridge at  CONTROL reads 1 after power-up and no
+                          the first lite_clk edge, and the clk side     spill is taken
+                          takes a request only with core_ready
+                          (2a1039a, 6ebd599)
+STACK_EMPTY at the wrong  a chosen request whose grant was in flight    run stacks: STACK_EMPTY set when the
+time                      still counted as waiting. It now waits only   last address is granted, clear while an
+                          until its head is popped (57903f5, 3818eb9)   allocation waits
+the lane misses its rate  image buffers turned over slowly, a hit       make unit-ccc_lane_64_tb and
+at 64                     waited in the request register, and the       unit-ccc_lane_32_tb: fills alone at
+                          address request waited for the whole image    65.2% at 64, both ways 87.6% and 61.2%,
+                          (e6f5651, de5defc, 0370854, 760812f,          and 92.0% fills both ways at 32
+                          c2dbe71)
+========================  ============================================  ========================================
+
+After the mends the twelve runs pass (commit 1e3a532), the bench's
+``lane_rate_pct`` goes from 96.8 to 100.0 and ``lane_rate_slow_pct`` from
+81.6 to 92.8. The lane's rate run, against an allocator and memory that
+answer within 10 cycles:
+
+=======  ==================  =================  =================
+width    case                f825458            1e3a532
+=======  ==================  =================  =================
+16       both ways           100.0 / 99.2       100.0 / 100.0
+32       both ways           100.0 / 92.0       100.0 / 100.0
+64       fills alone         65.2               70.8
+64       spills alone        99.8               100.0
+64       both ways           87.6 / 61.2        94.6 / 79.6
+=======  ==================  =================  =================
+
+Both-ways figures are spills then fills, in percent of one context every
+``256/LANE_BYTES`` cycles. At 64 a fill that misses needs one of two
+lookup credits, which the bench's allocator returns with its answer 6 to 10
+cycles later, so fills alone stop near 71%. With spills and fills together
+a spill line is held 42.7 cycles and a fill line 22.3, which at one
+context every 4 cycles each way needs about 17 of the 16 lines. Both stay
+in ``signoff/pending`` as the bench's listed misses.
+
+The drain variants were found by a search over traffic settings: on
+f825458 about 0.3% of drains under them hang, so the run reaches the fault
+through particular random streams. A second hang was seen once there and not
+reproduced.
+
+The checks
+----------
+
+The routed gate of CI passed every bad figure of a level once
+``signoff/pending`` held any row ``routed-gate-LEVEL``, and the routed
+check passed any miss under ``routed-check-LEVEL``. Each own row now names
+one figure (``routed-gate-ccc_alloc-setup``) and starts with its bound, and
+a figure is waived only while it is no worse (commit b96d1c9). The same
+rule holds the unit benches' rates (7430ee3), the top's routed tap report
+and flat timing (5d5502a). Fed with small reports on bad inputs, each
+failed: a figure worse than its row (allocator setup -3.50 against -3.00
+ps), a bad figure with no row, a row without a bound, a stale row, a row
+of the old whole-level form, the sign-off command's keys in place of the
+gate's, an unread figure, and for the unit gate a bench that failed on
+anything but a rate. With 12 router markers, 3 antenna faults, 1 wiring
+fault, -40 ps of setup and -25 ps of hold, the old gate passed and the new
+one fails on all five.
+
+The lane's first functional port entry named ``*`` and so bound every
+functional port at 340 ps, and its second entry gave 625 ps on inputs. The
+north ports now come first at 340 ps and every other port falls to ``*``
+at 575 ps in and 625 ps out (6c0e162). On the lane of f825458, ``signoff
+run --only sdc`` with the corrected entries passed, and with a copy of the
+constraints that put 340 ps on the memory inputs failed on 525 of them
+(``(max at least 0.575)``).
+
+The second layout
+-----------------
+
+Every level was built again from synthesis in one build folder (``make
+-j3 gds abstract THREADS=4``). The layout before the repairs was rebuilt in
+another folder at f825458 and gave the figures of its signed-off databases
+again.
+
+=======================  ==================  ==================
+figure (flow)            f825458             b0e64a3
+=======================  ==================  ==================
+lane setup, hold         +0.11, +4.81 ps     -0.61, +4.65 ps
+lane hold cells          5.55%               5.30%
+allocator setup, hold    -3.00, +2.06 ps     -7.98, -21.84 ps
+allocator hold cells     3.40%               3.07%
+top setup, hold          +0.25, +4.05 ps     +0.12, +5.24 ps
+top hold cells           14.86%              13.00%
+top port registers       39.7, 42.9 ps       26.2, 26.8 ps
+router markers           0, 0, 0             0, 0, 0
+=======================  ==================  ==================
+
+The lane's flow miss is ``scan_out[0]`` in the functional mode, which its
+own sign-off does not time that way. Its first whole sign-off on this
+layout missed setup by 0.04 ps on ``mem_r_data[497]``, a memory read input
+behind three hold buffers, where the flow read +0.38 ps. The routed ECO
+now asks every path of the lane for 2 ps of setup (``ECO_SETUP_TARGET``,
+commit b225f5f), which takes 157 buffers one threshold faster.
+
+The top's first routing missed setup by 76.6 ps into the divider's toggle.
+The toggle is clocked at the root, and its run signal comes from a register
+on the top's own tree, about 600 ps later, which the bridge's busy term of
+the power-up repair had pulled 450 um west. The H-tree script now places
+that register beside the toggle (commit b0e64a3).
+
+The allocator's misses lie on the spare and head registers of the lookup
+channels of lanes 2 and 3. Synthesis feeds each such register from its
+port both directly and through the head's mux, so one input pin carries the
+short hold path and the long setup path. The clock stage's hold repair
+found the rows beside these registers packed and took its buffers back
+(1,659 endpoints at -52 ps), and the repair at global routing padded the
+shared register input, which then missed setup. Two trials were not kept:
+
+===============================================  ==============  ==============
+trial                                            setup (flow)    hold (flow)
+===============================================  ==============  ==============
+as built                                         -7.98 ps        -21.84 ps
+hold repair at the clock stage in the room kept  -8.81 ps        -20.95 ps
+beside the port registers
+a delay cell on the hold path's branch in the    no cell kept    no cell kept
+routed ECO
+===============================================  ==============  ==============
+
+The delay cells that would mend hold on the direct branch cost the same
+endpoint's setup by 15 to 25 ps each, because most of these registers'
+setup paths pass the same pin. In flat timing, with the top's tree and the
+real neighbours in place of the allocator's port budgets, these registers
+meet hold and setup.
+
+Flat timing
+~~~~~~~~~~~
+
+``make flat-timing THREADS=4`` on the layout of b0e64a3 (5 minutes, two
+sessions at a time), against the layout of f825458 timed the same way:
+
+===============================  ===================  ===================
+worst slack, kind of path        f825458              b0e64a3
+===============================  ===================  ===================
+setup inside partitions, SS      -2.0 ps (2)          -2.5 ps (4)
+setup on the ports, SS           -7.8 ps (59)         -18.3 ps (79)
+hold inside partitions, FF       +5.0 ps              +5.1 ps
+hold on the ports, FF            -13.5 ps (50)        +1.0 ps
+hold between levels, FF          +8.3 ps              +8.4 ps
+===============================  ===================  ===================
+
+Counts of failing endpoints are in parentheses. The setup misses inside
+the partitions are the packer's adders of lanes 1 and 2, which each lane
+alone meets. The port misses are the memory ports' read data into their
+input registers, counted from the flat design's mean clock arrival, a lane
+register at 622 ps, while the top's own constraints count from the top's
+registers. Both stand in ``signoff/pending``.
+
+Sign-off
+~~~~~~~~
+
+The lane and the allocator were signed off whole in the top's build folder
+(``signoff run signoff/LEVEL.toml -j 8 --record``). The top's whole
+sign-off was not run on this layout.
+
+===================  ==========================  ==========================
+figure               lane                        allocator
+===================  ==========================  ==========================
+verdict              SIGNOFF PASS, 27 checks     SIGNOFF FAIL, 26 passed,
+                                                 slack failed
+setup, SS            +1.7 ps                     -6.9 ps (6 endpoints)
+hold, FF             +3.2 ps                     -22.6 ps (10 endpoints)
+IR drop              0.74% VDD, 0.71% VSS        0.73% VDD, 0.68% VSS
+port-register skew   20.8 ps at SS               19.1 ps at SS
+mutants caught       27 of 30, 17 of 20          26 of 30, 15 of 20
+time                 42.7 minutes                93.4 minutes
+===================  ==========================  ==========================
+
+The lane's first whole run on this layout, before the ECO's setup target,
+failed only its slack group (setup -0.04 ps on ``mem_r_data[497]``). The
+allocator's slack misses are those of its routed flow, on the spare
+registers of the lookup channel of lane 2, and stand in
+``signoff/pending`` under the command's keys. Excerpts:
+``runs/signoff/ccc_lane_b0e64a3.txt`` and
+``runs/signoff/ccc_alloc_b0e64a3.txt``.
+
+What is open
+~~~~~~~~~~~~
+
+* The allocator's lookup inputs: a window between setup at SS and hold at
+  FF that the routed repairs cannot widen on this layout.
+* The top's whole sign-off on this layout, and with it the levels check
+  of both partitions' runs.
+* The top's hold cells, 13.00% of its cell area against 7%.
+* Flat timing's setup misses inside lanes 1 and 2 and on the memory
+  ports' read data.
+* The lane's rate at a ``LANE_BYTES`` of 64.
