@@ -129,7 +129,8 @@ came out. The survivors are:
   read-error flag.
 
 No test was added for these yet, so they stand as known gaps of the bench.
-The lane's whole sign-off on the layout of commit b0e64a3 drew 27 of 30 and
+The allocator's whole sign-off on the layout of commit b0e64a3 drew 26 of
+30 and 15 of 20 caught, with the same survivors. The lane's whole sign-off on the layout of commit b0e64a3 drew 27 of 30 and
 17 of 20 caught, and its survivors are known gaps too: ``!gap_inserted`` of
 the fill path's issue gap inverted, bit 0 of a reserved line's compare in
 the read-data error and that compare inverted for its beats, ``type_ok``
