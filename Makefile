@@ -127,6 +127,28 @@ $(addprefix estimate-,$(LEVELS)): estimate-%: | $(BUILD_DIR)/
 bumps:
 	+$(call level,ccc_top) bumps
 
+# Sign-off from a clean checkout: every level to GDS, the sign-off command on
+# each level in turn (the top's levels check reads the partitions' runs, and
+# only one whole run goes at a time), then the project's own checks. A level
+# that fails does not stop the rest; the target fails at the end if any did.
+SIGNOFF_THREADS ?= 8
+SIGNOFF_LOGS = $(BUILD_DIR)/signoff-logs
+OWN_CHECKS = ci-pending check scan-sim xcheck unit \
+  $(foreach level,$(LEVELS),routed-gate-$(level) routed-check-$(level) routed-equivalence-$(level)) \
+  routed-taps-ccc_top flat-timing
+
+.PHONY: signoff
+signoff: | $(BUILD_DIR)/
+	+$(MAKE) gds abstract
+	@mkdir -p $(SIGNOFF_LOGS)
+	@status=0; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_THREADS) > $(SIGNOFF_LOGS)/$$level.txt 2>&1 || status=1; \
+	  tail -1 $(SIGNOFF_LOGS)/$$level.txt; \
+	done; \
+	$(MAKE) -k $(OWN_CHECKS) > $(SIGNOFF_LOGS)/own_checks.txt 2>&1 || { status=1; echo "own checks: failed, see $(SIGNOFF_LOGS)/own_checks.txt"; }; \
+	exit $$status
+
 include tests/checks.mk
 include tests/unit.mk
 include murphi/model.mk
