@@ -146,6 +146,7 @@ module ccc_lane
 
   // compressor
   logic         line_avail;
+  logic         line_soon;
   logic [3:0]   line_id;
   logic         line_take;
   logic [23:0]  take_qp;
@@ -179,7 +180,7 @@ module ccc_lane
     .tmpl_wr_addr  (tmpl_addr),
     .tmpl_wr_data  (tmpl_data),
     .tmpl_wr_done  (tmpl_spill_done),
-    .line_avail    (line_avail),
+    .line_avail    (line_avail || line_soon),
     .line_id       (line_id),
     .line_take     (line_take),
     .take_qp       (take_qp),
@@ -294,13 +295,17 @@ module ccc_lane
   logic [1:0]              hit_status;
   logic [2:0]              hit_class;
   logic                    hit_accept;
+  logic                    hit_spare_valid;
+  logic [3:0]              hit_spare_line;
+  logic                    writeback_busy;
   logic                    request_open;
   logic                    fillreq_busy;
 
-  ccc_lane_lines u_lines (
+  ccc_lane_lines #(.LANE_BYTES(LANE_BYTES)) u_lines (
     .clk             (clk),
     .rst_n           (local_rst_n),
     .line_avail      (line_avail),
+    .line_soon       (line_soon),
     .line_id         (line_id),
     .line_take       (line_take),
     .take_qp         (take_qp),
@@ -323,6 +328,8 @@ module ccc_lane
     .pin_valid       (pin_valid),
     .pin_line        (hit_line),
     .request_pin     (request_pin),
+    .hit_spare_valid (hit_spare_valid),
+    .hit_spare_line  (hit_spare_line),
     .request_line    (request_line),
     .copy_valid      (copy_valid),
     .copy_line       (copy_line),
@@ -332,6 +339,7 @@ module ccc_lane
     .free_a_line     (copy_free_line),
     .free_b_valid    (stream_go_valid),
     .free_b_line     (stream_go_line),
+    .writeback_busy  (writeback_busy),
     .line_qp         (line_qp),
     .line_type       (line_type),
     .line_class      (line_class),
@@ -372,6 +380,8 @@ module ccc_lane
     .hit_accept        (hit_accept),
     .pin_valid         (pin_valid),
     .request_pin       (request_pin),
+    .hit_spare_valid   (hit_spare_valid),
+    .hit_spare_line    (hit_spare_line),
     .request_line      (request_line),
     .request_open      (request_open),
     .request_held      (request_held),
@@ -455,7 +465,7 @@ module ccc_lane
   logic         copy_read_grant;
   logic [511:0] read_data;
 
-  ccc_lane_buffer u_buffer (
+  ccc_lane_buffer #(.LANE_BYTES(LANE_BYTES)) u_buffer (
     .clk             (clk),
     .rst_n           (local_rst_n),
     .spill_valid     (buf_wr_valid),
@@ -541,9 +551,7 @@ module ccc_lane
   );
 
   // writeback
-  logic writeback_busy;
-
-  ccc_lane_writeback u_writeback (
+  ccc_lane_writeback #(.LANE_BYTES(LANE_BYTES)) u_writeback (
     .clk               (clk),
     .rst_n             (local_rst_n),
     .size_valid        (size_valid),

@@ -1,4 +1,6 @@
-module ccc_lane_buffer (
+module ccc_lane_buffer #(
+  parameter int LANE_BYTES = 16
+) (
   input  logic         clk,
   input  logic         rst_n,
 
@@ -46,10 +48,13 @@ module ccc_lane_buffer (
   end
 
   // read port, alternating when both ask. a held copy keeps its turn and leaves the cycle to
-  // the write channel
+  // the write channel. at 64 copies go first, because a late copy stalls the decompressor
+  // while a late write beat only delays its write response
+  localparam bit WIDE_LANE = LANE_BYTES >= 64;
+
   logic copy_turn;
 
-  assign copy_turn = copy_read_valid && (!wb_read_valid || wb_last);
+  assign copy_turn = copy_read_valid && (WIDE_LANE || !wb_read_valid || wb_last);
   assign copy_read_grant = copy_turn && !copy_read_hold;
   assign wb_read_grant = wb_read_valid && !copy_read_grant;
   assign read_enable = wb_read_grant || copy_read_grant;

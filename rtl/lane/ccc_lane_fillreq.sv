@@ -42,6 +42,8 @@ module ccc_lane_fillreq
 
   output logic                    pin_valid,
   output logic                    request_pin,
+  output logic                    hit_spare_valid,
+  output logic [3:0]              hit_spare_line,
   output logic [3:0]              request_line,
   output logic                    request_open,
   output logic                    request_held,
@@ -50,6 +52,10 @@ module ccc_lane_fillreq
 
   localparam int GAP = 256 / LANE_BYTES;
   localparam int GAP_BITS = $clog2(GAP);
+  localparam int LOOKUP_CREDITS = lane_credits(CREDITS_LOOKUP, LANE_BYTES);
+  // at 64 a request is due every 4 cycles, so a late miss or a second hit costs the rate
+  // at once. the register then gives its ready a cycle earlier, and a second hit can wait
+  localparam bit WIDE_LANE = LANE_BYTES >= 64;
 
   logic                request_valid;
   logic                request_searched;
@@ -65,6 +71,10 @@ module ccc_lane_fillreq
   logic                miss;
   logic                reserve;
   logic                type_ok;
+  logic                hit_spare_move;
+  logic                hit_spare_up;
+  logic [23:0]         hit_spare_qp;
+  logic [3:0]          hit_spare_type;
 
   // request register
   assign accept = fillreq_valid && fillreq_ready;
@@ -90,7 +100,7 @@ module ccc_lane_fillreq
   // a miss leaves the register a cycle after its lookup, which keeps the search out of the
   // register's own path. the lookup register blocks a second lookup in that cycle
   assign reserve = request_valid && miss && fill_line_valid && lookup_credit && !alc_lookup_valid;
-  assign request_valid_next = accept || (request_valid && !hit_move && !alc_lookup_valid);
+  assign request_valid_next = accept || (request_valid && !hit_move && !hit_spare_move && !alc_lookup_valid);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -120,7 +130,7 @@ module ccc_lane_fillreq
       fillreq_ready <= 1'b0;
     end else begin
       gap <= gap_next;
-      fillreq_ready <= !accept && !drain && gap_next == '0 && !request_valid && fill_room;
+      fillreq_ready <= !accept && !drain && gap_next == '0 && !(WIDE_LANE ? request_valid_next : request_valid) && fill_room;
     end
   end
 
@@ -133,7 +143,7 @@ module ccc_lane_fillreq
     end
   end
 
-  ccc_credit #(.CREDITS(CREDITS_LOOKUP)) u_lookup_credit (
+  ccc_credit #(.CREDITS(LOOKUP_CREDITS)) u_lookup_credit (
     .clk       (clk),
     .rst_n     (rst_n),
     .credit    (credit_q),
@@ -166,13 +176,13 @@ module ccc_lane_fillreq
   logic [3:0] check_type;
 
   assign request_pin = request_valid && request_searched && request_hit;
-  assign hit_move = request_pin && !pin_valid;
+  assign hit_move = request_pin && !pin_valid && !hit_spare_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pin_valid <= 1'b0;
     end else begin
-      pin_valid <= hit_move || (pin_valid && !hit_accept);
+      pin_valid <= hit_move || (pin_valid && !hit_accept) || hit_spare_up;
     end
   end
 
@@ -181,7 +191,40 @@ module ccc_lane_fillreq
       hit_line <= request_line;
       hit_qp <= request_qp;
       hit_type <= request_type;
+    end else if (hit_spare_up) begin
+      hit_line <= hit_spare_line;
+      hit_qp <= hit_spare_qp;
+      hit_type <= hit_spare_type;
     end
+  end
+
+  // a second hit waits behind the first at 64
+  if (WIDE_LANE) begin : g_spare
+    assign hit_spare_up = hit_spare_valid && (!pin_valid || hit_accept);
+    assign hit_spare_move = request_pin && !hit_move && (!hit_spare_valid || hit_spare_up);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        hit_spare_valid <= 1'b0;
+      end else begin
+        hit_spare_valid <= hit_spare_move || (hit_spare_valid && !hit_spare_up);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (hit_spare_move) begin
+        hit_spare_line <= request_line;
+        hit_spare_qp <= request_qp;
+        hit_spare_type <= request_type;
+      end
+    end
+  end else begin : g_single
+    assign hit_spare_up = 1'b0;
+    assign hit_spare_move = 1'b0;
+    assign hit_spare_valid = 1'b0;
+    assign hit_spare_line = '0;
+    assign hit_spare_qp = '0;
+    assign hit_spare_type = '0;
   end
 
   // the line is looked at from the cycle of the move on
@@ -207,6 +250,6 @@ module ccc_lane_fillreq
 
   assign request_open = request_valid && !request_pin;
   assign request_held = request_valid;
-  assign busy = request_valid || pin_valid;
+  assign busy = request_valid || pin_valid || hit_spare_valid;
 
 endmodule

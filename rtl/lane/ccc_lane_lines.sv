@@ -1,11 +1,14 @@
 module ccc_lane_lines
   import ccc_pkg::*;
-(
+#(
+  parameter int LANE_BYTES = 16
+) (
   input  logic                    clk,
   input  logic                    rst_n,
 
   // spill path
   output logic                    line_avail,
+  output logic                    line_soon,
   output logic [3:0]              line_id,
   input  logic                    line_take,
   input  logic [23:0]             take_qp,
@@ -34,6 +37,8 @@ module ccc_lane_lines
   input  logic                    pin_valid,
   input  logic [3:0]              pin_line,
   input  logic                    request_pin,
+  input  logic                    hit_spare_valid,
+  input  logic [3:0]              hit_spare_line,
   input  logic [3:0]              request_line,
   input  logic                    copy_valid,
   input  logic [3:0]              copy_line,
@@ -43,6 +48,7 @@ module ccc_lane_lines
   input  logic [3:0]              free_a_line,
   input  logic                    free_b_valid,
   input  logic [3:0]              free_b_line,
+  input  logic                    writeback_busy,
 
   output logic [LINES-1:0][23:0]  line_qp,
   output logic [LINES-1:0][3:0]   line_type,
@@ -50,6 +56,13 @@ module ccc_lane_lines
   output logic [LINES-1:0]        line_complete,
   output logic                    idle
 );
+
+  // at 64 the compressor cannot make up a cycle lost waiting for a line. it may take a line
+  // beside a reserved one, its ready follows the hold at once, fills hold fewer lines while
+  // spills are in flight, and an acknowledged line is freed in the cycle of its acknowledgement
+  // unless a fill of its queue pair is in the request register
+  localparam bit WIDE_LANE = LANE_BYTES >= 64;
+  localparam int FILL_LINES_SPILLING = lane_fill_lines_max(LANE_BYTES);
 
   logic [LINES-1:0] free;
   logic [LINES-1:0] live;
@@ -92,7 +105,9 @@ module ccc_lane_lines
   // writeback holds back the updates of its queue pair and of every spill after them
   assign request_open = request_held && !request_pin;
   assign single_free = lowest_free == highest_free;
-  assign reserve_spill = !line_avail && !reserve && |free && !(request_open && single_free);
+  assign reserve_spill = !line_avail && (!reserve || (WIDE_LANE && lowest_free != reserve_line)) && |free
+                         && !(request_open && single_free);
+  assign line_soon = WIDE_LANE && reserve_spill;
   assign fill_line_valid = !reserve && |free;
   assign fill_line = highest_free;
   // a request in the register counts, whether it turns out a miss or a hit, and so does a hit
@@ -102,7 +117,8 @@ module ccc_lane_lines
     if (!rst_n) begin
       fill_room <= 1'b0;
     end else begin
-      fill_room <= fill_count + 5'(copy_hit) + 5'(request_held) + 5'(pin_valid) + 5'(reserve) < 5'(FILL_LINES_MAX);
+      fill_room <= fill_count + 5'(copy_hit) + 5'(request_held) + 5'(pin_valid) + 5'(hit_spare_valid) + 5'(reserve)
+                   < ((WIDE_LANE && writeback_busy) ? 5'(FILL_LINES_SPILLING) : 5'(FILL_LINES_MAX));
     end
   end
 
@@ -130,8 +146,9 @@ module ccc_lane_lines
   // an acknowledged line is freed once no fill holds it
   always_comb begin
     for (int l = 0; l < LINES; l++) begin
-      release_line[l] = acked[l] && !(pin_valid && pin_line == 4'(l)) && !(request_pin && request_line == 4'(l))
-                        && !(copy_valid && copy_line == 4'(l));
+      release_line[l] = (acked[l] || (WIDE_LANE && ack_valid && ack_line == 4'(l) && !(request_held && match[l])))
+                        && !(pin_valid && pin_line == 4'(l)) && !(request_pin && request_line == 4'(l))
+                        && !(hit_spare_valid && hit_spare_line == 4'(l)) && !(copy_valid && copy_line == 4'(l));
     end
   end
 
@@ -178,7 +195,7 @@ module ccc_lane_lines
         end
         if (ack_valid && ack_line == 4'(l)) begin
           live[l] <= 1'b0;
-          acked[l] <= 1'b1;
+          acked[l] <= !(WIDE_LANE && release_line[l]);
         end
         if (line_take && line_id == 4'(l)) begin
           live[l] <= 1'b1;

@@ -1,6 +1,8 @@
 module ccc_lane_writeback
   import ccc_pkg::*;
-(
+#(
+  parameter int LANE_BYTES = 16
+) (
   input  logic                    clk,
   input  logic                    rst_n,
 
@@ -129,7 +131,7 @@ module ccc_lane_writeback
   end
 
   // credits
-  ccc_credit #(.CREDITS(CREDITS_ALLOC)) u_alloc_credit (
+  ccc_credit #(.CREDITS(lane_credits(CREDITS_ALLOC, LANE_BYTES))) u_alloc_credit (
     .clk       (clk),
     .rst_n     (rst_n),
     .credit    (alloc_credit_q),
@@ -262,9 +264,9 @@ module ccc_lane_writeback
     mem_w_last <= w_read_last;
   end
 
-  // pointer update, held while a fill of the same queue pair waits to send its lookup. the
-  // entry's line and then its queue pair are registered in turn, and an entry counts as pushed
-  // a cycle late, so that both registers hold the entry at update_ptr when it is checked
+  // pointer update, held while a fill of the same queue pair waits to send its lookup
+  localparam bit WIDE_LANE = LANE_BYTES >= 64;
+
   logic [4:0]  update_ptr_next;
   logic [4:0]  tail_q;
   logic [3:0]  update_line;
@@ -276,36 +278,80 @@ module ccc_lane_writeback
 
   assign update_ptr_next = update_ptr + 5'(update_send);
 
-  always_ff @(posedge clk) begin
-    update_line <= ring_line[update_ptr_next[3:0]];
-    update_qp <= line_qp[update_line];
-    update_type <= line_type[update_line];
-  end
+  if (WIDE_LANE) begin : g_ring_update
+    // at 64 an update is due every 4 cycles. the ring keeps each entry's queue pair and type,
+    // so that updates can leave back to back and in the cycle their write response is
+    // registered, taking the error bit from that response
+    logic [LINES-1:0][23:0] ring_qp;
+    logic [LINES-1:0][3:0]  ring_type;
+    logic                   update_b_seen;
+    logic                   update_error;
 
-  assign update_blocked = request_open && request_qp == update_qp;
-  assign update_send = update_checked && update_available;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      tail_q <= '0;
-      update_qp_ready <= 1'b0;
-      update_checked <= 1'b0;
-      alc_update_valid <= 1'b0;
-    end else begin
-      tail_q <= tail;
-      update_qp_ready <= update_ptr != tail_q && !update_send;
-      update_checked <= update_qp_ready && !update_blocked && !update_send && (update_ptr != b_ptr || b_valid_q);
-      alc_update_valid <= update_send;
+    always_ff @(posedge clk) begin
+      if (size_valid) begin
+        ring_qp[tail[3:0]] <= line_qp[size_line];
+        ring_type[tail[3:0]] <= line_type[size_line];
+      end
     end
-  end
 
-  always_ff @(posedge clk) begin
-    if (update_send) begin
-      alc_update_qp <= update_qp;
-      alc_update_slot <= ring_slot[update_ptr[3:0]];
-      alc_update_class <= ring_class[update_ptr[3:0]];
-      alc_update_type <= update_type;
-      alc_update_error <= ring_error[update_ptr[3:0]];
+    assign update_blocked = request_open && request_qp == ring_qp[update_ptr_next[3:0]];
+    assign update_b_seen = update_ptr != b_ptr || b_valid_q;
+    assign update_send = update_checked && update_b_seen && update_available;
+    assign update_error = (b_valid_q && b_ptr == update_ptr) ? b_resp_q != RESP_OKAY : ring_error[update_ptr[3:0]];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        update_checked <= 1'b0;
+        alc_update_valid <= 1'b0;
+      end else begin
+        update_checked <= update_ptr_next != tail && !update_blocked;
+        alc_update_valid <= update_send;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (update_send) begin
+        alc_update_qp <= ring_qp[update_ptr[3:0]];
+        alc_update_slot <= ring_slot[update_ptr[3:0]];
+        alc_update_class <= ring_class[update_ptr[3:0]];
+        alc_update_type <= ring_type[update_ptr[3:0]];
+        alc_update_error <= update_error;
+      end
+    end
+  end else begin : g_line_update
+    // the entry's line and then its queue pair are registered in turn, and an entry counts as
+    // pushed a cycle late, so that both registers hold the entry at update_ptr when it is checked
+    always_ff @(posedge clk) begin
+      update_line <= ring_line[update_ptr_next[3:0]];
+      update_qp <= line_qp[update_line];
+      update_type <= line_type[update_line];
+    end
+
+    assign update_blocked = request_open && request_qp == update_qp;
+    assign update_send = update_checked && update_available;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        tail_q <= '0;
+        update_qp_ready <= 1'b0;
+        update_checked <= 1'b0;
+        alc_update_valid <= 1'b0;
+      end else begin
+        tail_q <= tail;
+        update_qp_ready <= update_ptr != tail_q && !update_send;
+        update_checked <= update_qp_ready && !update_blocked && !update_send && (update_ptr != b_ptr || b_valid_q);
+        alc_update_valid <= update_send;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (update_send) begin
+        alc_update_qp <= update_qp;
+        alc_update_slot <= ring_slot[update_ptr[3:0]];
+        alc_update_class <= ring_class[update_ptr[3:0]];
+        alc_update_type <= update_type;
+        alc_update_error <= ring_error[update_ptr[3:0]];
+      end
     end
   end
 
