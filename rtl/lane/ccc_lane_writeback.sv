@@ -183,10 +183,15 @@ module ccc_lane_writeback
     end
   end
 
-  // write address, with the grant check registered from the pointers' next values
-  logic aw_granted;
+  // write address, with the grant check registered from the pointers' next values. at 64 an
+  // address granted to the oldest waiting image also leaves in the cycle its grant is registered
+  localparam bit WIDE_LANE = LANE_BYTES >= 64;
 
-  assign aw_send = aw_granted && aw_available;
+  logic aw_granted;
+  logic aw_fresh;
+
+  assign aw_fresh = WIDE_LANE && grant_valid_q && grant_ptr == aw_ptr;
+  assign aw_send = (aw_granted || aw_fresh) && aw_available;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -206,7 +211,7 @@ module ccc_lane_writeback
 
   always_ff @(posedge clk) begin
     if (aw_send) begin
-      mem_aw_addr <= {image_base, ring_slot[aw_ptr[3:0]][31:1]};
+      mem_aw_addr <= {image_base, aw_fresh ? grant_slot_q[31:1] : ring_slot[aw_ptr[3:0]][31:1]};
       mem_aw_len <= ring_class[aw_ptr[3:0]][2:1];
     end
   end
@@ -265,8 +270,6 @@ module ccc_lane_writeback
   end
 
   // pointer update, held while a fill of the same queue pair waits to send its lookup
-  localparam bit WIDE_LANE = LANE_BYTES >= 64;
-
   logic [4:0]  update_ptr_next;
   logic [4:0]  tail_q;
   logic [3:0]  update_line;
