@@ -49,18 +49,6 @@ package ccc_pkg;
   localparam int CREDITS_AR = 4;
   localparam int CREDITS_WR = 2;
 
-  // a lane's lookup and address credits. a channel that is answered within 10 cycles must carry
-  // one request every 256/lane_bytes cycles, which takes 4 credits at 64
-  function automatic int lane_credits(int credits, int lane_bytes);
-    return (lane_bytes / 16 > credits) ? lane_bytes / 16 : credits;
-  endfunction
-
-  // lines that fills may hold while spills are in flight. at 64 a spill holds its line for
-  // about 10 contexts and the compressor cannot make up a lost cycle, so fills leave it those
-  function automatic int lane_fill_lines_max(int lane_bytes);
-    return (lane_bytes >= 64) ? 8 : FILL_LINES_MAX;
-  endfunction
-
   // scan chains per partition
   localparam int SCAN_CHAINS = 8;
 

@@ -52,7 +52,9 @@ module ccc_lane_fillreq
 
   localparam int GAP = 256 / LANE_BYTES;
   localparam int GAP_BITS = $clog2(GAP);
-  localparam int LOOKUP_CREDITS = lane_credits(CREDITS_LOOKUP, LANE_BYTES);
+  // a lookup answered within 10 cycles must leave every 256/LANE_BYTES cycles, which
+  // takes 4 credits at 64
+  localparam int LOOKUP_CREDITS = (LANE_BYTES / 16 > CREDITS_LOOKUP) ? LANE_BYTES / 16 : CREDITS_LOOKUP;
   // at 64 a request is due every 4 cycles, so a late miss or a second hit costs the rate
   // at once. the register then gives its ready a cycle earlier, and a second hit can wait
   localparam bit WIDE_LANE = LANE_BYTES >= 64;

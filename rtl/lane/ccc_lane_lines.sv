@@ -62,7 +62,7 @@ module ccc_lane_lines
   // spills are in flight, and an acknowledged line is freed in the cycle of its acknowledgement
   // unless a fill of its queue pair is in the request register
   localparam bit WIDE_LANE = LANE_BYTES >= 64;
-  localparam int FILL_LINES_SPILLING = lane_fill_lines_max(LANE_BYTES);
+  localparam int FILL_LINES_SPILLING = WIDE_LANE ? 8 : FILL_LINES_MAX;
 
   logic [LINES-1:0] free;
   logic [LINES-1:0] live;

@@ -130,8 +130,10 @@ module ccc_lane_writeback
     end
   end
 
-  // credits
-  ccc_credit #(.CREDITS(lane_credits(CREDITS_ALLOC, LANE_BYTES))) u_alloc_credit (
+  // credits, 4 for addresses at 64 as for lookups
+  localparam int ALLOC_CREDITS = (LANE_BYTES / 16 > CREDITS_ALLOC) ? LANE_BYTES / 16 : CREDITS_ALLOC;
+
+  ccc_credit #(.CREDITS(ALLOC_CREDITS)) u_alloc_credit (
     .clk       (clk),
     .rst_n     (rst_n),
     .credit    (alloc_credit_q),
