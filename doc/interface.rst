@@ -498,11 +498,11 @@ Throughput
 
 Each lane takes a context every 256/``LANE_BYTES`` cycles on the spill port
 and returns one at the same rate on the fill port, which is 16 cycles at a
-``LANE_BYTES`` of 16. This full rate holds at 16 and 32. At 64 it is not
-met: with the allocator answering within 10 cycles and returning a lookup
-credit with its answer, the lane's unit bench measures fills alone at 70.8%
-and spills and fills together at 94.6% and 79.6% of it, because two lookup
-credits and the 16 lines cap the lane there. Each memory port moves 64 bytes a cycle on each of its
+``LANE_BYTES`` of 16. The lane's unit bench, whose allocator answers within
+10 cycles and returns a lookup credit with its answer, measures this full
+rate at 16, 32 and 64. At 64 the margin is about one point, with spills and
+fills together at 96.4% each, and the lane needs an allocator that holds
+four lookups and four address requests for it. Each memory port moves 64 bytes a cycle on each of its
 read and write channels, shared by its two lanes and the allocator, so the
 port caps its two lanes only where they offer more than that, which at a
 ``LANE_BYTES`` of 16 never happens. A spill holds its line through the

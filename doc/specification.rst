@@ -361,6 +361,47 @@ odd slot count has ``wstrb[63:32]`` low. The write response gives the
 update's error bit, and the acknowledgements return the lines in the same
 order.
 
+Lanes of 64 bytes
+~~~~~~~~~~~~~~~~~
+
+At a ``LANE_BYTES`` of 64 a context is due every 4 cycles each way, and a
+cycle that the compressor or the request register loses cannot be made up.
+The lane then differs from the rules above as the table gives. At 16 and 32
+none of it is built, and the lane at 16 synthesizes to the same netlist as
+without it.
+
+=========================  ===================================================================
+item                       at 64
+=========================  ===================================================================
+credits                    4 lookup and 4 address credits, ``max(2, LANE_BYTES/16)``, since a
+                           request answered within 10 cycles must leave every 4
+fill lines                 at most 8 while the writeback holds a spill, 14 otherwise; the
+                           count includes the spare hit register
+fill requests              the next request can be accepted in the first cycle in which the
+                           request register is empty
+second hit                 waits in a spare hit register behind the hit register, and its
+                           line is kept until its copy ends
+compressor                 may take a free line in the cycle in which a missed fill's line
+                           is marked reserved, if the two differ, and ``spill_ready`` for a
+                           last beat can rise in the cycle after a line is held
+spill line free            at the end of the cycle in which its acknowledgement is
+                           registered, unless a hit holds it, a copy reads it or the request
+                           register holds its queue pair
+updates                    sent in the cycle in which the write response is registered, with
+                           its error bit, and in consecutive cycles
+write address              sent in the cycle in which its grant is registered, if its image
+                           is the oldest without a write address
+buffer read port           copies ahead of the write channel
+=========================  ===================================================================
+
+An allocator for such lanes must hold four lookups and four address
+requests a lane. The allocator as built holds two of each, for lanes of 16
+bytes, so a build at 64 also needs its lookup queue
+(``ccc_alloc_lookup_queue``) and the arbiter's request queue deepened. The
+new paths at 64 (hold to ``spill_ready``, acknowledgement to free, write
+response to update, grant to write address) have not been synthesized or
+timed.
+
 Configuration
 ~~~~~~~~~~~~~
 
