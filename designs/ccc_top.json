@@ -82,6 +82,7 @@
    "tb/ccc_tb_cache.sv",
    "tb/ccc_tb_lite.sv",
    "tb/ccc_tb_memory.sv",
+   "tb/ccc_tb_ports.sv",
    "tb/ccc_tb_scoreboard.sv"
   ],
   "inc": [],

@@ -269,6 +269,8 @@ module ccc_tb;
     );
   end
 
+  ccc_tb_ports u_ports (.clk(clk));
+
   ccc_tb_lite u_lite (
     .clk(clk),
     .rst_n(rst_n),
