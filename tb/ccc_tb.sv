@@ -2185,6 +2185,7 @@ module ccc_tb;
       drains_under_traffic(600, 20, 20, 2);
       drains_under_traffic(600, 30, 10, 2);
       drains_under_traffic(900, 20, 20, 2);
+
     endtask
 
     // run: fillhit
@@ -2238,6 +2239,55 @@ module ccc_tb;
       $display("FIGURE fill_hit_cycles %0d", fill_hit_max);
       if (fill_hit_max > 9) fail($sformatf("a fill hit took %0d edges to its read address, more than 9", fill_hit_max));
       check_counters(0);
+
+      update_turns();
+    endtask
+
+    // updates of all four lanes to one bank, released together, are applied round robin over the lanes
+    task automatic update_turns();
+      logic [23:0] qps [4][$];
+      int acks [4];
+      int spread;
+
+      for (int n = 0; n < 4; n++) begin
+        for (int i = 0; i < 6; i++) begin
+          qps[n].push_back(new_qp_in_set(n, {7'(random32()), 2'b10}));
+          spill(n, qps[n][i], 4'(n), 1);
+        end
+      end
+      wait_quiet("contexts for update turns");
+
+      // the second images' updates hit in the pointer cache, so none opens a miss entry
+      for (int n = 0; n < 4; n++) hold_image_b[n] = 1;
+      for (int n = 0; n < 4; n++) begin
+        for (int i = 0; i < 6; i++) spill(n, qps[n][i], 4'(n), 2);
+      end
+      wait_spills_taken("update turns");
+      for (int n = 0; n < 4; n++) begin
+        for (int i = 0; i < 6; i++) wait_written(qps[n][i], 2000, "update turns");
+      end
+      cycles(20);
+      ack_order.delete();
+      record_acks = 1;
+      for (int n = 0; n < 4; n++) hold_image_b[n] = 0;
+      wait_quiet("update turns");
+      for (int waited = 0; waited < 400 && ack_order.size() < 24; waited++) cycles(1);
+      record_acks = 0;
+
+      acks = '{0, 0, 0, 0};
+      spread = 0;
+      foreach (ack_order[i]) begin
+        acks[ack_order[i]]++;
+        for (int n = 0; n < 4; n++) begin
+          for (int m = 0; m < 4; m++) begin
+            if (acks[n] < 6 && acks[m] - acks[n] > spread) spread = acks[m] - acks[n];
+          end
+        end
+      end
+      if (acks[0] != 6 || acks[1] != 6 || acks[2] != 6 || acks[3] != 6) fail($sformatf("update turns: acknowledgements %0d %0d %0d %0d of 6 each", acks[0], acks[1],
+                                               acks[2], acks[3]));
+      if (spread > 3) fail($sformatf("update turns: a lane fell %0d acknowledgements behind another with its updates waiting",
+                                     spread));
     endtask
 
     // run: workload
