@@ -2186,6 +2186,34 @@ module ccc_tb;
       drains_under_traffic(600, 30, 10, 2);
       drains_under_traffic(900, 20, 20, 2);
 
+      held_write_drain();
+    endtask
+
+    // an image write answered only after the drain walk has ended, so its update reaches a walked pointer cache
+    task automatic held_write_drain();
+      logic [23:0] qp;
+      logic [31:0] status;
+
+      qp = new_qp(1);
+      hold_image_b[1] = 1;
+      spill(1, qp, 4'd1, 2);
+      wait_spills_taken("drain with a held image write");
+      wait_written(qp, 400, "drain with a held image write");
+      reg_write(REG_CONTROL, 1);
+      cycles(1600);
+      reg_read(REG_STATUS, status);
+      if (status[1] !== 0) fail($sformatf("STATUS is %h with an image write unanswered under DRAIN", status));
+
+      hold_image_b[1] = 0;
+      for (int i = 0; i < 80; i++) begin
+        reg_read(REG_STATUS, status);
+        if (status[1] === 1) break;
+        cycles(40);
+      end
+      if (status !== 3) fail($sformatf("STATUS is %h after a held image write under DRAIN, expected IDLE and DRAINED", status));
+      reg_write(REG_CONTROL, 0);
+      fill(1, qp, 4'd1);
+      wait_quiet("fill after a drain with a held image write");
     endtask
 
     // run: fillhit
