@@ -1,5 +1,6 @@
 module ccc_tb_ports
   import ccc_tb_pkg::*;
+  import ccc_tb_scoreboard::*;
 (
   input logic clk
 );
@@ -12,6 +13,7 @@ module ccc_tb_ports
   logic [3:0] alloc_acks;
   logic [3:0] lane_request_read;
   logic [3:0] lane_rvalid;
+  logic [3:0] lane_idle;
 
   assign alloc_rst_n = ccc_tb.dut.u_alloc.rst_n;
   assign alloc_idle = ccc_tb.dut.u_alloc.idle;
@@ -42,6 +44,7 @@ module ccc_tb_ports
   assign lane_request_read[3] = ccc_tb.dut.u_lane3.cfg_valid && !ccc_tb.dut.u_lane3.cfg_write;
   assign lane_rvalid = {ccc_tb.dut.u_lane3.cfg_rvalid, ccc_tb.dut.u_lane2.cfg_rvalid, ccc_tb.dut.u_lane1.cfg_rvalid,
                         ccc_tb.dut.u_lane0.cfg_rvalid};
+  assign lane_idle = {ccc_tb.dut.u_lane3.idle, ccc_tb.dut.u_lane2.idle, ccc_tb.dut.u_lane1.idle, ccc_tb.dut.u_lane0.idle};
 
   // allocator: every output low from the second edge of its reset, and DRAINED only when idle
   int alloc_reset_edges;
@@ -74,6 +77,15 @@ module ccc_tb_ports
     end
     read_before[1] <= read_before[0];
     read_before[0] <= lane_request_read;
+  end
+
+  // lanes: idle falls within six edges of a fill's acceptance at the top and stays low to its last beat
+  always @(posedge clk) begin
+    for (int n = 0; n < 4; n++) begin
+      if (judging && lane_idle[n] === 1 && outstanding[n].size() > 0 && edge_count > outstanding[n][0].accepted + 6)
+        fail($sformatf("lane %0d: idle with the fill of %06h open since edge %0d", n, outstanding[n][0].qp,
+                       outstanding[n][0].accepted));
+    end
   end
 
 endmodule
