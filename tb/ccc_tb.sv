@@ -958,12 +958,105 @@ module ccc_tb;
       foreach (qps[i]) fill(qp_lane[qps[i]], qps[i], qp_type[qps[i]]);
       wait_quiet("directed fills after hits");
 
+      template_under_fills();
+
       wait_idle("directed");
       check_counters(1);
       check_stacks("directed");
+
+      // TYPE answers from a line count as fill hits, which the counter check above does not expect
+      type_hit_timing();
       drain_and_check("directed");
       check_field_masks();
       check_outside_windows();
+    endtask
+
+    // edges from a fill request's acceptance to its one-beat answer
+    task automatic answer_edges(int lane, logic [23:0] qp, logic [3:0] context_type, output int edges);
+      int unsigned answered;
+      answered = fill_count[lane];
+      fill(lane, qp, context_type);
+      for (int waited = 0; waited < 400 && fill_count[lane] == answered; waited++) cycles(1);
+      edges = int'(edge_count - fillreq_edge[lane]);
+    endtask
+
+    // a fill of another type that hits a line whose image is still being compressed is answered TYPE without
+    // waiting for the image, as early as one that hits a complete image
+    task automatic type_hit_timing();
+      logic [23:0] qp;
+      int complete_edges;
+      int early_edges;
+
+      hold_image_b[2] = 1;
+      qp = new_qp(2);
+      spill(2, qp, 4'd1, 7);
+      wait_spills_taken("TYPE hit on a complete image");
+      wait_written(qp, 400, "TYPE hit on a complete image");
+      answer_edges(2, qp, 4'd2, complete_edges);
+
+      qp = new_qp(2);
+      fill_with_last_beat[2] = 1;
+      spill(2, qp, 4'd1, 7);
+      answer_edges(2, qp, 4'd2, early_edges);
+      fill_with_last_beat[2] = 0;
+      hold_image_b[2] = 0;
+      wait_quiet("TYPE hits");
+      if (status_count[2][STATUS_TYPE] < 2) fail("TYPE hits: a fill of another type was not answered TYPE");
+      note($sformatf("TYPE hits answered in %0d edges on a complete image and %0d with the spill's last beat",
+                     complete_edges, early_edges));
+      if (early_edges > complete_edges + 4)
+        fail($sformatf("a TYPE hit with the spill's last beat took %0d edges, %0d on a complete image", early_edges,
+                       complete_edges));
+    endtask
+
+    // a template write lands between two contexts while every lane streams compressed images both ways
+    task automatic template_under_fills();
+      logic [23:0] pool [4][$];
+      beat_t value;
+      longint unsigned started;
+      int idle_edges;
+      int longest;
+
+      value = random_beat();
+      write_template(4'd11, 0, value);
+      started = edge_count;
+      write_template(4'd11, 1, value);
+      idle_edges = int'(edge_count - started);
+
+      for (int n = 0; n < 4; n++) begin
+        for (int i = 0; i < 24; i++) begin
+          pool[n].push_back(new_qp(n));
+          spill(n, pool[n][i], 4'(i % 4), 1 + i % 3);
+        end
+      end
+      wait_quiet("contexts for template writes under fills");
+      traffic_stop = 0;
+      fork
+        feed_lanes(4'hF, pool, 1, 3, 1);
+      join_none
+      cycles(200);
+      longest = 0;
+      for (int b = 2; b < 4 && longest <= idle_edges + 2 * CONTEXT_CYCLES; b++) begin
+        bit done;
+        done = 0;
+        started = edge_count;
+        fork
+          begin
+            write_template(4'd11, b, value);
+            done = 1;
+          end
+        join_none
+        while (!done && edge_count - started <= longint'(idle_edges + 2 * CONTEXT_CYCLES)) cycles(1);
+        if (int'(edge_count - started) > longest) longest = int'(edge_count - started);
+        if (!done) fail($sformatf("a template write still waits after %0d edges under fills, %0d alone", longest, idle_edges));
+        traffic_stop = !done;
+        wait (done);
+        cycles(100);
+      end
+      traffic_stop = 1;
+      cycles(2);
+      wait_quiet("template writes under fills", 6000);
+      note($sformatf("a template write takes %0d edges alone and at most %0d under fills", idle_edges, longest));
     endtask
 
     // run: vectors
