@@ -1453,10 +1453,55 @@ module ccc_tb;
       wait_idle("errors");
       check_counters(0);
       check_stacks("errors");
+      victims_after_read_error();
 
       // entries lost by table write-backs with errors, from a fresh setup
       restart_core();
       table_write_errors();
+    endtask
+
+    // a fill read answered SLVERR is the last read on m0, whose response lines keep that value, and then, with two
+    // miss entries of bank 1 waiting for the table, every lane fills a queue pair of bank 1 whose entry waits in the
+    // victim buffer, which must answer from there
+    task automatic victims_after_read_error();
+      logic [23:0] set_qps [$];
+      logic [23:0] qp;
+      logic [8:0] set;
+      int sid;
+      int unsigned answered;
+      int saved_latency;
+
+      qp = new_qp(0);
+      spill(0, qp, 4'd1, 1);
+      set = {7'(random32()), 2'b01};
+      hold_table_b = 1;
+      for (int i = 0; i < 8; i++) begin
+        set_qps.push_back(new_qp_in_set(i % 4, set));
+        spill(i % 4, set_qps[i], 4'(i % 4), 1 + i % 2);
+      end
+      wait_spills_taken("evictions from a set of bank 1");
+      cycles(300);
+      if (held_table_writes[0] + held_table_writes[1] == 0) fail("eight spills to one set of bank 1 wrote no table entry");
+
+      sid = stored[qp];
+      add_error(0, KIND_FILL, 0, image_line(sid), image_line(sid), 0, RESP_SLVERR, 1);
+      answered = fill_count[0];
+      fill(0, qp, 4'd1);
+      for (int waited = 0; fill_count[0] == answered; waited++) begin
+        if (waited > 400) hang("fill read with an error on m0");
+        cycles(1);
+      end
+
+      // two table reads of bank 1 held long on m1 keep two miss entries of the bank busy
+      saved_latency = read_latency[1];
+      read_latency[1] = 300;
+      for (int n = 2; n < 4; n++) fill(n, new_qp_in_set(n, {7'(random32()), 2'b01}), 4'd1);
+      cycles(40);
+      for (int i = 0; i < 4; i++) fill(i, set_qps[i], 4'(i));
+      cycles(200);
+      hold_table_b = 0;
+      wait_quiet("fills of victims after a read error on m0");
+      read_latency[1] = saved_latency;
     endtask
 
     // run: order
