@@ -82,7 +82,6 @@
    "tb/ccc_tb_cache.sv",
    "tb/ccc_tb_lite.sv",
    "tb/ccc_tb_memory.sv",
-   "tb/ccc_tb_ports.sv",
    "tb/ccc_tb_scoreboard.sv"
   ],
   "inc": [],

@@ -269,8 +269,6 @@ module ccc_tb;
     );
   end
 
-  ccc_tb_ports u_ports (.clk(clk));
-
   ccc_tb_lite u_lite (
     .clk(clk),
     .rst_n(rst_n),
@@ -2406,17 +2404,23 @@ module ccc_tb;
       if (fill_hit_max > 9) fail($sformatf("a fill hit took %0d edges to its read address, more than 9", fill_hit_max));
       check_counters(0);
 
+      idle_during_fills(bank, 12);
       update_turns();
     endtask
 
-    // updates of all four lanes to one bank, released together, are applied round robin over the lanes
+    // updates of all four lanes to one bank, released together, are applied round robin over the lanes. every line
+    // of every lane waits for its acknowledgement, so a lane's first spill start after the release shows its first turn
     task automatic update_turns();
+      localparam int HELD = 18;
       logic [23:0] qps [4][$];
-      int acks [4];
-      int spread;
+      int unsigned started [4];
+      longint unsigned resumed [4];
+      longint unsigned released;
+      longint unsigned first;
+      longint unsigned last;
 
       for (int n = 0; n < 4; n++) begin
-        for (int i = 0; i < 6; i++) begin
+        for (int i = 0; i < HELD; i++) begin
           qps[n].push_back(new_qp_in_set(n, {7'(random32()), 2'b10}));
           spill(n, qps[n][i], 4'(n), 1);
         end
@@ -2426,34 +2430,71 @@ module ccc_tb;
       // the second images' updates hit in the pointer cache, so none opens a miss entry
       for (int n = 0; n < 4; n++) hold_image_b[n] = 1;
       for (int n = 0; n < 4; n++) begin
-        for (int i = 0; i < 6; i++) spill(n, qps[n][i], 4'(n), 2);
+        for (int i = 0; i < HELD; i++) spill(n, qps[n][i], 4'(n), 2);
       end
-      wait_spills_taken("update turns");
-      for (int n = 0; n < 4; n++) begin
-        for (int i = 0; i < 6; i++) wait_written(qps[n][i], 2000, "update turns");
-      end
-      cycles(20);
-      ack_order.delete();
-      record_acks = 1;
-      for (int n = 0; n < 4; n++) hold_image_b[n] = 0;
-      wait_quiet("update turns");
-      for (int waited = 0; waited < 400 && ack_order.size() < 24; waited++) cycles(1);
-      record_acks = 0;
-
-      acks = '{0, 0, 0, 0};
-      spread = 0;
-      foreach (ack_order[i]) begin
-        acks[ack_order[i]]++;
+      for (int n = 0; n < 4; n++) started[n] = spill_starts[n];
+      for (int waited = 0; waited < 100; waited++) begin
         for (int n = 0; n < 4; n++) begin
-          for (int m = 0; m < 4; m++) begin
-            if (acks[n] < 6 && acks[m] - acks[n] > spread) spread = acks[m] - acks[n];
+          if (spill_starts[n] != started[n]) begin
+            started[n] = spill_starts[n];
+            waited = 0;
           end
         end
+        cycles(1);
       end
-      if (acks[0] != 6 || acks[1] != 6 || acks[2] != 6 || acks[3] != 6) fail($sformatf("update turns: acknowledgements %0d %0d %0d %0d of 6 each", acks[0], acks[1],
-                                               acks[2], acks[3]));
-      if (spread > 3) fail($sformatf("update turns: a lane fell %0d acknowledgements behind another with its updates waiting",
-                                     spread));
+      for (int n = 0; n < 4; n++) begin
+        if (spill_queue[n].size() == 0) fail($sformatf("update turns: lane %0d took all %0d spills with no update acknowledged", n, HELD));
+      end
+
+      released = edge_count;
+      for (int n = 0; n < 4; n++) hold_image_b[n] = 0;
+      resumed = '{0, 0, 0, 0};
+      for (int waited = 0; waited < 400 && (resumed[0] == 0 || resumed[1] == 0 || resumed[2] == 0 || resumed[3] == 0); waited++) begin
+        cycles(1);
+        for (int n = 0; n < 4; n++) begin
+          if (resumed[n] == 0 && spill_starts[n] != started[n]) resumed[n] = edge_count;
+        end
+      end
+      wait_quiet("update turns");
+
+      first = resumed[0];
+      last = resumed[0];
+      for (int n = 1; n < 4; n++) begin
+        if (resumed[n] < first) first = resumed[n];
+        if (resumed[n] > last) last = resumed[n];
+      end
+      note($sformatf("update turns: lanes resume spills %0d %0d %0d %0d edges after the release", resumed[0] - released,
+                     resumed[1] - released, resumed[2] - released, resumed[3] - released));
+      if (first == 0 || last - first > 12)
+        fail($sformatf("update turns: spills resume %0d %0d %0d %0d edges after the release", resumed[0] - released,
+                       resumed[1] - released, resumed[2] - released, resumed[3] - released));
+    endtask
+
+    // IDLE stays clear from a fill's acceptance to its answer. STATUS is read back to back from a start one edge
+    // later in every round, so that the reads sample every phase of the fill
+    task automatic idle_during_fills(logic [23:0] qps [4], int offsets);
+      logic [31:0] status;
+      int unsigned answered;
+      longint unsigned started;
+      longint unsigned accepted;
+
+      for (int offset = 0; offset < offsets; offset++) begin
+        for (int n = 0; n < 4; n++) begin
+          answered = fill_count[n];
+          fill(n, qps[n], qp_type[qps[n]]);
+          while (fill_queue[n].size() > 0) cycles(1);
+          accepted = fillreq_edge[n];
+          cycles(offset);
+          while (fill_count[n] == answered && edge_count < accepted + 1000) begin
+            started = edge_count;
+            reg_read(REG_STATUS, status);
+            if (fill_count[n] == answered && started >= accepted + 8 && status[0] !== 0)
+              fail($sformatf("STATUS is %h with the fill of %06h on lane %0d open since edge %0d", status, qps[n], n,
+                             accepted));
+          end
+          wait_quiet("fills under STATUS reads");
+        end
+      end
     endtask
 
     // run: workload

@@ -285,10 +285,6 @@ package ccc_tb_pkg;
   bit hold_stack_b;
   bit hold_reads;
 
-  // acknowledgements of the allocator's lanes, recorded for a step
-  bit record_acks;
-  int ack_order [$];
-
   // lines with a write or a fill read outstanding, over both ports
   localparam int OPEN_IMAGE_WRITE = 0;
   localparam int OPEN_STACK_WRITE = 1;
