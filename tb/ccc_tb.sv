@@ -956,12 +956,105 @@ module ccc_tb;
       foreach (qps[i]) fill(qp_lane[qps[i]], qps[i], qp_type[qps[i]]);
       wait_quiet("directed fills after hits");
 
+      template_under_fills();
+
       wait_idle("directed");
       check_counters(1);
       check_stacks("directed");
+
+      // TYPE answers from a line count as fill hits, which the counter check above does not expect
+      type_hit_timing();
       drain_and_check("directed");
       check_field_masks();
       check_outside_windows();
+    endtask
+
+    // edges from a fill request's acceptance to its one-beat answer
+    task automatic answer_edges(int lane, logic [23:0] qp, logic [3:0] context_type, output int edges);
+      int unsigned answered;
+      answered = fill_count[lane];
+      fill(lane, qp, context_type);
+      for (int waited = 0; waited < 400 && fill_count[lane] == answered; waited++) cycles(1);
+      edges = int'(edge_count - fillreq_edge[lane]);
+    endtask
+
+    // a fill of another type that hits a line whose image is still being compressed is answered TYPE without
+    // waiting for the image, as early as one that hits a complete image
+    task automatic type_hit_timing();
+      logic [23:0] qp;
+      int complete_edges;
+      int early_edges;
+
+      hold_image_b[2] = 1;
+      qp = new_qp(2);
+      spill(2, qp, 4'd1, 7);
+      wait_spills_taken("TYPE hit on a complete image");
+      wait_written(qp, 400, "TYPE hit on a complete image");
+      answer_edges(2, qp, 4'd2, complete_edges);
+
+      qp = new_qp(2);
+      fill_with_last_beat[2] = 1;
+      spill(2, qp, 4'd1, 7);
+      answer_edges(2, qp, 4'd2, early_edges);
+      fill_with_last_beat[2] = 0;
+      hold_image_b[2] = 0;
+      wait_quiet("TYPE hits");
+      if (status_count[2][STATUS_TYPE] < 2) fail("TYPE hits: a fill of another type was not answered TYPE");
+      note($sformatf("TYPE hits answered in %0d edges on a complete image and %0d with the spill's last beat",
+                     complete_edges, early_edges));
+      if (early_edges > complete_edges + 4)
+        fail($sformatf("a TYPE hit with the spill's last beat took %0d edges, %0d on a complete image", early_edges,
+                       complete_edges));
+    endtask
+
+    // a template write lands between two contexts while every lane streams compressed images both ways
+    task automatic template_under_fills();
+      logic [23:0] pool [4][$];
+      beat_t value;
+      longint unsigned started;
+      int idle_edges;
+      int longest;
+
+      value = random_beat();
+      write_template(4'd11, 0, value);
+      started = edge_count;
+      write_template(4'd11, 1, value);
+      idle_edges = int'(edge_count - started);
+
+      for (int n = 0; n < 4; n++) begin
+        for (int i = 0; i < 24; i++) begin
+          pool[n].push_back(new_qp(n));
+          spill(n, pool[n][i], 4'(i % 4), 1 + i % 3);
+        end
+      end
+      wait_quiet("contexts for template writes under fills");
+      traffic_stop = 0;
+      fork
+        feed_lanes(4'hF, pool, 1, 3, 1);
+      join_none
+      cycles(200);
+      longest = 0;
+      for (int b = 2; b < 4 && longest <= idle_edges + 2 * CONTEXT_CYCLES; b++) begin
+        bit done;
+        done = 0;
+        started = edge_count;
+        fork
+          begin
+            write_template(4'd11, b, value);
+            done = 1;
+          end
+        join_none
+        while (!done && edge_count - started <= longint'(idle_edges + 2 * CONTEXT_CYCLES)) cycles(1);
+        if (int'(edge_count - started) > longest) longest = int'(edge_count - started);
+        if (!done) fail($sformatf("a template write still waits after %0d edges under fills, %0d alone", longest, idle_edges));
+        traffic_stop = !done;
+        wait (done);
+        cycles(100);
+      end
+      traffic_stop = 1;
+      cycles(2);
+      wait_quiet("template writes under fills", 6000);
+      note($sformatf("a template write takes %0d edges alone and at most %0d under fills", idle_edges, longest));
     endtask
 
     // run: vectors
@@ -1358,10 +1451,55 @@ module ccc_tb;
       wait_idle("errors");
       check_counters(0);
       check_stacks("errors");
+      victims_after_read_error();
 
       // entries lost by table write-backs with errors, from a fresh setup
       restart_core();
       table_write_errors();
+    endtask
+
+    // a fill read answered SLVERR is the last read on m0, whose response lines keep that value, and then, with two
+    // miss entries of bank 1 waiting for the table, every lane fills a queue pair of bank 1 whose entry waits in the
+    // victim buffer, which must answer from there
+    task automatic victims_after_read_error();
+      logic [23:0] set_qps [$];
+      logic [23:0] qp;
+      logic [8:0] set;
+      int sid;
+      int unsigned answered;
+      int saved_latency;
+
+      qp = new_qp(0);
+      spill(0, qp, 4'd1, 1);
+      set = {7'(random32()), 2'b01};
+      hold_table_b = 1;
+      for (int i = 0; i < 8; i++) begin
+        set_qps.push_back(new_qp_in_set(i % 4, set));
+        spill(i % 4, set_qps[i], 4'(i % 4), 1 + i % 2);
+      end
+      wait_spills_taken("evictions from a set of bank 1");
+      cycles(300);
+      if (held_table_writes[0] + held_table_writes[1] == 0) fail("eight spills to one set of bank 1 wrote no table entry");
+
+      sid = stored[qp];
+      add_error(0, KIND_FILL, 0, image_line(sid), image_line(sid), 0, RESP_SLVERR, 1);
+      answered = fill_count[0];
+      fill(0, qp, 4'd1);
+      for (int waited = 0; fill_count[0] == answered; waited++) begin
+        if (waited > 400) hang("fill read with an error on m0");
+        cycles(1);
+      end
+
+      // two table reads of bank 1 held long on m1 keep two miss entries of the bank busy
+      saved_latency = read_latency[1];
+      read_latency[1] = 300;
+      for (int n = 2; n < 4; n++) fill(n, new_qp_in_set(n, {7'(random32()), 2'b01}), 4'd1);
+      cycles(40);
+      for (int i = 0; i < 4; i++) fill(i, set_qps[i], 4'(i));
+      cycles(200);
+      hold_table_b = 0;
+      wait_quiet("fills of victims after a read error on m0");
+      read_latency[1] = saved_latency;
     endtask
 
     // run: order
@@ -2183,6 +2321,35 @@ module ccc_tb;
       drains_under_traffic(600, 20, 20, 2);
       drains_under_traffic(600, 30, 10, 2);
       drains_under_traffic(900, 20, 20, 2);
+
+      held_write_drain();
+    endtask
+
+    // an image write answered only after the drain walk has ended, so its update reaches a walked pointer cache
+    task automatic held_write_drain();
+      logic [23:0] qp;
+      logic [31:0] status;
+
+      qp = new_qp(1);
+      hold_image_b[1] = 1;
+      spill(1, qp, 4'd1, 2);
+      wait_spills_taken("drain with a held image write");
+      wait_written(qp, 400, "drain with a held image write");
+      reg_write(REG_CONTROL, 1);
+      cycles(1600);
+      reg_read(REG_STATUS, status);
+      if (status[1] !== 0) fail($sformatf("STATUS is %h with an image write unanswered under DRAIN", status));
+
+      hold_image_b[1] = 0;
+      for (int i = 0; i < 80; i++) begin
+        reg_read(REG_STATUS, status);
+        if (status[1] === 1) break;
+        cycles(40);
+      end
+      if (status !== 3) fail($sformatf("STATUS is %h after a held image write under DRAIN, expected IDLE and DRAINED", status));
+      reg_write(REG_CONTROL, 0);
+      fill(1, qp, 4'd1);
+      wait_quiet("fill after a drain with a held image write");
     endtask
 
     // run: fillhit
@@ -2236,6 +2403,98 @@ module ccc_tb;
       $display("FIGURE fill_hit_cycles %0d", fill_hit_max);
       if (fill_hit_max > 9) fail($sformatf("a fill hit took %0d edges to its read address, more than 9", fill_hit_max));
       check_counters(0);
+
+      idle_during_fills(bank, 12);
+      update_turns();
+    endtask
+
+    // updates of all four lanes to one bank, released together, are applied round robin over the lanes. every line
+    // of every lane waits for its acknowledgement, so a lane's first spill start after the release shows its first turn
+    task automatic update_turns();
+      localparam int HELD = 18;
+      logic [23:0] qps [4][$];
+      int unsigned started [4];
+      longint unsigned resumed [4];
+      longint unsigned released;
+      longint unsigned first;
+      longint unsigned last;
+
+      for (int n = 0; n < 4; n++) begin
+        for (int i = 0; i < HELD; i++) begin
+          qps[n].push_back(new_qp_in_set(n, {7'(random32()), 2'b10}));
+          spill(n, qps[n][i], 4'(n), 1);
+        end
+      end
+      wait_quiet("contexts for update turns");
+
+      // the second images' updates hit in the pointer cache, so none opens a miss entry
+      for (int n = 0; n < 4; n++) hold_image_b[n] = 1;
+      for (int n = 0; n < 4; n++) begin
+        for (int i = 0; i < HELD; i++) spill(n, qps[n][i], 4'(n), 2);
+      end
+      for (int n = 0; n < 4; n++) started[n] = spill_starts[n];
+      for (int waited = 0; waited < 100; waited++) begin
+        for (int n = 0; n < 4; n++) begin
+          if (spill_starts[n] != started[n]) begin
+            started[n] = spill_starts[n];
+            waited = 0;
+          end
+        end
+        cycles(1);
+      end
+      for (int n = 0; n < 4; n++) begin
+        if (spill_queue[n].size() == 0) fail($sformatf("update turns: lane %0d took all %0d spills with no update acknowledged", n, HELD));
+      end
+
+      released = edge_count;
+      for (int n = 0; n < 4; n++) hold_image_b[n] = 0;
+      resumed = '{0, 0, 0, 0};
+      for (int waited = 0; waited < 400 && (resumed[0] == 0 || resumed[1] == 0 || resumed[2] == 0 || resumed[3] == 0); waited++) begin
+        cycles(1);
+        for (int n = 0; n < 4; n++) begin
+          if (resumed[n] == 0 && spill_starts[n] != started[n]) resumed[n] = edge_count;
+        end
+      end
+      wait_quiet("update turns");
+
+      first = resumed[0];
+      last = resumed[0];
+      for (int n = 1; n < 4; n++) begin
+        if (resumed[n] < first) first = resumed[n];
+        if (resumed[n] > last) last = resumed[n];
+      end
+      note($sformatf("update turns: lanes resume spills %0d %0d %0d %0d edges after the release", resumed[0] - released,
+                     resumed[1] - released, resumed[2] - released, resumed[3] - released));
+      if (first == 0 || last - first > 12)
+        fail($sformatf("update turns: spills resume %0d %0d %0d %0d edges after the release", resumed[0] - released,
+                       resumed[1] - released, resumed[2] - released, resumed[3] - released));
+    endtask
+
+    // IDLE stays clear from a fill's acceptance to its answer. STATUS is read back to back from a start one edge
+    // later in every round, so that the reads sample every phase of the fill
+    task automatic idle_during_fills(logic [23:0] qps [4], int offsets);
+      logic [31:0] status;
+      int unsigned answered;
+      longint unsigned started;
+      longint unsigned accepted;
+
+      for (int offset = 0; offset < offsets; offset++) begin
+        for (int n = 0; n < 4; n++) begin
+          answered = fill_count[n];
+          fill(n, qps[n], qp_type[qps[n]]);
+          while (fill_queue[n].size() > 0) cycles(1);
+          accepted = fillreq_edge[n];
+          cycles(offset);
+          while (fill_count[n] == answered && edge_count < accepted + 1000) begin
+            started = edge_count;
+            reg_read(REG_STATUS, status);
+            if (fill_count[n] == answered && started >= accepted + 8 && status[0] !== 0)
+              fail($sformatf("STATUS is %h with the fill of %06h on lane %0d open since edge %0d", status, qps[n], n,
+                             accepted));
+          end
+          wait_quiet("fills under STATUS reads");
+        end
+      end
     endtask
 
     // run: workload
