@@ -269,6 +269,15 @@ module ccc_tb;
     );
   end
 
+  // edge of each lane's last fill read address, taken at the ports
+  longint unsigned fill_read_edge [4];
+
+  always @(posedge clk) begin
+    for (int k = 0; k < 2; k++) begin
+      if (m_arvalid[k] === 1 && m_arready[k] === 1 && m_arid[k][7:6] == KIND_FILL) fill_read_edge[m_arid[k][5:4]] = edge_count;
+    end
+  end
+
   ccc_tb_lite u_lite (
     .clk(clk),
     .rst_n(rst_n),
@@ -1453,6 +1462,8 @@ module ccc_tb;
       check_stacks("errors");
       victims_after_read_error();
 
+      held_refills();
+
       // entries lost by table write-backs with errors, from a fresh setup
       restart_core();
       table_write_errors();
@@ -2406,6 +2417,7 @@ module ccc_tb;
 
       idle_during_fills(bank, 12);
       update_turns();
+      lone_fill_hits();
     endtask
 
     // updates of all four lanes to one bank, released together, are applied round robin over the lanes. every line
@@ -2788,6 +2800,95 @@ module ccc_tb;
       wait_idle("stacks after a stack spill error");
       check_stacks("stacks after a stack spill error", 2);
       drain_and_check("stacks", 2);
+    endtask
+
+    // lone fill hits
+    // with no other traffic a fill hit reaches its read address 6 edges after the request, whatever bank the lanes
+    // of the other port looked up last, so each lane fills a queue pair of the bank that a lane of the other port
+    // has just filled
+    task automatic lone_fill_hits();
+      localparam int LONE_EDGES = 6;
+      logic [23:0] qps [4][4];
+      int answered;
+      int edges;
+
+      for (int n = 0; n < 4; n++) begin
+        for (int b = 0; b < 4; b++) begin
+          qps[n][b] = new_qp_in_set(n, {7'(random32()), 2'(b)});
+          spill(n, qps[n][b], 4'(n), 2);
+        end
+      end
+      wait_quiet("contexts for lone fill hits");
+      wait_idle("contexts for lone fill hits");
+
+      for (int b = 0; b < 4; b++) begin
+        for (int n = 0; n < 4; n++) begin
+          int other;
+          other = (n + 2 + b / 2) % 4;
+          fill(other, qps[other][b], qp_type[qps[other][b]]);
+          wait_quiet("fill ahead of a lone fill hit");
+          cycles(8);
+          answered = fill_read_count[n];
+          fill(n, qps[n][b], qp_type[qps[n][b]]);
+          wait_quiet("lone fill hit");
+          edges = int'(fill_read_edge[n] - fillreq_edge[n]);
+          if (fill_read_count[n] != answered + 1)
+            fail($sformatf("lone fill hit of %06h on lane %0d read no host memory", qps[n][b], n));
+          else if (edges > LONE_EDGES)
+            fail($sformatf("lone fill hit of %06h on lane %0d, bank %0d after a fill of lane %0d, took %0d edges to its read address",
+                           qps[n][b], n, b, other, edges));
+          cycles(8);
+        end
+      end
+    endtask
+
+    // refills held in all four line registers
+    // class 4 takes line register 0 and the three lines of class 6 take registers 1 to 3 from the top down. read
+    // errors on the two lower lines come back on consecutive edges, so the line in register 3 fails while the one
+    // above it is being dropped and must wait its turn
+    task automatic held_refills();
+      longint unsigned lowest;
+      int waited;
+
+      restart_core();
+      plan_memory();
+      zero_table();
+      program_bases();
+      list_size[4] = 16;
+      list_size[6] = 48;
+      stack_capacity[4] = list_size[4];
+      stack_capacity[6] = list_size[6];
+      build_free_list(4, 0, list_size[4]);
+      build_free_list(6, 0, list_size[6]);
+      lowest = stack_base[6] >> 6;
+      add_error(-1, KIND_STACK, 0, lowest, lowest + 1, -1, RESP_SLVERR, 2);
+
+      hold_reads = 1;
+      program_stack(4, list_size[4]);
+      program_stack(6, list_size[6]);
+      for (waited = 0; reads_open[0] + reads_open[1] < 4; waited++) begin
+        if (waited > 400) hang("four refills held");
+        cycles(1);
+      end
+      cycles(20);
+      if (reads_open[0] + reads_open[1] != 4)
+        fail($sformatf("%0d refills of classes 4 and 6 in flight, expected 4", reads_open[0] + reads_open[1]));
+      hold_reads = 0;
+      for (waited = 0; reads_open[0] + reads_open[1] > 0; waited++) begin
+        if (waited > 400) hang("held refills");
+        cycles(1);
+      end
+      cycles(40);
+      if (errors_armed() != 0) fail("the two lower lines of class 6 were not both read");
+
+      reg_expect(REG_STACK_ERROR, 32'h20, "STACK_ERROR after failed refills in line registers 2 and 3");
+      expect_irq_bits(4'b0010, 4'b1111, "failed refills in line registers 2 and 3");
+      expect_error_info(2'd2, -1, 6, 2, 1, 0, "failed refills in line registers 2 and 3");
+      reg_write(REG_STACK_ERROR, 32'h20);
+      reg_write(REG_IRQ_STATUS, 32'hF);
+      wait_idle("class 6 after failed refills");
+      check_stacks("class 6 after failed refills");
+      drain_and_check("held refills");
     endtask
 
     // table write-backs answered with an error
