@@ -2334,6 +2334,7 @@ module ccc_tb;
       drains_under_traffic(900, 20, 20, 2);
 
       held_write_drain();
+      short_drains();
     endtask
 
     // an image write answered only after the drain walk has ended, so its update reaches a walked pointer cache
@@ -2889,6 +2890,44 @@ module ccc_tb;
       wait_idle("class 6 after failed refills");
       check_stacks("class 6 after failed refills");
       drain_and_check("held refills");
+    endtask
+
+    // short drains
+    // class 6 keeps one free address on chip, which a drain spills at once, and DRAIN is cleared one edge later in
+    // each round. the class then wants a refill at once, and it must wait for the spill's write response, which the
+    // memory model checks, before it reads that stack line back
+    task automatic short_drains();
+      localparam int ROUNDS = 16;
+      logic [23:0] qp;
+
+      restart_core();
+      plan_memory();
+      zero_table();
+      program_bases();
+      for (int t = 0; t < 2; t++) write_field_mask(4'(t), FIELD_MASKS[t]);
+      list_size[1] = 64;
+      list_size[6] = 3;
+      stack_capacity[1] = list_size[1];
+      stack_capacity[6] = list_size[6];
+      build_free_list(1, 0, list_size[1]);
+      build_free_list(6, 0, list_size[6]);
+      program_stack(1, list_size[1]);
+      program_stack(6, list_size[6]);
+      for (int i = 0; i < 2; i++) spill(2, new_qp(2), 4'(i), 6);
+      wait_quiet("class 6 images before short drains");
+
+      for (int round = 0; round < ROUNDS; round++) begin
+        reg_write(REG_CONTROL, 1);
+        cycles(round);
+        reg_write(REG_CONTROL, 0);
+        qp = new_qp(2);
+        spill(2, qp, 4'd1, 6);
+        wait_quiet("class 6 spill after a short drain");
+        spill(2, qp, 4'd1, 1);
+        wait_quiet("class 6 free after a short drain");
+      end
+      wait_idle("short drains");
+      check_stacks("short drains");
     endtask
 
     // table write-backs answered with an error
