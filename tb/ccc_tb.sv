@@ -1456,6 +1456,7 @@ module ccc_tb;
       // entries lost by table write-backs with errors, from a fresh setup
       restart_core();
       table_write_errors();
+      landed_read_errors();
     endtask
 
     // a fill read answered SLVERR is the last read on m0, whose response lines keep that value, and then, with two
@@ -1500,6 +1501,59 @@ module ccc_tb;
       hold_table_b = 0;
       wait_quiet("fills of victims after a read error on m0");
       read_latency[1] = saved_latency;
+    endtask
+
+    // read errors on images that land in their lines. Fourteen fills wait behind the held fill port, so the first
+    // two images keep both image buffers and the other twelve land, eleven of them with a read error.
+    task automatic landed_read_errors();
+      logic [23:0] qps [4][$];
+      int errors_before [4];
+      int tokens_before;
+      int waited;
+
+      for (int n = 0; n < 4; n++) begin
+        for (int i = 0; i < 14; i++) begin
+          qps[n].push_back(new_qp(n));
+          spill(n, qps[n][i], 4'(i % 4), 1 + (i + n) % 8);
+        end
+      end
+      wait_quiet("images for landed read errors");
+
+      // a spill into an otherwise empty lane leaves the spill side's next line at the bottom, so the fills below
+      // reach every line above it
+      for (int n = 0; n < 4; n++) spill(n, new_qp(n), 4'd0, 1);
+      wait_quiet("spills ahead of landed read errors");
+      wait_idle("images for landed read errors");
+      cycles(50);
+
+      tokens_before = tokens_left();
+      for (int n = 0; n < 4; n++) begin
+        for (int i = 3; i < 14; i++) begin
+          int sid;
+          sid = stored[qps[n][i]];
+          add_error(-1, KIND_FILL, 0, image_line(sid), image_line(sid), i % 2 == 0 ? 0 : image_beats(spills[sid].image_class) - 1,
+                    i % 2 == 0 ? RESP_SLVERR : RESP_DECERR, 1);
+        end
+        errors_before[n] = status_count[n][STATUS_ERROR];
+        fill_hold[n] = 1;
+        foreach (qps[n][i]) fill(n, qps[n][i], qp_type[qps[n][i]]);
+      end
+      for (waited = 0; !queues_empty() || reads_open[0] + reads_open[1] > 0; waited++) begin
+        if (waited > 3000) hang("fill reads while the fill ports are held");
+        cycles(1);
+      end
+      cycles(20);
+      for (int n = 0; n < 4; n++) fill_hold[n] = 0;
+      wait_quiet("landed images with read errors");
+
+      if (errors_armed() != 0) fail("landed read errors: a fill read with an error rule was not issued");
+      if (tokens_left() != tokens_before)
+        fail($sformatf("landed read errors: %0d fill reads with errors did not return ERROR", tokens_left() - tokens_before));
+      for (int n = 0; n < 4; n++) begin
+        if (status_count[n][STATUS_ERROR] != errors_before[n] + 11)
+          fail($sformatf("lane %0d: %0d ERROR answers to eleven landed images with read errors", n,
+                         status_count[n][STATUS_ERROR] - errors_before[n]));
+      end
     endtask
 
     // run: order
