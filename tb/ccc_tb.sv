@@ -1457,6 +1457,7 @@ module ccc_tb;
       restart_core();
       table_write_errors();
       landed_read_errors();
+      lines_behind_slow_reads();
     endtask
 
     // a fill read answered SLVERR is the last read on m0, whose response lines keep that value, and then, with two
@@ -1553,6 +1554,98 @@ module ccc_tb;
         if (status_count[n][STATUS_ERROR] != errors_before[n] + 11)
           fail($sformatf("lane %0d: %0d ERROR answers to eleven landed images with read errors", n,
                          status_count[n][STATUS_ERROR] - errors_before[n]));
+      end
+    endtask
+
+    // fills of lane 1 that take the lines left below eleven or ten slow fill reads on m0, which hold the lines
+    // above. First a line is used twice in a row, by a three-beat image and then by another image. Then, with the
+    // fill port held, an image streams into the second image buffer, the next image lands with a read error in the
+    // line below, and a later fill takes the first line again before the landed image is copied.
+    task automatic lines_behind_slow_reads();
+      logic [23:0] slow [$];
+      logic [23:0] reused [2];
+      logic [23:0] first;
+      logic [23:0] streamed;
+      logic [23:0] landed;
+      logic [23:0] later;
+      int tokens_before;
+      int errors_before;
+      int sid;
+
+      for (int i = 0; i < 21; i++) begin
+        slow.push_back(new_qp(1));
+        spill(1, slow[i], 4'(i % 4), 2 + i % 6);
+      end
+      foreach (reused[i]) reused[i] = new_qp(1);
+      first = new_qp(1);
+      streamed = new_qp(1);
+      landed = new_qp(1);
+      later = new_qp(1);
+      spill(1, reused[0], 4'd1, 5);
+      spill(1, reused[1], 4'd2, 7);
+      spill(1, first, 4'd3, 4);
+      spill(1, streamed, 4'd0, 6);
+      spill(1, landed, 4'd1, 3);
+      spill(1, later, 4'd2, 2);
+      wait_quiet("images for fills behind slow reads");
+      spill(1, new_qp(1), 4'd0, 1);
+      wait_quiet("spill ahead of fills behind slow reads");
+      wait_idle("images for fills behind slow reads");
+      cycles(50);
+
+      // one line twice in a row
+      read_latency[0] = 500;
+      for (int i = 0; i < 11; i++) fill(1, slow[i], qp_type[slow[i]]);
+      wait_reads(0, 11, "slow fill reads");
+      read_latency[0] = 10;
+      foreach (reused[i]) begin
+        int unsigned answered;
+        answered = fill_count[1];
+        fill(1, reused[i], qp_type[reused[i]]);
+        for (int waited = 0; fill_count[1] == answered; waited++) begin
+          if (waited > 400) hang("a line used twice behind slow reads");
+          cycles(1);
+        end
+      end
+      wait_quiet("slow fill reads");
+
+      // a line taken again while the landed image below it waits
+      tokens_before = tokens_left();
+      errors_before = status_count[1][STATUS_ERROR];
+      fill_hold[1] = 1;
+      fill(1, first, qp_type[first]);
+      wait_reads(0, 0, "image held in the first buffer");
+      cycles(20);
+      read_latency[0] = 500;
+      for (int i = 11; i < 21; i++) fill(1, slow[i], qp_type[slow[i]]);
+      wait_reads(0, 10, "slow fill reads with the fill port held");
+      read_latency[0] = 30;
+      fill(1, streamed, qp_type[streamed]);
+      wait_reads(0, 11, "fill read of the streamed image");
+      sid = stored[landed];
+      add_error(0, KIND_FILL, 0, image_line(sid), image_line(sid), 0, RESP_SLVERR, 1);
+      read_latency[0] = 60;
+      fill(1, landed, qp_type[landed]);
+      wait_reads(0, 12, "fill read of the landed image");
+      wait_reads(0, 10, "streamed and landed images");
+      fill(1, later, qp_type[later]);
+      wait_reads(0, 11, "fill read after the landed image");
+      cycles(20);
+      fill_hold[1] = 0;
+      wait_quiet("fills behind slow reads with the fill port held");
+      read_latency[0] = 10;
+
+      if (tokens_left() != tokens_before) fail("a landed image with a read error below a line taken again did not return ERROR");
+      if (status_count[1][STATUS_ERROR] != errors_before + 1)
+        fail($sformatf("lane 1: %0d ERROR answers behind slow reads, expected one", status_count[1][STATUS_ERROR] - errors_before));
+    endtask
+
+    // until exactly this many reads are open on the port, with every queued fill taken
+    task automatic wait_reads(int port, int count, string what);
+      for (int waited = 0; fill_queue[0].size() + fill_queue[1].size() + fill_queue[2].size() + fill_queue[3].size() > 0 ||
+                           reads_open[port] != count; waited++) begin
+        if (waited > 1000) hang(what);
+        cycles(1);
       end
     endtask
 
