@@ -967,6 +967,7 @@ module ccc_tb;
       drain_and_check("directed");
       check_field_masks();
       check_outside_windows();
+      template_gap_under_backlog();
     endtask
 
     // edges from a fill request's acceptance to its one-beat answer
@@ -1646,6 +1647,78 @@ module ccc_tb;
                            reads_open[port] != count; waited++) begin
         if (waited > 1000) hang(what);
         cycles(1);
+      end
+    endtask
+
+    // a template write costs a stream of compressed images one cycle. Ten fills of every lane wait behind the held
+    // fill port, so that after its release the images leave back to back, one every CONTEXT_CYCLES edges, and a
+    // template write in the middle of that stream may lengthen one interval by one edge.
+    task automatic template_gap_under_backlog();
+      logic [23:0] qps [4][$];
+      int unsigned answered [4];
+      int unsigned first [4];
+      longint unsigned last_edge [4];
+      int longest [4];
+      bit done;
+
+      for (int n = 0; n < 4; n++) begin
+        for (int i = 0; i < 10; i++) begin
+          qps[n].push_back(new_qp(n));
+          spill(n, qps[n][i], 4'(i % 4), 2 + i % 6);
+        end
+      end
+      wait_quiet("images for a template write under a backlog");
+      wait_idle("images for a template write under a backlog");
+
+      for (int n = 0; n < 4; n++) begin
+        fill_hold[n] = 1;
+        foreach (qps[n][i]) fill(n, qps[n][i], qp_type[qps[n][i]]);
+      end
+      for (int waited = 0; !queues_empty() || reads_open[0] + reads_open[1] > 0; waited++) begin
+        if (waited > 2000) hang("fill reads of a backlog");
+        cycles(1);
+      end
+      cycles(20);
+
+      for (int n = 0; n < 4; n++) begin
+        answered[n] = fill_count[n];
+        longest[n] = 0;
+        fill_hold[n] = 0;
+      end
+      while (fill_count[0] < answered[0] + 2) cycles(1);
+      done = 0;
+      fork
+        begin
+          write_template(4'd11, 3, template_beat[11][3]);
+          done = 1;
+        end
+      join_none
+      for (int n = 0; n < 4; n++) begin
+        answered[n] = fill_count[n];
+        first[n] = fill_count[n];
+        last_edge[n] = edge_count;
+      end
+      for (int waited = 0; fill_count[0] < first[0] + 6 || fill_count[3] < first[3] + 6; waited++) begin
+        if (waited > 400) hang("a template write under a backlog");
+        cycles(1);
+        for (int n = 0; n < 4; n++) begin
+          if (fill_count[n] != answered[n]) begin
+            if (answered[n] > first[n] && int'(edge_count - last_edge[n]) > longest[n])
+              longest[n] = int'(edge_count - last_edge[n]);
+            answered[n] = fill_count[n];
+            last_edge[n] = edge_count;
+          end
+        end
+      end
+      if (!done) fail("a template write under a backlog was not done within five contexts");
+      wait (done);
+      wait_quiet("fills of a backlog");
+      note($sformatf("answers under a template write follow each other within %0d, %0d, %0d and %0d edges", longest[0],
+                     longest[1], longest[2], longest[3]));
+      for (int n = 0; n < 4; n++) begin
+        if (longest[n] > CONTEXT_CYCLES + 1)
+          fail($sformatf("lane %0d: a template write under a backlog of fills held the stream for %0d edges", n,
+                         longest[n] - CONTEXT_CYCLES));
       end
     endtask
 
