@@ -968,6 +968,7 @@ module ccc_tb;
       check_field_masks();
       check_outside_windows();
       template_gap_under_backlog();
+      template_write_under_answers();
     endtask
 
     // edges from a fill request's acceptance to its one-beat answer
@@ -1719,6 +1720,61 @@ module ccc_tb;
         if (longest[n] > CONTEXT_CYCLES + 1)
           fail($sformatf("lane %0d: a template write under a backlog of fills held the stream for %0d edges", n,
                          longest[n] - CONTEXT_CYCLES));
+      end
+    endtask
+
+    // answers without data never need a template, so a template write that meets only such answers waits for
+    // nothing. Nine TYPE answers of every lane wait behind the held fill port, which is released 1 to 16 edges after
+    // the write's address is taken, before the write is done, and every such write must take equally long.
+    task automatic template_write_under_answers();
+      logic [23:0] qps [4][$];
+      longint unsigned started;
+      int latency [$];
+      bit done;
+
+      for (int n = 0; n < 4; n++) begin
+        for (int i = 0; i < 9; i++) begin
+          qps[n].push_back(new_qp(n));
+          spill(n, qps[n][i], 4'(i % 4), 1);
+        end
+      end
+      wait_quiet("contexts for TYPE answers");
+
+      for (int offset = 1; offset <= 16; offset++) begin
+        for (int n = 0; n < 4; n++) begin
+          fill_hold[n] = 1;
+          foreach (qps[n][i]) fill(n, qps[n][i], qp_type[qps[n][i]] ^ 4'h4);
+        end
+        for (int waited = 0; !queues_empty(); waited++) begin
+          if (waited > 400) hang("TYPE answers behind the held fill port");
+          cycles(1);
+        end
+        cycles(40);
+        done = 0;
+        fork
+          begin
+            reg_write(REG_TEMPLATE_WRITE, {26'd0, 2'd3, 4'd11});
+            done = 1;
+          end
+        join_none
+        @(posedge lite_clk_out iff (lite_awvalid === 1 && lite_awready === 1));
+        started = edge_count;
+        cycles(offset);
+        for (int n = 0; n < 4; n++) fill_hold[n] = 0;
+        wait (done);
+        latency.push_back(int'(edge_count - started));
+        wait_quiet("TYPE answers after a template write");
+      end
+      begin
+        string text;
+        text = "";
+        foreach (latency[i]) text = {text, $sformatf(" %0d", latency[i])};
+        note({"template writes under TYPE answers take", text, " edges"});
+      end
+      foreach (latency[i]) begin
+        if (latency[i] != latency[0])
+          fail($sformatf("a template write with TYPE answers leaving %0d edges after its address took %0d edges, %0d otherwise",
+                         i + 1, latency[i], latency[0]));
       end
     endtask
 
