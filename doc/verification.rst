@@ -35,7 +35,9 @@ scoreboard                  the reference rules of the interface (newest spill o
 =============  ===========================================================================
 run            content
 =============  ===========================================================================
-directed       registers, templates, masks, each fill status, each size class
+directed       registers, templates, masks, each fill status, each size class, the
+               time of a template write under a back-to-back stream of compressed
+               images and under answers without data
 vectors        64 contexts from ``tests/cases/compress_vectors.hex``, which the
                reference model wrote, compared with the model's images
 random         random spills and fills on all lanes (seed 1)
@@ -43,7 +45,10 @@ errors         error responses on every channel and kind of transfer (R7, S4), a
                table write error, then, after a core reset, table write-backs
                answered SLVERR (after six spills of one set, and after an update
                has freed the slot that the table still holds), whose queue pair
-               must fill with ERROR until it is spilled again
+               must fill with ERROR until it is spilled again, read errors on
+               images that land in their lines behind a held fill port, and fills
+               below slow reads that take one line twice in a row or take a line
+               again above a landed image with a read error
 order          ordering cases of the interface's table (R8, S6, M1 to M3, M5 to
                M8, B1), a slow fill read of a freed address, one set from every
                lane at random
@@ -136,6 +141,17 @@ the fill path's issue gap inverted, bit 0 of a reserved line's compare in
 the read-data error and that compare inverted for its beats, ``type_ok``
 of a waiting hit held at 1, the fill path's ``busy`` held at 0, and the
 configuration's read valid held at 1.
+
+The read-data and fill-path survivors of the later draws are caught by the
+landed read errors and the fills below slow reads of the run ``errors`` and
+by the two template timings of the run ``directed``. A configuration read
+valid that rises without a read cannot be seen at the top's ports, because
+the lane drives its read data to zero in every cycle without a read answer
+and the top combines the partitions' answers by OR, so it stays a survivor.
+The fills below slow reads rely on the lanes' choice of lines (fills from
+the highest free line, spills from the lowest), and the template timing
+under answers sweeps the release of the fill port over 16 edges, so a
+change of either can move these tests off the mutants that they catch.
 
 Other known weaknesses of the bench:
 
