@@ -976,6 +976,8 @@ module ccc_tb;
       drain_and_check("directed");
       check_field_masks();
       check_outside_windows();
+      template_gap_under_backlog();
+      template_write_under_answers();
     endtask
 
     // edges from a fill request's acceptance to its one-beat answer
@@ -1467,6 +1469,8 @@ module ccc_tb;
       // entries lost by table write-backs with errors, from a fresh setup
       restart_core();
       table_write_errors();
+      landed_read_errors();
+      lines_behind_slow_reads();
     endtask
 
     // a fill read answered SLVERR is the last read on m0, whose response lines keep that value, and then, with two
@@ -1511,6 +1515,278 @@ module ccc_tb;
       hold_table_b = 0;
       wait_quiet("fills of victims after a read error on m0");
       read_latency[1] = saved_latency;
+    endtask
+
+    // read errors on images that land in their lines. Fourteen fills wait behind the held fill port, so the first
+    // two images keep both image buffers and the other twelve land, eleven of them with a read error.
+    task automatic landed_read_errors();
+      logic [23:0] qps [4][$];
+      int errors_before [4];
+      int tokens_before;
+      int waited;
+
+      for (int n = 0; n < 4; n++) begin
+        for (int i = 0; i < 14; i++) begin
+          qps[n].push_back(new_qp(n));
+          spill(n, qps[n][i], 4'(i % 4), 1 + (i + n) % 8);
+        end
+      end
+      wait_quiet("images for landed read errors");
+
+      // a spill into an otherwise empty lane leaves the spill side's next line at the bottom, so the fills below
+      // reach every line above it
+      for (int n = 0; n < 4; n++) spill(n, new_qp(n), 4'd0, 1);
+      wait_quiet("spills ahead of landed read errors");
+      wait_idle("images for landed read errors");
+      cycles(50);
+
+      tokens_before = tokens_left();
+      for (int n = 0; n < 4; n++) begin
+        for (int i = 3; i < 14; i++) begin
+          int sid;
+          sid = stored[qps[n][i]];
+          add_error(-1, KIND_FILL, 0, image_line(sid), image_line(sid), i % 2 == 0 ? 0 : image_beats(spills[sid].image_class) - 1,
+                    i % 2 == 0 ? RESP_SLVERR : RESP_DECERR, 1);
+        end
+        errors_before[n] = status_count[n][STATUS_ERROR];
+        fill_hold[n] = 1;
+        foreach (qps[n][i]) fill(n, qps[n][i], qp_type[qps[n][i]]);
+      end
+      for (waited = 0; !queues_empty() || reads_open[0] + reads_open[1] > 0; waited++) begin
+        if (waited > 3000) hang("fill reads while the fill ports are held");
+        cycles(1);
+      end
+      cycles(20);
+      for (int n = 0; n < 4; n++) fill_hold[n] = 0;
+      wait_quiet("landed images with read errors");
+
+      if (errors_armed() != 0) fail("landed read errors: a fill read with an error rule was not issued");
+      if (tokens_left() != tokens_before)
+        fail($sformatf("landed read errors: %0d fill reads with errors did not return ERROR", tokens_left() - tokens_before));
+      for (int n = 0; n < 4; n++) begin
+        if (status_count[n][STATUS_ERROR] != errors_before[n] + 11)
+          fail($sformatf("lane %0d: %0d ERROR answers to eleven landed images with read errors", n,
+                         status_count[n][STATUS_ERROR] - errors_before[n]));
+      end
+    endtask
+
+    // fills of lane 1 that take the lines left below eleven or ten slow fill reads on m0, which hold the lines
+    // above. First a line is used twice in a row, by a three-beat image and then by another image. Then, with the
+    // fill port held, an image streams into the second image buffer, the next image lands with a read error in the
+    // line below, and a later fill takes the first line again before the landed image is copied.
+    task automatic lines_behind_slow_reads();
+      logic [23:0] slow [$];
+      logic [23:0] reused [2];
+      logic [23:0] first;
+      logic [23:0] streamed;
+      logic [23:0] landed;
+      logic [23:0] later;
+      int tokens_before;
+      int errors_before;
+      int sid;
+
+      for (int i = 0; i < 21; i++) begin
+        slow.push_back(new_qp(1));
+        spill(1, slow[i], 4'(i % 4), 2 + i % 6);
+      end
+      foreach (reused[i]) reused[i] = new_qp(1);
+      first = new_qp(1);
+      streamed = new_qp(1);
+      landed = new_qp(1);
+      later = new_qp(1);
+      spill(1, reused[0], 4'd1, 5);
+      spill(1, reused[1], 4'd2, 7);
+      spill(1, first, 4'd3, 4);
+      spill(1, streamed, 4'd0, 6);
+      spill(1, landed, 4'd1, 3);
+      spill(1, later, 4'd2, 2);
+      wait_quiet("images for fills behind slow reads");
+      spill(1, new_qp(1), 4'd0, 1);
+      wait_quiet("spill ahead of fills behind slow reads");
+      wait_idle("images for fills behind slow reads");
+      cycles(50);
+
+      // one line twice in a row
+      read_latency[0] = 500;
+      for (int i = 0; i < 11; i++) fill(1, slow[i], qp_type[slow[i]]);
+      wait_reads(0, 11, "slow fill reads");
+      read_latency[0] = 10;
+      foreach (reused[i]) begin
+        int unsigned answered;
+        answered = fill_count[1];
+        fill(1, reused[i], qp_type[reused[i]]);
+        for (int waited = 0; fill_count[1] == answered; waited++) begin
+          if (waited > 400) hang("a line used twice behind slow reads");
+          cycles(1);
+        end
+      end
+      wait_quiet("slow fill reads");
+
+      // a line taken again while the landed image below it waits
+      tokens_before = tokens_left();
+      errors_before = status_count[1][STATUS_ERROR];
+      fill_hold[1] = 1;
+      fill(1, first, qp_type[first]);
+      wait_reads(0, 0, "image held in the first buffer");
+      cycles(20);
+      read_latency[0] = 500;
+      for (int i = 11; i < 21; i++) fill(1, slow[i], qp_type[slow[i]]);
+      wait_reads(0, 10, "slow fill reads with the fill port held");
+      read_latency[0] = 30;
+      fill(1, streamed, qp_type[streamed]);
+      wait_reads(0, 11, "fill read of the streamed image");
+      sid = stored[landed];
+      add_error(0, KIND_FILL, 0, image_line(sid), image_line(sid), 0, RESP_SLVERR, 1);
+      read_latency[0] = 60;
+      fill(1, landed, qp_type[landed]);
+      wait_reads(0, 12, "fill read of the landed image");
+      wait_reads(0, 10, "streamed and landed images");
+      fill(1, later, qp_type[later]);
+      wait_reads(0, 11, "fill read after the landed image");
+      cycles(20);
+      fill_hold[1] = 0;
+      wait_quiet("fills behind slow reads with the fill port held");
+      read_latency[0] = 10;
+
+      if (tokens_left() != tokens_before) fail("a landed image with a read error below a line taken again did not return ERROR");
+      if (status_count[1][STATUS_ERROR] != errors_before + 1)
+        fail($sformatf("lane 1: %0d ERROR answers behind slow reads, expected one", status_count[1][STATUS_ERROR] - errors_before));
+    endtask
+
+    // until exactly this many reads are open on the port, with every queued fill taken
+    task automatic wait_reads(int port, int count, string what);
+      for (int waited = 0; fill_queue[0].size() + fill_queue[1].size() + fill_queue[2].size() + fill_queue[3].size() > 0 ||
+                           reads_open[port] != count; waited++) begin
+        if (waited > 1000) hang(what);
+        cycles(1);
+      end
+    endtask
+
+    // a template write costs a stream of compressed images one cycle. Ten fills of every lane wait behind the held
+    // fill port, so that after its release the images leave back to back, one every CONTEXT_CYCLES edges, and a
+    // template write in the middle of that stream may lengthen one interval by one edge.
+    task automatic template_gap_under_backlog();
+      logic [23:0] qps [4][$];
+      int unsigned answered [4];
+      int unsigned first [4];
+      longint unsigned last_edge [4];
+      int longest [4];
+      bit done;
+
+      for (int n = 0; n < 4; n++) begin
+        for (int i = 0; i < 10; i++) begin
+          qps[n].push_back(new_qp(n));
+          spill(n, qps[n][i], 4'(i % 4), 2 + i % 6);
+        end
+      end
+      wait_quiet("images for a template write under a backlog");
+      wait_idle("images for a template write under a backlog");
+
+      for (int n = 0; n < 4; n++) begin
+        fill_hold[n] = 1;
+        foreach (qps[n][i]) fill(n, qps[n][i], qp_type[qps[n][i]]);
+      end
+      for (int waited = 0; !queues_empty() || reads_open[0] + reads_open[1] > 0; waited++) begin
+        if (waited > 2000) hang("fill reads of a backlog");
+        cycles(1);
+      end
+      cycles(20);
+
+      for (int n = 0; n < 4; n++) begin
+        answered[n] = fill_count[n];
+        longest[n] = 0;
+        fill_hold[n] = 0;
+      end
+      while (fill_count[0] < answered[0] + 2) cycles(1);
+      done = 0;
+      fork
+        begin
+          write_template(4'd11, 3, template_beat[11][3]);
+          done = 1;
+        end
+      join_none
+      for (int n = 0; n < 4; n++) begin
+        answered[n] = fill_count[n];
+        first[n] = fill_count[n];
+        last_edge[n] = edge_count;
+      end
+      for (int waited = 0; fill_count[0] < first[0] + 6 || fill_count[3] < first[3] + 6; waited++) begin
+        if (waited > 400) hang("a template write under a backlog");
+        cycles(1);
+        for (int n = 0; n < 4; n++) begin
+          if (fill_count[n] != answered[n]) begin
+            if (answered[n] > first[n] && int'(edge_count - last_edge[n]) > longest[n])
+              longest[n] = int'(edge_count - last_edge[n]);
+            answered[n] = fill_count[n];
+            last_edge[n] = edge_count;
+          end
+        end
+      end
+      if (!done) fail("a template write under a backlog was not done within five contexts");
+      wait (done);
+      wait_quiet("fills of a backlog");
+      note($sformatf("answers under a template write follow each other within %0d, %0d, %0d and %0d edges", longest[0],
+                     longest[1], longest[2], longest[3]));
+      for (int n = 0; n < 4; n++) begin
+        if (longest[n] > CONTEXT_CYCLES + 1)
+          fail($sformatf("lane %0d: a template write under a backlog of fills held the stream for %0d edges", n,
+                         longest[n] - CONTEXT_CYCLES));
+      end
+    endtask
+
+    // answers without data never need a template, so a template write that meets only such answers waits for
+    // nothing. Nine TYPE answers of every lane wait behind the held fill port, which is released 1 to 16 edges after
+    // the write's address is taken, before the write is done, and every such write must take equally long.
+    task automatic template_write_under_answers();
+      logic [23:0] qps [4][$];
+      longint unsigned started;
+      int latency [$];
+      bit done;
+
+      for (int n = 0; n < 4; n++) begin
+        for (int i = 0; i < 9; i++) begin
+          qps[n].push_back(new_qp(n));
+          spill(n, qps[n][i], 4'(i % 4), 1);
+        end
+      end
+      wait_quiet("contexts for TYPE answers");
+
+      for (int offset = 1; offset <= 16; offset++) begin
+        for (int n = 0; n < 4; n++) begin
+          fill_hold[n] = 1;
+          foreach (qps[n][i]) fill(n, qps[n][i], qp_type[qps[n][i]] ^ 4'h4);
+        end
+        for (int waited = 0; !queues_empty(); waited++) begin
+          if (waited > 400) hang("TYPE answers behind the held fill port");
+          cycles(1);
+        end
+        cycles(40);
+        done = 0;
+        fork
+          begin
+            reg_write(REG_TEMPLATE_WRITE, {26'd0, 2'd3, 4'd11});
+            done = 1;
+          end
+        join_none
+        @(posedge lite_clk_out iff (lite_awvalid === 1 && lite_awready === 1));
+        started = edge_count;
+        cycles(offset);
+        for (int n = 0; n < 4; n++) fill_hold[n] = 0;
+        wait (done);
+        latency.push_back(int'(edge_count - started));
+        wait_quiet("TYPE answers after a template write");
+      end
+      begin
+        string text;
+        text = "";
+        foreach (latency[i]) text = {text, $sformatf(" %0d", latency[i])};
+        note({"template writes under TYPE answers take", text, " edges"});
+      end
+      foreach (latency[i]) begin
+        if (latency[i] != latency[0])
+          fail($sformatf("a template write with TYPE answers leaving %0d edges after its address took %0d edges, %0d otherwise",
+                         i + 1, latency[i], latency[0]));
+      end
     endtask
 
     // run: order
