@@ -35,9 +35,14 @@ scoreboard                  the reference rules of the interface (newest spill o
 =============  ===========================================================================
 run            content
 =============  ===========================================================================
-directed       registers, templates, masks, each fill status, each size class, the
-               time of a template write under a back-to-back stream of compressed
-               images and under answers without data
+directed       registers, templates, masks, each fill status, each size class, a
+               template write while every lane streams compressed images both
+               ways (done within its idle time plus two contexts), and under a
+               back-to-back stream of compressed images (one gap between
+               answers at most one edge longer) and under answers without data
+               (the same time at every release of the fill port over 16 edges),
+               a TYPE hit offered with a spill's last beat (answered no later
+               than one on a complete image plus four edges)
 vectors        64 contexts from ``tests/cases/compress_vectors.hex``, which the
                reference model wrote, compared with the model's images
 random         random spills and fills on all lanes (seed 1)
@@ -45,10 +50,15 @@ errors         error responses on every channel and kind of transfer (R7, S4), a
                table write error, then, after a core reset, table write-backs
                answered SLVERR (after six spills of one set, and after an update
                has freed the slot that the table still holds), whose queue pair
-               must fill with ERROR until it is spilled again, read errors on
-               images that land in their lines behind a held fill port, and fills
-               below slow reads that take one line twice in a row or take a line
-               again above a landed image with a read error
+               must fill with ERROR until it is spilled again, fills of bank 1
+               served from the victim buffer while two table reads hold miss
+               entries of that bank and memory port 0's last read response was
+               SLVERR, read errors on images that land in their lines behind a
+               held fill port, fills below slow reads that take one line twice
+               in a row or take a line again above a landed image with a read
+               error, and four stack refills held in the four line registers
+               with read errors on the two lower lines of class 6, which must
+               both be reported and then refill and drain cleanly
 order          ordering cases of the interface's table (R8, S6, M1 to M3, M5 to
                M8, B1), a slow fill read of a freed address, one set from every
                lane at random
@@ -63,8 +73,20 @@ drain          drain, then reset, then the stored contexts read back (R6), then
                699 addresses a class with 20 and 30 queue pairs a lane, 900 to
                999 with 20), each from a core reset on a random stream of its
                own, each of which must reach ``DRAINED`` within 5,000 cycles and
-               then serve traffic again
-fillhit        fill-hit latency, isolated and with four lanes on one bank (R4)
+               then serve traffic again, and an image write answered only
+               after the drain's walk, with ``DRAINED`` clear while it waits
+               and set after it, then sixteen short drains of a class 6 that
+               keeps one free address on chip, each ``DRAIN`` cleared an edge
+               later than the last, after which the class may refill only
+               behind its drain spill's write response
+fillhit        fill-hit latency, isolated and with four lanes on one bank (R4),
+               ``IDLE`` clear whenever ``STATUS`` is read during a fill, from
+               twelve staggered starts, and updates of all four lanes to one
+               bank held and released together, after which every lane must
+               resume spilling within 12 edges of the others, and lone fill
+               hits, one lane at a time after a fill of the same bank on the
+               other memory port, each of which must issue its read address
+               within 6 edges, as a fill hit without other traffic does
 workload       sustained traffic for ``lane_rate_pct``, ``lane_rate_slow_pct`` and
                ``port_rate_pct`` (R1, R14)
 stacks         class migration at full spill rate (R5), a stack spill then a refill
@@ -104,54 +126,70 @@ Mutants
 
 The sign-off command's mutant check runs the twelve runs against 30 mutants
 drawn over all modules of a level and 20 more in its control logic. The bars
-are 26 of 30 and 14 of 20 caught. The scores below were taken with ``signoff
-run signoff/LEVEL.toml --only mutants -j 4``.
+are 26 of 30 and 14 of 20 caught. The draw follows the RTL, and the bench's
+changes leave it as it is. The scores below are of the bench of commit
+3a741ff: the top's from its whole sign-off run, the lane's and the
+allocator's from ``signoff run signoff/LEVEL.toml --only
+design,bench,coverage,mutants,gatesim -j 4``. At commit 543eb5a, before the
+last checks, the same draws gave the lane 29 of 30 and 17 of 20 (whole
+run), the allocator 27 of 30 and 16 of 20, and the top 26 of 30 and 15 of
+20 (``make ci-bench-LEVEL``).
 
 =============  ========  ============  ============  =====================
-level          commit    all           control       result
+level          commit    all           control       survivors
 =============  ========  ============  ============  =====================
-``ccc_lane``   a7f5d7a   27 of 30      15 of 20      pass
-``ccc_alloc``  4fa4e33   26 of 30      15 of 20      pass
-``ccc_top``    a2648f9   26 of 30      14 of 20      pass
+``ccc_lane``   3a741ff   30 of 30      19 of 20      98
+``ccc_alloc``  3a741ff   27 of 30      17 of 20      15, 18, 28, 100, 102,
+                                                     106
+``ccc_top``    3a741ff   28 of 30      18 of 20      3, 18, 94, 97
 =============  ========  ============  ============  =====================
 
-The lane's and the top's scores, and the allocator's over all modules, stand
-exactly at the bars, so any new survivor there fails the check. The
-allocator's scores were taken again in CI at commit ecc93a9, after its line
-registers went from eight to four, which gave a new draw. At commit 4fa4e33,
-after the pointer cache's way selects and the lookup queue's spare register,
-and in the whole sign-off run at commit a639d96, after the registered
-``miss_ok`` and the allocator's read data, the same scores and survivors
-came out. The survivors are:
+The survivors are known gaps of the bench:
 
-* the order among lanes and classes, which the interface leaves open (the
-  update queue's round robin, the class choice of the host operations);
-* ``own_idle`` in the drained condition, which ``IDLE`` already covers a
-  cycle earlier, so nothing visible changes;
-* visible but not reached by any run: the second landed entry of a class 6
-  head, a class 5 push in the cycle of its hold, a class 5 spill flag, a
-  table read error in bank 1, and a reset term in the logic of the
-  read-error flag.
+=============  =======  ==============================================================
+level          mutant   change
+=============  =======  ==============================================================
+``ccc_lane``   98       the configuration read valid raised without a read
+``ccc_alloc``  15       the landing compare of entry 7 of the class 7 head
+               18       ``drained`` without the allocator's own idle
+               28       a class 6 push during its hold
+               100      the class choice's round robin after reset
+               102      the class choice of the host operations
+               106      the reset of the read-error flag
+``ccc_top``    3        entry 7 of the class 1 head popped while it lands
+               18       a bit of the push word in the window's busy flag
+               94       the class 5 count update with a host operation
+               97       the class 7 free offer
+=============  =======  ==============================================================
 
-No test was added for these yet, so they stand as known gaps of the bench.
-The allocator's whole sign-off on the layout of commit b0e64a3 drew 26 of
-30 and 15 of 20 caught, with the same survivors. The lane's whole sign-off on the layout of commit b0e64a3 drew 27 of 30 and
-17 of 20 caught, and its survivors are known gaps too: ``!gap_inserted`` of
-the fill path's issue gap inverted, bit 0 of a reserved line's compare in
-the read-data error and that compare inverted for its beats, ``type_ok``
-of a waiting hit held at 1, the fill path's ``busy`` held at 0, and the
-configuration's read valid held at 1.
+Lane mutant 98 shows nothing at the ports, because the lane's read data is
+zero in every cycle without a read answer and the top combines the
+partitions' answers by OR. Allocator mutant 18 differs at the top only in a
+cycle in which a lane is busy too, so the top's ``DRAINED`` follows the
+design's edge by edge. Mutants 100 and 102 change only the order among
+classes, which the specification leaves open, and 106 shows only if an
+error reaches the allocator at its first reset edge, which the top's
+memory-port registers, reset a cycle earlier, prevent. Top mutants 18 and
+97 delay a push word or a class's transfer into its head by a cycle. Top
+mutant 94 differs only when a ``STACK_COUNT`` write meets the commit of a
+class 5 host operation, which the interface allows only at set-up or after
+a drain. Top mutant 3 needs more entries in a head than the head and its
+fetches in flight can hold, and allocator mutant 28 was judged invisible,
+both by reading the RTL. Allocator mutant 15 can be reached, with two
+fetch grants back to back and a free on the second, but the bench makes
+frees only through whole spill and update round trips and cannot place one
+on that cycle.
 
-The read-data and fill-path survivors of the later draws are caught by the
-landed read errors and the fills below slow reads of the run ``errors`` and
-by the two template timings of the run ``directed``. A configuration read
-valid that rises without a read cannot be seen at the top's ports, because
-the lane drives its read data to zero in every cycle without a read answer
-and the top combines the partitions' answers by OR, so it stays a survivor.
-The fills below slow reads rely on the lanes' choice of lines (fills from
-the highest free line, spills from the lowest), and the template timing
-under answers sweeps the release of the fill port over 16 edges, so a
-change of either can move these tests off the mutants that they catch.
+The read-data and fill-path mutants that the new checks catch rely on the
+lanes' choice of lines (fills from the highest free line, spills from the
+lowest), which the interface leaves open. The template timing under
+answers without data sweeps the release of the fill port over 16 edges and
+catches its mutant at 2 of them, and in a trial of 40 short drains the
+allocator's mutant showed in rounds 3, 15 and 16, of which the run keeps
+the first 16, so a change of timing can move
+these tests off the mutants that they catch. The errors run's held stack
+refills assume that held reads are answered oldest first, as the memory
+model does by default.
 
 Other known weaknesses of the bench:
 
@@ -166,6 +204,9 @@ Other known weaknesses of the bench:
 * The lane bench's rate figures depend on its models' latencies (lookups 6
   to 10 cycles, its lookup credit returned with the answer, write
   responses 1 to 10), and its seed does not change them.
+* At a ``LANE_BYTES`` of 64 the limit of eight fill lines while spills are
+  in flight was chosen on ``ccc_lane_64_tb`` itself, and no other
+  workload was run against it.
 
 Coverage
 ~~~~~~~~
@@ -215,8 +256,12 @@ runs at 16 in ``ccc_lane_tb`` and at 32 and 64 in ``ccc_lane_32_tb`` and
 A failing bench fails ``make unit`` unless its only errors are rates below
 their goal, each listed in ``signoff/pending`` as
 ``unit-BENCH-CASE-DIRECTION`` with a bound that the rate is no worse than.
-At commit 7430ee3 every bench passes except ``ccc_lane_64_tb``, whose rates
-are listed (fills alone 70.8%, spills and fills together 94.6% and 79.6%).
+At commit e79d2cd every bench passes. ``ccc_lane_64_tb`` measures 100.0%
+for fills alone and 96.4% each way for spills and fills together. That
+margin of about one point holds for this bench's seed. Run with 17 seeds
+at commit a109839, which has the same logic, 6 missed 95% in one
+direction, by up to 2.2 points (spills 92.8% to 96.4%, fills 94.0% to
+96.8%), so the rate at 64 stands without margin.
 
 Reset and scan checks
 ---------------------

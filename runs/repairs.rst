@@ -206,6 +206,130 @@ registers of the lookup channel of lane 2, and stand in
 ``runs/signoff/ccc_lane_b0e64a3.txt`` and
 ``runs/signoff/ccc_alloc_b0e64a3.txt``.
 
+The allocator's lookup inputs, third attempt
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The registers that miss are not on early or late clock leaves. On the
+routed allocator of b0e64a3 every head and spare register of the lookup
+channels of lanes 2 and 3 arrives within -4.7 to +1.9 ps of the mean
+arrival, at SS and at FF. The 52 ps by which ``spare_qp[20]`` seems early
+at setup, and the 36 ps by which ``spare_qp[8]`` seems late at hold, are
+the 5% derates: the input delays count from the reference register's late
+latency at setup and its early latency at hold, with no common path
+removed, against the register's own early or late latency. At SS the two
+clock pins read 354.5 to 407.9 ps and 354.3 to 407.2 ps. The
+specification's port budgets (Timing budgets) allow for this, so no change
+of the clock tree can help.
+
+What narrows the window is synthesis. It shared the head's mux (spare or
+port) with the spare's input, so each spare register is fed by an AO32 that
+takes the port both directly and through that mux:
+
+.. code-block:: text
+
+   input18516 43.18  _106730_ (AO32) 61.89  _136703_ (AO32) 50.23  spare_qp[8]/D  setup +1.58 ps
+   input18516 43.18  _136703_ (AO32) 47.65                         spare_qp[8]/D  setup +66.05 ps
+   FF: input18516 17.3  _136703_ 13.3                              hold -21.84 ps
+
+A delay on the short leg or at D comes out of the long leg's setup. A
+third attempt changed the RTL and the placement around these registers,
+with the same behaviour at the ports. The spare took the port only while
+empty, steered by its own valid (both credits are out whenever it is full),
+and the head's selects were kept as wires so that synthesis could not
+share the spare's mux again. The placed netlist was proved equal to that
+RTL, and a formal comparison of the old and new queue under the lookup
+credits held by induction. The bench's figures did not change. Free sites
+were then kept beside the lookup registers during detailed placement, since
+the clock stage's hold repair reported the rows there packed. The allocator was laid out four times:
+
+=========================================  =================  =================  ===========================
+run                                        clock stage        global routing     routed
+                                           setup / hold       setup / hold
+=========================================  =================  =================  ===========================
+b0e64a3, as signed                         \-                 \-                 -7.98 / -21.84 ps, 0 markers
+queue rewritten                            -8.80 / -17.12 ps  -0.46 / -17.28 ps  stopped in detailed routing
+and port registers packed on all lookup    -10.97 / -35.29    -70.44 / +1.57,    235 shorts
+inputs                                                        4,565 tracks over
+queue rewritten, free sites                -15.65 / -12.09    -7.07 / -12.77     stopped in detailed routing
+and the head's selects kept                -35.67 / -0.36     -24.50 / -0.68     327 markers
+=========================================  =================  =================  ===========================
+
+With all three changes the lookup registers met hold within 0.38 ps at
+global routing, but 26 of them missed setup by up to 10.4 ps, over-padded
+or placed up to 150 um from their pins, the memory ports' outputs missed
+setup by 24.5 ps, and the router left 327 markers over the pointer cache's
+bank macros. The new netlist moved the whole placement, and the cause of
+the routing faults was not separated from it. None of these runs was kept,
+and the layout of b0e64a3 stands with its misses listed. With the clock
+stage's hold room and the routed ECO's branch delay of the second layout,
+this makes three attempts on this window.
+
+The lane at 64 bytes
+~~~~~~~~~~~~~~~~~~~~
+
+The unit bench's allocator returns a lookup credit with its answer, 6 to 10
+cycles after the request, so two credits could not carry a lookup every 4
+cycles. The lane's lookup and address credits are now ``max(2,
+LANE_BYTES/16)``, and at 64 alone a set of changes shortens how long a line
+is held (specification, Lanes of 64 bytes). A spill line went from 40.6 to
+37.6 cycles from take to free, as measured by a probe outside the project.
+At 16 the lane synthesizes to the signed-off netlist, hash
+``907b2f73...``, at every commit of the change. The allocator was not
+changed, and a build at 64 would need its queues deepened.
+
+===========================  =====================  =====================
+rate run at 64               before (95ec20b)       after (e79d2cd)
+===========================  =====================  =====================
+fills alone                  70.8%                  100.0%
+spills alone                 100.0%                 100.0%
+both ways, spills / fills    94.6% / 79.6%          96.4% / 96.4%
+===========================  =====================  =====================
+
+At 16 and 32 the benches' logs are the same as before. Of 17 seeds at
+a109839, 6 missed 95% in one direction, by up to 2.2 points, since
+spills and fills at 64 need about 67 line-cycles in each 4-cycle window
+and the 16 lines give 64. The limit of 8 fill lines while spills are in
+flight was chosen on this bench. Freeing a landed fill line when its copy
+ends hung one seed and was not kept.
+
+Checks for the surviving mutants
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each survivor of the whole runs was worked out to its effect at the top's
+ports, and the bench gained checks in its existing runs. Each kill was seen
+on a bench built against that one mutant. Monitors on the partitions' own
+ports caught two more, but the sign-off command's design check refuses a
+bench that reaches inside the design, so they were taken out again.
+
+=========  ===================================  ===============================================
+mutant     survivor                             caught by
+=========  ===================================  ===============================================
+alloc 16   update round robin skips lane 2      fillhit: spills resume on every lane within
+                                                12 edges after held updates (66 on the mutant)
+alloc 104  bank 1's table error follows m0      errors: bank 1 served from the victim buffer
+lane 3     fill path's issue gap lost           directed: template write under fills
+lane 14    TYPE hit waits for its image         directed: TYPE hit with a spill's last beat
+lane 96    fill path's busy held at 0           fillhit: ``IDLE`` read during fills
+=========  ===================================  ===============================================
+
+The others were not caught. Allocator mutant 18 (``drained`` without the
+allocator's own idle) differs at the top only in a cycle in which a lane is
+busy too, so the top's ``DRAINED`` follows the same 18 transitions, edge by
+edge, as the design's. Lane mutant 99 (the lane's read valid held at 1)
+raises that valid only while its read data is zero, which the top's
+configuration bus collects in a fixed phase. Allocator mutant 15 changes
+only the eighth entry of a class 7 head, which the head's fetch rules never
+fill. Mutants 28 and 105 (a class 5 push during its hold, the class 5 spill
+flag) need a race of a refill or push with that class's drain spill that no
+run built. Mutant 106 (the reset of the read-error flag) shows only if an
+error reaches the allocator at exactly its first reset edge, which the top's
+memory-port registers, reset a cycle earlier, prevent. Mutants 100 and 102
+change the order among classes of the host operations, which the
+specification leaves open; the commit stage checks the class again, so
+they cost a cycle at most. Lane mutants 6 and 100 touch only line 4's error
+and beat count, which three rounds of stalled, interleaved and errored
+fills did not reach.
+
 What is open
 ~~~~~~~~~~~~
 
@@ -216,4 +340,9 @@ What is open
 * The top's hold cells, 13.00% of its cell area against 7%.
 * Flat timing's setup misses inside lanes 1 and 2 and on the memory
   ports' read data.
-* The lane's rate at a ``LANE_BYTES`` of 64.
+* At a ``LANE_BYTES`` of 64, the allocator's side (four lookups and four
+  address requests a lane in flight) is not built, the lane's new paths
+  at that width are not timed, and its rate has about one point of
+  margin on the unit bench's seed and none across seeds.
+* The mutants that survive the bench, listed in the verification
+  document (Mutants).
