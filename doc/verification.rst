@@ -211,16 +211,17 @@ Other known weaknesses of the bench:
 Coverage
 ~~~~~~~~
 
-All twelve runs together cover the RTL of each level as below, taken with
-``signoff run signoff/LEVEL.toml --only coverage`` at commit 1c805f6. The bar
-is 90% of lines and of branches, and no exclusion is used.
+All twelve runs together cover the RTL of each level as below, taken on
+the bench of commit 3a741ff in the top's whole sign-off run and in the lane's
+and the allocator's runs of the checks that use the bench. The bar is 90%
+of lines and of branches, and no exclusion is used.
 
 =============  =======  ========
 level          lines    branches
 =============  =======  ========
-``ccc_lane``   100.0%   98.5%
-``ccc_alloc``  99.5%    98.3%
-``ccc_top``    99.7%    98.6%
+``ccc_lane``   99.7%    98.4%
+``ccc_alloc``  99.5%    98.7%
+``ccc_top``    99.5%     98.6%
 =============  =======  ========
 
 Gate simulation and equivalence
@@ -232,7 +233,9 @@ ones (``signoff run signoff/ccc_lane.toml --only gatesim``). The routed half
 of that check was not run then, because no level had been routed. In the
 whole sign-off runs of each level in one build folder the check passed all
 24 of its items, synthesized and routed netlists both: the lane at commit
-cb49ec9, the allocator at ab86c34 and the top at 93eb83b. ``make equivalence`` proves each level's placed netlist equal to its
+cb49ec9, the allocator at ab86c34 and the top at 93eb83b, and again on the
+rebuilt layout, the lane and the allocator at 543eb5a and on the bench of
+3a741ff, and the top at 3a741ff. ``make equivalence`` proves each level's placed netlist equal to its
 RTL, with ``scan_en`` held at 0, in 22 s for the lane, 34 s for the
 allocator and 8 s for the top at that commit. The lane's proof stayed
 undecided until the lane's RTL stopped reading past the ends of arrays.
