@@ -135,6 +135,13 @@ top route            b0e64a3  ccc_top    GDS                 +0.12    0        +
 flat timing          b0e64a3  all        flat, routed        -18.3    \-       +1.0    \-        \-       \-           Repairs at the ports and the second layout
 lane sign-off        b0e64a3  ccc_lane   sign-off            +1.7     \-       +3.2    \-        \-       \-           Repairs at the ports and the second layout
 alloc sign-off       b0e64a3  ccc_alloc  sign-off            -6.9     \-       -22.6   \-        \-       \-           Repairs at the ports and the second layout
+lane rebuilt         543eb5a  ccc_lane   GDS                 -0.61    -0.61    +4.65   9,650     0        21,395       Repairs at the ports and the second layout
+allocator rebuilt    543eb5a  ccc_alloc  GDS                 -7.98    -40.19   -21.84  960       0        22,581       Repairs at the ports and the second layout
+top rebuilt          543eb5a  ccc_top    GDS                 +0.12    0        +5.24   5,951     0        168,932      Repairs at the ports and the second layout
+flat timing          543eb5a  all        flat, routed        -18.3    \-       +1.0    \-        \-       \-           Repairs at the ports and the second layout
+lane sign-off        543eb5a  ccc_lane   sign-off            +1.7     \-       +3.2    \-        \-       \-           Repairs at the ports and the second layout
+alloc sign-off       543eb5a  ccc_alloc  sign-off            -6.9     \-       -22.6   \-        \-       \-           Repairs at the ports and the second layout
+top sign-off         3a741ff  ccc_top    sign-off            +3.0     \-       +0.0    \-        \-       \-           Repairs at the ports and the second layout
 ===================  =======  =========  ==================  =======  =======  ======  ========  =======  ===========  ==============================
 
 A commit of "(tree)" is a working tree ahead of the commits named in its
@@ -150,4 +157,5 @@ routed at commit b0e64a3 on the routed partitions, and
 allocator routed at commit a639d96.
 ``runs/signoff.csv`` holds the sign-off figures that the command's record
 check compares against; ``signoff run --record`` wrote the lane's and the
-allocator's on their layouts of commit b0e64a3 and the top's at 93eb83b.
+allocator's at commit 543eb5a, the same as on their layouts of b0e64a3,
+and the top's at 3a741ff on the same layout.

@@ -183,7 +183,7 @@ Sign-off
 
 The lane and the allocator were signed off whole in the top's build folder
 (``signoff run signoff/LEVEL.toml -j 8 --record``). The top's whole
-sign-off was not run on this layout.
+sign-off was not run then (see Rebuilt, and the whole runs at 543eb5a).
 
 ===================  ==========================  ==========================
 figure               lane                        allocator
@@ -295,48 +295,115 @@ ends hung one seed and was not kept.
 Checks for the surviving mutants
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each survivor of the whole runs was worked out to its effect at the top's
-ports, and the bench gained checks in its existing runs. Each kill was seen
-on a bench built against that one mutant. Monitors on the partitions' own
-ports caught two more, but the sign-off command's design check refuses a
-bench that reaches inside the design, so they were taken out again.
+Each survivor was worked out to its effect at the top's ports, and the
+bench gained checks in its existing runs. Each kill was seen on the bench
+built against the sign-off command's mutated netlist with that one mutant
+switched on, and the bench passes with none. Monitors on the partitions'
+own ports caught two more survivors of the b0e64a3 draw, but the sign-off
+command's design check refuses a bench that reaches inside the design, so
+they were taken out again. The first five rows are of the whole runs at
+b0e64a3, the rest of the draws at 543eb5a, whose lane RTL changed.
 
-=========  ===================================  ===============================================
-mutant     survivor                             caught by
-=========  ===================================  ===============================================
-alloc 16   update round robin skips lane 2      fillhit: spills resume on every lane within
-                                                12 edges after held updates (66 on the mutant)
-alloc 104  bank 1's table error follows m0      errors: bank 1 served from the victim buffer
-lane 3     fill path's issue gap lost           directed: template write under fills
-lane 14    TYPE hit waits for its image         directed: TYPE hit with a spill's last beat
-lane 96    fill path's busy held at 0           fillhit: ``IDLE`` read during fills
-=========  ===================================  ===============================================
+==============  =====================================  ===============================================
+mutant          survivor                               caught by
+==============  =====================================  ===============================================
+alloc 16        update round robin skips lane 2        fillhit: spills resume on every lane within
+                                                       12 edges after held updates (66 on the mutant)
+alloc 104       bank 1's table error follows m0        errors: bank 1 served from the victim buffer
+lane 3          fill path's issue gap lost             directed: template write under fills
+lane 14         TYPE hit waits for its image           directed: TYPE hit with a spill's last beat
+lane 96         fill path's busy held at 0             fillhit: ``IDLE`` read during fills
+top 96          same-bank test with port 0 always      fillhit: lone fill hits after the other port,
+                valid                                  6 edges (7 on the mutant)
+top 5, 99       line 2 loses its error state, line 3   errors: two class 6 refills fail in held line
+                freed before it completes              registers, both reported, then clean refill
+alloc 105       class 6 spill flag inverted            drain: sixteen short drains of class 6
+top 4, lane 6   a reserved line's compare in the       errors: read errors on images landed behind a
+                read-data error                        held fill port
+lane 99         a line's beat count kept when taken    errors: fills below slow reads
+                again
+top 101         template fetched for answers without   directed: template write under answers without
+                data                                   data (20 edges against 18 at 2 of 16 offsets)
+lane 109        issue-gap flag held in reset           directed: gap between compressed answers (19
+                                                       edges against 17)
+==============  =====================================  ===============================================
 
 The others were not caught. Allocator mutant 18 (``drained`` without the
 allocator's own idle) differs at the top only in a cycle in which a lane is
-busy too, so the top's ``DRAINED`` follows the same 18 transitions, edge by
-edge, as the design's. Lane mutant 99 (the lane's read valid held at 1)
-raises that valid only while its read data is zero, which the top's
-configuration bus collects in a fixed phase. Allocator mutant 15 changes
-only the eighth entry of a class 7 head, which the head's fetch rules never
-fill. Mutants 28 and 105 (a class 5 push during its hold, the class 5 spill
-flag) need a race of a refill or push with that class's drain spill that no
-run built. Mutant 106 (the reset of the read-error flag) shows only if an
-error reaches the allocator at exactly its first reset edge, which the top's
-memory-port registers, reset a cycle earlier, prevent. Mutants 100 and 102
-change the order among classes of the host operations, which the
-specification leaves open; the commit stage checks the class again, so
-they cost a cycle at most. Lane mutants 6 and 100 touch only line 4's error
-and beat count, which three rounds of stalled, interleaved and errored
-fills did not reach.
+busy too, so the top's ``DRAINED`` follows the same transitions, edge by
+edge, as the design's. Lane mutant 98 (the configuration read valid raised
+without a read) shows nothing at the ports, because the lane's read data is
+zero without a read answer and the top combines the partitions' answers by
+OR. Mutants 100 and 102 of the allocator change the order among classes of
+the host operations, which the specification leaves open. Mutant 106 (the
+reset of the read-error flag) shows only if an error reaches the allocator
+at exactly its first reset edge, which the top's memory-port registers,
+reset a cycle earlier, prevent. Top mutants 18 and 97 only delay a push
+word or a class's pair-to-head transfer by a cycle. Top mutant 94 differs
+only when a ``STACK_COUNT`` write meets a class 5 host operation's commit,
+which the interface allows only at set-up or after a drain, where no spill
+runs; a sweep of a second set-up write over 24 offsets passed on both. Top
+mutant 3 needs more entries in a head than the head and its fetches in
+flight can hold, by a reading of the fetch rules. Allocator mutant 15
+(entry 7 of the class 7 head) can be reached in principle, with two fetch
+grants back to back at a head of 2 or 3 and a free on the second, but the
+bench makes frees only through whole spill and update round trips and
+cannot place one on that cycle. Allocator mutant 28 (a class 6 push during
+its hold) was judged invisible by a reading of the RTL, without a tool.
+Twenty to forty seeds of the random run against top mutants 3, 18, 94 and
+97 and allocator mutants 15 and 28 passed, so random traffic does not reach
+them either.
+
+Rebuilt, and the whole runs at 543eb5a
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The build folder was lost with its machine, so every level was built again
+from synthesis in an empty folder at commit 543eb5a (``make -j3 gds
+abstract THREADS=4``, 25 minutes), with the lane RTL for 64 bytes, which
+synthesizes at 16 to the same netlist. Every flow figure of b0e64a3 came
+out again: the lane -0.61 / +4.65 ps with 5.30% hold cells, the allocator
+-7.98 / -21.84 ps with 3.07%, the top +0.12 / +5.24 ps with 13.00%, no
+router marker, and the same tap report. ``make flat-timing THREADS=4``
+gave the same figures as before. CI's clean clone of 3a741ff (``.ci/run``,
+2,447 s, passed) gave the same routed DEFs at every level, byte for byte.
+
+Each level was then signed off whole in this folder, one run at a time
+(``signoff run signoff/LEVEL.toml -j 8 --record``). The lane and the
+allocator ran at 543eb5a, the top at 3a741ff, whose bench holds the new
+checks of the previous section. The lane and the allocator ran the checks
+that use the bench again on 3a741ff (``--only
+design,bench,coverage,mutants,gatesim -j 4``), and all passed.
+
+===================  ==================  ==================  ==================
+figure               lane                allocator           top
+===================  ==================  ==================  ==================
+verdict              SIGNOFF PASS,       SIGNOFF OPEN, 26    SIGNOFF OPEN, 28
+                     27 checks           passed, slack open  passed, levels open
+setup, SS            +1.7 ps             -6.9 ps (6)         +3.0 ps
+hold, FF             +3.2 ps             -22.6 ps (10)       +0.01 ps
+IR drop              0.74% VDD           0.73% VDD           1.21% VDD
+mutants, 3a741ff     30 of 30, 19 of 20  27 of 30, 17 of 20  28 of 30, 18 of 20
+time                 29.2 minutes        88.4 minutes        177.9 minutes
+===================  ==================  ==================  ==================
+
+The allocator's run is OPEN where its run at b0e64a3 failed, since its
+slack misses, the same to the tenth of a ps, are now listed under the
+command's keys. The top's levels check is open because the allocator's run
+is, and every other check of the top passes. Its hold margin is 0.01 ps at
+FF on ``m1_arready`` into the read-address queue's count of memory port 1,
+the path that held +0.1 ps at 93eb83b, and its setup margin is 3.0 ps at SS
+on ``m1_rdata[493]``. Excerpts: ``runs/signoff/ccc_lane_543eb5a.txt``,
+``runs/signoff/ccc_alloc_543eb5a.txt`` and
+``runs/signoff/ccc_top_3a741ff.txt``.
 
 What is open
 ~~~~~~~~~~~~
 
 * The allocator's lookup inputs: a window between setup at SS and hold at
   FF that the routed repairs cannot widen on this layout.
-* The top's whole sign-off on this layout, and with it the levels check
-  of both partitions' runs.
+* The top's levels check, open while the allocator's slack is, and the
+  top's thin hold margin of 0.01 ps at FF on the memory ports' read-ready
+  inputs.
 * The top's hold cells, 13.00% of its cell area against 7%.
 * Flat timing's setup misses inside lanes 1 and 2 and on the memory
   ports' read data.

@@ -35,21 +35,21 @@ ccc_lane,setup_slack_ns,0.001717
 ccc_lane,synth_cells,59173
 ccc_lane,timed_endpoints,112504
 ccc_lane,wire_length_um,840809
-ccc_top,bench_cycles,16497
+ccc_top,bench_cycles,16491
 ccc_top,bench_fill_hit_cycles,9
-ccc_top,bench_lane_rate_pct,96.8
-ccc_top,bench_lane_rate_slow_pct,81.6
+ccc_top,bench_lane_rate_pct,100
+ccc_top,bench_lane_rate_slow_pct,92.8
 ccc_top,bench_migration_rate_pct,101.7
 ccc_top,bench_port_rate_pct,100
-ccc_top,cell_area_um2,11871.5
-ccc_top,core_area_um2,220933
-ccc_top,die_area_um2,223433
+ccc_top,cell_area_um2,11681.7
+ccc_top,core_area_um2,221874
+ccc_top,die_area_um2,224382
 ccc_top,excepted_endpoints,88
 ccc_top,exceptions,5
-ccc_top,hold_slack_ns,0.00013
+ccc_top,hold_slack_ns,1.2e-05
 ccc_top,period_ns,0.8333
-ccc_top,power_mw,641.162
-ccc_top,setup_slack_ns,0.011281
-ccc_top,synth_cells,30401
+ccc_top,power_mw,641.023
+ccc_top,setup_slack_ns,0.002986
+ccc_top,synth_cells,30389
 ccc_top,timed_endpoints,105608
-ccc_top,wire_length_um,2.59622e+06
+ccc_top,wire_length_um,2.5057e+06
