@@ -622,6 +622,21 @@ error response. A queue pair leaves the list when a later table write of it
 lands with OKAY. When the list is full, a further error makes every later
 table read answer as for an error response, until ``rst_n``.
 
+The list lives in registers that ``rst_n`` clears, while the table keeps the
+older entry. So while ``drain`` is high the table writes each listed queue
+pair's entry again as a failed entry (``valid`` and ``failed`` set, the tag
+of the queue pair, type, class and slot zero), which a lookup answers with
+ERROR and an update frees nothing for. One such write is made at a time, the
+lowest listed entry first, and only while the victim buffer is empty, no
+victim is staged or in a bank's compare stage, and no write response came in
+the last two cycles, so the list is current and no newer entry of the queue
+pair is in flight before it. The write enters the staging register in place
+of a victim and then goes through the buffer like one, so searches find it
+and a newer victim of the queue pair waits for its response. It lands like
+any other table write, taking the queue pair off the list, or fails and
+leaves it listed to be written again. ``lost_any``, set while the list holds
+an entry or has overflowed, keeps ``drained`` low.
+
 Quarantine
 ~~~~~~~~~~
 
@@ -690,7 +705,8 @@ back every dirty way, one a step, staying on a set until it holds no dirty
 way. An update applied during the walk starts the walk again when it ends,
 or at once when the walk has ended. ``drained`` is set when the walk has
 ended, nothing is in flight in the allocator, every victim write has its
-response and the stacks report drained. ``idle`` is set when no request is
+response, the lost list is empty and has not overflowed, and the stacks
+report drained. ``idle`` is set when no request is
 queued, in the pipeline, in a miss entry, in the victim buffer, in the free
 path or in an output register, no stack read or write is outstanding and the
 stacks are idle.

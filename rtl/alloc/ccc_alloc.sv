@@ -479,11 +479,13 @@ module ccc_alloc
   logic [1:0][5:0]   port_b_id;
   logic [1:0][1:0]   port_b_resp;
   logic              table_busy;
+  logic              table_lost;
 
   ccc_alloc_table u_table (
     .clk                 (clk),
     .rst_n               (local_rst_n),
     .table_base          (table_base),
+    .drain               (drain_request),
     .read_wanted         (read_wanted),
     .entry_qp            (entry_qp),
     .entry_lane          (entry_lane),
@@ -525,6 +527,7 @@ module ccc_alloc
     .b_resp              (port_b_resp),
     .write_failed        (table_write_failed),
     .write_failed_qp     (table_write_failed_qp),
+    .lost_any            (table_lost),
     .busy                (table_busy)
   );
 
@@ -804,6 +807,6 @@ module ccc_alloc
 
   // idle and drained
   assign own_idle = lookup_busy == 4'b0000 && update_busy == 4'b0000 && !ptrcache_busy && !table_busy && !quarantine_busy && memport_busy == 2'b00 && !stack_return_busy;
-  assign own_drained = walked && own_idle;
+  assign own_drained = walked && own_idle && !table_lost;
 
 endmodule

@@ -5,6 +5,7 @@ module ccc_alloc_table
   input  logic              rst_n,
 
   input  logic [57:0]       table_base,
+  input  logic              drain,
 
   input  logic [15:0]       read_wanted,
   input  logic [15:0][23:0] entry_qp,
@@ -54,6 +55,7 @@ module ccc_alloc_table
   output logic [1:0]        write_failed,
   output logic [1:0][23:0]  write_failed_qp,
 
+  output logic              lost_any,
   output logic              busy
 );
 
@@ -177,19 +179,6 @@ module ccc_alloc_table
   logic [23:0] staged_qp;
   entry_t      staged_entry;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      staged <= 1'b0;
-    end else begin
-      staged <= victim_insert;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    staged_qp <= victim_insert_qp;
-    staged_entry <= victim_insert_entry;
-  end
-
   // victim buffer
   // a newer victim of a queue pair makes older ones stale for searches, and
   // its write waits for their responses, so the table ends with the newest.
@@ -209,6 +198,55 @@ module ccc_alloc_table
     end
   end
   entry_t [VICTIMS-1:0]     victim_entry;
+
+  // while the drain runs, the table entry of each listed queue pair is
+  // written again as a failed entry, which answers ERROR and frees nothing,
+  // so that the table marks it after rst_n too. one such write is made at a
+  // time, only with the victim buffer empty and no victim in the compare
+  // stage, so that no newer entry of the queue pair is in flight before it;
+  // a newer victim that follows waits for its response. the write goes
+  // through the buffer as a victim does, and the queue pair leaves the list
+  // when it lands. a failed write keeps it listed, and it is written again.
+  logic                          mark;
+  logic [LOST_ENTRIES-1:0]       mark_pick;
+  logic [23:0]                   mark_qp;
+  entry_t                        mark_entry;
+  logic [1:0]                    written;
+
+  assign mark_pick = lost_valid & (~lost_valid + 1'b1);
+
+  always_comb begin
+    mark_qp = '0;
+    for (int i = 0; i < LOST_ENTRIES; i++) begin
+      if (mark_pick[i]) begin
+        mark_qp = mark_qp | lost_qp[i];
+      end
+    end
+    mark_entry = '0;
+    mark_entry.valid = 1'b1;
+    mark_entry.failed = 1'b1;
+    mark_entry.tag = mark_qp[23:9];
+  end
+
+  // the list changes two cycles after a write response, so no write may
+  // have been answered in the last two cycles
+  assign mark = drain && lost_valid != '0 && !victim_in_compare && !staged && victim_valid == '0 &&
+                b_valid == 2'b00 && written == 2'b00;
+
+  assign lost_any = lost_valid != '0 || lost_overflow;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      staged <= 1'b0;
+    end else begin
+      staged <= victim_insert || mark;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    staged_qp <= mark ? mark_qp : victim_insert_qp;
+    staged_entry <= mark ? mark_entry : victim_insert_entry;
+  end
 
   logic [VICTIMS-1:0] same_victim;
   logic [VICTIMS-1:0] insert_at;
@@ -279,7 +317,6 @@ module ccc_alloc_table
   // table reads answer as failed until a write of it lands. with the list
   // full, every table read answers so until reset, which wastes freed slots
   // but never hands one out twice.
-  logic [1:0]                   written;
   logic [1:0]                   written_failed;
   logic [1:0][23:0]             written_qp;
   logic [1:0][LOST_ENTRIES-1:0] written_listed;
