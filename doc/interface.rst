@@ -435,7 +435,8 @@ write error on a pointer-table write-back            the queue pair is logged an
                                                      it frees nothing. The lost entry's slot is never reused, and the
                                                      older table entry is neither installed nor freed. A fill served
                                                      from the pointer cache returns the newest context. While
-                                                     ``DRAIN`` is set, the queue pair's table entry is written again
+                                                     ``DRAIN`` is set, once every dirty entry has been written back,
+                                                     the table entry of a queue pair still listed is written again
                                                      as a failed entry, with type, class and slot zero, until that
                                                      write lands, and ``DRAINED`` waits for it; a failed entry
                                                      answers ERROR and frees nothing, so this holds across ``rst_n``

@@ -623,8 +623,8 @@ lands with OKAY. When the list is full, a further error makes every later
 table read answer as for an error response, until ``rst_n``.
 
 The list lives in registers that ``rst_n`` clears, while the table keeps the
-older entry. So while ``drain`` is high the table writes each listed queue
-pair's entry again as a failed entry (``valid`` and ``failed`` set, the tag
+older entry. So once the drain's walk has ended, the table writes the
+entry of each queue pair still listed again as a failed entry (``valid`` and ``failed`` set, the tag
 of the queue pair, type, class and slot zero), which a lookup answers with
 ERROR and an update frees nothing for. One such write is made at a time, the
 lowest listed entry first, and only while the victim buffer is empty, no

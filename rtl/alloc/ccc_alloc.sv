@@ -485,7 +485,7 @@ module ccc_alloc
     .clk                 (clk),
     .rst_n               (local_rst_n),
     .table_base          (table_base),
-    .drain               (drain_request),
+    .walked              (walked),
     .read_wanted         (read_wanted),
     .entry_qp            (entry_qp),
     .entry_lane          (entry_lane),

@@ -5,7 +5,7 @@ module ccc_alloc_table
   input  logic              rst_n,
 
   input  logic [57:0]       table_base,
-  input  logic              drain,
+  input  logic              walked,
 
   input  logic [15:0]       read_wanted,
   input  logic [15:0][23:0] entry_qp,
@@ -199,12 +199,13 @@ module ccc_alloc_table
   end
   entry_t [VICTIMS-1:0]     victim_entry;
 
-  // while the drain runs, the table entry of each listed queue pair is
-  // written again as a failed entry, which answers ERROR and frees nothing,
-  // so that the table marks it after rst_n too. one such write is made at a
-  // time, only with the victim buffer empty and no victim in the compare
-  // stage, so that no newer entry of the queue pair is in flight before it;
-  // a newer victim that follows waits for its response. the write goes
+  // once the drain's walk has written back every dirty entry, the table
+  // entry of each queue pair still listed is written again as a failed
+  // entry, which answers ERROR and frees nothing, so that the table marks it
+  // after rst_n too. one such write is made at a time, only with the victim
+  // buffer empty and no victim in the compare stage, so that no newer entry
+  // of the queue pair is in flight before it; a newer victim that follows
+  // waits for its response. the write goes
   // through the buffer as a victim does, and the queue pair leaves the list
   // when it lands. a failed write keeps it listed, and it is written again.
   logic                          mark;
@@ -230,7 +231,7 @@ module ccc_alloc_table
 
   // the list changes two cycles after a write response, so no write may
   // have been answered in the last two cycles
-  assign mark = drain && lost_valid != '0 && !victim_in_compare && !staged && victim_valid == '0 &&
+  assign mark = walked && lost_valid != '0 && !victim_in_compare && !staged && victim_valid == '0 &&
                 b_valid == 2'b00 && written == 2'b00;
 
   assign lost_any = lost_valid != '0 || lost_overflow;
