@@ -2496,6 +2496,7 @@ module ccc_tb;
         wanted[21:18] = spills[sid].context_type;
         wanted[24:22] = 3'(spills[sid].image_class - 1);
         wanted[56:25] = spills[sid].slot[31:0];
+        if (lost_spill.exists(pair) && lost_spill[pair] == sid) wanted = failed_entry(pair);
         if (entry !== wanted) fail($sformatf("%s: table entry of %06h is %h, expected %h", what, pair, entry, wanted));
       end
 

@@ -46,6 +46,8 @@ package ccc_tb_scoreboard;
   // a table write-back answered with an error loses the entry of that spill
   int lost_spill [qp_t];
   longint unsigned lost_edge [qp_t];
+  // the allocator's lost list, which a core reset clears and a table write of the queue pair that lands leaves
+  bit lost_listed [qp_t];
 
   // per-lane counts since the last core reset
   int unsigned spill_count [4];
@@ -91,6 +93,7 @@ package ccc_tb_scoreboard;
 
   // what a core reset loses beyond the stored contexts
   function automatic void forget_lanes();
+    lost_listed.delete();
     for (int n = 0; n < 4; n++) begin
       for (int i = 0; i < unwritten[n].size(); i++) drop_spill(unwritten[n][i]);
       for (int i = 0; i < unanswered[n].size(); i++) drop_spill(unanswered[n][i]);
@@ -376,6 +379,16 @@ package ccc_tb_scoreboard;
     stored[qp] = sid;
   endfunction
 
+  // the entry that a drain writes for a listed queue pair, valid and failed with type, class and slot zero
+  function automatic logic [63:0] failed_entry(qp_t qp);
+    logic [63:0] entry;
+    entry = '0;
+    entry[0] = 1;
+    entry[2] = 1;
+    entry[17:3] = qp[23:9];
+    return entry;
+  endfunction
+
   function automatic void check_table_write(int port, longint unsigned line, context_t data, logic [255:0] strobe);
     if (!in_table(line)) begin
       fail($sformatf("m%0d: table write at %h, outside the table", port, line << 6));
@@ -396,7 +409,10 @@ package ccc_tb_scoreboard;
           int sid;
           slot = entry[56:25];
           if (entry[17:3] != qp[23:9]) fail($sformatf("m%0d: table entry of %06h has tag %h", port, qp, entry[17:3]));
-          if (!image_at.exists(slot) || spills[image_at[slot]].qp != qp) begin
+          if (entry == failed_entry(qp)) begin
+            if (!lost_listed.exists(qp))
+              fail($sformatf("m%0d: failed table entry written for %06h, which is not on the lost list", port, qp));
+          end else if (!image_at.exists(slot) || spills[image_at[slot]].qp != qp) begin
             fail($sformatf("m%0d: table entry of %06h points at slot %h, which holds no image of it", port, qp, slot));
           end else begin
             sid = image_at[slot];
@@ -440,7 +456,6 @@ package ccc_tb_scoreboard;
 
   function automatic void check_table_response(longint unsigned line, context_t data, logic [255:0] strobe,
                                                logic [1:0] response);
-    if (response == RESP_OKAY) return;
     for (int e = 0; e < 8; e++) begin
       logic [63:0] entry;
       qp_t qp;
@@ -448,9 +463,15 @@ package ccc_tb_scoreboard;
       entry = data[64*e +: 64];
       qp = 24'((((line << 6) + 8 * e) - table_base) >> 3);
       slot = entry[56:25];
-      if (strobe[8*e +: 8] != 8'hFF || !entry[0] || !image_at.exists(slot) || spills[image_at[slot]].qp != qp) continue;
+      if (strobe[8*e +: 8] != 8'hFF) continue;
+      if (response == RESP_OKAY) begin
+        lost_listed.delete(qp);
+        continue;
+      end
+      if (!entry[0] || !image_at.exists(slot) || spills[image_at[slot]].qp != qp) continue;
       lost_spill[qp] = image_at[slot];
       lost_edge[qp] = edge_count;
+      lost_listed[qp] = 1;
     end
   endfunction
 
