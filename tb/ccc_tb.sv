@@ -2446,12 +2446,8 @@ module ccc_tb;
     // run: drain
     int unsigned saved_count [1:8];
 
-    // a drain at the end of a run leaves every dirty entry in the table and every free address on its host stack once
-    task automatic drain_and_check(string what, int skip_class = 0);
+    task automatic drain(string what);
       logic [31:0] status;
-      int saved_latency [2];
-      int saved_jitter [2];
-      bit saved_reorder [2];
       reg_write(REG_CONTROL, 1);
       for (int i = 0; i < 80; i++) begin
         reg_read(REG_STATUS, status);
@@ -2462,6 +2458,14 @@ module ccc_tb;
       if (writes_open[0] + writes_open[1] + reads_open[0] + reads_open[1] != 0)
         fail($sformatf("%s: DRAINED with %0d writes and %0d reads outstanding", what, writes_open[0] + writes_open[1],
                        reads_open[0] + reads_open[1]));
+    endtask
+
+    // a drain at the end of a run leaves every dirty entry in the table and every free address on its host stack once
+    task automatic drain_and_check(string what, int skip_class = 0);
+      int saved_latency [2];
+      int saved_jitter [2];
+      bit saved_reorder [2];
+      drain(what);
       check_host_state({what, " drained"}, skip_class);
 
       // every class refills at once, some 48 lines whose reads alternate between the ports, answered out of order
@@ -2519,14 +2523,41 @@ module ccc_tb;
       end
     endtask
 
+    // the reset that keeps stored contexts, after DRAINED and the reads of STACK_COUNT, with rst_n low for hold edges
+    task automatic reset_keeping_contexts(int hold);
+      beat_t saved_template [16][4];
+      logic [63:0] saved_mask [16];
+      saved_template = template_beat;
+      saved_mask = field_mask;
+      at_drive_time();
+      rst_n = 0;
+      forget_lanes();
+      for (int t = 0; t < 16; t++) begin
+        field_mask[t] = '0;
+        for (int b = 0; b < 4; b++) template_beat[t][b] = '0;
+      end
+      staged_known = 0;
+      repeat (hold) at_drive_time();
+      rst_n = 1;
+      cycles(10);
+
+      // software restores the bases, the counts it read, the masks and the templates
+      program_bases();
+      for (int c = 1; c <= 8; c++) program_stack(c, int'(saved_count[c]));
+      for (int t = 0; t < 12; t++) write_field_mask(4'(t), saved_mask[t]);
+      for (int t = 0; t < 12; t++) begin
+        for (int b = 0; b < 4; b++) begin
+          if (saved_template[t][b] != 0) write_template(4'(t), b, saved_template[t][b]);
+        end
+      end
+    endtask
+
     task automatic run_drain();
       int unsigned starts [4];
       int unsigned requests [4];
       logic [31:0] status;
       spill_request_t held_spills [4][$];
       fill_request_t held_fills [4][$];
-      beat_t saved_template [16][4];
-      logic [63:0] saved_mask [16];
 
       watchdog_edges = 60000;
       plan_memory();
@@ -2570,27 +2601,7 @@ module ccc_tb;
         spill_queue[n].delete();
         fill_queue[n].delete();
       end
-      saved_template = template_beat;
-      saved_mask = field_mask;
-      at_drive_time();
-      rst_n = 0;
-      forget_lanes();
-      for (int t = 0; t < 16; t++) begin
-        field_mask[t] = '0;
-        for (int b = 0; b < 4; b++) template_beat[t][b] = '0;
-      end
-      staged_known = 0;
-      repeat (10) at_drive_time();
-      rst_n = 1;
-      cycles(10);
-      program_bases();
-      for (int c = 1; c <= 8; c++) program_stack(c, int'(saved_count[c]));
-      for (int t = 0; t < 12; t++) write_field_mask(4'(t), saved_mask[t]);
-      for (int t = 0; t < 12; t++) begin
-        for (int b = 0; b < 4; b++) begin
-          if (saved_template[t][b] != 0) write_template(4'(t), b, saved_template[t][b]);
-        end
-      end
+      reset_keeping_contexts(10);
       fill_everything("fills of drained contexts");
       if (status_count[0][STATUS_MISS] + status_count[1][STATUS_MISS] + status_count[2][STATUS_MISS] +
           status_count[3][STATUS_MISS] != 0)
