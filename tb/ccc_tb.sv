@@ -2485,6 +2485,7 @@ module ccc_tb;
     endtask
 
     task automatic check_host_state(string what, int skip_class = 0);
+      int stack_class [slot_t];
       foreach (stored[qp]) begin
         int sid;
         logic [63:0] entry;
@@ -2518,8 +2519,21 @@ module ccc_tb;
           if (!is_free(slot, c) || listed.exists(slot))
             fail($sformatf("%s: class %0d stack entry %0d holds %h, not a free address or listed twice", what, c, i, slot));
           listed[slot] = 1;
+          stack_class[slot] = c;
         end
         saved_count[c] = count;
+      end
+
+      // no valid entry that has not failed may lead to an address on a host stack, stored queue pair or not
+      foreach (host_line[line]) begin
+        if (!in_table(line)) continue;
+        for (int e = 0; e < 8; e++) begin
+          logic [63:0] entry;
+          entry = host_line[line][64*e +: 64];
+          if (entry[0] && !entry[2] && stack_class.exists(entry[56:25]))
+            fail($sformatf("%s: table entry of %06h leads to slot %h, which the class %0d host stack holds as free", what,
+                           24'((((line << 6) + 8 * e) - table_base) >> 3), entry[56:25], stack_class[entry[56:25]]));
+        end
       end
     endtask
 
