@@ -1263,7 +1263,7 @@ module ccc_tb;
       int sid;
       int errors_before;
 
-      watchdog_edges = 30000;
+      watchdog_edges = 70000;
       plan_memory();
       list_size[3] = 0;
       list_size[7] = 64;
@@ -1471,6 +1471,10 @@ module ccc_tb;
       table_write_errors();
       landed_read_errors();
       lines_behind_slow_reads();
+
+      lost_entry_across_reset();
+      lost_list_overflow();
+      lost_rewrite_error();
     endtask
 
     // a fill read answered SLVERR is the last read on m0, whose response lines keep that value, and then, with two
@@ -2484,6 +2488,22 @@ module ccc_tb;
       reorder = saved_reorder;
     endtask
 
+    function automatic logic [63:0] host_entry(logic [23:0] qp);
+      return {host_word(table_base + 8 * qp + 4), host_word(table_base + 8 * qp)};
+    endfunction
+
+    function automatic logic [63:0] spill_entry(int sid);
+      logic [63:0] entry;
+      entry = '0;
+      entry[0] = 1;
+      entry[2] = spills[sid].state == SPILL_FAILED;
+      entry[17:3] = spills[sid].qp[23:9];
+      entry[21:18] = spills[sid].context_type;
+      entry[24:22] = 3'(spills[sid].image_class - 1);
+      entry[56:25] = spills[sid].slot[31:0];
+      return entry;
+    endfunction
+
     task automatic check_host_state(string what, int skip_class = 0);
       int stack_class [slot_t];
       foreach (stored[qp]) begin
@@ -2493,14 +2513,8 @@ module ccc_tb;
         logic [23:0] pair;
         sid = stored[qp];
         pair = 24'(qp);
-        entry = {host_word(table_base + 8 * qp + 4), host_word(table_base + 8 * qp)};
-        wanted = '0;
-        wanted[0] = 1;
-        wanted[2] = spills[sid].state == SPILL_FAILED;
-        wanted[17:3] = pair[23:9];
-        wanted[21:18] = spills[sid].context_type;
-        wanted[24:22] = 3'(spills[sid].image_class - 1);
-        wanted[56:25] = spills[sid].slot[31:0];
+        entry = host_entry(pair);
+        wanted = spill_entry(sid);
         if (lost_spill.exists(pair) && lost_spill[pair] == sid) wanted = failed_entry(pair);
         if (entry !== wanted) fail($sformatf("%s: table entry of %06h is %h, expected %h", what, pair, entry, wanted));
       end
@@ -3438,6 +3452,180 @@ module ccc_tb;
       wait_idle(what);
       check_counters(0);
       check_stacks(what);
+    endtask
+
+    // lost table entries across the reset that keeps stored contexts
+    // the queue pair is stored and written back, spilled again so that its update frees the first slot, and its
+    // second write-back is answered SLVERR, so the table still leads to the freed slot. every image is of type 1 and
+    // class 3, on lane 0
+    task automatic lose_second_entry(logic [23:0] qp, logic [8:0] set, output int first, output int second);
+      logic [23:0] others [$];
+      longint unsigned line;
+
+      spill(0, qp, 4'd1, 3);
+      wait_quiet("first image of a queue pair to lose");
+      first = stored_spill(qp);
+      for (int i = 0; i < 5; i++) begin
+        others.push_back(new_qp_in_set(0, set));
+        spill(0, others[i], 4'd1, 3);
+      end
+      wait_quiet("evictions before the first write-back");
+      for (int waited = 0; host_entry(qp) == 0; waited++) begin
+        if (waited > 2000) hang("first write-back of a queue pair to lose");
+        cycles(1);
+      end
+      cycles(40);
+      if (host_entry(qp) !== spill_entry(first))
+        fail($sformatf("first write-back of %06h: table entry is %h, expected %h", qp, host_entry(qp), spill_entry(first)));
+
+      spill(0, qp, 4'd1, 3);
+      wait_quiet("second image of a queue pair to lose");
+      second = stored_spill(qp);
+      line = (table_base + 8 * qp) >> 6;
+      add_error(-1, KIND_TABLE, 1, line, line, 0, RESP_SLVERR, 1);
+      for (int i = 0; i < 6; i++) begin
+        others.push_back(new_qp_in_set(0, set));
+        spill(0, others[others.size() - 1], 4'd1, 3);
+      end
+      wait_quiet("evictions before the lost write-back");
+      wait_table_error("second write-back answered SLVERR");
+      if (!lost_spill.exists(qp) || lost_spill[qp] != second)
+        fail($sformatf("bench: the second write-back of %06h was not the one answered SLVERR", qp));
+      fill_lost(0, qp, "fill of a lost queue pair before the drain");
+    endtask
+
+    // after the reset a lost queue pair answers ERROR, or the context that was lost, and never its first context or
+    // another queue pair's
+    task automatic fill_after_reset(logic [23:0] qp, int first, int second, string what);
+      int lane;
+      lane = qp_lane[qp];
+      fill(lane, qp, qp_type[qp]);
+      wait_quiet(what);
+      if (last_status[lane] == STATUS_ERROR) return;
+      if (last_status[lane] != STATUS_OK) begin
+        fail($sformatf("%s: the fill of %06h returned status %0d", what, qp, last_status[lane]));
+      end else if (last_data[lane] === spills[second].fill_data) begin
+        return;
+      end else if (last_data[lane] === spills[first].fill_data) begin
+        fail($sformatf("%s: the fill of %06h returned OK with its first context, whose slot %h was freed before its newer table entry was lost",
+                       what, qp, spills[first].slot));
+      end else begin
+        for (int i = spills.size() - 1; i >= 0; i--) begin
+          if (spills[i].fill_data === last_data[lane]) begin
+            fail($sformatf("%s: the fill of %06h returned OK with the context of %06h, stored at slot %h", what, qp,
+                           spills[i].qp, spills[i].slot));
+            return;
+          end
+        end
+        fail($sformatf("%s: the fill of %06h returned OK with data of no spill", what, qp));
+      end
+    endtask
+
+    task automatic fast_memory();
+      for (int p = 0; p < 2; p++) begin
+        read_latency[p] = 4;
+        write_latency[p] = 4;
+      end
+    endtask
+
+    task automatic lost_entry_across_reset();
+      logic [23:0] lost;
+      int first;
+      int second;
+
+      restart_core();
+      plan_memory();
+      fast_memory();
+      setup(2);
+      lost = new_qp_in_set(0, 9'h0D5);
+      lose_second_entry(lost, 9'h0D5, first, second);
+
+      drain("lost entry");
+      check_host_state("lost entry drained");
+      reset_keeping_contexts(6 + random_below(15));
+      fill_after_reset(lost, first, second, "fill of a lost queue pair after the reset");
+
+      // class 3 allocations on another lane, which may take the freed first slot
+      for (int i = 0; i < 24; i++) spill(1, new_qp(1), 4'd1, 3);
+      wait_quiet("class 3 images after the reset");
+      fill_after_reset(lost, first, second, "fill of a lost queue pair after class 3 allocations");
+
+      // a new spill of the queue pair is stored as usual and frees nothing
+      spill(0, lost, 4'd1, 3);
+      wait_quiet("spill of a lost queue pair after the reset");
+      fill(0, lost, 4'd1);
+      wait_quiet("fill of a lost queue pair spilled again");
+      fill_everything("fills after a lost entry across the reset");
+      wait_idle("lost entry across the reset");
+      check_counters(0);
+      drain_and_check("lost entry across the reset");
+    endtask
+
+    // five lost entries overflow the list of four, so DRAINED stays clear until a plain reset
+    task automatic lost_list_overflow();
+      logic [23:0] set_qps [$];
+      logic [31:0] status;
+      longint unsigned started;
+
+      restart_core();
+      plan_memory();
+      fast_memory();
+      setup(2);
+      add_error(-1, KIND_TABLE, 1, 0, '1, 0, RESP_SLVERR, 5);
+      for (int i = 0; i < 9; i++) begin
+        set_qps.push_back(new_qp_in_set(0, 9'h1E9));
+        spill(0, set_qps[i], 4'd1, 3);
+      end
+      wait_quiet("evictions for five lost entries");
+      wait_table_error("five write-backs answered SLVERR");
+      if (lost_count(set_qps) != 5) fail($sformatf("bench: %0d entries lost by five table write errors", lost_count(set_qps)));
+
+      reg_write(REG_CONTROL, 1);
+      started = edge_count;
+      do begin
+        cycles(20);
+        reg_read(REG_STATUS, status);
+      end while (status[1] === 0 && edge_count < started + 2 * DRAIN_BOUND);
+      if (status[1] !== 0)
+        fail($sformatf("STATUS is %h %0d cycles after DRAIN with five table write-backs lost, one more than the lost list holds",
+                       status, edge_count - started));
+      else if (status !== 1)
+        fail($sformatf("STATUS is %h %0d cycles after DRAIN with the lost list overflowed, expected IDLE alone", status,
+                       edge_count - started));
+
+      // a plain reset, after which software builds the table and the stacks again
+      restart_core();
+      plan_memory();
+      fast_memory();
+      setup(2);
+      for (int i = 0; i < 16; i++) spill(i % 4, new_qp(i % 4), 4'd1, 3);
+      wait_quiet("spills after the lost list overflowed");
+      fill_everything("fills after the lost list overflowed");
+      wait_idle("lost list overflow");
+      check_counters(0);
+      drain_and_check("after the lost list overflowed");
+    endtask
+
+    // the drain's write of a listed queue pair is answered SLVERR once, so DRAINED waits for a later one that lands
+    task automatic lost_rewrite_error();
+      logic [23:0] lost;
+      longint unsigned line;
+      int first;
+      int second;
+
+      lost = new_qp_in_set(0, 9'h07A);
+      lose_second_entry(lost, 9'h07A, first, second);
+      line = (table_base + 8 * lost) >> 6;
+      add_error(-1, KIND_TABLE, 1, line, line, 0, RESP_SLVERR, 1);
+      drain("lost entry whose write under DRAIN fails once");
+      if (errors_armed() != 0) fail($sformatf("DRAINED with no write of the lost entry of %06h under DRAIN", lost));
+      else if (lost_listed.exists(lost))
+        fail($sformatf("DRAINED while %06h is listed, after its write under DRAIN was answered SLVERR", lost));
+      check_host_state("lost entry whose write under DRAIN failed once, drained");
+      reset_keeping_contexts(6 + random_below(15));
+      fill_after_reset(lost, first, second, "fill of a lost queue pair whose write under DRAIN failed once");
+      wait_idle("lost entry whose write under DRAIN failed once");
+      drain_and_check("lost entry whose write under DRAIN failed once");
     endtask
 
   endclass

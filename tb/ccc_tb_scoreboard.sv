@@ -56,6 +56,8 @@ package ccc_tb_scoreboard;
   int unsigned fill_read_count [4];
   int unsigned raw_count [4];
   int unsigned status_count [4][4];
+  logic [1:0] last_status [4];
+  context_t last_data [4];
 
   // port activity, for the figures
   int unsigned w_beats [2];
@@ -247,6 +249,8 @@ package ccc_tb_scoreboard;
 
     fill_count[lane]++;
     status_count[lane][status]++;
+    last_status[lane] = status;
+    last_data[lane] = data;
     if (status == STATUS_OK) ok_fill_count[lane]++;
 
     first = -1;
@@ -374,8 +378,10 @@ package ccc_tb_scoreboard;
     spills[sid].responded = edge_count;
     spills[sid].state = response == RESP_OKAY ? SPILL_STORED : SPILL_FAILED;
 
+    // the slot of a lost entry is never reused
     previous = stored.exists(qp) ? stored[qp] : -1;
-    if (previous >= 0 && spills[previous].state == SPILL_STORED) release_slot(spills[previous].slot);
+    if (previous >= 0 && spills[previous].state == SPILL_STORED && !(lost_spill.exists(qp) && lost_spill[qp] == previous))
+      release_slot(spills[previous].slot);
     stored[qp] = sid;
   endfunction
 
