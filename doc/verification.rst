@@ -9,7 +9,7 @@ was written from the interface and this specification, apart from the RTL.
 The sign-off command builds it in Verilator from ``designs/ccc_top.json``
 and runs it once for each of the twelve runs below, at the 833.3 ps period.
 A run passes when it prints ``BENCH PASS`` as its last line. Each run has a
-watchdog of 30,000 to 40,000 edges. The same bench serves the sign-off
+watchdog of 30,000 to 70,000 edges. The same bench serves the sign-off
 configurations of the two partitions, whose RTL it holds inside the top.
 
 The bench contains these models:
@@ -58,7 +58,19 @@ errors         error responses on every channel and kind of transfer (R7, S4), a
                in a row or take a line again above a landed image with a read
                error, and four stack refills held in the four line registers
                with read errors on the two lower lines of class 6, which must
-               both be reported and then refill and drain cleanly
+               both be reported and then refill and drain cleanly, then
+               entries lost across the reset that keeps stored contexts: a
+               queue pair whose table still leads to its first, freed slot
+               after its newer write-back was answered SLVERR is drained, reset
+               with ``rst_n`` low for 6 to 20 edges and restored, and must
+               then fill with ERROR, before and after 24 class 3 spills of
+               another lane, and never with its first or another queue
+               pair's context, with the failed entry in the table after the
+               drain, five lost entries of one set, after which ``DRAINED``
+               must stay clear for 10,000 cycles and traffic must run again
+               after a plain reset, and a lost entry whose write under
+               ``DRAIN`` is answered SLVERR once, which must be written again
+               before ``DRAINED``
 order          ordering cases of the interface's table (R8, S6, M1 to M3, M5 to
                M8, B1), a slow fill read of a freed address, one set from every
                lane at random
@@ -112,14 +124,21 @@ figure                     goal    measured
 ``migration_rate_pct``             101.7
 =========================  ======  ========
 
+At commit eacd80d all twelve runs pass with the same figures (``signoff run
+signoff/ccc_top.toml --only design,bench -j 8``, 52 s). The errors run then
+takes 53,695 cycles, the most of any run. Its steps on lost table entries
+come after all its earlier steps, which keep their timing.
+
 The run ``order`` found the line deadlock B1 of the design review, which the
 message model had not shown.
 
 Beyond the scoreboard's checks of every fill, the bench drains the block at
 the end of seven runs and then compares every table entry in host memory,
 every stack window and count, and the free lists, which must hold each free
-address once. The host-memory model refuses a table write to an entry whose
-earlier write has no response yet.
+address once. No valid table entry that has not failed may lead to an
+address on a host stack, and a stored queue pair whose table write-back was
+lost must hold the failed entry. The host-memory model refuses a table write
+to an entry whose earlier write has no response yet.
 
 Mutants
 ~~~~~~~
@@ -198,9 +217,10 @@ Other known weaknesses of the bench:
   of commit f825458, so a change of timing elsewhere can move them off it.
   A second hang seen once there (900 to 999 addresses a class, the second
   drain, a push word of one entry over an empty window) was not reproduced.
-* The errors run checks the stacks of the classes that the lost table
-  entries used only through the final drain, because the interface keeps a
-  lost entry's slot out of use rather than returning it.
+* The errors run's first steps with lost table entries leave class 5, whose
+  slots those entries used, out of their stack checks. The scoreboard keeps
+  a lost entry's slot out of use, as the interface asks, and the last steps
+  of the run, on entries lost across the reset, check every class.
 * The lane bench's rate figures depend on its models' latencies (lookups 6
   to 10 cycles, its lookup credit returned with the answer, write
   responses 1 to 10), and its seed does not change them.
