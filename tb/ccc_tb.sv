@@ -1263,7 +1263,7 @@ module ccc_tb;
       int sid;
       int errors_before;
 
-      watchdog_edges = 30000;
+      watchdog_edges = 70000;
       plan_memory();
       list_size[3] = 0;
       list_size[7] = 64;
@@ -1471,6 +1471,10 @@ module ccc_tb;
       table_write_errors();
       landed_read_errors();
       lines_behind_slow_reads();
+
+      lost_entry_across_reset();
+      lost_list_overflow();
+      lost_rewrite_error();
     endtask
 
     // a fill read answered SLVERR is the last read on m0, whose response lines keep that value, and then, with two
@@ -2446,12 +2450,8 @@ module ccc_tb;
     // run: drain
     int unsigned saved_count [1:8];
 
-    // a drain at the end of a run leaves every dirty entry in the table and every free address on its host stack once
-    task automatic drain_and_check(string what, int skip_class = 0);
+    task automatic drain(string what);
       logic [31:0] status;
-      int saved_latency [2];
-      int saved_jitter [2];
-      bit saved_reorder [2];
       reg_write(REG_CONTROL, 1);
       for (int i = 0; i < 80; i++) begin
         reg_read(REG_STATUS, status);
@@ -2462,6 +2462,14 @@ module ccc_tb;
       if (writes_open[0] + writes_open[1] + reads_open[0] + reads_open[1] != 0)
         fail($sformatf("%s: DRAINED with %0d writes and %0d reads outstanding", what, writes_open[0] + writes_open[1],
                        reads_open[0] + reads_open[1]));
+    endtask
+
+    // a drain at the end of a run leaves every dirty entry in the table and every free address on its host stack once
+    task automatic drain_and_check(string what, int skip_class = 0);
+      int saved_latency [2];
+      int saved_jitter [2];
+      bit saved_reorder [2];
+      drain(what);
       check_host_state({what, " drained"}, skip_class);
 
       // every class refills at once, some 48 lines whose reads alternate between the ports, answered out of order
@@ -2480,7 +2488,24 @@ module ccc_tb;
       reorder = saved_reorder;
     endtask
 
+    function automatic logic [63:0] host_entry(logic [23:0] qp);
+      return {host_word(table_base + 8 * qp + 4), host_word(table_base + 8 * qp)};
+    endfunction
+
+    function automatic logic [63:0] spill_entry(int sid);
+      logic [63:0] entry;
+      entry = '0;
+      entry[0] = 1;
+      entry[2] = spills[sid].state == SPILL_FAILED;
+      entry[17:3] = spills[sid].qp[23:9];
+      entry[21:18] = spills[sid].context_type;
+      entry[24:22] = 3'(spills[sid].image_class - 1);
+      entry[56:25] = spills[sid].slot[31:0];
+      return entry;
+    endfunction
+
     task automatic check_host_state(string what, int skip_class = 0);
+      int stack_class [slot_t];
       foreach (stored[qp]) begin
         int sid;
         logic [63:0] entry;
@@ -2488,14 +2513,9 @@ module ccc_tb;
         logic [23:0] pair;
         sid = stored[qp];
         pair = 24'(qp);
-        entry = {host_word(table_base + 8 * qp + 4), host_word(table_base + 8 * qp)};
-        wanted = '0;
-        wanted[0] = 1;
-        wanted[2] = spills[sid].state == SPILL_FAILED;
-        wanted[17:3] = pair[23:9];
-        wanted[21:18] = spills[sid].context_type;
-        wanted[24:22] = 3'(spills[sid].image_class - 1);
-        wanted[56:25] = spills[sid].slot[31:0];
+        entry = host_entry(pair);
+        wanted = spill_entry(sid);
+        if (lost_spill.exists(pair) && lost_spill[pair] == sid) wanted = failed_entry(pair);
         if (entry !== wanted) fail($sformatf("%s: table entry of %06h is %h, expected %h", what, pair, entry, wanted));
       end
 
@@ -2513,8 +2533,50 @@ module ccc_tb;
           if (!is_free(slot, c) || listed.exists(slot))
             fail($sformatf("%s: class %0d stack entry %0d holds %h, not a free address or listed twice", what, c, i, slot));
           listed[slot] = 1;
+          stack_class[slot] = c;
         end
         saved_count[c] = count;
+      end
+
+      // no valid entry that has not failed may lead to an address on a host stack, stored queue pair or not
+      foreach (host_line[line]) begin
+        if (!in_table(line)) continue;
+        for (int e = 0; e < 8; e++) begin
+          logic [63:0] entry;
+          entry = host_line[line][64*e +: 64];
+          if (entry[0] && !entry[2] && stack_class.exists(entry[56:25]))
+            fail($sformatf("%s: table entry of %06h leads to slot %h, which the class %0d host stack holds as free", what,
+                           24'((((line << 6) + 8 * e) - table_base) >> 3), entry[56:25], stack_class[entry[56:25]]));
+        end
+      end
+    endtask
+
+    // the reset that keeps stored contexts, after DRAINED and the reads of STACK_COUNT, with rst_n low for hold edges
+    task automatic reset_keeping_contexts(int hold);
+      beat_t saved_template [16][4];
+      logic [63:0] saved_mask [16];
+      saved_template = template_beat;
+      saved_mask = field_mask;
+      at_drive_time();
+      rst_n = 0;
+      forget_lanes();
+      for (int t = 0; t < 16; t++) begin
+        field_mask[t] = '0;
+        for (int b = 0; b < 4; b++) template_beat[t][b] = '0;
+      end
+      staged_known = 0;
+      repeat (hold) at_drive_time();
+      rst_n = 1;
+      cycles(10);
+
+      // software restores the bases, the counts it read, the masks and the templates
+      program_bases();
+      for (int c = 1; c <= 8; c++) program_stack(c, int'(saved_count[c]));
+      for (int t = 0; t < 12; t++) write_field_mask(4'(t), saved_mask[t]);
+      for (int t = 0; t < 12; t++) begin
+        for (int b = 0; b < 4; b++) begin
+          if (saved_template[t][b] != 0) write_template(4'(t), b, saved_template[t][b]);
+        end
       end
     endtask
 
@@ -2524,8 +2586,6 @@ module ccc_tb;
       logic [31:0] status;
       spill_request_t held_spills [4][$];
       fill_request_t held_fills [4][$];
-      beat_t saved_template [16][4];
-      logic [63:0] saved_mask [16];
 
       watchdog_edges = 60000;
       plan_memory();
@@ -2569,27 +2629,7 @@ module ccc_tb;
         spill_queue[n].delete();
         fill_queue[n].delete();
       end
-      saved_template = template_beat;
-      saved_mask = field_mask;
-      at_drive_time();
-      rst_n = 0;
-      forget_lanes();
-      for (int t = 0; t < 16; t++) begin
-        field_mask[t] = '0;
-        for (int b = 0; b < 4; b++) template_beat[t][b] = '0;
-      end
-      staged_known = 0;
-      repeat (10) at_drive_time();
-      rst_n = 1;
-      cycles(10);
-      program_bases();
-      for (int c = 1; c <= 8; c++) program_stack(c, int'(saved_count[c]));
-      for (int t = 0; t < 12; t++) write_field_mask(4'(t), saved_mask[t]);
-      for (int t = 0; t < 12; t++) begin
-        for (int b = 0; b < 4; b++) begin
-          if (saved_template[t][b] != 0) write_template(4'(t), b, saved_template[t][b]);
-        end
-      end
+      reset_keeping_contexts(10);
       fill_everything("fills of drained contexts");
       if (status_count[0][STATUS_MISS] + status_count[1][STATUS_MISS] + status_count[2][STATUS_MISS] +
           status_count[3][STATUS_MISS] != 0)
@@ -3412,6 +3452,180 @@ module ccc_tb;
       wait_idle(what);
       check_counters(0);
       check_stacks(what);
+    endtask
+
+    // lost table entries across the reset that keeps stored contexts
+    // the queue pair is stored and written back, spilled again so that its update frees the first slot, and its
+    // second write-back is answered SLVERR, so the table still leads to the freed slot. every image is of type 1 and
+    // class 3, on lane 0
+    task automatic lose_second_entry(logic [23:0] qp, logic [8:0] set, output int first, output int second);
+      logic [23:0] others [$];
+      longint unsigned line;
+
+      spill(0, qp, 4'd1, 3);
+      wait_quiet("first image of a queue pair to lose");
+      first = stored_spill(qp);
+      for (int i = 0; i < 5; i++) begin
+        others.push_back(new_qp_in_set(0, set));
+        spill(0, others[i], 4'd1, 3);
+      end
+      wait_quiet("evictions before the first write-back");
+      for (int waited = 0; host_entry(qp) == 0; waited++) begin
+        if (waited > 2000) hang("first write-back of a queue pair to lose");
+        cycles(1);
+      end
+      cycles(40);
+      if (host_entry(qp) !== spill_entry(first))
+        fail($sformatf("first write-back of %06h: table entry is %h, expected %h", qp, host_entry(qp), spill_entry(first)));
+
+      spill(0, qp, 4'd1, 3);
+      wait_quiet("second image of a queue pair to lose");
+      second = stored_spill(qp);
+      line = (table_base + 8 * qp) >> 6;
+      add_error(-1, KIND_TABLE, 1, line, line, 0, RESP_SLVERR, 1);
+      for (int i = 0; i < 6; i++) begin
+        others.push_back(new_qp_in_set(0, set));
+        spill(0, others[others.size() - 1], 4'd1, 3);
+      end
+      wait_quiet("evictions before the lost write-back");
+      wait_table_error("second write-back answered SLVERR");
+      if (!lost_spill.exists(qp) || lost_spill[qp] != second)
+        fail($sformatf("bench: the second write-back of %06h was not the one answered SLVERR", qp));
+      fill_lost(0, qp, "fill of a lost queue pair before the drain");
+    endtask
+
+    // after the reset a lost queue pair answers ERROR, or the context that was lost, and never its first context or
+    // another queue pair's
+    task automatic fill_after_reset(logic [23:0] qp, int first, int second, string what);
+      int lane;
+      lane = qp_lane[qp];
+      fill(lane, qp, qp_type[qp]);
+      wait_quiet(what);
+      if (last_status[lane] == STATUS_ERROR) return;
+      if (last_status[lane] != STATUS_OK) begin
+        fail($sformatf("%s: the fill of %06h returned status %0d", what, qp, last_status[lane]));
+      end else if (last_data[lane] === spills[second].fill_data) begin
+        return;
+      end else if (last_data[lane] === spills[first].fill_data) begin
+        fail($sformatf("%s: the fill of %06h returned OK with its first context, whose slot %h was freed before its newer table entry was lost",
+                       what, qp, spills[first].slot));
+      end else begin
+        for (int i = spills.size() - 1; i >= 0; i--) begin
+          if (spills[i].fill_data === last_data[lane]) begin
+            fail($sformatf("%s: the fill of %06h returned OK with the context of %06h, stored at slot %h", what, qp,
+                           spills[i].qp, spills[i].slot));
+            return;
+          end
+        end
+        fail($sformatf("%s: the fill of %06h returned OK with data of no spill", what, qp));
+      end
+    endtask
+
+    task automatic fast_memory();
+      for (int p = 0; p < 2; p++) begin
+        read_latency[p] = 4;
+        write_latency[p] = 4;
+      end
+    endtask
+
+    task automatic lost_entry_across_reset();
+      logic [23:0] lost;
+      int first;
+      int second;
+
+      restart_core();
+      plan_memory();
+      fast_memory();
+      setup(2);
+      lost = new_qp_in_set(0, 9'h0D5);
+      lose_second_entry(lost, 9'h0D5, first, second);
+
+      drain("lost entry");
+      check_host_state("lost entry drained");
+      reset_keeping_contexts(6 + random_below(15));
+      fill_after_reset(lost, first, second, "fill of a lost queue pair after the reset");
+
+      // class 3 allocations on another lane, which may take the freed first slot
+      for (int i = 0; i < 24; i++) spill(1, new_qp(1), 4'd1, 3);
+      wait_quiet("class 3 images after the reset");
+      fill_after_reset(lost, first, second, "fill of a lost queue pair after class 3 allocations");
+
+      // a new spill of the queue pair is stored as usual and frees nothing
+      spill(0, lost, 4'd1, 3);
+      wait_quiet("spill of a lost queue pair after the reset");
+      fill(0, lost, 4'd1);
+      wait_quiet("fill of a lost queue pair spilled again");
+      fill_everything("fills after a lost entry across the reset");
+      wait_idle("lost entry across the reset");
+      check_counters(0);
+      drain_and_check("lost entry across the reset");
+    endtask
+
+    // five lost entries overflow the list of four, so DRAINED stays clear until a plain reset
+    task automatic lost_list_overflow();
+      logic [23:0] set_qps [$];
+      logic [31:0] status;
+      longint unsigned started;
+
+      restart_core();
+      plan_memory();
+      fast_memory();
+      setup(2);
+      add_error(-1, KIND_TABLE, 1, 0, '1, 0, RESP_SLVERR, 5);
+      for (int i = 0; i < 9; i++) begin
+        set_qps.push_back(new_qp_in_set(0, 9'h1E9));
+        spill(0, set_qps[i], 4'd1, 3);
+      end
+      wait_quiet("evictions for five lost entries");
+      wait_table_error("five write-backs answered SLVERR");
+      if (lost_count(set_qps) != 5) fail($sformatf("bench: %0d entries lost by five table write errors", lost_count(set_qps)));
+
+      reg_write(REG_CONTROL, 1);
+      started = edge_count;
+      do begin
+        cycles(20);
+        reg_read(REG_STATUS, status);
+      end while (status[1] === 0 && edge_count < started + 2 * DRAIN_BOUND);
+      if (status[1] !== 0)
+        fail($sformatf("STATUS is %h %0d cycles after DRAIN with five table write-backs lost, one more than the lost list holds",
+                       status, edge_count - started));
+      else if (status !== 1)
+        fail($sformatf("STATUS is %h %0d cycles after DRAIN with the lost list overflowed, expected IDLE alone", status,
+                       edge_count - started));
+
+      // a plain reset, after which software builds the table and the stacks again
+      restart_core();
+      plan_memory();
+      fast_memory();
+      setup(2);
+      for (int i = 0; i < 16; i++) spill(i % 4, new_qp(i % 4), 4'd1, 3);
+      wait_quiet("spills after the lost list overflowed");
+      fill_everything("fills after the lost list overflowed");
+      wait_idle("lost list overflow");
+      check_counters(0);
+      drain_and_check("after the lost list overflowed");
+    endtask
+
+    // the drain's write of a listed queue pair is answered SLVERR once, so DRAINED waits for a later one that lands
+    task automatic lost_rewrite_error();
+      logic [23:0] lost;
+      longint unsigned line;
+      int first;
+      int second;
+
+      lost = new_qp_in_set(0, 9'h07A);
+      lose_second_entry(lost, 9'h07A, first, second);
+      line = (table_base + 8 * lost) >> 6;
+      add_error(-1, KIND_TABLE, 1, line, line, 0, RESP_SLVERR, 1);
+      drain("lost entry whose write under DRAIN fails once");
+      if (errors_armed() != 0) fail($sformatf("DRAINED with no write of the lost entry of %06h under DRAIN", lost));
+      else if (lost_listed.exists(lost))
+        fail($sformatf("DRAINED while %06h is listed, after its write under DRAIN was answered SLVERR", lost));
+      check_host_state("lost entry whose write under DRAIN failed once, drained");
+      reset_keeping_contexts(6 + random_below(15));
+      fill_after_reset(lost, first, second, "fill of a lost queue pair whose write under DRAIN failed once");
+      wait_idle("lost entry whose write under DRAIN failed once");
+      drain_and_check("lost entry whose write under DRAIN failed once");
     endtask
 
   endclass
