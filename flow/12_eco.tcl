@@ -99,9 +99,84 @@ if {$::env(ECO_HOLD_SWAPS)} {
 # they were. Only the resized cells move, with the others locked, and only
 # their nets are routed again.
 set resized {}
-if {$::env(ECO_HOLD_SIZING)} {
+set sizing [expr {$::env(ECO_SETUP_SIZING) || $::env(ECO_HOLD_SIZING)}]
+if {$sizing} {
   set block [ord::get_db_block]
   global_route -start_incremental
+}
+
+# Setup misses left on paths whose cells are at the fastest threshold, such
+# as an input whose long wire to its register hangs on a small buffer: with
+# ECO_SETUP_SIZING = 1 the cells of the path may take a larger size of their
+# family at their own threshold, up to ECO_SETUP_SIZING_AREA times their
+# area. In each step the one change that gains the endpoint most is made,
+# until it has ECO_SETUP_TARGET, while the changed cell's output keeps
+# ECO_HOLD_MARGIN of hold (or what it had, if less) and the design's worst
+# hold does not get worse.
+if {$::env(ECO_SETUP_SIZING)} {
+  set worst_hold [sta::worst_slack_cmd min]
+  set grown [dict create]
+  foreach path [find_timing_paths -path_delay max -slack_max $::env(ECO_SETUP_TARGET) -group_path_count 1000 -endpoint_path_count 1] {
+    set endpoint [get_property $path endpoint]
+    set cells {}
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} {
+        continue
+      }
+      set cell [get_cells -of_objects $pin]
+      if {![regexp {^([A-Z]+[0-9]*)x\w+_ASAP7_75t_(R|L|SL)$} [get_property $cell ref_name] -> family vt] \
+          || [regexp {^(SDF|DFF|ICG|DLL|DHL)} $family]} {
+        continue
+      }
+      lappend cells [list $cell $pin $family $vt]
+    }
+    for {set step 0} {$step < 4 && [get_property $endpoint slack_max] < $::env(ECO_SETUP_TARGET)} {incr step} {
+      set best [expr {[get_property $endpoint slack_max] + 0.5}]
+      set change {}
+      foreach entry $cells {
+        lassign $entry cell pin family vt
+        set master [get_property $cell ref_name]
+        set name [get_full_name $cell]
+        set first [expr {[dict exists $grown $name] ? [dict get $grown $name] : $master}]
+        set area [get_property [lindex [get_lib_cells */$master] 0] area]
+        set limit [expr {[get_property [lindex [get_lib_cells */$first] 0] area] * $::env(ECO_SETUP_SIZING_AREA)}]
+        set hold [expr {min([get_property $pin slack_min], $::env(ECO_HOLD_MARGIN))}]
+        foreach candidate [lsort -real -index 0 [lmap c [get_lib_cells */${family}x*_ASAP7_75t_$vt] {list [get_property $c area] $c}]] {
+          if {[lindex $candidate 0] <= $area || [lindex $candidate 0] > $limit} {
+            continue
+          }
+          replace_cell $cell [lindex $candidate 1]
+          set slack [get_property $endpoint slack_max]
+          if {$slack > $best && [get_property $pin slack_min] >= $hold && [sta::worst_slack_cmd min] >= min($worst_hold, 0)} {
+            set best $slack
+            set change [list $cell [get_property [lindex $candidate 1] name] $first]
+          }
+        }
+        replace_cell $cell [lindex [get_lib_cells */$master] 0]
+      }
+      if {$change eq ""} {
+        break
+      }
+      lassign $change cell choice first
+      replace_cell $cell [lindex [get_lib_cells */$choice] 0]
+      dict set grown [get_full_name $cell] $first
+    }
+  }
+  dict for {name first} $grown {
+    set cell [get_cells $name]
+    lappend resized "$name $first [get_property $cell ref_name]"
+    foreach net [get_nets -of_objects [get_pins -of_objects $cell]] {
+      set wire [[$block findNet [get_full_name $net]] getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+  }
+  puts "setup ECO: [llength $resized] cells resized, worst setup [format %.2f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps, worst hold [format %.2f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps: [join $resized {, }]"
+}
+
+if {$::env(ECO_HOLD_SIZING)} {
   set worst_setup [sta::worst_slack_cmd max]
   set worst_hold [sta::worst_slack_cmd min]
   foreach path [find_timing_paths -path_delay min -slack_max $::env(ECO_HOLD_TARGET) -group_path_count 1000 -endpoint_path_count 1] {
@@ -154,6 +229,9 @@ if {$::env(ECO_HOLD_SIZING)} {
       }
     }
   }
+}
+
+if {$sizing} {
   if {[llength $resized]} {
     set moving [lmap entry $resized {lindex $entry 0}]
     set locked {}
@@ -175,7 +253,7 @@ if {$::env(ECO_HOLD_SIZING)} {
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     write_spef $::env(OUTPUT).spef
   }
-  puts "hold ECO: [llength $resized] cells resized, worst setup [format %.2f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps, worst hold [format %.2f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps: [join $resized {, }]"
+  puts "ECO: [llength $resized] cells resized in all, worst setup [format %.2f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps, worst hold [format %.2f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps: [join $resized {, }]"
 }
 
 source $::env(FLOW_DIR)/save.tcl

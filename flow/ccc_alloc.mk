@@ -103,6 +103,12 @@ ECO_HOLD_SWAPS = 1
 ECO_SETUP_MARGIN = 1
 ECO_HOLD_TARGET = 3
 ECO_HOLD_SIZING = 1
+# The lookup inputs that still miss setup run at the fastest threshold through
+# a small buffer that drives the long wire to their registers, so those cells
+# take a larger size until the path has 2 ps, as the lane's setup target asks,
+# since sign-off read the lane's setup 0.4 ps below its flow at b0e64a3.
+ECO_SETUP_SIZING = 1
+ECO_SETUP_TARGET = 2
 
 # finish, with fill cells of each threshold, since the filler keeps implants apart
 FILL_CELLS = $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
