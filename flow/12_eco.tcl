@@ -17,41 +17,45 @@ read_spef $::env(OUTPUT).spef
 # With ECO_HOLD_AT = pins the hold margin is asked of the swapped cell's
 # output, which every path through the cell shares, and a cell that breaks
 # it is put back while the walk goes on along the path.
-set faster {R L L SL}
-set swapped {}
-for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
-  set count [llength $swapped]
-  foreach path [find_timing_paths -path_delay max -slack_max $::env(ECO_SETUP_TARGET) -group_path_count 1000 -endpoint_path_count 1] {
-    set endpoint [get_property $path endpoint]
-    foreach point [get_property $path points] {
-      set pin [get_property $point pin]
-      if {[get_property $pin direction] ne "output"} {
-        continue
-      }
-      set cell [get_cells -of_objects $pin]
-      set master [get_property $cell ref_name]
-      if {![regexp $::env(ECO_CELLS) $master] || ![regexp {^(\w+)_ASAP7_75t_(R|L)$} $master -> base vt]} {
-        continue
-      }
-      replace_cell $cell [lindex [get_lib_cells */${base}_ASAP7_75t_[dict get $faster $vt]] 0]
-      if {$::env(ECO_HOLD_AT) eq "pins"} {
-        if {[get_property $pin slack_min] < $::env(ECO_HOLD_MARGIN)} {
-          replace_cell $cell [lindex [get_lib_cells */$master] 0]
+proc swap_faster {label} {
+  set faster {R L L SL}
+  set swapped {}
+  for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
+    set count [llength $swapped]
+    foreach path [find_timing_paths -path_delay max -slack_max $::env(ECO_SETUP_TARGET) -group_path_count 1000 -endpoint_path_count 1] {
+      set endpoint [get_property $path endpoint]
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output"} {
           continue
         }
-      } elseif {[get_property $endpoint slack_min] < $::env(ECO_HOLD_MARGIN)} {
-        replace_cell $cell [lindex [get_lib_cells */$master] 0]
-        break
-      }
-      lappend swapped [get_full_name $cell]
-      if {[get_property $endpoint slack_max] >= $::env(ECO_SETUP_TARGET)} {
-        break
+        set cell [get_cells -of_objects $pin]
+        set master [get_property $cell ref_name]
+        if {![regexp $::env(ECO_CELLS) $master] || ![regexp {^(\w+)_ASAP7_75t_(R|L)$} $master -> base vt]} {
+          continue
+        }
+        replace_cell $cell [lindex [get_lib_cells */${base}_ASAP7_75t_[dict get $faster $vt]] 0]
+        if {$::env(ECO_HOLD_AT) eq "pins"} {
+          if {[get_property $pin slack_min] < $::env(ECO_HOLD_MARGIN)} {
+            replace_cell $cell [lindex [get_lib_cells */$master] 0]
+            continue
+          }
+        } elseif {[get_property $endpoint slack_min] < $::env(ECO_HOLD_MARGIN)} {
+          replace_cell $cell [lindex [get_lib_cells */$master] 0]
+          break
+        }
+        lappend swapped [get_full_name $cell]
+        if {[get_property $endpoint slack_max] >= $::env(ECO_SETUP_TARGET)} {
+          break
+        }
       }
     }
+    puts "$label round $round: [expr {[llength $swapped] - $count}] cells, worst setup [format %.2f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps"
   }
-  puts "setup ECO round $round: [expr {[llength $swapped] - $count}] cells, worst setup [format %.2f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps"
+  puts "$label: [llength $swapped] cells one threshold faster: $swapped"
 }
-puts "setup ECO: [llength $swapped] cells one threshold faster: $swapped"
+
+swap_faster "setup ECO"
 
 # Hold misses that a buffer would turn into setup misses, such as inputs
 # between a late clock at the fast corner and the ports' early reference:
@@ -252,6 +256,12 @@ if {$sizing} {
       -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     write_spef $::env(OUTPUT).spef
+    if {$::env(ECO_SETUP_SIZING)} {
+      # the resized cells' new wires can cost a path a few picoseconds
+      # against the estimate, so the threshold swaps run again on them
+      read_spef $::env(OUTPUT).spef
+      swap_faster "setup ECO after resizing"
+    }
   }
   puts "ECO: [llength $resized] cells resized in all, worst setup [format %.2f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps, worst hold [format %.2f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps: [join $resized {, }]"
 }
