@@ -266,4 +266,16 @@ if {$sizing} {
   puts "ECO: [llength $resized] cells resized in all, worst setup [format %.2f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps, worst hold [format %.2f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps: [join $resized {, }]"
 }
 
+# Clock gates named in ECO_FAST_GATES, whose subtrees came out late against
+# the level's mean register arrival in the tap report, go to the super-low
+# threshold. A gate keeps its footprint, so the wires stay as routed.
+foreach name $::env(ECO_FAST_GATES) {
+  set cell [get_cells [string map {[ \\[ ] \\]} $name]]
+  if {![regexp {^(ICG\w+)_ASAP7_75t_(R|L|SL)$} [get_property $cell ref_name] -> base vt]} {
+    error "ECO_FAST_GATES: $name is not a clock gate"
+  }
+  replace_cell $cell [lindex [get_lib_cells */${base}_ASAP7_75t_SL] 0]
+  puts "clock gate $name: ${base}_ASAP7_75t_$vt to ${base}_ASAP7_75t_SL"
+}
+
 source $::env(FLOW_DIR)/save.tcl

@@ -128,6 +128,10 @@ ECO_HOLD_SIZING = 2
 ECO_HOLD_SIZING_AREA = 1.6
 ECO_HOLD_TARGET = 4
 ECO_SETUP_MARGIN = 1
+# The registers behind the clock gate of entry 1 of the allocator's write
+# queue on memory port 0 came out 31.9 ps after the top's mean arrival at FF,
+# against the specification's 30 ps for port registers
+ECO_FAST_GATES = u_mem0.u_alloc_w_queue.g_entry[1].u_icg.u_cell
 
 # finish, with fill cells of each threshold, since the filler keeps implants apart
 FILL_CELLS = $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
