@@ -325,7 +325,9 @@ def check_scan_ports(check, placed):
                 continue
             master = placed.components.get(inst, ("",))[0]
             inverter = bool(INVERTERS.match(master))
-            if pin == "A" and (BUFFERS.match(master) or inverter) and depth < 32:
+            # the depth bound only guards against a loop: the repair after
+            # placement can string the enable through 40 buffers and more
+            if pin == "A" and (BUFFERS.match(master) or inverter) and depth < 256:
                 found += sinks(pin_net.get((inst, "Y")), inst, inverted != inverter, depth + 1)
             else:
                 found.append((inst, pin, inverted))
