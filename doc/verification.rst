@@ -146,21 +146,18 @@ Mutants
 The sign-off command's mutant check runs the twelve runs against 30 mutants
 drawn over all modules of a level and 20 more in its control logic. The bars
 are 26 of 30 and 14 of 20 caught. The draw follows the RTL, and the bench's
-changes leave it as it is. The scores below are of the bench of commit
-3a741ff: the top's from its whole sign-off run, the lane's and the
-allocator's from ``signoff run signoff/LEVEL.toml --only
-design,bench,coverage,mutants,gatesim -j 4``. At commit 543eb5a, before the
-last checks, the same draws gave the lane 29 of 30 and 17 of 20 (whole
-run), the allocator 27 of 30 and 16 of 20, and the top 26 of 30 and 15 of
-20 (``make ci-bench-LEVEL``).
+changes leave it as it is. The scores below are of the whole sign-off runs
+on the third layout: the lane at commit 3f121e3, the allocator at eabce28
+and the top at 2333807. The allocator's RTL changed at aabedd8, which renumbered
+its draw, and its survivors are the same mutants as on the bench of 3a741ff.
 
 =============  ========  ============  ============  =====================
 level          commit    all           control       survivors
 =============  ========  ============  ============  =====================
-``ccc_lane``   3a741ff   30 of 30      19 of 20      98
-``ccc_alloc``  3a741ff   27 of 30      17 of 20      15, 18, 28, 100, 102,
-                                                     106
-``ccc_top``    3a741ff   28 of 30      18 of 20      3, 18, 94, 97
+``ccc_lane``   3f121e3   30 of 30      19 of 20      98
+``ccc_alloc``  eabce28   27 of 30      17 of 20      15, 19, 28, 100, 102,
+                                                     107
+``ccc_top``    2333807   28 of 30      18 of 20      3, 18, 94, 97
 =============  ========  ============  ============  =====================
 
 The survivors are known gaps of the bench:
@@ -170,11 +167,11 @@ level          mutant   change
 =============  =======  ==============================================================
 ``ccc_lane``   98       the configuration read valid raised without a read
 ``ccc_alloc``  15       the landing compare of entry 7 of the class 7 head
-               18       ``drained`` without the allocator's own idle
+               19       ``drained`` without the allocator's own idle
                28       a class 6 push during its hold
                100      the class choice's round robin after reset
                102      the class choice of the host operations
-               106      the reset of the read-error flag
+               107      the reset of the read-error flag
 ``ccc_top``    3        entry 7 of the class 1 head popped while it lands
                18       a bit of the push word in the window's busy flag
                94       the class 5 count update with a host operation
@@ -183,10 +180,10 @@ level          mutant   change
 
 Lane mutant 98 shows nothing at the ports, because the lane's read data is
 zero in every cycle without a read answer and the top combines the
-partitions' answers by OR. Allocator mutant 18 differs at the top only in a
+partitions' answers by OR. Allocator mutant 19 differs at the top only in a
 cycle in which a lane is busy too, so the top's ``DRAINED`` follows the
 design's edge by edge. Mutants 100 and 102 change only the order among
-classes, which the specification leaves open, and 106 shows only if an
+classes, which the specification leaves open, and 107 shows only if an
 error reaches the allocator at its first reset edge, which the top's
 memory-port registers, reset a cycle earlier, prevent. Top mutants 18 and
 97 delay a push word or a class's transfer into its head by a cycle. Top
@@ -231,17 +228,17 @@ Other known weaknesses of the bench:
 Coverage
 ~~~~~~~~
 
-All twelve runs together cover the RTL of each level as below, taken on
-the bench of commit 3a741ff in the top's whole sign-off run and in the lane's
-and the allocator's runs of the checks that use the bench. The bar is 90%
-of lines and of branches, and no exclusion is used.
+All twelve runs together cover the RTL of each level as below, taken in
+the whole sign-off runs of the third layout (the lane at commit 3f121e3,
+the allocator at eabce28, the top at 2333807). The bar is 90% of lines and of
+branches, and no exclusion is used.
 
 =============  =======  ========
 level          lines    branches
 =============  =======  ========
 ``ccc_lane``   99.7%    98.4%
-``ccc_alloc``  99.5%    98.7%
-``ccc_top``    99.5%     98.6%
+``ccc_alloc``  99.6%    98.9%
+``ccc_top``    99.6%    98.7%
 =============  =======  ========
 
 Gate simulation and equivalence
@@ -255,7 +252,8 @@ whole sign-off runs of each level in one build folder the check passed all
 24 of its items, synthesized and routed netlists both: the lane at commit
 cb49ec9, the allocator at ab86c34 and the top at 93eb83b, and again on the
 rebuilt layout, the lane and the allocator at 543eb5a and on the bench of
-3a741ff, and the top at 3a741ff. ``make equivalence`` proves each level's placed netlist equal to its
+3a741ff, and the top at 3a741ff, and on the third layout, the lane at
+3f121e3, the allocator at eabce28 and the top at 2333807. ``make equivalence`` proves each level's placed netlist equal to its
 RTL, with ``scan_en`` held at 0, in 22 s for the lane, 34 s for the
 allocator and 8 s for the top at that commit. The lane's proof stayed
 undecided until the lane's RTL stopped reading past the ends of arrays.

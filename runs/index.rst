@@ -142,6 +142,11 @@ flat timing          543eb5a  all        flat, routed        -18.3    \-       +
 lane sign-off        543eb5a  ccc_lane   sign-off            +1.7     \-       +3.2    \-        \-       \-           Repairs at the ports and the second layout
 alloc sign-off       543eb5a  ccc_alloc  sign-off            -6.9     \-       -22.6   \-        \-       \-           Repairs at the ports and the second layout
 top sign-off         3a741ff  ccc_top    sign-off            +3.0     \-       +0.0    \-        \-       \-           Repairs at the ports and the second layout
+allocator route      2ddd6d3  ccc_alloc  GDS                 -3.62    -17.82   +1.37   1,193     0        22,666       Lost table entries across the reset, and the third layout
+allocator ECO        3f121e3  ccc_alloc  GDS                 +2.00    0        +1.38   1,193     0        22,668       Lost table entries across the reset, and the third layout
+top route            3c0fcc5  ccc_top    GDS                 +8.33    0        +13.12  6,637     0        168,522      Lost table entries across the reset, and the third layout
+flat timing          3c0fcc5  all        flat, routed        -22.2    \-       -12.1   \-        \-       \-           Lost table entries across the reset, and the third layout
+lane sign-off        3f121e3  ccc_lane   sign-off            +1.7     \-       +3.2    \-        \-       \-           Lost table entries across the reset, and the third layout
 ===================  =======  =========  ==================  =======  =======  ======  ========  =======  ===========  ==============================
 
 A commit of "(tree)" is a working tree ahead of the commits named in its
@@ -152,9 +157,9 @@ with ``flow/picture.tcl`` from each level's placed DEF, and their commit
 names the commit that was placed. ``ccc_lane_routed.png`` is drawn by
 ``make routed-picture-ccc_lane`` from the lane routed at commit ae0a37d, and
 ``ccc_top_routed.png`` by ``make routed-picture-ccc_top`` from the top
-routed at commit b0e64a3 on the routed partitions, and
+routed at commit 3c0fcc5 on the routed partitions, and
 ``ccc_alloc_routed.png`` by ``make routed-picture-ccc_alloc`` from the
-allocator routed at commit a639d96.
+allocator routed at the same commit.
 ``runs/signoff.csv`` holds the sign-off figures that the command's record
 check compares against; ``signoff run --record`` wrote the lane's and the
 allocator's at commit 543eb5a, the same as on their layouts of b0e64a3,

@@ -5,18 +5,18 @@ ccc_alloc,bench_lane_rate_pct,100
 ccc_alloc,bench_lane_rate_slow_pct,92.8
 ccc_alloc,bench_migration_rate_pct,101.7
 ccc_alloc,bench_port_rate_pct,100
-ccc_alloc,cell_area_um2,15135.9
-ccc_alloc,core_area_um2,30804.2
-ccc_alloc,die_area_um2,31567.4
+ccc_alloc,cell_area_um2,15222.5
+ccc_alloc,core_area_um2,30882.5
+ccc_alloc,die_area_um2,31646.8
 ccc_alloc,excepted_endpoints,8
 ccc_alloc,exceptions,2
-ccc_alloc,hold_slack_ns,-0.022551
+ccc_alloc,hold_slack_ns,0.002234
 ccc_alloc,period_ns,0.8333
-ccc_alloc,power_mw,184.645
-ccc_alloc,setup_slack_ns,-0.006939
-ccc_alloc,synth_cells,85866
+ccc_alloc,power_mw,184.703
+ccc_alloc,setup_slack_ns,0.002262
+ccc_alloc,synth_cells,86105
 ccc_alloc,timed_endpoints,97195
-ccc_alloc,wire_length_um,906348
+ccc_alloc,wire_length_um,949200
 ccc_lane,bench_cycles,16491
 ccc_lane,bench_fill_hit_cycles,9
 ccc_lane,bench_lane_rate_pct,100
@@ -41,15 +41,15 @@ ccc_top,bench_lane_rate_pct,100
 ccc_top,bench_lane_rate_slow_pct,92.8
 ccc_top,bench_migration_rate_pct,101.7
 ccc_top,bench_port_rate_pct,100
-ccc_top,cell_area_um2,11681.7
-ccc_top,core_area_um2,221874
-ccc_top,die_area_um2,224382
+ccc_top,cell_area_um2,11192.1
+ccc_top,core_area_um2,221978
+ccc_top,die_area_um2,224487
 ccc_top,excepted_endpoints,88
 ccc_top,exceptions,5
-ccc_top,hold_slack_ns,1.2e-05
+ccc_top,hold_slack_ns,0.002343
 ccc_top,period_ns,0.8333
-ccc_top,power_mw,641.023
-ccc_top,setup_slack_ns,0.002986
-ccc_top,synth_cells,30389
+ccc_top,power_mw,640.775
+ccc_top,setup_slack_ns,0.007101
+ccc_top,synth_cells,30399
 ccc_top,timed_endpoints,105608
-ccc_top,wire_length_um,2.5057e+06
+ccc_top,wire_length_um,2.4922e+06
