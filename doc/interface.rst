@@ -270,9 +270,10 @@ clear until the allocator has walked every set of its pointer cache, which
 takes about 1,000 cycles even when no entry is stored.
 ``DRAINED`` is set when ``DRAIN`` is set, ``IDLE`` is set, every dirty pointer
 entry has been written to the table, the table entry of every queue pair
-whose table write-back failed has been written again as a failed entry (see
-Ordering), and every free-stack window has been spilled to host memory. While ``DRAIN`` is set, the lanes accept no new
-spill or fill request, and the stacks stop refilling except for a class
+still listed after a failed table write-back has been written again as a
+failed entry (see Ordering), and every free-stack window has been spilled to
+host memory. While ``DRAIN`` is set, the lanes accept no new spill or fill
+request, and the stacks stop refilling except for a class
 with an allocation waiting and nothing on chip. A refill that the stacks
 chose before the write took effect may still be issued, up to about 50
 cycles after the write response. Clearing ``DRAIN`` resumes normal
@@ -431,21 +432,22 @@ read error on a stack refill                         the line is dropped and log
                                                      the line again once software clears its ``STACK_ERROR`` bit
 write error on a pointer-table write-back            the queue pair is logged and ``WRITE_ERROR`` is set. Until a
                                                      later write-back of the queue pair lands, a fill of it that is
-                                                     not served from the pointer cache returns ERROR and an update of
-                                                     it frees nothing. The lost entry's slot is never reused, and the
-                                                     older table entry is neither installed nor freed. A fill served
-                                                     from the pointer cache returns the newest context. While
-                                                     ``DRAIN`` is set, once every dirty entry has been written back,
-                                                     the table entry of a queue pair still listed is written again
-                                                     as a failed entry, with type, class and slot zero, until that
-                                                     write lands, and ``DRAINED`` waits for it; a failed entry
-                                                     answers ERROR and frees nothing, so this holds across ``rst_n``
-                                                     too. After four such queue pairs are listed, a further error
-                                                     makes every fill that reads the table return ERROR and keeps
-                                                     ``DRAINED`` clear until ``rst_n``: the table may then lead to
-                                                     freed addresses, so stored contexts cannot be kept across the
-                                                     reset, and software that resets rebuilds the table and the
-                                                     stacks
+                                                     not served from the pointer cache returns ERROR. An update of it
+                                                     frees the lost entry's slot only if it finds that entry in the
+                                                     pointer cache or the victim buffer, and frees nothing if it
+                                                     reads the table. The older table entry is neither installed nor
+                                                     freed. A fill served from the pointer cache returns the newest
+                                                     context. While ``DRAIN`` is set, once every dirty entry has been
+                                                     written back, the table entry of a queue pair still listed is
+                                                     written again as a failed entry, with type, class and slot zero,
+                                                     until that write lands, and ``DRAINED`` waits for it; a failed
+                                                     entry answers ERROR and frees nothing, so this holds across
+                                                     ``rst_n`` too. After four queue pairs are listed, a failed
+                                                     write-back of a fifth makes every fill that reads the table
+                                                     return ERROR and keeps ``DRAINED`` clear until ``rst_n``: the
+                                                     table may then lead to freed addresses, so stored contexts
+                                                     cannot be kept across the reset, and software that resets
+                                                     rebuilds the table and the stacks
 write error on a stack spill                         ``STACK_ERROR`` of the class is set. No interrupt or log entry
                                                      marks it. ``STACK_COUNT`` already counts the spilled entries,
                                                      and the class does not refill while the bit is set. Software
@@ -478,9 +480,9 @@ unanswered fills and interrupted spills. ``rst_n`` loses the pointer cache,
 the stack windows, the in-flight lines, the templates, the masks and the
 registers. Software that must keep stored contexts sets ``DRAIN``, waits for
 ``DRAINED``, reads each class's ``STACK_COUNT``, and restores the registers,
-templates and masks after the reset. ``DRAINED`` is never set after more
-pointer-table write-backs have failed than the allocator can list (see
-Ordering), and stored contexts cannot then be kept.
+templates and masks after the reset. ``DRAINED`` is never set once the list
+of the Ordering row has overflowed, and stored contexts cannot then be
+kept.
 
 ``rst_n`` must be held low for at least six rising edges of ``clk``. From
 the sixth rising edge of ``clk`` after ``rst_n`` falls, every ready and

@@ -619,8 +619,10 @@ holds an older entry of the queue pair, whose slot may already be free. The
 queue pair then goes onto a lost list of four, and a table read of a listed
 queue pair is marked when its address is registered and answers as for an
 error response. A queue pair leaves the list when a later table write of it
-lands with OKAY. When the list is full, a further error makes every later
-table read answer as for an error response, until ``rst_n``.
+lands with OKAY. When the list is full, a failed write of a queue pair that
+is not listed makes every later table read answer as for an error response,
+until ``rst_n``. A listed queue pair that fails again, its failed-entry
+write included, keeps its place.
 
 The list lives in registers that ``rst_n`` clears, while the table keeps the
 older entry. So once the drain's walk has ended, the table writes the
