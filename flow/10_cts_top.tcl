@@ -58,6 +58,77 @@ estimate_parasitics -placement
 read_constraints
 estimate_parasitics -placement
 
+# The registers behind the clock gates named in LATE_GATES get root buffers
+# until their mean arrival at the slow corner lies LATE_GATE_OFFSET after
+# that of the top's registers. They launch the memory ports' write data, whose
+# hold at the ports the flat design counts from its own mean arrival, a lane
+# register on another branch of the H-tree and later than the top's mean.
+proc registers_behind {net} {
+  set found {}
+  set waiting [list $net]
+  while {[llength $waiting]} {
+    set net [lindex $waiting 0]
+    set waiting [lrange $waiting 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "CLK"} {
+        lappend found [string map {\\ {}} [$inst getName]]/CLK
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+          lappend waiting [$output getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc mean_of {arrivals pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [dict get $arrivals $pin]}]
+  }
+  expr {$total / [llength $pins]}
+}
+
+set late_nets {}
+foreach gate $::env(LATE_GATES) {
+  set inst [$block findInst $gate]
+  if {$inst eq "NULL" || ![get_property [get_cells $gate] is_clock_gate]} {
+    error "LATE_GATES: $gate is not a clock gate"
+  }
+  dict set late_nets $gate [[$inst findITerm GCLK] getNet]
+}
+set late_count 0
+while {[dict size $late_nets]} {
+  set arrivals {}
+  dict for {pin time} [dict get [::clock_arrival::sinks clk] func_ss] {
+    dict set arrivals [get_full_name $pin] $time
+  }
+  set top_mean [mean_of $arrivals [dict keys $arrivals]]
+  dict for {gate net} $late_nets {
+    set pins [lmap pin [registers_behind $net] {expr {[dict exists $arrivals $pin] ? $pin : [continue]}}]
+    if {![llength $pins]} {
+      error "LATE_GATES: no register behind $gate has an arrival"
+    }
+    set mean [mean_of $arrivals $pins]
+    puts [format "late gates: %s, %d registers at %.1f ps, top mean %.1f ps" $gate [llength $pins] $mean $top_mean]
+    if {$mean + $::env(LATE_GATE_STEP) / 2 >= $top_mean + $::env(LATE_GATE_OFFSET)} {
+      dict unset late_nets $gate
+      continue
+    }
+    incr late_count
+    insert_buffer -net [$net getName] -buffer_cell $::env(HTREE_CELL) -buffer_name late_gate_$late_count -net_name late_gate_$late_count
+  }
+  estimate_parasitics -placement
+}
+puts "late gates: $late_count buffers"
+
 # setup, then hold at both corners and in both modes
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 

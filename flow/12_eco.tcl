@@ -1,6 +1,88 @@
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/open_scenes.tcl
 
+# Clock buffers with ECO_CLOCK_CLUSTER_COUNT others within
+# ECO_CLOCK_CLUSTER_RADIUS of their centre move apart, to keep
+# ECO_CLOCK_CLUSTER_PADDING free sites on each side. Cells within twice that
+# radius may shift to make room, every other cell stays, and the nets of the
+# cells that moved are routed again. Such a close group draws more current
+# than the rails between two straps carry within the static IR drop's share.
+if {$::env(ECO_CLOCK_CLUSTER_PADDING) > 0} {
+  set block [ord::get_db_block]
+  set radius [expr {$::env(ECO_CLOCK_CLUSTER_RADIUS) * [$block getDbUnitsPerMicron]}]
+  set centres {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $::env(CTS_BUFFERS)} {
+      continue
+    }
+    set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm getIoType] eq "OUTPUT" ? [$iterm getNet] : [continue]}}] 0]
+    if {$output ne "" && $output ne "NULL" && [$output getSigType] eq "CLOCK"} {
+      set box [$inst getBBox]
+      lappend centres [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  set clustered {}
+  foreach centre $centres {
+    lassign $centre inst x y
+    set near -1
+    foreach other $centres {
+      if {hypot([lindex $other 1] - $x, [lindex $other 2] - $y) <= $radius} {
+        incr near
+      }
+    }
+    if {$near >= $::env(ECO_CLOCK_CLUSTER_COUNT)} {
+      lappend clustered $inst
+    }
+  }
+  global_route -start_incremental
+  set locked {}
+  set places {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    dict set places $inst [$inst getLocation]
+    set near 0
+    foreach centre $clustered {
+      set box [$centre getBBox]
+      if {hypot(([$box xMin] + [$box xMax]) / 2 - $x, ([$box yMin] + [$box yMax]) / 2 - $y) <= 2 * $radius} {
+        set near 1
+        break
+      }
+    }
+    if {!$near} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set_placement_padding -instances [get_cells [lmap inst $clustered {$inst getName}]] \
+    -left $::env(ECO_CLOCK_CLUSTER_PADDING) -right $::env(ECO_CLOCK_CLUSTER_PADDING)
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  set moved 0
+  dict for {inst place} $places {
+    if {[$inst getLocation] eq $place} {
+      continue
+    }
+    incr moved
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS)/eco_cluster_drc.rpt \
+    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
+  puts "clock clusters: [llength $clustered] of [llength $centres] clock buffers moved apart, $moved cells moved in all: [join [lmap inst $clustered {$inst getName}] {, }]"
+}
+
 # extracted wires, as the router left them
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(OUTPUT).spef
@@ -103,7 +185,7 @@ if {$::env(ECO_HOLD_SWAPS)} {
 # they were. Only the resized cells move, with the others locked, and only
 # their nets are routed again.
 set resized {}
-set sizing [expr {$::env(ECO_SETUP_SIZING) || $::env(ECO_HOLD_SIZING)}]
+set sizing [expr {$::env(ECO_SETUP_SIZING) || $::env(ECO_HOLD_SIZING) || [llength $::env(ECO_TRIM_PORTS)]}]
 if {$sizing} {
   set block [ord::get_db_block]
   global_route -start_incremental
@@ -233,6 +315,66 @@ if {$::env(ECO_HOLD_SIZING)} {
       }
     }
   }
+}
+
+# Input paths from the ports that ECO_TRIM_PORTS names, with less than
+# ECO_TRIM_SETUP of setup: along the path, each cell takes the faster
+# threshold, or a hold repair's cell the faster hold buffer or buffer of no
+# larger area, that gains the endpoint most while the endpoint and the
+# cell's output keep ECO_TRIM_HOLD of hold, until the endpoint has that
+# setup. The repairs before routing padded some of these inputs for hold
+# beyond what the routed wires ask.
+if {[llength $::env(ECO_TRIM_PORTS)]} {
+  set worst_hold [sta::worst_slack_cmd min]
+  set trimmed 0
+  set ports [get_ports -filter "direction == input" $::env(ECO_TRIM_PORTS)]
+  set faster [lsort -unique [lmap cell [get_lib_cells [list */HB*xp67_ASAP7_75t_* */BUFx2_ASAP7_75t_*]] {get_property $cell name}]]
+  foreach path [find_timing_paths -from $ports -path_delay max -slack_max $::env(ECO_TRIM_SETUP) -group_path_count 10000 -endpoint_path_count 1] {
+    set endpoint [get_property $path endpoint]
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output" || [get_property $endpoint slack_max] >= $::env(ECO_TRIM_SETUP)} {
+        continue
+      }
+      set cell [get_cells -of_objects $pin]
+      set master [get_property $cell ref_name]
+      if {![regexp {^(\w+)_ASAP7_75t_(R|L|SL)$} $master -> base vt] || [regexp {^(SDF|DFF|ICG|DLL|DHL)} $base]} {
+        continue
+      }
+      set candidates [lmap flavour {SL L} {expr {$flavour eq $vt ? [break] : "${base}_ASAP7_75t_$flavour"}}]
+      if {[regexp {^hold\d+$} [get_full_name $cell]] && [regexp {^(HB\dxp67|BUFx\d+f?)$} $base]} {
+        lappend candidates {*}$faster
+      }
+      set area [get_property [lindex [get_lib_cells */$master] 0] area]
+      set best [get_property $endpoint slack_max]
+      set choice {}
+      foreach name $candidates {
+        set alternative [lindex [get_lib_cells */$name] 0]
+        if {$name eq $master || [get_property $alternative area] > $area} {
+          continue
+        }
+        replace_cell $cell $alternative
+        set slack [get_property $endpoint slack_max]
+        if {$slack > $best && [get_property $endpoint slack_min] >= $::env(ECO_TRIM_HOLD) \
+            && [get_property $pin slack_min] >= $::env(ECO_TRIM_HOLD) && [sta::worst_slack_cmd min] >= min($worst_hold, 0)} {
+          set best $slack
+          set choice $name
+        }
+      }
+      replace_cell $cell [lindex [get_lib_cells */[expr {$choice eq "" ? $master : $choice}]] 0]
+      if {$choice ne ""} {
+        incr trimmed
+        lappend resized "[get_full_name $cell] $master $choice"
+        foreach net [get_nets -of_objects [get_pins -of_objects $cell]] {
+          set wire [[$block findNet [get_full_name $net]] getWire]
+          if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+          }
+        }
+      }
+    }
+  }
+  puts "trim ECO: $trimmed cells made faster, worst setup [format %.2f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps, worst hold [format %.2f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps"
 }
 
 if {$sizing} {

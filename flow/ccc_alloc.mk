@@ -93,8 +93,8 @@ MIN_CLOCK_LAYER = M4
 # The lookup inputs' window between setup at SS and hold at FF is narrower
 # than the hold margin, so a swap keeps 2 ps of hold at the cell's own output.
 # Hold misses there, where a buffer would break setup, take slower thresholds
-# or another size of a cell until they have 3 ps, since sign-off read the
-# worst of them 0.8 ps below the flow.
+# or another size of a cell, at any threshold for finer steps, until they
+# have 3 ps, since sign-off read the worst of them 0.8 ps below the flow.
 ECO_CELLS = _ASAP7_75t_(R|L)$$
 ECO_ROUNDS = 2
 ECO_HOLD_AT = pins
@@ -102,13 +102,22 @@ ECO_HOLD_MARGIN = 2
 ECO_HOLD_SWAPS = 1
 ECO_SETUP_MARGIN = 1
 ECO_HOLD_TARGET = 3
-ECO_HOLD_SIZING = 1
+ECO_HOLD_SIZING = 2
 # The lookup inputs that still miss setup run at the fastest threshold through
 # a small buffer that drives the long wire to their registers, so those cells
 # take a larger size until the path has 2 ps, as the lane's setup target asks,
 # since sign-off read the lane's setup 0.4 ps below its flow at b0e64a3.
 ECO_SETUP_SIZING = 1
 ECO_SETUP_TARGET = 2
+# Seven buffers of the tree stood within 4 um of each other between bank 2's
+# memories and the top edge, where the static IR drop read 1.19% on VDD and
+# 1.35% on VSS at sign-off against the allocator's 1%. Padding the clock
+# buffers with five others within 4 um by 25 sites in the clock stage read
+# 0.85% and 0.82%, but the new tree cost the lookup inputs' window, so the
+# buffers move apart on the routed design instead.
+ECO_CLOCK_CLUSTER_PADDING = 25
+ECO_CLOCK_CLUSTER_RADIUS = 4
+ECO_CLOCK_CLUSTER_COUNT = 5
 
 # finish, with fill cells of each threshold, since the filler keeps implants apart
 FILL_CELLS = $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))

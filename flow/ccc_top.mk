@@ -93,11 +93,22 @@ HOLD_CELLS = HB*xp67_ASAP7_75t_R
 # not change their bit order at the allocator's pins there.
 LONG_NET_SPAN = 100000
 LONG_NET_LAYERS = M6-M7
+# The flat design counts the memory ports' outputs from a lane register, 9
+# ps after the top's mean arrival at FF and on another branch of the H-tree,
+# and on the layout of commit 3c0fcc5 the write data missed hold there by
+# 12.1 ps at FF. The output registers, behind these gates, came out about 16
+# ps before the top's mean at FF once routed, where the clock stage had put
+# the write data's 3.6 ps after it at SS, so the target is 30 ps at the clock
+# stage.
+LATE_GATES = $(foreach port,u_mem0 u_mem1,$(port).u_w_out_icg.u_cell $(port).u_aw_out_icg.u_cell $(port).u_ar_out_icg.u_cell)
+LATE_GATE_OFFSET = 30
+LATE_GATE_STEP = 15
 10_cts_files = flow/htree.tcl $(PNR_HOOKS)/htree_routing.tcl $(PNR_HOOKS)/top_clock_trees.tcl \
   $(PNR_HOOKS)/long_net_routing.tcl $(PNR_HOOKS)/noise_cures.tcl
 10_cts_settings = HTREE_CELL HTREE_SEGMENT HTREE_LAYERS HTREE_MATCH LITE_STAGES CTS_BUFFERS CTS_MAX_SKEW \
-  SETUP_MARGIN CTS_HOLD_MARGIN HOLD_CELLS LONG_NET_SPAN LONG_NET_LAYERS
+  SETUP_MARGIN CTS_HOLD_MARGIN HOLD_CELLS LONG_NET_SPAN LONG_NET_LAYERS LATE_GATES LATE_GATE_OFFSET LATE_GATE_STEP
 export HTREE_CELL HTREE_SEGMENT HTREE_LAYERS HTREE_MATCH LITE_STAGES CTS_BUFFERS CTS_MAX_SKEW CTS_HOLD_MARGIN PNR_HOOKS
+export LATE_GATES LATE_GATE_OFFSET LATE_GATE_STEP
 export LONG_NET_SPAN LONG_NET_LAYERS HOLD_CELLS
 
 # global routing; the trees below the taps keep to M4 and above, and the
@@ -132,6 +143,17 @@ ECO_SETUP_MARGIN = 1
 # queue on memory port 0 came out 31.9 ps after the top's mean arrival at FF,
 # against the specification's 30 ps for port registers
 ECO_FAST_GATES = u_mem0.u_alloc_w_queue.g_entry[1].u_icg.u_cell
+# The flat design counts the inputs from a lane register, which at SS lies
+# about 32 ps after the top's own reference. On the layout of commit 3c0fcc5
+# the memory ports' read data missed setup there by 22.2 ps, behind up to six
+# hold cells, though the repairs before routing had left them 31 to 39 ps of
+# hold at FF against the 8 ps asked after routing. The ready inputs into the
+# queues' counts came next. Cells of input paths go to faster thresholds,
+# and their hold cells to faster ones, until the top's own setup has 40 ps,
+# keeping 15 ps of hold.
+ECO_TRIM_PORTS = m0_* m1_* cc*
+ECO_TRIM_SETUP = 40
+ECO_TRIM_HOLD = 15
 
 # finish, with fill cells of each threshold, since the filler keeps implants apart
 FILL_CELLS = $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
