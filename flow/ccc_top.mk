@@ -96,11 +96,13 @@ LONG_NET_LAYERS = M6-M7
 # The flat design counts the memory ports' outputs from a lane register, 9
 # ps after the top's mean arrival at FF and on another branch of the H-tree,
 # and on the layout of commit 3c0fcc5 the write data missed hold there by
-# 12.1 ps at FF. The output registers, behind these gates, came out about 16
-# ps before the top's mean at FF once routed, where the clock stage had put
-# the write data's 3.6 ps after it at SS, so the target is 30 ps at the clock
-# stage.
-LATE_GATES = $(foreach port,u_mem0 u_mem1,$(port).u_w_out_icg.u_cell $(port).u_aw_out_icg.u_cell $(port).u_ar_out_icg.u_cell)
+# 12.1 ps at FF. The write-data registers came out about 16 ps before the
+# top's mean at FF once routed, where the clock stage had put them 3.6 ps
+# after it at SS, so the target of the write and write-address registers,
+# behind these gates, is 30 ps at the clock stage. With the read-address
+# gates too, the read-ready input into the read-address queue missed hold
+# by 2.6 ps in the top's flow, with its setup short as well.
+LATE_GATES = $(foreach port,u_mem0 u_mem1,$(port).u_w_out_icg.u_cell $(port).u_aw_out_icg.u_cell)
 LATE_GATE_OFFSET = 30
 LATE_GATE_STEP = 15
 10_cts_files = flow/htree.tcl $(PNR_HOOKS)/htree_routing.tcl $(PNR_HOOKS)/top_clock_trees.tcl \
@@ -134,15 +136,22 @@ $(BUILD_DIR)/ccc_top/layout/12_detail_route.odb: private HOLD_MARGIN = $(ROUTED_
 # a window of 12 ps between setup at SS and hold at FF at sign-off, which a
 # cell of the same threshold steps over, and where a cell of the same area
 # can't keep setup, one of up to 1.6 times its area takes its place
+# Paths from the configuration bus and the read data into lane 0 missed
+# setup by up to 1.2 ps after the ECO on the allocator's views of commit
+# a75d2fe, so cells below the fastest threshold go faster until a path has
+# 2 ps.
+ECO_CELLS = _ASAP7_75t_(R|L)$$
+ECO_SETUP_TARGET = 2
 ECO_HOLD_SWAPS = 1
 ECO_HOLD_SIZING = 2
 ECO_HOLD_SIZING_AREA = 1.6
 ECO_HOLD_TARGET = 4
 ECO_SETUP_MARGIN = 1
-# The registers behind the clock gate of entry 1 of the allocator's write
-# queue on memory port 0 came out 31.9 ps after the top's mean arrival at FF,
-# against the specification's 30 ps for port registers
-ECO_FAST_GATES = u_mem0.u_alloc_w_queue.g_entry[1].u_icg.u_cell
+# Clock gates whose registers come out late against the top's mean arrival
+# go to the super-low threshold. None does on this layout, and the gate of
+# entry 1 of the allocator's write queue on memory port 0 made its registers
+# early enough to miss setup from the allocator by 5.7 ps.
+ECO_FAST_GATES =
 # The flat design counts the inputs from a lane register, which at SS lies
 # about 32 ps after the top's own reference. On the layout of commit 3c0fcc5
 # the memory ports' read data missed setup there by 22.2 ps, behind up to six
