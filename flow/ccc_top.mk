@@ -97,13 +97,13 @@ LONG_NET_LAYERS = M6-M7
 # ps after the top's mean arrival at FF and on another branch of the H-tree,
 # and on the layout of commit 3c0fcc5 the write data missed hold there by
 # 12.1 ps at FF. The write-data registers came out about 16 ps before the
-# top's mean at FF once routed, where the clock stage had put them 3.6 ps
-# after it at SS, so the target of the write and write-address registers,
-# behind these gates, is 30 ps at the clock stage. With the read-address
-# gates too, the read-ready input into the read-address queue missed hold
-# by 2.6 ps in the top's flow, with its setup short as well.
+# top's mean at FF once routed, so the write and write-address registers,
+# behind these gates, aim 20 ps after it at the clock stage. At 30 ps the
+# write data of port 0 came out 50.9 ps after the mean at SS, past the
+# specification's port window, and with the read-address gates too the
+# read-ready input into its queue missed hold by 2.6 ps in the top's flow.
 LATE_GATES = $(foreach port,u_mem0 u_mem1,$(port).u_w_out_icg.u_cell $(port).u_aw_out_icg.u_cell)
-LATE_GATE_OFFSET = 30
+LATE_GATE_OFFSET = 20
 LATE_GATE_STEP = 15
 10_cts_files = flow/htree.tcl $(PNR_HOOKS)/htree_routing.tcl $(PNR_HOOKS)/top_clock_trees.tcl \
   $(PNR_HOOKS)/long_net_routing.tcl $(PNR_HOOKS)/noise_cures.tcl
@@ -159,10 +159,12 @@ ECO_FAST_GATES =
 # hold at FF against the 8 ps asked after routing. The ready inputs into the
 # queues' counts came next. Cells of input paths go to faster thresholds,
 # and their hold cells to faster ones, until the top's own setup has 40 ps,
-# keeping 15 ps of hold.
+# keeping 20 ps of hold, since the flat design counts an input's hold from
+# a register on another branch of the H-tree, with less pessimism given
+# back than the top's own reference.
 ECO_TRIM_PORTS = m0_* m1_* cc*
 ECO_TRIM_SETUP = 40
-ECO_TRIM_HOLD = 15
+ECO_TRIM_HOLD = 20
 
 # finish, with fill cells of each threshold, since the filler keeps implants apart
 FILL_CELLS = $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
