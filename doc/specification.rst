@@ -1590,7 +1590,12 @@ could end 5.3 um past its last strap, fed from one side, and its static drop
 reached 1.07% in the lane and 1.39% in the allocator against the limit of
 1%. In the allocator's bank channels the offset of 0.7 um left 4.05 um, and
 the drop was 1.12%. M5 pins that would lie under a pair of straps move to
-M3. The top routes on M2 to M7; its rows are joined by
+M3. Clock buffers that stand with five others within 4 um move apart on the
+routed allocator, to keep 25 free sites on each side, because such a group
+draws more current than the rails between two straps carry within the
+share. The allocator's tree once put seven buffers in the rows between bank
+2's memories and the top edge, and the drop there read 1.19% on VDD and
+1.35% on VSS. The top routes on M2 to M7; its rows are joined by
 M7 straps 10.8 um apart to a mesh of M8 and M9, both in pairs every 6.48 um
 with 1 um between the VDD and VSS straps of a pair, the kit's spacing for
 wide metal. M9 carries the current sideways, since its resistance in
@@ -1723,6 +1728,15 @@ alone. The trees are built with the slow corner alone loaded. With both
 corners loaded the builder balanced neither, with 51 ps of skew at SS and
 63 ps at FF against 21 ps and 27 ps. Setup and hold are then repaired at both
 corners and in both modes.
+
+Behind the gates of the memory ports' write-data and write-address output
+registers, root buffers are then added until those registers' mean arrival
+at SS lies 20 ps after that of the top's registers in the clock stage's
+estimate. The ports' budgets count from the block's mean arrival, which in
+the flat design falls on a lane register on another branch of the H-tree,
+later than the top's own mean. These outputs are a clock-to-output, an
+inverter and a buffer long, and without the delay they missed hold at FF
+there by 12.1 ps.
 
 Budgets
 ~~~~~~~

@@ -146,16 +146,16 @@ Mutants
 The sign-off command's mutant check runs the twelve runs against 30 mutants
 drawn over all modules of a level and 20 more in its control logic. The bars
 are 26 of 30 and 14 of 20 caught. The draw follows the RTL, and the bench's
-changes leave it as it is. The scores below are of the whole sign-off runs
-on the third layout: the lane at commit 3f121e3, the allocator at eabce28
-and the top at 2333807. The allocator's RTL changed at aabedd8, which renumbered
-its draw, and its survivors are the same mutants as on the bench of 3a741ff.
+changes leave it as it is. The scores below are of the latest whole
+sign-off runs: the lane at commit 3f121e3, the allocator at 4118602 and the
+top at 2333807. The allocator's RTL changed at aabedd8, which renumbered its
+draw, and its survivors are the same mutants as on the bench of 3a741ff.
 
 =============  ========  ============  ============  =====================
 level          commit    all           control       survivors
 =============  ========  ============  ============  =====================
 ``ccc_lane``   3f121e3   30 of 30      19 of 20      98
-``ccc_alloc``  eabce28   27 of 30      17 of 20      15, 19, 28, 100, 102,
+``ccc_alloc``  4118602   27 of 30      17 of 20      15, 19, 28, 100, 102,
                                                      107
 ``ccc_top``    2333807   28 of 30      18 of 20      3, 18, 94, 97
 =============  ========  ============  ============  =====================

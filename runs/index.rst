@@ -147,6 +147,16 @@ allocator ECO        3f121e3  ccc_alloc  GDS                 +2.00    0        +
 top route            3c0fcc5  ccc_top    GDS                 +8.33    0        +13.12  6,637     0        168,522      Lost table entries across the reset, and the third layout
 flat timing          3c0fcc5  all        flat, routed        -22.2    \-       -12.1   \-        \-       \-           Lost table entries across the reset, and the third layout
 lane sign-off        3f121e3  ccc_lane   sign-off            +1.7     \-       +3.2    \-        \-       \-           Lost table entries across the reset, and the third layout
+alloc sign-off       eabce28  ccc_alloc  sign-off            +2.3     \-       +2.2    \-        \-       \-           Lost table entries across the reset, and the third layout
+top sign-off         2333807  ccc_top    sign-off            +7.1     \-       +2.3    \-        \-       \-           Lost table entries across the reset, and the third layout
+allocator padding    (tree)   ccc_alloc  GDS                 -1.58    \-       +1.50   \-        0        \-           The allocator's IR drop and flat timing at the memory ports
+allocator ECO        a75d2fe  ccc_alloc  GDS                 +2.00    0        +2.26   1,193     0        22,668       The allocator's IR drop and flat timing at the memory ports
+top trial            (tree)   ccc_top    GDS                 +14.74   0        +8.47   \-        0        \-           The allocator's IR drop and flat timing at the memory ports
+top route            a75d2fe  ccc_top    GDS                 -5.69    -17.05   -2.62   6,422     0        168,765      The allocator's IR drop and flat timing at the memory ports
+top route            fc0334d  ccc_top    GDS                 +7.83    0        +9.06   6,274     0        168,782      The allocator's IR drop and flat timing at the memory ports
+top route            9074004  ccc_top    GDS                 +10.08   0        +5.84   7,184     0        168,983      The allocator's IR drop and flat timing at the memory ports
+flat timing          9074004  all        flat, routed        -2.5     \-       -3.6    \-        \-       \-           The allocator's IR drop and flat timing at the memory ports
+alloc sign-off       4118602  ccc_alloc  sign-off            +1.0     \-       +2.7    \-        \-       \-           The allocator's IR drop and flat timing at the memory ports
 ===================  =======  =========  ==================  =======  =======  ======  ========  =======  ===========  ==============================
 
 A commit of "(tree)" is a working tree ahead of the commits named in its
@@ -157,10 +167,9 @@ with ``flow/picture.tcl`` from each level's placed DEF, and their commit
 names the commit that was placed. ``ccc_lane_routed.png`` is drawn by
 ``make routed-picture-ccc_lane`` from the lane routed at commit ae0a37d, and
 ``ccc_top_routed.png`` by ``make routed-picture-ccc_top`` from the top
-routed at commit 3c0fcc5 on the routed partitions, and
+routed at commit 9074004 on the routed partitions, and
 ``ccc_alloc_routed.png`` by ``make routed-picture-ccc_alloc`` from the
 allocator routed at the same commit.
 ``runs/signoff.csv`` holds the sign-off figures that the command's record
-check compares against; ``signoff run --record`` wrote the lane's and the
-allocator's at commit 543eb5a, the same as on their layouts of b0e64a3,
-and the top's at 3a741ff on the same layout.
+check compares against; ``signoff run --record`` wrote the lane's at
+commit 3f121e3, the allocator's at 4118602 and the top's at 2333807.

@@ -5,18 +5,18 @@ ccc_alloc,bench_lane_rate_pct,100
 ccc_alloc,bench_lane_rate_slow_pct,92.8
 ccc_alloc,bench_migration_rate_pct,101.7
 ccc_alloc,bench_port_rate_pct,100
-ccc_alloc,cell_area_um2,15222.5
+ccc_alloc,cell_area_um2,15222.3
 ccc_alloc,core_area_um2,30882.5
 ccc_alloc,die_area_um2,31646.8
 ccc_alloc,excepted_endpoints,8
 ccc_alloc,exceptions,2
-ccc_alloc,hold_slack_ns,0.002234
+ccc_alloc,hold_slack_ns,0.002722
 ccc_alloc,period_ns,0.8333
-ccc_alloc,power_mw,184.703
-ccc_alloc,setup_slack_ns,0.002262
+ccc_alloc,power_mw,184.705
+ccc_alloc,setup_slack_ns,0.001041
 ccc_alloc,synth_cells,86105
 ccc_alloc,timed_endpoints,97195
-ccc_alloc,wire_length_um,949200
+ccc_alloc,wire_length_um,949490
 ccc_lane,bench_cycles,16491
 ccc_lane,bench_fill_hit_cycles,9
 ccc_lane,bench_lane_rate_pct,100

@@ -1,0 +1,208 @@
+The allocator's IR drop and flat timing at the memory ports
+===========================================================
+
+The third layout (commit 3c0fcc5) closed the allocator's timing, but its
+whole sign-off failed on static IR drop, and flat timing at the memory ports
+got worse than on the second layout. This record covers both mends and the
+layout that followed.
+
+Static IR drop of the allocator
+-------------------------------
+
+The allocator's sign-off at eabce28 read 1.19% on VDD and 1.35% on VSS
+against its 1% share:
+
+.. code-block:: text
+
+   fail drop/VDD: 1.1927 % (at most 1), 8.35 mV at clkbuf_leaf_183_clk (124.416, 179.55)
+   fail drop/VSS: 1.3467 % (at most 1), 9.43 mV at clkbuf_5_18__f_clk (124.416, 179.82)
+
+The clock stage had put a branch buffer and six of its leaf buffers within
+4 um of each other in the rows between bank 2's memories and the top edge.
+The grid there is the rails on M1 and M2 between M5 straps 4.32 um apart,
+so the group's current crosses a few rail segments and via stacks.
+
+Padding the clock buffers in the clock stage spread the group, but every
+such trial built a new tree and a new routing, and the allocator's narrow
+windows moved each time. In the trials below the padding applies to clock
+buffers with at least the given number of others within 4 um, by 25 sites on
+each side, and the ECO sized hold cells at any threshold.
+
+===============================  =========  ==============  ====================================================
+clock stage padding              buffers    routed flow     worst path
+===============================  =========  ==============  ====================================================
+every buffer, 10 sites, before   all        +0.84 / +0.60   IR 1.06% VDD, 1.12% VSS (``--only power,ir``)
+every buffer, 25 sites, before   all        +2.03 / -3.68   IR 0.66% and 0.65%; ``lane1_lookup_qp[23]`` hold
+two others                       107        -2.97 / +0.16   ``lane0_lookup_qp[7]`` into ``head_qp[7]``
+three others                     60         -1.58 / +1.50   ``wr_addr[23]`` to ``scan_out[0]``, functional mode
+four others                      40         -8.08 / +1.72   ``lane0_lookup_qp[4]`` into ``head_qp[4]``
+five others                      21         -5.91 / +2.35   ``ar_id[7]`` to ``mem0_ar_id[7]``; IR 0.85% and 0.82%
+six others                       6          -12.19 / +3.16  ``lane0_lookup_qp[5]`` into ``head_qp[5]``
+===============================  =========  ==============  ====================================================
+
+Figures are setup / hold in ps. The rows marked before come from the record
+Lost table entries across the reset, and the third layout, with hold sizing
+at the cell's own threshold. The lookup inputs of the allocator reach their
+head registers through about 160 ps at SS, and an early head register or a
+late launching register costs the whole window.
+
+So the buffers move apart on the routed design instead, as a step of the
+routed ECO (``ECO_CLOCK_CLUSTER_*``, commit a75d2fe): the clock buffers with
+five others within 4 um keep 25 free sites on each side, cells within 8 um
+may shift to make room, every other cell stays, and the nets of the cells
+that moved are routed again. On the layout of 3c0fcc5 this moved 21 clock
+buffers and 990 cells in all, and the routed flow kept setup +2.00 ps and
+hold +2.26 ps, with no router marker. A first version locked every other
+cell, and the legalizer then moved 20 buffers up to 70.7 um to find the
+padding, so cells nearby may now shift.
+
+Flat timing at the memory ports
+-------------------------------
+
+Flat timing counts every port of the top from the flat design's mean clock
+arrival, which falls on a lane register, while the top's own constraints
+count from the top's registers. On the third layout the lane register lay
+about 40 ps after the top's mean at SS and 9 ps after it at FF, on another
+branch of the H-tree, so a port path between the top's registers and the
+lane register's clock shares only the root buffer and gets back about 2 ps
+of pessimism. Two groups of paths paid for it:
+
+* The memory ports' write-data outputs missed hold at FF by 12.1 ps. Their
+  registers came out about 16 ps before the top's mean at FF, and their
+  output path is only a clock-to-output, an inverter and the output buffer.
+* The read-data inputs missed setup at SS by 22.2 ps behind up to six hold
+  cells (2 HB3xp67 and 4 BUFx2, 280 ps at SS), though the top's own
+  sign-off read 31 to 39 ps of hold on these inputs at FF against the 8 ps
+  that the routed repair asks. The repairs before routing had padded them
+  with estimated wires and another reference register.
+
+Two changes went into the top's flow (commit a75d2fe):
+
+* ``LATE_GATES``: after the tree, root buffers behind the output registers'
+  clock gates until their mean arrival at SS lies ``LATE_GATE_OFFSET``
+  after the top's mean in the clock stage's estimate.
+* ``ECO_TRIM_PORTS``: in the routed ECO, the cells of every path from the
+  memory and north ports with less than 40 ps of the top's own setup take a
+  faster threshold, and the hold repair's cells a faster hold buffer or
+  buffer of no larger area, while the endpoint and the cell's output keep
+  ``ECO_TRIM_HOLD`` of hold.
+
+The first version trimmed only the hold cells, and the ready inputs into
+the queues' counts (``m0_wready`` into ``u_w_queue.count``, 3.2 ps of the
+top's own setup, -30.0 ps flat) then led the misses, so cells of every
+threshold below the fastest came in.
+
+The top's outcome depends on the partitions' views, and every top below was
+laid out from its synthesis on. Figures are the routed flow's setup / hold,
+flat timing's worst slack at the ports with failing endpoints in
+parentheses, the top's hold cells, and the tap report's port registers at
+SS and FF (every top register on a path to a port or a partition pin,
+against 30 ps).
+
+=====================  =========  ===================  ===============  ================  ============  ======  ============
+top                    allocator  late gates, offset   flow             ports setup, SS   ports hold,   hold    port
+                                                                                          FF            cells   registers
+=====================  =========  ===================  ===============  ================  ============  ======  ============
+third layout           3c0fcc5    none                 +8.33 / +13.12   -22.2 (223)       -12.1         9.90%   29.7 / 25.7
+                                                                                          (1,146)
+trial 1, hold cells    3c0fcc5    W, 30                +2.98 / +12.41   -30.0 (18)        -5.4 (37)     9.10%   \-
+trimmed
+trial 2                3c0fcc5    W, AW, AR, 30        +14.74 / +8.47   +0.8              +7.6          11.95%  \-
+a75d2fe                a75d2fe    W, AW, AR, 30        -5.69 / -2.62    +3.6              -20.2 (323)   12.35%  58.2 / 50.2
+no late gates, no      a75d2fe    none                 -466.73 /        \-                \-            20.76%  \-
+trim                                                   -30.75
+fc0334d                a75d2fe    W, AW, 30            +7.83 / +9.06    +12.7             -3.5 (67)     11.53%  50.9 / 40.9
+W and AW at 20         a75d2fe    W, AW, 20            +9.62 / +6.04    +9.6              -3.1 (1)      12.84%  49.0 / 51.2
+W, AW and AR at 20     a75d2fe    W, AW, AR, 20        +5.62 / +6.57    +8.4              -4.6 (5)      11.29%  48.3 / 51.6
+9074004, trim keeps    a75d2fe    W, AW, 20            +10.08 / +5.84   +6.7              -3.6 (1)      12.83%  49.0 / 51.2
+20 ps of hold
+=====================  =========  ===================  ===============  ================  ============  ======  ============
+
+W, AW and AR are the gates of the write-data, write-address and
+read-address output registers of both ports.
+
+The trials marked trial 1 and trial 2 ran on the allocator of 3c0fcc5 and
+were not kept. With the read-address gates late, the top of a75d2fe put the
+read-ready input ``m0_arready`` into the read-address queue's count at a
+closed window (hold -2.62 ps, setup -1.10 ps in its flow), and the gate of
+entry 1 of the allocator's write queue, which the third layout had moved to
+the super-low threshold (``ECO_FAST_GATES``, run at commit 3c0fcc5), now
+made those registers miss setup from the allocator by 5.69 ps. That gate
+is no longer named, and the routed ECO's threshold swaps now take cells of
+any threshold below the fastest to 2 ps of setup. Without late gates or
+trim the hold repair padded the ready inputs by several hundred
+picoseconds. At an offset of 30 ps the write data of port 0 came out 50.9
+ps after the top's mean at SS, past the 41.7 ps that sign-off allows port
+registers, so the offset is 20 ps. Keeping 20 ps of hold in the trim
+instead of 15 ps moved no figure of note.
+
+Flat timing of the layout of 9074004 (``make flat-timing THREADS=4``),
+against the third layout:
+
+===============================  ===================  ===================
+worst slack, kind of path        third layout         9074004
+===============================  ===================  ===================
+setup inside partitions, SS      -2.5 ps (4)          -2.5 ps (4)
+setup on the ports, SS           -22.2 ps (223)       +6.7 ps
+hold inside partitions, FF       +5.1 ps              +5.1 ps
+hold on the ports, FF            -12.1 ps (1,146)     -3.6 ps (1)
+hold on the ports, FF, shift     -12.8 ps (1,150)     -3.3 ps (1)
+hold between levels, FF          +13.6 ps             +10.6 ps
+setup between levels, SS         +9.7 ps              +14.8 ps
+===============================  ===================  ===================
+
+The one miss is ``m0_arready`` into ``u_mem0.u_ar_queue.count[0]``, whose
+register hangs on a late leaf of the top's own tree (478.1 ps at FF, late
+edge, against 391.0 ps for the lane register that the ports count from):
+
+.. code-block:: text
+
+   2.4  391.0 ^ u_lane2/u_spill.g_slot[3].raw[108]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+   7.5  398.6 ^ m0_arready (in)
+  30.2  490.6 v hold49585/Y (HB3xp67_ASAP7_75t_R)
+   0.0  490.7 v u_mem0.u_ar_queue.count[0]$_DFF_P_/D (SDFHx1_ASAP7_75t_R)
+   2.4  478.1 ^ u_mem0.u_ar_queue.count[0]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+   6.2  494.3   library hold time
+        -3.6   slack (VIOLATED)
+
+The same late leaf clocks ``u_mem0.lane_r_valid[0]`` and ``lane_b_valid[0]``,
+49.0 ps after the top's mean at SS and 51.2 ps at FF. The tap report counts
+them with the port registers because they drive lane 0's pins, and they
+stand in ``signoff/pending`` with their figures, as do the flat misses and
+the top's hold cells (12.83% of cell area, 9.90% before).
+
+Sign-off
+--------
+
+The allocator of a75d2fe, in the layout of 9074004, was signed off whole
+(``signoff run signoff/ccc_alloc.toml --record -j 8``). Its first run, at
+a999c7a, shared the machine with two layouts of the top and four flat timing
+sessions, and the kernel stopped it for want of memory after 60 minutes,
+with every one of its 24 finished checks passed: slack 36 of 36, static IR
+drop 0.84% on VDD and 0.82% on VSS. The second run, at 4118602, ran alone:
+
+============  =============================================================
+figure        allocator, whole run at 4118602
+============  =============================================================
+verdict       SIGNOFF PASS, 27 checks
+setup, SS     +1.0 ps
+hold, FF      +2.7 ps
+IR drop       0.84% VDD at ``clkbuf_leaf_129_clk`` (18.1, 178.5 um), 0.82%
+              VSS, against 1%
+mutants       27 of 30, 17 of 20 (survivors 15, 19, 28, 100, 102 and 107,
+              as before)
+coverage      lines 99.6%, branches 98.9%
+power         184.7 mW
+time          90.4 minutes
+============  =============================================================
+
+The worst drop now lies at the west end of the top edge, away from the
+former group. Setup at sign-off read 1.0 ps below the flow's +2.00 ps.
+Excerpt: ``runs/signoff/ccc_alloc_4118602.txt``.
+
+The lane's layout is byte for byte the one that passed at 3f121e3. The
+top's whole sign-off (about 150 minutes at ``-j 12``) was not run on this
+layout, so its levels check, its clocks check on the late write-data
+registers and its IR drop on the new allocator are not read.
+
+CI's clean clone of 4118602 passed ``.ci/run`` in 2,027 s.
