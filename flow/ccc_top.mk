@@ -165,6 +165,36 @@ ECO_FAST_GATES =
 ECO_TRIM_PORTS = m0_* m1_* cc*
 ECO_TRIM_SETUP = 40
 ECO_TRIM_HOLD = 20
+# The flat design's reference for the inputs lay 9.3 ps before the top's own
+# at FF on the layout of commit 9074004, and the read-ready input of port 0
+# into its read-address queue's count, with 5.7 ps of the top's own hold,
+# missed hold in flat timing by 3.6 ps, with 19.0 ps of setup there. Input
+# paths from the same ports get 15 ps of the top's own hold, keeping their
+# setup or 10 ps of it, and no hold repair leaves a cell of such a path
+# under 10 ps of setup at its output: slowed for the count's bit 0, the
+# input's buffer left bit 1 with 2.36 ps of the top's own setup and -1.2 ps
+# in flat timing.
+ECO_PORT_HOLD_TARGET = 15
+ECO_PORT_HOLD_SETUP = 10
+# Where no cell of such a path can take a slower size, as on the read-ready
+# input into the count (8.1 ps of the top's own hold, -0.6 ps flat, after
+# the release of hold cells below), a hold buffer goes in before its
+# register where an input has less than 12 ps of the top's own hold.
+ECO_PORT_INSERT_BELOW = 12
+# The repairs before routing left 17,982 hold cells, 12.83% of the top's
+# cell area, on the layout of commit 9074004, many of them with tens of
+# picoseconds of hold to spare on the extracted wires. Hold buffers go, or
+# take a smaller cell, while their paths keep 20 ps of the top's own hold:
+# the flat design counts inputs 9.3 ps earlier at FF, and sign-off's
+# extraction read hold up to 3.8 ps below the flow's. A smaller cell keeps
+# its output's slew within 100 ps, under a third of the cells' limit. The
+# nets that the removals join are routed anew, which left hold at -21.2 ps
+# before the repair that follows, to the margin asked after detailed
+# routing.
+ECO_RELEASE_HOLD = 20
+ECO_RELEASE_SETUP = 20
+ECO_RELEASE_SLEW = 100
+ECO_RELEASE_REPAIR = $(ROUTED_HOLD_MARGIN)
 
 # finish, with fill cells of each threshold, since the filler keeps implants apart
 FILL_CELLS = $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
