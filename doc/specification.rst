@@ -1738,6 +1738,19 @@ later than the top's own mean. These outputs are a clock-to-output, an
 inverter and a buffer long, and without the delay they missed hold at FF
 there by 12.1 ps.
 
+The repairs before routing pad hold on estimated wires and the clock
+stage's estimated tree, and leave the top with more hold buffers than its
+extracted wires need. The routed ECO therefore takes hold buffers out of
+the top where the paths through them keep 20 ps of hold, counting for
+each buffer its own delay at the early corner, gives the remaining ones
+the smallest cell that keeps the same, routes the nets that these changes
+touch and repairs hold on the extracted wires where it then misses 8 ps.
+Flat timing counts the inputs from a register of the whole design, which
+lies earlier at FF than the top's own reference, so the inputs from the
+memory and north ports are sized towards 15 ps of the top's own hold
+while they keep 10 ps of setup, and an input that stays under 12 ps gets a
+hold buffer before its register.
+
 Budgets
 ~~~~~~~
 

@@ -157,6 +157,9 @@ top route            fc0334d  ccc_top    GDS                 +7.83    0        +
 top route            9074004  ccc_top    GDS                 +10.08   0        +5.84   7,184     0        168,983      The allocator's IR drop and flat timing at the memory ports
 flat timing          9074004  all        flat, routed        -2.5     \-       -3.6    \-        \-       \-           The allocator's IR drop and flat timing at the memory ports
 alloc sign-off       4118602  ccc_alloc  sign-off            +1.0     \-       +2.7    \-        \-       \-           The allocator's IR drop and flat timing at the memory ports
+top ECO trials       (tree)   ccc_top    GDS                 +2.36    0        +8.21   7,184     0        168,244      The allocator's IR drop and flat timing at the memory ports
+top route            1355aab  ccc_top    GDS                 +12.12   0        +8.23   7,184     0        168,245      The allocator's IR drop and flat timing at the memory ports
+flat timing          1355aab  all        flat, routed        -2.5     \-       +4.2    \-        \-       \-           The allocator's IR drop and flat timing at the memory ports
 ===================  =======  =========  ==================  =======  =======  ======  ========  =======  ===========  ==============================
 
 A commit of "(tree)" is a working tree ahead of the commits named in its
@@ -167,9 +170,9 @@ with ``flow/picture.tcl`` from each level's placed DEF, and their commit
 names the commit that was placed. ``ccc_lane_routed.png`` is drawn by
 ``make routed-picture-ccc_lane`` from the lane routed at commit ae0a37d, and
 ``ccc_top_routed.png`` by ``make routed-picture-ccc_top`` from the top
-routed at commit 9074004 on the routed partitions, and
+routed at commit 1355aab on the routed partitions, and
 ``ccc_alloc_routed.png`` by ``make routed-picture-ccc_alloc`` from the
-allocator routed at the same commit.
+allocator routed at commit 9074004, whose layout 1355aab keeps.
 ``runs/signoff.csv`` holds the sign-off figures that the command's record
 check compares against; ``signoff run --record`` wrote the lane's at
 commit 3f121e3, the allocator's at 4118602 and the top's at 2333807.

@@ -3,8 +3,9 @@ The allocator's IR drop and flat timing at the memory ports
 
 The third layout (commit 3c0fcc5) closed the allocator's timing, but its
 whole sign-off failed on static IR drop, and flat timing at the memory ports
-got worse than on the second layout. This record covers both mends and the
-layout that followed.
+got worse than on the second layout. This record covers both mends, the
+layout that followed, and the top's routed ECO that then mended the last
+flat hold miss at the ports and the top's hold cells.
 
 Static IR drop of the allocator
 -------------------------------
@@ -206,3 +207,114 @@ layout, so its levels check, its clocks check on the late write-data
 registers and its IR drop on the new allocator are not read.
 
 CI's clean clone of 4118602 passed ``.ci/run`` in 2,027 s.
+
+The top's hold cells and the last flat hold miss
+------------------------------------------------
+
+The layout of 9074004 left one hold miss at the ports in flat timing,
+``m0_arready`` into ``u_mem0.u_ar_queue.count[0]`` (-3.6 ps at FF, -3.3 ps
+in shift), and the top's hold cells at 12.83% of its cell area (17,982
+cells, 1,495.4 um2). Both are mended in the top's routed ECO
+(``flow/12_eco.tcl``, commit 1355aab), on the routed database of
+9074004: every stage before the top's ECO, and the partitions' layouts,
+are the same byte for byte.
+
+In the top's own session, one corner loaded, the input reached bit 0 of
+the count with 5.7 ps of hold at FF, counted from the top's reference
+register at 400.3 ps; flat timing counts it from a lane register at 391.0
+ps. Bits 0 and 1 of the count share the input's buffer and its first gate:
+bit 1 sets setup at SS, through five gates and a hold cell, and bit 0 sets
+hold at FF, through three and a hold cell. Bit 1 read +6.7 ps of setup in
+flat timing.
+
+The repairs before routing pad hold on estimated wires and the clock
+stage's estimated tree. On the extracted wires of 9074004 many of the top's
+hold buffers had tens of picoseconds of hold to spare at their outputs, so
+the ECO takes out those whose paths keep 20 ps, gives the others the
+smallest cell that keeps it, and repairs hold where the rerouted nets then
+miss 8 ps. Each row below is a full run of the top's ECO and finish (about
+ten minutes at eight threads), with the flow's setup / hold in ps, the hold
+cells' share of cell area, and flat timing's worst slack at the ports,
+setup at SS / hold at FF, with failing endpoints in parentheses.
+
+=====================================================  ==============  ======  ================
+top's ECO                                              flow            hold    flat, ports
+                                                                       cells
+=====================================================  ==============  ======  ================
+9074004                                                +10.08 / +5.84  12.83%  +6.7 / -3.6 (1)
+port inputs sized towards 15 ps of hold, each          +10.08 / +7.36  12.83%  +6.7 / +0.4
+endpoint keeping its setup
+the same, setup kept down to 10 ps                     no change
+release: each buffer tried by moving its loads to      +13.26 / -5.58  8.37%   not run
+its input's net and timing them
+release by each cell's own delay at the early          +13.03 / -2.54  6.69%   not run
+corner, then smaller cells
+hold repaired after the release                        +13.17 / -1.24  6.94%   not run
+and again after the ECO's last routing                 +7.00 / +8.17   10.91%  not run
+smaller cells before the repair, which pads only the   +2.36 / +8.21   6.89%   -1.2 (1) / +1.5
+ends that miss
+hold repairs on port inputs keep 10 ps of setup        +12.78 / +8.18  6.89%   +9.4 / -0.6 (1)
+repair with the port inputs 10 ps earlier              no change
+hold buffer before the count, 1355aab                  +12.12 / +8.23  6.89%   +8.4 / +6.2
+=====================================================  ==============  ======  ================
+
+What the rows taught:
+
+* The port inputs' sizing took bit 0's hold cell from an HB3xp67 to an
+  HB4xp67 and stopped at 9.72 ps: the gates before it are shared with bit
+  1 or have no slower size.
+* A load moved to a net whose extracted wires do not reach it is timed far
+  off: bit 138 of port 1's write queue read 48.7 ps of wire and 166 ps of
+  slew there, so each removal looked free (67.4 ps of hold became 32.4 ps)
+  and the routed result missed by 5.58 ps. The release now decides from
+  the timing before any change: a buffer's cost is its cell delay at the
+  early corner, charged to itself, the hold buffers above it and those
+  below it, each of which keeps 20 ps.
+* Routing the joined nets anew moves their other loads: the write data
+  into port 0's queue, hanging on the lane's pin without a hold buffer of
+  its own, read 28.6 ps with 46.8 ps of wire and -2.5 ps once its net was
+  routed again. Hold is therefore repaired after the release, and the
+  smaller cells come before that repair, so that one repair sees both.
+  Before the repair the worst hold read -21.2 ps.
+* The detailed-routing repair, run after the ECO's last routing, put in
+  5,890 hold buffers for 30 ends under 8 ps, since it pads ends that meet
+  the margin as well. The ECO's repair pads only the ends that miss
+  (``tools/hooks/release_repair.tcl``).
+* The ECO's hold swaps made the read-ready input's buffer slower for bit
+  0 and left bit 1 with 2.36 ps of the top's setup, -1.2 ps flat. On port
+  inputs no hold repair now leaves a cell's output under 10 ps of setup.
+* The routed repair with the port inputs' least delay 10 ps earlier, as
+  flat timing counts them, undid each of its three rounds: none moved the
+  worst end, bit 0 of the count.
+* A buffer before bit 0's register, tried from the fastest up and each try
+  placed, routed and extracted before it is timed: BUFx2 at the super-low
+  threshold gave 16.07 ps of the top's hold and left 12.12 ps of setup.
+
+The layout of 1355aab, top's ECO: 6,819 hold buffers out (581.5 um2),
+8,607 smaller (197.2 um2), 385 put back by the repair and one before the
+count. Its figures:
+
+=================================  ===================  ===================
+figure                             9074004              1355aab
+=================================  ===================  ===================
+top's flow, setup / hold           +10.08 / +5.84 ps    +12.12 / +8.23 ps
+router markers                     0                    0
+hold cells                         12.83% (17,982)      6.89% (11,549)
+SLVT share                         18.0%                18.6%
+flat, ports setup, SS              +6.7 ps              +8.4 ps
+flat, ports hold, FF               -3.6 ps (1)          +6.2 ps
+flat, ports hold, FF, shift        -3.3 ps (1)          +4.2 ps
+flat, inside partitions, setup     -2.5 ps (4)          -2.5 ps (4)
+flat, between levels, hold FF      +10.6 ps             +8.5 ps
+flat, between levels, setup SS     +14.8 ps             +14.0 ps
+tap report, port registers         49.0 / 51.2 ps       48.8 / 51.1 ps
+insertion delay, SS                646.0 ps             645.5 ps
+=================================  ===================  ===================
+
+The flow figures come from ``make route`` (eight threads for the top's
+ECO, six for the partitions', which gave the partitions' layouts of
+9074004 again), flat timing from ``make flat-timing THREADS=4``, and the
+tap report from ``make routed-taps-ccc_top``. The routed netlist of the top
+is equivalent to the RTL (``make routed-equivalence-ccc_top``). The two
+registers behind the late leaf that the tap report counts with the port
+registers are unchanged and stay listed.
