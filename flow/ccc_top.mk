@@ -187,14 +187,18 @@ ECO_PORT_INSERT_BELOW = 12
 # take a smaller cell, while their paths keep 20 ps of the top's own hold:
 # the flat design counts inputs 9.3 ps earlier at FF, and sign-off's
 # extraction read hold up to 3.8 ps below the flow's. A smaller cell keeps
-# its output's slew within 100 ps, under a third of the cells' limit. The
-# nets that the removals join are routed anew, which left hold at -21.2 ps
-# before the repair that follows, to the margin asked after detailed
-# routing.
+# its output's slew within 100 ps, under a third of the cells' limit, and
+# 10 ps of setup. The nets that the removals join are routed anew, which
+# left hold at -21.2 ps before the repair that follows. That repair asks
+# 16 ps: on the layout of commit 1355aab, which asked 8, sign-off read the
+# hold of paths from the partitions' pins into the top's registers 7.5 to
+# 13.4 ps below the flow, since its extraction puts the top's own tree
+# about 3.5% later (u_alloc/err_write into u_regs.alloc_error_q[0], +10.4
+# ps in the flow, -0.3 ps at sign-off).
 ECO_RELEASE_HOLD = 20
-ECO_RELEASE_SETUP = 20
+ECO_RELEASE_SETUP = 10
 ECO_RELEASE_SLEW = 100
-ECO_RELEASE_REPAIR = $(ROUTED_HOLD_MARGIN)
+ECO_RELEASE_REPAIR = 16
 
 # finish, with fill cells of each threshold, since the filler keeps implants apart
 FILL_CELLS = $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
