@@ -1744,7 +1744,10 @@ extracted wires need. The routed ECO therefore takes hold buffers out of
 the top where the paths through them keep 20 ps of hold, counting for
 each buffer its own delay at the early corner, gives the remaining ones
 the smallest cell that keeps the same, routes the nets that these changes
-touch and repairs hold on the extracted wires where it then misses 8 ps.
+touch and repairs hold on the extracted wires where it then misses 16 ps.
+The repair asks that much because sign-off's extraction puts the top's own
+tree about 3.5% later than the flow's, and reads the hold of paths from the
+partitions' pins into the top's registers 7.5 to 13.4 ps below the flow.
 Flat timing counts the inputs from a register of the whole design, which
 lies earlier at FF than the top's own reference, so the inputs from the
 memory and north ports are sized towards 15 ps of the top's own hold

@@ -160,6 +160,9 @@ alloc sign-off       4118602  ccc_alloc  sign-off            +1.0     \-       +
 top ECO trials       (tree)   ccc_top    GDS                 +2.36    0        +8.21   7,184     0        168,244      The allocator's IR drop and flat timing at the memory ports
 top route            1355aab  ccc_top    GDS                 +12.12   0        +8.23   7,184     0        168,245      The allocator's IR drop and flat timing at the memory ports
 flat timing          1355aab  all        flat, routed        -2.5     \-       +4.2    \-        \-       \-           The allocator's IR drop and flat timing at the memory ports
+top sign-off slack   1355aab  ccc_top    sign-off            \-       \-       -0.28   \-        \-       \-           The allocator's IR drop and flat timing at the memory ports
+top route            ddc788f  ccc_top    GDS                 +11.53   0        +15.48  7,184     0        168,319      The allocator's IR drop and flat timing at the memory ports
+flat timing          ddc788f  all        flat, routed        -2.5     \-       +5.1    \-        \-       \-           The allocator's IR drop and flat timing at the memory ports
 ===================  =======  =========  ==================  =======  =======  ======  ========  =======  ===========  ==============================
 
 A commit of "(tree)" is a working tree ahead of the commits named in its
@@ -170,9 +173,9 @@ with ``flow/picture.tcl`` from each level's placed DEF, and their commit
 names the commit that was placed. ``ccc_lane_routed.png`` is drawn by
 ``make routed-picture-ccc_lane`` from the lane routed at commit ae0a37d, and
 ``ccc_top_routed.png`` by ``make routed-picture-ccc_top`` from the top
-routed at commit 1355aab on the routed partitions, and
+routed at commit ddc788f on the routed partitions, and
 ``ccc_alloc_routed.png`` by ``make routed-picture-ccc_alloc`` from the
-allocator routed at commit 9074004, whose layout 1355aab keeps.
+allocator routed at commit 9074004, whose layout ddc788f keeps.
 ``runs/signoff.csv`` holds the sign-off figures that the command's record
 check compares against; ``signoff run --record`` wrote the lane's at
 commit 3f121e3, the allocator's at 4118602 and the top's at 2333807.

@@ -256,6 +256,8 @@ ends that miss
 hold repairs on port inputs keep 10 ps of setup        +12.78 / +8.18  6.89%   +9.4 / -0.6 (1)
 repair with the port inputs 10 ps earlier              no change
 hold buffer before the count, 1355aab                  +12.12 / +8.23  6.89%   +8.4 / +6.2
+repair after the release to 16 ps, smaller cells       +11.53 / +15.48 7.54%   +7.3 / +6.7
+keeping 10 ps of setup, ddc788f
 =====================================================  ==============  ======  ================
 
 What the rows taught:
@@ -289,32 +291,47 @@ What the rows taught:
 * A buffer before bit 0's register, tried from the fastest up and each try
   placed, routed and extracted before it is timed: BUFx2 at the super-low
   threshold gave 16.07 ps of the top's hold and left 12.12 ps of setup.
+* The top's whole sign-off of 1355aab (``signoff run signoff/ccc_top.toml
+  --record -j 12``, stopped after its slack, corners and IR checks, all
+  earlier checks passed) missed hold at FF by 0.28 ps on one end in both
+  modes, ``u_alloc/err_write`` into ``u_regs.alloc_error_q[0]``, which the
+  flow read at +10.4 ps. Its extraction puts the top's own tree about
+  3.5% later: 471.3 ps at that register against the flow's 456.3 ps, and
+  160.6 ps at the allocator's clock pin against 156.4 ps. The next four
+  ends, lanes' write data into port 1's queues and the allocator's read
+  address into port 1's, read 7.5 to 13.4 ps below the flow, at +0.8 to
+  +2.3 ps. The repair after the release now asks 16 ps, and the smaller
+  hold cells keep 10 ps of setup in place of 20 (ddc788f). The repair put
+  back 1,442 hold buffers where the one of 1355aab put back 385, and the
+  share rose from 6.89% to 7.54%.
 
-The layout of 1355aab, top's ECO: 6,819 hold buffers out (581.5 um2),
-8,607 smaller (197.2 um2), 385 put back by the repair and one before the
-count. Its figures:
+The layout of ddc788f, top's ECO: 6,819 hold buffers out (581.5 um2),
+8,323 smaller (191.4 um2), 1,442 put back by the repair and one before the
+count. Its figures, with those of 1355aab:
 
-=================================  ===================  ===================
-figure                             9074004              1355aab
-=================================  ===================  ===================
-top's flow, setup / hold           +10.08 / +5.84 ps    +12.12 / +8.23 ps
-router markers                     0                    0
-hold cells                         12.83% (17,982)      6.89% (11,549)
-SLVT share                         18.0%                18.6%
-flat, ports setup, SS              +6.7 ps              +8.4 ps
-flat, ports hold, FF               -3.6 ps (1)          +6.2 ps
-flat, ports hold, FF, shift        -3.3 ps (1)          +4.2 ps
-flat, inside partitions, setup     -2.5 ps (4)          -2.5 ps (4)
-flat, between levels, hold FF      +10.6 ps             +8.5 ps
-flat, between levels, setup SS     +14.8 ps             +14.0 ps
-tap report, port registers         49.0 / 51.2 ps       48.8 / 51.1 ps
-insertion delay, SS                646.0 ps             645.5 ps
-=================================  ===================  ===================
+=================================  ===================  ===================  ===================
+figure                             9074004              1355aab              ddc788f
+=================================  ===================  ===================  ===================
+top's flow, setup / hold           +10.08 / +5.84 ps    +12.12 / +8.23 ps    +11.53 / +15.48 ps
+router markers                     0                    0                    0
+hold cells                         12.83% (17,982)      6.89% (11,549)       7.54% (12,392)
+SLVT share                         18.0%                18.6%                18.4%
+flat, ports setup, SS              +6.7 ps              +8.4 ps              +7.3 ps
+flat, ports hold, FF               -3.6 ps (1)          +6.2 ps              +6.7 ps
+flat, ports hold, FF, shift        -3.3 ps (1)          +4.2 ps              +5.8 ps
+flat, inside partitions, setup     -2.5 ps (4)          -2.5 ps (4)          -2.5 ps (4)
+flat, between levels, hold FF      +10.6 ps             +8.5 ps              +15.7 ps
+flat, between levels, setup SS     +14.8 ps             +14.0 ps             +14.1 ps
+tap report, port registers         49.0 / 51.2 ps       48.8 / 51.1 ps       48.8 / 51.1 ps
+insertion delay, SS                646.0 ps             645.5 ps             645.5 ps
+=================================  ===================  ===================  ===================
 
 The flow figures come from ``make route`` (eight threads for the top's
 ECO, six for the partitions', which gave the partitions' layouts of
-9074004 again), flat timing from ``make flat-timing THREADS=4``, and the
-tap report from ``make routed-taps-ccc_top``. The routed netlist of the top
-is equivalent to the RTL (``make routed-equivalence-ccc_top``). The two
-registers behind the late leaf that the tap report counts with the port
-registers are unchanged and stay listed.
+9074004 again; the top's ECO of 1355aab at four threads gave the same
+layout byte for byte), flat timing from ``make flat-timing THREADS=4``,
+and the tap report from ``make routed-taps-ccc_top``. The routed netlist of
+the top is equivalent to the RTL at both commits (``make
+routed-equivalence-ccc_top``). The hold cells stay over 7%, and with the
+two registers behind the late leaf that the tap report counts with the
+port registers, unchanged, they stay listed.
