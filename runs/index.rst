@@ -163,6 +163,7 @@ flat timing          1355aab  all        flat, routed        -2.5     \-       +
 top sign-off slack   1355aab  ccc_top    sign-off            \-       \-       -0.28   \-        \-       \-           The allocator's IR drop and flat timing at the memory ports
 top route            ddc788f  ccc_top    GDS                 +11.53   0        +15.48  7,184     0        168,319      The allocator's IR drop and flat timing at the memory ports
 flat timing          ddc788f  all        flat, routed        -2.5     \-       +5.1    \-        \-       \-           The allocator's IR drop and flat timing at the memory ports
+top sign-off         b53bfe7  ccc_top    sign-off            +6.4     \-       +7.3    \-        \-       \-           The allocator's IR drop and flat timing at the memory ports
 ===================  =======  =========  ==================  =======  =======  ======  ========  =======  ===========  ==============================
 
 A commit of "(tree)" is a working tree ahead of the commits named in its
@@ -178,4 +179,4 @@ routed at commit ddc788f on the routed partitions, and
 allocator routed at commit 9074004, whose layout ddc788f keeps.
 ``runs/signoff.csv`` holds the sign-off figures that the command's record
 check compares against; ``signoff run --record`` wrote the lane's at
-commit 3f121e3, the allocator's at 4118602 and the top's at 2333807.
+commit 3f121e3, the allocator's at 4118602 and the top's at b53bfe7.

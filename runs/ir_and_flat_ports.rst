@@ -335,3 +335,24 @@ the top is equivalent to the RTL at both commits (``make
 routed-equivalence-ccc_top``). The hold cells stay over 7%, and with the
 two registers behind the late leaf that the tap report counts with the
 port registers, unchanged, they stay listed.
+
+The top of ddc788f was signed off whole at b53bfe7 (``signoff run
+signoff/ccc_top.toml --record -j 12``, 144.5 minutes, alone on the
+machine, with the allocator's run of 4118602 and the lane's of 3f121e3 in
+the same build for its levels check):
+
+============  =============================================================
+figure        top, whole run at b53bfe7
+============  =============================================================
+verdict       SIGNOFF PASS, 29 checks
+setup, SS     +6.4 ps
+hold, FF      +7.3 ps
+IR drop       1.25% VDD at ``htree_branch2_0``, 1.32% VSS at
+              ``htree_branch0_0``, against 2%
+mutants       28 of 30, 18 of 20 (survivors 3, 18, 94 and 97, as before)
+coverage      lines 99.6%, branches 98.7%
+power         641.1 mW
+============  =============================================================
+
+Setup read 5.1 ps below the flow's +11.53 ps and hold 8.2 ps below its
++15.48 ps. Excerpt: ``runs/signoff/ccc_top_b53bfe7.txt``.

@@ -41,15 +41,15 @@ ccc_top,bench_lane_rate_pct,100
 ccc_top,bench_lane_rate_slow_pct,92.8
 ccc_top,bench_migration_rate_pct,101.7
 ccc_top,bench_port_rate_pct,100
-ccc_top,cell_area_um2,11192.1
+ccc_top,cell_area_um2,10989.5
 ccc_top,core_area_um2,221978
 ccc_top,die_area_um2,224487
 ccc_top,excepted_endpoints,88
 ccc_top,exceptions,5
-ccc_top,hold_slack_ns,0.002343
+ccc_top,hold_slack_ns,0.00731
 ccc_top,period_ns,0.8333
-ccc_top,power_mw,640.775
-ccc_top,setup_slack_ns,0.007101
-ccc_top,synth_cells,30399
+ccc_top,power_mw,641.139
+ccc_top,setup_slack_ns,0.0064
+ccc_top,synth_cells,30396
 ccc_top,timed_endpoints,105608
-ccc_top,wire_length_um,2.4922e+06
+ccc_top,wire_length_um,2.49857e+06
