@@ -237,28 +237,28 @@ ten minutes at eight threads), with the flow's setup / hold in ps, the hold
 cells' share of cell area, and flat timing's worst slack at the ports,
 setup at SS / hold at FF, with failing endpoints in parentheses.
 
-=====================================================  ==============  ======  ================
-top's ECO                                              flow            hold    flat, ports
-                                                                       cells
-=====================================================  ==============  ======  ================
-9074004                                                +10.08 / +5.84  12.83%  +6.7 / -3.6 (1)
-port inputs sized towards 15 ps of hold, each          +10.08 / +7.36  12.83%  +6.7 / +0.4
+=====================================================  ================  ======  ================
+top's ECO                                              flow              hold    flat, ports
+                                                                         cells
+=====================================================  ================  ======  ================
+9074004                                                +10.08 / +5.84    12.83%  +6.7 / -3.6 (1)
+port inputs sized towards 15 ps of hold, each          +10.08 / +7.36    12.83%  +6.7 / +0.4
 endpoint keeping its setup
 the same, setup kept down to 10 ps                     no change
-release: each buffer tried by moving its loads to      +13.26 / -5.58  8.37%   not run
+release: each buffer tried by moving its loads to      +13.26 / -5.58    8.37%   not run
 its input's net and timing them
-release by each cell's own delay at the early          +13.03 / -2.54  6.69%   not run
+release by each cell's own delay at the early          +13.03 / -2.54    6.69%   not run
 corner, then smaller cells
-hold repaired after the release                        +13.17 / -1.24  6.94%   not run
-and again after the ECO's last routing                 +7.00 / +8.17   10.91%  not run
-smaller cells before the repair, which pads only the   +2.36 / +8.21   6.89%   -1.2 (1) / +1.5
+hold repaired after the release                        +13.17 / -1.24    6.94%   not run
+and again after the ECO's last routing                 +7.00 / +8.17     10.91%  not run
+smaller cells before the repair, which pads only the   +2.36 / +8.21     6.89%   -1.2 (1) / +1.5
 ends that miss
-hold repairs on port inputs keep 10 ps of setup        +12.78 / +8.18  6.89%   +9.4 / -0.6 (1)
+hold repairs on port inputs keep 10 ps of setup        +12.78 / +8.18    6.89%   +9.4 / -0.6 (1)
 repair with the port inputs 10 ps earlier              no change
-hold buffer before the count, 1355aab                  +12.12 / +8.23  6.89%   +8.4 / +6.2
-repair after the release to 16 ps, smaller cells       +11.53 / +15.48 7.54%   +7.3 / +6.7
+hold buffer before the count, 1355aab                  +12.12 / +8.23    6.89%   +8.4 / +6.2
+repair after the release to 16 ps, smaller cells       +11.53 / +15.48   7.54%   +7.3 / +6.7
 keeping 10 ps of setup, ddc788f
-=====================================================  ==============  ======  ================
+=====================================================  ================  ======  ================
 
 What the rows taught:
 
