@@ -214,10 +214,15 @@ Other known weaknesses of the bench:
   of commit f825458, so a change of timing elsewhere can move them off it.
   A second hang seen once there (900 to 999 addresses a class, the second
   drain, a push word of one entry over an empty window) was not reproduced.
-* The errors run's first steps with lost table entries leave class 5, whose
-  slots those entries used, out of their stack checks. The scoreboard keeps
-  a lost entry's slot out of use, as the interface asks, and the last steps
-  of the run, on entries lost across the reset, check every class.
+* The scoreboard never frees a lost entry's slot. The design frees it when
+  an update of the queue pair finds that entry in the pointer cache or the
+  victim buffer (the interface's Ordering table), and a later spill may then
+  take the slot, which the scoreboard would report as an image or stack
+  write of an address that is not free. Every run passes, so no run has had
+  a spill take such a slot. For the same reason the errors run's first steps
+  with lost table entries leave class 5, whose slots those entries used, out
+  of their stack checks; the last steps of the run, on entries lost across
+  the reset, check every class.
 * The lane bench's rate figures depend on its models' latencies (lookups 6
   to 10 cycles, its lookup credit returned with the answer, write
   responses 1 to 10), and its seed does not change them.

@@ -378,7 +378,9 @@ package ccc_tb_scoreboard;
     spills[sid].responded = edge_count;
     spills[sid].state = response == RESP_OKAY ? SPILL_STORED : SPILL_FAILED;
 
-    // the slot of a lost entry is never reused
+    // the model frees no lost entry's slot, although the design frees it when an
+    // update finds that entry on chip, so a spill that took it then would be
+    // reported as written to an address that is not free
     previous = stored.exists(qp) ? stored[qp] : -1;
     if (previous >= 0 && spills[previous].state == SPILL_STORED && !(lost_spill.exists(qp) && lost_spill[qp] == previous))
       release_slot(spills[previous].slot);
