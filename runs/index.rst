@@ -164,6 +164,7 @@ top sign-off slack   1355aab  ccc_top    sign-off            \-       \-       -
 top route            ddc788f  ccc_top    GDS                 +11.53   0        +15.48  7,184     0        168,319      The allocator's IR drop and flat timing at the memory ports
 flat timing          ddc788f  all        flat, routed        -2.5     \-       +5.1    \-        \-       \-           The allocator's IR drop and flat timing at the memory ports
 top sign-off         b53bfe7  ccc_top    sign-off            +6.4     \-       +7.3    \-        \-       \-           The allocator's IR drop and flat timing at the memory ports
+top clock trial      (tree)   ccc_top    ECO, stopped        \-       \-       \-      \-        \-       \-           The allocator's IR drop and flat timing at the memory ports
 ===================  =======  =========  ==================  =======  =======  ======  ========  =======  ===========  ==============================
 
 A commit of "(tree)" is a working tree ahead of the commits named in its

@@ -356,3 +356,53 @@ power         641.1 mW
 
 Setup read 5.1 ps below the flow's +11.53 ps and hold 8.2 ps below its
 +15.48 ps. Excerpt: ``runs/signoff/ccc_top_b53bfe7.txt``.
+
+The port registers behind the top's late branch
+-----------------------------------------------
+
+The tap report's row for the top's port registers, which counts the
+registers on paths to the partitions' pins with those of the top's ports,
+reads 48.8 ps at SS and 51.1 ps at FF on the layout of ddc788f, against 30.
+The registers were read one corner a session from the routed database and
+its extracted wires, each with the leaf buffer that clocks it, and the tree
+below the top's tap was traced from those leaves (17,005 registers, 16,607
+of them on port paths).
+
+All 337 port registers past 30 ps at FF, and 392 of the 464 at SS, lie below
+one branch of 1,625 registers, 14 to 51 ps after the mean at FF and 14 to 49
+ps at SS. The other 72 at SS are memory port 0's write-data registers, which
+the clock stage sets 20 ps late on purpose, at up to 31.4 ps. The branch's
+buffers run from the first level, at x = 332 um, 138 um west, through three
+buffers that drive one cell each, 90 um back east to x = 272 um, then about
+145 um east to a single-load buffer at x = 413 um, and from the next buffer
+80 um and 90 um back west to leaves near x = 240 um. In the clock stage's
+estimate the top's own port registers lay within 26.0 ps at SS and 22.3 ps
+at FF; routed and extracted, within 35.5 ps and 40.9 ps (``make route``,
+routed clock report). The other end of the spread is the write queues of
+memory port 1, behind their clock gates, down to 21.8 ps before the mean at
+SS and 16.9 ps at FF.
+
+A trial step in the top's routed ECO, not kept, took out single-load buffers
+below the tap whose registers lie late at both corners, choosing each time
+the buffer whose own delay, counted at SS and FF with the mean's shift,
+brings the farthest port register closest to the mean. It chose the buffer
+at x = 194 um (1,625 registers, 22.1 ps at SS, 14.3 ps at FF), the one at x
+= 413 um (1,035 registers, 22.3 / 13.8 ps) and the one at the head of memory
+port 0's branch (1,015 registers, 18.2 / 11.4 ps), for a predicted 26.1 ps.
+Routed and extracted, the farthest port register still lay 51.1 ps from the
+mean, with the router held to M4 and above for the joined nets or not.
+Without the buffer at x = 413 um, the long net ends on the next buffer's
+input with 139 ps of slew at FF, where the buffer taken out had given it 9.4
+ps, and the net's wire delay rose from 24 to 46 ps, so that the next
+buffer's output kept its arrival; ``u_mem0.lane_r_valid[0]`` came 15.9 ps
+earlier at SS and 3.0 ps at FF. The trial stopped in the ECO's port hold
+step: bits 0 and 1 of port 0's read-address queue count lie in the same
+branch, 19 to 21 ps after the mean, and the read-ready input, whose setup at
+SS through five gates set the ports' worst flat setup on the layout of
+9074004, came to -2.58 ps of hold at bit 0 with 25.78 ps of setup, where the
+fastest buffer before the register would have left 7.75 ps of setup.
+
+So the mend is a tree whose branch to this part of the strip does not turn
+back on itself, with the read-address queue's count registers kept at their
+arrival or their input path made shorter. It needs the clock stage and every
+later stage of the top again, and the row stays listed.
