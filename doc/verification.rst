@@ -136,8 +136,8 @@ Beyond the scoreboard's checks of every fill, the bench drains the block at
 the end of seven runs and then compares every table entry in host memory,
 every stack window and count, and the free lists, which must hold each free
 address once. No valid table entry that has not failed may lead to an
-address on a host stack, and a stored queue pair whose table write-back was
-lost must hold the failed entry. The host-memory model refuses a table write
+address on a host stack, and a stored queue pair whose last table
+write-back was lost, with no later one landed, must hold the failed entry. The host-memory model refuses a table write
 to an entry whose earlier write has no response yet.
 
 Mutants
